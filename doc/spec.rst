@@ -1,0 +1,407 @@
+Raccoon-SARMON specification
+============================
+
+Raccoon-SARMON is the local-SAR supervisor of an eight-channel MRI transmit
+chain. The waveform generator sends baseband I/Q words in on the west link,
+and the chip sends the same words out on the east link to the amplifiers after
+a fixed delay of 2,050 cycles. During that delay the chip estimates local SAR
+at up to 128 virtual observation points (VOPs). If a tick, or a pulse that the
+generator announces, would push any point over its limit, the chip drops
+``veto_n`` and blanks the delayed stream before the first affected vector
+leaves.
+
+The chip is built in IHP SG13G2 with a pad ring and runs from one 100 MHz
+clock taken from the link clock pad. It holds about 32,000 standard cells,
+eight SRAM macros and 69 pads, in one flat level (``sarmon``): top module
+``sarmon_chip`` (pads and core) and core module ``sarmon_core``. The pads,
+frames, registers and resets are given in the interface document; this
+document gives the design behind them.
+
+Scoring
+-------
+
+Arithmetic
+~~~~~~~~~~
+
+A vector v holds eight complex samples v_c, and a column a_k of a point's
+Cholesky factor holds eight complex coefficients a_kc, all 12-bit two's
+complement in real and imaginary part. The column's projection is
+
+   y_k = sum over c of a_kc * v_c
+
+computed exactly (28 bits signed in each part). Each part is rounded to 15
+bits: add 2^11, shift right arithmetically by 12, and saturate to the range
+-16,384 to 16,383. The column's energy is the sum of the squares of the two
+rounded parts, and the score is the sum of the energies of the columns: three
+for a point, four for a node or the root. A score fits in 32 bits unsigned.
+
+A bin holds a score saturated at 2^28 - 1. ``LIMIT`` holds 28 bits, so the 16
+bins of a window always fit a 32-bit sum and every subtraction is exact.
+
+Ticks
+~~~~~
+
+Every 64th frame opens a tick of 2,048 cycles. The opening frame's vector is
+scored against every point, and the scores enter a 16-bin sliding window per
+point: bin b of point p holds the score of the latest tick t with t mod 16 = b.
+With W the point's window sum before tick t and B_old its bin of tick t - 16,
+the point crosses when
+
+   W_new = W - B_old + bin(t) > L, or bin(t) is saturated.
+
+The tick's verdict is crossing if any point crosses. The engine then stores
+W_new and bin(t), and the point's headroom for tick t + 1:
+
+   h = L - (W_new - B_next), or 0 if that is negative,
+
+where B_next is the bin of tick t - 15, the one that tick t + 1 replaces. A
+point of tick t + 1 crosses exactly when its score exceeds h.
+
+Dominance tree and early verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen nodes each cover eight points (node n covers points 8n to 8n+7), and
+the root covers all 128. Each has a rank-4 dominating factor whose score is at
+least each member's for any vector. The node headroom is the least headroom of
+its members, and the root headroom the least of all points. A node stands in
+when its score is at most its headroom: no member can then cross.
+
+The tick job scores the root, then the 16 nodes, then every point, and the
+points' exact scores always go into the bins. Node and root scores only let
+the verdict settle early: the verdict settles as not crossing once the root
+stands in or all 16 nodes stand in, and as crossing at the first crossing
+point; otherwise it settles when the last point is scored. It never settles
+before the opening frame's CRC has been checked. If a point crosses after the
+verdict settled as not crossing, a dominating factor was wrong: the tick is
+marked crossing all the same, and ``ALARM.dominance`` is set.
+
+Scoring every point keeps the bins exact. Writing a node's bound into its
+members' bins would fill windows with bounds and veto ticks that are under the
+limit (see the design review).
+
+Pulse look-ahead
+~~~~~~~~~~~~~~~~
+
+A descriptor announces a pulse of D ticks from start tick S to end tick E, with
+eight complex amplitudes. It is scored like a vector, with its amplitudes in
+place of the samples, giving the per-tick score s(p) of each point, saturated
+like a bin. The pulse job stores s(p) in the pulse's slot of ``u_pred`` and
+bounds the largest 16-tick window that holds any tick of the pulse:
+
+   bound(p) = A(p) + Q_before(p) + s(p) * min(D, 16) + Q_after(p)
+
+- A(p): the point's bins of the ticks from S - 15 to the arrival tick a (0
+  when S - 15 > a). The pulse job always runs after tick a's own tick job, so
+  these bins are written.
+- Q_before(p): for each queued pulse q, s_q(p) times the number of its ticks
+  from the later of S - 15 and a + 1 to S - 1.
+- Q_after(p): for each queued pulse q, s_q(p) times the number of its ticks
+  from E + 1 to E + 15.
+
+The pulse is vetoed if bound(p) exceeds L, or s(p) is saturated, at any point.
+The bound is computed without wrapping. It is exact for a window that ends at
+S or starts at E; a window that holds ticks of queued pulses on both sides of
+the new pulse (D of 14 or less) is counted twice over, which can only veto, and
+never accept, wrongly. Queued pulses whose ticks are not within 15 ticks of the
+new pulse share no window with it and are not counted. Rule 7 of the
+interface keeps the pulses counted to four, which bounds the job's reads.
+
+Ticks are checked against their real windows whatever was announced, so the
+look-ahead is an early warning: a pulse that plays louder than its descriptor
+is still caught tick by tick.
+
+Verdict and blanking
+~~~~~~~~~~~~~~~~~~~~
+
+Each opened tick pushes an entry into a two-deep verdict queue: scored or not,
+settled or not, crossing or not. The delay line carries, beside each word and
+its frame marker, a mark on the first word of every tick's opening frame. When
+that word reaches the blanking stage, the entry is taken and the tick's
+blanking is decided as the interface gives (Pass-through and blanking). An
+entry that has not settled by then is taken as crossing, with
+``ALARM.late``; the testbench asserts that this never happens.
+
+The look-ahead keeps one range of marked ticks, from the least start to the
+greatest end of the rejected and vetoed descriptors not yet past. Merging two
+ranges blanks the ticks between them too, which is safe. The range empties
+when the blanking stage passes its end.
+
+Timing of a tick
+~~~~~~~~~~~~~~~~
+
+At four lanes a projection takes two cycles, so a point takes six and a node
+or the root eight.
+
+.. list-table:: Worst tick at ``LANES`` = 4
+   :header-rows: 1
+
+   * - Work
+     - Cycles
+   * - root, 4 columns
+     - 8
+   * - 16 nodes, 4 columns each
+     - 128
+   * - 128 points, 3 columns each
+     - 768
+   * - pipeline drain and headroom writes of 17 entries
+     - about 40
+   * - tick job
+     - about 945
+   * - pulse job, 128 points and its drain
+     - about 800
+   * - worst tick: a pulse job starts just before the tick opens
+     - about 1,750
+
+The tick job has priority but does not preempt a running pulse job, so the
+worst tick is a pulse job that has just started, then the tick job. Its
+verdict must settle before the tick's first word reaches the blanking stage,
+2,033 cycles after the tick opens: the tick opens 16 cycles after its first
+word enters, and the blanking stage is one cycle ahead of the east pads. The
+goal for ``bench_tick_cycles`` is 1,900 cycles, which leaves about 130
+cycles of margin. At two lanes the chip supports 64 points, whose nodes cover
+four points each, and the worst tick takes about 1,860 cycles.
+
+The window pass runs beside the engine in a six-cycle slot per point. In each
+slot of a tick job it reads the point's oldest bin and the bin after it from
+``u_bins`` and writes the new bin, and reads and writes the window sum in
+``u_sums``. In each slot of a pulse job it reads up to eight bins for A(p), the
+window sum, and up to four scores of queued pulses from ``u_pred``, and writes
+s(p). Bins are packed two to a 64-bit entry and written with the bit mask.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Content
+     - Entry
+   * - ``u_delay``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.5 x 385.4
+     - delay line, two words with frame and tick marks per entry
+     - circular
+   * - ``u_coef_a``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.5 x 336.5
+     - lanes 0 and 1, bits [15:0] of lane 2
+     - coefficient row
+   * - ``u_coef_b``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.6 x 336.5
+     - bits [23:16] of lane 2, lane 3
+     - coefficient row
+   * - ``u_headroom``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 x 64.4
+     - headroom of node n in entry n, of the root in entry 16, in bits [31:0]
+     - node
+   * - ``u_bins``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.5 x 336.5
+     - bins 2j (bits [31:0]) and 2j+1 (bits [63:32]) of point p
+     - 8p + j
+   * - ``u_sums``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.5 x 118.8
+     - window sum of point p in bits [31:0], its headroom in bits [63:32]
+     - p
+   * - ``u_desc``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 x 64.4
+     - descriptor of slot s: amplitudes in words 0 to 2 (channel c in bits
+       [24c+23:24c] of the 192), start, end and sequence number in word 3
+     - 8s + w
+   * - ``u_pred``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.6 x 336.5
+     - per-tick score s(p) of the pulse in slot s
+     - 128s + p
+
+The macros' area is 1.27 mm2. Every wrapper ties ``A_DLY`` (and ``B_DLY``) to
+1 and registers the read data at the macro, so a request in cycle c returns its
+data in cycle c + 2. The coefficient rows' layout is in the interface
+document.
+
+After every reset a clear sequence writes zero to all entries of ``u_bins``,
+``u_sums``, ``u_pred`` and ``u_headroom`` in 1,024 cycles, through the
+functional ports, before the first tick is scored.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Planned cells
+   * - ``link_rx``
+     - input registers, slot and frame counters, CRC, vector buffer (double
+       buffered), descriptor assembly
+     - 1,500
+   * - ``delay_line``
+     - packs two words per entry into ``u_delay``, fixed read offset, unpacks
+     - 600
+   * - ``scheduler``
+     - runs the tick job (root, nodes, points) and the pulse job, issues
+       coefficient rows
+     - 1,500
+   * - ``mac_lanes``
+     - ``LANES`` complex multiply-accumulate lanes of four 12 x 12 multipliers,
+       lane sum, column accumulate
+     - 15,000
+   * - ``score``
+     - rounds each projection to 15 bits, squares, sums over columns
+     - 2,500
+   * - ``window``
+     - bins, window sums, headroom and its minima, clear sequence
+     - 3,000
+   * - ``lookahead``
+     - descriptor rules, pulse slots, pulse bound, mark range
+     - 2,500
+   * - ``verdict`` and ``link_tx``
+     - verdict queue, veto latch, blanking, east output registers, forwarded
+       clock
+     - 800
+   * - ``spi_port`` and ``regs``
+     - SPI mode 0 slave, clock crossing, register file, memory windows
+     - 2,000
+   * - ``mbist``
+     - March C- on every macro's BIST port
+     - 2,000
+   * - ``flags``, wrappers, pad ring
+     - flag phase, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
+       ``reset_sync``, ``sram_*``
+     - 600
+
+``LANES`` sets the number of lanes, 2 or 4 (planned 4), and the chip supports
+32 x ``LANES`` points. A coefficient row always holds four channels, so with
+two lanes each row takes two cycles. Three lanes would need a row of three
+channels and a layout that does not fit the 1,024 rows, so it is not offered.
+
+Engine pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register at its end
+   * - issue
+     - coefficient row address, channel half, source (tick vector or pulse)
+   * - read
+     - 96-bit coefficient row, registered at ``u_coef_a`` and ``u_coef_b``
+   * - distribute
+     - coefficient copies next to the lanes, selected channel samples
+   * - multiply
+     - 16 products of 24 bits
+   * - combine
+     - per-lane complex product, sum over lanes
+   * - accumulate
+     - column projection after 8 / ``LANES`` cycles
+   * - round and square (two stages)
+     - projection rounded to 15 bits, squared
+   * - total
+     - point, node or root score
+
+The distribute stage exists because each coefficient row fans out to sixteen
+multipliers and the channel-select mux after the macro's output register.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` is 100 MHz from ``link_clk`` in the ``func`` and ``bist`` modes and 20
+MHz in ``shift``. ``spi_clk`` comes from ``spi_sclk``, at most 25 MHz, and is
+asynchronous to ``clk``. ``tx_clk`` is ``clk`` forwarded through its output
+pad. The south flags are timed against ``flag_clk``, a 50 MHz clock that rises
+with ``clk`` at the start of even link slots, with a two-cycle setup
+multicycle that the testbench backs by asserting that the flags change only
+there.
+
+``rst_n`` resets both domains at once. The ``clk`` domain leaves reset through
+a two-stage synchronizer, which test mode bypasses. ``CTRL.core_reset`` holds
+the core datapath in reset, two cycles after it is written, while the
+registers and the SPI port stay alive.
+
+An SPI request crosses into ``clk`` as a toggle through ``sync_2ff``, with its
+address and data held stable until the next request. Read data returns in a
+held register, which the SPI side samples after a synchronized ready toggle
+during the dummy byte. The SPI side launches ``spi_miso`` on the rising edge,
+because an 18 ns output budget through the pads does not fit a falling-edge
+launch within half of the 40 ns period. In test mode a ``clock_mux`` puts the
+SPI registers on ``clk``, so every flop shifts on one clock.
+
+Test
+----
+
+Scan uses twelve chains of equal length, stitched by location after the first
+global placement, entering on ``link_data[11:0]`` and leaving on
+``tx_data[11:0]`` through a test-mode mux in front of each pad. Flops are
+swapped for the kit's scan flops after the floorplan. Clock gates are
+``sg13g2_slgcp_1`` with the scan enable on ``scan_en``. No chain ends on a
+synchronizer's first stage.
+
+``mbist`` runs March C- on all eight macros at once through their BIST ports,
+with one address counter: (w0 up), (r0 w1 up), (r1 w0 up), (r0 w1 down),
+(r1 w0 down), (r0 up), 10,240 cycles in all. A macro is enabled and compared
+only while the counter is below its size, so the small macros never wrap. The
+two-port macro is tested through port A, then read back through port B in the
+last element.
+
+Floorplan
+---------
+
+The core is sized for 53% utilization of cells and macros. With about
+0.55 mm2 of cells and 1.27 mm2 of macros, the core is about 1,850 um square
+and the die about 2,530 um: 320 um of pad, bond pad and seal-ring offset and
+about 20 um of core ring on each side. The die is core limited: the west side
+needs about 1,600 um of pads in the 1,890 um between its corners.
+
+Every macro's pins lie on one long edge (Metal2), which faces the logic. There
+are three macro rows and two logic bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east
+     - Pins face
+   * - south row, 50 um above the core edge
+     - ``u_coef_b``, ``u_coef_a``, ``u_pred``
+     - north
+   * - lower band
+     - ``link_rx`` at the west, ``mac_lanes`` over the coefficient macros,
+       ``score``, ``lookahead`` over ``u_pred``
+     -
+   * - middle row, at mid-height
+     - ``u_desc`` under ``u_headroom`` (back to back), then ``u_delay``
+     - ``u_desc`` south, ``u_headroom`` north, ``u_delay`` north
+   * - upper band
+     - ``scheduler``, ``window``, ``regs``, ``mbist``, the delay line's read
+       side, ``link_tx`` at the east
+     -
+   * - north row, 50 um below the core edge
+     - ``u_bins``, ``u_sums``
+     - south
+
+The west and east link pads are centred at mid-height, so the pass-through
+crosses the die in the upper band without passing over a macro. The SPI pads
+enter through the gap between ``u_bins`` and ``u_sums``, and the flags through
+the gaps in the south row. Channels between macros are at least 40 um wide and
+carry placement blockages. The 50 um bands between the core edge and the north
+and south macro rows hold spare cells, so that no point under a macro is more
+than 300 um from one.
+
+Power
+-----
+
+Signals route on Metal1 to Metal5. The grid is Metal1 rails, TopMetal1
+vertical and TopMetal2 horizontal straps and a core ring on both, fed only
+from the six VDD and six VSS pads. Metal5 straps cross each macro's Metal4
+supply pins. The static drop limit is 1.6% per rail at the peak workload (no
+skipping, a pulse every tick, link full), which is 2% at 1.25 times that power,
+since the drop is linear in the current.
