@@ -108,10 +108,11 @@ The six VDD and six VSS pads feed the core, and the eight IOVDD and eight IOVSS
 pads feed the pad ring. West and east each hold one VDD, one VSS, two IOVDD
 and two IOVSS pads, and north and south two of each.
 
-The south flags are registered on ``clk`` and change only on the rising edge
-that starts an even link slot, so each value is held for at least two cycles.
-The system samples them with a 50 MHz clock that rises with ``link_clk`` at
-those edges.
+The south flags are registered on ``clk`` and change only on every second
+rising edge, so each value is held for at least two cycles. The phase is set
+once after ``rst_n`` by the first ``link_frame`` (slot 0 is even) and is not
+changed by ``core_reset`` or framing errors. The system samples the flags with
+a 50 MHz clock that rises with ``link_clk`` at the start of even link slots.
 
 Link
 ----
@@ -151,14 +152,16 @@ CRC. After a missing marker the receiver waits for the next ``link_frame``.
 Ticks
 ~~~~~
 
-Frames are numbered from 0, the first frame received after reset. Frame
-numbers 0, 64, 128 and so on open a tick, which lasts 64 frames (2,048 cycles).
+Frames are numbered from 0, the first frame received after reset, counting
+only frames that begin with ``link_frame``. Frame numbers 0, 64, 128 and so on
+open a tick, which lasts 64 frames (2,048 cycles in normal traffic).
 Ticks are numbered from 0 by a 16-bit counter that wraps (``TICK``). The
 opening frame's vector is the one that is scored for the whole tick, and the
 tick opens on the cycle after that vector's last word (slot 15) is registered.
 
 If the opening frame fails its CRC, the tick is still scored but its verdict is
-crossing, and ``ALARM.crc`` is set. Any other frame that fails its CRC sets
+crossing, and ``ALARM.crc`` is set. An opening frame that is cut before slot 15
+opens its tick at the cut, with a crossing verdict. Any other frame that fails its CRC sets
 ``ALARM.crc`` and its descriptor words are dropped.
 
 Descriptors
@@ -244,11 +247,16 @@ the reason. Let ``a`` be the arrival tick, ``S = a + offset`` the start tick,
 
 A rejected descriptor sets ``ALARM.reject``. A rejected or vetoed descriptor
 latches the veto and marks ticks ``S`` to ``E`` (``S`` alone if ``D`` is zero),
-which are then blanked (see Blanking). A queued pulse occupies one of eight
-slots from its arrival until tick ``E`` has ended. ``LAST_DESC`` reports the
-sequence number and reason of the latest descriptor, and ``QUEUE`` the
-occupied slots. The pulse check and its timing are given in the specification
-(Pulse look-ahead).
+which are then blanked (see Pass-through and blanking). A descriptor that
+passes rules 1 to 7 takes one of eight slots at once, and counts as queued for
+the rules of later descriptors while its pulse job waits or runs; the job then
+queues it, or vetoes it and frees the slot. A queued pulse keeps its slot
+until tick ``E`` has ended. ``LAST_DESC`` reports the sequence number and
+reason of the latest descriptor to arrive (reason 15 while its job waits or
+runs), and ``QUEUE`` the occupied slots. The veto and marks of a descriptor
+take effect within 2,000 cycles of its arrival, so a start offset of 2 or more
+is always in time. The pulse check and its timing are given in the
+specification (Pulse look-ahead).
 
 Pass-through and blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,17 +274,18 @@ tick. A tick is blanked when any of these holds:
 - it was not scored: it opened while ``run`` was 0, during a reset, or before
   the clear sequence ended (hold);
 - fewer than 16 ticks have reached the blanking stage since the last reset
-  ended (hold);
+  ended or ``run`` was last set (hold);
 - its verdict is crossing, or its verdict had not settled (``ALARM.late``)
   (mark);
 - it lies in the tick range of a rejected or vetoed descriptor (mark);
-- the veto is latched and no unmarked tick has started since a mark
-  (veto).
+- the veto is latched (veto).
 
 A marked tick latches the veto again when it reaches the blanking stage, so a
 veto clear that is written before a marked tick leaves does not release it.
 Once the veto is cleared, the stream is released at the start of the next tick
-that is neither marked nor held.
+that is neither marked nor held. A tick's decision holds from its first word
+to the first word of the next tick, and words before the first tick after a
+reset are blanked.
 
 During a reset, and until the delay line holds 2,050 words written after it,
 ``tx_data`` and ``tx_frame`` are both low.
@@ -300,7 +309,8 @@ Flags
      - Any ``ALARM`` bit set
      - All ``ALARM`` bits cleared
    * - ``ready`` high
-     - ``run`` is 1, the core is out of reset and the clear sequence has ended
+     - ``run`` is 1, the core is out of reset, no self-test runs and the clear
+       sequence has ended
      - Otherwise
    * - ``tick`` high
      - A tick's verdict settles; high for exactly one flag period (2 cycles)
@@ -335,8 +345,10 @@ rising edge of ``spi_sclk``.
 
 ``spi_miso`` changes after each rising edge of ``spi_sclk`` and is sampled by
 the host on the next rising edge. Bit j of the frame on ``spi_miso`` is
-launched by the rising edge of bit j-1. The status byte holds bit 7 = 1,
-bit 6 = the previous frame's access was refused, and bits 5 to 0 zero.
+launched by the rising edge of bit j-1, and bits 0 to 15 are low. The status
+byte holds bit 7 = 1, bit 6 = the previous frame's access was refused, and
+bits 5 to 0 zero; after ``rst_n`` it is 0x80. ``spi_miso`` is driven at all
+times, so it needs a MISO line of its own.
 A read takes effect after bit 15 and a write after bit 55. A frame cut short
 by ``spi_cs_n`` rising performs no write. ``spi_cs_n`` must stay high for at
 least two ``spi_sclk`` periods (80 ns at 25 MHz) between frames, and
@@ -374,7 +386,8 @@ refused while the core is in reset.
      - read
      - [0] veto latched; [1] alarm; [2] ready; [3] clear sequence running;
        [4] self-test running; [5] ``bist_done``; [6] ``bist_fail``;
-       [7] east data blanked now; [8] core in reset
+       [7] east data blanked now; [8] core in reset; [9] engine busy (a
+       tick or pulse job runs or waits)
    * - 0x0003
      - ``VETO_CLEAR``
      - write
@@ -386,7 +399,7 @@ refused while the core is in reset.
        [4] ``late``
    * - 0x0005
      - ``LIMIT``
-     - read, write while ``run`` is 0
+     - read, write while stopped
      - [27:0] SAR limit L of every point (reset 0)
    * - 0x0006
      - ``TICK`` (core)
@@ -420,7 +433,8 @@ refused while the core is in reset.
    * - 0x000D
      - ``PROBE_POINT``
      - read, write
-     - [6:0] point whose results ``PROBE_SUM`` and ``PROBE_SCORE`` show
+     - [6:0] point whose results ``PROBE_SUM`` and ``PROBE_SCORE`` show,
+       from the next tick that scores it
    * - 0x000E
      - ``PROBE_SUM`` (core)
      - read
@@ -438,8 +452,12 @@ Memory windows
 --------------
 
 The memories can be read and written through windows while the engine is
-stopped: ``run`` is 0, the core is out of reset, and neither the clear sequence
-nor a self-test is running. Any other window access is refused. A 64-bit entry
+stopped: ``run`` is 0, no tick or pulse job runs or waits, the core is out of
+reset, and neither the clear sequence nor a self-test is running. Any other
+window access, and a ``LIMIT`` write at such a time, is refused. The clear
+sequence at the next start zeroes ``u_bins``, ``u_sums``, ``u_pred`` and
+``u_headroom``, so their windows serve reading and the test of the access
+path. A 64-bit entry
 takes two addresses, the lower for bits [31:0].
 
 .. list-table::
@@ -494,10 +512,14 @@ channel 4h+i.
 
 Node n covers points 8n to 8n+7, and the root covers every point. Write each
 column as the conjugate of the Cholesky column, since the chip multiplies
-without conjugation. A node's factor must dominate its members: for every
-vector, its score must be at least each member's. A factor that does not is
-found when a member crosses in a tick that had settled early, which sets
-``ALARM.dominance``.
+without conjugation. A node's factor must dominate its members in the chip's
+arithmetic, rounding included: for every vector, its score must be at least
+each member's, so allow a margin of a few LSB per column. A factor that does
+not is found when a member crosses in a tick that had settled early, which
+sets ``ALARM.dominance``.
+
+A chip built with two lanes supports points 0 to 63, and node n covers points
+4n to 4n+3. Its row layout is the same.
 
 Resets
 ------
@@ -534,17 +556,19 @@ registered on the first rising edge after the core leaves reset. After
 ``rst_n``, the SPI port ignores a frame that began while ``rst_n`` was low,
 until ``spi_cs_n`` has been high.
 
-When the core leaves reset, a clear sequence writes zero to every entry of
-``u_bins``, ``u_sums``, ``u_pred`` and ``u_headroom`` (1,024 cycles), and the
-pulse queue starts empty. The east data stays blanked for at least 16 ticks,
-so that nothing sent before the reset can share a window with what follows it.
+When the core leaves reset, and whenever ``run`` is set, a clear sequence
+writes zero to every entry of ``u_bins``, ``u_sums``, ``u_pred`` and
+``u_headroom`` (1,024 cycles), and the pulse queue starts empty. The east data
+stays blanked for at least 16 ticks, so that nothing sent before the reset or
+the stop can share a window with what follows it.
 
 Memory self-test
 ----------------
 
 A write of 1 to ``CTRL.bist_start`` starts March C- on all eight memories if
-``core_reset`` is 1 and no self-test is running. Otherwise it is refused and
-sets ``EVENTS.bist_refused``. The test takes 10,240 cycles plus a few, leaves
+``core_reset`` is 1 after that write and no self-test is running. Otherwise it
+is refused and sets ``EVENTS.bist_refused``. While a self-test runs, writes to
+``run`` and ``core_reset`` are ignored. The test takes 10,240 cycles plus a few, leaves
 every memory at zero, sets ``bist_done`` and the fault bits, clears ``run`` and
 latches the veto. You must reload the coefficients, set ``run`` and clear the
 veto before the chip passes a tick again.
@@ -585,10 +609,19 @@ Where requests meet
    * - ``core_reset`` or ``rst_n`` during a link frame
      - Words during reset are ignored; the receiver synchronizes again on
        the next ``link_frame``
-   * - ``run`` cleared while a tick job runs
-     - The running job finishes; ticks that open afterwards are not scored
+   * - ``run`` cleared while a job runs or waits
+     - The jobs finish; ticks that open afterwards are not scored; window
+       accesses are refused until the engine is idle (``STATUS`` bit 9)
    * - ``run`` set in the middle of a tick
-     - That tick stays unscored and blanked; scoring starts at the next tick
+     - The clear sequence runs; that tick stays unscored and blanked, and
+       scoring starts at the first tick that opens after the clear
+   * - ``LIMIT`` write while ``run`` is 1 or a job runs
+     - Refused
+   * - A descriptor arrives while an earlier one waits for its job
+     - The earlier one counts as queued for rules 5 to 7; jobs run in arrival
+       order
+   * - ``bist_start`` written together with ``core_reset`` = 0
+     - Refused, since ``core_reset`` is judged after the write
 
 Test mode
 ---------

@@ -35,8 +35,9 @@ bits: add 2^11, shift right arithmetically by 12, and saturate to the range
 rounded parts, and the score is the sum of the energies of the columns: three
 for a point, four for a node or the root. A score fits in 32 bits unsigned.
 
-A bin holds a score saturated at 2^28 - 1. ``LIMIT`` holds 28 bits, so the 16
-bins of a window always fit a 32-bit sum and every subtraction is exact.
+A bin holds a score saturated at 2^28 - 1, and a score of 2^28 or more is
+called saturated. ``LIMIT`` holds 28 bits, so the 16 bins of a window always
+fit a 32-bit sum and every subtraction is exact.
 
 Ticks
 ~~~~~
@@ -47,31 +48,40 @@ point: bin b of point p holds the score of the latest tick t with t mod 16 = b.
 With W the point's window sum before tick t and B_old its bin of tick t - 16,
 the point crosses when
 
-   W_new = W - B_old + bin(t) > L, or bin(t) is saturated.
+   W_new = W - B_old + bin(t) > L, or the score is saturated.
 
 The tick's verdict is crossing if any point crosses. The engine then stores
-W_new and bin(t), and the point's headroom for tick t + 1:
+W_new and bin(t), and the point's carried sum for tick t + 1:
 
-   h = L - (W_new - B_next), or 0 if that is negative,
+   c = W_new - B_next,
 
 where B_next is the bin of tick t - 15, the one that tick t + 1 replaces. A
-point of tick t + 1 crosses exactly when its score exceeds h.
+point of tick t + 1 crosses exactly when its score plus c exceeds L.
+
+The bins count only what was sent. A tick that is blanked sends zeros, so its
+bin is set to zero, and taken off the window sum, in the next tick's pass: the
+blanking decision for tick t is known 15 cycles before tick t + 1 opens. The
+carried sum of tick t assumes that tick t is sent, so it can only be too large
+when tick t is blanked, which makes the early verdict conservative.
 
 Dominance tree and early verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sixteen nodes each cover eight points (node n covers points 8n to 8n+7), and
 the root covers all 128. Each has a rank-4 dominating factor whose score is at
-least each member's for any vector. The node headroom is the least headroom of
-its members, and the root headroom the least of all points. A node stands in
-when its score is at most its headroom: no member can then cross.
+least each member's for any vector. its members. Each node keeps the largest carried sum of its members, and the
+root the largest of all points, in ``u_headroom``. A node stands in when its
+score plus that sum is at most L, compared with the current ``LIMIT``: no
+member can then cross.
 
 The tick job scores the root, then the 16 nodes, then every point, and the
 points' exact scores always go into the bins. Node and root scores only let
 the verdict settle early: the verdict settles as not crossing once the root
 stands in or all 16 nodes stand in, and as crossing at the first crossing
 point; otherwise it settles when the last point is scored. It never settles
-before the opening frame's CRC has been checked. If a point crosses after the
+before the opening frame's CRC has been checked, and it never settles early on
+the first scored tick after a reset, a start or an unscored tick, because the
+carried sums then belong to another tick. If a point crosses after the
 verdict settled as not crossing, a dominating factor was wrong: the tick is
 marked crossing all the same, and ``ALARM.dominance`` is set.
 
@@ -86,25 +96,29 @@ A descriptor announces a pulse of D ticks from start tick S to end tick E, with
 eight complex amplitudes. It is scored like a vector, with its amplitudes in
 place of the samples, giving the per-tick score s(p) of each point, saturated
 like a bin. The pulse job stores s(p) in the pulse's slot of ``u_pred`` and
-bounds the largest 16-tick window that holds any tick of the pulse:
+finds, for each point, the largest sum over a 16-tick window that holds any
+tick of the pulse:
 
-   bound(p) = A(p) + Q_before(p) + s(p) * min(D, 16) + Q_after(p)
+   bound(p) = max over j from S - 15 to E of the sum of y(t) for t = j to j + 15
 
-- A(p): the point's bins of the ticks from S - 15 to the arrival tick a (0
-  when S - 15 > a). The pulse job always runs after tick a's own tick job, so
-  these bins are written.
-- Q_before(p): for each queued pulse q, s_q(p) times the number of its ticks
-  from the later of S - 15 and a + 1 to S - 1.
-- Q_after(p): for each queued pulse q, s_q(p) times the number of its ticks
-  from E + 1 to E + 15.
+where y(t) is
+
+- s(p) for a tick of the new pulse (S to E);
+- the point's bin of tick t, for a tick up to the arrival tick a (these bins
+  are written, since the pulse job always runs after tick a's tick job);
+- s_q(p) for a later tick of a queued pulse q;
+- zero for any other later tick.
 
 The pulse is vetoed if bound(p) exceeds L, or s(p) is saturated, at any point.
-The bound is computed without wrapping. It is exact for a window that ends at
-S or starts at E; a window that holds ticks of queued pulses on both sides of
-the new pulse (D of 14 or less) is counted twice over, which can only veto, and
-never accept, wrongly. Queued pulses whose ticks are not within 15 ticks of the
-new pulse share no window with it and are not counted. Rule 7 of the
-interface keeps the pulses counted to four, which bounds the job's reads.
+The bound is exact: it counts only the bins and queued pulse ticks that share a
+window with the new pulse, each once. Only ticks from S - 15 to E + 15 enter
+it, so rule 7 of the interface (at most four queued pulses with a tick there)
+bounds the job's reads, and at most 14 bins are read (the ticks from S - 15 to
+a, since S is at least a + 2).
+
+A descriptor whose rules pass holds its slot from arrival until its job ends,
+and counts as queued for rules 5 to 7 of later descriptors meanwhile. Its job
+then frees the slot if the pulse is vetoed. Jobs run in arrival order.
 
 Ticks are checked against their real windows whatever was announced, so the
 look-ahead is an early warning: a pulse that plays louder than its descriptor
@@ -113,26 +127,32 @@ is still caught tick by tick.
 Verdict and blanking
 ~~~~~~~~~~~~~~~~~~~~
 
-Each opened tick pushes an entry into a two-deep verdict queue: scored or not,
-settled or not, crossing or not. The delay line carries, beside each word and
-its frame marker, a mark on the first word of every tick's opening frame. When
-that word reaches the blanking stage, the entry is taken and the tick's
-blanking is decided as the interface gives (Pass-through and blanking). An
-entry that has not settled by then is taken as crossing, with
-``ALARM.late``; the testbench asserts that this never happens.
+Each opened tick pushes an entry into a four-deep verdict queue: the low four
+bits of its number, scored or not, settled or not, crossing or not. The delay
+line carries, beside each word and its frame marker, a mark on the first word
+of every tick's opening frame, and each entry carries the low four bits of the
+number of the tick whose mark it holds. When a marked word reaches the blanking
+stage, the oldest entry is taken and the tick's blanking is decided as the
+interface gives (Pass-through and blanking). An entry that is missing, has
+another tick number, or has not settled by then is taken as crossing, with
+``ALARM.late``; the testbench asserts that this never happens in normal
+traffic. A tick that opens with the queue full is not entered, so its mark
+finds no entry. A tick lasts, at the blanking stage, from its marked word to
+the next one.
 
-The look-ahead keeps one range of marked ticks, from the least start to the
-greatest end of the rejected and vetoed descriptors not yet past. Merging two
-ranges blanks the ticks between them too, which is safe. The range empties
-when the blanking stage passes its end.
+The look-ahead keeps up to four ranges of marked ticks, one for each rejected
+or vetoed descriptor not yet past. A fifth range is merged with the range
+whose start is nearest to its own, which blanks the ticks between them too,
+and is safe. A range empties when the blanking stage passes its end.
 
 Timing of a tick
 ~~~~~~~~~~~~~~~~
 
 At four lanes a projection takes two cycles, so a point takes six and a node
-or the root eight.
+or the root eight. The pulse job gives each point eight cycles, the time its
+window needs to read up to 14 bins from ``u_bins`` at two bins an entry.
 
-.. list-table:: Worst tick at ``LANES`` = 4
+.. list-table:: Work at ``LANES`` = 4
    :header-rows: 1
 
    * - Work
@@ -143,30 +163,36 @@ or the root eight.
      - 128
    * - 128 points, 3 columns each
      - 768
-   * - pipeline drain and headroom writes of 17 entries
+   * - pipeline drain and the 17 writes to ``u_headroom``
      - about 40
    * - tick job
      - about 945
-   * - pulse job, 128 points and its drain
-     - about 800
-   * - worst tick: a pulse job starts just before the tick opens
-     - about 1,750
+   * - pulse job, 128 points at 8 cycles and its drain
+     - about 1,050
+   * - both jobs, the most that one tick can hold
+     - about 1,995
 
-The tick job has priority but does not preempt a running pulse job, so the
-worst tick is a pulse job that has just started, then the tick job. Its
-verdict must settle before the tick's first word reaches the blanking stage,
-2,033 cycles after the tick opens: the tick opens 16 cycles after its first
-word enters, and the blanking stage is one cycle ahead of the east pads. The
-goal for ``bench_tick_cycles`` is 1,900 cycles, which leaves about 130
-cycles of margin. At two lanes the chip supports 64 points, whose nodes cover
-four points each, and the worst tick takes about 1,860 cycles.
+The tick job has priority, and a running pulse job yields to it at the next
+point boundary, so a tick job starts at most about 30 cycles after its tick
+opens. The worst tick is then about 975 cycles. Its verdict must settle before
+the tick's first word reaches the blanking stage, 2,033 cycles after the tick
+opens: the tick opens 16 cycles after its first word enters, and the blanking
+stage is one cycle ahead of the east pads. The goal for ``bench_tick_cycles``
+is 1,900 cycles.
 
-The window pass runs beside the engine in a six-cycle slot per point. In each
-slot of a tick job it reads the point's oldest bin and the bin after it from
-``u_bins`` and writes the new bin, and reads and writes the window sum in
-``u_sums``. In each slot of a pulse job it reads up to eight bins for A(p), the
-window sum, and up to four scores of queued pulses from ``u_pred``, and writes
-s(p). Bins are packed two to a 64-bit entry and written with the bit mask.
+At most one descriptor is accepted per tick and a tick holds one tick job and
+one pulse job, so no backlog builds. A pulse job that starts at the end of tick
+a ends before tick a + 2 opens, in time for its start tick. At two lanes the
+chip supports 64 points, whose nodes cover four points each: the tick job takes
+about 1,080 cycles and the pulse job about 800.
+
+In each six-cycle point slot of a tick job, the window pass reads the point's
+oldest bin, the bin after it and, if the previous tick was blanked, that
+tick's bin from ``u_bins``, writes the new bin and the zeroed one, and reads
+and writes the window sum and carried sum in ``u_sums``. In each eight-cycle
+slot of a pulse job it reads up to seven entries of ``u_bins`` and up to four
+scores of queued pulses from ``u_pred``, and writes s(p). Bins are packed two
+to a 64-bit entry and written with the bit mask.
 
 Memories
 --------
@@ -197,7 +223,8 @@ Memories
    * - ``u_headroom``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.5 x 64.4
-     - headroom of node n in entry n, of the root in entry 16, in bits [31:0]
+     - largest carried sum of node n in entry n, of the root in entry 16, in
+       bits [31:0]
      - node
    * - ``u_bins``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -207,7 +234,7 @@ Memories
    * - ``u_sums``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.5 x 118.8
-     - window sum of point p in bits [31:0], its headroom in bits [63:32]
+     - window sum of point p in bits [31:0], its carried sum in bits [63:32]
      - p
    * - ``u_desc``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -226,9 +253,13 @@ The macros' area is 1.27 mm2. Every wrapper ties ``A_DLY`` (and ``B_DLY``) to
 data in cycle c + 2. The coefficient rows' layout is in the interface
 document.
 
-After every reset a clear sequence writes zero to all entries of ``u_bins``,
-``u_sums``, ``u_pred`` and ``u_headroom`` in 1,024 cycles, through the
-functional ports, before the first tick is scored.
+After every reset, and whenever ``run`` is set, a clear sequence writes zero
+to all entries of ``u_bins``, ``u_sums``, ``u_pred`` and ``u_headroom`` in
+1,024 cycles, through the functional ports, and empties the pulse queue,
+before the first tick is scored. A start clears the windows because ticks sent
+while stopped were blanked, and because new coefficients make old scores
+meaningless. The 16-tick hold then keeps what was sent before the stop out of
+every later window.
 
 Units
 -----
@@ -258,7 +289,7 @@ Units
      - rounds each projection to 15 bits, squares, sums over columns
      - 2,500
    * - ``window``
-     - bins, window sums, headroom and its minima, clear sequence
+     - bins, window sums, carried sums and their maxima, clear sequence
      - 3,000
    * - ``lookahead``
      - descriptor rules, pulse slots, pulse bound, mark range
