@@ -1,0 +1,72 @@
+// Single-port 256x64 SRAM wrapper
+
+module sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+
+  // Functional port
+  input  logic        req,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata,
+
+  // Self-test port
+  input  logic        bist_en,
+  input  logic        bist_req,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wdata,
+  input  logic [63:0] bist_wmask
+);
+
+  logic [63:0] macro_dout;
+  logic        read_pending;
+  logic        read_clk;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (req),
+    .A_WEN       (we),
+    .A_REN       (~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_BM        (wmask),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_req),
+    .A_BIST_WEN  (bist_we),
+    .A_BIST_REN  (~bist_we),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_BM   (bist_wmask)
+  );
+
+  // Mark the cycle in which the macro output turns
+  always_ff @(posedge clk) begin
+    read_pending <= (req & ~we) | (bist_req & ~bist_we);
+  end
+
+  // Capture read data at the macro, only after a read
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_dout;
+  end
+
+  // Keep both ports idle next to a change of the self-test enable
+  always @(posedge clk) begin
+    if (bist_en != $past(bist_en)) begin
+      assert (!req && !bist_req && !$past(req) && !$past(bist_req));
+    end
+  end
+
+endmodule
