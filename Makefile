@@ -1,0 +1,116 @@
+# Raccoon-SARMON build
+
+include tools/flow.mk
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_SDC := constraints/func.sdc
+SETTINGS := flow/settings.tcl
+
+# Stage keys
+# Each stage leaves a stamp named after a hash of its inputs' content and of
+# the key before it, so a stage runs again only when something it reads has
+# changed, whatever the files' dates. Stages wait for their predecessors as
+# order-only prerequisites for the same reason.
+hash = $(firstword $(shell (echo '$(1)'; cat /dev/null $(2)) | sha256sum))
+
+SYNTH_KEY := $(call hash,synth,$(RTL_FILES) $(SDC_FILES) $(SETTINGS) tools/synth.tcl tools/flow.mk)
+FLOORPLAN_KEY := $(call hash,$(SYNTH_KEY),$(SETTINGS) flow/floorplan.tcl)
+PAD_RING_KEY := $(call hash,$(FLOORPLAN_KEY),$(SETTINGS) flow/pad_ring.tcl)
+MACROS_KEY := $(call hash,$(PAD_RING_KEY),$(SETTINGS) flow/macros.tcl)
+SCAN_SWAP_KEY := $(call hash,$(MACROS_KEY),$(SETTINGS) flow/scan_swap.tcl)
+PDN_KEY := $(call hash,$(SCAN_SWAP_KEY),$(SETTINGS) flow/pdn.tcl)
+PLACE_KEY := $(call hash,$(PDN_KEY),$(SETTINGS) $(SDC_FILES) flow/place.tcl flow/stitch.tcl)
+REPORT_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) $(SDC_FILES) flow/timing.tcl flow/picture.tcl)
+CHECK_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) scripts/check_floorplan.tcl)
+
+stamp = $(1)/$(2).$(3).done
+SYNTH_STAMP := $(call stamp,$(SYNTH_DIR),synth,$(SYNTH_KEY))
+FLOORPLAN_STAMP := $(call stamp,$(FLOW_DIR),1_floorplan,$(FLOORPLAN_KEY))
+PAD_RING_STAMP := $(call stamp,$(FLOW_DIR),2_pad_ring,$(PAD_RING_KEY))
+MACROS_STAMP := $(call stamp,$(FLOW_DIR),3_macros,$(MACROS_KEY))
+SCAN_SWAP_STAMP := $(call stamp,$(FLOW_DIR),4_scan_swap,$(SCAN_SWAP_KEY))
+PDN_STAMP := $(call stamp,$(FLOW_DIR),5_pdn,$(PDN_KEY))
+PLACE_STAMP := $(call stamp,$(FLOW_DIR),6_place,$(PLACE_KEY))
+REPORT_STAMP := $(call stamp,$(FLOW_DIR),6_place_reports,$(REPORT_KEY))
+CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad ci-flow clean
+
+all: place
+
+synth: $(SYNTH_STAMP)
+floorplan: $(PDN_STAMP)
+place: $(REPORT_STAMP)
+check-floorplan: $(CHECK_STAMP)
+
+# Synthesis
+$(SYNTH_STAMP):
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $(SYNTH_DIR)/synth.*.done
+	$(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call check_synthesis_log,$(SYNTH_DIR)/synth.log)
+	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+	@touch $@
+
+# Layout stages, each reading the database of the one before
+define layout_stage
+$(2): | $(3)
+	@echo "$(1): running"
+	@mkdir -p $(FLOW_DIR)
+	@rm -f $(FLOW_DIR)/$(1).*.done
+	$(LAYOUT) flow/$(4).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	$(call check_layout_log,$(FLOW_DIR)/$(1).log)
+	@grep -E '^$(4):' $(FLOW_DIR)/$(1).log || true
+	@touch $$@
+endef
+$(eval $(call layout_stage,1_floorplan,$(FLOORPLAN_STAMP),$(SYNTH_STAMP),floorplan))
+$(eval $(call layout_stage,2_pad_ring,$(PAD_RING_STAMP),$(FLOORPLAN_STAMP),pad_ring))
+$(eval $(call layout_stage,3_macros,$(MACROS_STAMP),$(PAD_RING_STAMP),macros))
+$(eval $(call layout_stage,4_scan_swap,$(SCAN_SWAP_STAMP),$(MACROS_STAMP),scan_swap))
+$(eval $(call layout_stage,5_pdn,$(PDN_STAMP),$(SCAN_SWAP_STAMP),pdn))
+$(eval $(call layout_stage,6_place,$(PLACE_STAMP),$(PDN_STAMP),place))
+
+# Placed timing in the functional and self-test modes, and the picture
+$(REPORT_STAMP): | $(PLACE_STAMP)
+	@rm -f $(FLOW_DIR)/6_place_reports.*.done
+	@for mode in func bist; do \
+	    echo "timing: $$mode"; \
+	    MODE=$$mode $(LAYOUT) flow/timing.tcl > $(FLOW_DIR)/6_place_timing_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/6_place_timing_$$mode.log; exit 1; }; \
+	    grep -E '^timing:' $(FLOW_DIR)/6_place_timing_$$mode.log; \
+	done
+	$(call check_layout_log,$(FLOW_DIR)/6_place_timing_func.log)
+	$(call check_layout_log,$(FLOW_DIR)/6_place_timing_bist.log)
+	@echo "picture: $(FLOW_DIR)/6_place.png"
+	PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_PNG=$(FLOW_DIR)/6_place.png \
+	    $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/6_place_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/6_place_picture.log; exit 1; }
+	@touch $@
+
+# Floorplan and scan targets on the placed design
+$(CHECK_STAMP): | $(PLACE_STAMP)
+	@rm -f $(FLOW_DIR)/6_place_check.*.done
+	CHECK_DEF=$(FLOW_DIR)/6_place.def $(CHECK) scripts/check_floorplan.tcl
+	@touch $@
+
+# The same check on a placement spoiled on purpose, which must fail
+check-floorplan-bad: | $(PLACE_STAMP)
+	@if CHECK_DEF=$(FLOW_DIR)/6_place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+	    $(CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/check_floorplan_bad.log; \
+	    echo "check-floorplan-bad: the check passed a bad placement"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(FLOW_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed the bad placement, as it must"
+
+# Synthesis through placement with every check of the flow
+ci-flow: place check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/*

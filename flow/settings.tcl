@@ -1,0 +1,168 @@
+# Flow settings
+
+# Design and kit views
+# The views are those that sign-off reads: the flow platform's copy of the
+# kit for the technology, cells and pads, and its macros where it has them,
+# else the kit's SRAM folder. The kit's own technology LEF names its via
+# rules otherwise, so a DEF written with it does not load at sign-off.
+set top sarmon_chip
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner slow_1p08V_125C
+set macro_masters {
+    RM_IHPSG13_2P_1024x32_c2_bm_bist
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_1024x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set lef_files [list \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_io.lef]
+set lib_files [list \
+    $platform/lib/sg13g2_stdcell_$corner.lib \
+    $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $macro_masters {
+    set folder [expr {[file exists $platform/lef/$master.lef] ? "$platform/lef" : "$sram/lef"}]
+    lappend lef_files $folder/$master.lef
+    set folder [expr {[file exists $platform/lib/${master}_$corner.lib] ? "$platform/lib" : "$sram/lib"}]
+    lappend lib_files $folder/${master}_$corner.lib
+}
+set flow_sdc constraints/func.sdc
+set rc_script $platform/setRC.tcl
+set synth_netlist build/synth/sarmon_chip.v
+set flow_dir build/flow
+
+# Floorplan
+# Synthesis gives 0.52 mm2 of cells and the macros take 1.27 mm2, which at
+# 53% need a core of 1,837 um square. The core is 3,855 sites of 0.48 um by
+# 489 rows of 3.78 um (1,850 um), with its corner on the routing grid. Around
+# it lie 20 um for the core ring, 180 um of pad, 70 um of bond pad and 70 um
+# of seal ring on each side.
+set core_sites 3855
+set core_rows 489
+set core_origin {339.84 340.2}
+set die_side 2530.0
+set pad_offset 140.0
+set site CoreSite
+set row_height 3.78
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Pad ring
+# Each side is listed from its low end (south or west) up. Signal pads abut,
+# and every supply pad keeps a filler on both sides, because some supply pads
+# break the kit's rules where they abut another pad.
+set pad_gap 15.0
+set pad_sides {
+    west {
+        u_pad_iovdd_w0 u_pad_iovss_w0 u_pad_vdd_w0
+        u_pad_link_data_0 u_pad_link_data_1 u_pad_link_data_2
+        u_pad_link_data_3 u_pad_link_data_4 u_pad_link_data_5
+        u_pad_link_clk u_pad_link_frame
+        u_pad_link_data_6 u_pad_link_data_7 u_pad_link_data_8
+        u_pad_link_data_9 u_pad_link_data_10 u_pad_link_data_11
+        u_pad_vss_w0 u_pad_iovdd_w1 u_pad_iovss_w1
+    }
+    east {
+        u_pad_iovdd_e0 u_pad_iovss_e0 u_pad_vdd_e0
+        u_pad_tx_data_0 u_pad_tx_data_1 u_pad_tx_data_2
+        u_pad_tx_data_3 u_pad_tx_data_4 u_pad_tx_data_5
+        u_pad_tx_clk u_pad_tx_frame
+        u_pad_tx_data_6 u_pad_tx_data_7 u_pad_tx_data_8
+        u_pad_tx_data_9 u_pad_tx_data_10 u_pad_tx_data_11
+        u_pad_vss_e0 u_pad_iovdd_e1 u_pad_iovss_e1
+    }
+    north {
+        u_pad_iovdd_n0 u_pad_iovss_n0 u_pad_vdd_n0 u_pad_vss_n0
+        u_pad_rst_n u_pad_test_mode u_pad_scan_en
+        u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso
+        u_pad_vdd_n1 u_pad_vss_n1 u_pad_iovdd_n1 u_pad_iovss_n1
+    }
+    south {
+        u_pad_iovdd_s0 u_pad_iovss_s0
+        u_pad_veto_n u_pad_alarm u_pad_ready
+        u_pad_vdd_s0 u_pad_vss_s0 u_pad_vdd_s1 u_pad_vss_s1
+        u_pad_tick u_pad_bist_done u_pad_bist_fail
+        u_pad_iovdd_s1 u_pad_iovss_s1
+    }
+}
+set pad_supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+set pad_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# Macros
+# The x place is the west edge in um from the core's west edge. The row
+# anchor gives the height: the bottom edge above the core's bottom (south),
+# the top edge below the core's top (north), or the top edge, bottom edge or
+# centre against mid-height (below_middle, above_middle, middle). The pin
+# edge is the side that the macro's pins face once placed (R0 has them at the
+# bottom). The middle row leaves 240 um between u_headroom and u_delay and
+# 60 um and 80 um at the core edges, because a first global route with 140 um
+# in the middle overflowed by 1,349 tracks at the mouth of that channel.
+set macro_band 50.0
+set macro_halo 10.0
+set macro_channel_min 40.0
+set macro_channel_max 250.0
+set macros {
+    u_core/u_coef_b/u_macro     46.0    south 50.0          MX north
+    u_core/u_coef_a/u_macro     532.6   south 50.0          MX north
+    u_core/u_pred/u_macro       1387.1  south 50.0          MX north
+    u_core/u_desc/u_macro       60.0    below_middle 0.0    R0 south
+    u_core/u_headroom/u_macro   60.0    above_middle 0.0    MX north
+    u_core/u_delay/u_macro      1084.5  middle 0.0          MX north
+    u_core/u_bins/u_macro       50.0    north 50.0          R0 south
+    u_core/u_sums/u_macro       1015.5  north 50.0          R0 south
+}
+
+# Power grid
+set ring_width 5.0
+set ring_spacing 5.0
+set ring_core_offset 2.0
+set rail_width 0.44
+set strap_width 3.0
+set strap_pitch 60.0
+set strap_offset 15.0
+set macro_strap_width 1.6
+set macro_strap_pitch 45.0
+set macro_strap_offset 10.0
+
+# Scan
+# Flops map to the kit's scan flops of the same drive. First stages of
+# synchronizers are found by name and never end a chain.
+set scan_map {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_dfbbp_1   sg13g2_sdfbbp_1
+}
+set scan_chains 12
+set scan_in_pads {u_pad_link_data_%d p2c}
+set scan_out_pads {u_pad_tx_data_%d c2p}
+set scan_enable_pad {u_pad_scan_en p2c}
+set test_mode_pad {u_pad_test_mode p2c}
+set scan_out_mux sg13g2_mux2_1
+set sync_first_stage {*stage1*}
+
+# Placement
+# Repairs take no pad, bus holder, latch clock gate or the double-drive
+# reset flop, as in synthesis, and no scan flop, which only the swap places.
+set place_density 0.60
+set place_seed 1
+set place_dont_use {
+    sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_lgcp_1 sg13g2_slgcp_1
+}
+
+# Utilization of the placed design
+# Synthesis fills 53% of the core with cells and macros. Scan flops, repair
+# buffers and tie cells add about three points at placement, and the clock
+# tree and hold repair will add more, so the check allows 62%.
+set utilization_max 0.62
