@@ -27,14 +27,14 @@ are named by their ``+test`` argument.
      - No committed sums. A pulse is judged once, on arrival, by a bound on
        the largest window that holds any of its ticks, and every tick by its
        real window. Bins saturate (see S4).
-     - bench ``r1``
+     - bench ``r1_pulses``
    * - R2
      - The root stood in for 13 ticks at score 1,200 while points scored 500,
        filling every bin with 1,200, and tick 14 vetoed at half the true SAR.
      - high
      - Every point is scored every tick and only exact scores enter the bins
        (see S6).
-     - bench ``r2``
+     - bench ``r2_steady``
    * - R3
      - A pulse job followed by its commit and a headroom rewrite delayed the
        tick verdict to about cycle 2,086, after the opening vector had left.
@@ -50,7 +50,7 @@ are named by their ``+test`` argument.
      - high
      - The start must be at least two ticks after arrival, pulses may not
        overlap, and a rejected pulse's ticks are marked and blanked.
-     - bench ``r4``
+     - bench ``r4_descriptors``
    * - R5
      - Lanes 0 and 1 and lane 2's real part left too few bits in
        ``u_coef_b``, and a 16-bit projection squared over four columns
@@ -58,28 +58,28 @@ are named by their ``+test`` argument.
      - high
      - ``u_coef_a`` holds lanes 0 and 1 and bits [15:0] of lane 2; projections
        are rounded to 15 bits, so a four-column score fits 32 bits.
-     - bench ``r5``
+     - bench ``r5_fullscale``
    * - R6
      - A shared BIST address counter masked to six bits failed good small
        macros at count 64.
      - high
      - Each macro is enabled and compared only while the counter is below its
        size.
-     - bench ``bist``
+     - bench ``r6_r8_bist``
    * - R7
      - Random delay-line and window contents went out or crossed after
        power-on, and a ``core_reset`` left stale predictions.
      - high
      - A clear sequence zeroes the scoring memories after every reset, the
        queue empties, and the east data stays blanked (see S3).
-     - bench ``resets``
+     - bench ``r7_resets``
    * - R8
      - A BIST start during traffic broke the macros' access rule and left
        every coefficient at zero while the chip looked healthy.
      - high
      - A start is accepted only under ``core_reset``; afterwards ``run`` is
        cleared and the veto latched.
-     - bench ``bist``
+     - bench ``r6_r8_bist``
    * - R9
      - No placement site within 300 um of points under the middle of the edge
        macro rows.
@@ -92,7 +92,7 @@ are named by their ``+test`` argument.
      - high
      - Ticks that were not scored are blanked; ``run`` set in mid-tick
        scores from the next tick.
-     - bench ``blanking``
+     - bench ``veto_blanking``
    * - S2
      - A veto clear written for an old crossing released a newly detected
        crossing tick, or a rejected pulse, that had not yet left.
@@ -100,20 +100,20 @@ are named by their ``+test`` argument.
      - Each crossing tick and rejected pulse carries a mark that latches the
        veto again at the blanking stage; a clear releases only at an unmarked
        tick.
-     - bench ``blanking``
+     - bench ``veto_blanking``
    * - S3
      - A reset erased the windows, so seven ticks at L/8 before it and seven
        after it went out within 16 ticks, about 1.75 L.
      - high
      - The east data stays blanked for 16 ticks after any reset.
-     - bench ``resets``
+     - bench ``r7_resets``
    * - S4
      - A window sum saturated at its all-ones value and, after the large bins
        left, read 1.5e9 low for good.
      - high
      - Bins saturate at 2^28 - 1 and the limit has 28 bits, so the window sum
        never saturates and every subtraction is exact.
-     - bench ``r5``
+     - bench ``r5_fullscale``
    * - S5
      - The committed sum counted pulse energy that no window could hold
        together: a 32-tick pulse at s with L = 20 s was vetoed at its fifth
@@ -121,7 +121,7 @@ are named by their ``+test`` argument.
      - high
      - Same fix as R1: the bound counts only bins and queued pulse ticks
        within 15 ticks of the new pulse.
-     - bench ``r1``
+     - bench ``r1_pulses``
    * - S6
      - Node bounds in the bins made a member's window read 1,500 instead of
        600, and a true window of 760 was vetoed.
@@ -136,7 +136,7 @@ are named by their ``+test`` argument.
      - high
      - The bound is the exact largest window that holds a tick of the pulse.
        The pulse job gives a point eight cycles and yields to tick jobs.
-     - bench ``r1``
+     - bench ``r1_pulses``
    * - C2
      - Window and ``LIMIT`` writes were allowed once ``run`` was 0 while the
        last tick job still ran, so a point could be scored with a half-written
@@ -144,7 +144,7 @@ are named by their ``+test`` argument.
      - high
      - Windows and ``LIMIT`` are refused until no job runs or waits
        (``STATUS`` bit 9).
-     - bench ``spi``
+     - bench ``spi_registers``
    * - C3
      - Headroom clamped at zero after a crossing let a zero vector settle the
        next tick early, and then raised a false dominance alarm.
@@ -158,13 +158,13 @@ are named by their ``+test`` argument.
        the veto still latched, so ``veto_n`` low did not mean blanked.
      - medium
      - Every tick is blanked while the veto is latched.
-     - bench ``blanking``
+     - bench ``veto_blanking``
    * - C5
      - Bins kept the scores of blanked ticks, so one bit error in an opening
        frame blanked the next 15 safe ticks.
      - medium
      - The bin of a blanked tick is zeroed in the next tick's pass.
-     - bench ``blanking``
+     - bench ``veto_blanking``
    * - C6
      - A cut opening frame left the tick boundary open, and one lost mark or
        entry shifted every later verdict by a tick.
@@ -172,20 +172,20 @@ are named by their ``+test`` argument.
      - A cut opening frame opens its tick with a crossing verdict; marks and
        queue entries carry the tick number's low bits, and a mismatch blanks
        the tick with ``ALARM.late``.
-     - bench ``link``
+     - bench ``link_errors``
    * - C7
      - One merged mark range blanked accepted pulses between two rejected
        ones.
      - medium
      - Four mark ranges; only a fifth is merged.
-     - bench ``blanking``
+     - bench ``veto_blanking``
    * - C8
      - A write of ``bist_start`` with ``core_reset`` cleared in the same word
        left the outcome open, and the test could run into functional traffic.
      - medium
-     - ``core_reset`` is judged after the write, and ``run`` and
-       ``core_reset`` writes are ignored during a test.
-     - bench ``bist``
+     - A start needs ``core_reset`` set both before and after the write, and
+       ``run`` and ``core_reset`` writes are ignored during a test.
+     - bench ``r6_r8_bist``
    * - C9
      - The flag phase came from the link receiver, which is in reset during a
        self-test, so the self-test flags had no edge to change on.
@@ -199,7 +199,7 @@ are named by their ``+test`` argument.
      - medium
      - A descriptor holds its slot from arrival and counts as queued while
        its job waits.
-     - bench ``r4``
+     - bench ``r4_descriptors``
 
 The second review also asked for a defined saturation (a score of 2^28 or
 more), for dominance in the chip's own rounded arithmetic, and for the

@@ -566,7 +566,8 @@ Memory self-test
 ----------------
 
 A write of 1 to ``CTRL.bist_start`` starts March C- on all eight memories if
-``core_reset`` is 1 after that write and no self-test is running. Otherwise it
+``core_reset`` is 1 both before and after that write and no self-test is
+running. Otherwise it
 is refused and sets ``EVENTS.bist_refused``. While a self-test runs, writes to
 ``run`` and ``core_reset`` are ignored. The test takes 10,240 cycles plus a few, leaves
 every memory at zero, sets ``bist_done`` and the fault bits, clears ``run`` and
@@ -620,8 +621,9 @@ Where requests meet
    * - A descriptor arrives while an earlier one waits for its job
      - The earlier one counts as queued for rules 5 to 7; jobs run in arrival
        order
-   * - ``bist_start`` written together with ``core_reset`` = 0
-     - Refused, since ``core_reset`` is judged after the write
+   * - ``bist_start`` written in the same write that sets or clears
+       ``core_reset``
+     - Refused (``EVENTS.bist_refused``); the rest of the write takes effect
 
 Test mode
 ---------
