@@ -313,7 +313,8 @@ Flags
        sequence has ended
      - Otherwise
    * - ``tick`` high
-     - A tick's verdict settles; high for exactly one flag period (2 cycles)
+     - A scored tick's verdict settles; high for exactly one flag period (2
+       cycles)
      - After one flag period
    * - ``bist_done`` high
      - A memory self-test ends

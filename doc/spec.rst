@@ -240,7 +240,8 @@ Memories
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.5 x 64.4
      - descriptor of slot s: amplitudes in words 0 to 2 (channel c in bits
-       [24c+23:24c] of the 192), start, end and sequence number in word 3
+       [24c+23:24c] of the 192), and in word 3 the start tick in bits
+       [15:0], the end tick in [31:16] and the sequence number in [39:32]
      - 8s + w
    * - ``u_pred``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
