@@ -9,12 +9,14 @@ module delay_line (
   input  logic [11:0] in_word,
   input  logic        in_frame,
   input  logic        in_tick_start,
+  input  logic [3:0]  in_tick_tag,
 
   // To the blanking stage
   output logic        out_valid,
   output logic [11:0] out_word,
   output logic        out_frame,
   output logic        out_tick_start,
+  output logic [3:0]  out_tick_tag,
 
   // Delay memory (u_delay)
   output logic        delay_write_req,
@@ -27,6 +29,7 @@ module delay_line (
 
   logic [10:0] count;
   logic [13:0] first_half;
+  logic [3:0]  first_tag;
   logic        filled;
   logic [13:0] slot_out;
 
@@ -47,13 +50,15 @@ module delay_line (
   always_ff @(posedge clk) begin
     if (in_valid && !count[0]) begin
       first_half <= {in_tick_start, in_frame, in_word};
+      first_tag  <= in_tick_tag;
     end
   end
 
-  // Write an entry on every odd word
+  // Write an entry on every odd word. Tick marks are at least 64 words apart, so one
+  // tag field serves both words of an entry.
   assign delay_write_req  = in_valid & count[0];
   assign delay_write_addr = count[10:1];
-  assign delay_write_data = {4'b0000, in_tick_start, in_frame, in_word, first_half};
+  assign delay_write_data = {in_tick_start ? in_tick_tag : first_tag, in_tick_start, in_frame, in_word, first_half};
 
   // Fetch the next entry two cycles before its first word leaves. Reads fall on even
   // words and writes on odd ones, so the two ports never meet on one address.
@@ -67,6 +72,7 @@ module delay_line (
   assign out_word       = slot_out[11:0];
   assign out_frame      = filled & slot_out[12];
   assign out_tick_start = filled & slot_out[13];
+  assign out_tick_tag   = out_tick_start ? delay_rdata[31:28] : 4'd0;
 
   // Check that the stream is unbroken, which the fixed latency needs
   always @(posedge clk) begin

@@ -25,24 +25,38 @@ module flags (
 );
 
   logic frame_seen;
+  logic phase_set;
+  logic phasing;
   logic odd_slot;
   logic update;
   logic tick_pending;
 
-  // Track slot parity from the frame marker, slot 0 being even
+  // Divide the clock by two, phased once by the first frame marker after rst_n
+  assign phasing = frame_seen & ~phase_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_seen <= 1'b0;
+      phase_set  <= 1'b0;
       odd_slot   <= 1'b0;
     end else begin
       frame_seen <= link_frame;
-      odd_slot   <= frame_seen | ~odd_slot;
+      phase_set  <= phase_set | frame_seen;
+      odd_slot   <= phasing | ~odd_slot;
     end
   end
 
-  // Update on the edge that starts an even slot. A marker that moves the parity
-  // skips one edge, so a flag never changes in two adjacent cycles.
-  assign update = odd_slot & ~frame_seen;
+  // Update on the edge that starts an even slot. Phasing skips one edge at most, so a
+  // flag never changes in two adjacent cycles. Later markers, even misplaced ones,
+  // leave the phase alone.
+  assign update = odd_slot & ~phasing;
+
+  // Check the two-cycle rhythm that the flag timing relies on
+  always @(posedge clk) begin
+    if (rst_n && $past(rst_n) && $past(phase_set)) begin
+      assert (update != $past(update));
+    end
+  end
 
   // Stretch a settled tick to one flag period
   always_ff @(posedge clk or negedge rst_n) begin

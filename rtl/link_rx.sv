@@ -14,6 +14,7 @@ module link_rx (
   output logic [11:0]  word,
   output logic         word_frame,
   output logic         word_tick_start,
+  output logic [3:0]   word_tick_tag,
 
   // Tick vector
   output logic         tick_open,
@@ -103,6 +104,9 @@ module link_rx (
   assign word_frame      = valid_in & frame_in;
   assign word_tick_start = valid_in & frame_in & (frame_low == 6'd0);
 
+  // Tag the mark with the low bits of the tick that it opens
+  assign word_tick_tag = first_tick ? 4'd0 : tick_number[3:0] + 4'd1;
+
   // Place the registered word in its frame
   assign in_frame_word   = valid_in & synced & (slot != 5'd0);
   assign marker_expected = valid_in & frame_in & synced & (slot == 5'd0);
@@ -191,6 +195,13 @@ module link_rx (
       if (valid_in && frame_in && frame_low == 6'd0) begin
         tick_waiting <= 1'b1;
       end
+    end
+  end
+
+  // Check that the previous tick has opened by the next opening marker, which the tag needs
+  always @(posedge clk) begin
+    if (rst_n && $past(rst_n) && word_tick_start) begin
+      assert (!tick_waiting);
     end
   end
 

@@ -137,8 +137,11 @@ module regs (
   logic        event_refused;
   logic        event_bist_refused;
   logic        bist_busy_seen;
+  logic        clear_pending;
   logic        core_in_reset;
-  logic        owns_now;
+  logic        stopped;
+  logic        clear_running;
+  logic        engine_busy;
 
   // Decode
   logic        is_register;
@@ -151,6 +154,9 @@ module regs (
   logic        refused;
   logic        write_ok;
   logic        read_ok;
+  logic        control_write;
+  logic        control_taken;
+  logic        run_start;
   logic        bist_request;
   logic        bist_allowed;
   logic [31:0] register_value;
@@ -200,17 +206,22 @@ module regs (
 
   // Refuse what the core cannot serve now
   assign core_in_reset = core_reset_bit | ~core_rst_n;
-  assign owns_now      = ~run & ~core_in_reset & engine_idle & ~clear_busy & ~bist_busy;
+  assign stopped       = ~run & ~core_in_reset & engine_idle & ~clear_busy & ~bist_busy;
 
   assign refused = (is_core_register & core_in_reset)
-                 | (is_register & (register_index == ADDR_LIMIT) & host_we & run)
-                 | (is_window & ~owns_now);
+                 | (is_register & (register_index == ADDR_LIMIT) & host_we & ~stopped)
+                 | (is_window & ~stopped);
 
   assign write_ok = host_req & host_we & ~refused;
   assign read_ok  = host_req & ~host_we & ~refused;
 
+  // Ignore run and core_reset while a self-test runs
+  assign control_write = write_ok & is_register & (register_index == ADDR_CTRL);
+  assign control_taken = control_write & ~bist_busy;
+  assign run_start     = control_taken & host_wdata[0] & ~run;
+
   // Start a self-test only from a held core reset that the same write keeps
-  assign bist_request = write_ok & is_register & (register_index == ADDR_CTRL) & host_wdata[2];
+  assign bist_request = control_write & host_wdata[2];
   assign bist_allowed = core_reset_bit & host_wdata[1] & ~bist_busy;
 
   // Write the control registers
@@ -223,7 +234,7 @@ module regs (
       bist_busy_seen <= 1'b0;
     end else begin
       bist_busy_seen <= bist_busy;
-      if (write_ok && is_register && register_index == ADDR_CTRL) begin
+      if (control_taken) begin
         run            <= host_wdata[0];
         core_reset_bit <= host_wdata[1];
       end
@@ -244,8 +255,8 @@ module regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_reset <= 1'b0;
-    end else if (write_ok && is_register && register_index == ADDR_CTRL) begin
-      core_reset <= host_wdata[1] | bist_busy;
+    end else if (control_taken) begin
+      core_reset <= host_wdata[1];
     end else begin
       core_reset <= core_reset_bit | bist_busy;
     end
@@ -287,11 +298,27 @@ module regs (
   end
 
   assign alarm = |alarm_bits;
-  assign ready = run & ~core_in_reset & ~clear_busy;
+
+  // Hold ready low from a start until the clear that it starts has ended. The engine
+  // raises clear_busy some cycles after it sees run rise, and ready must not pulse
+  // in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= run_start | (clear_pending & run & ~clear_busy);
+    end
+  end
+
+  assign ready = run & ~core_in_reset & ~bist_busy & ~clear_busy & ~clear_pending;
+
+  // Report the engine only while the core is out of reset
+  assign clear_running = (clear_busy | clear_pending) & ~core_in_reset;
+  assign engine_busy   = ~engine_idle & ~core_in_reset;
 
   // Grant the memories to the host while the engine is stopped. A grant ends only by
   // a host write or a self-test, so an access that was granted keeps it.
-  assign host_owns = owns_now;
+  assign host_owns = stopped;
 
   // Select the register to read
   always_comb begin
@@ -299,7 +326,7 @@ module regs (
     case (register_index)
       ADDR_ID:          register_value = CHIP_ID;
       ADDR_CTRL:        register_value = {30'd0, core_reset_bit, run};
-      ADDR_STATUS:      register_value = {23'd0, core_in_reset, blanking, |bist_fail, bist_done, bist_busy, clear_busy, ready, alarm, veto};
+      ADDR_STATUS:      register_value = {22'd0, engine_busy, core_in_reset, blanking, |bist_fail, bist_done, bist_busy, clear_running, ready, alarm, veto};
       ADDR_ALARM:       register_value = {27'd0, alarm_bits};
       ADDR_LIMIT:       register_value = {4'd0, limit};
       ADDR_TICK:        register_value = {16'd0, tick_number};
@@ -411,7 +438,7 @@ module regs (
 
   // Check that one access runs at a time
   always @(posedge clk) begin
-    if (rst_n && host_req) begin
+    if (rst_n && $past(rst_n) && host_req) begin
       assert (read_wait == 2'd0 && window_req == 7'd0);
     end
   end

@@ -215,7 +215,7 @@ module spi_port (
 
   // Check that the previous request was answered before the held registers change
   always @(posedge spi_clk) begin
-    if (address_edge) begin
+    if (spi_rst_n && $past(spi_rst_n) && address_edge) begin
       assert (ready_sync == request_toggle);
     end
   end

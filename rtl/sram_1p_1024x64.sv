@@ -2,6 +2,7 @@
 
 module sram_1p_1024x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // Functional port
@@ -62,9 +63,11 @@ module sram_1p_1024x64 (
     rdata <= macro_dout;
   end
 
-  // Keep both ports idle next to a change of the self-test enable
+  // Keep both ports idle next to a change of the self-test enable. The wrapper holds
+  // no reset, so the check starts one edge after the chip reset ends, when both
+  // samples come after that reset.
   always @(posedge clk) begin
-    if (bist_en != $past(bist_en)) begin
+    if (rst_n && $past(rst_n) && bist_en != $past(bist_en)) begin
       assert (!req && !bist_req && !$past(req) && !$past(bist_req));
     end
   end

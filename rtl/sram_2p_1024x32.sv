@@ -2,6 +2,7 @@
 
 module sram_2p_1024x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // Functional write port (A)
@@ -99,9 +100,11 @@ module sram_2p_1024x32 (
     rdata <= b_dout;
   end
 
-  // Keep every port idle next to a change of the self-test enable
+  // Keep every port idle next to a change of the self-test enable. The wrapper holds
+  // no reset, so the check starts one edge after the chip reset ends, when both
+  // samples come after that reset.
   always @(posedge clk) begin
-    if (bist_en != $past(bist_en)) begin
+    if (rst_n && $past(rst_n) && bist_en != $past(bist_en)) begin
       assert (!write_req && !read_req && !bist_req && !bist_read_req);
       assert (!$past(write_req) && !$past(read_req) && !$past(bist_req) && !$past(bist_read_req));
     end
