@@ -3,7 +3,7 @@
 THREADS ?= 8
 
 # Synthesis: gatesyn SCRIPT OUT_DIR SDC RTL_FILES
-SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+SYNTHESIZE = THREADS=$(THREADS) LANES=$(LANES) gatesyn tools/synth.tcl
 
 # Layout stages: laypnr runs the OpenROAD Tcl scripts of flow/
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
@@ -23,4 +23,64 @@ endef
 define check_layout_log
 	@if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(1); then \
 	    echo "layout: a constraint matches nothing, see $(1)"; exit 1; fi
+endef
+
+# Equivalence check
+# eqcheck reads the kit's pad Liberty as black boxes, which would keep the
+# constant scan straps out of the core, so tools/eqcheck_pads.lib gives the
+# pads their logic alone. It refuses a path through a symbolic link and an
+# input in the folder that it runs in, so it runs in the real folder behind
+# build/eqcheck with its inputs in in/. With two clocks the rule against
+# pulses on clocks and resets is off, which leaves glitches and crossings to
+# sign-off. The reference holds x where the RTL leaves a value open, and
+# under golden_x: free the search ends with no answer, so an x may take any
+# value. The reset is held for its shortest length, three cycles. A pass
+# takes under a minute, so the wall bounds a failing run. Only exit 0 is a
+# pass.
+EQCHECK_DIR := build/eqcheck
+EQCHECK_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,\
+    $(shell echo 'source flow/settings.tcl; puts $$lib_files' | tclsh)) $(realpath tools/eqcheck_pads.lib)
+EQCHECK_WALL ?= 600
+
+define EQCHECK_JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: 'sarmon_chip'
+verilog_design2_top: 'sarmon_chip'
+liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQCHECK_LIBS)))]
+ignored_cells: [sg13g2_Corner, sg13g2_Filler200, sg13g2_Filler400, sg13g2_Filler1000, sg13g2_Filler2000, sg13g2_Filler4000, sg13g2_Filler10000]
+mode: replace
+reset: {rst_n: 0}
+reset_cycles: 3
+golden_x: dont_care
+coarse_cells: true
+clock: ['link_clk', 'spi_sclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQCHECK_WALL)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+export EQCHECK_JOB
+space := $(subst ,, )
+comma := ,
+
+# $(call prove_equivalence,NETLIST,STAGES)
+define prove_equivalence
+	@rm -rf $(EQCHECK_DIR)
+	@mkdir -p $(EQCHECK_DIR)/in
+	cp $(1) $(EQCHECK_DIR)/in/netlist.v
+	cp -r $(2) $(EQCHECK_DIR)/in/stages
+	@echo "eqcheck: reference of the RTL, LANES = $(LANES)"
+	gatesyn ref --top sarmon_chip -G LANES=$(LANES) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	    --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) \
+	    > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
+	@printf '%s\n' "$$EQCHECK_JOB" > $(EQCHECK_DIR)/job.yaml
+	@echo "eqcheck: $(1) against the RTL, at most $(EQCHECK_WALL) s"
+	cd $(EQCHECK_DIR) && cd "$$(pwd -P)" && eqcheck --config job.yaml > run.log 2>&1 \
+	    || { grep -E 'diagnosis|Verdict' run.log | tail -20; exit 1; }
+	@grep -E 'Verdict' $(EQCHECK_DIR)/run.log
 endef

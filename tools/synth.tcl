@@ -29,7 +29,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$rtl_files
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}$rtl_files
 read_sdc -read_dir [file dirname $sdc] $sdc
 
 synthesize -stages $out_dir/stages
