@@ -5,6 +5,9 @@ include tools/flow.mk
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 
+# Lanes of the scoring engine (2 to 4)
+LANES ?= 4
+
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/func.sdc
@@ -17,7 +20,7 @@ SETTINGS := flow/settings.tcl
 # order-only prerequisites for the same reason.
 hash = $(firstword $(shell (echo '$(1)'; cat /dev/null $(2)) | sha256sum))
 
-SYNTH_KEY := $(call hash,synth,$(RTL_FILES) $(SDC_FILES) $(SETTINGS) tools/synth.tcl tools/flow.mk)
+SYNTH_KEY := $(call hash,synth LANES=$(LANES),$(RTL_FILES) $(SDC_FILES) $(SETTINGS) tools/synth.tcl tools/flow.mk)
 FLOORPLAN_KEY := $(call hash,$(SYNTH_KEY),$(SETTINGS) flow/floorplan.tcl)
 PAD_RING_KEY := $(call hash,$(FLOORPLAN_KEY),$(SETTINGS) flow/pad_ring.tcl)
 MACROS_KEY := $(call hash,$(PAD_RING_KEY),$(SETTINGS) flow/macros.tcl)
@@ -38,7 +41,8 @@ PLACE_STAMP := $(call stamp,$(FLOW_DIR),6_place,$(PLACE_KEY))
 REPORT_STAMP := $(call stamp,$(FLOW_DIR),6_place_reports,$(REPORT_KEY))
 CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad ci-flow clean
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad ci-flow eqcheck \
+    signoff-ci signoff-early ci clean
 
 all: place
 
@@ -49,13 +53,14 @@ check-floorplan: $(CHECK_STAMP)
 
 # Synthesis
 $(SYNTH_STAMP):
-	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	@echo "synth: $(words $(RTL_FILES)) RTL files, LANES = $(LANES)"
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $(SYNTH_DIR)/synth.*.done
 	$(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(call check_synthesis_log,$(SYNTH_DIR)/synth.log)
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+	@awk '/^cells /{print "synth: " $$2 " cells"}' $(SYNTH_DIR)/results.rpt
 	@touch $@
 
 # Layout stages, each reading the database of the one before
@@ -112,5 +117,40 @@ check-floorplan-bad: | $(PLACE_STAMP)
 # Synthesis through placement with every check of the flow
 ci-flow: place check-floorplan check-floorplan-bad
 
+# Equivalence of the placed, scan-stitched netlist to the RTL
+eqcheck: | $(PLACE_STAMP)
+	$(call prove_equivalence,$(FLOW_DIR)/6_place.v,$(SYNTH_DIR)/stages)
+
+# Sign-off checks on the sources, and the early run on the placed design
+# Mutants join CI_CHECKS once the testbench passes, and coverage at RTL freeze.
+SIGNOFF_CONFIG := signoff/sarmon.toml
+CI_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff/ci
+
+signoff-early: | $(PLACE_STAMP)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
+
+# Continuous integration
+# Every step runs even after one has failed, and the target fails if any did.
+CI_STEPS := signoff-ci ci-flow eqcheck signoff-early check-floorplan check-floorplan-bad
+
+ci:
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        result=passed; passed=$$((passed + 1)); \
+	    else \
+	        result=FAILED; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean:
-	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/*
+	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(EQCHECK_DIR)

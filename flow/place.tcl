@@ -17,9 +17,10 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Scan chains
 source flow/stitch.tcl
 
-# Electrical repair and legal places
+# Electrical and timing repair, and legal places
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/6_place_check_placement.rpt
 
@@ -61,10 +62,8 @@ if {$missing} {
 }
 
 # Reports
+# Slack is reported by flow/timing.tcl, behind a trial clock tree.
 estimate_parasitics -placement
-report_worst_slack -max > $flow_dir/6_place_worst_slack.rpt
-report_tns > $flow_dir/6_place_tns.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/6_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/6_place_electrical.rpt
 report_design_area > $flow_dir/6_place_area.rpt
 
@@ -78,7 +77,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr buffers
     }
 }
-puts [format "place: %d cells, %d of them buffers, worst setup slack %.3f ns" $cells $buffers [worst_slack -max]]
+puts "place: $cells cells, $buffers of them buffers"
 
 write_db $flow_dir/6_place.odb
 write_def $flow_dir/6_place.def

@@ -2,9 +2,12 @@
 
 # Design and kit views
 # The views are those that sign-off reads: the flow platform's copy of the
-# kit for the technology, cells and pads, and its macros where it has them,
-# else the kit's SRAM folder. The kit's own technology LEF names its via
-# rules otherwise, so a DEF written with it does not load at sign-off.
+# kit for the technology, cells and pads, and its macros' LEF where it has
+# them, else the kit's SRAM folder. The kit's own technology LEF names its
+# via rules otherwise, so a DEF written with it does not load at sign-off.
+# Macro Liberty comes from the kit's SRAM folder, because the platform's
+# copies of three macros give A_DOUT a capacitance limit of 6.4e-14 pF,
+# which every load breaks. Sign-off reads them with the kit's 0.064 pF.
 set top sarmon_chip
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -26,7 +29,7 @@ set lib_files [list \
 foreach master $macro_masters {
     set folder [expr {[file exists $platform/lef/$master.lef] ? "$platform/lef" : "$sram/lef"}]
     lappend lef_files $folder/$master.lef
-    set folder [expr {[file exists $platform/lib/${master}_$corner.lib] ? "$platform/lib" : "$sram/lib"}]
+    set folder [expr {[file exists $sram/lib/${master}_$corner.lib] ? "$sram/lib" : "$platform/lib"}]
     lappend lib_files $folder/${master}_$corner.lib
 }
 set flow_sdc constraints/func.sdc
@@ -160,6 +163,12 @@ set place_dont_use {
     sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_lgcp_1 sg13g2_slgcp_1
 }
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree as well, so a leaf cluster
+# takes at most eight registers.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
 
 # Utilization of the placed design
 # Synthesis fills 53% of the core with cells and macros. Scan flops, repair

@@ -299,41 +299,56 @@ proc pad_net {pattern chain pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
-# Scan inputs and mux inputs that a net reaches, through repair buffers
-proc scan_loads {net} {
-    set found {}
-    set pending [list $net]
+# Repair may put buffers or pairs of inverters on any net, and may size the
+# scan output muxes, so the chains are traced through both and the muxes are
+# known by their function.
+proc repeater_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [list [[$inst findITerm X] getNet] 0]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [list [[$inst findITerm Y] getNet] 1]
+    }
+    return {}
+}
+
+proc is_scan_out_mux {inst} {
+    string match [regsub {_[0-9]+$} $::scan_out_mux {}]_* [[$inst getMaster] getName]
+}
+
+# Nets that carry a net's value through repeaters, itself included
+proc buffered {net} {
+    set found [list $net]
+    set pending [list [list $net 0]]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net inverted
         set pending [lrange $pending 1 end]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin in {SCD A1}} {
-                lappend found [list $inst $pin]
-            } elseif {[string match sg13g2_buf_* $master]} {
-                lappend pending [[$inst findITerm X] getNet]
+            set next [repeater_output [$iterm getInst]]
+            if {$next eq "" || [lindex $next 0] eq "NULL"} continue
+            lassign $next out flip
+            set out_inverted [expr {$inverted ^ $flip}]
+            if {!$out_inverted} {
+                lappend found $out
             }
+            lappend pending [list $out $out_inverted]
         }
     }
     return $found
 }
 
-# Nets that a net reaches through repair buffers, itself included
-proc buffered {net} {
-    set found [list $net]
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            set out [[$inst findITerm X] getNet]
-            lappend found $out
-            lappend pending $out
+# Scan inputs and mux inputs that a net reaches through repeaters
+proc scan_loads {net} {
+    set found {}
+    foreach carrier [buffered $net] {
+        foreach iterm [$carrier getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {SCD A1}} {
+                lappend found [list [$iterm getInst] $pin]
+            }
         }
     }
     return $found
@@ -355,7 +370,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             lassign $load inst pin
             if {$pin eq "SCD" && [dict exists $scan_flops [$inst getName]]} {
                 lappend next $inst
-            } elseif {$pin eq "A1" && [[$inst getMaster] getName] eq $scan_out_mux} {
+            } elseif {$pin eq "A1" && [is_scan_out_mux $inst]} {
                 set mux $inst
             }
         }
