@@ -1,8 +1,7 @@
 // Pulse look-ahead
 
 module lookahead #(
-  parameter int LANES     = 4,
-  parameter int TAG_WIDTH = 12
+  parameter int TAG_WIDTH = 13
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -19,8 +18,7 @@ module lookahead #(
   input  logic [15:0]          tick_number,
 
   // Control
-  input  logic                 run,
-  input  logic                 clear_busy,
+  input  logic                 ready,
   input  logic                 clear_write,
   input  logic [9:0]           clear_address,
   input  logic [27:0]          limit,
@@ -28,24 +26,19 @@ module lookahead #(
   // Pulse job
   input  logic                 job_start,
   input  logic                 job_pulse,
-  output logic                 pulse_request,
+  output logic                 pulse_ready,
   output logic [191:0]         pulse_vector,
-  output logic [15:0]          pulse_arrival,
-  output logic [15:0]          pulse_start,
 
-  // Scores and A(p)
+  // Scores
   input  logic                 score_valid,
   input  logic [31:0]          score_total,
   input  logic [TAG_WIDTH-1:0] score_tag,
-  input  logic                 pulse_sum_valid,
-  input  logic [28:0]          pulse_sum,
 
-  // Mark range and veto
+  // Mark ranges and veto
+  input  logic [15:0]          head_tick_number,
+  output logic                 head_in_range,
   input  logic                 blank_tick_valid,
   input  logic [15:0]          blank_tick_number,
-  output logic                 mark_valid,
-  output logic [15:0]          mark_start,
-  output logic [15:0]          mark_end,
   output logic                 desc_veto,
 
   // Status
@@ -54,6 +47,11 @@ module lookahead #(
   output logic [3:0]           last_desc_reason,
   output logic [7:0]           last_desc_seq,
   output logic                 alarm_reject,
+
+  // Bin reads, through the window unit
+  output logic                 bins_req,
+  output logic [9:0]           bins_addr,
+  input  logic [63:0]          bins_rdata,
 
   // Descriptor slots (u_desc)
   output logic                 desc_req,
@@ -71,19 +69,19 @@ module lookahead #(
   output logic [31:0]          pred_wmask,
   input  logic [31:0]          pred_rdata,
 
-  output logic                 job_busy,
   output logic                 busy
 );
 
-  localparam int POINTS   = 32 * LANES;
-  localparam int DEPTH    = 3;
-  localparam int JOB_LAST = 11;
+  localparam int NEAR      = 4;
+  localparam int RANGES    = 4;
+  localparam int TAG_PULSE = TAG_WIDTH - 1;
+  localparam int TAG_LAST  = TAG_WIDTH - 2;
   localparam logic [27:0] BIN_FULL = 28'hFFFFFFF;
+  localparam logic signed [33:0] LOWEST = {1'b1, 33'd0};
 
   typedef enum logic [2:0] {
     IDLE,
-    PREPARE,
-    SCAN,
+    CHECK,
     DECIDE,
     WRITE,
     SETUP
@@ -94,139 +92,216 @@ module lookahead #(
   logic [7:0]  slot_accepted;
   logic [15:0] slot_start [8];
   logic [15:0] slot_end [8];
-  logic [15:0] previous_tick;
+  logic [4:0]  slot_gap [8];
   logic [7:0]  slot_retire;
   logic [2:0]  free_slot;
-  logic        slot_claim;
-  logic        slot_decide;
+  logic        clear_start;
+
+  // Jobs waiting, in arrival order
+  logic [2:0]  waiting_slot [8];
+  logic [2:0]  waiting_head;
+  logic [2:0]  waiting_tail;
+  logic [3:0]  waiting_count;
 
   // Descriptor that has arrived
   logic        arrived_in_tick;
   logic        arrival_pending;
   logic [7:0]  arrival_seq;
-  logic [15:0] arrival_tick;
   logic [15:0] arrival_start;
   logic [15:0] arrival_end;
-  logic [15:0] arrival_relative_end;
-  logic [4:0]  arrival_spread;
+  logic [4:0]  arrival_gap;
   logic [3:0]  arrival_reason;
-  logic [15:0] offset_end;
-
-  // Pulse that passed the rules and waits for its job
-  logic        pending_valid;
-  logic        pending_newest;
-  logic [2:0]  pending_slot;
-  logic [15:0] pending_tick;
-  logic [15:0] pending_relative_end;
-  logic [4:0]  pending_spread;
-
-  // Pulse of the loaded job
-  logic        job_loaded;
-  logic        job_newest;
-  logic [2:0]  job_slot;
-  logic [15:0] job_end;
-  logic [4:0]  job_spread;
-  logic [7:0]  job_seq;
-  logic [2:0]  near_slot [4];
-  logic [3:0]  near_count [4];
-  logic [2:0]  near_total;
 
   // Controller
   state_t      state;
-  logic        scan_setup;
   logic [3:0]  step;
-  logic [2:0]  reason;
-
-  // Scan references, relative to the arrival tick
-  logic signed [15:0] reference_start;
-  logic signed [15:0] reference_end;
-  logic signed [15:0] reference_near_low;
-  logic signed [15:0] reference_before_low;
-  logic signed [15:0] reference_after_high;
-  logic [15:0] reference_tick;
-  logic signed [15:0] prepare_start;
-  logic signed [15:0] prepare_end;
-
-  // Scan pipeline
-  logic        scan_a_valid;
-  logic        scan_a_member;
-  logic [2:0]  scan_a_slot;
-  logic signed [15:0] scan_a_start;
-  logic signed [15:0] scan_a_end;
-  logic        scan_b_valid;
-  logic        scan_b_member;
-  logic [2:0]  scan_b_slot;
-  logic        scan_b_before;
-  logic        scan_b_after;
-  logic        scan_b_near;
-  logic signed [15:0] scan_b_low;
-  logic signed [15:0] scan_b_high;
-  logic signed [15:0] scan_b_length;
-  logic        scan_overlap;
-  logic [3:0]  scan_near;
-
-  // Prefetch of the queued scores
-  logic        prefetch_active;
-  logic [6:0]  prefetch_point;
-  logic [1:0]  prefetch_op;
-  logic [2:0]  prefetch_ops;
-  logic [1:0]  reserved;
-  logic        op_first;
-  logic        op_last;
-  logic        op_read;
-  logic        op_fire;
-  logic        pred_write;
-  logic [1:0]  return_valid;
-  logic [1:0]  return_first;
-  logic [1:0]  return_last;
-  logic [1:0]  return_read;
-  logic [3:0]  return_count [2];
-  logic        product_valid;
-  logic        product_first;
-  logic        product_last;
-  logic [31:0] product_value;
-  logic [30:0] product_clamped;
-  logic [30:0] accumulate;
-  logic        record_valid;
-  logic [30:0] record_value;
-  logic [30:0] queue_value [DEPTH];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_count;
-
-  // Bound pipeline
-  logic        stage1_valid;
-  logic [6:0]  stage1_index;
-  logic        stage1_last;
-  logic [31:0] stage1_score;
-  logic [30:0] stage1_queued;
-  logic        stage2_valid;
-  logic [6:0]  stage2_index;
-  logic        stage2_last;
-  logic        stage2_saturated;
-  logic [27:0] stage2_bin;
-  logic [28:0] stage2_own;
-  logic [31:0] stage2_partial;
-  logic [27:0] own_bin;
-  logic [32:0] own_product;
-  logic        stage3_valid;
-  logic        stage3_last;
-  logic        stage3_over;
-  logic        violation;
-  logic        decide_valid;
-  logic        decide_veto;
-  logic signed [33:0] margin;
-
-  // Outcome events
+  logic [3:0]  reason;
   logic        reject_now;
-  logic        veto_now;
+  logic        claim_now;
+  logic        setup_begin;
+
+  // Slot scan, relative to the start tick of the reference pulse
+  logic [15:0] reference_start;
+  logic signed [15:0] reference_length;
+  logic [4:0]  reference_gap;
+  logic [2:0]  scan_index;
+  logic        scan_valid;
+  logic        scan_member;
+  logic [2:0]  scan_slot;
+  logic signed [15:0] scan_first;
+  logic signed [15:0] scan_final;
+  logic        compare_valid;
+  logic        compare_member;
+  logic [2:0]  compare_slot;
+  logic        compare_overlap;
+  logic        compare_near;
+  logic signed [15:0] before_low_wide;
+  logic signed [15:0] before_high_wide;
+  logic signed [15:0] after_low_wide;
+  logic signed [15:0] after_high_wide;
+  logic [4:0]  compare_before_low;
+  logic [4:0]  compare_before_high;
+  logic [4:0]  compare_after_low;
+  logic [4:0]  compare_after_high;
+  logic        compare_useful;
+  logic        found_overlap;
+  logic [3:0]  found_near;
+
+  // Loaded pulse job
+  logic        job_loaded;
+  logic [2:0]  job_slot;
+  logic [15:0] job_first;
+  logic [15:0] job_final;
+  logic [4:0]  job_gap;
+  logic [4:0]  job_inside;
+  logic        job_skew;
+  logic [2:0]  job_entry;
+  logic [15:0] job_length;
+  logic [2:0]  near_count;
+  logic [2:0]  near_slot [NEAR];
+  logic [4:0]  near_before_low [NEAR];
+  logic [4:0]  near_before_high [NEAR];
+  logic [4:0]  near_after_low [NEAR];
+  logic [4:0]  near_after_high [NEAR];
+
+  // Gather stage: store s(p) and read the queued scores of the point
+  logic [2:0]  gather_count;
+  logic [27:0] gather_score;
+  logic        gather_saturated;
+  logic [6:0]  gather_point;
+  logic        gather_last;
+  logic [27:0] gather_piece [NEAR];
+  logic        score_pulse;
+  logic [1:0]  pred_return;
+  logic [1:0]  pred_index [2];
+
+  // Bin reads, two bins an entry, nearest tick first
+  logic        bins_active;
+  logic [2:0]  bins_step;
+  logic [6:0]  bins_point;
+  logic [1:0]  bins_return;
+  logic [27:0] bins_high;
+  logic [27:0] bins_low;
+
+  // Walk stage, one pair of ticks on each side per cycle
+  logic        walk_active;
+  logic [2:0]  walk_step;
+  logic [27:0] walk_score;
+  logic        walk_saturated;
+  logic        walk_last;
+  logic [27:0] walk_piece [NEAR];
+  logic [4:0]  tick_before_high;
+  logic [4:0]  tick_before_low;
+  logic [4:0]  tick_after_first;
+  logic [4:0]  tick_after_second;
+  logic [4:0]  mirror_high;
+  logic [4:0]  mirror_low;
+  logic [27:0] before_high_value;
+  logic [27:0] before_low_value;
+  logic [27:0] piece_before_high;
+  logic [27:0] piece_before_low;
+  logic [27:0] piece_after_first;
+  logic [27:0] piece_after_second;
+  logic [27:0] piece_mirror_high;
+  logic [27:0] piece_mirror_low;
+  logic        in_high;
+  logic        in_low;
+  logic        in_first;
+  logic        in_second;
+
+  // Element stage
+  logic        element_valid;
+  logic        element_first;
+  logic        element_last;
+  logic [27:0] element_score;
+  logic        element_saturated;
+  logic        element_job_last;
+  logic signed [28:0] before_element [2];
+  logic        before_middle [2];
+  logic        before_side [2];
+  logic signed [28:0] after_element [2];
+  logic        after_side [2];
+  logic        after_pivot [2];
+
+  // Pair stage
+  logic        pair_valid;
+  logic        pair_first;
+  logic        pair_last;
+  logic [27:0] pair_score;
+  logic        pair_saturated;
+  logic        pair_job_last;
+  logic signed [29:0] before_pair;
+  logic signed [29:0] after_pair;
+  logic signed [29:0] before_middle_second;
+  logic signed [29:0] before_side_second;
+  logic signed [29:0] after_side_second;
+  logic signed [29:0] before_sum;
+  logic signed [29:0] before_middle_best;
+  logic signed [29:0] before_side_best;
+  logic        before_middle_any;
+  logic        before_side_any;
+  logic signed [29:0] after_sum;
+  logic signed [29:0] after_side_best;
+  logic        after_side_any;
+  logic signed [29:0] pivot_value;
+  logic        pivot_hit;
+
+  // Running sums and their largest prefixes
+  logic        running_done;
+  logic [27:0] running_score;
+  logic        running_saturated;
+  logic        running_job_last;
+  logic signed [33:0] before_base;
+  logic signed [33:0] after_base;
+  logic signed [33:0] before_total;
+  logic signed [33:0] before_middle_peak;
+  logic signed [33:0] before_side_peak;
+  logic signed [33:0] after_total;
+  logic signed [33:0] after_side_peak;
+  logic signed [33:0] after_pivot_total;
+  logic signed [33:0] before_middle_candidate;
+  logic signed [33:0] before_side_candidate;
+  logic signed [33:0] after_side_candidate;
+
+  // Bound
+  logic        combine_valid;
+  logic [27:0] combine_score;
+  logic        combine_saturated;
+  logic        combine_job_last;
+  logic signed [33:0] combine_after;
+  logic signed [34:0] combine_before;
+  logic        top_valid;
+  logic [27:0] top_score;
+  logic        top_saturated;
+  logic        top_job_last;
+  logic signed [34:0] top_value;
+  logic signed [35:0] bound;
+  logic        check_valid;
+  logic        check_over;
+  logic        check_job_last;
+  logic        violation;
+  logic        decide_pending;
+  logic        decide_veto;
+  logic        decide_apply;
+
+  // Latest descriptor
+  logic        latest_waiting;
+  logic [2:0]  latest_slot;
+
+  // Mark ranges
+  logic [RANGES-1:0] range_valid;
+  logic [15:0] range_start [RANGES];
+  logic [15:0] range_end [RANGES];
+  logic [RANGES-1:0] range_retire;
+  logic [RANGES-1:0] range_kept;
   logic        mark_now;
-  logic [15:0] mark_new_start;
-  logic [15:0] mark_new_end;
+  logic [15:0] mark_start;
+  logic [15:0] mark_end;
+  logic [1:0]  mark_index;
+  logic        mark_merge;
+  logic [15:0] range_distance [RANGES];
 
-  // Check rules 1 to 4 at arrival
-  assign offset_end = 16'(desc_offset) + 16'(desc_duration) - 16'd1;
-
+  // Capture a descriptor and check rules 1 to 4 at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrived_in_tick <= 1'b0;
@@ -242,25 +317,22 @@ module lookahead #(
       arrival_pending <= 1'b0;
     end else if (desc_valid) begin
       arrival_pending <= 1'b1;
-    end else if (state == PREPARE && !scan_setup) begin
+    end else if (state == IDLE) begin
       arrival_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (desc_valid) begin
-      arrival_seq    <= desc_seq;
-      arrival_tick   <= tick_number;
-      arrival_start  <= tick_number + 16'(desc_offset);
-      arrival_spread <= (desc_duration >= 12'd16) ? 5'd16 : 5'(desc_duration);
+      arrival_seq   <= desc_seq;
+      arrival_start <= tick_number + 16'(desc_offset);
+      arrival_gap   <= (desc_offset >= 12'd16) ? 5'd16 : 5'(desc_offset);
       if (desc_duration == 12'd0) begin
-        arrival_end          <= tick_number + 16'(desc_offset);
-        arrival_relative_end <= 16'(desc_offset);
+        arrival_end <= tick_number + 16'(desc_offset);
       end else begin
-        arrival_end          <= tick_number + offset_end;
-        arrival_relative_end <= offset_end;
+        arrival_end <= tick_number + 16'(desc_offset) + 16'(desc_duration) - 16'd1;
       end
-      if (!(run && !clear_busy)) begin
+      if (!ready) begin
         arrival_reason <= 4'd1;
       end else if (desc_duration == 12'd0) begin
         arrival_reason <= 4'd2;
@@ -284,213 +356,225 @@ module lookahead #(
     end
   end
 
-  // Retire pulses whose end tick has passed
-  assign previous_tick = tick_number - 16'd1;
-
+  // Retire queued pulses whose end tick has passed
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      slot_retire[slot] = tick_open & slot_accepted[slot] & (slot_end[slot] == previous_tick);
+      slot_retire[slot] = tick_open & slot_accepted[slot] & (signed'(tick_number - slot_end[slot]) > 16'sd0);
     end
   end
 
-  // Check arrivals and load the next pulse job
+  // Check arrivals, write their slots, and set up the next pulse job
+  assign setup_begin = (state == IDLE) & ~arrival_pending & ~desc_valid & ~job_loaded & ~decide_pending
+                     & (waiting_count != 4'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      scan_setup <= 1'b0;
-      step       <= '0;
+      state <= IDLE;
+      step  <= '0;
     end else begin
+      step <= step + 4'd1;
       case (state)
         IDLE: begin
           step <= '0;
           if (arrival_pending) begin
-            state      <= PREPARE;
-            scan_setup <= 1'b0;
-          end else if (pending_valid && !job_loaded) begin
-            state      <= PREPARE;
-            scan_setup <= 1'b1;
+            state <= (arrival_reason == 4'd0) ? CHECK : DECIDE;
+          end else if (setup_begin) begin
+            state <= SETUP;
           end
         end
 
-        PREPARE: begin
-          state <= (scan_setup || arrival_reason == 4'd0) ? SCAN : DECIDE;
-          step  <= '0;
-        end
-
-        SCAN: begin
-          step <= step + 4'd1;
+        CHECK: begin
           if (step == 4'd10) begin
-            state <= scan_setup ? IDLE : DECIDE;
+            state <= DECIDE;
           end
         end
 
         DECIDE: begin
-          if (!decide_valid) begin
-            state <= (reason == 3'd0) ? WRITE : IDLE;
-          end
-          step <= '0;
+          step  <= '0;
+          state <= (reason == 4'd0) ? WRITE : IDLE;
         end
 
         WRITE: begin
-          step <= step + 4'd1;
           if (step == 4'd3) begin
             state <= IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
+          if (step == 4'd12) begin
+            state <= IDLE;
+          end
         end
       endcase
     end
   end
 
-  // Reason of a scanned arrival, in the order of the rules. A pulse that still
-  // waits for its job holds the only pending place, so a second one is refused
-  // as a full queue rather than lose its slot. The budget of jobs per tick keeps
-  // this from happening in operation.
+  // Reason of an arrival, in the order of the rules
   always_comb begin
     if (arrival_reason != 4'd0) begin
-      reason = arrival_reason[2:0];
-    end else if (scan_overlap) begin
-      reason = 3'd5;
-    end else if (slot_occupied == 8'hFF || pending_valid) begin
-      reason = 3'd6;
-    end else if (scan_near > 4'd4) begin
-      reason = 3'd7;
+      reason = arrival_reason;
+    end else if (found_overlap) begin
+      reason = 4'd5;
+    end else if (slot_occupied == 8'hFF) begin
+      reason = 4'd6;
+    end else if (found_near > 4'd4) begin
+      reason = 4'd7;
     end else begin
-      reason = 3'd0;
+      reason = 4'd0;
     end
   end
 
-  // Reference of the scan
-  assign prepare_start = scan_setup ? signed'(slot_start[pending_slot] - pending_tick) : signed'(arrival_start - arrival_tick);
-  assign prepare_end   = scan_setup ? signed'(pending_relative_end) : signed'(arrival_relative_end);
+  assign reject_now = (state == DECIDE) & (reason != 4'd0);
+  assign claim_now  = (state == DECIDE) & (reason == 4'd0);
 
+  // Reference of a scan: the arrival in CHECK, the loaded job in SETUP
   always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      reference_tick       <= scan_setup ? pending_tick : arrival_tick;
-      reference_start      <= prepare_start;
-      reference_end        <= prepare_end;
-      reference_near_low   <= prepare_start - 16'sd15;
-      reference_after_high <= prepare_end + 16'sd15;
-      reference_before_low <= (prepare_start < 16'sd16) ? 16'sd1 : prepare_start - 16'sd15;
+    if (state == IDLE) begin
+      reference_start  <= arrival_start;
+      reference_length <= signed'(arrival_end - arrival_start);
+      reference_gap    <= arrival_gap;
+    end else if (state == SETUP && step == 4'd1) begin
+      reference_start  <= job_first;
+      reference_length <= signed'(job_final - job_first);
+      reference_gap    <= job_gap;
     end
   end
 
-  // Scan one slot per cycle, relative to the arrival tick
+  // Scan one slot per cycle. An arrival counts every occupied slot, and a job only the
+  // queued pulses that its own job has decided before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_a_valid <= 1'b0;
+      scan_valid <= 1'b0;
     end else begin
-      scan_a_valid <= (state == SCAN) & (step < 4'd8);
+      scan_valid <= ((state == CHECK) & (step < 4'd8)) | ((state == SETUP) & (step >= 4'd2) & (step < 4'd10));
     end
   end
 
+  assign scan_index = (state == SETUP) ? 3'(step - 4'd2) : step[2:0];
+
   always_ff @(posedge clk) begin
-    scan_a_slot   <= step[2:0];
-    scan_a_member <= scan_setup ? slot_accepted[step[2:0]] : slot_occupied[step[2:0]];
-    scan_a_start  <= 16'(slot_start[step[2:0]] - reference_tick);
-    scan_a_end    <= 16'(slot_end[step[2:0]] - reference_tick);
+    scan_slot  <= scan_index;
+    scan_first <= signed'(slot_start[scan_index] - reference_start);
+    scan_final <= signed'(slot_end[scan_index] - reference_start);
+    if (state == SETUP) begin
+      scan_member <= slot_accepted[scan_index] & (scan_index != job_slot);
+    end else begin
+      scan_member <= slot_occupied[scan_index];
+    end
   end
 
-  // Find the side of the pulse and clip its near ticks
+  // Overlap and nearness for the rules, and tick offsets for the bound. Offsets before
+  // the pulse count back from its start tick, those after it count on from its end
+  // tick, and the offsets before it stop short of the arrival tick.
+  assign before_low_wide  = -scan_final;
+  assign before_high_wide = -scan_first;
+  assign after_low_wide   = scan_first - reference_length;
+  assign after_high_wide  = scan_final - reference_length;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_b_valid <= 1'b0;
+      compare_valid <= 1'b0;
     end else begin
-      scan_b_valid <= scan_a_valid;
+      compare_valid <= scan_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scan_b_slot   <= scan_a_slot;
-    scan_b_member <= scan_a_member;
-    scan_b_before <= scan_a_end < reference_start;
-    scan_b_after  <= scan_a_start > reference_end;
-    scan_b_near   <= ((scan_a_end < reference_start) && (scan_a_end >= reference_near_low))
-                   || ((scan_a_start > reference_end) && (scan_a_start <= reference_after_high));
-    if (scan_a_end < reference_start) begin
-      scan_b_low  <= (scan_a_start > reference_before_low) ? scan_a_start : reference_before_low;
-      scan_b_high <= scan_a_end;
-    end else begin
-      scan_b_low  <= scan_a_start;
-      scan_b_high <= (scan_a_end < reference_after_high) ? scan_a_end : reference_after_high;
-    end
+    compare_slot        <= scan_slot;
+    compare_member      <= scan_member;
+    compare_overlap     <= (scan_first <= reference_length) & (scan_final >= 16'sd0);
+    compare_near        <= ((scan_final >= -16'sd15) & (scan_first <= -16'sd1))
+                         | ((scan_first <= reference_length + 16'sd15) & (scan_final >= reference_length + 16'sd1));
+    compare_before_low  <= (before_low_wide < 16'sd1) ? 5'd1
+                         : ((before_low_wide > 16'sd16) ? 5'd31 : 5'(before_low_wide));
+    compare_before_high <= (before_high_wide < 16'sd0) ? 5'd0
+                         : ((before_high_wide >= 16'(reference_gap)) ? reference_gap - 5'd1 : 5'(before_high_wide));
+    compare_after_low   <= (after_low_wide < 16'sd1) ? 5'd1
+                         : ((after_low_wide > 16'sd16) ? 5'd31 : 5'(after_low_wide));
+    compare_after_high  <= (after_high_wide < 16'sd0) ? 5'd0
+                         : ((after_high_wide > 16'sd15) ? 5'd15 : 5'(after_high_wide));
   end
 
-  assign scan_b_length = scan_b_high - scan_b_low + 16'sd1;
+  assign compare_useful = (compare_before_low <= compare_before_high) | (compare_after_low <= compare_after_high);
 
-  // Collect rules 5 and 7
   always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      scan_overlap <= 1'b0;
-      scan_near    <= '0;
-    end else if (scan_b_valid && scan_b_member) begin
-      if (!scan_b_before && !scan_b_after) begin
-        scan_overlap <= 1'b1;
+    if (state == IDLE) begin
+      found_overlap <= 1'b0;
+      found_near    <= '0;
+    end else if (compare_valid && compare_member && state == CHECK) begin
+      if (compare_overlap) begin
+        found_overlap <= 1'b1;
       end
-      if (scan_b_near) begin
-        scan_near <= scan_near + 4'd1;
-      end
-    end
-  end
-
-  // Keep the near list of the loaded job apart from arrival checks
-  always_ff @(posedge clk) begin
-    if (state == PREPARE && scan_setup) begin
-      near_total <= '0;
-    end else if (scan_setup && scan_b_valid && scan_b_member && (scan_b_before || scan_b_after) && scan_b_length > 16'sd0 && near_total < 3'd4) begin
-      near_slot[near_total[1:0]]  <= scan_b_slot;
-      near_count[near_total[1:0]] <= scan_b_length[3:0];
-      near_total                  <= near_total + 3'd1;
-    end
-  end
-
-  // Outcome of an arrival
-  assign reject_now = (state == DECIDE) & ~decide_valid & (reason != 3'd0);
-  assign slot_claim = (state == DECIDE) & ~decide_valid & (reason == 3'd0);
-
-  // Pulse waiting for its job
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_valid  <= 1'b0;
-      pending_newest <= 1'b0;
-    end else begin
-      if (slot_claim) begin
-        pending_valid <= 1'b1;
-      end else if (state == PREPARE && scan_setup) begin
-        pending_valid <= 1'b0;
-      end
-      if (desc_valid) begin
-        pending_newest <= 1'b0;
-      end else if (slot_claim) begin
-        pending_newest <= 1'b1;
+      if (compare_near) begin
+        found_near <= found_near + 4'd1;
       end
     end
   end
 
+  // Keep the queued pulses that share a window with the job
   always_ff @(posedge clk) begin
-    if (slot_claim) begin
-      pending_slot         <= free_slot;
-      pending_tick         <= arrival_tick;
-      pending_relative_end <= arrival_relative_end;
-      pending_spread       <= arrival_spread;
+    if (state == SETUP && step == 4'd1) begin
+      near_count <= '0;
+      for (int near = 0; near < NEAR; near++) begin
+        near_before_low[near]  <= 5'd31;
+        near_before_high[near] <= 5'd0;
+        near_after_low[near]   <= 5'd31;
+        near_after_high[near]  <= 5'd0;
+      end
+    end else if (state == SETUP && compare_valid && compare_member && compare_useful && near_count < 3'(NEAR)) begin
+      near_slot[near_count[1:0]]       <= compare_slot;
+      near_before_low[near_count[1:0]]   <= compare_before_low;
+      near_before_high[near_count[1:0]]  <= compare_before_high;
+      near_after_low[near_count[1:0]]  <= compare_after_low;
+      near_after_high[near_count[1:0]] <= compare_after_high;
+      near_count                       <= near_count + 3'd1;
     end
   end
 
-  // Slot state
+  // Jobs waiting, in arrival order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      waiting_head  <= '0;
+      waiting_tail  <= '0;
+      waiting_count <= '0;
+    end else if (clear_start) begin
+      waiting_head  <= '0;
+      waiting_tail  <= '0;
+      waiting_count <= '0;
+    end else begin
+      if (claim_now) begin
+        waiting_tail <= waiting_tail + 3'd1;
+      end
+      if (setup_begin) begin
+        waiting_head <= waiting_head + 3'd1;
+      end
+      waiting_count <= waiting_count + 4'(claim_now) - 4'(setup_begin);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_now) begin
+      waiting_slot[waiting_tail] <= free_slot;
+    end
+  end
+
+  // Slot state. The pulse queue empties when a clear sequence starts.
+  assign clear_start = clear_write & (clear_address == 10'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_occupied <= '0;
+      slot_accepted <= '0;
+    end else if (clear_start) begin
       slot_occupied <= '0;
       slot_accepted <= '0;
     end else begin
       slot_occupied <= slot_occupied & ~slot_retire;
       slot_accepted <= slot_accepted & ~slot_retire;
-      if (slot_claim) begin
+      if (claim_now) begin
         slot_occupied[free_slot] <= 1'b1;
       end
-      if (slot_decide) begin
+      if (decide_apply) begin
         if (decide_veto) begin
           slot_occupied[job_slot] <= 1'b0;
         end else begin
@@ -501,63 +585,66 @@ module lookahead #(
   end
 
   always_ff @(posedge clk) begin
-    if (slot_claim) begin
+    if (claim_now) begin
       slot_start[free_slot] <= arrival_start;
       slot_end[free_slot]   <= arrival_end;
+      slot_gap[free_slot]   <= arrival_gap;
     end
   end
 
   assign queue = slot_occupied;
 
-  // Load the next job
+  // Load the job at the head of the waiting list
+  always_ff @(posedge clk) begin
+    if (setup_begin) begin
+      job_slot <= waiting_slot[waiting_head];
+    end
+    if (state == SETUP && step == 4'd0) begin
+      job_first  <= slot_start[job_slot];
+      job_final  <= slot_end[job_slot];
+      job_gap    <= slot_gap[job_slot];
+      job_length <= slot_end[job_slot] - slot_start[job_slot] + 16'd1;
+    end
+    if (state == SETUP && step == 4'd1) begin
+      job_inside <= (job_length >= 16'd16) ? 5'd0 : 5'd16 - 5'(job_length);
+      job_skew   <= ~job_first[0];
+      job_entry  <= 3'((job_first - 16'd1 - {15'd0, ~job_first[0]}) >> 1);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_loaded    <= 1'b0;
-      job_newest    <= 1'b0;
-      pulse_request <= 1'b0;
+      job_loaded  <= 1'b0;
+      pulse_ready <= 1'b0;
+    end else if (clear_start) begin
+      job_loaded  <= 1'b0;
+      pulse_ready <= 1'b0;
     end else begin
-      if (state == PREPARE && scan_setup) begin
+      if (setup_begin) begin
         job_loaded <= 1'b1;
-        job_newest <= pending_newest & ~desc_valid;
-      end else if (desc_valid) begin
-        job_newest <= 1'b0;
-      end
-      if (state == SCAN && scan_setup && step == 4'd10) begin
-        pulse_request <= 1'b1;
-      end else if (job_start && job_pulse) begin
-        pulse_request <= 1'b0;
-      end
-      if (slot_decide) begin
+      end else if (decide_apply) begin
         job_loaded <= 1'b0;
       end
+      if (state == SETUP && step == 4'd12) begin
+        pulse_ready <= 1'b1;
+      end else if (job_start && job_pulse) begin
+        pulse_ready <= 1'b0;
+      end
     end
   end
 
+  // Read the amplitudes back during the setup
   always_ff @(posedge clk) begin
-    if (state == PREPARE && scan_setup) begin
-      job_slot      <= pending_slot;
-      job_end       <= slot_end[pending_slot];
-      job_spread    <= pending_spread;
-      pulse_arrival <= pending_tick;
-      pulse_start   <= slot_start[pending_slot];
-    end
-  end
-
-  // Read the amplitudes back during the scan
-  always_ff @(posedge clk) begin
-    if (state == SCAN && scan_setup) begin
+    if (state == SETUP) begin
       case (step)
-        4'd2: begin
+        4'd4: begin
           pulse_vector[63:0] <= desc_rdata;
         end
-        4'd3: begin
+        4'd5: begin
           pulse_vector[127:64] <= desc_rdata;
         end
-        4'd4: begin
+        4'd6: begin
           pulse_vector[191:128] <= desc_rdata;
-        end
-        4'd5: begin
-          job_seq <= desc_rdata[39:32];
         end
         default: begin
         end
@@ -565,11 +652,11 @@ module lookahead #(
     end
   end
 
-  // Write a claimed slot, or read one back during a setup scan
+  // Write a claimed slot, or read one back during the setup
   always_comb begin
     desc_req   = 1'b0;
     desc_we    = 1'b0;
-    desc_addr  = {pending_slot, step[2:0]};
+    desc_addr  = {job_slot, 1'b0, step[1:0] - 2'd2};
     desc_wmask = '1;
     case (step[1:0])
       2'd0: begin
@@ -586,37 +673,398 @@ module lookahead #(
       end
     endcase
     if (state == WRITE) begin
-      desc_req = 1'b1;
-      desc_we  = 1'b1;
-    end else if (state == SCAN && scan_setup && step < 4'd4) begin
       desc_req  = 1'b1;
-      desc_addr = {job_slot, step[2:0]};
+      desc_we   = 1'b1;
+      desc_addr = {waiting_slot[waiting_tail - 3'd1], 1'b0, step[1:0]};
+    end else if (state == SETUP && step >= 4'd2 && step < 4'd5) begin
+      desc_req = 1'b1;
     end
   end
 
-  // Prefetch the scores of the near pulses, point by point
-  assign prefetch_ops = (near_total == 3'd0) ? 3'd1 : near_total;
-  assign op_first     = (prefetch_op == 2'd0);
-  assign op_last      = (3'(prefetch_op) == prefetch_ops - 3'd1);
-  assign op_read      = (near_total != 3'd0);
-  assign op_fire      = prefetch_active & (~op_first | (reserved < 2'(DEPTH))) & ~(op_read & pred_write);
+  // Gather the score of a point and the queued scores that share its windows
+  assign score_pulse = score_valid & score_tag[TAG_PULSE];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch_active <= 1'b0;
-      prefetch_point  <= '0;
-      prefetch_op     <= '0;
-    end else if (job_start && job_pulse) begin
-      prefetch_active <= 1'b1;
-      prefetch_point  <= '0;
-      prefetch_op     <= '0;
-    end else if (op_fire) begin
-      prefetch_op <= prefetch_op + 2'd1;
-      if (op_last) begin
-        prefetch_op    <= '0;
-        prefetch_point <= prefetch_point + 7'd1;
-        if (int'(prefetch_point) == POINTS - 1) begin
-          prefetch_active <= 1'b0;
+      gather_count <= '0;
+    end else if (score_pulse) begin
+      gather_count <= 3'd1;
+    end else if (gather_count != 3'd0) begin
+      gather_count <= gather_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (score_pulse) begin
+      gather_score     <= (score_total[31:28] != 4'd0) ? BIN_FULL : score_total[27:0];
+      gather_saturated <= (score_total[31:28] != 4'd0);
+      gather_point     <= score_tag[6:0];
+      gather_last      <= score_tag[TAG_LAST];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pred_return <= '0;
+    end else begin
+      pred_return <= {pred_return[0], (gather_count >= 3'd1) & (gather_count <= 3'd4)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pred_index[0] <= 2'(gather_count - 3'd1);
+    pred_index[1] <= pred_index[0];
+    if (pred_return[1]) begin
+      gather_piece[pred_index[1]] <= pred_rdata[27:0];
+    end
+  end
+
+  // Read the queued scores, then store s(p)
+  always_comb begin
+    pred_req   = 1'b0;
+    pred_we    = 1'b0;
+    pred_wmask = '1;
+    pred_wdata = {4'd0, gather_score};
+    pred_addr  = {job_slot, gather_point};
+    if (clear_write) begin
+      pred_req   = 1'b1;
+      pred_we    = 1'b1;
+      pred_addr  = clear_address;
+      pred_wdata = '0;
+    end else if (gather_count >= 3'd1 && gather_count <= 3'd4) begin
+      pred_req  = (3'(gather_count - 3'd1) < near_count);
+      pred_addr = {near_slot[2'(gather_count - 3'd1)], gather_point};
+    end else if (gather_count == 3'd5) begin
+      pred_req = 1'b1;
+      pred_we  = 1'b1;
+    end
+  end
+
+  // Read the bins of the point, one entry a cycle, from the tick before the start down
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bins_active <= 1'b0;
+      bins_step   <= '0;
+      bins_return <= '0;
+    end else begin
+      bins_return <= {bins_return[0], bins_active};
+      if (gather_count == 3'd4) begin
+        bins_active <= 1'b1;
+        bins_step   <= '0;
+      end else if (bins_active) begin
+        bins_step <= bins_step + 3'd1;
+        if (bins_step == 3'd7) begin
+          bins_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_count == 3'd4) begin
+      bins_point <= gather_point;
+    end
+    if (bins_return[1]) begin
+      bins_high <= bins_rdata[59:32];
+      bins_low  <= bins_rdata[27:0];
+    end
+  end
+
+  assign bins_req  = bins_active;
+  assign bins_addr = {bins_point, job_entry - bins_step};
+
+  // Hand the point over to the walk once every queued score is in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_step   <= '0;
+    end else if (gather_count == 3'd7) begin
+      walk_active <= 1'b1;
+      walk_step   <= '0;
+    end else if (walk_active) begin
+      walk_step <= walk_step + 3'd1;
+      if (walk_step == 3'd7) begin
+        walk_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_count == 3'd7) begin
+      walk_score     <= gather_score;
+      walk_saturated <= gather_saturated;
+      walk_last      <= gather_last;
+      for (int near = 0; near < NEAR; near++) begin
+        walk_piece[near] <= gather_piece[near];
+      end
+    end
+  end
+
+  // Tick offsets of this step: two ticks before the pulse (the nearer one in the odd
+  // slot), their mirrors after it for the windows that hold the whole pulse, and two
+  // ticks after it
+  assign tick_before_high  = 5'(job_skew) + {1'b0, walk_step, 1'b0};
+  assign tick_before_low   = tick_before_high + 5'd1;
+  assign tick_after_first  = {1'b0, walk_step, 1'b1};
+  assign tick_after_second = {1'b0, walk_step, 1'b1} + 5'd1;
+  assign mirror_high     = job_inside - tick_before_high + 5'd1;
+  assign mirror_low      = job_inside - tick_before_low + 5'd1;
+
+  always_comb begin
+    piece_before_high   = '0;
+    piece_before_low    = '0;
+    piece_after_first   = '0;
+    piece_after_second  = '0;
+    piece_mirror_high = '0;
+    piece_mirror_low  = '0;
+    for (int near = 0; near < NEAR; near++) begin
+      if (tick_before_high >= near_before_low[near] && tick_before_high <= near_before_high[near]) begin
+        piece_before_high = piece_before_high | walk_piece[near];
+      end
+      if (tick_before_low >= near_before_low[near] && tick_before_low <= near_before_high[near]) begin
+        piece_before_low = piece_before_low | walk_piece[near];
+      end
+      if (tick_after_first >= near_after_low[near] && tick_after_first <= near_after_high[near]) begin
+        piece_after_first = piece_after_first | walk_piece[near];
+      end
+      if (tick_after_second >= near_after_low[near] && tick_after_second <= near_after_high[near]) begin
+        piece_after_second = piece_after_second | walk_piece[near];
+      end
+      if (mirror_high >= near_after_low[near] && mirror_high <= near_after_high[near]) begin
+        piece_mirror_high = piece_mirror_high | walk_piece[near];
+      end
+      if (mirror_low >= near_after_low[near] && mirror_low <= near_after_high[near]) begin
+        piece_mirror_low = piece_mirror_low | walk_piece[near];
+      end
+    end
+  end
+
+  // Bins are measured up to the arrival tick, queued scores stand in after it
+  assign before_high_value = (tick_before_high >= job_gap) ? bins_high : piece_before_high;
+  assign before_low_value  = (tick_before_low >= job_gap) ? bins_low : piece_before_low;
+  assign in_high           = (tick_before_high != 5'd0) & (tick_before_high <= 5'd15);
+  assign in_low            = (tick_before_low != 5'd0) & (tick_before_low <= 5'd15);
+  assign in_first          = (tick_after_first <= 5'd15);
+  assign in_second         = (tick_after_second <= 5'd15);
+
+  // Form the change that each tick makes to a window of sixteen pulse ticks. A tick
+  // before the pulse, up to the middle offset, replaces the tick after it that mirrors
+  // it, so those windows hold the whole pulse. Beyond that offset, and after the
+  // pulse, a tick replaces one tick of the pulse.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element_valid <= 1'b0;
+    end else begin
+      element_valid <= walk_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    element_first     <= (walk_step == 3'd0);
+    element_last      <= (walk_step == 3'd7);
+    element_score     <= walk_score;
+    element_saturated <= walk_saturated;
+    element_job_last  <= walk_last;
+
+    before_element[0] <= !in_high ? 29'sd0
+                       : 29'(before_high_value)
+                       - 29'((tick_before_high <= job_inside) ? piece_mirror_high : walk_score);
+    before_element[1] <= !in_low ? 29'sd0
+                       : 29'(before_low_value)
+                       - 29'((tick_before_low <= job_inside) ? piece_mirror_low : walk_score);
+    before_middle[0]  <= in_high & (tick_before_high <= job_inside);
+    before_middle[1]  <= in_low & (tick_before_low <= job_inside);
+    before_side[0]    <= in_high & (tick_before_high >= job_inside);
+    before_side[1]    <= in_low & (tick_before_low >= job_inside);
+
+    after_element[0]  <= in_first ? 29'(piece_after_first) - 29'(walk_score) : 29'sd0;
+    after_element[1]  <= in_second ? 29'(piece_after_second) - 29'(walk_score) : 29'sd0;
+    after_side[0]     <= in_first & (tick_after_first >= job_inside);
+    after_side[1]     <= in_second & (tick_after_second >= job_inside);
+    after_pivot[0]    <= in_first & (tick_after_first == job_inside);
+    after_pivot[1]    <= in_second & (tick_after_second == job_inside);
+  end
+
+  // Sum each pair, and find the larger of its two prefixes that are candidates. The
+  // second tick counts in the best prefix when it alone is a candidate, or when both
+  // are and it adds to the sum.
+  assign before_pair          = 30'(before_element[0]) + 30'(before_element[1]);
+  assign after_pair           = 30'(after_element[0]) + 30'(after_element[1]);
+  assign before_middle_second = (before_middle[1] && (!before_middle[0] || before_element[1] > 29'sd0))
+                              ? 30'(before_element[1]) : 30'sd0;
+  assign before_side_second   = (before_side[1] && (!before_side[0] || before_element[1] > 29'sd0))
+                              ? 30'(before_element[1]) : 30'sd0;
+  assign after_side_second    = (after_side[1] && (!after_side[0] || after_element[1] > 29'sd0))
+                              ? 30'(after_element[1]) : 30'sd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= element_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_first     <= element_first;
+    pair_last      <= element_last;
+    pair_score     <= element_score;
+    pair_saturated <= element_saturated;
+    pair_job_last  <= element_job_last;
+
+    before_sum         <= before_pair;
+    before_middle_best <= 30'(before_element[0]) + before_middle_second;
+    before_side_best   <= 30'(before_element[0]) + before_side_second;
+    before_middle_any  <= before_middle[0] | before_middle[1];
+    before_side_any    <= before_side[0] | before_side[1];
+
+    after_sum       <= after_pair;
+    after_side_best <= 30'(after_element[0]) + after_side_second;
+    after_side_any  <= after_side[0] | after_side[1];
+
+    pivot_hit   <= after_pivot[0] | after_pivot[1];
+    pivot_value <= after_pivot[0] ? 30'(after_element[0]) : after_pair;
+  end
+
+  // Run both sums and keep their largest prefixes. The middle peak starts at zero, the
+  // window that ends just after the pulse.
+  assign before_base             = pair_first ? 34'sd0 : before_total;
+  assign after_base              = pair_first ? 34'sd0 : after_total;
+  assign before_middle_candidate = before_base + 34'(before_middle_best);
+  assign before_side_candidate   = before_base + 34'(before_side_best);
+  assign after_side_candidate    = after_base + 34'(after_side_best);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_done <= 1'b0;
+    end else begin
+      running_done <= pair_valid & pair_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      running_score     <= pair_score;
+      running_saturated <= pair_saturated;
+      running_job_last  <= pair_job_last;
+      before_total      <= before_base + 34'(before_sum);
+      after_total       <= after_base + 34'(after_sum);
+
+      if (before_middle_any && before_middle_candidate > (pair_first ? 34'sd0 : before_middle_peak)) begin
+        before_middle_peak <= before_middle_candidate;
+      end else if (pair_first) begin
+        before_middle_peak <= 34'sd0;
+      end
+
+      if (before_side_any && (pair_first || before_side_candidate > before_side_peak)) begin
+        before_side_peak <= before_side_candidate;
+      end else if (pair_first) begin
+        before_side_peak <= LOWEST;
+      end
+
+      if (after_side_any && (pair_first || after_side_candidate > after_side_peak)) begin
+        after_side_peak <= after_side_candidate;
+      end else if (pair_first) begin
+        after_side_peak <= LOWEST;
+      end
+
+      if (pivot_hit) begin
+        after_pivot_total <= after_base + 34'(pivot_value);
+      end else if (pair_first) begin
+        after_pivot_total <= 34'sd0;
+      end
+    end
+  end
+
+  // Bound: sixteen ticks of the pulse plus the largest change that any window makes.
+  // A window that starts before the pulse first takes the ticks after it up to the
+  // middle offset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_valid <= 1'b0;
+      top_valid     <= 1'b0;
+      check_valid   <= 1'b0;
+    end else begin
+      combine_valid <= running_done;
+      top_valid     <= combine_valid;
+      check_valid   <= top_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    combine_score     <= running_score;
+    combine_saturated <= running_saturated;
+    combine_job_last  <= running_job_last;
+    combine_after     <= after_side_peak;
+    combine_before    <= 35'(after_pivot_total)
+                       + 35'((before_middle_peak > before_side_peak) ? before_middle_peak : before_side_peak);
+
+    top_score     <= combine_score;
+    top_saturated <= combine_saturated;
+    top_job_last  <= combine_job_last;
+    top_value     <= (combine_before > 35'(combine_after)) ? combine_before : 35'(combine_after);
+
+    check_over     <= (bound > 36'(limit)) | top_saturated;
+    check_job_last <= top_job_last;
+  end
+
+  assign bound = 36'({top_score, 4'd0}) + 36'(top_value);
+
+  // Decide the pulse after its last point, and apply it while no arrival is decided
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      violation      <= 1'b0;
+      decide_pending <= 1'b0;
+      decide_veto    <= 1'b0;
+    end else begin
+      if (job_start && job_pulse) begin
+        violation <= 1'b0;
+      end else if (check_valid && check_over) begin
+        violation <= 1'b1;
+      end
+      if (check_valid && check_job_last) begin
+        decide_pending <= 1'b1;
+        decide_veto    <= violation | check_over;
+      end else if (decide_apply) begin
+        decide_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign decide_apply = decide_pending & (state != DECIDE);
+
+  // Latch the veto and mark the ticks of a rejected or vetoed pulse
+  assign mark_now     = reject_now | (decide_apply & decide_veto);
+  assign mark_start   = reject_now ? arrival_start : job_first;
+  assign mark_end     = reject_now ? arrival_end : job_final;
+  assign desc_veto    = mark_now;
+  assign alarm_reject = reject_now;
+
+  // Empty a range once the blanking stage has passed its end
+  always_comb begin
+    for (int range = 0; range < RANGES; range++) begin
+      range_retire[range]   = blank_tick_valid & range_valid[range]
+                            & (signed'(blank_tick_number - range_end[range]) >= 16'sd0);
+      range_kept[range]     = range_valid[range] & ~range_retire[range];
+      range_distance[range] = (signed'(mark_start - range_start[range]) < 16'sd0) ? range_start[range] - mark_start
+                                                                                   : mark_start - range_start[range];
+    end
+  end
+
+  // Take a free range, or merge with the range whose start is nearest
+  always_comb begin
+    mark_index = '0;
+    mark_merge = 1'b1;
+    for (int range = RANGES - 1; range >= 0; range--) begin
+      if (!range_kept[range]) begin
+        mark_index = 2'(range);
+        mark_merge = 1'b0;
+      end
+    end
+    if (mark_merge) begin
+      for (int range = 1; range < RANGES; range++) begin
+        if (range_distance[range] < range_distance[mark_index]) begin
+          mark_index = 2'(range);
         end
       end
     end
@@ -624,211 +1072,69 @@ module lookahead #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved <= '0;
-    end else begin
-      reserved <= reserved + 2'(op_fire & op_first) - 2'(score_valid & job_pulse);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      return_valid <= '0;
-    end else begin
-      return_valid <= {return_valid[0], op_fire};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    return_first    <= {return_first[0], op_first};
-    return_last     <= {return_last[0], op_last};
-    return_read     <= {return_read[0], op_read};
-    return_count[0] <= near_count[prefetch_op];
-    return_count[1] <= return_count[0];
-  end
-
-  // Weight each queued score by its count of near ticks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      record_valid  <= 1'b0;
-    end else begin
-      product_valid <= return_valid[1];
-      record_valid  <= product_valid & product_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_first <= return_first[1];
-    product_last  <= return_last[1];
-    product_value <= return_read[1] ? 32'(pred_rdata[27:0]) * 32'(return_count[1]) : 32'd0;
-  end
-
-  assign product_clamped = (product_value > 32'h10000000) ? 31'h10000000 : 31'(product_value);
-  assign record_value    = accumulate;
-
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      accumulate <= (product_first ? 31'd0 : accumulate) + product_clamped;
-    end
-  end
-
-  // Record queue
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-      queue_count <= '0;
-    end else begin
-      if (record_valid) begin
-        queue_write <= (queue_write == 2'(DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
+      range_valid <= '0;
+      for (int range = 0; range < RANGES; range++) begin
+        range_start[range] <= '0;
+        range_end[range]   <= '0;
       end
-      if (score_valid && job_pulse) begin
-        queue_read <= (queue_read == 2'(DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
-      end
-      queue_count <= queue_count + 2'(record_valid) - 2'(score_valid & job_pulse);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      queue_value[queue_write] <= record_value;
-    end
-  end
-
-  // Bound A(p) + Q(p) + s(p) min(D, 16), each term saturated at 2^28
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
     end else begin
-      stage1_valid <= score_valid & job_pulse;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (score_valid) begin
-      stage1_index  <= score_tag[6:0];
-      stage1_last   <= score_tag[JOB_LAST];
-      stage1_score  <= score_total;
-      stage1_queued <= queue_value[queue_read];
-    end
-  end
-
-  assign own_bin     = (stage1_score >= 32'(BIN_FULL)) ? BIN_FULL : stage1_score[27:0];
-  assign own_product = 33'(own_bin) * 33'(job_spread);
-
-  always_ff @(posedge clk) begin
-    stage2_index     <= stage1_index;
-    stage2_last      <= stage1_last;
-    stage2_saturated <= (stage1_score >= 32'(BIN_FULL));
-    stage2_bin       <= own_bin;
-    stage2_own       <= (own_product > 33'h10000000) ? 29'h10000000 : 29'(own_product);
-    stage2_partial   <= 32'(pulse_sum) + 32'(stage1_queued);
-  end
-
-  assign margin = 34'(limit) - 34'(stage2_partial) - 34'(stage2_own);
-
-  always_ff @(posedge clk) begin
-    stage3_last <= stage2_last;
-    stage3_over <= margin[33] | stage2_saturated;
-  end
-
-  // Store s(p) in the slot of the pulse
-  assign pred_write = stage2_valid | clear_write;
-
-  always_comb begin
-    pred_req   = pred_write | (op_fire & op_read);
-    pred_we    = pred_write;
-    pred_wmask = '1;
-    if (clear_write) begin
-      pred_addr  = clear_address;
-      pred_wdata = '0;
-    end else if (stage2_valid) begin
-      pred_addr  = {job_slot, stage2_index};
-      pred_wdata = {4'd0, stage2_bin};
-    end else begin
-      pred_addr  = {near_slot[prefetch_op], prefetch_point};
-      pred_wdata = '0;
-    end
-  end
-
-  // Decide the pulse after its last point
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      violation    <= 1'b0;
-      decide_valid <= 1'b0;
-      decide_veto  <= 1'b0;
-    end else begin
-      if (job_start && job_pulse) begin
-        violation <= 1'b0;
-      end else if (stage3_valid && stage3_over) begin
-        violation <= 1'b1;
-      end
-      decide_valid <= stage3_valid & stage3_last;
-      decide_veto  <= violation | (stage3_valid & stage3_over);
-    end
-  end
-
-  assign slot_decide = decide_valid;
-  assign veto_now    = decide_valid & decide_veto;
-
-  // Latch the veto and mark the ticks of a rejected or vetoed pulse
-  assign mark_now       = reject_now | veto_now;
-  assign mark_new_start = decide_valid ? pulse_start : arrival_start;
-  assign mark_new_end   = decide_valid ? job_end : arrival_end;
-  assign desc_veto      = mark_now;
-  assign alarm_reject   = reject_now;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mark_valid <= 1'b0;
-      mark_start <= '0;
-      mark_end   <= '0;
-    end else if (mark_now) begin
-      mark_valid <= 1'b1;
-      if (!mark_valid || signed'(mark_new_start - mark_start) < 16'sd0) begin
-        mark_start <= mark_new_start;
-      end
-      if (!mark_valid || signed'(mark_new_end - mark_end) > 16'sd0) begin
-        mark_end <= mark_new_end;
-      end
-    end else if (mark_valid && blank_tick_valid) begin
-      if (signed'(blank_tick_number - mark_end) >= 16'sd0) begin
-        mark_valid <= 1'b0;
-      end else if (signed'(blank_tick_number - mark_start) >= 16'sd0) begin
-        mark_start <= blank_tick_number + 16'd1;
+      range_valid <= range_kept;
+      if (mark_now) begin
+        range_valid[mark_index] <= 1'b1;
+        if (!mark_merge || signed'(mark_start - range_start[mark_index]) < 16'sd0) begin
+          range_start[mark_index] <= mark_start;
+        end
+        if (!mark_merge || signed'(mark_end - range_end[mark_index]) > 16'sd0) begin
+          range_end[mark_index] <= mark_end;
+        end
       end
     end
   end
 
-  // Report the latest descriptor, and never an older one after it
+  // Test the head of the verdict queue against the ranges, a cycle ahead of its use
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_in_range <= 1'b0;
+    end else begin
+      head_in_range <= 1'b0;
+      for (int range = 0; range < RANGES; range++) begin
+        if (range_valid[range] && signed'(head_tick_number - range_start[range]) >= 16'sd0
+            && signed'(range_end[range] - head_tick_number) >= 16'sd0) begin
+          head_in_range <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Report the latest descriptor, with reason 15 until its job has decided
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_desc_valid  <= 1'b0;
       last_desc_reason <= '0;
       last_desc_seq    <= '0;
-    end else if (reject_now) begin
+      latest_waiting   <= 1'b0;
+      latest_slot      <= '0;
+    end else if (state == DECIDE) begin
       last_desc_valid  <= 1'b1;
-      last_desc_reason <= 4'(reason);
+      last_desc_reason <= (reason == 4'd0) ? 4'd15 : reason;
       last_desc_seq    <= arrival_seq;
-    end else if (decide_valid && job_newest) begin
-      last_desc_valid  <= 1'b1;
+      latest_waiting   <= (reason == 4'd0);
+      latest_slot      <= free_slot;
+    end else if (decide_apply && latest_waiting && latest_slot == job_slot) begin
       last_desc_reason <= decide_veto ? 4'd8 : 4'd0;
-      last_desc_seq    <= job_seq;
+      latest_waiting   <= 1'b0;
     end
   end
 
-  assign job_busy = prefetch_active | (reserved != 2'd0) | (return_valid != 2'd0) | product_valid | record_valid
-                  | stage1_valid | stage2_valid | stage3_valid | decide_valid;
-  assign busy     = job_busy | arrival_pending | (state != IDLE) | pending_valid | job_loaded;
+  assign busy = arrival_pending | (state != IDLE) | (waiting_count != 4'd0) | job_loaded | decide_pending
+              | (gather_count != 3'd0) | bins_active | (bins_return != 2'd0) | walk_active | element_valid
+              | pair_valid | running_done | combine_valid | top_valid | check_valid;
 
-  // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !(score_valid && job_pulse) || (queue_count != 2'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) !stage1_valid || pulse_sum_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(reject_now && reason == 3'd6) || slot_occupied == 8'hFF);
-  assert property (@(posedge clk) disable iff (!rst_n) !(scan_setup && scan_b_valid && scan_b_member && (scan_b_before || scan_b_after) && scan_b_length > 16'sd0) || (near_total < 3'd4));
+  // Scores of a pulse job come at least eight cycles apart
+  assert property (@(posedge clk) disable iff (!rst_n) !score_pulse || (gather_count == 3'd0));
+
+  // Rule 7 keeps the queued pulses that share a window with a job to four
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(state == SETUP && compare_valid && compare_member && compare_useful) || (near_count < 3'(NEAR)));
 
 endmodule

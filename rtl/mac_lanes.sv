@@ -2,7 +2,7 @@
 
 module mac_lanes #(
   parameter int LANES     = 4,
-  parameter int TAG_WIDTH = 12
+  parameter int TAG_WIDTH = 13
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -10,7 +10,6 @@ module mac_lanes #(
   // Coefficient row from the scheduler
   input  logic                 row_valid,
   input  logic                 row_half,
-  input  logic                 row_source,
   input  logic [TAG_WIDTH-1:0] row_tag,
   input  logic [95:0]          coef_row,
 
@@ -58,6 +57,14 @@ module mac_lanes #(
   logic signed [23:0]   product_ri [LANES];
   logic signed [23:0]   product_ir [LANES];
 
+  // Complex product stage
+  logic                 complex_valid;
+  logic                 complex_first;
+  logic                 complex_last;
+  logic [TAG_WIDTH-1:0] complex_tag;
+  logic signed [24:0]   complex_re [LANES];
+  logic signed [24:0]   complex_im [LANES];
+
   // Combine stage
   logic                 combine_valid;
   logic                 combine_first;
@@ -80,7 +87,7 @@ module mac_lanes #(
     assign second_valid = 1'b0;
     assign beat_valid   = row_valid;
     assign beat_half    = row_half;
-    assign beat_source  = row_source;
+    assign beat_source  = row_tag[TAG_WIDTH-1];
     assign beat_number  = 1'b0;
     assign beat_tag     = row_tag;
   end else begin : g_two_beats
@@ -100,7 +107,7 @@ module mac_lanes #(
     always_ff @(posedge clk) begin
       if (row_valid) begin
         held_half   <= row_half;
-        held_source <= row_source;
+        held_source <= row_tag[TAG_WIDTH-1];
         held_tag    <= row_tag;
       end
     end
@@ -109,7 +116,7 @@ module mac_lanes #(
     assign second_valid = held_valid;
     assign beat_valid   = row_valid | held_valid;
     assign beat_half    = held_valid ? held_half : row_half;
-    assign beat_source  = held_valid ? held_source : row_source;
+    assign beat_source  = held_valid ? held_source : row_tag[TAG_WIDTH-1];
     assign beat_number  = held_valid;
     assign beat_tag     = held_valid ? held_tag : row_tag;
 
@@ -169,13 +176,32 @@ module mac_lanes #(
     end
   end
 
-  // Combine into complex products and sum over the lanes
+  // Form the complex product of each lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complex_valid <= 1'b0;
+    end else begin
+      complex_valid <= multiply_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    complex_first <= multiply_first;
+    complex_last  <= multiply_last;
+    complex_tag   <= multiply_tag;
+    for (int lane = 0; lane < LANES; lane++) begin
+      complex_re[lane] <= 25'(product_rr[lane]) - 25'(product_ii[lane]);
+      complex_im[lane] <= 25'(product_ri[lane]) + 25'(product_ir[lane]);
+    end
+  end
+
+  // Sum over the lanes
   always_comb begin
     lane_sum_re = '0;
     lane_sum_im = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_sum_re = lane_sum_re + 28'(product_rr[lane]) - 28'(product_ii[lane]);
-      lane_sum_im = lane_sum_im + 28'(product_ri[lane]) + 28'(product_ir[lane]);
+      lane_sum_re = lane_sum_re + 28'(complex_re[lane]);
+      lane_sum_im = lane_sum_im + 28'(complex_im[lane]);
     end
   end
 
@@ -183,14 +209,14 @@ module mac_lanes #(
     if (!rst_n) begin
       combine_valid <= 1'b0;
     end else begin
-      combine_valid <= multiply_valid;
+      combine_valid <= complex_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    combine_first <= multiply_first;
-    combine_last  <= multiply_last;
-    combine_tag   <= multiply_tag;
+    combine_first <= complex_first;
+    combine_last  <= complex_last;
+    combine_tag   <= complex_tag;
     combine_re    <= lane_sum_re;
     combine_im    <= lane_sum_im;
   end
@@ -212,6 +238,6 @@ module mac_lanes #(
     end
   end
 
-  assign busy = second_valid | distribute_valid | multiply_valid | combine_valid | proj_valid;
+  assign busy = second_valid | distribute_valid | multiply_valid | complex_valid | combine_valid | proj_valid;
 
 endmodule

@@ -31,7 +31,7 @@ module sarmon_core #(
   output logic        bist_fail
 );
 
-  localparam int TAG_WIDTH = 12;
+  localparam int TAG_WIDTH = 13;
 
   logic         clk;
   logic         lanes_clk;
@@ -39,8 +39,6 @@ module sarmon_core #(
   // Resets
   logic         chip_rst_n;
   logic         core_hold_n;
-  logic         core_release;
-  logic         core_released;
   logic         core_rst_n;
 
   // Link receiver
@@ -126,20 +124,21 @@ module sarmon_core #(
 
   // Engine
   logic                 tick_request;
-  logic                 pulse_request;
+  logic                 tick_active;
+  logic [3:0]           job_bin;
+  logic                 job_zero;
+  logic                 pulse_ready;
   logic                 job_start;
   logic                 job_tick;
   logic                 job_pulse;
   logic                 lanes_enable;
-  logic                 units_busy;
   logic                 lanes_busy;
   logic                 score_busy;
   logic                 window_busy;
-  logic                 lookahead_job_busy;
   logic                 lookahead_busy;
+  logic                 start;
   logic                 row_valid;
   logic                 row_half;
-  logic                 row_source;
   logic [TAG_WIDTH-1:0] row_tag;
   logic                 proj_valid;
   logic signed [27:0]   proj_re;
@@ -152,16 +151,13 @@ module sarmon_core #(
   logic [1:0]           item_kind;
   logic                 item_ok;
   logic                 item_last;
-  logic                 pulse_sum_valid;
-  logic [28:0]          pulse_sum;
   logic [191:0]         pulse_vector;
-  logic [15:0]          pulse_arrival;
-  logic [15:0]          pulse_start;
+  logic                 pulse_bins_req;
+  logic [9:0]           pulse_bins_addr;
+  logic [15:0]          head_tick_number;
+  logic                 head_in_range;
   logic                 blank_tick_valid;
   logic [15:0]          blank_tick_number;
-  logic                 mark_valid;
-  logic [15:0]          mark_start;
-  logic [15:0]          mark_end;
   logic                 desc_veto;
 
   // Functional memory ports, after the host mux
@@ -337,21 +333,17 @@ module sarmon_core #(
     .rst_n_out (chip_rst_n)
   );
 
-  // Hold the core datapath in reset while CTRL.core_reset is set, and release
-  // it two cycles after the bit clears. Test mode hands the core reset to the pad.
+  // Hold the core datapath in reset while CTRL.core_reset is set, and release it two
+  // cycles after the bit clears. The pad reaches the core only through the two
+  // synchronizers and their test-mode muxes, so it drives no data logic.
   assign core_hold_n = chip_rst_n & (test_mode | ~core_reset);
 
-  always_ff @(posedge clk or negedge core_hold_n) begin
-    if (!core_hold_n) begin
-      core_release  <= 1'b0;
-      core_released <= 1'b0;
-    end else begin
-      core_release  <= 1'b1;
-      core_released <= core_release;
-    end
-  end
-
-  assign core_rst_n = test_mode ? rst_n : core_released;
+  reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_hold_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
 
   // West link
   link_rx u_link_rx (
@@ -431,8 +423,6 @@ module sarmon_core #(
   );
 
   // Engine
-  assign units_busy = lanes_busy | score_busy | window_busy | lookahead_job_busy;
-
   scheduler #(
     .LANES     (LANES),
     .TAG_WIDTH (TAG_WIDTH)
@@ -440,18 +430,21 @@ module sarmon_core #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tick_request   (tick_request),
-    .pulse_request  (pulse_request),
-    .units_busy     (units_busy),
+    .pulse_ready    (pulse_ready),
+    .clear_write    (clear_write),
+    .lanes_busy     (lanes_busy),
+    .score_busy     (score_busy),
+    .window_busy    (window_busy),
     .lookahead_busy (lookahead_busy),
     .coef_req       (coef_req),
     .coef_addr      (coef_addr),
     .row_valid      (row_valid),
     .row_half       (row_half),
-    .row_source     (row_source),
     .row_tag        (row_tag),
     .job_start      (job_start),
     .job_tick       (job_tick),
     .job_pulse      (job_pulse),
+    .tick_active    (tick_active),
     .lanes_enable   (lanes_enable),
     .engine_idle    (engine_idle)
   );
@@ -464,7 +457,6 @@ module sarmon_core #(
     .rst_n        (core_rst_n),
     .row_valid    (row_valid),
     .row_half     (row_half),
-    .row_source   (row_source),
     .row_tag      (row_tag),
     .coef_row     ({coef_b_rdata, coef_a_rdata}),
     .tick_vector  (vector),
@@ -497,13 +489,13 @@ module sarmon_core #(
   ) u_window (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .run             (run),
+    .engine_idle     (engine_idle),
+    .limit           (limit),
     .job_start       (job_start),
     .job_tick        (job_tick),
-    .job_pulse       (job_pulse),
-    .tick_number     (tick_number[3:0]),
-    .pulse_arrival   (pulse_arrival),
-    .pulse_start     (pulse_start),
-    .limit           (limit),
+    .job_bin         (job_bin),
+    .job_zero        (job_zero),
     .score_valid     (score_valid),
     .score_total     (score_total),
     .score_tag       (score_tag),
@@ -511,11 +503,12 @@ module sarmon_core #(
     .item_kind       (item_kind),
     .item_ok         (item_ok),
     .item_last       (item_last),
-    .pulse_sum_valid (pulse_sum_valid),
-    .pulse_sum       (pulse_sum),
     .probe_point     (probe_point),
     .probe_sum       (probe_sum),
     .probe_score     (probe_score),
+    .pulse_bins_req  (pulse_bins_req),
+    .pulse_bins_addr (pulse_bins_addr),
+    .start           (start),
     .clear_busy      (clear_busy),
     .clear_write     (clear_write),
     .clear_address   (clear_address),
@@ -541,7 +534,6 @@ module sarmon_core #(
   );
 
   lookahead #(
-    .LANES     (LANES),
     .TAG_WIDTH (TAG_WIDTH)
   ) u_lookahead (
     .clk               (clk),
@@ -553,33 +545,30 @@ module sarmon_core #(
     .desc_duration     (desc_duration),
     .tick_open         (tick_open),
     .tick_number       (tick_number),
-    .run               (run),
-    .clear_busy        (clear_busy),
+    .ready             (ready_level),
     .clear_write       (clear_write),
     .clear_address     (clear_address),
     .limit             (limit),
     .job_start         (job_start),
     .job_pulse         (job_pulse),
-    .pulse_request     (pulse_request),
+    .pulse_ready       (pulse_ready),
     .pulse_vector      (pulse_vector),
-    .pulse_arrival     (pulse_arrival),
-    .pulse_start       (pulse_start),
     .score_valid       (score_valid),
     .score_total       (score_total),
     .score_tag         (score_tag),
-    .pulse_sum_valid   (pulse_sum_valid),
-    .pulse_sum         (pulse_sum),
+    .head_tick_number  (head_tick_number),
+    .head_in_range     (head_in_range),
     .blank_tick_valid  (blank_tick_valid),
     .blank_tick_number (blank_tick_number),
-    .mark_valid        (mark_valid),
-    .mark_start        (mark_start),
-    .mark_end          (mark_end),
     .desc_veto         (desc_veto),
     .queue             (queue),
     .last_desc_valid   (last_desc_valid),
     .last_desc_reason  (last_desc_reason),
     .last_desc_seq     (last_desc_seq),
     .alarm_reject      (alarm_reject),
+    .bins_req          (pulse_bins_req),
+    .bins_addr         (pulse_bins_addr),
+    .bins_rdata        (bins_rdata),
     .desc_req          (engine_desc_req),
     .desc_we           (engine_desc_we),
     .desc_addr         (engine_desc_addr),
@@ -592,7 +581,6 @@ module sarmon_core #(
     .pred_wdata        (engine_pred_wdata),
     .pred_wmask        (engine_pred_wmask),
     .pred_rdata        (pred_rdata),
-    .job_busy          (lookahead_job_busy),
     .busy              (lookahead_busy)
   );
 
@@ -603,11 +591,15 @@ module sarmon_core #(
     .tick_number       (tick_number),
     .tick_crc_done     (tick_crc_done),
     .tick_crc_ok       (tick_crc_ok),
-    .run               (run),
+    .ready             (ready_level),
+    .start             (start),
     .clear_busy        (clear_busy),
     .veto_clear        (veto_clear),
     .worst_clear       (worst_clear),
+    .tick_active       (tick_active),
     .tick_request      (tick_request),
+    .job_bin           (job_bin),
+    .job_zero          (job_zero),
     .job_start         (job_start),
     .job_tick          (job_tick),
     .item_valid        (item_valid),
@@ -615,9 +607,8 @@ module sarmon_core #(
     .item_ok           (item_ok),
     .item_last         (item_last),
     .desc_veto         (desc_veto),
-    .mark_valid        (mark_valid),
-    .mark_start        (mark_start),
-    .mark_end          (mark_end),
+    .head_in_range     (head_in_range),
+    .head_tick_number  (head_tick_number),
     .blank_tick_valid  (blank_tick_valid),
     .blank_tick_number (blank_tick_number),
     .dl_valid          (dl_valid),

@@ -2,17 +2,20 @@
 
 module scheduler #(
   parameter int LANES     = 4,
-  parameter int TAG_WIDTH = 12
+  parameter int TAG_WIDTH = 13
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
 
   // Job requests
   input  logic                 tick_request,
-  input  logic                 pulse_request,
+  input  logic                 pulse_ready,
+  input  logic                 clear_write,
 
-  // Work still in the units behind the issue stage
-  input  logic                 units_busy,
+  // Work behind the issue stage
+  input  logic                 lanes_busy,
+  input  logic                 score_busy,
+  input  logic                 window_busy,
   input  logic                 lookahead_busy,
 
   // Coefficient rows
@@ -22,43 +25,49 @@ module scheduler #(
   // Row tag, aligned with the read data
   output logic                 row_valid,
   output logic                 row_half,
-  output logic                 row_source,
   output logic [TAG_WIDTH-1:0] row_tag,
 
   // Job state
   output logic                 job_start,
   output logic                 job_tick,
   output logic                 job_pulse,
+  output logic                 tick_active,
   output logic                 lanes_enable,
   output logic                 engine_idle
 );
 
-  localparam int POINTS      = 32 * LANES;
-  localparam int BEATS       = 4 / LANES;
-  localparam int KIND_POINT  = 0;
-  localparam int KIND_NODE   = 1;
-  localparam int KIND_ROOT   = 2;
-  localparam int NODE_BASE   = 768;
-  localparam int ROOT_BASE   = 896;
+  localparam int POINTS     = 32 * LANES;
+  localparam int BEATS      = 4 / LANES;
+  localparam int ROWS       = 6 * BEATS;
+  localparam int SLOT       = (ROWS > 8) ? ROWS : 8;
+  localparam int KIND_POINT = 0;
+  localparam int KIND_NODE  = 1;
+  localparam int KIND_ROOT  = 2;
+  localparam int NODE_BASE  = 768;
+  localparam int ROOT_BASE  = 896;
 
   typedef enum logic [1:0] {
     IDLE,
-    ISSUE,
-    DRAIN
+    TICK,
+    TICK_DRAIN,
+    PULSE
   } state_t;
 
   state_t               state;
   logic                 tick_pending;
+  logic                 suspended;
+  logic [6:0]           resume_item;
   logic [1:0]           kind;
   logic [6:0]           item;
   logic [1:0]           column;
   logic                 half;
-  logic                 beat;
+  logic [3:0]           slot_cycle;
   logic [9:0]           address;
   logic                 issue_now;
   logic                 column_last;
   logic                 item_last;
   logic                 job_last;
+  logic                 point_done;
   logic [TAG_WIDTH-1:0] tag;
 
   logic                 issue_valid;
@@ -68,8 +77,10 @@ module scheduler #(
   logic                 read_half;
   logic [TAG_WIDTH-1:0] read_tag;
   logic                 pipe_busy;
+  logic                 units_quiet;
   logic                 start_tick;
   logic                 start_pulse;
+  logic                 resume_pulse;
 
   // Hold a scored tick until the engine is free
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,51 +93,74 @@ module scheduler #(
     end
   end
 
-  // Start a tick job first, then a waiting pulse job
-  assign start_tick  = (state == IDLE) & tick_pending;
-  assign start_pulse = (state == IDLE) & ~tick_pending & pulse_request;
+  // Start a tick job first, then the suspended pulse job, then a new one. Every start
+  // waits for the window unit to finish the writes of a tick job.
+  assign units_quiet  = ~window_busy & ~clear_write;
+  assign start_tick   = (state == IDLE) & units_quiet & tick_pending;
+  assign resume_pulse = (state == IDLE) & units_quiet & ~tick_pending & suspended;
+  assign start_pulse  = (state == IDLE) & units_quiet & ~tick_pending & ~suspended & pulse_ready;
 
   // Position in the job
   assign column_last = (kind == 2'(KIND_POINT)) ? (column == 2'd2) : (column == 2'd3);
-  assign item_last   = (kind == 2'(KIND_ROOT)) | (kind == 2'(KIND_NODE) & item == 7'd15) | (kind == 2'(KIND_POINT) & int'(item) == POINTS - 1);
-  assign job_last    = (kind == 2'(KIND_POINT)) & item_last & column_last & half;
-  assign issue_now   = (state == ISSUE) & ~beat;
+  assign item_last   = (kind == 2'(KIND_ROOT)) | ((kind == 2'(KIND_NODE)) & (item == 7'd15))
+                     | ((kind == 2'(KIND_POINT)) & (int'(item) == POINTS - 1));
+  assign job_last    = (kind == 2'(KIND_POINT)) & item_last & column_last;
+
+  // Issue a row every beat of a tick job, and the rows of a pulse point at the start of its slot
+  always_comb begin
+    issue_now = 1'b0;
+    if (state == TICK) begin
+      issue_now = (slot_cycle[0] == 1'b0) | (BEATS == 1);
+    end else if (state == PULSE) begin
+      issue_now = (int'(slot_cycle) < ROWS) & ((slot_cycle[0] == 1'b0) | (BEATS == 1));
+    end
+  end
+
+  assign point_done = issue_now & half & column_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      job_tick  <= 1'b0;
-      job_pulse <= 1'b0;
-      kind      <= 2'(KIND_POINT);
-      item      <= '0;
-      column    <= '0;
-      half      <= 1'b0;
-      beat      <= 1'b0;
-      address   <= '0;
+      state       <= IDLE;
+      job_tick    <= 1'b0;
+      job_pulse   <= 1'b0;
+      suspended   <= 1'b0;
+      resume_item <= '0;
+      kind        <= 2'(KIND_POINT);
+      item        <= '0;
+      column      <= '0;
+      half        <= 1'b0;
+      slot_cycle  <= '0;
+      address     <= '0;
     end else begin
       case (state)
         IDLE: begin
-          beat   <= 1'b0;
-          item   <= '0;
-          column <= '0;
-          half   <= 1'b0;
+          column     <= '0;
+          half       <= 1'b0;
+          slot_cycle <= '0;
           if (start_tick) begin
-            state    <= ISSUE;
+            state    <= TICK;
             job_tick <= 1'b1;
             kind     <= 2'(KIND_ROOT);
+            item     <= '0;
             address  <= 10'(ROOT_BASE);
+          end else if (resume_pulse) begin
+            state     <= PULSE;
+            job_pulse <= 1'b1;
+            suspended <= 1'b0;
+            kind      <= 2'(KIND_POINT);
+            item      <= resume_item;
+            address   <= {1'b0, resume_item, 2'd0} + {2'd0, resume_item, 1'b0};
           end else if (start_pulse) begin
-            state     <= ISSUE;
+            state     <= PULSE;
             job_pulse <= 1'b1;
             kind      <= 2'(KIND_POINT);
+            item      <= '0;
             address   <= '0;
           end
         end
 
-        ISSUE: begin
-          if (BEATS == 2) begin
-            beat <= ~beat;
-          end
+        TICK: begin
+          slot_cycle <= slot_cycle + 4'd1;
           if (issue_now) begin
             address <= address + 10'd1;
             half    <= ~half;
@@ -147,7 +181,7 @@ module scheduler #(
                       address <= '0;
                     end
                     default: begin
-                      state <= DRAIN;
+                      state <= TICK_DRAIN;
                     end
                   endcase
                 end
@@ -156,18 +190,43 @@ module scheduler #(
           end
         end
 
+        TICK_DRAIN: begin
+          if (!pipe_busy && !lanes_busy && !score_busy && !window_busy) begin
+            state    <= IDLE;
+            job_tick <= 1'b0;
+          end
+        end
+
         default: begin
-          if (!pipe_busy && !units_busy) begin
-            state     <= IDLE;
-            job_tick  <= 1'b0;
-            job_pulse <= 1'b0;
+          slot_cycle <= (int'(slot_cycle) == SLOT - 1) ? 4'd0 : slot_cycle + 4'd1;
+          if (issue_now) begin
+            address <= address + 10'd1;
+            half    <= ~half;
+            if (half) begin
+              column <= column + 2'd1;
+            end
+          end
+
+          // Leave at the end of a point for a waiting tick job or the end of the job
+          if (point_done) begin
+            column <= '0;
+            item   <= item + 7'd1;
+            if (item_last) begin
+              state     <= IDLE;
+              job_pulse <= 1'b0;
+            end else if (tick_pending) begin
+              state       <= IDLE;
+              job_pulse   <= 1'b0;
+              suspended   <= 1'b1;
+              resume_item <= item + 7'd1;
+            end
           end
         end
       endcase
     end
   end
 
-  // Announce the job once its type is set
+  // Announce a new job once its type is set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_start <= 1'b0;
@@ -177,7 +236,7 @@ module scheduler #(
   end
 
   // Tag of the row being issued
-  assign tag = {job_last, column_last, column == 2'd0, kind, item};
+  assign tag = {job_pulse, job_last, column_last, column == 2'd0, kind, item};
 
   // Issue register, then two cycles of memory read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,7 +253,7 @@ module scheduler #(
 
   always_ff @(posedge clk) begin
     if (issue_now) begin
-      coef_addr <= address;
+      coef_addr  <= address;
       issue_half <= half;
       issue_tag  <= tag;
     end
@@ -204,20 +263,23 @@ module scheduler #(
     row_tag   <= read_tag;
   end
 
-  assign coef_req   = issue_valid;
-  assign row_source = job_pulse;
-  assign pipe_busy  = issue_valid | read_valid | row_valid;
+  assign coef_req  = issue_valid;
+  assign pipe_busy = issue_valid | read_valid | row_valid;
 
-  // Keep the lanes clocked from the job start until they drain
-  assign lanes_enable = (state != IDLE);
+  // The tick vector is in use from the request until the tick job has drained
+  assign tick_active = tick_pending | job_tick;
 
-  // Report idle one cycle late. No job starts while run is 0, so the host never
-  // takes a memory that the engine is about to use.
+  // Clock the lanes while rows are on their way or still inside
+  assign lanes_enable = (state != IDLE) | pipe_busy | lanes_busy;
+
+  // Report idle one cycle late. A request in the same cycle counts as work, so the
+  // clear sequence never arms in the cycle before a job starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_idle <= 1'b0;
     end else begin
-      engine_idle <= (state == IDLE) & ~tick_pending & ~pulse_request & ~units_busy & ~lookahead_busy;
+      engine_idle <= (state == IDLE) & ~tick_request & ~tick_pending & ~suspended & ~pulse_ready & ~pipe_busy
+                   & ~lanes_busy & ~score_busy & ~window_busy & ~lookahead_busy;
     end
   end
 
@@ -225,8 +287,7 @@ module scheduler #(
     assert (LANES == 2 || LANES == 4);
   end
 
-  // One job at a time, and no new job while the last one drains
+  // One job at a time
   assert property (@(posedge clk) disable iff (!rst_n) !(job_tick && job_pulse));
-  assert property (@(posedge clk) disable iff (!rst_n) !job_start || !units_busy);
 
 endmodule

@@ -1,7 +1,7 @@
 // Projection energy and score
 
 module score #(
-  parameter int TAG_WIDTH = 12
+  parameter int TAG_WIDTH = 13
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -36,7 +36,8 @@ module score #(
 
   logic                 square_valid;
   logic [TAG_WIDTH-1:0] square_tag;
-  logic [29:0]          square_energy;
+  logic [28:0]          square_re;
+  logic [28:0]          square_im;
 
   // Round to 15 bits and saturate
   assign offset_re  = 29'(proj_re) + 29'sd2048;
@@ -75,7 +76,7 @@ module score #(
     round_im  <= clipped_im;
   end
 
-  // Square both parts and add
+  // Square both parts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
@@ -85,11 +86,12 @@ module score #(
   end
 
   always_ff @(posedge clk) begin
-    square_tag    <= round_tag;
-    square_energy <= 30'(round_re * round_re) + 30'(round_im * round_im);
+    square_tag <= round_tag;
+    square_re  <= 29'(round_re * round_re);
+    square_im  <= 29'(round_im * round_im);
   end
 
-  // Sum the columns of the item
+  // Sum the energies of the columns of the item
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_valid <= 1'b0;
@@ -100,7 +102,7 @@ module score #(
 
   always_ff @(posedge clk) begin
     if (square_valid) begin
-      score_total <= square_tag[COLUMN_FIRST] ? 32'(square_energy) : score_total + 32'(square_energy);
+      score_total <= (square_tag[COLUMN_FIRST] ? 32'd0 : score_total) + 32'(square_re) + 32'(square_im);
       score_tag   <= square_tag;
     end
   end

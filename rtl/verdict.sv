@@ -11,13 +11,17 @@ module verdict (
   input  logic        tick_crc_ok,
 
   // Control
-  input  logic        run,
+  input  logic        ready,
+  input  logic        start,
   input  logic        clear_busy,
   input  logic        veto_clear,
   input  logic        worst_clear,
-  output logic        tick_request,
 
-  // Tick job results
+  // Tick jobs
+  input  logic        tick_active,
+  output logic        tick_request,
+  output logic [3:0]  job_bin,
+  output logic        job_zero,
   input  logic        job_start,
   input  logic        job_tick,
   input  logic        item_valid,
@@ -27,9 +31,8 @@ module verdict (
 
   // Look-ahead
   input  logic        desc_veto,
-  input  logic        mark_valid,
-  input  logic [15:0] mark_start,
-  input  logic [15:0] mark_end,
+  input  logic        head_in_range,
+  output logic [15:0] head_tick_number,
   output logic        blank_tick_valid,
   output logic [15:0] blank_tick_number,
 
@@ -53,97 +56,154 @@ module verdict (
   output logic        tick_settled
 );
 
+  localparam int DEPTH      = 4;
   localparam int KIND_POINT = 0;
   localparam int KIND_NODE  = 1;
   localparam int KIND_ROOT  = 2;
 
-  // Queue of two ticks
-  logic [1:0]  entry_valid;
-  logic [1:0]  entry_scored;
-  logic [1:0]  entry_crc_known;
-  logic [1:0]  entry_crc_bad;
-  logic [1:0]  entry_cleared;
-  logic [1:0]  entry_crossing;
-  logic [1:0]  entry_complete;
-  logic [1:0]  entry_settled;
-  logic [15:0] entry_tick [2];
-  logic [11:0] entry_age [2];
-  logic        write_pointer;
-  logic        read_pointer;
-  logic        newest;
+  // Queue of ticks between opening and the blanking stage
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_scored;
+  logic [DEPTH-1:0] entry_crc_known;
+  logic [DEPTH-1:0] entry_crc_bad;
+  logic [DEPTH-1:0] entry_stood_in;
+  logic [DEPTH-1:0] entry_early_allowed;
+  logic [DEPTH-1:0] entry_crossing;
+  logic [DEPTH-1:0] entry_complete;
+  logic [DEPTH-1:0] entry_settled;
+  logic [15:0]      entry_tick [DEPTH];
+  logic [11:0]      entry_age [DEPTH];
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [1:0]       newest;
+  logic             queue_full;
+  logic             entered;
+  logic             scored;
 
-  // Tick job in progress
-  logic        pending_entry;
-  logic        job_entry;
-  logic        job_bound;
-  logic [4:0]  nodes_clear;
-  logic        result;
-  logic        root_clear;
-  logic        node_clear;
-  logic        point_cross;
-  logic        dominance;
+  // Tick jobs
+  logic             pending_bound;
+  logic [1:0]       pending_entry;
+  logic [15:0]      pending_tick;
+  logic             request_zero;
+  logic             job_bound;
+  logic [1:0]       job_entry;
+  logic [15:0]      job_number;
+  logic [4:0]       nodes_clear;
+  logic             completed_valid;
+  logic [15:0]      completed_tick;
+  logic             previous_scored;
+  logic             result;
+  logic             root_clear;
+  logic             node_clear;
+  logic             point_cross;
+  logic             dominance;
+  logic             collision;
 
   // Settling
-  logic [1:0]  settle;
-  logic        settle_any;
-  logic        settle_cross;
-  logic        settle_early;
-  logic [11:0] settle_age;
+  logic [DEPTH-1:0] settle;
+  logic             settle_any;
+  logic             settle_cross;
+  logic             settle_early;
+  logic [11:0]      settle_age;
 
   // Blanking stage
-  logic        tick_arrives;
-  logic        head_valid;
-  logic        head_match;
-  logic        head_scored;
-  logic        head_in_range;
-  logic        held;
-  logic        late;
-  logic        marked;
-  logic        decision;
-  logic        blank_now;
-  logic        sticky;
-  logic [4:0]  ticks_seen;
-  logic        veto_set;
+  logic             tick_arrives;
+  logic             head_valid;
+  logic             head_match;
+  logic             head_scored;
+  logic             held;
+  logic             late;
+  logic             marked;
+  logic             decision;
+  logic             blank_now;
+  logic [4:0]       ticks_seen;
+  logic             decided_valid;
+  logic [3:0]       decided_tag;
+  logic             decided_blank;
+  logic             veto_set;
 
-  // Ask for a job when a scored tick opens
-  assign tick_request = tick_open & run & ~clear_busy;
-  assign newest       = ~write_pointer;
+  // Enter each opened tick while the queue has room, and score it when the engine
+  // scores and no earlier tick job still needs the vector
+  assign newest     = write_pointer - 2'd1;
+  assign queue_full = &entry_valid;
+  assign entered    = tick_open & ~queue_full;
+  assign scored     = ready & ~tick_active;
+
+  assign tick_request = entered & scored;
+  assign collision    = tick_open & tick_active;
+
+  // Zero the bin of the tick before a scored tick when that tick was blanked, or was
+  // not scored at all. A decision that is not known yet keeps the bin, which can only
+  // overstate the window.
+  assign request_zero = ~previous_scored | (decided_valid & decided_blank & (decided_tag == tick_number[3:0] - 4'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_scored <= 1'b0;
+    end else if (tick_open) begin
+      previous_scored <= tick_request;
+    end
+  end
 
   // Results of the bound tick job
   assign result      = item_valid & job_bound;
   assign root_clear  = result & (item_kind == 2'(KIND_ROOT)) & item_ok;
   assign node_clear  = result & (item_kind == 2'(KIND_NODE)) & item_ok;
   assign point_cross = result & (item_kind == 2'(KIND_POINT)) & ~item_ok;
-  assign dominance   = point_cross & entry_cleared[job_entry];
+  assign dominance   = point_cross & entry_settled[job_entry] & ~entry_crossing[job_entry] & ~entry_crc_bad[job_entry];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_entry <= 1'b0;
-      job_entry     <= 1'b0;
-      job_bound     <= 1'b0;
-      nodes_clear   <= '0;
+      pending_bound   <= 1'b0;
+      pending_entry   <= '0;
+      pending_tick    <= '0;
+      job_zero        <= 1'b0;
+      job_bound       <= 1'b0;
+      job_entry       <= '0;
+      job_number      <= '0;
+      nodes_clear     <= '0;
+      completed_valid <= 1'b0;
+      completed_tick  <= '0;
     end else begin
       if (tick_request) begin
+        pending_bound <= 1'b1;
         pending_entry <= write_pointer;
+        pending_tick  <= tick_number;
+        job_zero      <= request_zero;
+      end else if (job_start && job_tick) begin
+        pending_bound <= 1'b0;
       end
       if (job_start && job_tick) begin
         job_entry   <= pending_entry;
-        job_bound   <= 1'b1;
+        job_number  <= pending_tick;
+        job_bound   <= pending_bound;
         nodes_clear <= '0;
-      end else if (tick_arrives && job_entry == read_pointer) begin
+      end else if (tick_arrives && head_valid && read_pointer == job_entry) begin
         job_bound <= 1'b0;
+      end
+      if (tick_arrives && head_valid && read_pointer == pending_entry) begin
+        pending_bound <= 1'b0;
       end
       if (node_clear) begin
         nodes_clear <= nodes_clear + 5'd1;
+      end
+
+      // Remember the latest tick whose job wrote every carried sum
+      if (clear_busy) begin
+        completed_valid <= 1'b0;
+      end else if (result && item_last) begin
+        completed_valid <= 1'b1;
+        completed_tick  <= job_number;
       end
     end
   end
 
   // Settle once the CRC is known and the job has decided
   always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
       settle[entry] = entry_valid[entry] & entry_scored[entry] & ~entry_settled[entry] & entry_crc_known[entry]
-                    & (entry_crc_bad[entry] | entry_crossing[entry] | entry_cleared[entry] | entry_complete[entry]);
+                    & (entry_crc_bad[entry] | entry_crossing[entry] | entry_complete[entry]
+                       | (entry_stood_in[entry] & entry_early_allowed[entry]));
     end
   end
 
@@ -152,7 +212,7 @@ module verdict (
     settle_cross = 1'b0;
     settle_early = 1'b0;
     settle_age   = '0;
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
       if (settle[entry]) begin
         settle_any = 1'b1;
         if (entry_crc_bad[entry] || entry_crossing[entry]) begin
@@ -168,20 +228,22 @@ module verdict (
   end
 
   assign tick_settled = settle_any;
+  assign job_bin      = pending_tick[3:0];
 
   // Queue entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid     <= '0;
-      entry_scored    <= '0;
-      entry_crc_known <= '0;
-      entry_crc_bad   <= '0;
-      entry_cleared   <= '0;
-      entry_crossing  <= '0;
-      entry_complete  <= '0;
-      entry_settled   <= '0;
-      write_pointer   <= 1'b0;
-      read_pointer    <= 1'b0;
+      entry_valid         <= '0;
+      entry_scored        <= '0;
+      entry_crc_known     <= '0;
+      entry_crc_bad       <= '0;
+      entry_stood_in      <= '0;
+      entry_early_allowed <= '0;
+      entry_crossing      <= '0;
+      entry_complete      <= '0;
+      entry_settled       <= '0;
+      write_pointer       <= '0;
+      read_pointer        <= '0;
     end else begin
       entry_settled <= entry_settled | settle;
 
@@ -190,8 +252,11 @@ module verdict (
         entry_crc_bad[newest]   <= ~tick_crc_ok;
       end
 
+      if (job_start && job_tick) begin
+        entry_early_allowed[pending_entry] <= completed_valid & (completed_tick == pending_tick - 16'd1);
+      end
       if (root_clear || (node_clear && nodes_clear == 5'd15)) begin
-        entry_cleared[job_entry] <= 1'b1;
+        entry_stood_in[job_entry] <= 1'b1;
       end
       if (point_cross) begin
         entry_crossing[job_entry] <= 1'b1;
@@ -200,29 +265,39 @@ module verdict (
         entry_complete[job_entry] <= 1'b1;
       end
 
-      if (tick_arrives && head_valid) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer              <= ~read_pointer;
+      // Mark a tick job that waits or runs when the next tick opens, because its
+      // remaining rows would score the new vector
+      if (collision && pending_bound) begin
+        entry_crossing[pending_entry] <= 1'b1;
+      end
+      if (collision && job_bound) begin
+        entry_crossing[job_entry] <= 1'b1;
       end
 
-      if (tick_open) begin
-        entry_valid[write_pointer]     <= 1'b1;
-        entry_scored[write_pointer]    <= run & ~clear_busy;
-        entry_crc_known[write_pointer] <= 1'b0;
-        entry_crc_bad[write_pointer]   <= 1'b0;
-        entry_cleared[write_pointer]   <= 1'b0;
-        entry_crossing[write_pointer]  <= 1'b0;
-        entry_complete[write_pointer]  <= 1'b0;
-        entry_settled[write_pointer]   <= 1'b0;
-        write_pointer                  <= ~write_pointer;
+      if (tick_arrives && head_valid) begin
+        entry_valid[read_pointer] <= 1'b0;
+        read_pointer              <= read_pointer + 2'd1;
+      end
+
+      if (entered) begin
+        entry_valid[write_pointer]         <= 1'b1;
+        entry_scored[write_pointer]        <= scored;
+        entry_crc_known[write_pointer]     <= 1'b0;
+        entry_crc_bad[write_pointer]       <= 1'b0;
+        entry_stood_in[write_pointer]      <= 1'b0;
+        entry_early_allowed[write_pointer] <= 1'b0;
+        entry_crossing[write_pointer]      <= 1'b0;
+        entry_complete[write_pointer]      <= 1'b0;
+        entry_settled[write_pointer]       <= 1'b0;
+        write_pointer                      <= write_pointer + 2'd1;
       end
     end
   end
 
   // Count the cycles from opening to settling
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (tick_open && write_pointer == 1'(entry)) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (entered && write_pointer == 2'(entry)) begin
         entry_tick[entry] <= tick_number;
         entry_age[entry]  <= 12'd1;
       end else if (!entry_settled[entry] && entry_age[entry] != 12'hFFF) begin
@@ -248,44 +323,39 @@ module verdict (
     end
   end
 
-  // Head of the queue against the mark range, a cycle ahead of its use
+  // Decide the blanking of a tick as its first word arrives. The oldest entry is
+  // always taken, and one that is missing, belongs to another tick or has not settled
+  // counts as a crossing that came late.
+  assign tick_arrives     = dl_valid & dl_tick_start;
+  assign head_valid       = entry_valid[read_pointer];
+  assign head_tick_number = entry_tick[read_pointer];
+  assign head_match       = head_valid & (entry_tick[read_pointer][3:0] == dl_tick_tag);
+  assign head_scored      = head_match & entry_scored[read_pointer];
+  assign late             = ~head_match | (head_scored & ~entry_settled[read_pointer]);
+  assign held             = (head_match & ~entry_scored[read_pointer]) | (ticks_seen < 5'd16);
+  assign marked           = late | (head_scored & (entry_crossing[read_pointer] | entry_crc_bad[read_pointer]))
+                          | (head_match & head_in_range);
+  assign decision         = held | marked | veto;
+  assign blank_now        = tick_arrives ? decision : blanking;
+
+  // Count ticks at the blanking stage from a reset or a start, for the hold
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_in_range <= 1'b0;
+      blanking      <= 1'b1;
+      ticks_seen    <= '0;
+      decided_valid <= 1'b0;
+      decided_tag   <= '0;
+      decided_blank <= 1'b1;
     end else begin
-      head_in_range <= mark_valid
-                     & (signed'(entry_tick[read_pointer] - mark_start) >= 16'sd0)
-                     & (signed'(mark_end - entry_tick[read_pointer]) >= 16'sd0);
-    end
-  end
-
-  // Decide the blanking of a tick as its first word arrives. The head of the
-  // queue counts only if it carries the tag of the arriving tick. Any other
-  // arrival is held, and still takes the head, so the queue cannot stall.
-  assign tick_arrives = dl_valid & dl_tick_start;
-  assign head_valid   = entry_valid[read_pointer];
-  assign head_match   = head_valid & (entry_tick[read_pointer][3:0] == dl_tick_tag);
-  assign head_scored  = head_match & entry_scored[read_pointer];
-  assign held         = ~head_scored | (ticks_seen < 5'd16);
-  assign late         = head_scored & ~entry_settled[read_pointer];
-  assign marked       = (head_scored & (late | entry_crossing[read_pointer] | entry_crc_bad[read_pointer]))
-                      | (head_match & head_in_range);
-  assign decision     = held | marked | (veto & sticky);
-  assign blank_now    = tick_arrives ? decision : blanking;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      blanking   <= 1'b1;
-      sticky     <= 1'b1;
-      ticks_seen <= '0;
-    end else if (tick_arrives) begin
-      blanking <= decision;
-      if (marked) begin
-        sticky <= 1'b1;
-      end else if (!decision) begin
-        sticky <= 1'b0;
+      if (tick_arrives) begin
+        blanking      <= decision;
+        decided_valid <= 1'b1;
+        decided_tag   <= dl_tick_tag;
+        decided_blank <= decision;
       end
-      if (ticks_seen != 5'd16) begin
+      if (start) begin
+        ticks_seen <= '0;
+      end else if (tick_arrives && ticks_seen != 5'd16) begin
         ticks_seen <= ticks_seen + 5'd1;
       end
     end
@@ -322,11 +392,5 @@ module verdict (
 
   assign alarm_dominance = dominance;
   assign alarm_late      = tick_arrives & late;
-
-  // A tick's verdict has settled when its first word reaches the blanking stage
-  assert property (@(posedge clk) disable iff (!rst_n) !(tick_arrives && head_scored) || entry_settled[read_pointer]);
-
-  // The queue never holds more than two ticks
-  assert property (@(posedge clk) disable iff (!rst_n) !tick_open || !entry_valid[write_pointer] || (tick_arrives && read_pointer == write_pointer));
 
 endmodule
