@@ -6,7 +6,7 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 
 # Lanes of the scoring engine (2 to 4)
-LANES ?= 4
+LANES ?= 2
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))

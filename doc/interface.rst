@@ -254,8 +254,10 @@ queues it, or vetoes it and frees the slot. A queued pulse keeps its slot
 until tick ``E`` has ended. ``LAST_DESC`` reports the sequence number and
 reason of the latest descriptor to arrive (reason 15 while its job waits or
 runs), and ``QUEUE`` the occupied slots. The veto and marks of a descriptor
-take effect within 2,000 cycles of its arrival, so a start offset of 2 or more
-is always in time. The pulse check and its timing are given in the
+take effect before the first word of its start tick reaches the blanking
+stage whenever the start offset is 2 or more (at least 4,080 cycles after
+arrival); a pulse job alone takes about 2,000 to 2,600 cycles, and one that
+waits behind another up to about 3,900. The pulse check and its timing are given in the
 specification (Pulse look-ahead).
 
 Pass-through and blanking
@@ -519,8 +521,10 @@ each member's, so allow a margin of a few LSB per column. A factor that does
 not is found when a member crosses in a tick that had settled early, which
 sets ``ALARM.dominance``.
 
-A chip built with two lanes supports points 0 to 63, and node n covers points
-4n to 4n+3. Its row layout is the same.
+This chip is built with two lanes (``LANES`` = 2), so it supports points 0
+to 63, and node n covers points 4n to 4n+3. Rows of points 64 to 127 are
+unused. A build with four lanes supports all 128 points with the same row
+layout.
 
 Resets
 ------
@@ -586,8 +590,8 @@ Where requests meet
    * - SPI window access while the engine runs
      - Refused; the engine is never disturbed
    * - A tick opens while a pulse job runs
-     - The tick job waits for the pulse job to end, then runs; neither is
-       preempted
+     - The pulse job stops at the end of its current point, the tick job
+       runs, and the pulse job then resumes
    * - A descriptor arrives while a tick job runs or waits
      - Its rules are checked at once; its pulse job runs after the tick job
    * - Two descriptors in one tick

@@ -190,7 +190,7 @@ In each six-cycle point slot of a tick job, the window pass reads the point's
 oldest bin, the bin after it and, if the previous tick was blanked, that
 tick's bin from ``u_bins``, writes the new bin and the zeroed one, and reads
 and writes the window sum and carried sum in ``u_sums``. In each eight-cycle
-slot of a pulse job it reads up to seven entries of ``u_bins`` and up to four
+slot of a pulse job it reads up to eight entries of ``u_bins`` and up to four
 scores of queued pulses from ``u_pred``, and writes s(p). Bins are packed two
 to a 64-bit entry and written with the bit mask.
 
@@ -310,8 +310,11 @@ Units
        ``reset_sync``, ``sram_*``
      - 600
 
-``LANES`` sets the number of lanes, 2 or 4 (planned 4), and the chip supports
-32 x ``LANES`` points. A coefficient row always holds four channels, so with
+``LANES`` sets the number of lanes, 2 or 4, and the chip supports
+32 x ``LANES`` points. The plan was four lanes; at the first synthesis of the
+whole design, four lanes gave 43,624 cells and two gave 36,289, so ``LANES``
+is set to 2, nearest the planned 32,000 cells, and the chip supports 64
+points (runs table, synthesis of the two settings). A coefficient row always holds four channels, so with
 two lanes each row takes two cycles. Three lanes would need a row of three
 channels and a layout that does not fit the 1,024 rows, so it is not offered.
 

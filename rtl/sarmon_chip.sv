@@ -1,7 +1,7 @@
 // Raccoon-SARMON chip with pad ring
 
 module sarmon_chip #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  wire        link_clk,
   input  wire        link_frame,

@@ -1,7 +1,7 @@
 // Raccoon-SARMON core
 
 module sarmon_core #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // West link
   input  logic        link_clk,
