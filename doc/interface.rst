@@ -226,7 +226,8 @@ the reason. Let ``a`` be the arrival tick, ``S = a + offset`` the start tick,
      - The start offset is below 2
      - rejected
    * - 4
-     - Another descriptor has already arrived in tick ``a``
+     - Another descriptor, rejected or not, has already arrived in tick
+       ``a``
      - rejected
    * - 5
      - Ticks ``S`` to ``E`` overlap a queued pulse
@@ -248,7 +249,7 @@ the reason. Let ``a`` be the arrival tick, ``S = a + offset`` the start tick,
 A rejected descriptor sets ``ALARM.reject``. A rejected or vetoed descriptor
 latches the veto and marks ticks ``S`` to ``E`` (``S`` alone if ``D`` is zero),
 which are then blanked (see Pass-through and blanking). A descriptor that
-passes rules 1 to 7 takes one of eight slots at once, and counts as queued for
+passes rules 1 to 7 takes the lowest free of eight slots at once, and counts as queued for
 the rules of later descriptors while its pulse job waits or runs; the job then
 queues it, or vetoes it and frees the slot. A queued pulse keeps its slot
 until tick ``E`` has ended. ``LAST_DESC`` reports the sequence number and
@@ -358,7 +359,9 @@ least two ``spi_sclk`` periods (80 ns at 25 MHz) between frames, and
 ``link_clk`` must run during SPI traffic.
 
 An access that the chip refuses writes nothing, reads zero, sets the refused
-bit of the next status byte and sets ``EVENTS.refused``.
+bit of the next status byte and sets ``EVENTS.refused``. A refused self-test
+start is not a refused access: it sets ``EVENTS.bist_refused`` alone, and the
+rest of its write takes effect.
 
 Registers
 ---------
@@ -554,7 +557,9 @@ Resets
      - 2 ``spi_sclk`` periods
 
 ``rst_n`` asserts at once and releases into the ``clk`` domain through a
-two-stage synchronizer. While the core is in reset, link words are ignored,
+two-stage synchronizer, and the core datapath through a second one, so the
+registers leave reset on the second rising edge of ``link_clk`` after
+``rst_n`` rises and the core datapath on the fourth. While the core is in reset, link words are ignored,
 the east pads are low, descriptors are lost, and SPI accesses to core
 registers and memory windows are refused. The link receiver accepts the word
 registered on the first rising edge after the core leaves reset. After
