@@ -1,0 +1,84 @@
+# Simulator command lines for the testbench
+
+SIM_THREADS ?= 4
+SIM_BUILD ?= build/tb
+SIM_PERIOD_NS ?= 10
+SEED ?= 1
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = \
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
+
+# Design and bench files and the runs come from design.json
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+# Verilator: the pads' inout model needs ASSIGNIN off; long bench processes compile at -O1
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	-Wno-ASSIGNIN -Wno-MODDUP -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique --output-split-cfuncs 1000 -j $(SIM_THREADS) \
+	--top-module sarmon_tb -o bench
+
+$(SIM_BUILD)/verilator/bench: $(DESIGN_FILES) $(BENCH_FILES)
+	@mkdir -p $(SIM_BUILD)/verilator
+	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_BUILD)/verilator -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
+	    || (tail -20 $(SIM_BUILD)/verilator/build.log; exit 1)
+
+.PHONY: bench bench-run bench-poppy bench-poppy-run bench-poppy-random
+
+# Run every entry of design.json; the summary gives each run's verdict and CPU time
+bench: $(SIM_BUILD)/verilator/bench
+	@rm -f $(SIM_BUILD)/verilator/summary.txt
+	@for run in $(BENCH_RUNS); do \
+	    $(SIM_BUILD)/verilator/bench +verilator+seed+1 +test=$$run +period_ns=$(SIM_PERIOD_NS) \
+	        > $(SIM_BUILD)/verilator/$$run.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/verilator/$$run.log | tail -1); \
+	    seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(SIM_BUILD)/verilator/$$run.log); \
+	    printf '%-16s %6s s  %s\n' $$run "$$seconds" "$${verdict:-no verdict}" | tee -a $(SIM_BUILD)/verilator/summary.txt; \
+	done
+	@awk '{ total += $$2 } END { printf "total cpu %.1f s\n", total }' $(SIM_BUILD)/verilator/summary.txt
+	@! grep -qv 'BENCH PASS' $(SIM_BUILD)/verilator/summary.txt
+
+bench-run: $(SIM_BUILD)/verilator/bench
+	$(SIM_BUILD)/verilator/bench +verilator+seed+$(SEED) +test=$(RUN) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS)
+
+# Poppy compiles and runs in one step, in four states
+POPPY_FLAGS = --top sarmon_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads $(SIM_THREADS) \
+	--build-threads $(SIM_THREADS) --seed $(SEED)
+
+$(SIM_BUILD)/poppy/files.f: $(DESIGN_FILES) $(BENCH_FILES)
+	@mkdir -p $(SIM_BUILD)/poppy
+	@printf '%s\n' $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $@
+
+bench-poppy: $(SIM_BUILD)/poppy/files.f
+	@rm -f $(SIM_BUILD)/poppy/summary.txt
+	@for run in $(BENCH_RUNS); do \
+	    start=$$(date +%s.%N); \
+	    poppy sim -f $(SIM_BUILD)/poppy/files.f $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache \
+	        +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/$$run.log 2>&1; \
+	    end=$$(date +%s.%N); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy/$$run.log | tail -1); \
+	    printf '%-16s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}" \
+	        | tee -a $(SIM_BUILD)/poppy/summary.txt; \
+	done
+	@! grep -qv 'BENCH PASS' $(SIM_BUILD)/poppy/summary.txt
+
+bench-poppy-run: $(SIM_BUILD)/poppy/files.f
+	poppy sim -f $(SIM_BUILD)/poppy/files.f $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache \
+	    +test=$(RUN) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS)
+
+# Random start state of every register and memory of the design
+bench-poppy-random: $(SIM_BUILD)/poppy/files.f
+	poppy sim -f $(SIM_BUILD)/poppy/files.f $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache \
+	    --two-state=random:$(SEED) --two-state-module sarmon_chip +test=$(RUN) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS)
