@@ -1,0 +1,1653 @@
+// Raccoon-SARMON reference model
+
+package sarmon_model_pkg;
+
+  localparam int POINTS = 128;
+  localparam int NODES = 16;
+  localparam int LATENCY = 2050;
+  localparam int TICK_LENGTH = 2048;
+  localparam int DEADLINE = 2033;
+  localparam int CLEAR_LENGTH = 1024;
+  localparam int BIST_LENGTH = 10240;
+  localparam longint BIN_MAX = 64'h0FFF_FFFF;
+  localparam int RING = 8192;
+  localparam int FLAG_LAG = 4;
+  localparam int REJECT_WINDOW = 16;
+  localparam int JOB_WINDOW = 5000;
+  localparam int BIST_SLACK = 96;
+  localparam int CLEAR_SLACK = 32;
+
+  // Register addresses
+  localparam bit [14:0] ADDR_ID = 15'h0000;
+  localparam bit [14:0] ADDR_CTRL = 15'h0001;
+  localparam bit [14:0] ADDR_STATUS = 15'h0002;
+  localparam bit [14:0] ADDR_VETO_CLEAR = 15'h0003;
+  localparam bit [14:0] ADDR_ALARM = 15'h0004;
+  localparam bit [14:0] ADDR_LIMIT = 15'h0005;
+  localparam bit [14:0] ADDR_TICK = 15'h0006;
+  localparam bit [14:0] ADDR_WORST_TICK = 15'h0007;
+  localparam bit [14:0] ADDR_QUEUE = 15'h0008;
+  localparam bit [14:0] ADDR_LAST_DESC = 15'h0009;
+  localparam bit [14:0] ADDR_BIST = 15'h000A;
+  localparam bit [14:0] ADDR_EVENTS = 15'h000B;
+  localparam bit [14:0] ADDR_EARLY = 15'h000C;
+  localparam bit [14:0] ADDR_PROBE_POINT = 15'h000D;
+  localparam bit [14:0] ADDR_PROBE_SUM = 15'h000E;
+  localparam bit [14:0] ADDR_PROBE_SCORE = 15'h000F;
+  localparam bit [14:0] WINDOW_COEF = 15'h1000;
+  localparam bit [14:0] WINDOW_BINS = 15'h2000;
+  localparam bit [14:0] WINDOW_SUMS = 15'h2800;
+  localparam bit [14:0] WINDOW_HEADROOM = 15'h2A00;
+  localparam bit [14:0] WINDOW_DESC = 15'h2A80;
+  localparam bit [14:0] WINDOW_PRED = 15'h2C00;
+
+  localparam int ALARM_CRC = 0;
+  localparam int ALARM_FRAME = 1;
+  localparam int ALARM_REJECT = 2;
+  localparam int ALARM_DOMINANCE = 3;
+  localparam int ALARM_LATE = 4;
+
+  // Fold one 12-bit link word into the CRC, bit 11 first
+  function automatic bit [15:0] crc_word(bit [15:0] crc, bit [11:0] word);
+    for (int i = 11; i >= 0; i--) begin
+      bit feedback;
+      feedback = crc[15] ^ word[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback)
+        crc ^= 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  function automatic longint round15(longint value);
+    longint rounded;
+    rounded = (value + 2048) >>> 12;
+    if (rounded > 16383)
+      rounded = 16383;
+    if (rounded < -16384)
+      rounded = -16384;
+    return rounded;
+  endfunction
+
+  function automatic longint saturate_bin(longint score);
+    return (score > BIN_MAX) ? BIN_MAX : score;
+  endfunction
+
+  // Ticks of [first, last] that fall in [low, high]
+  function automatic longint overlap(longint first, longint last, longint low, longint high);
+    longint from;
+    longint to;
+    from = (first > low) ? first : low;
+    to = (last < high) ? last : high;
+    return (to >= from) ? to - from + 1 : 0;
+  endfunction
+
+  // One change of a latched bit, known to fall somewhere in [lo, hi]
+  function automatic string access_name(bit read);
+    return read ? "read" : "write";
+  endfunction
+
+  class latch_event;
+    bit value;
+    longint lo;
+    longint hi;
+
+    function new(bit value, longint lo, longint hi);
+      this.value = value;
+      this.lo = lo;
+      this.hi = hi;
+    endfunction
+  endclass
+
+  // A latched bit whose changes are known only to within a window of cycles.
+  // State 2 means that two changes of opposite value could have come in either order.
+  class tri_latch;
+    int state;
+    longint unsure_until;
+    latch_event pending[$];
+    latch_event recent[$];
+
+    function new(int state);
+      this.state = state;
+      unsure_until = 0;
+    endfunction
+
+    // Make the bit unknown until its next change, for an outcome that the specification leaves open
+    function void make_unknown(longint cycle);
+      state = 2;
+      unsure_until = cycle + FLAG_LAG;
+    endfunction
+
+    function void force_value(bit value, longint cycle);
+      pending.delete();
+      recent.delete();
+      if (state != int'(value))
+        unsure_until = cycle + FLAG_LAG;
+      state = value;
+    endfunction
+
+    function void post(bit value, longint lo, longint hi);
+      latch_event change;
+      change = new(value, lo, hi);
+      pending.push_back(change);
+    endfunction
+
+    function void advance(longint cycle);
+      forever begin
+        int pick;
+        latch_event change;
+        bit conflict;
+        pick = -1;
+        foreach (pending[i])
+          if (pending[i].hi < cycle && (pick < 0 || pending[i].hi < pending[pick].hi))
+            pick = i;
+        if (pick < 0)
+          break;
+        change = pending[pick];
+        pending.delete(pick);
+        conflict = 0;
+        foreach (pending[i])
+          if (pending[i].value != change.value && pending[i].lo <= change.hi && change.lo <= pending[i].hi)
+            conflict = 1;
+        foreach (recent[i])
+          if (recent[i].value != change.value && recent[i].lo <= change.hi && change.lo <= recent[i].hi)
+            conflict = 1;
+        if (conflict || state != int'(change.value))
+          unsure_until = (change.hi + FLAG_LAG > unsure_until) ? change.hi + FLAG_LAG : unsure_until;
+        state = conflict ? 2 : int'(change.value);
+        recent.push_back(change);
+      end
+      while (recent.size() > 0 && recent[0].hi + 8192 < cycle)
+        void'(recent.pop_front());
+    endfunction
+
+    // Value as seen by logic at this cycle, 2 when a pending change may or may not have happened
+    function int at(longint cycle);
+      if (state == 2)
+        return 2;
+      foreach (pending[i])
+        if (pending[i].lo <= cycle && int'(pending[i].value) != state)
+          return 2;
+      return state;
+    endfunction
+
+    function bit pad_known(longint cycle);
+      if (state == 2 || cycle <= unsure_until)
+        return 0;
+      foreach (pending[i])
+        if (pending[i].lo <= cycle + 1 && int'(pending[i].value) != state)
+          return 0;
+      return 1;
+    endfunction
+  endclass
+
+  class tick_record;
+    int number;
+    longint open_cycle;
+    longint first_word;
+    bit scored;
+    bit crc_known;
+    bit crc_ok;
+    bit root_standin;
+    bit nodes_standin;
+    bit standin;
+    bit points_cross;
+    int first_cross;
+    int crossing_points;
+    bit crossing;
+    bit early;
+    bit early_alt;
+    bit early_open;
+    bit dominance;
+    bit pulse_before;
+    bit decided;
+    bit blanked;
+    int pad_pulses;
+  endclass
+
+  class pulse_record;
+    int seq;
+    int arrival_tick;
+    longint arrival;
+    int start;
+    int finish;
+    int duration;
+    longint score[POINTS];
+  endclass
+
+  class access_result;
+    bit done;
+    bit [31:0] value;
+    bit [31:0] care;
+    bit ranged;
+    longint low;
+    longint high;
+    longint alt_low;
+    longint alt_high;
+    int refused;
+    string what;
+  endclass
+
+  class sarmon_model;
+
+    // Memory contents
+    bit [63:0] coef_a[1024];
+    bit [31:0] coef_b[1024];
+    bit coef_valid;
+    longint window_bins[POINTS][16];
+    longint wsum[POINTS];
+    longint head[POINTS];
+    longint node_head[NODES];
+    longint root_head;
+    longint last_score[POINTS];
+    bit [63:0] sums_spare[256];
+    bit [63:0] headroom_raw[64];
+    bit headroom_upper_known;
+    bit [63:0] desc_raw[64];
+    bit desc_known;
+    bit [31:0] pred_raw[1024];
+    bit pred_known;
+    bit state_valid;
+    bit probe_valid;
+
+    // Registers
+    bit run;
+    bit core_reset;
+    longint limit;
+    int probe_point;
+    bit event_refused;
+    bit event_refused_unknown;
+    bit event_bist_refused;
+    int early_count;
+    int early_alt_count;
+    int early_open_count;
+    int last_scored;
+    bit last_valid;
+    int last_seq;
+    int last_reason;
+    longint last_lo;
+    longint last_hi;
+    int previous_refused;
+
+    // Resets, clear sequence and self-test
+    bit in_rst_n;
+    bit core_in_reset;
+    bit entry_pending;
+    longint entry_lo;
+    longint entry_hi;
+    bit release_pending;
+    bit release_exact;
+    longint release_lo;
+    longint release_hi;
+    bit clear_done;
+    longint clear_lo;
+    longint clear_hi;
+    bit bist_running;
+    longint bist_lo;
+    longint bist_hi;
+    bit bist_done_reg;
+    bit bist_fail_reg;
+    int epoch;
+    longint ctrl_lo;
+    longint ctrl_hi;
+
+    tri_latch veto;
+    tri_latch done_flag;
+    tri_latch fail_flag;
+    tri_latch alarm_bits[5];
+
+    // Link receiver
+    bit synced;
+    bit lost;
+    bit first_frame;
+    int slot;
+    int frame_no;
+    longint frame_start;
+    bit frame_opening;
+    bit frame_tick_open;
+    bit [15:0] crc;
+    bit [11:0] crc_high;
+    int vec_re[8];
+    int vec_im[8];
+    bit [11:0] header;
+    bit [11:0] words[13];
+    bit first_pending;
+    int first_seq;
+    int first_frame_no;
+    bit [11:0] first_words[13];
+    longint open_cycle_pending;
+
+    // Ticks, pulses and marks
+    tick_record ticks[$];
+    int tick_count;
+    int latest_tick;
+    int arrived_tick;
+    pulse_record queue[$];
+    longint queue_hi;
+    longint last_job_arrival;
+    bit mark_valid;
+    int mark_lo;
+    int mark_hi;
+    int reached;
+    int blank_mode;
+    int blank_tick;
+
+    // Delay line
+    bit [11:0] ring_data[RING];
+    bit ring_frame[RING];
+    bit ring_accepted[RING];
+    bit ring_maybe[RING];
+    int ring_epoch[RING];
+    int ring_first[RING];
+    int ring_blank[RING];
+    int ring_blank_tick[RING];
+
+    // Release of core_reset whose first marker may or may not have been taken
+    bit fork_pending;
+    bit fork_strict;
+    longint fork_marker;
+
+    // Expected east pads after the latest clock
+    bit out_frame;
+    bit [11:0] out_data;
+    bit out_maybe_low;
+    bit out_frame_either;
+    int out_blank;
+    int out_tick;
+
+    // Timed accesses waiting for their cycle
+    longint access_cycle[$];
+    bit access_read[$];
+    bit [14:0] access_addr[$];
+    bit [31:0] access_data[$];
+    access_result access_slot[$];
+
+    longint cycle;
+    int errors;
+    int timing_errors;
+    bit verbose;
+
+    // Tick categories met, for the scenarios' own coverage checks
+    int count_scored;
+    int count_crossing;
+    int count_early_root;
+    int count_early_nodes;
+    int count_dominance;
+    int count_reason[9];
+
+    function new();
+      veto = new(1);
+      done_flag = new(0);
+      fail_flag = new(0);
+      foreach (alarm_bits[i])
+        alarm_bits[i] = new(0);
+      for (int i = 0; i < RING; i++) begin
+        ring_first[i] = -1;
+        ring_accepted[i] = 0;
+        ring_maybe[i] = 0;
+        ring_epoch[i] = -1;
+        ring_blank[i] = 1;
+        ring_blank_tick[i] = -1;
+      end
+      coef_valid = 0;
+      desc_known = 0;
+      pred_known = 0;
+      headroom_upper_known = 0;
+      epoch = 0;
+      ctrl_lo = -1000;
+      ctrl_hi = -1000;
+      full_reset(0);
+      in_rst_n = 1;
+    endfunction
+
+    function void error(string text);
+      errors++;
+      $display("[%0d] MODEL MISMATCH: %s", cycle, text);
+    endfunction
+
+    function void timing_error(string text);
+      timing_errors++;
+      $display("[%0d] BENCH TIMING: %s", cycle, text);
+    endfunction
+
+    // Reset handling
+
+    function void reset_datapath(longint c);
+      core_in_reset = 1;
+      synced = 0;
+      lost = 0;
+      first_frame = 1;
+      slot = 0;
+      frame_no = -1;
+      first_pending = 0;
+      open_cycle_pending = -1;
+      ticks.delete();
+      tick_count = 0;
+      latest_tick = -1;
+      arrived_tick = -1;
+      queue.delete();
+      queue_hi = -1;
+      last_job_arrival = -1;
+      mark_valid = 0;
+      reached = 0;
+      blank_mode = 1;
+      blank_tick = -1;
+      fork_pending = 0;
+      epoch++;
+      clear_done = 0;
+      state_valid = 0;
+      probe_valid = 0;
+      last_valid = 0;
+      early_count = 0;
+      early_alt_count = 0;
+      early_open_count = 0;
+      last_scored = -1;
+      last_lo = -1;
+      last_hi = -1;
+    endfunction
+
+    function void full_reset(longint c);
+      reset_datapath(c);
+      run = 0;
+      core_reset = 0;
+      limit = 0;
+      probe_point = 0;
+      event_refused = 0;
+      event_refused_unknown = 0;
+      event_bist_refused = 0;
+      previous_refused = 0;
+      bist_running = 0;
+      bist_done_reg = 0;
+      bist_fail_reg = 0;
+      entry_pending = 0;
+      release_pending = 0;
+      veto.force_value(1, c);
+      done_flag.force_value(0, c);
+      fail_flag.force_value(0, c);
+      foreach (alarm_bits[i])
+        alarm_bits[i].force_value(0, c);
+    endfunction
+
+    function bit ready_now();
+      return run && !core_in_reset && clear_done && !release_pending;
+    endfunction
+
+    // The ready pad is unknown while any of its inputs may be changing
+    longint ready_unsure_lo[$];
+    longint ready_unsure_hi[$];
+
+    function void update_ready(longint lo, longint hi);
+      ready_unsure_lo.push_back(lo);
+      ready_unsure_hi.push_back(hi + FLAG_LAG);
+    endfunction
+
+    function bit ready_known(longint c);
+      foreach (ready_unsure_lo[i])
+        if (c >= ready_unsure_lo[i] && c <= ready_unsure_hi[i])
+          return 0;
+      return 1;
+    endfunction
+
+    // Per-cycle step: word registered at edge c, rst_n seen low since the last edge
+    function void clock(longint c, bit [11:0] data, bit marker, bit rst_low);
+      cycle = c;
+      veto.advance(c);
+      done_flag.advance(c);
+      fail_flag.advance(c);
+      foreach (alarm_bits[i])
+        alarm_bits[i].advance(c);
+
+      // rst_n
+      if (rst_low) begin
+        if (!in_rst_n)
+          $display("[%0d] model: rst_n asserted", c);
+        full_reset(c);
+        in_rst_n = 1;
+        release_pending = 0;
+        clear_lo = -1;
+        clear_hi = -1;
+      end else if (in_rst_n) begin
+        in_rst_n = 0;
+        release_pending = 1;
+        release_exact = 1;
+        release_lo = c + 2;
+        release_hi = c + 2;
+        clear_lo = c + 2 + CLEAR_LENGTH - 4;
+        clear_hi = c + 2 + CLEAR_LENGTH + CLEAR_SLACK;
+        update_ready(clear_lo, clear_hi);
+      end
+
+      // Timed accesses
+      while (access_cycle.size() > 0 && access_cycle[0] <= c) begin
+        access_result result;
+        result = access_slot.pop_front();
+        apply_access(c, access_read.pop_front(), access_addr.pop_front(), access_data.pop_front(), result);
+        void'(access_cycle.pop_front());
+      end
+
+      // core_reset entry and release
+      if (entry_pending && c > entry_hi) begin
+        entry_pending = 0;
+        reset_datapath(c);
+      end
+      while (ready_unsure_hi.size() > 0 && ready_unsure_hi[0] < c - 100) begin
+        void'(ready_unsure_lo.pop_front());
+        void'(ready_unsure_hi.pop_front());
+      end
+      if (release_pending && !in_rst_n && c >= release_lo && core_in_reset) begin
+        core_in_reset = 0;
+        epoch++;
+      end
+      if (release_pending && c > release_hi)
+        release_pending = 0;
+
+      // Self-test end
+      if (bist_running && c > bist_hi) begin
+        bist_running = 0;
+        bist_done_reg = 1;
+        bist_fail_reg = 0;
+        run = 0;
+        zero_memories();
+        coef_valid = 1;
+        desc_known = 1;
+        pred_known = 1;
+        headroom_upper_known = 1;
+        $display("[%0d] model: self-test ends", c);
+      end
+
+      // Clear sequence
+      if (!core_in_reset && !clear_done && clear_lo >= 0 && c > clear_hi) begin
+        clear_done = 1;
+        clear_memories();
+      end
+
+      // Tick opening
+      if (open_cycle_pending == c) begin
+        open_cycle_pending = -1;
+        if (!core_in_reset && !lost)
+          open_tick(c);
+      end
+
+      // Link word
+      write_ring(c, data, marker);
+      if (!core_in_reset && !in_rst_n)
+        receive(c, data, marker);
+
+      // Blanking stage and east pads
+      blanking_stage(c);
+      east_pads(c);
+    endfunction
+
+    function void write_ring(longint c, bit [11:0] data, bit marker);
+      int index;
+      index = int'(c % RING);
+      ring_data[index] = data;
+      ring_frame[index] = marker;
+      ring_accepted[index] = !core_in_reset && !in_rst_n;
+      ring_maybe[index] = release_pending && !release_exact && !in_rst_n;
+      ring_epoch[index] = epoch;
+      ring_first[index] = -1;
+      ring_blank[index] = 1;
+      ring_blank_tick[index] = -1;
+      if (entry_pending && c >= entry_lo)
+        ring_maybe[index] = 1;
+    endfunction
+
+    // Link receiver
+
+    function void receive(longint c, bit [11:0] data, bit marker);
+      if (lost && !synced && !marker)
+        return;
+      if (!synced) begin
+        if (!marker)
+          return;
+        synced = 1;
+        if (release_pending && c <= release_hi && !fork_pending && first_frame) begin
+          fork_pending = 1;
+          fork_strict = release_exact;
+          fork_marker = c;
+        end
+        frame_no = first_frame ? 0 : frame_no + 1;
+        first_frame = 0;
+        start_frame(c);
+      end else begin
+        int expected;
+        expected = (slot + 1) % 32;
+        if (marker && expected != 0) begin
+          alarm_bits[ALARM_FRAME].post(1, c, c + 2);
+          end_frame(c, 0);
+          frame_no++;
+          start_frame(c);
+        end else if (!marker && expected == 0) begin
+          alarm_bits[ALARM_FRAME].post(1, c, c + 2);
+          $display("[%0d] model: missing frame marker, tick phase unknown until the next reset", c);
+          synced = 0;
+          lost = 1;
+          return;
+        end else if (expected == 0) begin
+          frame_no++;
+          start_frame(c);
+        end else begin
+          slot = expected;
+        end
+      end
+
+      if (slot < 30)
+        crc = crc_word(crc, data);
+      if (slot < 16) begin
+        if (slot % 2 == 0)
+          vec_re[slot / 2] = $signed(data);
+        else
+          vec_im[slot / 2] = $signed(data);
+      end
+      if (slot == 15 && frame_opening && !lost)
+        open_cycle_pending = c + 1;
+      if (slot == 16)
+        header = data;
+      if (slot >= 17 && slot <= 29)
+        words[slot - 17] = data;
+      if (slot == 30)
+        crc_high = data;
+      if (slot == 31)
+        end_frame(c, crc_high == {4'h0, crc[15:8]} && data == {4'h0, crc[7:0]});
+    endfunction
+
+    function void start_frame(longint c);
+      slot = 0;
+      crc = 16'hFFFF;
+      frame_start = c;
+      frame_opening = (frame_no % 64) == 0;
+      frame_tick_open = 0;
+      header = 12'h000;
+    endfunction
+
+    function void end_frame(longint c, bit good);
+      int kind;
+      int seq;
+      if (frame_opening && frame_tick_open)
+        finish_tick(c, good);
+      if (!good) begin
+        alarm_bits[ALARM_CRC].post(1, c, c + 4);
+        first_pending = 0;
+        if (verbose)
+          $display("[%0d] model: frame %0d fails its CRC", c, frame_no);
+        return;
+      end
+      kind = header[11:8];
+      seq = header[7:0];
+      if (kind == 1) begin
+        first_pending = 1;
+        first_seq = seq;
+        first_frame_no = frame_no;
+        first_words = words;
+      end else if (kind == 2 && first_pending && first_frame_no == frame_no - 1 && first_seq == seq) begin
+        first_pending = 0;
+        arrival(c, seq);
+      end else begin
+        first_pending = 0;
+      end
+    endfunction
+
+    // Scoring
+
+    function void lane(int row, int index, output int re, output int im);
+      bit [23:0] value;
+      case (index)
+        0: value = coef_a[row][23:0];
+        1: value = coef_a[row][47:24];
+        2: value = {coef_b[row][7:0], coef_a[row][63:48]};
+        default: value = coef_b[row][31:8];
+      endcase
+      re = $signed(value[11:0]);
+      im = $signed(value[23:12]);
+    endfunction
+
+    function longint factor_score(int base, int columns, int sample_re[8], int sample_im[8]);
+      longint total;
+      total = 0;
+      for (int k = 0; k < columns; k++) begin
+        longint yr;
+        longint yi;
+        yr = 0;
+        yi = 0;
+        for (int h = 0; h < 2; h++)
+          for (int i = 0; i < 4; i++) begin
+            int cr;
+            int ci;
+            int c;
+            lane(base + 2 * k + h, i, cr, ci);
+            c = 4 * h + i;
+            yr += longint'(cr) * sample_re[c] - longint'(ci) * sample_im[c];
+            yi += longint'(cr) * sample_im[c] + longint'(ci) * sample_re[c];
+          end
+        yr = round15(yr);
+        yi = round15(yi);
+        total += yr * yr + yi * yi;
+      end
+      return total;
+    endfunction
+
+    function longint point_score(int p, int sample_re[8], int sample_im[8]);
+      return factor_score(6 * p, 3, sample_re, sample_im);
+    endfunction
+
+    function longint node_score(int n, int sample_re[8], int sample_im[8]);
+      return factor_score(768 + 8 * n, 4, sample_re, sample_im);
+    endfunction
+
+    function longint root_score(int sample_re[8], int sample_im[8]);
+      return factor_score(896, 4, sample_re, sample_im);
+    endfunction
+
+    function tick_record find_tick(int number);
+      foreach (ticks[i])
+        if (ticks[i].number == number)
+          return ticks[i];
+      return null;
+    endfunction
+
+    function void open_tick(longint c);
+      tick_record t;
+      t = new();
+      t.number = tick_count;
+      t.open_cycle = c;
+      t.first_word = frame_start;
+      t.first_cross = -1;
+      tick_count++;
+      latest_tick = t.number;
+      frame_tick_open = 1;
+      ring_first[int'(frame_start % RING)] = t.number;
+
+      // Retire pulses whose last tick has ended
+      for (int i = queue.size() - 1; i >= 0; i--)
+        if (queue[i].finish < t.number)
+          queue.delete(i);
+
+      if (c >= ctrl_lo && c <= ctrl_hi)
+        timing_error($sformatf("tick %0d opens inside a control write window [%0d, %0d]", t.number, ctrl_lo, ctrl_hi));
+      if (!clear_done && clear_lo >= 0 && c >= clear_lo && c <= clear_hi)
+        timing_error($sformatf("tick %0d opens at the end of the clear sequence", t.number));
+      t.scored = ready_now();
+      t.pulse_before = last_job_arrival >= 0 && c - last_job_arrival < 1900;
+      if (t.scored)
+        score_tick(t);
+      ticks.push_back(t);
+      while (ticks.size() > 48)
+        void'(ticks.pop_front());
+      if (verbose)
+        $display("[%0d] model: tick %0d opens, scored %0d", c, t.number, t.scored);
+    endfunction
+
+    function void score_tick(tick_record t);
+      longint nscore[NODES];
+      longint rscore;
+      bit all_nodes;
+      int b;
+      int next;
+      if (!coef_valid || !state_valid)
+        timing_error("a tick is scored before the memories are known (run the self-test first)");
+      rscore = root_score(vec_re, vec_im);
+      t.root_standin = rscore <= root_head;
+      all_nodes = 1;
+      for (int n = 0; n < NODES; n++) begin
+        nscore[n] = node_score(n, vec_re, vec_im);
+        if (nscore[n] > node_head[n])
+          all_nodes = 0;
+      end
+      t.nodes_standin = all_nodes;
+      t.standin = t.root_standin || all_nodes;
+
+      // Headroom after a clear or after unscored ticks was not made for this tick; whether a node may
+      // still stand in on it is open, so an early verdict here is accepted either way.
+      t.early_open = t.standin && last_scored != t.number - 1;
+      last_scored = t.number;
+
+      b = t.number % 16;
+      next = (t.number + 1) % 16;
+      t.crossing_points = 0;
+      for (int p = 0; p < POINTS; p++) begin
+        longint score;
+        longint bin;
+        longint window;
+        longint room;
+        score = point_score(p, vec_re, vec_im);
+        bin = saturate_bin(score);
+        window = wsum[p] - window_bins[p][b] + bin;
+        if (window > limit || bin == BIN_MAX) begin
+          if (t.first_cross < 0)
+            t.first_cross = p;
+          t.crossing_points++;
+        end
+        window_bins[p][b] = bin;
+        wsum[p] = window;
+        room = limit - (window - window_bins[p][next]);
+        head[p] = (room < 0) ? 0 : room;
+        last_score[p] = score;
+      end
+      for (int n = 0; n < NODES; n++) begin
+        node_head[n] = head[8 * n];
+        for (int m = 1; m < 8; m++)
+          if (head[8 * n + m] < node_head[n])
+            node_head[n] = head[8 * n + m];
+      end
+      root_head = node_head[0];
+      for (int n = 1; n < NODES; n++)
+        if (node_head[n] < root_head)
+          root_head = node_head[n];
+      t.points_cross = t.first_cross >= 0;
+      probe_valid = 1;
+      headroom_upper_known = 0;
+    endfunction
+
+    function void finish_tick(longint c, bit good);
+      tick_record t;
+      t = find_tick(latest_tick);
+      if (t == null)
+        return;
+      t.crc_known = 1;
+      t.crc_ok = good;
+      if (!t.scored)
+        return;
+      count_scored++;
+      t.crossing = t.points_cross || !good;
+      t.early_open = t.early_open && good;
+      t.early = t.standin && good && !t.early_open;
+      t.early_alt = t.early || (good && !t.standin && t.first_cross >= 0 && t.first_cross < POINTS - 1);
+      t.dominance = t.early && t.points_cross;
+      if (t.early_open)
+        early_open_count++;
+      if (t.early_open && t.points_cross)
+        alarm_bits[ALARM_DOMINANCE].make_unknown(c);
+      if (t.early && t.root_standin)
+        count_early_root++;
+      if (t.early && !t.root_standin)
+        count_early_nodes++;
+      if (t.dominance)
+        count_dominance++;
+      if (t.crossing)
+        count_crossing++;
+      if (t.early && early_count < 65535)
+        early_count++;
+      if (t.early_alt && early_alt_count < 65535)
+        early_alt_count++;
+      if (t.crossing)
+        veto.post(1, t.open_cycle, t.open_cycle + DEADLINE);
+      if (t.dominance)
+        alarm_bits[ALARM_DOMINANCE].post(1, t.open_cycle, t.open_cycle + DEADLINE);
+      if (verbose || t.crossing || t.dominance) begin
+        string text;
+        text = t.crossing ? "crossing" : "clear";
+        if (t.early)
+          text = {text, ", early"};
+        if (t.root_standin)
+          text = {text, ", root stands in"};
+        if (t.dominance)
+          text = {text, ", dominance alarm"};
+        $display("[%0d] model: tick %0d verdict %s (first crossing point %0d)", c, t.number, text, t.first_cross);
+      end
+    endfunction
+
+    // Descriptors
+
+    function void arrival(longint c, int seq);
+      pulse_record pulse;
+      int a;
+      int offset;
+      int duration;
+      int start;
+      int finish;
+      int reason;
+      int near_count;
+      int amp_re[8];
+      int amp_im[8];
+      bit [11:0] amps[16];
+
+      for (int i = 0; i < 13; i++)
+        amps[i] = first_words[i];
+      for (int i = 0; i < 3; i++)
+        amps[13 + i] = words[i];
+      offset = words[3];
+      duration = words[4];
+      for (int ch = 0; ch < 8; ch++) begin
+        amp_re[ch] = $signed(amps[2 * ch]);
+        amp_im[ch] = $signed(amps[2 * ch + 1]);
+      end
+      a = latest_tick;
+      start = a + offset;
+      finish = start + duration - 1;
+
+      if (c >= ctrl_lo && c <= ctrl_hi)
+        timing_error($sformatf("descriptor %0d arrives inside a control write window", seq));
+
+      near_count = 0;
+      foreach (queue[i])
+        if (overlap(queue[i].start, queue[i].finish, start - 15, start - 1) > 0 ||
+            overlap(queue[i].start, queue[i].finish, finish + 1, finish + 15) > 0)
+          near_count++;
+
+      reason = 0;
+      if (!ready_now())
+        reason = 1;
+      else if (duration == 0)
+        reason = 2;
+      else if (offset < 2)
+        reason = 3;
+      else if (arrived_tick == a)
+        reason = 4;
+      else begin
+        foreach (queue[i])
+          if (overlap(queue[i].start, queue[i].finish, start, finish) > 0)
+            reason = 5;
+        if (reason == 0 && queue.size() >= 8)
+          reason = 6;
+        if (reason == 0 && near_count > 4)
+          reason = 7;
+      end
+      arrived_tick = a;
+
+      pulse = new();
+      pulse.seq = seq;
+      pulse.arrival = c;
+      pulse.arrival_tick = a;
+      pulse.start = start;
+      pulse.finish = finish;
+      pulse.duration = duration;
+      if (reason == 0) begin
+        for (int p = 0; p < POINTS; p++) begin
+          longint s;
+          longint bound;
+          s = saturate_bin(point_score(p, amp_re, amp_im));
+          pulse.score[p] = s;
+          bound = 0;
+          if (start - 15 <= a)
+            for (int t = start - 15; t <= a; t++)
+              bound += window_bins[p][((t % 16) + 16) % 16];
+          foreach (queue[i]) begin
+            bound += queue[i].score[p] * overlap(queue[i].start, queue[i].finish, (start - 15 > a + 1) ? start - 15 : a + 1, start - 1);
+            bound += queue[i].score[p] * overlap(queue[i].start, queue[i].finish, finish + 1, finish + 15);
+          end
+          bound += s * ((duration < 16) ? duration : 16);
+          if (bound > limit || s == BIN_MAX) begin
+            if (reason == 0 && verbose)
+              $display("[%0d] model: pulse %0d crosses at point %0d (bound %0d, limit %0d, score %0d)", c, seq, p, bound, limit, s);
+            reason = 8;
+          end
+        end
+      end
+
+      count_reason[reason]++;
+      last_valid = 1;
+      last_seq = seq;
+      last_reason = reason;
+      last_lo = c;
+      last_hi = c + ((reason == 0 || reason == 8) ? JOB_WINDOW : REJECT_WINDOW);
+      begin
+        string outcome;
+        if (reason == 0)
+          outcome = "queued";
+        else if (reason == 8)
+          outcome = "vetoed";
+        else
+          outcome = $sformatf("rejected, reason %0d", reason);
+        $display("[%0d] model: descriptor %0d arrives in tick %0d (start %0d, duration %0d): %s", c, seq, a, start, duration,
+                 outcome);
+      end
+
+      if (reason == 0 || reason == 8)
+        last_job_arrival = c;
+      if (reason == 0) begin
+        queue.push_back(pulse);
+        queue_hi = c + JOB_WINDOW;
+        pred_known = 0;
+        desc_known = 0;
+      end else begin
+        longint hi;
+        hi = c + ((reason == 8) ? JOB_WINDOW : REJECT_WINDOW);
+        if (reason == 8) begin
+          queue_hi = hi;
+        end else begin
+          alarm_bits[ALARM_REJECT].post(1, c, hi);
+        end
+        veto.post(1, c, hi);
+        add_mark(start, (duration == 0) ? start : finish, c, hi);
+      end
+    endfunction
+
+    // Cycle at which the first word of a tick reaches the blanking stage
+    function longint decision_cycle(int number);
+      tick_record t;
+      t = find_tick(number);
+      if (t != null)
+        return t.first_word + LATENCY - 1;
+      t = find_tick(latest_tick);
+      if (t == null)
+        return -1;
+      return t.first_word + LATENCY - 1 + longint'(number - latest_tick) * TICK_LENGTH;
+    endfunction
+
+    function void add_mark(int start, int finish, longint lo, longint hi);
+      if (mark_valid) begin
+        longint empties;
+        empties = decision_cycle(mark_hi + 1);
+        if (empties >= lo - 2 && empties <= hi + 2 && (start > mark_hi + 1 || finish < mark_lo - 1))
+          timing_error($sformatf("mark range [%0d, %0d] may empty before or after the new range [%0d, %0d] joins it",
+                                 mark_lo, mark_hi, start, finish));
+        if (start < mark_lo)
+          mark_lo = start;
+        if (finish > mark_hi)
+          mark_hi = finish;
+      end else begin
+        mark_valid = 1;
+        mark_lo = start;
+        mark_hi = finish;
+      end
+    endfunction
+
+    // Blanking stage: word c - 2049 arrives there at edge c
+
+    function void blanking_stage(longint c);
+      longint word;
+      int index;
+      word = c - (LATENCY - 1);
+      if (word < 0)
+        return;
+      index = int'(word % RING);
+      if (ring_first[index] >= 0 && ring_epoch[index] == epoch && !core_in_reset)
+        decide(c, ring_first[index]);
+      ring_blank[index] = blank_mode;
+      ring_blank_tick[index] = blank_tick;
+    endfunction
+
+    function void decide(longint c, int number);
+      tick_record t;
+      bit held;
+      bit marked;
+      int latched;
+      t = find_tick(number);
+      if (t == null) begin
+        error($sformatf("no verdict entry for tick %0d at the blanking stage", number));
+        return;
+      end
+      if (mark_valid && number > mark_hi)
+        mark_valid = 0;
+      held = !t.scored || reached < 16;
+      reached++;
+      if (t.scored && !t.crc_known)
+        timing_error($sformatf("tick %0d reaches the blanking stage before its CRC is known", number));
+      marked = (t.scored && t.crossing) || (mark_valid && number >= mark_lo && number <= mark_hi);
+      latched = veto.at(c);
+      if (marked)
+        veto.post(1, c, c);
+      if (held || marked)
+        blank_mode = 1;
+      else
+        blank_mode = latched;
+      blank_tick = number;
+      t.decided = 1;
+      t.blanked = blank_mode == 1;
+      if (verbose || blank_mode != 1 || marked) begin
+        string text;
+        if (blank_mode == 0)
+          text = "passes";
+        else if (blank_mode == 1)
+          text = "blanked";
+        else
+          text = "blanked if the veto latched in time";
+        if (held)
+          text = {text, " (held)"};
+        if (marked)
+          text = {text, " (marked)"};
+        $display("[%0d] model: tick %0d at the blanking stage: %s", c, number, text);
+      end
+    endfunction
+
+    // Expected east pads after edge c: word c - 2050
+    function void east_pads(longint c);
+      longint word;
+      int index;
+      word = c - LATENCY;
+      out_maybe_low = 0;
+      out_frame_either = 0;
+      out_blank = 1;
+      out_tick = -1;
+      out_frame = 0;
+      out_data = 0;
+      if (word < 0 || core_in_reset || in_rst_n)
+        return;
+      index = int'(word % RING);
+      if (ring_epoch[index] != epoch || !ring_accepted[index])
+        return;
+      out_frame = ring_frame[index];
+      out_blank = ring_blank[index];
+      out_tick = ring_blank_tick[index];
+      out_data = ring_data[index];
+      if (lost)
+        out_blank = 3;
+      if (ring_maybe[index])
+        out_maybe_low = 1;
+      if (fork_pending && word == fork_marker)
+        out_frame_either = 1;
+      if (entry_pending && c >= entry_lo)
+        out_maybe_low = 1;
+    endfunction
+
+    // The bench reports the east frame marker of the first frame after a core_reset release
+    function void resolve_fork(bit taken);
+      tick_record t;
+      if (!fork_pending)
+        return;
+      fork_pending = 0;
+      if (taken) begin
+        if (fork_strict)
+          $display("[%0d] model: receiver took the marker in the first cycle after rst_n", cycle);
+        else
+          $display("[%0d] model: receiver took the marker in the first cycle after core_reset", cycle);
+        return;
+      end
+      if (fork_strict)
+        error("the core did not take the frame marker on the second edge after rst_n rose; following its next frame");
+      else
+        $display("[%0d] model: receiver synchronized on the frame after the release window", cycle);
+      frame_no--;
+      first_frame_no--;
+      frame_opening = (frame_no % 64) == 0;
+      t = find_tick(0);
+      if (t != null) begin
+        ring_first[int'(t.first_word % RING)] = -1;
+        t.first_word += 32;
+        t.open_cycle += 32;
+        ring_first[int'(t.first_word % RING)] = 0;
+        if (t.decided) begin
+          t.decided = 0;
+          reached--;
+        end
+      end
+    endfunction
+
+    // Memories
+
+    function void zero_memories();
+      for (int r = 0; r < 1024; r++) begin
+        coef_a[r] = 0;
+        coef_b[r] = 0;
+        pred_raw[r] = 0;
+      end
+      for (int e = 0; e < 64; e++) begin
+        desc_raw[e] = 0;
+        headroom_raw[e] = 0;
+      end
+      for (int e = 0; e < 256; e++)
+        sums_spare[e] = 0;
+      zero_state();
+    endfunction
+
+    function void clear_memories();
+      for (int r = 0; r < 1024; r++)
+        pred_raw[r] = 0;
+      for (int e = 0; e < 64; e++)
+        headroom_raw[e] = 0;
+      for (int e = 0; e < 256; e++)
+        sums_spare[e] = 0;
+      pred_known = 1;
+      headroom_upper_known = 1;
+      zero_state();
+    endfunction
+
+    function void zero_state();
+      for (int p = 0; p < POINTS; p++) begin
+        for (int b = 0; b < 16; b++)
+          window_bins[p][b] = 0;
+        wsum[p] = 0;
+        head[p] = 0;
+        last_score[p] = 0;
+      end
+      for (int n = 0; n < NODES; n++)
+        node_head[n] = 0;
+      root_head = 0;
+      state_valid = 1;
+      last_scored = -1;
+    endfunction
+
+    function bit windows_open();
+      return !run && !core_in_reset && clear_done && !bist_running && !entry_pending && !release_pending;
+    endfunction
+
+    // Register and window accesses
+
+    function void post_access(longint at, bit read, bit [14:0] addr, bit [31:0] data, access_result result);
+      int place;
+      place = access_cycle.size();
+      for (int i = 0; i < access_cycle.size(); i++)
+        if (access_cycle[i] > at) begin
+          place = i;
+          break;
+        end
+      access_cycle.insert(place, at);
+      access_read.insert(place, read);
+      access_addr.insert(place, addr);
+      access_data.insert(place, data);
+      access_slot.insert(place, result);
+    endfunction
+
+    function bit ambiguous_reset(longint c);
+      return (entry_pending && c >= entry_lo - 4) || (release_pending && c <= release_hi + 4);
+    endfunction
+
+    function void apply_access(longint c, bit read, bit [14:0] addr, bit [31:0] data, access_result result);
+      bit core_register;
+      bit window;
+      result.done = 1;
+      result.value = 0;
+      result.care = 32'hFFFF_FFFF;
+      result.refused = 0;
+      result.what = $sformatf("%s 0x%04h", access_name(read), addr);
+
+      core_register = addr inside {ADDR_TICK, ADDR_WORST_TICK, ADDR_QUEUE, ADDR_LAST_DESC, ADDR_EARLY, ADDR_PROBE_SUM, ADDR_PROBE_SCORE};
+      window = addr >= WINDOW_COEF && addr < 15'h3000 && !(addr >= 15'h2B00 && addr < WINDOW_PRED);
+
+      if ((core_register || window) && ambiguous_reset(c)) begin
+        result.refused = 2;
+        result.care = 0;
+        previous_refused = 2;
+        return;
+      end
+      if ((core_register && core_in_reset) || (window && !windows_open())) begin
+        if (window && !core_in_reset && !clear_done && clear_lo >= 0 && c >= clear_lo - 4 && c <= clear_hi + 4) begin
+          timing_error($sformatf("%s at the end of the clear sequence", result.what));
+          result.refused = 2;
+          result.care = 0;
+        end else begin
+          result.refused = 1;
+          event_refused = 1;
+        end
+        previous_refused = result.refused;
+        return;
+      end
+
+      if (window && job_running(c))
+        timing_error($sformatf("%s while a job may still run after run was cleared", result.what));
+      if (window)
+        window_access(c, read, addr, data, result);
+      else if (read)
+        register_read(c, addr, result);
+      else
+        register_write(c, addr, data, result);
+      if (result.refused == 2)
+        event_refused_unknown = 1;
+      previous_refused = result.refused;
+    endfunction
+
+    // A tick job may still be running this many cycles after its tick opens
+    function bit job_running(longint c);
+      tick_record t;
+      t = find_tick(latest_tick);
+      if (t == null || !t.scored)
+        return 0;
+      return c >= t.open_cycle && c <= t.open_cycle + (t.pulse_before ? 2000 : 1100);
+    endfunction
+
+    function void register_read(longint c, bit [14:0] addr, access_result result);
+      if (addr inside {ADDR_PROBE_SUM, ADDR_PROBE_SCORE, ADDR_EARLY} && job_running(c))
+        timing_error($sformatf("read of 0x%04h while a tick job may still be running", addr));
+      case (addr)
+        ADDR_ID: result.value = 32'h5341_524D;
+        ADDR_CTRL: result.value = {30'h0, core_reset, run};
+        ADDR_STATUS: status_value(c, result);
+        ADDR_ALARM: begin
+          for (int i = 0; i < 5; i++) begin
+            int state;
+            state = alarm_bits[i].at(c);
+            if (state == 2)
+              result.care[i] = 0;
+            else
+              result.value[i] = state[0];
+          end
+        end
+        ADDR_LIMIT: result.value = limit[31:0];
+        ADDR_TICK: begin
+          result.value = (latest_tick < 0) ? 0 : latest_tick[15:0];
+          result.care = 32'h0000_FFFF;
+          if (latest_tick < 0 || (open_cycle_pending >= 0 && open_cycle_pending <= c + 8))
+            result.care = 0;
+        end
+        ADDR_WORST_TICK: result.care = 0;
+        ADDR_QUEUE: begin
+          result.value = queue.size();
+          result.care = 0;
+          if (c > queue_hi)
+            result.what = "QUEUE count";
+        end
+        ADDR_LAST_DESC: begin
+          result.value = last_valid ? {1'b1, 19'h0, last_reason[3:0], last_seq[7:0]} : 0;
+          if (c >= last_lo && c <= last_hi)
+            result.care = 0;
+        end
+        ADDR_BIST: begin
+          result.value = {22'h0, bist_running, bist_done_reg, 8'h00};
+          if (c >= bist_lo - 4 && c <= bist_hi + 4)
+            result.care = 0;
+        end
+        ADDR_EVENTS: begin
+          result.value = {30'h0, event_bist_refused, event_refused};
+          if (event_refused_unknown)
+            result.care[0] = 0;
+        end
+        ADDR_EARLY: begin
+          result.ranged = 1;
+          result.low = early_count;
+          result.high = early_count + early_open_count;
+          result.alt_low = early_alt_count;
+          result.alt_high = early_alt_count + early_open_count;
+          result.care = 0;
+        end
+        ADDR_PROBE_POINT: result.value = probe_point;
+        ADDR_PROBE_SUM: begin
+          result.value = wsum[probe_point][31:0];
+          if (!probe_valid)
+            result.care = 0;
+        end
+        ADDR_PROBE_SCORE: begin
+          result.value = last_score[probe_point][31:0];
+          if (!probe_valid)
+            result.care = 0;
+        end
+        default: result.value = 0;
+      endcase
+    endfunction
+
+    function void status_value(longint c, access_result result);
+      int state;
+      bit any_alarm;
+      bit alarm_unsure;
+      state = veto.at(c);
+      if (state == 2)
+        result.care[0] = 0;
+      else
+        result.value[0] = state[0];
+      any_alarm = 0;
+      alarm_unsure = 0;
+      foreach (alarm_bits[i]) begin
+        state = alarm_bits[i].at(c);
+        if (state == 1)
+          any_alarm = 1;
+        if (state == 2)
+          alarm_unsure = 1;
+      end
+      result.value[1] = any_alarm;
+      if (alarm_unsure && !any_alarm)
+        result.care[1] = 0;
+      result.value[2] = ready_now();
+      if ((c >= ctrl_lo && c <= ctrl_hi + 4) || (clear_lo >= 0 && c >= clear_lo - 4 && c <= clear_hi + 4) || ambiguous_reset(c))
+        result.care[2] = 0;
+      result.value[3] = !core_in_reset && !clear_done && clear_lo >= 0;
+      if ((clear_lo >= 0 && c >= clear_lo - 4 && c <= clear_hi + 4) || ambiguous_reset(c))
+        result.care[3] = 0;
+      result.value[4] = bist_running;
+      result.value[5] = bist_done_reg;
+      result.value[6] = bist_fail_reg;
+      if (c >= bist_lo - 4 && c <= bist_hi + 4)
+        result.care[6:4] = 0;
+      result.value[7] = out_blank != 0 || core_in_reset || out_maybe_low;
+      if (out_blank == 2 || out_maybe_low || decision_near(c))
+        result.care[7] = 0;
+      result.value[8] = core_in_reset;
+      if (ambiguous_reset(c))
+        result.care[8] = 0;
+    endfunction
+
+    function bit decision_near(longint c);
+      foreach (ticks[i])
+        if (c >= ticks[i].first_word + LATENCY - 8 && c <= ticks[i].first_word + LATENCY + 8)
+          return 1;
+      return 0;
+    endfunction
+
+    function void register_write(longint c, bit [14:0] addr, bit [31:0] data, access_result result);
+      case (addr)
+        ADDR_CTRL: begin
+          bit was_run;
+          bit was_reset;
+          was_run = run;
+          was_reset = core_reset;
+          if (data[2]) begin
+            if (core_reset && !bist_running) begin
+              bist_running = 1;
+              bist_done_reg = 0;
+              bist_fail_reg = 0;
+              bist_lo = c + BIST_LENGTH - 8;
+              bist_hi = c + BIST_LENGTH + BIST_SLACK;
+              done_flag.post(0, c - 8, c + 8);
+              fail_flag.post(0, c - 8, c + 8);
+              done_flag.post(1, bist_lo, bist_hi);
+              veto.post(1, bist_lo, bist_hi);
+              update_ready(bist_lo, bist_hi);
+              $display("[%0d] model: self-test starts", c);
+            end else begin
+              event_bist_refused = 1;
+              result.refused = 2;
+              $display("[%0d] model: self-test start refused", c);
+            end
+          end
+          run = data[0];
+          core_reset = data[1];
+          if (run != was_run || core_reset != was_reset) begin
+            ctrl_lo = c - 8;
+            ctrl_hi = c + 10;
+          end
+          if (core_reset && !was_reset && !core_in_reset) begin
+            entry_pending = 1;
+            entry_lo = c - 8;
+            entry_hi = c + 10;
+            veto.post(1, entry_lo, entry_hi);
+            update_ready(entry_lo, entry_hi);
+          end else if (core_reset && !was_reset) begin
+            entry_pending = 0;
+          end
+          if (!core_reset && was_reset) begin
+            if (entry_pending) begin
+              entry_pending = 0;
+              reset_datapath(c);
+            end
+            release_pending = 1;
+            release_exact = 0;
+            release_lo = c - 6;
+            release_hi = c + 12;
+            clear_lo = release_lo + CLEAR_LENGTH - 4;
+            clear_hi = release_hi + CLEAR_LENGTH + CLEAR_SLACK;
+            update_ready(release_lo, release_hi);
+            update_ready(clear_lo, clear_hi);
+          end
+          if (run != was_run)
+            update_ready(c - 8, c + 10);
+        end
+        ADDR_VETO_CLEAR: if (data[0])
+          veto.post(0, c - 8, c + 10);
+        ADDR_ALARM: begin
+          for (int i = 0; i < 5; i++)
+            if (data[i])
+              alarm_bits[i].post(0, c - 8, c + 10);
+        end
+        ADDR_LIMIT: begin
+          if (!run)
+            limit = data[27:0];
+          else
+            result.refused = 2;
+        end
+        ADDR_WORST_TICK: ;
+        ADDR_EVENTS: begin
+          if (data[0]) begin
+            event_refused = 0;
+            event_refused_unknown = 0;
+          end
+          if (data[1])
+            event_bist_refused = 0;
+        end
+        ADDR_PROBE_POINT: probe_point = data[6:0];
+        default: ;
+      endcase
+    endfunction
+
+    function void window_access(longint c, bit read, bit [14:0] addr, bit [31:0] data, access_result result);
+      int offset;
+      int entry;
+      bit half;
+      if (addr < WINDOW_BINS) begin
+        int row;
+        int word;
+        offset = addr - WINDOW_COEF;
+        row = offset / 4;
+        word = offset % 4;
+        if (read) begin
+          case (word)
+            0: result.value = coef_a[row][31:0];
+            1: result.value = coef_a[row][63:32];
+            2: result.value = coef_b[row];
+            default: result.value = 0;
+          endcase
+          if (!coef_valid)
+            result.care = 0;
+        end else begin
+          case (word)
+            0: coef_a[row][31:0] = data;
+            1: coef_a[row][63:32] = data;
+            2: coef_b[row] = data;
+            default: ;
+          endcase
+        end
+      end else if (addr < WINDOW_SUMS) begin
+        int p;
+        int b;
+        offset = addr - WINDOW_BINS;
+        p = offset / 16;
+        b = offset % 16;
+        if (read) begin
+          result.value = window_bins[p][b][31:0];
+          if (!state_valid)
+            result.care = 0;
+        end else begin
+          window_bins[p][b] = data;
+        end
+      end else if (addr < WINDOW_HEADROOM) begin
+        offset = addr - WINDOW_SUMS;
+        entry = offset / 2;
+        half = offset % 2;
+        if (entry < POINTS) begin
+          if (read) begin
+            result.value = half ? head[entry][31:0] : wsum[entry][31:0];
+            if (!state_valid)
+              result.care = 0;
+          end else if (half) begin
+            head[entry] = data;
+          end else begin
+            wsum[entry] = data;
+          end
+        end else begin
+          if (read) begin
+            result.value = half ? sums_spare[entry][63:32] : sums_spare[entry][31:0];
+            if (!state_valid)
+              result.care = 0;
+          end else if (half) begin
+            sums_spare[entry][63:32] = data;
+          end else begin
+            sums_spare[entry][31:0] = data;
+          end
+        end
+      end else if (addr < WINDOW_DESC) begin
+        offset = addr - WINDOW_HEADROOM;
+        entry = offset / 2;
+        half = offset % 2;
+        if (read) begin
+          if (!half && entry < NODES)
+            result.value = node_head[entry][31:0];
+          else if (!half && entry == NODES)
+            result.value = root_head[31:0];
+          else
+            result.value = half ? headroom_raw[entry][63:32] : headroom_raw[entry][31:0];
+          if (!state_valid || (half && !headroom_upper_known))
+            result.care = 0;
+        end else begin
+          if (half)
+            headroom_raw[entry][63:32] = data;
+          else
+            headroom_raw[entry][31:0] = data;
+          if (!half && entry < NODES)
+            node_head[entry] = data;
+          if (!half && entry == NODES)
+            root_head = data;
+        end
+      end else if (addr < 15'h2B00) begin
+        offset = addr - WINDOW_DESC;
+        entry = offset / 2;
+        half = offset % 2;
+        if (read) begin
+          result.value = half ? desc_raw[entry][63:32] : desc_raw[entry][31:0];
+          if (!desc_known)
+            result.care = 0;
+        end else if (half) begin
+          desc_raw[entry][63:32] = data;
+        end else begin
+          desc_raw[entry][31:0] = data;
+        end
+      end else begin
+        entry = addr - WINDOW_PRED;
+        if (read) begin
+          result.value = pred_raw[entry];
+          if (!pred_known)
+            result.care = 0;
+        end else begin
+          pred_raw[entry] = data;
+        end
+      end
+    endfunction
+
+    // Expected south pads; a flag is unknown while one of its changes is in flight
+    function bit flag_known(int which, output bit value);
+      tri_latch latch;
+      value = 0;
+      case (which)
+        0: latch = veto;
+        1: begin
+          value = ready_now();
+          return ready_known(cycle) && !entry_pending && !release_pending;
+        end
+        2: latch = done_flag;
+        3: latch = fail_flag;
+        default: begin
+          bit any;
+          bit unsure;
+          any = 0;
+          unsure = 0;
+          foreach (alarm_bits[i]) begin
+            if (alarm_bits[i].pad_known(cycle) && alarm_bits[i].state == 1)
+              any = 1;
+            if (!alarm_bits[i].pad_known(cycle))
+              unsure = 1;
+          end
+          value = any;
+          return any || !unsure;
+        end
+      endcase
+      if (!latch.pad_known(cycle))
+        return 0;
+      value = latch.state[0];
+      return 1;
+    endfunction
+
+    // Decision cycle of the latest tick, for the bench's scheduling
+    function longint next_open_estimate();
+      tick_record t;
+      if (open_cycle_pending >= 0)
+        return open_cycle_pending;
+      t = find_tick(latest_tick);
+      if (t == null || !synced)
+        return -1;
+      return t.open_cycle + TICK_LENGTH;
+    endfunction
+
+    function int queue_count();
+      return queue.size();
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,2032 @@
+// Raccoon-SARMON top-level testbench
+
+`timescale 1ns/1ps
+
+module sarmon_tb;
+
+  import sarmon_model_pkg::*;
+
+  // Pads
+  logic link_clk;
+  logic link_frame;
+  logic [11:0] link_data;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  wire tx_clk;
+  wire tx_frame;
+  wire [11:0] tx_data;
+  wire spi_miso;
+  wire veto_n;
+  wire alarm;
+  wire ready;
+  wire tick;
+  wire bist_done;
+  wire bist_fail;
+
+  sarmon_chip dut (
+    .link_clk   (link_clk),
+    .link_frame (link_frame),
+    .link_data  (link_data),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .tx_clk     (tx_clk),
+    .tx_frame   (tx_frame),
+    .tx_data    (tx_data),
+    .spi_miso   (spi_miso),
+    .veto_n     (veto_n),
+    .alarm      (alarm),
+    .ready      (ready),
+    .tick       (tick),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  localparam real SPI_HALF = 20.0;
+  localparam int SPI_TO_BIT15 = 63;
+  localparam int SPI_TO_BIT55 = 224;
+  localparam int EARLY_ROOT_BOUND = 200;
+  localparam int EARLY_NODES_BOUND = 400;
+
+  sarmon_model model;
+  string test_name;
+  real period_ns;
+  real input_delay;
+  longint cycle;
+  longint max_cycles;
+  int failures;
+  bit started;
+  bit trace_flags;
+  bit rst_fell;
+  event edge_done;
+
+  // Link generator
+  bit [11:0] frame_word[32];
+  bit frame_mark[32];
+  int next_slot;
+  int drive_slot;
+  int edge_slot;
+  int vec_re[8];
+  int vec_im[8];
+  bit vec_fixed[8];
+
+  typedef struct {
+    int first_frame;
+    int seq;
+    int amp_re[8];
+    int amp_im[8];
+    int offset;
+    int duration;
+    int flavor;
+  } descriptor_t;
+
+  localparam int BAD_FIRST = 1;
+  localparam int BAD_SECOND = 2;
+  localparam int NO_SECOND = 4;
+  localparam int WRONG_SEQ = 8;
+  localparam int NO_FIRST = 16;
+
+  descriptor_t plan[$];
+  int crc_fault[int];
+  int cut_slot[int];
+  bit no_marker[int];
+  longint arrival_cycles[$];
+  int cut_pending;
+
+  // East monitor
+  bit [11:0] sent_data[4096];
+  bit sent_frame[4096];
+  int resolved[longint];
+  int latency_seen;
+  int latency_samples;
+  bit [40:0] data_offsets;
+  bit data_offsets_set;
+  int data_latency;
+  longint data_checked;
+  longint data_passed;
+
+  // South monitor
+  logic [5:0] last_flags;
+  int flag_parity;
+  longint flag_changes;
+  logic last_tick_pad;
+  longint tick_rise;
+  int pad_worst;
+  int early_seen_alt;
+  int early_seen_main;
+  int status_unknown;
+
+  access_result last_result;
+  int spi_bit;
+  int spi_issued;
+  int spi_completed;
+  bit [31:0] spi_value;
+
+  // Reporting
+
+  function automatic void fail(string text);
+    failures++;
+    $display("[%0d] ERROR: %s", cycle, text);
+    if (failures > 200) begin
+      $display("[%0d] too many errors, stopping", cycle);
+      $display("BENCH FAIL: %s: more than 200 errors", test_name);
+      $finish;
+    end
+  endfunction
+
+  // Report a failing check once per run of failures, so one fault does not fill the log
+  bit failing[int];
+
+  function automatic bit first_failure(int key, bit bad);
+    bit report;
+    report = bad && !(failing.exists(key) && failing[key]);
+    failing[key] = bad;
+    return report;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    wait_cycles(8);
+    total = failures + model.errors + model.timing_errors;
+    note($sformatf("%0d cycles, %0d ticks scored, %0d crossing, %0d early by root, %0d early by nodes, %0d dominance",
+                   cycle, model.count_scored, model.count_crossing, model.count_early_root, model.count_early_nodes,
+                   model.count_dominance));
+    note($sformatf("east words compared %0d, passed unblanked %0d, flag changes %0d", data_checked, data_passed, flag_changes));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s: %0d bench errors, %0d model mismatches, %0d timing conflicts", test_name, failures,
+               model.errors, model.timing_errors);
+    end
+    $finish;
+  endtask
+
+  // Clock and per-edge work
+
+  // Start the clock from the main process once the period is known, since a random start may fill any variable
+  task automatic clock_process();
+    forever #(period_ns / 2.0) link_clk = ~link_clk;
+  endtask
+
+  always @(negedge rst_n)
+    rst_fell = 1;
+
+  task automatic edge_process();
+    forever begin
+      @(posedge link_clk);
+      cycle++;
+      edge_slot = drive_slot;
+      sent_data[int'(cycle % 4096)] = link_data;
+      sent_frame[int'(cycle % 4096)] = link_frame;
+      model.clock(cycle, link_data, link_frame, !rst_n || rst_fell);
+      rst_fell = 0;
+      if (cycle == 2)
+        started = 1;
+      if (cycle > max_cycles) begin
+        $display("[%0d] watchdog: the run did not finish in %0d cycles", cycle, max_cycles);
+        $display("BENCH FAIL: %s: watchdog", test_name);
+        $finish;
+      end
+      -> edge_done;
+      #(input_delay);
+      if (first_failure(6, started && rst_n && tx_clk !== 1'b1))
+        fail("tx_clk is not high after the rising edge of link_clk");
+      drive_word();
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(edge_done);
+  endtask
+
+  // Link generator
+
+  function automatic int random_sample();
+    return $signed(12'($urandom()));
+  endfunction
+
+  function automatic void build_frame();
+    int f;
+    bit [15:0] crc;
+    bit [11:0] header;
+    bit half_first;
+    bit half_second;
+    descriptor_t d;
+
+    f = (model.synced && !model.lost) ? model.frame_no + 1 : 0;
+    for (int ch = 0; ch < 8; ch++) begin
+      bit opening;
+      opening = (f % 64) == 0;
+      frame_word[2 * ch] = (opening && vec_fixed[ch]) ? vec_re[ch][11:0] : 12'($urandom());
+      frame_word[2 * ch + 1] = (opening && vec_fixed[ch]) ? vec_im[ch][11:0] : 12'($urandom());
+    end
+
+    // Idle descriptor slots carry noise under an idle header
+    begin
+      int kind;
+      kind = $urandom_range(0, 13);
+      if (kind >= 1)
+        kind += 2;
+      header = {kind[3:0], 8'($urandom())};
+    end
+    for (int s = 17; s < 30; s++)
+      frame_word[s] = 12'($urandom());
+
+    half_first = 0;
+    half_second = 0;
+    foreach (plan[i]) begin
+      if (plan[i].first_frame == f && !(plan[i].flavor & NO_FIRST)) begin
+        d = plan[i];
+        half_first = 1;
+      end
+      if (plan[i].first_frame + 1 == f && !(plan[i].flavor & NO_SECOND)) begin
+        d = plan[i];
+        half_second = 1;
+      end
+    end
+    if (half_first) begin
+      bit [11:0] amp[16];
+      for (int ch = 0; ch < 8; ch++) begin
+        amp[2 * ch] = d.amp_re[ch][11:0];
+        amp[2 * ch + 1] = d.amp_im[ch][11:0];
+      end
+      header = {4'h1, d.seq[7:0]};
+      for (int s = 17; s < 30; s++)
+        frame_word[s] = amp[s - 17];
+    end else if (half_second) begin
+      bit [11:0] amp[16];
+      bit [7:0] seq;
+      for (int ch = 0; ch < 8; ch++) begin
+        amp[2 * ch] = d.amp_re[ch][11:0];
+        amp[2 * ch + 1] = d.amp_im[ch][11:0];
+      end
+      seq = (d.flavor & WRONG_SEQ) ? d.seq[7:0] + 8'd1 : d.seq[7:0];
+      header = {4'h2, seq};
+      frame_word[17] = amp[13];
+      frame_word[18] = amp[14];
+      frame_word[19] = amp[15];
+      frame_word[20] = d.offset[11:0];
+      frame_word[21] = d.duration[11:0];
+      for (int s = 22; s < 30; s++)
+        frame_word[s] = 12'h000;
+      arrival_cycles.push_back(cycle + 32);
+      while (arrival_cycles.size() > 0 && arrival_cycles[0] + 64 < cycle)
+        void'(arrival_cycles.pop_front());
+    end
+    frame_word[16] = header;
+
+    crc = 16'hFFFF;
+    for (int s = 0; s < 30; s++)
+      crc = crc_word(crc, frame_word[s]);
+    frame_word[30] = {4'h0, crc[15:8]};
+    frame_word[31] = {4'h0, crc[7:0]};
+    if ((half_first && (d.flavor & BAD_FIRST)) || (half_second && (d.flavor & BAD_SECOND)))
+      frame_word[31][0] = ~frame_word[31][0];
+    if (crc_fault.exists(f)) begin
+      if (crc_fault[f] == 1)
+        frame_word[31][3] = ~frame_word[31][3];
+      else
+        frame_word[30][9] = 1'b1;
+    end
+
+    for (int s = 0; s < 32; s++)
+      frame_mark[s] = 0;
+    frame_mark[0] = !no_marker.exists(f);
+    cut_pending = cut_slot.exists(f) ? cut_slot[f] : -1;
+  endfunction
+
+  task automatic drive_word();
+    if (next_slot >= 32 || (cut_pending > 0 && next_slot == cut_pending)) begin
+      build_frame();
+      next_slot = 0;
+    end
+    link_data = frame_word[next_slot];
+    link_frame = frame_mark[next_slot];
+    drive_slot = next_slot;
+    next_slot++;
+  endtask
+
+  function automatic void set_vector(int ch, int re, int im);
+    vec_re[ch] = re;
+    vec_im[ch] = im;
+    vec_fixed[ch] = 1;
+  endfunction
+
+  function automatic int frame_of(int tick_number, int frame_in_tick);
+    return tick_number * 64 + frame_in_tick;
+  endfunction
+
+  function automatic void plan_descriptor(int tick_number, int frame_in_tick, int seq, int amp_re[8], int amp_im[8],
+                                          int offset, int duration, int flavor = 0);
+    descriptor_t d;
+    d.first_frame = frame_of(tick_number, frame_in_tick);
+    d.seq = seq;
+    d.amp_re = amp_re;
+    d.amp_im = amp_im;
+    d.offset = offset;
+    d.duration = duration;
+    d.flavor = flavor;
+    plan.push_back(d);
+  endfunction
+
+  // East pads
+
+  always @(negedge link_clk)
+    if (started)
+      check_east();
+
+  function automatic void check_east();
+    bit expected_frame;
+    bit [11:0] expected_data;
+    bit low_ok;
+    if (!rst_n) begin
+      if (first_failure(4, tx_frame !== 1'b0 || tx_data !== 12'h000))
+        fail("east pads are not low during rst_n");
+      return;
+    end
+    if (first_failure(5, tx_clk !== 1'b0))
+      fail("tx_clk is not low after the falling edge of link_clk");
+    if (first_failure(8, $isunknown({tx_frame, tx_data}))) begin
+      fail($sformatf("east pads unknown: frame %b data %h", tx_frame, tx_data));
+      return;
+    end
+
+    expected_frame = model.out_frame;
+    expected_data = model.out_data;
+    low_ok = model.out_maybe_low && tx_frame === 1'b0 && tx_data === 12'h000;
+
+    // Latency from the frame marker
+    if (tx_frame === 1'b1) begin
+      int found;
+      found = -1;
+      for (int back = 2040; back <= 2060; back++)
+        if (cycle - back > 0 && sent_frame[int'((cycle - back) % 4096)])
+          found = back;
+      if (found < 0)
+        fail("east frame marker with no link marker 2,040 to 2,060 cycles before");
+      else if (latency_samples == 0)
+        latency_seen = found;
+      else if (found != latency_seen)
+        fail($sformatf("latency changed from %0d to %0d cycles", latency_seen, found));
+      latency_samples++;
+    end
+
+    if (model.out_frame_either) begin
+      model.resolve_fork(tx_frame === 1'b1);
+    end else if (first_failure(3, tx_frame !== expected_frame && !low_ok)) begin
+      fail($sformatf("tx_frame %b, expected %b", tx_frame, expected_frame));
+    end
+
+    if (low_ok)
+      return;
+    data_checked++;
+    case (model.out_blank)
+      0: begin
+        if (first_failure(1, tx_data !== expected_data))
+          fail($sformatf("tx_data %h, expected %h unblanked (word of cycle %0d)", tx_data, expected_data, cycle - LATENCY));
+        data_passed++;
+        measure_data_latency();
+      end
+      1: begin
+        if (first_failure(2, tx_data !== 12'h000))
+          fail($sformatf("tx_data %h, expected blanked (word %h of cycle %0d, tick %0d)", tx_data, expected_data,
+                         cycle - LATENCY, model.out_tick));
+      end
+      2: begin
+        longint key;
+        key = longint'(model.epoch) * 100000 + model.out_tick;
+        if (tx_data !== 12'h000 && tx_data !== expected_data) begin
+          fail($sformatf("tx_data %h is neither the word %h nor blanked", tx_data, expected_data));
+        end else if (expected_data != 0) begin
+          int passed;
+          passed = (tx_data === expected_data) ? 1 : 0;
+          if (!resolved.exists(key)) begin
+            resolved[key] = passed;
+            note($sformatf("tick %0d %s, the veto having latched %s its blanking decision", model.out_tick,
+                           passed ? "passes" : "is blanked", passed ? "after" : "before"));
+          end else if (resolved[key] != passed) begin
+            fail($sformatf("tick %0d is blanked for part of its words only", model.out_tick));
+          end
+          if (passed)
+            data_passed++;
+        end
+      end
+      default: begin
+        if (tx_data !== 12'h000 && tx_data !== expected_data)
+          fail($sformatf("tx_data %h is neither the word %h nor blanked", tx_data, expected_data));
+      end
+    endcase
+  endfunction
+
+  // Offsets at which every unblanked east word matches the link word sent that many cycles before
+  function automatic void measure_data_latency();
+    bit [40:0] match;
+    if (tx_data === 12'h000)
+      return;
+    for (int i = 0; i <= 40; i++)
+      match[i] = cycle - (2030 + i) > 0 && sent_data[int'((cycle - (2030 + i)) % 4096)] == tx_data;
+    data_offsets = data_offsets_set ? (data_offsets & match) : match;
+    data_offsets_set = 1;
+    data_latency = -1;
+    if ($countones(data_offsets) == 1)
+      for (int i = 0; i <= 40; i++)
+        if (data_offsets[i])
+          data_latency = 2030 + i;
+  endfunction
+
+  // South pads
+
+  always @(negedge link_clk)
+    if (started)
+      check_south();
+
+  function automatic void check_south();
+    logic [5:0] flags;
+    bit value;
+    flags = {bist_fail, bist_done, tick, ready, alarm, veto_n};
+    void'(first_failure(7, $isunknown(flags)));
+    if ($isunknown(flags)) begin
+      if (!failing[7] || flags !== last_flags)
+        fail($sformatf("south flags unknown: %b", flags));
+      last_flags = flags;
+      return;
+    end
+    if (!rst_n || rst_fell) begin
+      last_flags = flags;
+      last_tick_pad = tick;
+      return;
+    end
+
+    // Flags change only on the edge of one parity of the link slot
+    if (flags !== last_flags && !$isunknown(last_flags)) begin
+      flag_changes++;
+      if (trace_flags)
+        note($sformatf("flags bist_fail bist_done tick ready alarm veto_n: %b -> %b (slot %0d)", last_flags, flags, edge_slot));
+      if (flag_parity < 0) begin
+        flag_parity = edge_slot % 2;
+        note($sformatf("south flags change on edges that register %s link slots", flag_parity ? "odd" : "even"));
+      end else if (edge_slot % 2 != flag_parity) begin
+        fail($sformatf("south flags changed from %b to %b on an edge that registers slot %0d", last_flags, flags, edge_slot));
+      end
+    end
+    last_flags = flags;
+
+    if (first_failure(10, model.flag_known(0, value) && veto_n !== !value))
+      fail($sformatf("veto_n is %b, expected %b", veto_n, !value));
+    if (first_failure(11, model.flag_known(1, value) && ready !== value))
+      fail($sformatf("ready is %b, expected %b", ready, value));
+    if (first_failure(12, model.flag_known(2, value) && bist_done !== value))
+      fail($sformatf("bist_done is %b, expected %b", bist_done, value));
+    if (first_failure(13, model.flag_known(3, value) && bist_fail !== value))
+      fail($sformatf("bist_fail is %b, expected %b", bist_fail, value));
+    if (first_failure(14, model.flag_known(4, value) && alarm !== value))
+      fail($sformatf("alarm is %b, expected %b", alarm, value));
+
+    check_tick_pad();
+  endfunction
+
+  function automatic void check_tick_pad();
+    tick_record owner;
+    if (tick === 1'b1 && last_tick_pad !== 1'b1) begin
+      tick_rise = cycle;
+      owner = null;
+      foreach (model.ticks[i])
+        if (model.ticks[i].open_cycle < cycle)
+          owner = model.ticks[i];
+      if (owner == null || model.lost || model.core_in_reset) begin
+        // No tick to own it: only allowed while the receiver has lost its phase
+        if (!model.lost && owner == null)
+          fail("tick pulse with no opened tick");
+      end else begin
+        int delay;
+        delay = int'(cycle - owner.open_cycle);
+        owner.pad_pulses++;
+        if (owner.scored) begin
+          if (owner.pad_pulses > 1)
+            fail($sformatf("second tick pulse for tick %0d", owner.number));
+          if (delay < 16)
+            fail($sformatf("tick %0d settled %0d cycles after opening, before its CRC was checked", owner.number, delay));
+          if (delay > DEADLINE + 3)
+            fail($sformatf("tick %0d settled %0d cycles after opening, after its first word reached the blanking stage",
+                           owner.number, delay));
+          if (owner.crc_known && owner.early && !owner.early_open && !owner.pulse_before) begin
+            if (owner.root_standin && delay > EARLY_ROOT_BOUND)
+              fail($sformatf("tick %0d settled %0d cycles after opening though the root stood in", owner.number, delay));
+            if (!owner.root_standin && delay > EARLY_NODES_BOUND)
+              fail($sformatf("tick %0d settled %0d cycles after opening though every node stood in", owner.number, delay));
+          end
+          if (delay > pad_worst)
+            pad_worst = delay;
+        end
+      end
+    end
+    if (tick !== 1'b1 && last_tick_pad === 1'b1) begin
+      if (cycle - tick_rise != 2)
+        fail($sformatf("tick pulse lasted %0d cycles, not one flag period", cycle - tick_rise));
+    end
+    last_tick_pad = tick;
+
+    // Every scored tick has settled before its first word reaches the blanking stage
+    foreach (model.ticks[i]) begin
+      tick_record t;
+      t = model.ticks[i];
+      if (t.scored && !model.lost && cycle == t.first_word + LATENCY + 4 && t.pad_pulses != 1)
+        fail($sformatf("no tick pulse for tick %0d before its first word reached the blanking stage", t.number));
+    end
+  endfunction
+
+  // SPI master
+
+  function automatic bit unsafe_cycle(longint at);
+    longint open;
+    open = model.next_open_estimate();
+    if (open >= 0)
+      for (int k = -1; k <= 2; k++) begin
+        longint o;
+        o = open + k * TICK_LENGTH;
+        if (at + 14 >= o - 48 && at <= o + 40)
+          return 1;
+      end
+    foreach (arrival_cycles[i])
+      if (at + 14 >= arrival_cycles[i] - 4 && at <= arrival_cycles[i] + 24)
+        return 1;
+    if (model.clear_lo >= 0 && !model.clear_done && at + 14 >= model.clear_lo - 8 && at <= model.clear_hi + 8)
+      return 1;
+    if (model.bist_running && at + 14 >= model.bist_lo - 8 && at <= model.bist_hi + 8)
+      return 1;
+    return 0;
+  endfunction
+
+  // SPI master: one process drives every frame, so a test only queues its requests
+
+  typedef struct {
+    bit [55:0] bits;
+    int length;
+    bit post;
+    bit safe;
+    real cs_high;
+  } spi_request_t;
+
+  spi_request_t spi_requests[$];
+
+  function automatic void spi_submit(bit [55:0] bits, int length, bit post, bit safe, real cs_high);
+    spi_request_t request;
+    request.bits = bits;
+    request.length = length;
+    request.post = post;
+    request.safe = safe;
+    request.cs_high = cs_high;
+    spi_requests.push_back(request);
+    spi_issued++;
+  endfunction
+
+  task automatic spi_wait();
+    wait (spi_completed == spi_issued);
+  endtask
+
+  task automatic spi_server();
+    forever begin
+      spi_request_t request;
+      access_result result;
+      bit [55:0] received;
+      bit read;
+      real offset;
+      int expect_refused;
+      wait (spi_requests.size() > 0);
+      request = spi_requests.pop_front();
+      read = request.bits[55];
+
+      // Keep bit 15 and bit 55 away from tick openings, blanking decisions and arrivals
+      if (request.safe)
+        while (unsafe_cycle(cycle + SPI_TO_BIT15) || unsafe_cycle(cycle + SPI_TO_BIT55))
+          @(edge_done);
+      expect_refused = (status_unknown > 0) ? 2 : model.previous_refused;
+      result = new();
+      result.what = $sformatf("%s 0x%04h", access_name(read), request.bits[54:40]);
+
+      // Start at a random phase of the link clock
+      offset = 0.3 + 0.1 * $urandom_range(0, 43);
+      if (offset >= 4.7)
+        offset += 0.6;
+      #(offset);
+      spi_cs_n = 0;
+      spi_mosi = request.bits[55];
+      received = '0;
+      #(SPI_HALF);
+      for (int j = 0; j < request.length; j++) begin
+        received[55 - j] = spi_miso;
+        spi_sclk = 1;
+        spi_bit = j;
+        if (request.post && ((read && j == 15) || (!read && j == 55)))
+          model.post_access(cycle + 4, read, request.bits[54:40], request.bits[31:0], result);
+        #(SPI_HALF);
+        spi_sclk = 0;
+        if (j < 55)
+          spi_mosi = request.bits[54 - j];
+        #(SPI_HALF);
+      end
+      spi_cs_n = 1;
+      spi_mosi = 0;
+      spi_bit = -1;
+      #(request.cs_high);
+
+      if (request.post) begin
+        while (!result.done)
+          @(edge_done);
+        check_access(read, result, received, expect_refused);
+      end else begin
+        result.refused = 2;
+      end
+      last_result = result;
+      spi_value = received[31:0];
+      spi_completed++;
+    end
+  endtask
+
+  function automatic void check_access(bit read, access_result result, bit [55:0] received, int expect_refused);
+    bit [7:0] status;
+    bit [31:0] value;
+    status = received[39:32];
+    value = received[31:0];
+    if (status_unknown > 0)
+      status_unknown--;
+    if (status[7] !== 1'b1 || status[5:0] !== 6'h00)
+      fail($sformatf("%s: status byte %b", result.what, status));
+    if (expect_refused != 2 && status[6] !== expect_refused[0])
+      fail($sformatf("%s: status byte gives refused %b for the previous access, expected %0d", result.what, status[6],
+                     expect_refused));
+    if (read && ((value & result.care) !== (result.value & result.care)))
+      fail($sformatf("%s read %h, expected %h (mask %h)", result.what, value, result.value, result.care));
+    if (read && result.ranged) begin
+      bit main_fits;
+      bit alt_fits;
+      main_fits = value >= result.low && value <= result.high;
+      alt_fits = value >= result.alt_low && value <= result.alt_high;
+      if (!main_fits && !alt_fits)
+        fail($sformatf("%s read %0d, expected %0d to %0d (or %0d to %0d counting early crossing verdicts)", result.what,
+                       value, result.low, result.high, result.alt_low, result.alt_high));
+      if (main_fits && !alt_fits)
+        early_seen_main++;
+      if (alt_fits && !main_fits)
+        early_seen_alt++;
+    end
+  endfunction
+
+  task automatic spi_access(input bit read, input bit [14:0] addr, input bit [31:0] data, output bit [31:0] value,
+                            input bit safe = 1, input real cs_high = 100.0);
+    spi_submit({read, addr, 8'h00, data}, 56, 1, safe, cs_high);
+    spi_wait();
+    value = spi_value;
+  endtask
+
+  // A frame that the model is not told about, cut after a number of bits; the caller waits with spi_wait
+  function automatic void spi_raw(bit read, bit [14:0] addr, bit [31:0] data, int length, real cs_high = 100.0);
+    spi_submit({read, addr, 8'h00, data}, length, 0, 0, cs_high);
+  endfunction
+
+  task automatic spi_write(bit [14:0] addr, bit [31:0] data, bit safe = 1);
+    bit [31:0] ignored;
+    spi_access(0, addr, data, ignored, safe);
+  endtask
+
+  task automatic spi_read(bit [14:0] addr, output bit [31:0] value);
+    spi_access(1, addr, 32'h0, value);
+  endtask
+
+  task automatic spi_check(bit [14:0] addr);
+    bit [31:0] ignored;
+    spi_access(1, addr, 32'h0, ignored);
+  endtask
+
+  task automatic expect_refused(bit read, bit [14:0] addr, bit [31:0] data = 0);
+    bit [31:0] ignored;
+    spi_access(read, addr, data, ignored);
+    if (last_result.refused != 1)
+      fail($sformatf("%s should be refused here", last_result.what));
+  endtask
+
+  // Coefficients
+
+  function automatic bit [23:0] pack(int re, int im);
+    return {im[11:0], re[11:0]};
+  endfunction
+
+  task automatic write_row(int row, bit [63:0] a, bit [31:0] b);
+    if (a[31:0] != model.coef_a[row][31:0])
+      spi_write(WINDOW_COEF + 15'(4 * row), a[31:0]);
+    if (a[63:32] != model.coef_a[row][63:32])
+      spi_write(WINDOW_COEF + 15'(4 * row + 1), a[63:32]);
+    if (b != model.coef_b[row])
+      spi_write(WINDOW_COEF + 15'(4 * row + 2), b);
+  endtask
+
+  // Set channel ch of column k of the factor whose first row is base
+  task automatic set_coefficient(int base, int k, int ch, int re, int im);
+    int row;
+    bit [63:0] a;
+    bit [31:0] b;
+    bit [23:0] v;
+    row = base + 2 * k + ch / 4;
+    a = model.coef_a[row];
+    b = model.coef_b[row];
+    v = pack(re, im);
+    case (ch % 4)
+      0: a[23:0] = v;
+      1: a[47:24] = v;
+      2: {b[7:0], a[63:48]} = v;
+      default: b[31:8] = v;
+    endcase
+    write_row(row, a, b);
+  endtask
+
+  // Set a whole column in at most six writes
+  task automatic set_column(int base, int k, int re[8], int im[8]);
+    for (int h = 0; h < 2; h++) begin
+      bit [63:0] a;
+      bit [31:0] b;
+      bit [23:0] v0;
+      bit [23:0] v1;
+      bit [23:0] v2;
+      bit [23:0] v3;
+      v0 = pack(re[4 * h], im[4 * h]);
+      v1 = pack(re[4 * h + 1], im[4 * h + 1]);
+      v2 = pack(re[4 * h + 2], im[4 * h + 2]);
+      v3 = pack(re[4 * h + 3], im[4 * h + 3]);
+      a = {v2[15:0], v1, v0};
+      b = {v3, v2[23:16]};
+      write_row(base + 2 * k + h, a, b);
+    end
+  endtask
+
+  function automatic int point_base(int p);
+    return 6 * p;
+  endfunction
+
+  function automatic int node_base(int n);
+    return 768 + 8 * n;
+  endfunction
+
+  localparam int ROOT_BASE = 896;
+
+  // Reset and bring-up
+
+  // Pulse rst_n low for a number of cycles so that the first word the core takes is a frame marker
+  task automatic rst_pulse(int low_cycles);
+    while (edge_slot != ((29 - low_cycles) % 32 + 32) % 32)
+      wait_cycles(1);
+    #(input_delay);
+    rst_n = 0;
+    wait_cycles(low_cycles);
+    #(input_delay);
+    rst_n = 1;
+    status_unknown = 1;
+    note($sformatf("rst_n low for %0d cycles", low_cycles));
+  endtask
+
+  task automatic run_bist();
+    bit [31:0] value;
+    spi_write(ADDR_CTRL, 32'h2);
+    spi_write(ADDR_CTRL, 32'h6);
+    note("self-test started");
+    wait_cycles(BIST_LENGTH - 400);
+    while (model.bist_running)
+      wait_cycles(16);
+    wait_cycles(8);
+    if (bist_done !== 1'b1)
+      fail("bist_done is not high after the self-test");
+    if (bist_fail !== 1'b0)
+      fail("bist_fail is high after the self-test on good memories");
+    spi_read(ADDR_BIST, value);
+    note($sformatf("self-test done, BIST reads %h", value));
+  endtask
+
+  // Release core_reset, wait out the clear sequence; run stays 0
+  task automatic leave_core_reset();
+    spi_write(ADDR_CTRL, 32'h0);
+    while (!model.clear_done)
+      wait_cycles(16);
+  endtask
+
+  // Power-up, self-test, limit; the caller loads coefficients and starts the engine
+  task automatic bring_up(longint limit_value);
+    wait_cycles(24);
+    run_bist();
+    leave_core_reset();
+    spi_write(ADDR_LIMIT, limit_value[31:0]);
+    note("memories cleared by the self-test, limit set");
+  endtask
+
+  // Set run early in a tick, so that a slow start of the engine shows on ready alone
+  task automatic start_engine();
+    spi_write(ADDR_WORST_TICK, 0);
+    if (model.synced && model.latest_tick >= 0)
+      wait_phase(60);
+    spi_write(ADDR_CTRL, 32'h1);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    pad_worst = 0;
+    note("engine running, veto cleared");
+  endtask
+
+  // Clear run once the tick job is done, and wait for the next tick, which is not scored
+  task automatic stop_engine();
+    wait_phase(model.find_tick(model.latest_tick).pulse_before ? 2000 : 1300);
+    spi_write(ADDR_CTRL, 32'h0);
+    wait_tick(model.latest_tick + 1);
+    wait_phase(300);
+  endtask
+
+  task automatic wait_tick(int number);
+    while (model.latest_tick < number || model.core_in_reset)
+      wait_cycles(1);
+  endtask
+
+  // Wait until a given number of cycles after the latest tick opened
+  task automatic wait_phase(int phase);
+    tick_record t;
+    int from;
+    from = model.latest_tick;
+    t = model.find_tick(from);
+    if (t == null || cycle >= t.open_cycle + phase) begin
+      wait_tick(from + 1);
+      t = model.find_tick(model.latest_tick);
+    end
+    while (cycle < t.open_cycle + phase)
+      wait_cycles(1);
+  endtask
+
+  function automatic int first_scored();
+    foreach (model.ticks[i])
+      if (model.ticks[i].scored)
+        return model.ticks[i].number;
+    return -1;
+  endfunction
+
+  task automatic wait_first_scored(output int number);
+    number = -1;
+    while (number < 0) begin
+      wait_cycles(1);
+      number = first_scored();
+    end
+    note($sformatf("tick %0d is the first scored", number));
+  endtask
+
+  // Wait for a descriptor's outcome, then read LAST_DESC
+  task automatic check_last_desc(int seq, int reason);
+    bit [31:0] value;
+    longint limit;
+    limit = cycle + 3 * TICK_LENGTH;
+    while ((!model.last_valid || model.last_seq != seq) && cycle < limit)
+      wait_cycles(8);
+    while (cycle <= model.last_hi)
+      wait_cycles(16);
+    if (model.last_seq != seq || model.last_reason != reason)
+      fail($sformatf("model gives descriptor %0d reason %0d where the scenario wanted %0d reason %0d", model.last_seq,
+                     model.last_reason, seq, reason));
+    spi_read(ADDR_LAST_DESC, value);
+    note($sformatf("LAST_DESC %h", value));
+  endtask
+
+  task automatic check_queue();
+    bit [31:0] value;
+    while (cycle <= model.queue_hi)
+      wait_cycles(16);
+    spi_read(ADDR_QUEUE, value);
+    if ($countones(value[7:0]) != model.queue_count() || value[31:8] != 0)
+      fail($sformatf("QUEUE %h, expected %0d occupied slots", value, model.queue_count()));
+  endtask
+
+  task automatic check_worst_tick(output int value);
+    bit [31:0] read_value;
+    spi_read(ADDR_WORST_TICK, read_value);
+    value = read_value[11:0];
+    if (read_value[31:12] != 0)
+      fail($sformatf("WORST_TICK %h has bits above 11", read_value));
+    if (pad_worst - value < 0 || pad_worst - value > 4)
+      fail($sformatf("WORST_TICK %0d does not match the tick pad, which rose %0d cycles after its tick opened", value, pad_worst));
+  endtask
+
+  task automatic set_probe(int point);
+    spi_write(ADDR_PROBE_POINT, point);
+  endtask
+
+  task automatic read_probe();
+    spi_check(ADDR_PROBE_SUM);
+    spi_check(ADDR_PROBE_SCORE);
+  endtask
+
+  // Tests
+
+  // Address lists
+
+  bit [14:0] probe_addresses[] = '{
+    15'h1000, 15'h1001, 15'h1002, 15'h1003, 15'h1FFC, 15'h1FFD, 15'h1FFE,
+    15'h2000, 15'h2001, 15'h27FF,
+    15'h2800, 15'h2801, 15'h29FE, 15'h29FF,
+    15'h2A20, 15'h2A21, 15'h2A7E, 15'h2A7F,
+    15'h2A80, 15'h2A81, 15'h2AFF,
+    15'h2C00, 15'h2FFF
+  };
+
+  bit [14:0] reset_registers[] = '{ADDR_ID, ADDR_CTRL, ADDR_LIMIT, ADDR_PROBE_POINT, ADDR_BIST, ADDR_EVENTS, ADDR_ALARM,
+                                   ADDR_STATUS};
+
+  bit [14:0] unmapped[] = '{15'h0010, 15'h0FFF, 15'h2B00, 15'h2BFF, 15'h3000, 15'h7FFF};
+
+  bit [14:0] core_registers[] = '{ADDR_TICK, ADDR_WORST_TICK, ADDR_QUEUE, ADDR_LAST_DESC, ADDR_EARLY, ADDR_PROBE_SUM,
+                                  ADDR_PROBE_SCORE};
+
+  // Scenario helpers
+
+  function automatic void fill(ref int values[8], input int value);
+    for (int i = 0; i < 8; i++)
+      values[i] = value;
+  endfunction
+
+  task automatic set_all_channels(int re, int im);
+    for (int ch = 0; ch < 8; ch++)
+      set_vector(ch, re, im);
+  endtask
+
+  // Point 0, node 0 and the root share one coefficient on channel 0, so the factors dominate exactly
+  task automatic load_single_point();
+    set_coefficient(point_base(0), 0, 0, 1024, 0);
+    set_coefficient(node_base(0), 0, 0, 1024, 0);
+    set_coefficient(ROOT_BASE, 0, 0, 1024, 0);
+  endtask
+
+  task automatic expect_model(bit condition, string text);
+    if (!condition)
+      fail($sformatf("scenario did not reach its case: %s", text));
+  endtask
+
+  // 1 blanked, 0 passed, -1 not decided or no longer recorded
+  function automatic int tick_blanked(int number);
+    tick_record t;
+    t = model.find_tick(number);
+    if (t == null || !t.decided)
+      return -1;
+    return t.blanked;
+  endfunction
+
+  // Score zero until the hold after the start is over, so that windows start empty on both sides
+  task automatic warm_up();
+    int saved_re[8];
+    int saved_im[8];
+    int from;
+    saved_re = vec_re;
+    saved_im = vec_im;
+    for (int ch = 0; ch < 8; ch++)
+      if (vec_fixed[ch])
+        set_vector(ch, 0, 0);
+    from = model.latest_tick;
+    wait_tick(from + 16);
+    vec_re = saved_re;
+    vec_im = saved_im;
+    wait_tick(from + 17);
+    note("warm-up over, windows empty");
+  endtask
+
+  // Sustained workload and worst tick (R3)
+  task automatic test_workload();
+    int points;
+    int ticks;
+    int first;
+    int worst;
+    int re[8];
+    int im[8];
+    int amp_re[8];
+    int amp_im[8];
+    realtime power_from;
+    realtime power_to;
+    if (!$value$plusargs("points=%d", points))
+      points = 32;
+    if (!$value$plusargs("ticks=%d", ticks))
+      ticks = 20;
+    bring_up(32'h0FFF_FFFF);
+
+    // Load random coefficients within half range on every channel
+    for (int p = 0; p < points; p++)
+      for (int k = 0; k < 3; k++) begin
+        for (int ch = 0; ch < 8; ch++) begin
+          re[ch] = $signed(10'($urandom()));
+          im[ch] = $signed(10'($urandom()));
+        end
+        set_column(point_base(p), k, re, im);
+      end
+    note($sformatf("coefficients of %0d points loaded", points));
+
+    // Node 0 and the root see full-scale samples on channels 0 to 3, so neither ever stands in
+    for (int ch = 0; ch < 8; ch++) begin
+      re[ch] = (ch < 4) ? -2048 : 0;
+      im[ch] = (ch < 4) ? -2048 : 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      set_column(node_base(0), k, re, im);
+      set_column(ROOT_BASE, k, re, im);
+    end
+    for (int ch = 0; ch < 4; ch++)
+      set_vector(ch, -2048, -2048);
+
+    start_engine();
+    wait_first_scored(first);
+
+    // Plan one descriptor a tick, arriving in one of the last four frames so its pulse job delays the next tick job
+    for (int i = 0; i < ticks; i++) begin
+      for (int ch = 0; ch < 8; ch++) begin
+        amp_re[ch] = $signed(10'($urandom()));
+        amp_im[ch] = $signed(10'($urandom()));
+      end
+      plan_descriptor(first + 1 + i, 62 - i % 4, i + 1, amp_re, amp_im, 2, 1);
+    end
+    power_from = $realtime;
+    for (int i = 0; i < ticks + 3; i++) begin
+      wait_tick(first + 1 + i);
+      if (i % 4 == 0)
+        note($sformatf("tick %0d, %0d pulses queued, worst tick so far %0d cycles", model.latest_tick, model.queue_count(),
+                       pad_worst));
+    end
+
+    // Stop the engine, then read the figures once no tick is scored
+    power_to = $realtime;
+    stop_engine();
+    check_worst_tick(worst);
+    spi_check(ADDR_ALARM);
+    spi_check(ADDR_STATUS);
+    spi_check(ADDR_EARLY);
+    check_queue();
+    expect_model(model.count_reason[0] == ticks, "every workload pulse queued");
+    expect_model(model.count_early_root == 0 && model.count_early_nodes == 0, "no early verdict in the workload");
+    expect_model(model.count_crossing == 0, "no crossing tick in the workload");
+    if (latency_samples == 0)
+      fail("no frame marker reached the east pads");
+    if (latency_seen != LATENCY)
+      fail($sformatf("latency is %0d cycles, not %0d", latency_seen, LATENCY));
+    if (data_latency != latency_seen)
+      fail($sformatf("east data follows the link %0d cycles late, the frame marker %0d", data_latency, latency_seen));
+    if (data_passed < 1000)
+      fail("too few words passed unblanked to measure the data latency");
+    $display("FIGURE tick_cycles %0d", worst);
+    $display("FIGURE latency_cycles %0d", latency_seen);
+    $display("FIGURE workload_from_ns %0d", longint'(power_from));
+    $display("FIGURE workload_to_ns %0d", longint'(power_to));
+  endtask
+
+  // Pulses against the 16-tick window, with the sums compared every tick (R1)
+  task automatic test_r1_pulses();
+    int first;
+    int a1, s1, e1;
+    int a2, s2, e2;
+    int a3, s3;
+    int amp_re[8];
+    int amp_im[8];
+    bring_up(1_600_000);
+    load_single_point();
+    set_vector(0, 4, 0);
+    set_probe(0);
+    start_engine();
+    warm_up();
+    first = model.latest_tick;
+
+    // Long pulse at 0.4 L per window, short one at 0.6 L after it, both queued; an isolated one at 1.05 L vetoed.
+    // Idle ticks score zero.
+    a1 = first + 1;
+    s1 = a1 + 2;
+    e1 = s1 + 19;
+    a2 = e1 - 4;
+    s2 = e1 + 1;
+    e2 = s2 + 5;
+    a3 = e2 + 2;
+    s3 = a3 + 16;
+    fill(amp_re, 0);
+    fill(amp_im, 0);
+    amp_re[0] = 800;
+    plan_descriptor(a1, 2, 1, amp_re, amp_im, s1 - a1, e1 - s1 + 1);
+    amp_re[0] = 1600;
+    plan_descriptor(a2, 2, 2, amp_re, amp_im, s2 - a2, e2 - s2 + 1);
+    amp_re[0] = 1296;
+    amp_im[0] = 20;
+    plan_descriptor(a3, 2, 3, amp_re, amp_im, s3 - a3, 16);
+    note($sformatf("long pulse %0d-%0d, short pulse %0d-%0d, vetoed pulse from %0d", s1, e1, s2, e2, s3));
+
+    for (int t = first; t <= s3; t++) begin
+      int next;
+      wait_tick(t);
+
+      // Play the pulses as announced
+      next = t + 1;
+      if (next >= s1 && next <= e1)
+        set_vector(0, 800, 0);
+      else if (next >= s2 && next <= e2)
+        set_vector(0, 1600, 0);
+      else
+        set_vector(0, 0, 0);
+
+      wait_phase(1150);
+      read_probe();
+      if (t == a1 + 2) begin
+        check_last_desc(1, 0);
+        check_queue();
+      end
+      if (t == a2 + 2) begin
+        check_last_desc(2, 0);
+        check_queue();
+      end
+      if (t == a3 + 2) begin
+        check_last_desc(3, 8);
+        spi_write(ADDR_VETO_CLEAR, 32'h1);
+      end
+    end
+    wait_tick(s3 + 1);
+    wait_cycles(100);
+    spi_check(ADDR_ALARM);
+    expect_model(model.count_reason[0] == 2 && model.count_reason[8] == 1, "two pulses queued and one vetoed");
+    expect_model(model.count_crossing == 0, "no tick crosses while the pulses play as announced");
+    expect_model(tick_blanked(s3) == 1, "the vetoed pulse's start tick is blanked");
+  endtask
+
+  // Steady vector at half and at 1.1 times the limit (R2)
+  task automatic test_r2_steady();
+    int first;
+    bring_up(1_600_000);
+
+    // One point a node, each node factor loose by a factor of two in score, the root by four
+    for (int n = 0; n < NODES; n++) begin
+      set_coefficient(point_base(8 * n + n % 8), 0, 0, 1024, 0);
+      set_coefficient(node_base(n), 0, 0, 1448, 0);
+    end
+    set_coefficient(ROOT_BASE, 0, 0, 2047, 0);
+    set_vector(0, 800, 400);
+    set_probe(0);
+    start_engine();
+    warm_up();
+    first = model.latest_tick;
+
+    for (int t = first; t < first + 40; t++) begin
+      wait_tick(t);
+      if (t == first + 39)
+        set_vector(0, 1200, 560);
+      if ((t - first) % 5 == 0) begin
+        wait_phase(1150);
+        read_probe();
+      end
+    end
+    wait_phase(1150);
+    spi_check(ADDR_EARLY);
+    expect_model(model.count_crossing == 0, "40 ticks at half the limit pass");
+    note("40 ticks at half the limit passed without a veto");
+
+    for (int t = first + 40; t < first + 60; t++) begin
+      wait_tick(t);
+      wait_phase(1150);
+      read_probe();
+    end
+    spi_check(ADDR_ALARM);
+    spi_check(ADDR_EARLY);
+    expect_model(model.count_crossing > 0, "1.1 times the limit crosses");
+    expect_model(model.count_dominance == 0, "no dominance alarm with loose factors");
+  endtask
+
+  // Descriptor rules, and back-to-back descriptors at the worst phase (R4)
+  task automatic test_r4_descriptors();
+    int first;
+    int a;
+    int b;
+    int c;
+    int base;
+    int t;
+    int zero[8];
+    int amp[8];
+    bring_up(1_600_000);
+    load_single_point();
+    set_vector(0, 400, 0);
+    fill(zero, 0);
+    fill(amp, 0);
+
+    // Reason 1: the engine is not scoring
+    t = model.latest_tick + 1;
+    plan_descriptor(t, 2, 10, zero, zero, 3, 1);
+    wait_tick(t);
+    check_last_desc(10, 1);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h4);
+    start_engine();
+    wait_first_scored(first);
+
+    // Reasons 2 to 5
+    a = first + 1;
+    plan_descriptor(a, 2, 11, zero, zero, 2, 0);
+    plan_descriptor(a + 1, 2, 12, zero, zero, 1, 2);
+    amp[0] = 400;
+    plan_descriptor(a + 2, 2, 13, amp, zero, 4, 1);
+    plan_descriptor(a + 2, 56, 14, amp, zero, 8, 1);
+    plan_descriptor(a + 3, 2, 15, amp, zero, 3, 2);
+    wait_tick(a);
+    check_last_desc(11, 2);
+    wait_tick(a + 1);
+    check_last_desc(12, 3);
+    wait_tick(a + 3);
+    wait_phase(100);
+    check_last_desc(14, 4);
+    check_last_desc(15, 5);
+    check_queue();
+    spi_check(ADDR_ALARM);
+    note("reasons 1 to 5 seen");
+
+    // Let the marks pass and the hold end, then clear the alarms and the veto
+    wait_tick((a + 12 > 17) ? a + 12 : 17);
+    wait_phase(700);
+    spi_write(ADDR_ALARM, 32'h1F);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+
+    // R4: A arrives at the end of tick b, B in the first two frames of b + 1, and B crosses
+    b = model.latest_tick + 1;
+    amp[0] = 400;
+    plan_descriptor(b, 62, 20, amp, zero, 2, 1);
+    amp[0] = 2047;
+    plan_descriptor(b + 1, 0, 21, amp, zero, 2, 16);
+    check_last_desc(21, 8);
+    wait_tick(b + 3);
+    wait_phase(1000);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(b + 4);
+    wait_cycles(100);
+    expect_model(tick_blanked(b + 3) == 1, "the crossing pulse's start tick is blanked");
+    note($sformatf("tick %0d, the start of the vetoed pulse, left blanked from its first word", b + 3));
+
+    // Reason 7: more than four queued pulses near the new one; reason 6: eight queued
+    c = model.latest_tick + 1;
+    base = c + 40;
+    for (int i = 0; i < 5; i++)
+      plan_descriptor(c + i, 2, 30 + i, zero, zero, base + 2 * i - (c + i), 1);
+    plan_descriptor(c + 5, 2, 35, zero, zero, base + 10 - (c + 5), 1);
+    for (int i = 0; i < 3; i++)
+      plan_descriptor(c + 6 + i, 2, 36 + i, zero, zero, base + 40 + 20 * i - (c + 6 + i), 1);
+    plan_descriptor(c + 9, 2, 39, zero, zero, base + 120 - (c + 9), 1);
+    wait_tick(c + 5);
+    wait_phase(100);
+    check_last_desc(35, 7);
+    check_queue();
+    wait_tick(c + 9);
+    wait_phase(100);
+    check_last_desc(39, 6);
+    check_queue();
+    spi_check(ADDR_ALARM);
+    for (int r = 0; r <= 8; r++)
+      expect_model(model.count_reason[r] > 0, $sformatf("a descriptor with reason %0d", r));
+  endtask
+
+  // Full-scale coefficients and samples on every channel (R5)
+  task automatic test_r5_fullscale();
+    int first;
+    int t1;
+    int a;
+    int full_re[8];
+    int full_im[8];
+    int re[8];
+    int im[8];
+    int random_re[8];
+    int random_im[8];
+    bring_up(32'hFFFF_FFFF);
+    spi_check(ADDR_LIMIT);
+    fill(full_re, -2048);
+    fill(full_im, -2048);
+
+    // Phase 1: point 2 scores just under saturation; node 0 and the root dominate it exactly
+    set_column(point_base(2), 0, full_re, full_im);
+    set_column(node_base(0), 0, full_re, full_im);
+    set_column(ROOT_BASE, 0, full_re, full_im);
+    set_all_channels(1, 0);
+    set_probe(2);
+    start_engine();
+    warm_up();
+    first = model.latest_tick;
+    t1 = first + 2;
+    wait_tick(t1 - 1);
+    set_all_channels(-2048, -2048);
+    wait_tick(t1);
+    set_all_channels(1, 0);
+    wait_phase(1150);
+    read_probe();
+
+    // A 16-tick pulse on that point has a bound past 2^32; it must be vetoed, not wrapped
+    a = t1 + 1;
+    plan_descriptor(a, 2, 1, full_re, full_im, 2, 16);
+    wait_tick(a);
+    wait_phase(1150);
+    read_probe();
+    wait_tick(a + 2);
+    check_last_desc(1, 8);
+
+    // Phase 2: points 0 and 1 with full-scale coefficients of several patterns on every channel
+    stop_engine();
+    set_column(point_base(0), 0, full_re, full_im);
+    fill(re, 2047);
+    fill(im, -2048);
+    set_column(point_base(0), 1, re, im);
+    for (int ch = 0; ch < 8; ch++) begin
+      re[ch] = (ch % 2) ? 2047 : -2048;
+      im[ch] = (ch % 2) ? -2048 : 2047;
+    end
+    set_column(point_base(0), 2, re, im);
+    set_column(point_base(1), 0, im, re);
+    fill(re, 2047);
+    fill(im, 2047);
+    set_column(point_base(1), 1, re, im);
+    fill(re, -2048);
+    fill(im, 0);
+    set_column(point_base(1), 2, re, im);
+    for (int ch = 0; ch < 8; ch++) begin
+      random_re[ch] = random_sample();
+      random_im[ch] = random_sample();
+    end
+    note("full-scale coefficients loaded on points 0 and 1");
+    wait_phase(60);
+    spi_write(ADDR_CTRL, 32'h1);
+
+    for (int i = 0; i < 12; i++) begin
+      int u;
+      u = model.latest_tick + 1;
+      wait_tick(u);
+      for (int ch = 0; ch < 8; ch++)
+        case (i % 5)
+          0: set_vector(ch, -2048, -2048);
+          1: set_vector(ch, 2047, 2047);
+          2: set_vector(ch, (ch % 2) ? -2048 : 2047, (ch % 2) ? 2047 : -2048);
+          3: set_vector(ch, random_re[ch], random_im[ch]);
+          default: set_vector(ch, (ch % 2) ? 0 : -2048, (ch % 2) ? 2047 : 0);
+        endcase
+      wait_phase(1150);
+      read_probe();
+      wait_phase(1650);
+      set_probe(i % 3);
+    end
+
+    // A saturated score alone vetoes a pulse whose bound equals the limit
+    a = model.latest_tick + 1;
+    plan_descriptor(a, 2, 3, full_re, full_im, 16, 1);
+    wait_tick(a + 2);
+    check_last_desc(3, 8);
+
+    // Read the windows, sums and headroom through the memory windows with the engine stopped
+    stop_engine();
+    for (int p = 0; p < 3; p++) begin
+      spi_check(WINDOW_SUMS + 15'(2 * p));
+      spi_check(WINDOW_SUMS + 15'(2 * p + 1));
+    end
+    for (int b = 0; b < 16; b++)
+      spi_check(WINDOW_BINS + 15'(b));
+    spi_check(WINDOW_HEADROOM);
+    spi_check(WINDOW_HEADROOM + 15'(2 * NODES));
+    expect_model(model.count_crossing > 0, "saturated bins cross");
+  endtask
+
+  // Memory self-test, its interlocks and the memory windows (R6, R8)
+  task automatic test_r6_r8_bist();
+    bit [31:0] value;
+    wait_cycles(24);
+    spi_check(ADDR_STATUS);
+    spi_check(ADDR_BIST);
+
+    // Windows and core registers are refused in core reset
+    spi_write(ADDR_CTRL, 32'h3);
+    expect_refused(1, WINDOW_COEF);
+    expect_refused(1, ADDR_TICK);
+    spi_check(ADDR_EVENTS);
+    spi_write(ADDR_EVENTS, 32'h1);
+
+    // Start under core_reset with run set, so the end of the test must clear run
+    spi_write(ADDR_CTRL, 32'h7);
+    spi_check(ADDR_STATUS);
+    spi_check(ADDR_BIST);
+    if (bist_done !== 1'b0)
+      fail("bist_done is high while the self-test runs");
+
+    // A second start while it runs is refused, and so is a window access
+    spi_write(ADDR_CTRL, 32'h7);
+    spi_check(ADDR_EVENTS);
+    spi_write(ADDR_EVENTS, 32'h2);
+    expect_refused(0, WINDOW_BINS, 32'h1234);
+    while (model.bist_running)
+      wait_cycles(64);
+    wait_cycles(16);
+    spi_check(ADDR_BIST);
+    spi_check(ADDR_STATUS);
+    spi_check(ADDR_CTRL);
+    note("self-test passed, run cleared and veto latched");
+
+    // Every memory reads zero after the self-test
+    leave_core_reset();
+    foreach (probe_addresses[i])
+      spi_check(probe_addresses[i]);
+
+    // Write and read back through every window
+    for (int i = 0; i < probe_addresses.size(); i++)
+      spi_write(probe_addresses[i], 32'hA5C3_0000 + i);
+    foreach (probe_addresses[i])
+      spi_check(probe_addresses[i]);
+    spi_check(15'h2B00);
+    spi_check(15'h3000);
+    note("memory windows read back what was written");
+
+    // With the engine running, windows and self-test starts are refused
+    spi_write(ADDR_CTRL, 32'h1);
+    expect_refused(1, WINDOW_COEF);
+    expect_refused(0, WINDOW_PRED, 32'h1);
+    spi_write(ADDR_CTRL, 32'h5);
+    spi_check(ADDR_EVENTS);
+    spi_check(ADDR_BIST);
+    spi_write(ADDR_EVENTS, 32'h3);
+    spi_write(ADDR_CTRL, 32'h0);
+
+    // A second self-test clears what was written
+    run_bist();
+    leave_core_reset();
+    foreach (probe_addresses[i])
+      spi_check(probe_addresses[i]);
+
+    // rst_n clears the self-test results
+    rst_pulse(3);
+    wait_cycles(8);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("rst_n did not clear the self-test flags");
+    spi_check(ADDR_BIST);
+    spi_check(ADDR_STATUS);
+  endtask
+
+
+  // Resets alone and together, at minimum length, in mid-traffic and across an SPI transfer (R7)
+  task automatic test_r7_resets();
+    int first;
+    bit [31:0] value;
+    bring_up(1_600_000);
+    load_single_point();
+    set_vector(0, 400, 0);
+    set_probe(0);
+    start_engine();
+    wait_first_scored(first);
+    wait_tick(first + 1);
+    wait_phase(900);
+
+    // rst_n in mid-traffic cuts an SPI write; the core's first word after it is a frame marker
+    spi_raw(0, ADDR_PROBE_POINT, 32'h9, 56);
+    wait_cycles(60);
+    rst_pulse(3);
+    spi_wait();
+    foreach (reset_registers[i])
+      spi_check(reset_registers[i]);
+
+    // An SPI frame in the first cycle after rst_n ends
+    rst_pulse(3);
+    spi_access(1, ADDR_ID, 32'h0, value, 0);
+    spi_check(ADDR_CTRL);
+
+    // Coefficients survive rst_n; the first verdicts after it follow the model
+    while (!model.clear_done)
+      wait_cycles(16);
+    spi_check(WINDOW_COEF);
+    spi_write(ADDR_LIMIT, 1_600_000);
+    set_probe(0);
+    start_engine();
+    wait_first_scored(first);
+    wait_phase(1150);
+    read_probe();
+    wait_tick(first + 1);
+    wait_phase(1150);
+    read_probe();
+    note("first verdicts after rst_n match the model");
+
+    // core_reset alone, one write long, with a core register read in the next frame
+    spi_write(ADDR_CTRL, 32'h3);
+    spi_write(ADDR_CTRL, 32'h1, 0);
+    spi_access(1, ADDR_TICK, 32'h0, value, 0);
+    if (last_result.refused != 0)
+      fail("a core register read right after core_reset was refused");
+
+    // Release core_reset at each phase around a frame marker
+    for (int d = 0; d < 8; d++) begin
+      int target;
+      spi_write(ADDR_CTRL, 32'h3);
+      target = (22 + 2 * d) % 32;
+      while ((edge_slot + SPI_TO_BIT55) % 32 != target)
+        wait_cycles(1);
+      spi_write(ADDR_CTRL, 32'h1, 0);
+      wait_cycles(2150);
+    end
+    note("core_reset released at eight phases of the frame");
+
+    // Chip select high cuts a write short; the next frame follows after the minimum high time
+    spi_raw(0, ADDR_PROBE_POINT, 32'h5, 30, 80.0);
+    spi_wait();
+    status_unknown = 1;
+    spi_access(1, ADDR_PROBE_POINT, 32'h0, value, 0);
+    spi_access(0, ADDR_PROBE_POINT, 32'h6, value, 0, 80.0);
+    spi_access(1, ADDR_PROBE_POINT, 32'h0, value, 0);
+    spi_raw(1, ADDR_ID, 32'h0, 20, 80.0);
+    spi_wait();
+    status_unknown = 1;
+    spi_access(1, ADDR_ID, 32'h0, value, 0);
+
+    // rst_n and core_reset together
+    spi_write(ADDR_CTRL, 32'h3);
+    rst_pulse(3);
+    spi_check(ADDR_CTRL);
+    spi_check(ADDR_STATUS);
+
+    // A frame that began while rst_n was low is ignored
+    #(input_delay);
+    rst_n = 0;
+    status_unknown = 1;
+    spi_raw(0, ADDR_PROBE_POINT, 32'h5, 56);
+    wait_cycles(40);
+    #(input_delay);
+    rst_n = 1;
+    spi_wait();
+    spi_check(ADDR_PROBE_POINT);
+
+    // rst_n in each cycle of an SPI write crossing into the core clock
+    for (int d = -3; d <= 10; d++) begin
+      spi_raw(0, ADDR_PROBE_POINT, 32'h55, 56);
+      while (spi_bit != ((d < 0) ? 54 : 55))
+        wait_cycles(1);
+      wait_cycles((d < 0) ? 4 + d : d);
+      #(input_delay);
+      rst_n = 0;
+      wait_cycles(3);
+      #(input_delay);
+      rst_n = 1;
+      spi_wait();
+      status_unknown = 1;
+      spi_check(ADDR_PROBE_POINT);
+      spi_write(ADDR_PROBE_POINT, d + 4);
+      spi_check(ADDR_PROBE_POINT);
+    end
+    note("rst_n at every cycle of an SPI transfer left no stale write");
+
+    // After the last reset, the first tick out of the hold passes and matches the model
+    while (!model.clear_done)
+      wait_cycles(16);
+    spi_write(ADDR_LIMIT, 1_600_000);
+    set_probe(0);
+    start_engine();
+    wait_tick(17);
+    wait_cycles(100);
+    expect_model(tick_blanked(16) == 0, "tick 16 after the reset passes");
+  endtask
+
+
+  // Early verdicts, EARLY and the dominance alarm
+  task automatic test_dominance();
+    int first;
+    bring_up(1_600_000);
+
+    // Points 0, 8 and 16 on channels 0, 1 and 2; node 1 is too weak for point 8, the root ignores channel 2
+    set_coefficient(point_base(0), 0, 0, 1024, 0);
+    set_coefficient(point_base(8), 0, 1, 1024, 0);
+    set_coefficient(point_base(16), 0, 2, 1024, 0);
+    set_coefficient(node_base(0), 0, 0, 1024, 0);
+    set_coefficient(node_base(1), 0, 1, 256, 0);
+    set_coefficient(node_base(2), 0, 2, 1024, 0);
+    for (int k = 0; k < 4; k++) begin
+      set_coefficient(ROOT_BASE, k, 0, 2047, 0);
+      set_coefficient(ROOT_BASE, k, 1, 2047, 0);
+    end
+    set_vector(0, 400, 0);
+    set_vector(1, 0, 0);
+    set_vector(2, 0, 0);
+    start_engine();
+    warm_up();
+    first = model.latest_tick;
+
+    // The root stands in
+    wait_tick(first + 3);
+    set_vector(0, 800, 0);
+    set_vector(1, 800, 0);
+    wait_phase(1150);
+    spi_check(ADDR_EARLY);
+    expect_model(model.count_early_root > 0, "the root stands in");
+
+    // Every node stands in while the root does not
+    wait_tick(first + 6);
+    set_vector(1, 2047, 0);
+    wait_phase(1150);
+    spi_check(ADDR_EARLY);
+    expect_model(model.count_early_nodes > 0, "every node stands in");
+
+    // Point 8 crosses under node 1, which stood in: dominance alarm
+    for (int i = 0; i < 10 && model.count_dominance == 0; i++)
+      wait_tick(model.latest_tick + 1);
+    expect_model(model.count_dominance > 0, "a dominance alarm through the nodes");
+    wait_phase(1200);
+    set_vector(0, 400, 0);
+    set_vector(1, 16, 0);
+    spi_check(ADDR_ALARM);
+    spi_check(ADDR_EARLY);
+    spi_write(ADDR_ALARM, 32'h8);
+    spi_check(ADDR_ALARM);
+
+    // Let point 8's window drain and release the stream, then point 16 crosses while the root stands in
+    wait_tick(model.latest_tick + 17);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    set_vector(0, 0, 0);
+    set_vector(2, 2047, 0);
+    for (int i = 0; i < 10 && model.count_dominance < 2; i++)
+      wait_tick(model.latest_tick + 1);
+    expect_model(model.count_dominance > 1, "a dominance alarm through the root");
+    wait_phase(1200);
+    spi_check(ADDR_ALARM);
+    spi_check(ADDR_EARLY);
+    note($sformatf("EARLY matched the stand-in count %0d times and the count with early crossing verdicts %0d times",
+                   early_seen_main, early_seen_alt));
+  endtask
+
+  // Veto latch and blanking: marks, release at an unmarked tick, run cleared and set mid-tick
+  task automatic test_veto_blanking();
+    int first;
+    int a;
+    int k;
+    int b;
+    int zero[8];
+    int re[8];
+    int im[8];
+    bring_up(1_600_000);
+
+    // Point 0 and its factors use every channel of column 0
+    fill(re, 1024);
+    fill(im, 0);
+    set_column(point_base(0), 0, re, im);
+    set_column(node_base(0), 0, re, im);
+    set_column(ROOT_BASE, 0, re, im);
+    set_all_channels(0, 0);
+    set_vector(0, 400, 0);
+    fill(zero, 0);
+    start_engine();
+    warm_up();
+
+    // A rejected descriptor marks tick a + 2. Clearing the veto while tick a + 1 leaves does not release
+    // a + 2; the stream stays blanked until the next clear and is released at the next unmarked tick.
+    a = model.latest_tick + 1;
+    plan_descriptor(a, 2, 50, zero, zero, 2, 0);
+    wait_tick(a);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(a + 1);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(a + 4);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(a + 6);
+    expect_model(tick_blanked(a + 1) == 0 && tick_blanked(a + 2) == 1 && tick_blanked(a + 3) == 1,
+                 "the marked tick and the one after it are blanked");
+    expect_model(tick_blanked(a + 4) == 0, "the stream is released at the next unmarked tick");
+    spi_write(ADDR_ALARM, 32'h4);
+
+    // A spike crosses at once and keeps the window over the limit for 16 ticks
+    k = model.latest_tick + 1;
+    set_all_channels(2047, 0);
+    wait_tick(k);
+    set_all_channels(0, 0);
+    set_vector(0, 400, 0);
+    wait_tick(k + 5);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(k + 16);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(k + 18);
+    expect_model(tick_blanked(k + 5) == 1, "a crossing tick stays blanked after a veto clear");
+    expect_model(tick_blanked(k + 16) == 0, "the first tick under the limit again is released");
+    note("veto clears during crossing ticks released nothing until the window drained");
+
+    // Ticks that open while run is 0 are blanked; run set mid-tick starts scoring at the next tick
+    b = model.latest_tick;
+    wait_phase(700);
+    spi_write(ADDR_CTRL, 32'h0);
+    wait_tick(b + 1);
+    wait_phase(1500);
+    spi_check(ADDR_STATUS);
+    wait_tick(b + 2);
+    wait_phase(1000);
+    spi_write(ADDR_CTRL, 32'h1);
+    wait_phase(1500);
+    spi_check(ADDR_STATUS);
+    wait_tick(b + 4);
+    wait_cycles(100);
+    expect_model(tick_blanked(b + 1) == 1 && tick_blanked(b + 2) == 1, "unscored ticks are blanked");
+    expect_model(model.find_tick(b + 3).scored && tick_blanked(b + 3) == 0, "scoring resumes at the next tick");
+  endtask
+
+  // CRC errors, descriptor halves, frame errors
+  task automatic test_link_errors();
+    int first;
+    int t;
+    int amp[8];
+    int zero[8];
+    bring_up(1_600_000);
+    load_single_point();
+    set_vector(0, 400, 0);
+    start_engine();
+    warm_up();
+    first = model.latest_tick;
+    fill(zero, 0);
+    fill(amp, 0);
+    amp[0] = 100;
+
+    // A frame without a descriptor fails its CRC, in its low bits and then in its upper bits
+    crc_fault[frame_of(first + 1, 10)] = 1;
+    crc_fault[frame_of(first + 2, 10)] = 2;
+    wait_tick(first + 1);
+    wait_phase(900);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h1);
+    wait_tick(first + 2);
+    wait_phase(900);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h1);
+
+    // Descriptor halves that fail their CRC or do not pair are dropped
+    plan_descriptor(first + 3, 2, 60, amp, zero, 3, 1, BAD_FIRST);
+    plan_descriptor(first + 4, 2, 61, amp, zero, 3, 1, BAD_SECOND);
+    plan_descriptor(first + 5, 2, 62, amp, zero, 3, 1, NO_SECOND);
+    plan_descriptor(first + 6, 2, 63, amp, zero, 3, 1, NO_FIRST);
+    plan_descriptor(first + 7, 2, 64, amp, zero, 3, 1, WRONG_SEQ);
+    for (int i = 3; i <= 7; i++) begin
+      wait_tick(first + i);
+      wait_phase(900);
+      spi_check(ADDR_ALARM);
+      spi_check(ADDR_LAST_DESC);
+      spi_write(ADDR_ALARM, 32'h1);
+    end
+    plan_descriptor(first + 8, 2, 65, amp, zero, 3, 1);
+    wait_tick(first + 10);
+    check_last_desc(65, 0);
+    note("dropped halves left LAST_DESC alone; a good descriptor arrived");
+
+    // An opening frame that fails its CRC makes its tick crossing
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    t = model.latest_tick + 2;
+    crc_fault[frame_of(t, 0)] = 1;
+    wait_tick(t + 1);
+    wait_phase(700);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h1);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(t + 2);
+    expect_model(tick_blanked(t) == 1 && model.find_tick(t).crossing, "a tick whose opening frame fails is crossing");
+
+    // A marker in slot 20 starts a new frame at once; the cut frame fails its CRC
+    cut_slot[frame_of(t + 2, 20)] = 20;
+    wait_tick(t + 3);
+    wait_phase(700);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h3);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(t + 5);
+    wait_cycles(100);
+    expect_model(tick_blanked(t + 4) == 0, "ticks pass again after a misplaced marker");
+
+    // A missing marker: the receiver waits for the next one
+    no_marker[frame_of(t + 5, 10)] = 1;
+    wait_tick(t + 5);
+    wait_phase(900);
+    while (!model.lost)
+      wait_cycles(16);
+    wait_cycles(400);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h3);
+
+    // core_reset brings the receiver back in phase
+    spi_write(ADDR_CTRL, 32'h3);
+    spi_write(ADDR_CTRL, 32'h1);
+    wait_tick(2);
+    wait_phase(1150);
+    spi_check(ADDR_TICK);
+    spi_check(ADDR_ALARM);
+  endtask
+
+  // Registers, refusals and flags
+  task automatic test_spi_registers();
+    int first;
+    int worst;
+    bit [31:0] value;
+    bring_up(1_600_000);
+    spi_check(ADDR_ID);
+    spi_check(ADDR_CTRL);
+    spi_check(ADDR_STATUS);
+
+    // Register widths
+    spi_write(ADDR_LIMIT, 32'hFFFF_FFFF);
+    spi_check(ADDR_LIMIT);
+    spi_write(ADDR_LIMIT, 32'h1234_5678);
+    spi_check(ADDR_LIMIT);
+    spi_write(ADDR_PROBE_POINT, 32'hFFFF_FFFF);
+    spi_check(ADDR_PROBE_POINT);
+    spi_write(ADDR_PROBE_POINT, 32'h0);
+    spi_write(ADDR_CTRL, 32'hFFFF_FFF8);
+    spi_check(ADDR_CTRL);
+
+    // Unmapped addresses read zero without refusal and ignore writes
+    foreach (unmapped[i]) begin
+      spi_write(unmapped[i], 32'hFFFF_FFFF);
+      spi_check(unmapped[i]);
+      if (last_result.refused != 0)
+        fail("an unmapped address was refused");
+    end
+
+    // Core registers and windows are refused in core reset; the refusal shows in the next status byte.
+    // LIMIT is no core register and takes writes while run is 0.
+    spi_write(ADDR_CTRL, 32'h2);
+    spi_write(ADDR_LIMIT, 32'h0000_1234);
+    spi_check(ADDR_LIMIT);
+    foreach (core_registers[i])
+      expect_refused(1, core_registers[i]);
+    expect_refused(0, WINDOW_SUMS, 32'h1);
+    spi_check(ADDR_EVENTS);
+    spi_write(ADDR_EVENTS, 32'h1);
+    spi_check(ADDR_EVENTS);
+
+    // Windows are refused during the clear sequence
+    spi_write(ADDR_CTRL, 32'h0);
+    expect_refused(1, WINDOW_BINS);
+    while (!model.clear_done)
+      wait_cycles(16);
+    spi_check(WINDOW_BINS);
+
+    // Running: windows refused, LIMIT held
+    spi_write(ADDR_LIMIT, 1_600_000);
+    load_single_point();
+    set_vector(0, 400, 0);
+    start_engine();
+    expect_refused(1, WINDOW_COEF);
+    spi_write(ADDR_LIMIT, 32'h5);
+    spi_check(ADDR_LIMIT);
+    spi_write(ADDR_EVENTS, 32'h3);
+    wait_first_scored(first);
+
+    // TICK, WORST_TICK and its clear, PROBE registers, QUEUE and LAST_DESC
+    wait_tick(first + 1);
+    wait_phase(1150);
+    spi_check(ADDR_PROBE_SUM);
+    spi_check(ADDR_PROBE_SCORE);
+    spi_check(ADDR_TICK);
+    wait_tick(first + 2);
+    wait_phase(1150);
+    check_worst_tick(worst);
+    spi_write(ADDR_WORST_TICK, 32'h0);
+    spi_read(ADDR_WORST_TICK, value);
+    if (value != 0)
+      fail($sformatf("WORST_TICK reads %0d after its clear", value));
+    pad_worst = 0;
+    wait_tick(first + 3);
+    wait_phase(1150);
+    spi_check(ADDR_EARLY);
+    spi_check(ADDR_TICK);
+    check_worst_tick(worst);
+    check_queue();
+    spi_check(ADDR_LAST_DESC);
+
+    // ALARM bits clear only where a 1 is written; the alarm pad follows
+    crc_fault[frame_of(first + 4, 20)] = 1;
+    wait_tick(first + 4);
+    wait_phase(1150);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h1E);
+    spi_check(ADDR_ALARM);
+    spi_write(ADDR_ALARM, 32'h1);
+    spi_check(ADDR_ALARM);
+
+    // The veto clears on request and the status follows
+    spi_check(ADDR_STATUS);
+    spi_write(ADDR_VETO_CLEAR, 32'h0);
+    spi_check(ADDR_STATUS);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    spi_check(ADDR_STATUS);
+    spi_check(ADDR_EVENTS);
+
+    // A window equal to the limit passes, one above it crosses
+    limit_boundary(20_000, 0);
+    limit_boundary(19_999, 1);
+  endtask
+
+  // From empty windows, point 0 scores 10,000 a tick; its second scored tick brings the window to 20,000
+  task automatic limit_boundary(int limit_value, bit crosses);
+    int second;
+    stop_engine();
+    spi_write(ADDR_CTRL, 32'h2);
+    leave_core_reset();
+    spi_write(ADDR_LIMIT, limit_value);
+    set_vector(0, 400, 0);
+    start_engine();
+    wait_first_scored(second);
+    second++;
+    wait_tick(second + 1);
+    wait_cycles(100);
+    expect_model(model.find_tick(second).crossing == crosses && !model.find_tick(second - 1).crossing,
+                 $sformatf("a window of 20,000 against a limit of %0d", limit_value));
+    note($sformatf("window of 20,000 against a limit of %0d: %s", limit_value, crosses ? "crossing" : "passes"));
+  endtask
+
+
+  // Main
+
+  initial begin
+    link_clk = 0;
+    rst_fell = 0;
+    link_frame = 0;
+    link_data = 0;
+    spi_sclk = 0;
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    cycle = 0;
+    started = 0;
+    failures = 0;
+    flag_parity = -1;
+    flag_changes = 0;
+    tick_rise = 0;
+    data_checked = 0;
+    data_passed = 0;
+    early_seen_alt = 0;
+    early_seen_main = 0;
+    trace_flags = 0;
+    next_slot = 0;
+    edge_slot = 0;
+    pad_worst = 0;
+    latency_samples = 0;
+    data_offsets_set = 0;
+    data_latency = -1;
+    spi_bit = -1;
+    spi_issued = 0;
+    spi_completed = 0;
+    status_unknown = 1;
+    last_tick_pad = 0;
+    last_flags = 'x;
+    cut_pending = -1;
+    for (int ch = 0; ch < 8; ch++) begin
+      vec_re[ch] = 0;
+      vec_im[ch] = 0;
+      vec_fixed[ch] = 0;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    input_delay = period_ns / 10.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 600000;
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    trace_flags = $test$plusargs("trace_flags");
+
+    // The first edge registers the slot that makes the fourth edge after rst_n rises take a marker
+    build_frame();
+    next_slot = 27;
+    drive_slot = 26;
+    drive_word();
+    $display("[0] %s: link clock %0.2f ns, SPI clock 40 ns", test_name, period_ns);
+
+    fork
+      clock_process();
+      edge_process();
+      spi_server();
+    join_none
+
+    // rst_n at its minimum length from power-up
+    wait_cycles(3);
+    #(input_delay);
+    rst_n = 1;
+    note("rst_n released after 3 cycles");
+
+    case (test_name)
+      "workload": test_workload();
+      "r1_pulses": test_r1_pulses();
+      "r2_steady": test_r2_steady();
+      "r4_descriptors": test_r4_descriptors();
+      "r5_fullscale": test_r5_fullscale();
+      "r6_r8_bist": test_r6_r8_bist();
+      "r7_resets": test_r7_resets();
+      "dominance": test_dominance();
+      "veto_blanking": test_veto_blanking();
+      "link_errors": test_link_errors();
+      "spi_registers": test_spi_registers();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
