@@ -390,11 +390,15 @@ last element.
 Floorplan
 ---------
 
-The core is sized for 53% utilization of cells and macros. With about
-0.55 mm2 of cells and 1.27 mm2 of macros, the core is about 1,850 um square
-and the die about 2,530 um: 320 um of pad, bond pad and seal-ring offset and
-about 20 um of core ring on each side. The die is core limited: the west side
-needs about 1,600 um of pads in the 1,890 um between its corners.
+The core is sized for 53% utilization of cells and macros. The plan's 0.52
+mm2 of cells and the macros' 1.27 mm2 need a core of 3.38 mm2, about 1,837
+um square. The core is drawn as 3,855 sites of 0.48 um by 489 rows of 3.78
+um, 1,850.4 um by 1,848.4 um. Each side adds 20 um of core ring, 180 um of
+pad, 70 um of bond-pad band and 70 um of seal ring, so the die is 2,530 um
+square. The die is core limited: the west side's 20 pads and their filler
+gaps take 1,690 um of the 1,890 um between its corners. The two-lane build
+placed at 57.8% (runs table), above the 53% target because the exact pulse
+bound grew the look-ahead; the outline is fixed at RTL freeze.
 
 Every macro's pins lie on one long edge (Metal2), which faces the logic. There
 are three macro rows and two logic bands.
@@ -423,7 +427,11 @@ are three macro rows and two logic bands.
      - ``u_bins``, ``u_sums``
      - south
 
-The west and east link pads are centred at mid-height, so the pass-through
+The middle row leaves a 240 um channel between ``u_headroom`` and
+``u_delay``, and 60 um and 80 um at the core edges, because a first global
+route with the plan's 140 um channel overflowed by 1,349 tracks at its mouth
+(runs table, middle macro row channel). The west and east link pads are
+centred at mid-height, so the pass-through
 crosses the die in the upper band without passing over a macro. The SPI pads
 enter through the gap between ``u_bins`` and ``u_sums``, and the flags through
 the gaps in the south row. Channels between macros are at least 40 um wide and
