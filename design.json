@@ -64,7 +64,8 @@
       "+test=dominance",
       "+test=veto_blanking",
       "+test=link_errors",
-      "+test=spi_registers"
+      "+test=spi_registers",
+      "+test=r7_resets +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

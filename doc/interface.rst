@@ -323,7 +323,8 @@ Flags
      - A memory self-test ends
      - A self-test starts, or ``rst_n``
    * - ``bist_fail`` high
-     - The last self-test found a fault in some memory
+     - The running or last self-test has found a fault in some memory (it
+       rises when the first miscompare is seen)
      - A self-test starts, or ``rst_n``
 
 SPI port

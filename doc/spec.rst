@@ -68,9 +68,10 @@ Dominance tree and early verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sixteen nodes each cover eight points (node n covers points 8n to 8n+7), and
-the root covers all 128. Each has a rank-4 dominating factor whose score is at
-least each member's for any vector. its members. Each node keeps the largest carried sum of its members, and the
-root the largest of all points, in ``u_headroom``. A node stands in when its
+the root covers all 128; with two lanes a node covers four points and the
+root 64. Each has a rank-4 dominating factor whose score is at least each
+member's for any vector. Each node keeps the largest carried sum of its
+members, and the root the largest of all points, in ``u_headroom``. A node stands in when its
 score plus that sum is at most L, compared with the current ``LIMIT``: no
 member can then cross.
 

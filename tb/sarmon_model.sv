@@ -2,18 +2,23 @@
 
 package sarmon_model_pkg;
 
-  localparam int POINTS = 128;
+  localparam int POINTS = 64;
   localparam int NODES = 16;
+  localparam int NODE_POINTS = 4;
   localparam int LATENCY = 2050;
   localparam int TICK_LENGTH = 2048;
   localparam int DEADLINE = 2033;
   localparam int CLEAR_LENGTH = 1024;
   localparam int BIST_LENGTH = 10240;
   localparam longint BIN_MAX = 64'h0FFF_FFFF;
+  localparam longint SATURATED = 64'h1000_0000;
   localparam int RING = 8192;
   localparam int FLAG_LAG = 4;
   localparam int REJECT_WINDOW = 16;
   localparam int JOB_WINDOW = 5000;
+  localparam int JOB_SURE = 700;
+  localparam int TICK_JOB_SURE = 1000;
+  localparam int TICK_JOB_LONGEST = 1200;
   localparam int BIST_SLACK = 96;
   localparam int CLEAR_SLACK = 32;
 
@@ -196,12 +201,12 @@ package sarmon_model_pkg;
     int crossing_points;
     bit crossing;
     bit early;
-    bit early_alt;
-    bit early_open;
+    bit early_allowed;
     bit dominance;
     bit pulse_before;
     bit decided;
     bit blanked;
+    int blank_state;
     int pad_pulses;
   endclass
 
@@ -212,6 +217,8 @@ package sarmon_model_pkg;
     int start;
     int finish;
     int duration;
+    int slot;
+    bit vetoed;
     longint score[POINTS];
   endclass
 
@@ -219,11 +226,6 @@ package sarmon_model_pkg;
     bit done;
     bit [31:0] value;
     bit [31:0] care;
-    bit ranged;
-    longint low;
-    longint high;
-    longint alt_low;
-    longint alt_high;
     int refused;
     string what;
   endclass
@@ -236,19 +238,24 @@ package sarmon_model_pkg;
     bit coef_valid;
     longint window_bins[POINTS][16];
     longint wsum[POINTS];
-    longint head[POINTS];
-    longint node_head[NODES];
-    longint root_head;
-    longint last_score[POINTS];
+    longint carried[POINTS];
+    longint node_carried[NODES];
+    longint root_carried;
+    bit [63:0] bins_spare[1024];
     bit [63:0] sums_spare[256];
     bit [63:0] headroom_raw[64];
     bit headroom_upper_known;
     bit [63:0] desc_raw[64];
     bit desc_known;
+    bit [7:0] desc_slot_unknown;
     bit [31:0] pred_raw[1024];
     bit pred_known;
     bit state_valid;
-    bit probe_valid;
+    bit chain;
+    bit [31:0] probe_sum;
+    bit [31:0] probe_score;
+    bit probe_known;
+    longint probe_write_cycle;
 
     // Registers
     bit run;
@@ -259,9 +266,6 @@ package sarmon_model_pkg;
     bit event_refused_unknown;
     bit event_bist_refused;
     int early_count;
-    int early_alt_count;
-    int early_open_count;
-    int last_scored;
     bit last_valid;
     int last_seq;
     int last_reason;
@@ -287,6 +291,8 @@ package sarmon_model_pkg;
     longint bist_hi;
     bit bist_done_reg;
     bit bist_fail_reg;
+    bit [7:0] bist_faults;
+    bit [7:0] faults_expected;
     int epoch;
     longint ctrl_lo;
     longint ctrl_hi;
@@ -298,7 +304,6 @@ package sarmon_model_pkg;
 
     // Link receiver
     bit synced;
-    bit lost;
     bit first_frame;
     int slot;
     int frame_no;
@@ -325,9 +330,8 @@ package sarmon_model_pkg;
     pulse_record queue[$];
     longint queue_hi;
     longint last_job_arrival;
-    bit mark_valid;
-    int mark_lo;
-    int mark_hi;
+    int mark_lo[$];
+    int mark_hi[$];
     int reached;
     int blank_mode;
     int blank_tick;
@@ -415,7 +419,6 @@ package sarmon_model_pkg;
     function void reset_datapath(longint c);
       core_in_reset = 1;
       synced = 0;
-      lost = 0;
       first_frame = 1;
       slot = 0;
       frame_no = -1;
@@ -428,7 +431,8 @@ package sarmon_model_pkg;
       queue.delete();
       queue_hi = -1;
       last_job_arrival = -1;
-      mark_valid = 0;
+      mark_lo.delete();
+      mark_hi.delete();
       reached = 0;
       blank_mode = 1;
       blank_tick = -1;
@@ -436,12 +440,12 @@ package sarmon_model_pkg;
       epoch++;
       clear_done = 0;
       state_valid = 0;
-      probe_valid = 0;
+      chain = 0;
+      probe_sum = 0;
+      probe_score = 0;
+      probe_known = 1;
       last_valid = 0;
       early_count = 0;
-      early_alt_count = 0;
-      early_open_count = 0;
-      last_scored = -1;
       last_lo = -1;
       last_hi = -1;
     endfunction
@@ -452,6 +456,7 @@ package sarmon_model_pkg;
       core_reset = 0;
       limit = 0;
       probe_point = 0;
+      probe_write_cycle = -100000;
       event_refused = 0;
       event_refused_unknown = 0;
       event_bist_refused = 0;
@@ -459,6 +464,7 @@ package sarmon_model_pkg;
       bist_running = 0;
       bist_done_reg = 0;
       bist_fail_reg = 0;
+      bist_faults = 0;
       entry_pending = 0;
       release_pending = 0;
       veto.force_value(1, c);
@@ -469,7 +475,7 @@ package sarmon_model_pkg;
     endfunction
 
     function bit ready_now();
-      return run && !core_in_reset && clear_done && !release_pending;
+      return run && !core_in_reset && clear_done && !release_pending && !bist_running;
     endfunction
 
     // The ready pad is unknown while any of its inputs may be changing
@@ -510,10 +516,10 @@ package sarmon_model_pkg;
         in_rst_n = 0;
         release_pending = 1;
         release_exact = 1;
-        release_lo = c + 2;
-        release_hi = c + 2;
-        clear_lo = c + 2 + CLEAR_LENGTH - 4;
-        clear_hi = c + 2 + CLEAR_LENGTH + CLEAR_SLACK;
+        release_lo = c + 4;
+        release_hi = c + 4;
+        clear_lo = c + 4 + CLEAR_LENGTH - 4;
+        clear_hi = c + 4 + CLEAR_LENGTH + CLEAR_SLACK;
         update_ready(clear_lo, clear_hi);
       end
 
@@ -545,11 +551,13 @@ package sarmon_model_pkg;
       if (bist_running && c > bist_hi) begin
         bist_running = 0;
         bist_done_reg = 1;
-        bist_fail_reg = 0;
+        bist_faults = faults_expected;
+        bist_fail_reg = faults_expected != 0;
         run = 0;
         zero_memories();
         coef_valid = 1;
         desc_known = 1;
+        desc_slot_unknown = 0;
         pred_known = 1;
         headroom_upper_known = 1;
         $display("[%0d] model: self-test ends", c);
@@ -564,7 +572,7 @@ package sarmon_model_pkg;
       // Tick opening
       if (open_cycle_pending == c) begin
         open_cycle_pending = -1;
-        if (!core_in_reset && !lost)
+        if (!core_in_reset)
           open_tick(c);
       end
 
@@ -596,8 +604,6 @@ package sarmon_model_pkg;
     // Link receiver
 
     function void receive(longint c, bit [11:0] data, bit marker);
-      if (lost && !synced && !marker)
-        return;
       if (!synced) begin
         if (!marker)
           return;
@@ -615,14 +621,18 @@ package sarmon_model_pkg;
         expected = (slot + 1) % 32;
         if (marker && expected != 0) begin
           alarm_bits[ALARM_FRAME].post(1, c, c + 2);
+          if (frame_opening && !frame_tick_open && open_cycle_pending < 0) begin
+            $display("[%0d] model: opening frame cut in slot %0d, its tick opens crossing", c, expected);
+            open_tick(c);
+          end
           end_frame(c, 0);
           frame_no++;
           start_frame(c);
         end else if (!marker && expected == 0) begin
+          // Count only frames that begin with a marker, so the tick numbers go on after the next one
           alarm_bits[ALARM_FRAME].post(1, c, c + 2);
-          $display("[%0d] model: missing frame marker, tick phase unknown until the next reset", c);
+          $display("[%0d] model: missing frame marker, waiting for the next one", c);
           synced = 0;
-          lost = 1;
           return;
         end else if (expected == 0) begin
           frame_no++;
@@ -640,7 +650,7 @@ package sarmon_model_pkg;
         else
           vec_im[slot / 2] = $signed(data);
       end
-      if (slot == 15 && frame_opening && !lost)
+      if (slot == 15 && frame_opening)
         open_cycle_pending = c + 1;
       if (slot == 16)
         header = data;
@@ -760,17 +770,19 @@ package sarmon_model_pkg;
 
       // Retire pulses whose last tick has ended
       for (int i = queue.size() - 1; i >= 0; i--)
-        if (queue[i].finish < t.number)
+        if (queue[i].finish < t.number && !queue[i].vetoed)
           queue.delete(i);
 
       if (c >= ctrl_lo && c <= ctrl_hi)
         timing_error($sformatf("tick %0d opens inside a control write window [%0d, %0d]", t.number, ctrl_lo, ctrl_hi));
-      if (!clear_done && clear_lo >= 0 && c >= clear_lo && c <= clear_hi)
+      if (run && !clear_done && clear_lo >= 0 && c >= clear_lo && c <= clear_hi)
         timing_error($sformatf("tick %0d opens at the end of the clear sequence", t.number));
       t.scored = ready_now();
       t.pulse_before = last_job_arrival >= 0 && c - last_job_arrival < 1900;
       if (t.scored)
         score_tick(t);
+      else
+        chain = 0;
       ticks.push_back(t);
       while (ticks.size() > 48)
         void'(ticks.pop_front());
@@ -779,6 +791,7 @@ package sarmon_model_pkg;
     endfunction
 
     function void score_tick(tick_record t);
+      tick_record previous;
       longint nscore[NODES];
       longint rscore;
       bit all_nodes;
@@ -786,21 +799,38 @@ package sarmon_model_pkg;
       int next;
       if (!coef_valid || !state_valid)
         timing_error("a tick is scored before the memories are known (run the self-test first)");
+
+      // Take the bin of a blanked previous tick out of every window
+      previous = find_tick(t.number - 1);
+      if (previous != null && previous.decided && previous.blank_state != 0) begin
+        int pb;
+        pb = ((previous.number % 16) + 16) % 16;
+        if (previous.blank_state == 2)
+          for (int p = 0; p < POINTS; p++)
+            if (window_bins[p][pb] != 0) begin
+              timing_error($sformatf("tick %0d may or may not have been blanked, and its bins are not zero",
+                                     previous.number));
+              break;
+            end
+        for (int p = 0; p < POINTS; p++) begin
+          wsum[p] -= window_bins[p][pb];
+          window_bins[p][pb] = 0;
+        end
+      end
+
+      // Stand-in of the root and of every node
       rscore = root_score(vec_re, vec_im);
-      t.root_standin = rscore <= root_head;
+      t.root_standin = rscore + root_carried <= limit;
       all_nodes = 1;
       for (int n = 0; n < NODES; n++) begin
         nscore[n] = node_score(n, vec_re, vec_im);
-        if (nscore[n] > node_head[n])
+        if (nscore[n] + node_carried[n] > limit)
           all_nodes = 0;
       end
       t.nodes_standin = all_nodes;
       t.standin = t.root_standin || all_nodes;
-
-      // Headroom after a clear or after unscored ticks was not made for this tick; whether a node may
-      // still stand in on it is open, so an early verdict here is accepted either way.
-      t.early_open = t.standin && last_scored != t.number - 1;
-      last_scored = t.number;
+      t.early_allowed = chain;
+      chain = 1;
 
       b = t.number % 16;
       next = (t.number + 1) % 16;
@@ -809,33 +839,36 @@ package sarmon_model_pkg;
         longint score;
         longint bin;
         longint window;
-        longint room;
         score = point_score(p, vec_re, vec_im);
         bin = saturate_bin(score);
         window = wsum[p] - window_bins[p][b] + bin;
-        if (window > limit || bin == BIN_MAX) begin
+        if (window > limit || score >= SATURATED) begin
           if (t.first_cross < 0)
             t.first_cross = p;
           t.crossing_points++;
         end
         window_bins[p][b] = bin;
         wsum[p] = window;
-        room = limit - (window - window_bins[p][next]);
-        head[p] = (room < 0) ? 0 : room;
-        last_score[p] = score;
+        carried[p] = window - window_bins[p][next];
+        if (p == probe_point) begin
+          probe_sum = window[31:0];
+          probe_score = score[31:0];
+        end
       end
+      probe_known = probe_point < POINTS && t.open_cycle - probe_write_cycle > 8;
+
+      // Largest carried sum per node and over all points
       for (int n = 0; n < NODES; n++) begin
-        node_head[n] = head[8 * n];
-        for (int m = 1; m < 8; m++)
-          if (head[8 * n + m] < node_head[n])
-            node_head[n] = head[8 * n + m];
+        node_carried[n] = carried[NODE_POINTS * n];
+        for (int m = 1; m < NODE_POINTS; m++)
+          if (carried[NODE_POINTS * n + m] > node_carried[n])
+            node_carried[n] = carried[NODE_POINTS * n + m];
       end
-      root_head = node_head[0];
+      root_carried = node_carried[0];
       for (int n = 1; n < NODES; n++)
-        if (node_head[n] < root_head)
-          root_head = node_head[n];
+        if (node_carried[n] > root_carried)
+          root_carried = node_carried[n];
       t.points_cross = t.first_cross >= 0;
-      probe_valid = 1;
       headroom_upper_known = 0;
     endfunction
 
@@ -850,14 +883,8 @@ package sarmon_model_pkg;
         return;
       count_scored++;
       t.crossing = t.points_cross || !good;
-      t.early_open = t.early_open && good;
-      t.early = t.standin && good && !t.early_open;
-      t.early_alt = t.early || (good && !t.standin && t.first_cross >= 0 && t.first_cross < POINTS - 1);
+      t.early = t.standin && good && t.early_allowed;
       t.dominance = t.early && t.points_cross;
-      if (t.early_open)
-        early_open_count++;
-      if (t.early_open && t.points_cross)
-        alarm_bits[ALARM_DOMINANCE].make_unknown(c);
       if (t.early && t.root_standin)
         count_early_root++;
       if (t.early && !t.root_standin)
@@ -868,8 +895,6 @@ package sarmon_model_pkg;
         count_crossing++;
       if (t.early && early_count < 65535)
         early_count++;
-      if (t.early_alt && early_alt_count < 65535)
-        early_alt_count++;
       if (t.crossing)
         veto.post(1, t.open_cycle, t.open_cycle + DEADLINE);
       if (t.dominance)
@@ -889,6 +914,76 @@ package sarmon_model_pkg;
 
     // Descriptors
 
+    // Reason 5, 6 or 7 against the pulses that hold a slot; vetoed ones only while their job may wait or run
+    function int queue_rules(longint c, int start, int finish, bit with_unsure);
+      int held;
+      int near_count;
+      int reason;
+      held = 0;
+      near_count = 0;
+      reason = 0;
+      foreach (queue[i]) begin
+        if (queue[i].vetoed && c > queue[i].arrival + (with_unsure ? JOB_WINDOW : JOB_SURE))
+          continue;
+        held++;
+        if (overlap(queue[i].start, queue[i].finish, start, finish) > 0)
+          reason = 5;
+        if (overlap(queue[i].start, queue[i].finish, start - 15, start - 1) > 0 ||
+            overlap(queue[i].start, queue[i].finish, finish + 1, finish + 15) > 0)
+          near_count++;
+      end
+      if (reason == 0 && held >= 8)
+        reason = 6;
+      if (reason == 0 && near_count > 4)
+        reason = 7;
+      return reason;
+    endfunction
+
+    function int free_slot(longint c);
+      bit [7:0] used;
+      used = 0;
+      foreach (queue[i])
+        if (!queue[i].vetoed || c <= queue[i].arrival + JOB_WINDOW)
+          used[queue[i].slot] = 1;
+      for (int s = 0; s < 8; s++)
+        if (!used[s])
+          return s;
+      return 0;
+    endfunction
+
+    // Largest sum over a 16-tick window that holds a tick of the pulse
+    function longint pulse_bound(int p, int a, int start, int finish, longint s);
+      longint y[];
+      longint best;
+      longint sum;
+      int first;
+      first = start - 15;
+      y = new[finish - first + 16];
+      foreach (y[i]) begin
+        int t;
+        t = first + i;
+        y[i] = 0;
+        if (t >= start && t <= finish)
+          y[i] = s;
+        else if (t <= a)
+          y[i] = window_bins[p][((t % 16) + 16) % 16];
+        else
+          foreach (queue[q])
+            if (!queue[q].vetoed && t >= queue[q].start && t <= queue[q].finish)
+              y[i] += queue[q].score[p];
+      end
+      sum = 0;
+      for (int i = 0; i < 16; i++)
+        sum += y[i];
+      best = sum;
+      for (int j = 1; j <= finish - first; j++) begin
+        sum += y[j + 15] - y[j - 1];
+        if (sum > best)
+          best = sum;
+      end
+      return best;
+    endfunction
+
     function void arrival(longint c, int seq);
       pulse_record pulse;
       int a;
@@ -897,7 +992,6 @@ package sarmon_model_pkg;
       int start;
       int finish;
       int reason;
-      int near_count;
       int amp_re[8];
       int amp_im[8];
       bit [11:0] amps[16];
@@ -919,11 +1013,10 @@ package sarmon_model_pkg;
       if (c >= ctrl_lo && c <= ctrl_hi)
         timing_error($sformatf("descriptor %0d arrives inside a control write window", seq));
 
-      near_count = 0;
-      foreach (queue[i])
-        if (overlap(queue[i].start, queue[i].finish, start - 15, start - 1) > 0 ||
-            overlap(queue[i].start, queue[i].finish, finish + 1, finish + 15) > 0)
-          near_count++;
+      // Drop vetoed pulses whose job has surely ended
+      for (int i = queue.size() - 1; i >= 0; i--)
+        if (queue[i].vetoed && c > queue[i].arrival + JOB_WINDOW)
+          queue.delete(i);
 
       reason = 0;
       if (!ready_now())
@@ -935,13 +1028,9 @@ package sarmon_model_pkg;
       else if (arrived_tick == a)
         reason = 4;
       else begin
-        foreach (queue[i])
-          if (overlap(queue[i].start, queue[i].finish, start, finish) > 0)
-            reason = 5;
-        if (reason == 0 && queue.size() >= 8)
-          reason = 6;
-        if (reason == 0 && near_count > 4)
-          reason = 7;
+        reason = queue_rules(c, start, finish, 0);
+        if (queue_rules(c, start, finish, 1) != reason)
+          timing_error($sformatf("descriptor %0d arrives while a vetoed pulse's job may or may not have ended", seq));
       end
       arrived_tick = a;
 
@@ -953,21 +1042,16 @@ package sarmon_model_pkg;
       pulse.finish = finish;
       pulse.duration = duration;
       if (reason == 0) begin
+        pulse.slot = free_slot(c);
         for (int p = 0; p < POINTS; p++) begin
+          longint score;
           longint s;
           longint bound;
-          s = saturate_bin(point_score(p, amp_re, amp_im));
+          score = point_score(p, amp_re, amp_im);
+          s = saturate_bin(score);
           pulse.score[p] = s;
-          bound = 0;
-          if (start - 15 <= a)
-            for (int t = start - 15; t <= a; t++)
-              bound += window_bins[p][((t % 16) + 16) % 16];
-          foreach (queue[i]) begin
-            bound += queue[i].score[p] * overlap(queue[i].start, queue[i].finish, (start - 15 > a + 1) ? start - 15 : a + 1, start - 1);
-            bound += queue[i].score[p] * overlap(queue[i].start, queue[i].finish, finish + 1, finish + 15);
-          end
-          bound += s * ((duration < 16) ? duration : 16);
-          if (bound > limit || s == BIN_MAX) begin
+          bound = pulse_bound(p, a, start, finish, s);
+          if (bound > limit || score >= SATURATED) begin
             if (reason == 0 && verbose)
               $display("[%0d] model: pulse %0d crosses at point %0d (bound %0d, limit %0d, score %0d)", c, seq, p, bound, limit, s);
             reason = 8;
@@ -993,21 +1077,22 @@ package sarmon_model_pkg;
                  outcome);
       end
 
-      if (reason == 0 || reason == 8)
+      if (reason == 0 || reason == 8) begin
         last_job_arrival = c;
-      if (reason == 0) begin
+        pulse.vetoed = reason == 8;
         queue.push_back(pulse);
         queue_hi = c + JOB_WINDOW;
         pred_known = 0;
-        desc_known = 0;
-      end else begin
+
+        // Record the slot's tick range and sequence number; the amplitude layout is not checked
+        desc_slot_unknown[pulse.slot] = 1;
+        desc_raw[8 * pulse.slot + 3] = {24'h0, 8'(seq), 16'(finish), 16'(start)};
+      end
+      if (reason != 0) begin
         longint hi;
         hi = c + ((reason == 8) ? JOB_WINDOW : REJECT_WINDOW);
-        if (reason == 8) begin
-          queue_hi = hi;
-        end else begin
+        if (reason != 8)
           alarm_bits[ALARM_REJECT].post(1, c, hi);
-        end
         veto.post(1, c, hi);
         add_mark(start, (duration == 0) ? start : finish, c, hi);
       end
@@ -1025,22 +1110,35 @@ package sarmon_model_pkg;
       return t.first_word + LATENCY - 1 + longint'(number - latest_tick) * TICK_LENGTH;
     endfunction
 
+    // Up to four ranges; a fifth joins the range whose start is nearest
     function void add_mark(int start, int finish, longint lo, longint hi);
-      if (mark_valid) begin
+      int nearest;
+      foreach (mark_hi[i]) begin
         longint empties;
-        empties = decision_cycle(mark_hi + 1);
-        if (empties >= lo - 2 && empties <= hi + 2 && (start > mark_hi + 1 || finish < mark_lo - 1))
-          timing_error($sformatf("mark range [%0d, %0d] may empty before or after the new range [%0d, %0d] joins it",
-                                 mark_lo, mark_hi, start, finish));
-        if (start < mark_lo)
-          mark_lo = start;
-        if (finish > mark_hi)
-          mark_hi = finish;
-      end else begin
-        mark_valid = 1;
-        mark_lo = start;
-        mark_hi = finish;
+        empties = decision_cycle(mark_hi[i] + 1);
+        if (mark_hi.size() >= 4 && empties >= lo - 2 && empties <= hi + 2)
+          timing_error($sformatf("mark range [%0d, %0d] may empty before or after range [%0d, %0d] arrives",
+                                 mark_lo[i], mark_hi[i], start, finish));
       end
+      if (mark_lo.size() < 4) begin
+        mark_lo.push_back(start);
+        mark_hi.push_back(finish);
+        return;
+      end
+      nearest = 0;
+      foreach (mark_lo[i]) begin
+        longint distance;
+        longint best;
+        distance = (mark_lo[i] > start) ? mark_lo[i] - start : start - mark_lo[i];
+        best = (mark_lo[nearest] > start) ? mark_lo[nearest] - start : start - mark_lo[nearest];
+        if (distance < best)
+          nearest = i;
+      end
+      $display("[%0d] model: mark range [%0d, %0d] joins [%0d, %0d]", cycle, start, finish, mark_lo[nearest], mark_hi[nearest]);
+      if (start < mark_lo[nearest])
+        mark_lo[nearest] = start;
+      if (finish > mark_hi[nearest])
+        mark_hi[nearest] = finish;
     endfunction
 
     // Blanking stage: word c - 2049 arrives there at edge c
@@ -1068,13 +1166,19 @@ package sarmon_model_pkg;
         error($sformatf("no verdict entry for tick %0d at the blanking stage", number));
         return;
       end
-      if (mark_valid && number > mark_hi)
-        mark_valid = 0;
+      for (int i = mark_hi.size() - 1; i >= 0; i--)
+        if (number > mark_hi[i]) begin
+          mark_lo.delete(i);
+          mark_hi.delete(i);
+        end
       held = !t.scored || reached < 16;
       reached++;
       if (t.scored && !t.crc_known)
         timing_error($sformatf("tick %0d reaches the blanking stage before its CRC is known", number));
-      marked = (t.scored && t.crossing) || (mark_valid && number >= mark_lo && number <= mark_hi);
+      marked = t.scored && t.crossing;
+      foreach (mark_lo[i])
+        if (number >= mark_lo[i] && number <= mark_hi[i])
+          marked = 1;
       latched = veto.at(c);
       if (marked)
         veto.post(1, c, c);
@@ -1085,6 +1189,7 @@ package sarmon_model_pkg;
       blank_tick = number;
       t.decided = 1;
       t.blanked = blank_mode == 1;
+      t.blank_state = blank_mode;
       if (verbose || blank_mode != 1 || marked) begin
         string text;
         if (blank_mode == 0)
@@ -1121,8 +1226,6 @@ package sarmon_model_pkg;
       out_blank = ring_blank[index];
       out_tick = ring_blank_tick[index];
       out_data = ring_data[index];
-      if (lost)
-        out_blank = 3;
       if (ring_maybe[index])
         out_maybe_low = 1;
       if (fork_pending && word == fork_marker)
@@ -1164,6 +1267,16 @@ package sarmon_model_pkg;
       end
     endfunction
 
+    // The bench tells which way a blanking decision went when the veto was changing at that moment
+    function void resolve_blanking(int number, bit blanked);
+      tick_record t;
+      t = find_tick(number);
+      if (t == null || t.blank_state != 2)
+        return;
+      t.blank_state = blanked;
+      t.blanked = blanked;
+    endfunction
+
     // Memories
 
     function void zero_memories();
@@ -1171,6 +1284,7 @@ package sarmon_model_pkg;
         coef_a[r] = 0;
         coef_b[r] = 0;
         pred_raw[r] = 0;
+        bins_spare[r] = 0;
       end
       for (int e = 0; e < 64; e++) begin
         desc_raw[e] = 0;
@@ -1182,14 +1296,17 @@ package sarmon_model_pkg;
     endfunction
 
     function void clear_memories();
-      for (int r = 0; r < 1024; r++)
+      for (int r = 0; r < 1024; r++) begin
         pred_raw[r] = 0;
+        bins_spare[r] = 0;
+      end
       for (int e = 0; e < 64; e++)
         headroom_raw[e] = 0;
       for (int e = 0; e < 256; e++)
         sums_spare[e] = 0;
       pred_known = 1;
       headroom_upper_known = 1;
+      queue.delete();
       zero_state();
     endfunction
 
@@ -1198,18 +1315,38 @@ package sarmon_model_pkg;
         for (int b = 0; b < 16; b++)
           window_bins[p][b] = 0;
         wsum[p] = 0;
-        head[p] = 0;
-        last_score[p] = 0;
+        carried[p] = 0;
       end
       for (int n = 0; n < NODES; n++)
-        node_head[n] = 0;
-      root_head = 0;
+        node_carried[n] = 0;
+      root_carried = 0;
       state_valid = 1;
-      last_scored = -1;
+      chain = 0;
     endfunction
 
     function bit windows_open();
       return !run && !core_in_reset && clear_done && !bist_running && !entry_pending && !release_pending;
+    endfunction
+
+    // Job activity: 1 surely running or waiting, 0 surely idle, 2 either
+    function int engine_busy(longint c);
+      int busy;
+      busy = 0;
+      foreach (ticks[i])
+        if (ticks[i].scored && c >= ticks[i].open_cycle - 2) begin
+          if (c <= ticks[i].open_cycle + TICK_JOB_SURE && c >= ticks[i].open_cycle + 2)
+            return 1;
+          if (c <= ticks[i].open_cycle + TICK_JOB_LONGEST)
+            busy = 2;
+        end
+      foreach (queue[i])
+        if (c >= queue[i].arrival) begin
+          if (c <= queue[i].arrival + JOB_SURE)
+            return 1;
+          if (c <= queue[i].arrival + JOB_WINDOW)
+            busy = 2;
+        end
+      return busy;
     endfunction
 
     // Register and window accesses
@@ -1245,7 +1382,7 @@ package sarmon_model_pkg;
       core_register = addr inside {ADDR_TICK, ADDR_WORST_TICK, ADDR_QUEUE, ADDR_LAST_DESC, ADDR_EARLY, ADDR_PROBE_SUM, ADDR_PROBE_SCORE};
       window = addr >= WINDOW_COEF && addr < 15'h3000 && !(addr >= 15'h2B00 && addr < WINDOW_PRED);
 
-      if ((core_register || window) && ambiguous_reset(c)) begin
+      if ((core_register || window || (addr == ADDR_LIMIT && !read)) && ambiguous_reset(c)) begin
         result.refused = 2;
         result.care = 0;
         previous_refused = 2;
@@ -1264,8 +1401,24 @@ package sarmon_model_pkg;
         return;
       end
 
-      if (window && job_running(c))
-        timing_error($sformatf("%s while a job may still run after run was cleared", result.what));
+      if (window || (addr == ADDR_LIMIT && !read)) begin
+        int busy;
+        busy = engine_busy(c);
+        if (busy == 2 && !run) begin
+          timing_error($sformatf("%s while a job may still run after run was cleared", result.what));
+          result.refused = 2;
+          result.care = 0;
+          previous_refused = 2;
+          event_refused_unknown = 1;
+          return;
+        end
+        if (busy == 1 || (addr == ADDR_LIMIT && !windows_open())) begin
+          result.refused = 1;
+          event_refused = 1;
+          previous_refused = 1;
+          return;
+        end
+      end
       if (window)
         window_access(c, read, addr, data, result);
       else if (read)
@@ -1283,7 +1436,7 @@ package sarmon_model_pkg;
       t = find_tick(latest_tick);
       if (t == null || !t.scored)
         return 0;
-      return c >= t.open_cycle && c <= t.open_cycle + (t.pulse_before ? 2000 : 1100);
+      return c >= t.open_cycle - 2 && c <= t.open_cycle + TICK_JOB_LONGEST;
     endfunction
 
     function void register_read(longint c, bit [14:0] addr, access_result result);
@@ -1319,36 +1472,33 @@ package sarmon_model_pkg;
         end
         ADDR_LAST_DESC: begin
           result.value = last_valid ? {1'b1, 19'h0, last_reason[3:0], last_seq[7:0]} : 0;
-          if (c >= last_lo && c <= last_hi)
+          if (last_valid && (last_reason == 0 || last_reason == 8) && c >= last_lo + 8 && c <= last_lo + JOB_SURE)
+            result.value[11:8] = 4'd15;
+          else if (c >= last_lo && c <= last_hi)
             result.care = 0;
         end
         ADDR_BIST: begin
-          result.value = {22'h0, bist_running, bist_done_reg, 8'h00};
+          result.value = {22'h0, bist_running, bist_done_reg, bist_faults};
           if (c >= bist_lo - 4 && c <= bist_hi + 4)
             result.care = 0;
+          if (bist_running && faults_expected != 0)
+            result.care[7:0] = 0;
         end
         ADDR_EVENTS: begin
           result.value = {30'h0, event_bist_refused, event_refused};
           if (event_refused_unknown)
             result.care[0] = 0;
         end
-        ADDR_EARLY: begin
-          result.ranged = 1;
-          result.low = early_count;
-          result.high = early_count + early_open_count;
-          result.alt_low = early_alt_count;
-          result.alt_high = early_alt_count + early_open_count;
-          result.care = 0;
-        end
+        ADDR_EARLY: result.value = early_count;
         ADDR_PROBE_POINT: result.value = probe_point;
         ADDR_PROBE_SUM: begin
-          result.value = wsum[probe_point][31:0];
-          if (!probe_valid)
+          result.value = probe_sum;
+          if (!probe_known)
             result.care = 0;
         end
         ADDR_PROBE_SCORE: begin
-          result.value = last_score[probe_point][31:0];
-          if (!probe_valid)
+          result.value = probe_score;
+          if (!probe_known)
             result.care = 0;
         end
         default: result.value = 0;
@@ -1387,12 +1537,21 @@ package sarmon_model_pkg;
       result.value[6] = bist_fail_reg;
       if (c >= bist_lo - 4 && c <= bist_hi + 4)
         result.care[6:4] = 0;
+      if (bist_running && faults_expected != 0)
+        result.care[6] = 0;
       result.value[7] = out_blank != 0 || core_in_reset || out_maybe_low;
       if (out_blank == 2 || out_maybe_low || decision_near(c))
         result.care[7] = 0;
       result.value[8] = core_in_reset;
       if (ambiguous_reset(c))
         result.care[8] = 0;
+      begin
+        int busy;
+        busy = engine_busy(c);
+        result.value[9] = busy == 1;
+        if (busy == 2 || ambiguous_reset(c))
+          result.care[9] = 0;
+      end
     endfunction
 
     function bit decision_near(longint c);
@@ -1409,8 +1568,15 @@ package sarmon_model_pkg;
           bit was_reset;
           was_run = run;
           was_reset = core_reset;
+          if (bist_running) begin
+            if (data[2]) begin
+              event_bist_refused = 1;
+              $display("[%0d] model: self-test start refused", c);
+            end
+            return;
+          end
           if (data[2]) begin
-            if (core_reset && !bist_running) begin
+            if (core_reset && data[1]) begin
               bist_running = 1;
               bist_done_reg = 0;
               bist_fail_reg = 0;
@@ -1418,13 +1584,16 @@ package sarmon_model_pkg;
               bist_hi = c + BIST_LENGTH + BIST_SLACK;
               done_flag.post(0, c - 8, c + 8);
               fail_flag.post(0, c - 8, c + 8);
+              // A fault may show as soon as the test finds it, not only at the end
+              if (faults_expected != 0)
+                fail_flag.post(1, c + 9, bist_hi);
+              bist_faults = 0;
               done_flag.post(1, bist_lo, bist_hi);
               veto.post(1, bist_lo, bist_hi);
               update_ready(bist_lo, bist_hi);
               $display("[%0d] model: self-test starts", c);
             end else begin
               event_bist_refused = 1;
-              result.refused = 2;
               $display("[%0d] model: self-test start refused", c);
             end
           end
@@ -1459,6 +1628,17 @@ package sarmon_model_pkg;
           end
           if (run != was_run)
             update_ready(c - 8, c + 10);
+
+          // Start the clear sequence and the hold when run is set
+          if (run && !was_run && !core_reset && !was_reset && !core_in_reset) begin
+            clear_done = 0;
+            clear_lo = c - 8 + CLEAR_LENGTH - 4;
+            clear_hi = c + 10 + CLEAR_LENGTH + CLEAR_SLACK;
+            reached = 0;
+            chain = 0;
+            update_ready(clear_lo, clear_hi);
+            $display("[%0d] model: run set, clear sequence starts", c);
+          end
         end
         ADDR_VETO_CLEAR: if (data[0])
           veto.post(0, c - 8, c + 10);
@@ -1467,12 +1647,7 @@ package sarmon_model_pkg;
             if (data[i])
               alarm_bits[i].post(0, c - 8, c + 10);
         end
-        ADDR_LIMIT: begin
-          if (!run)
-            limit = data[27:0];
-          else
-            result.refused = 2;
-        end
+        ADDR_LIMIT: limit = data[27:0];
         ADDR_WORST_TICK: ;
         ADDR_EVENTS: begin
           if (data[0]) begin
@@ -1482,7 +1657,12 @@ package sarmon_model_pkg;
           if (data[1])
             event_bist_refused = 0;
         end
-        ADDR_PROBE_POINT: probe_point = data[6:0];
+        ADDR_PROBE_POINT: begin
+          probe_point = data[6:0];
+          probe_write_cycle = c;
+          if (job_running(c))
+            probe_known = 0;
+        end
         default: ;
       endcase
     endfunction
@@ -1520,7 +1700,19 @@ package sarmon_model_pkg;
         offset = addr - WINDOW_BINS;
         p = offset / 16;
         b = offset % 16;
-        if (read) begin
+        if (p >= POINTS) begin
+          entry = offset / 2;
+          half = offset % 2;
+          if (read) begin
+            result.value = half ? bins_spare[entry][63:32] : bins_spare[entry][31:0];
+            if (!state_valid)
+              result.care = 0;
+          end else if (half) begin
+            bins_spare[entry][63:32] = data;
+          end else begin
+            bins_spare[entry][31:0] = data;
+          end
+        end else if (read) begin
           result.value = window_bins[p][b][31:0];
           if (!state_valid)
             result.care = 0;
@@ -1533,11 +1725,11 @@ package sarmon_model_pkg;
         half = offset % 2;
         if (entry < POINTS) begin
           if (read) begin
-            result.value = half ? head[entry][31:0] : wsum[entry][31:0];
+            result.value = half ? carried[entry][31:0] : wsum[entry][31:0];
             if (!state_valid)
               result.care = 0;
           end else if (half) begin
-            head[entry] = data;
+            carried[entry] = data;
           end else begin
             wsum[entry] = data;
           end
@@ -1558,9 +1750,9 @@ package sarmon_model_pkg;
         half = offset % 2;
         if (read) begin
           if (!half && entry < NODES)
-            result.value = node_head[entry][31:0];
+            result.value = node_carried[entry][31:0];
           else if (!half && entry == NODES)
-            result.value = root_head[31:0];
+            result.value = root_carried[31:0];
           else
             result.value = half ? headroom_raw[entry][63:32] : headroom_raw[entry][31:0];
           if (!state_valid || (half && !headroom_upper_known))
@@ -1571,9 +1763,9 @@ package sarmon_model_pkg;
           else
             headroom_raw[entry][31:0] = data;
           if (!half && entry < NODES)
-            node_head[entry] = data;
+            node_carried[entry] = data;
           if (!half && entry == NODES)
-            root_head = data;
+            root_carried = data;
         end
       end else if (addr < 15'h2B00) begin
         offset = addr - WINDOW_DESC;
@@ -1583,6 +1775,8 @@ package sarmon_model_pkg;
           result.value = half ? desc_raw[entry][63:32] : desc_raw[entry][31:0];
           if (!desc_known)
             result.care = 0;
+          else if (desc_slot_unknown[entry / 8])
+            result.care = (entry % 8 != 3) ? 32'h0 : half ? 32'h0000_00FF : 32'hFFFF_FFFF;
         end else if (half) begin
           desc_raw[entry][63:32] = data;
         end else begin
@@ -1645,7 +1839,12 @@ package sarmon_model_pkg;
     endfunction
 
     function int queue_count();
-      return queue.size();
+      int count;
+      count = 0;
+      foreach (queue[i])
+        if (!queue[i].vetoed)
+          count++;
+      return count;
     endfunction
 
   endclass

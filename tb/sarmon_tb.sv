@@ -119,8 +119,6 @@ module sarmon_tb;
   logic last_tick_pad;
   longint tick_rise;
   int pad_worst;
-  int early_seen_alt;
-  int early_seen_main;
   int status_unknown;
 
   access_result last_result;
@@ -224,7 +222,7 @@ module sarmon_tb;
     bit half_second;
     descriptor_t d;
 
-    f = (model.synced && !model.lost) ? model.frame_no + 1 : 0;
+    f = model.frame_no + 1;
     for (int ch = 0; ch < 8; ch++) begin
       bit opening;
       opening = (f % 64) == 0;
@@ -303,6 +301,7 @@ module sarmon_tb;
     for (int s = 0; s < 32; s++)
       frame_mark[s] = 0;
     frame_mark[0] = !no_marker.exists(f);
+    no_marker.delete(f);
     cut_pending = cut_slot.exists(f) ? cut_slot[f] : -1;
   endfunction
 
@@ -413,6 +412,7 @@ module sarmon_tb;
           passed = (tx_data === expected_data) ? 1 : 0;
           if (!resolved.exists(key)) begin
             resolved[key] = passed;
+            model.resolve_blanking(model.out_tick, !passed);
             note($sformatf("tick %0d %s, the veto having latched %s its blanking decision", model.out_tick,
                            passed ? "passes" : "is blanked", passed ? "after" : "before"));
           end else if (resolved[key] != passed) begin
@@ -504,10 +504,10 @@ module sarmon_tb;
       foreach (model.ticks[i])
         if (model.ticks[i].open_cycle < cycle)
           owner = model.ticks[i];
-      if (owner == null || model.lost || model.core_in_reset) begin
-        // No tick to own it: only allowed while the receiver has lost its phase
-        if (!model.lost && owner == null)
-          fail("tick pulse with no opened tick");
+      if (owner == null || model.core_in_reset) begin
+        fail("tick pulse with no opened tick");
+      end else if (!owner.scored) begin
+        fail($sformatf("tick pulse for tick %0d, which was not scored", owner.number));
       end else begin
         int delay;
         delay = int'(cycle - owner.open_cycle);
@@ -520,7 +520,7 @@ module sarmon_tb;
           if (delay > DEADLINE + 3)
             fail($sformatf("tick %0d settled %0d cycles after opening, after its first word reached the blanking stage",
                            owner.number, delay));
-          if (owner.crc_known && owner.early && !owner.early_open && !owner.pulse_before) begin
+          if (owner.crc_known && owner.early && !owner.pulse_before) begin
             if (owner.root_standin && delay > EARLY_ROOT_BOUND)
               fail($sformatf("tick %0d settled %0d cycles after opening though the root stood in", owner.number, delay));
             if (!owner.root_standin && delay > EARLY_NODES_BOUND)
@@ -541,7 +541,7 @@ module sarmon_tb;
     foreach (model.ticks[i]) begin
       tick_record t;
       t = model.ticks[i];
-      if (t.scored && !model.lost && cycle == t.first_word + LATENCY + 4 && t.pad_pulses != 1)
+      if (t.scored && cycle == t.first_word + LATENCY + 4 && t.pad_pulses != 1)
         fail($sformatf("no tick pulse for tick %0d before its first word reached the blanking stage", t.number));
     end
   endfunction
@@ -663,24 +663,13 @@ module sarmon_tb;
       status_unknown--;
     if (status[7] !== 1'b1 || status[5:0] !== 6'h00)
       fail($sformatf("%s: status byte %b", result.what, status));
+    if (received[55:40] !== 16'h0000)
+      fail($sformatf("%s: spi_miso not low in frame bits 0 to 15 (%h)", result.what, received[55:40]));
     if (expect_refused != 2 && status[6] !== expect_refused[0])
       fail($sformatf("%s: status byte gives refused %b for the previous access, expected %0d", result.what, status[6],
                      expect_refused));
     if (read && ((value & result.care) !== (result.value & result.care)))
       fail($sformatf("%s read %h, expected %h (mask %h)", result.what, value, result.value, result.care));
-    if (read && result.ranged) begin
-      bit main_fits;
-      bit alt_fits;
-      main_fits = value >= result.low && value <= result.high;
-      alt_fits = value >= result.alt_low && value <= result.alt_high;
-      if (!main_fits && !alt_fits)
-        fail($sformatf("%s read %0d, expected %0d to %0d (or %0d to %0d counting early crossing verdicts)", result.what,
-                       value, result.low, result.high, result.alt_low, result.alt_high));
-      if (main_fits && !alt_fits)
-        early_seen_main++;
-      if (alt_fits && !main_fits)
-        early_seen_alt++;
-    end
   endfunction
 
   task automatic spi_access(input bit read, input bit [14:0] addr, input bit [31:0] data, output bit [31:0] value,
@@ -783,7 +772,7 @@ module sarmon_tb;
 
   // Pulse rst_n low for a number of cycles so that the first word the core takes is a frame marker
   task automatic rst_pulse(int low_cycles);
-    while (edge_slot != ((29 - low_cycles) % 32 + 32) % 32)
+    while (edge_slot != ((27 - low_cycles) % 32 + 32) % 32)
       wait_cycles(1);
     #(input_delay);
     rst_n = 0;
@@ -805,8 +794,8 @@ module sarmon_tb;
     wait_cycles(8);
     if (bist_done !== 1'b1)
       fail("bist_done is not high after the self-test");
-    if (bist_fail !== 1'b0)
-      fail("bist_fail is high after the self-test on good memories");
+    if (bist_fail !== (model.faults_expected != 0))
+      fail($sformatf("bist_fail is %b after the self-test, expected faults %h", bist_fail, model.faults_expected));
     spi_read(ADDR_BIST, value);
     note($sformatf("self-test done, BIST reads %h", value));
   endtask
@@ -1153,6 +1142,35 @@ module sarmon_tb;
     expect_model(model.count_reason[0] == 2 && model.count_reason[8] == 1, "two pulses queued and one vetoed");
     expect_model(model.count_crossing == 0, "no tick crosses while the pulses play as announced");
     expect_model(tick_blanked(s3) == 1, "the vetoed pulse's start tick is blanked");
+
+    // A one-tick pulse at 0.3 L between two queued pulses of 15 ticks at 0.03 L each. Any 16-tick window holds
+    // 15 of their ticks, so the bound is 0.75 L and the pulse is queued; summing every tick around it would veto it.
+    a1 = model.latest_tick + 1;
+    s1 = a1 + 35;
+    fill(amp_re, 0);
+    fill(amp_im, 0);
+    amp_re[0] = 876;
+    plan_descriptor(a1, 2, 4, amp_re, amp_im, s1 - 15 - a1, 15);
+    plan_descriptor(a1 + 1, 2, 5, amp_re, amp_im, s1 + 1 - (a1 + 1), 15);
+    amp_re[0] = 1960;
+    amp_im[0] = 1960;
+    plan_descriptor(a1 + 2, 2, 6, amp_re, amp_im, s1 - (a1 + 2), 1);
+    set_vector(0, 0, 0);
+    while (!model.last_valid || model.last_seq != 6)
+      wait_cycles(4);
+    spi_check(ADDR_LAST_DESC);
+    spi_check(ADDR_STATUS);
+    check_last_desc(6, 0);
+    check_queue();
+
+    // Read the slots' tick ranges with the engine stopped
+    stop_engine();
+    for (int slot = 0; slot < 4; slot++) begin
+      spi_check(WINDOW_DESC + 15'(16 * slot + 6));
+      spi_check(WINDOW_DESC + 15'(16 * slot + 7));
+    end
+    spi_check(ADDR_QUEUE);
+    expect_model(model.count_reason[0] == 5, "the pulse between two queued pulses is queued");
   endtask
 
   // Steady vector at half and at 1.1 times the limit (R2)
@@ -1162,7 +1180,7 @@ module sarmon_tb;
 
     // One point a node, each node factor loose by a factor of two in score, the root by four
     for (int n = 0; n < NODES; n++) begin
-      set_coefficient(point_base(8 * n + n % 8), 0, 0, 1024, 0);
+      set_coefficient(point_base(NODE_POINTS * n + n % NODE_POINTS), 0, 0, 1024, 0);
       set_coefficient(node_base(n), 0, 0, 1448, 0);
     end
     set_coefficient(ROOT_BASE, 0, 0, 2047, 0);
@@ -1398,6 +1416,12 @@ module sarmon_tb;
     spi_check(ADDR_STATUS);
     spi_check(ADDR_BIST);
 
+    // A self-test start in the write that sets core_reset is refused, and the rest of the write is kept
+    spi_write(ADDR_CTRL, 32'h6);
+    spi_check(ADDR_EVENTS);
+    spi_check(ADDR_CTRL);
+    spi_write(ADDR_EVENTS, 32'h2);
+
     // Windows and core registers are refused in core reset
     spi_write(ADDR_CTRL, 32'h3);
     expect_refused(1, WINDOW_COEF);
@@ -1579,9 +1603,11 @@ module sarmon_tb;
     spi_write(ADDR_LIMIT, 1_600_000);
     set_probe(0);
     start_engine();
-    wait_tick(17);
+    first = model.latest_tick;
+    wait_tick(first + 17);
     wait_cycles(100);
-    expect_model(tick_blanked(16) == 0, "tick 16 after the reset passes");
+    expect_model(tick_blanked(first + 15) == 1 && tick_blanked(first + 16) == 0,
+                 "the sixteenth tick after the start passes");
   endtask
 
 
@@ -1590,10 +1616,10 @@ module sarmon_tb;
     int first;
     bring_up(1_600_000);
 
-    // Points 0, 8 and 16 on channels 0, 1 and 2; node 1 is too weak for point 8, the root ignores channel 2
+    // Points 0, 4 and 8 on channels 0, 1 and 2; node 1 is too weak for point 4, the root ignores channel 2
     set_coefficient(point_base(0), 0, 0, 1024, 0);
-    set_coefficient(point_base(8), 0, 1, 1024, 0);
-    set_coefficient(point_base(16), 0, 2, 1024, 0);
+    set_coefficient(point_base(NODE_POINTS), 0, 1, 1024, 0);
+    set_coefficient(point_base(2 * NODE_POINTS), 0, 2, 1024, 0);
     set_coefficient(node_base(0), 0, 0, 1024, 0);
     set_coefficient(node_base(1), 0, 1, 256, 0);
     set_coefficient(node_base(2), 0, 2, 1024, 0);
@@ -1623,7 +1649,7 @@ module sarmon_tb;
     spi_check(ADDR_EARLY);
     expect_model(model.count_early_nodes > 0, "every node stands in");
 
-    // Point 8 crosses under node 1, which stood in: dominance alarm
+    // Point 4 crosses under node 1, which stood in: dominance alarm
     for (int i = 0; i < 10 && model.count_dominance == 0; i++)
       wait_tick(model.latest_tick + 1);
     expect_model(model.count_dominance > 0, "a dominance alarm through the nodes");
@@ -1635,7 +1661,7 @@ module sarmon_tb;
     spi_write(ADDR_ALARM, 32'h8);
     spi_check(ADDR_ALARM);
 
-    // Let point 8's window drain and release the stream, then point 16 crosses while the root stands in
+    // Let point 4's window drain and release the stream, then point 8 crosses while the root stands in
     wait_tick(model.latest_tick + 17);
     wait_phase(700);
     spi_write(ADDR_VETO_CLEAR, 32'h1);
@@ -1647,13 +1673,13 @@ module sarmon_tb;
     wait_phase(1200);
     spi_check(ADDR_ALARM);
     spi_check(ADDR_EARLY);
-    note($sformatf("EARLY matched the stand-in count %0d times and the count with early crossing verdicts %0d times",
-                   early_seen_main, early_seen_alt));
+    note($sformatf("%0d ticks settled early by the root, %0d by the nodes", model.count_early_root, model.count_early_nodes));
   endtask
 
   // Veto latch and blanking: marks, release at an unmarked tick, run cleared and set mid-tick
   task automatic test_veto_blanking();
     int first;
+    int m;
     int a;
     int k;
     int b;
@@ -1693,39 +1719,70 @@ module sarmon_tb;
     expect_model(tick_blanked(a + 4) == 0, "the stream is released at the next unmarked tick");
     spi_write(ADDR_ALARM, 32'h4);
 
-    // A spike crosses at once and keeps the window over the limit for 16 ticks
+    // Five rejected descriptors in five ticks: the fifth range joins the one whose start is nearest,
+    // which also blanks the tick between them
+    m = model.latest_tick + 1;
+    plan_descriptor(m, 2, 51, zero, zero, 20, 0);
+    plan_descriptor(m + 1, 2, 52, zero, zero, 59, 0);
+    plan_descriptor(m + 2, 2, 53, zero, zero, 59, 0);
+    plan_descriptor(m + 3, 2, 54, zero, zero, 59, 0);
+    plan_descriptor(m + 4, 2, 55, zero, zero, 18, 0);
+    wait_tick(m + 5);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(m + 21);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(m + 23);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    spi_write(ADDR_ALARM, 32'h4);
+    wait_tick(m + 24);
+    wait_cycles(100);
+    expect_model(tick_blanked(m + 19) == 0 && tick_blanked(m + 20) == 1, "the first range is blanked");
+    expect_model(tick_blanked(m + 21) == 1 && tick_blanked(m + 22) == 1, "the merged range is blanked");
+    expect_model(tick_blanked(m + 23) == 0, "the stream is released after the merged range");
+
+    // A spike crosses and is blanked, so its bin leaves the windows in the next tick's pass
     k = model.latest_tick + 1;
     set_all_channels(2047, 0);
     wait_tick(k);
     set_all_channels(0, 0);
     set_vector(0, 400, 0);
-    wait_tick(k + 5);
     wait_phase(700);
     spi_write(ADDR_VETO_CLEAR, 32'h1);
-    wait_tick(k + 16);
+    wait_tick(k + 2);
     wait_phase(700);
     spi_write(ADDR_VETO_CLEAR, 32'h1);
-    wait_tick(k + 18);
-    expect_model(tick_blanked(k + 5) == 1, "a crossing tick stays blanked after a veto clear");
-    expect_model(tick_blanked(k + 16) == 0, "the first tick under the limit again is released");
-    note("veto clears during crossing ticks released nothing until the window drained");
+    wait_tick(k + 3);
+    wait_phase(1150);
+    set_probe(0);
+    wait_tick(k + 4);
+    wait_phase(1150);
+    read_probe();
+    expect_model(model.find_tick(k).crossing && !model.find_tick(k + 1).crossing, "only the spike crosses");
+    expect_model(tick_blanked(k) == 1 && tick_blanked(k + 1) == 1, "the spike and the tick after it are blanked");
+    expect_model(tick_blanked(k + 2) == 0, "the stream is released after the spike");
+    note("the blanked spike left the windows, and a veto clear released the stream");
 
     // Ticks that open while run is 0 are blanked; run set mid-tick starts scoring at the next tick
-    b = model.latest_tick;
     wait_phase(700);
+    b = model.latest_tick;
     spi_write(ADDR_CTRL, 32'h0);
     wait_tick(b + 1);
     wait_phase(1500);
     spi_check(ADDR_STATUS);
     wait_tick(b + 2);
-    wait_phase(1000);
+    wait_phase(600);
     spi_write(ADDR_CTRL, 32'h1);
-    wait_phase(1500);
+    spi_check(ADDR_STATUS);
+    expect_refused(1, WINDOW_BINS);
+    wait_phase(1800);
     spi_check(ADDR_STATUS);
     wait_tick(b + 4);
     wait_cycles(100);
     expect_model(tick_blanked(b + 1) == 1 && tick_blanked(b + 2) == 1, "unscored ticks are blanked");
-    expect_model(model.find_tick(b + 3).scored && tick_blanked(b + 3) == 0, "scoring resumes at the next tick");
+    expect_model(model.find_tick(b + 3).scored && tick_blanked(b + 3) == 1, "scoring resumes at the next tick, held");
   endtask
 
   // CRC errors, descriptor halves, frame errors
@@ -1800,13 +1857,15 @@ module sarmon_tb;
 
     // A missing marker: the receiver waits for the next one
     no_marker[frame_of(t + 5, 10)] = 1;
-    wait_tick(t + 5);
+    wait_tick(t + 6);
     wait_phase(900);
-    while (!model.lost)
-      wait_cycles(16);
-    wait_cycles(400);
     spi_check(ADDR_ALARM);
+    spi_check(ADDR_TICK);
     spi_write(ADDR_ALARM, 32'h3);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(t + 8);
+    wait_cycles(100);
+    expect_model(tick_blanked(t + 7) == 0, "ticks pass again after a missing marker");
 
     // core_reset brings the receiver back in phase
     spi_write(ADDR_CTRL, 32'h3);
@@ -1846,10 +1905,9 @@ module sarmon_tb;
         fail("an unmapped address was refused");
     end
 
-    // Core registers and windows are refused in core reset; the refusal shows in the next status byte.
-    // LIMIT is no core register and takes writes while run is 0.
+    // Core registers, windows and LIMIT writes are refused in core reset; the refusal shows in the next status byte
     spi_write(ADDR_CTRL, 32'h2);
-    spi_write(ADDR_LIMIT, 32'h0000_1234);
+    expect_refused(0, ADDR_LIMIT, 32'h0000_1234);
     spi_check(ADDR_LIMIT);
     foreach (core_registers[i])
       expect_refused(1, core_registers[i]);
@@ -1871,8 +1929,10 @@ module sarmon_tb;
     set_vector(0, 400, 0);
     start_engine();
     expect_refused(1, WINDOW_COEF);
-    spi_write(ADDR_LIMIT, 32'h5);
+    expect_refused(0, ADDR_LIMIT, 32'h5);
     spi_check(ADDR_LIMIT);
+    spi_check(ADDR_EVENTS);
+    spi_check(ADDR_STATUS);
     spi_write(ADDR_EVENTS, 32'h3);
     wait_first_scored(first);
 
@@ -1921,7 +1981,7 @@ module sarmon_tb;
     limit_boundary(19_999, 1);
   endtask
 
-  // From empty windows, point 0 scores 10,000 a tick; its second scored tick brings the window to 20,000
+  // From empty windows after the hold, point 0 scores 10,000 a tick, so its second sent tick brings the window to 20,000
   task automatic limit_boundary(int limit_value, bit crosses);
     int second;
     stop_engine();
@@ -1930,8 +1990,8 @@ module sarmon_tb;
     spi_write(ADDR_LIMIT, limit_value);
     set_vector(0, 400, 0);
     start_engine();
-    wait_first_scored(second);
-    second++;
+    warm_up();
+    second = model.latest_tick + 1;
     wait_tick(second + 1);
     wait_cycles(100);
     expect_model(model.find_tick(second).crossing == crosses && !model.find_tick(second - 1).crossing,
@@ -1961,8 +2021,6 @@ module sarmon_tb;
     tick_rise = 0;
     data_checked = 0;
     data_passed = 0;
-    early_seen_alt = 0;
-    early_seen_main = 0;
     trace_flags = 0;
     next_slot = 0;
     edge_slot = 0;
@@ -1991,12 +2049,16 @@ module sarmon_tb;
       max_cycles = 600000;
     model = new();
     model.verbose = $test$plusargs("verbose");
+
+    // A run on a memory model with a planted fault names the fault bits it expects
+    if (!$value$plusargs("bist_faults=%h", model.faults_expected))
+      model.faults_expected = 0;
     trace_flags = $test$plusargs("trace_flags");
 
-    // The first edge registers the slot that makes the fourth edge after rst_n rises take a marker
+    // Start the link so that the first word the core takes after rst_n is a frame marker
     build_frame();
-    next_slot = 27;
-    drive_slot = 26;
+    next_slot = 25;
+    drive_slot = 24;
     drive_word();
     $display("[0] %s: link clock %0.2f ns, SPI clock 40 ns", test_name, period_ns);
 
