@@ -35,7 +35,7 @@ $(SIM_BUILD)/verilator/bench: $(DESIGN_FILES) $(BENCH_FILES)
 	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	    || (tail -20 $(SIM_BUILD)/verilator/build.log; exit 1)
 
-.PHONY: bench bench-run bench-poppy bench-poppy-run bench-poppy-random
+.PHONY: bench bench-run bench-poppy bench-poppy-run bench-poppy-random bench-headroom-fault
 
 # Run every entry of design.json; the summary gives each run's verdict and CPU time
 bench: $(SIM_BUILD)/verilator/bench
@@ -82,3 +82,19 @@ bench-poppy-run: $(SIM_BUILD)/poppy/files.f
 bench-poppy-random: $(SIM_BUILD)/poppy/files.f
 	poppy sim -f $(SIM_BUILD)/poppy/files.f $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache \
 	    --two-state=random:$(SEED) --two-state-module sarmon_chip +test=$(RUN) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS)
+
+# Self-test on a u_headroom model with data bit 13 stuck at 0; only a run that sees bist_fail and fault bit 3 passes
+FAULT_MODEL = tests/cases/sram_64x64_stuck_bit.sv
+FAULT_KIT_MODELS = $(filter-out %/RM_IHPSG13_1P_64x64_c2_bm_bist.v,$(KIT_MODELS))
+
+$(SIM_BUILD)/headroom_fault/bench: $(DESIGN_FILES) $(BENCH_FILES) $(FAULT_MODEL)
+	@mkdir -p $(SIM_BUILD)/headroom_fault
+	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_BUILD)/headroom_fault -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    $(FAULT_KIT_MODELS) $(FAULT_MODEL) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_BUILD)/headroom_fault/build.log 2>&1 \
+	    || (tail -20 $(SIM_BUILD)/headroom_fault/build.log; exit 1)
+
+bench-headroom-fault: $(SIM_BUILD)/headroom_fault/bench
+	@$(SIM_BUILD)/headroom_fault/bench +verilator+seed+1 +test=r6_r8_bist +bist_faults=08 +period_ns=$(SIM_PERIOD_NS) \
+	    > $(SIM_BUILD)/headroom_fault/r6_r8_bist.log 2>&1; \
+	grep -h 'stuck at\|BIST reads\|^BENCH' $(SIM_BUILD)/headroom_fault/r6_r8_bist.log; \
+	test "$$(grep '^BENCH' $(SIM_BUILD)/headroom_fault/r6_r8_bist.log | tail -1)" = "BENCH PASS"
