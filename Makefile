@@ -41,7 +41,7 @@ PLACE_STAMP := $(call stamp,$(FLOW_DIR),6_place,$(PLACE_KEY))
 REPORT_STAMP := $(call stamp,$(FLOW_DIR),6_place_reports,$(REPORT_KEY))
 CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad ci-flow eqcheck \
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad ci-flow eqcheck bist-fault \
     signoff-ci signoff-early ci clean
 
 all: place
@@ -122,9 +122,9 @@ eqcheck: | $(PLACE_STAMP)
 	$(call prove_equivalence,$(FLOW_DIR)/6_place.v,$(SYNTH_DIR)/stages)
 
 # Sign-off checks on the sources, and the early run on the placed design
-# Mutants join CI_CHECKS once the testbench passes, and coverage at RTL freeze.
+# Coverage joins CI_CHECKS at RTL freeze.
 SIGNOFF_CONFIG := signoff/sarmon.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff/ci
@@ -132,9 +132,13 @@ signoff-ci:
 signoff-early: | $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
 
+# Self-test run on a memory with a stuck data bit, which must report it
+bist-fault:
+	$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=build/sim bench-headroom-fault
+
 # Continuous integration
 # Every step runs even after one has failed, and the target fails if any did.
-CI_STEPS := signoff-ci ci-flow eqcheck signoff-early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-ci bist-fault ci-flow eqcheck signoff-early check-floorplan check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
