@@ -65,7 +65,8 @@ are named by their ``+test`` argument.
      - high
      - Each macro is enabled and compared only while the counter is below its
        size.
-     - bench ``r6_r8_bist``
+     - bench ``r6_r8_bist``; ``make bist-fault`` (a stuck bit in
+       ``u_headroom`` sets ``bist_fail`` and that memory's fault bit)
    * - R7
      - Random delay-line and window contents went out or crossed after
        power-on, and a ``core_reset`` left stale predictions.
