@@ -132,6 +132,10 @@ signoff-ci:
 signoff-early: | $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
 
+# Small copy of the placed picture for the README and the runs table
+runs/placed.png: | $(REPORT_STAMP)
+	convert $(FLOW_DIR)/6_place.png -resize 480x480 $@
+
 # Self-test run on a memory with a stuck data bit, which must report it
 bist-fault:
 	$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=build/sim bench-headroom-fault

@@ -62,3 +62,6 @@ clock tree that is not written back. A dash means the stage was not reached.
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
 mode held low.
+
+``runs/placed.png`` is made by ``make runs/placed.png``, which shrinks the
+picture that the placement stage draws.
