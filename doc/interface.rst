@@ -639,7 +639,10 @@ Where requests meet
 Test mode
 ---------
 
-With ``test_mode`` high the SPI registers run on ``clk``, the reset
-synchronizer is bypassed, and the twelve scan chains shift in on
+With ``test_mode`` high the SPI registers run on ``clk``, both reset
+synchronizers are bypassed (the registers and the core datapath leave reset
+at once when ``rst_n`` rises, and the link receiver takes the word of the
+first rising edge after it), an SPI frame shifted on ``link_clk`` is served
+as in operation, and the twelve scan chains shift in on
 ``link_data[11:0]`` and out on ``tx_data[11:0]`` while ``scan_en`` is high.
 Hold both low in operation.

@@ -65,6 +65,7 @@ module sarmon_tb;
   bit started;
   bit trace_flags;
   bit rst_fell;
+  bit test_window;
   event edge_done;
 
   // Link generator
@@ -99,6 +100,7 @@ module sarmon_tb;
   bit no_marker[int];
   longint arrival_cycles[$];
   int cut_pending;
+  int cut_next;
 
   // East monitor
   bit [11:0] sent_data[4096];
@@ -187,7 +189,7 @@ module sarmon_tb;
       edge_slot = drive_slot;
       sent_data[int'(cycle % 4096)] = link_data;
       sent_frame[int'(cycle % 4096)] = link_frame;
-      model.clock(cycle, link_data, link_frame, !rst_n || rst_fell);
+      model.clock(cycle, link_data, link_frame, !rst_n || rst_fell || test_window);
       rst_fell = 0;
       if (cycle == 2)
         started = 1;
@@ -303,6 +305,10 @@ module sarmon_tb;
     frame_mark[0] = !no_marker.exists(f);
     no_marker.delete(f);
     cut_pending = cut_slot.exists(f) ? cut_slot[f] : -1;
+    if (cut_next > 0) begin
+      cut_pending = cut_next;
+      cut_next = -1;
+    end
   endfunction
 
   task automatic drive_word();
@@ -349,6 +355,8 @@ module sarmon_tb;
     bit expected_frame;
     bit [11:0] expected_data;
     bit low_ok;
+    if (test_window)
+      return;
     if (!rst_n) begin
       if (first_failure(4, tx_frame !== 1'b0 || tx_data !== 12'h000))
         fail("east pads are not low during rst_n");
@@ -462,7 +470,7 @@ module sarmon_tb;
       last_flags = flags;
       return;
     end
-    if (!rst_n || rst_fell) begin
+    if (!rst_n || rst_fell || test_window) begin
       last_flags = flags;
       last_tick_pad = tick;
       return;
@@ -781,6 +789,73 @@ module sarmon_tb;
     rst_n = 1;
     status_unknown = 1;
     note($sformatf("rst_n low for %0d cycles", low_cycles));
+  endtask
+
+  // Read through the SPI port in test mode, where it shifts on link_clk; called just after an edge
+  task automatic test_mode_read(bit [14:0] addr, output bit [55:0] received);
+    bit [55:0] bits;
+    bits = {1'b1, addr, 8'h00, 32'h0};
+    received = '0;
+    #(input_delay);
+    spi_cs_n = 0;
+    spi_mosi = bits[55];
+    for (int j = 0; j < 56; j++) begin
+      wait_cycles(1);
+      #(input_delay);
+      if (j < 55) begin
+        received[54 - j] = spi_miso;
+        spi_mosi = bits[54 - j];
+      end
+    end
+    spi_cs_n = 1;
+    spi_mosi = 0;
+  endtask
+
+  // Release rst_n in test mode with scan_en low. The pads are judged here alone, since the model
+  // knows only the synchronized release; it is held in reset until rst_n falls again.
+  task automatic test_mode_release();
+    bit [55:0] received;
+    test_window = 1;
+    wait_cycles(1);
+    #(input_delay);
+    rst_n = 0;
+
+    // Switch while link_clk is low, so the SPI clock mux makes no edge
+    #(period_ns / 2.0);
+    test_mode = 1;
+    note("test mode, rst_n low");
+
+    // Release so that the marker of slot 0 is the first word after it, and send the next marker in slot 9
+    while (edge_slot != 30)
+      wait_cycles(1);
+    cut_next = 9;
+    wait_cycles(1);
+    #(input_delay);
+    rst_n = 1;
+    note("rst_n released in test mode before a frame marker");
+
+    // Only a receiver out of reset at that marker sees the next one in the wrong slot
+    wait_cycles(40);
+    if (alarm !== 1'b1)
+      fail($sformatf("alarm is %b after a marker in slot 9: the core missed the marker just after rst_n", alarm));
+
+    // Read ID with the port on link_clk
+    test_mode_read(ADDR_ID, received);
+    note($sformatf("test mode read of ID: status %h, data %h", received[39:32], received[31:0]));
+    if (received[55:40] !== 16'h0000 || received[39:32] !== 8'h80)
+      fail($sformatf("test mode read: frame bits 0 to 23 are %h, expected status 80 after rst_n", received[55:32]));
+    if (received[31:0] !== 32'h5341_524D)
+      fail($sformatf("test mode read: ID is %h", received[31:0]));
+
+    // Leave test mode in reset
+    wait_cycles(4);
+    #(input_delay);
+    rst_n = 0;
+    #(period_ns / 2.0);
+    test_mode = 0;
+    wait_cycles(4);
+    test_window = 0;
+    rst_pulse(3);
   endtask
 
   task automatic run_bist();
@@ -1173,6 +1248,48 @@ module sarmon_tb;
     expect_model(model.count_reason[0] == 5, "the pulse between two queued pulses is queued");
   endtask
 
+  // Pulses against windows of 50,000 a tick at every scored point and a limit of 1,600,000
+
+  // Plan a pulse queued just under the limit, followed by four queued neighbours
+  task automatic plan_pulse_neighbours(int a);
+    int zero[8];
+    int amp_re[8];
+    int amp_im[8];
+    fill(zero, 0);
+    fill(amp_re, 0);
+    fill(amp_im, 0);
+
+    // Neighbours of 19,881 a tick, bit 14 set, three ticks each from a + 6 to a + 17
+    amp_re[0] = 564;
+    for (int i = 0; i < 4; i++)
+      plan_descriptor(a - 4 + i, 2, 60 + i, amp_re, zero, 10 + 2 * i, 3);
+
+    // Four ticks of 259,202 from a + 2: the window from a - 10 holds 11 bins and the pulse, 1,586,808
+    amp_re[0] = 1444;
+    amp_im[0] = 1436;
+    plan_descriptor(a, 2, 64, amp_re, amp_im, 2, 4);
+    note($sformatf("pulse at %0d to %0d before four queued neighbours, bound 1,586,808", a + 2, a + 5));
+  endtask
+
+  // Plan a pulse vetoed by the bins before its arrival, behind a queued pulse that starts later
+  task automatic plan_pulse_gap(int a);
+    int zero[8];
+    int amp_re[8];
+    int amp_im[8];
+    fill(zero, 0);
+    fill(amp_re, 0);
+    fill(amp_im, 0);
+
+    // Silent pulse ten ticks after its arrival, one tick ahead so that it takes the lower slot
+    plan_descriptor(a - 1, 2, 65, zero, zero, 10, 1);
+
+    // Four ticks of 312,050 from a + 2: 11 bins up to a make 1,798,200, but only 3 lie ten ticks before the pulse
+    amp_re[0] = 1580;
+    amp_im[0] = 1580;
+    plan_descriptor(a, 2, 66, amp_re, amp_im, 2, 4);
+    note($sformatf("pulse at %0d to %0d over the bins up to %0d, bound 1,798,200", a + 2, a + 5, a));
+  endtask
+
   // Steady vector at half and at 1.1 times the limit (R2)
   task automatic test_r2_steady();
     int first;
@@ -1194,6 +1311,16 @@ module sarmon_tb;
       wait_tick(t);
       if (t == first + 39)
         set_vector(0, 1200, 560);
+      if (t == first + 5)
+        plan_pulse_neighbours(first + 11);
+      if (t == first + 33)
+        plan_pulse_gap(t + 1);
+      if (t == first + 13)
+        check_last_desc(64, 0);
+      if (t == first + 37) begin
+        check_last_desc(66, 8);
+        spi_check(ADDR_QUEUE);
+      end
       if ((t - first) % 5 == 0) begin
         wait_phase(1150);
         read_probe();
@@ -1208,6 +1335,10 @@ module sarmon_tb;
       wait_tick(t);
       wait_phase(1150);
       read_probe();
+
+      // Release the stream once the vetoed pulse has left
+      if (t == first + 40)
+        spi_write(ADDR_VETO_CLEAR, 32'h1);
     end
     spi_check(ADDR_ALARM);
     spi_check(ADDR_EARLY);
@@ -1608,6 +1739,11 @@ module sarmon_tb;
     wait_cycles(100);
     expect_model(tick_blanked(first + 15) == 1 && tick_blanked(first + 16) == 0,
                  "the sixteenth tick after the start passes");
+
+    // Test mode bypasses the reset synchronizer and puts the SPI port on link_clk
+    test_mode_release();
+    foreach (reset_registers[i])
+      spi_check(reset_registers[i]);
   endtask
 
 
@@ -1682,6 +1818,7 @@ module sarmon_tb;
     int m;
     int a;
     int k;
+    int x;
     int b;
     int zero[8];
     int re[8];
@@ -1765,6 +1902,22 @@ module sarmon_tb;
     expect_model(tick_blanked(k + 2) == 0, "the stream is released after the spike");
     note("the blanked spike left the windows, and a veto clear released the stream");
 
+    // Three ranges are still ahead, so a new one takes the free fourth. Ranges already passed must have emptied,
+    // or it would join the merged one and blank the two ticks before its own.
+    x = model.latest_tick + 1;
+    plan_descriptor(x, 2, 56, zero, zero, 2, 0);
+    wait_tick(x);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(x + 3);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    spi_write(ADDR_ALARM, 32'h4);
+    wait_tick(x + 4);
+    wait_cycles(100);
+    expect_model(tick_blanked(x) == 0 && tick_blanked(x + 1) == 0, "the ticks before a new range pass");
+    expect_model(tick_blanked(x + 2) == 1 && tick_blanked(x + 3) == 0, "only the new range is blanked");
+
     // Ticks that open while run is 0 are blanked; run set mid-tick starts scoring at the next tick
     wait_phase(700);
     b = model.latest_tick;
@@ -1783,6 +1936,17 @@ module sarmon_tb;
     wait_cycles(100);
     expect_model(tick_blanked(b + 1) == 1 && tick_blanked(b + 2) == 1, "unscored ticks are blanked");
     expect_model(model.find_tick(b + 3).scored && tick_blanked(b + 3) == 1, "scoring resumes at the next tick, held");
+
+    // The last of the five ranges still blanks its tick after a veto clear, and the clear after it releases the stream
+    wait_tick(m + 62);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(m + 63);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(m + 64);
+    wait_cycles(100);
+    expect_model(tick_blanked(m + 62) == 1 && tick_blanked(m + 63) == 0, "the last range is blanked after a clear");
   endtask
 
   // CRC errors, descriptor halves, frame errors
@@ -2035,6 +2199,8 @@ module sarmon_tb;
     last_tick_pad = 0;
     last_flags = 'x;
     cut_pending = -1;
+    cut_next = -1;
+    test_window = 0;
     for (int ch = 0; ch < 8; ch++) begin
       vec_re[ch] = 0;
       vec_im[ch] = 0;
