@@ -6,7 +6,7 @@ THREADS ?= 8
 SYNTHESIZE = THREADS=$(THREADS) LANES=$(LANES) gatesyn tools/synth.tcl
 
 # Layout stages: laypnr runs the OpenROAD Tcl scripts of flow/
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
 
 # Pictures and the floorplan check read DEF in OpenROAD, which cannot read
 # the .odb files that laypnr writes.

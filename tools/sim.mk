@@ -98,3 +98,85 @@ bench-headroom-fault: $(SIM_BUILD)/headroom_fault/bench
 	    > $(SIM_BUILD)/headroom_fault/r6_r8_bist.log 2>&1; \
 	grep -h 'stuck at\|BIST reads\|^BENCH' $(SIM_BUILD)/headroom_fault/r6_r8_bist.log; \
 	test "$$(grep '^BENCH' $(SIM_BUILD)/headroom_fault/r6_r8_bist.log | tail -1)" = "BENCH PASS"
+
+# Netlist simulations
+# The scan shift, the memory self-test and the four-state reset check run on
+# the layout's netlist with the kit's cell and SRAM models. Every register
+# starts unknown. A run passes on exit 0 with its PASS line; each bad-input
+# run passes only when its check fails for the planted reason.
+NETLIST ?= build/flow/final.v
+NETSIM_BUILD ?= build/netsim
+NETSIM_THREADS ?= 2
+NETSIM_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS)
+NETSIM_BENCH = tb/netlist_cells.sv tb/netlist_spi.sv
+
+# $(call netsim,RUN,TOP,NETLIST,MODELS AND OPTIONS): log, exit status and wall time in NETSIM_BUILD
+define netsim
+	@test -f $(3) || { echo "$(1): no netlist $(3)"; exit 1; }
+	@mkdir -p $(NETSIM_BUILD)
+	@echo "$(1): $(3)"
+	@start=$$(date +%s.%N); \
+	{ poppy sim $(NETSIM_FLAGS) --top $(2) $(4) $(3) $(NETSIM_BENCH) +netlist=$(3) 2>&1; \
+	    echo $$? > $(NETSIM_BUILD)/$(1).status; } | tee $(NETSIM_BUILD)/$(1).log; \
+	printf '%s: %.1f s wall, exit %s\n' $(1) $$(echo "$$(date +%s.%N) - $$start" | bc) \
+	    $$(cat $(NETSIM_BUILD)/$(1).status) | tee -a $(NETSIM_BUILD)/$(1).log
+endef
+
+# $(call netsim_passed,RUN,PASS LINE)
+define netsim_passed
+	@test "$$(cat $(NETSIM_BUILD)/$(1).status)" = 0 && grep -q '^$(2)$$' $(NETSIM_BUILD)/$(1).log \
+	    || { echo "$(1): FAILED"; exit 1; }
+endef
+
+# $(call netsim_caught,RUN,FAIL LINE,ERROR PATTERN)
+define netsim_caught
+	@if test "$$(cat $(NETSIM_BUILD)/$(1).status)" != 0 && grep -q '^$(2)' $(NETSIM_BUILD)/$(1).log \
+	    && grep -q '$(3)' $(NETSIM_BUILD)/$(1).log; then \
+	    echo "$(1): the check failed the bad input, as it must"; \
+	else \
+	    echo "$(1): the check did not fail the bad input with '$(3)'"; exit 1; \
+	fi
+endef
+
+.PHONY: sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset
+
+# Shift through every chain, traced from the netlist
+sim-scan:
+	$(call netsim,scan,netlist_scan_tb,$(NETLIST),$(KIT_MODELS) tb/netlist_scan.sv)
+	$(call netsim_passed,scan,SCAN PASS)
+
+# March C- started over SPI under core_reset
+sim-bist-netlist:
+	$(call netsim,bist,netlist_bist_tb,$(NETLIST),$(KIT_MODELS) tb/netlist_bist.sv)
+	$(call netsim_passed,bist,BIST PASS)
+
+# No control output unknown from rst_n on
+sim-xcheck:
+	$(call netsim,xcheck,netlist_xcheck_tb,$(NETLIST),$(KIT_MODELS) tb/netlist_xcheck.sv)
+	$(call netsim_passed,xcheck,XCHECK PASS)
+
+# A chain held at one flop's scan input
+SCAN_CUT = tests/cases/netlist_scan_cut.sv
+
+sim-scan-cut:
+	$(call netsim,scan_cut,netlist_scan_tb,$(NETLIST),$(KIT_MODELS) $(SCAN_CUT) -DNETLIST_CASE=netlist_scan_cut tb/netlist_scan.sv)
+	$(call netsim_caught,scan_cut,SCAN FAIL,ERROR: chain [0-9]*: tx_data)
+
+# u_pred with one stuck cell
+STUCK_MODEL = tests/cases/sram_1024x32_stuck_cell.sv
+STUCK_KIT_MODELS = $(filter-out %/RM_IHPSG13_1P_1024x32_c2_bm_bist.v,$(KIT_MODELS))
+
+sim-bist-netlist-stuck:
+	$(call netsim,bist_stuck,netlist_bist_tb,$(NETLIST),$(STUCK_KIT_MODELS) $(STUCK_MODEL) tb/netlist_bist.sv)
+	$(call netsim_caught,bist_stuck,BIST FAIL,ERROR: faults in u_pred$$)
+
+# The veto_n flag register without its reset, edited into a copy of the netlist
+NO_RESET_EDIT = tests/cases/netlist_veto_no_reset.sed
+
+sim-xcheck-no-reset:
+	@test -f $(NETLIST) || { echo "sim-xcheck-no-reset: no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(NETSIM_BUILD)
+	sed -f $(NO_RESET_EDIT) $(NETLIST) > $(NETSIM_BUILD)/veto_no_reset.v
+	@! cmp -s $(NETLIST) $(NETSIM_BUILD)/veto_no_reset.v || { echo "sim-xcheck-no-reset: the edit changed nothing"; exit 1; }
+	$(call netsim,xcheck_no_reset,netlist_xcheck_tb,$(NETSIM_BUILD)/veto_no_reset.v,$(KIT_MODELS) tb/netlist_xcheck.sv)
+	$(call netsim_caught,xcheck_no_reset,XCHECK FAIL,ERROR: veto_n is x)
