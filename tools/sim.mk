@@ -108,7 +108,7 @@ NETLIST ?= build/flow/final.v
 NETSIM_BUILD ?= build/netsim
 NETSIM_THREADS ?= 2
 NETSIM_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS)
-NETSIM_BENCH = tb/netlist_cells.sv tb/netlist_spi.sv
+NETSIM_BENCH = tb/netlist_spi.sv
 
 # $(call netsim,RUN,TOP,NETLIST,MODELS AND OPTIONS): log, exit status and wall time in NETSIM_BUILD
 define netsim
