@@ -28,6 +28,14 @@ SCAN_SWAP_KEY := $(call hash,$(MACROS_KEY),$(SETTINGS) flow/scan_swap.tcl)
 PDN_KEY := $(call hash,$(SCAN_SWAP_KEY),$(SETTINGS) flow/pdn.tcl)
 PLACE_KEY := $(call hash,$(PDN_KEY),$(SETTINGS) $(SDC_FILES) flow/place.tcl flow/stitch.tcl)
 REPORT_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) $(SDC_FILES) flow/timing.tcl flow/picture.tcl)
+ROUTE_INPUTS := $(SETTINGS) $(SDC_FILES) flow/scenes.tcl
+CTS_KEY := $(call hash,$(PLACE_KEY),$(ROUTE_INPUTS) flow/cts.tcl)
+SPARES_KEY := $(call hash,$(CTS_KEY),$(SETTINGS) flow/spares.tcl)
+GROUTE_KEY := $(call hash,$(SPARES_KEY),$(ROUTE_INPUTS) flow/groute.tcl)
+DROUTE_KEY := $(call hash,$(GROUTE_KEY),$(ROUTE_INPUTS) flow/droute.tcl)
+ECO_KEY := $(call hash,$(DROUTE_KEY),$(ROUTE_INPUTS) flow/eco.tcl)
+FINAL_KEY := $(call hash,$(ECO_KEY),$(ROUTE_INPUTS) flow/final.tcl)
+GDS_KEY := $(call hash,$(FINAL_KEY),flow/gds.py)
 CHECK_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) scripts/check_floorplan.tcl)
 
 stamp = $(1)/$(2).$(3).done
@@ -39,16 +47,25 @@ SCAN_SWAP_STAMP := $(call stamp,$(FLOW_DIR),4_scan_swap,$(SCAN_SWAP_KEY))
 PDN_STAMP := $(call stamp,$(FLOW_DIR),5_pdn,$(PDN_KEY))
 PLACE_STAMP := $(call stamp,$(FLOW_DIR),6_place,$(PLACE_KEY))
 REPORT_STAMP := $(call stamp,$(FLOW_DIR),6_place_reports,$(REPORT_KEY))
+CTS_STAMP := $(call stamp,$(FLOW_DIR),7_cts,$(CTS_KEY))
+SPARES_STAMP := $(call stamp,$(FLOW_DIR),8_spares,$(SPARES_KEY))
+GROUTE_STAMP := $(call stamp,$(FLOW_DIR),9_groute,$(GROUTE_KEY))
+DROUTE_STAMP := $(call stamp,$(FLOW_DIR),10_droute,$(DROUTE_KEY))
+ECO_STAMP := $(call stamp,$(FLOW_DIR),11_eco,$(ECO_KEY))
+FINAL_STAMP := $(call stamp,$(FLOW_DIR),final,$(FINAL_KEY))
+GDS_STAMP := $(call stamp,$(FLOW_DIR),final_gds,$(GDS_KEY))
 CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad ci-flow eqcheck bist-fault \
-    signoff-ci signoff-early ci clean
+.PHONY: all synth floorplan place route gds check-floorplan check-floorplan-bad ci-flow eqcheck bist-fault \
+    signoff-ci signoff-early signoff ci clean
 
 all: place
 
 synth: $(SYNTH_STAMP)
 floorplan: $(PDN_STAMP)
 place: $(REPORT_STAMP)
+route: $(FINAL_STAMP)
+gds: $(GDS_STAMP)
 check-floorplan: $(CHECK_STAMP)
 
 # Synthesis
@@ -80,6 +97,12 @@ $(eval $(call layout_stage,3_macros,$(MACROS_STAMP),$(PAD_RING_STAMP),macros))
 $(eval $(call layout_stage,4_scan_swap,$(SCAN_SWAP_STAMP),$(MACROS_STAMP),scan_swap))
 $(eval $(call layout_stage,5_pdn,$(PDN_STAMP),$(SCAN_SWAP_STAMP),pdn))
 $(eval $(call layout_stage,6_place,$(PLACE_STAMP),$(PDN_STAMP),place))
+$(eval $(call layout_stage,7_cts,$(CTS_STAMP),$(PLACE_STAMP),cts))
+$(eval $(call layout_stage,8_spares,$(SPARES_STAMP),$(CTS_STAMP),spares))
+$(eval $(call layout_stage,9_groute,$(GROUTE_STAMP),$(SPARES_STAMP),groute))
+$(eval $(call layout_stage,10_droute,$(DROUTE_STAMP),$(GROUTE_STAMP),droute))
+$(eval $(call layout_stage,11_eco,$(ECO_STAMP),$(DROUTE_STAMP),eco))
+$(eval $(call layout_stage,final,$(FINAL_STAMP),$(ECO_STAMP),final))
 
 # Placed timing in the functional and self-test modes, and the picture
 $(REPORT_STAMP): | $(PLACE_STAMP)
@@ -114,6 +137,29 @@ check-floorplan-bad: | $(PLACE_STAMP)
 	@grep -E 'FAIL' $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed the bad placement, as it must"
 
+# Spares, decap and utilization of the final layout
+check-physical: | $(FINAL_STAMP)
+	CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK) scripts/check_physical.tcl
+
+# The same check on a layout spoiled on purpose, which must fail
+check-physical-bad: | $(FINAL_STAMP)
+	@if CHECK_DEF=$(FLOW_DIR)/final.def CHECK_EDIT=tests/cases/physical_bad.tcl \
+	    $(CHECK) scripts/check_physical.tcl > $(FLOW_DIR)/check_physical_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/check_physical_bad.log; \
+	    echo "check-physical-bad: the check passed a bad layout"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(FLOW_DIR)/check_physical_bad.log
+	@echo "check-physical-bad: the check failed the bad layout, as it must"
+
+# Simulations of the final netlist: scan shift, memory self-test and the
+# four-state reset check, and each on a bad input, which must fail.
+# NETLIST=build/flow/6_place.v runs them on the placed netlist.
+NETSIM_TARGETS := sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset
+.PHONY: check-physical check-physical-bad $(NETSIM_TARGETS)
+
+$(NETSIM_TARGETS): | $(FINAL_STAMP)
+	$(MAKE) --no-print-directory -f tools/sim.mk $@
+
 # Synthesis through placement with every check of the flow
 ci-flow: place check-floorplan check-floorplan-bad
 
@@ -122,15 +168,32 @@ eqcheck: | $(PLACE_STAMP)
 	$(call prove_equivalence,$(FLOW_DIR)/6_place.v,$(SYNTH_DIR)/stages)
 
 # Sign-off checks on the sources, and the early run on the placed design
-# Coverage joins CI_CHECKS at RTL freeze.
 SIGNOFF_CONFIG := signoff/sarmon.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff/ci
 
 signoff-early: | $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
+
+# Whole sign-off of the final layout, then the project's own checks
+# Every step runs even after one has failed, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/sarmon
+OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS)
+
+signoff: | $(GDS_STAMP)
+	@passed=0; failed=0; \
+	echo "signoff: whole run, $(SIGNOFF_OUT)"; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	for step in $(OWN_CHECKS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); else echo "signoff: $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Small copy of the placed picture for the README and the runs table
 runs/placed.png: | $(REPORT_STAMP)

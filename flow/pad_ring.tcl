@@ -56,8 +56,10 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 connect_by_abutment
 
-# Chip pins on the pads' bond edges
-place_io_terminals */pad
+# Bond pads
+# Each pad gets a 70 um bond pad in the band between the pad and the seal
+# ring, joined to its pad pin, and the chip pin is drawn on the bond pad.
+place_bondpad -bond $bond_pad u_pad_* -offset [list $bond_pad_inset [expr {-$bond_pad_size}]]
 remove_io_rows
 
 write_db $flow_dir/2_pad_ring.odb

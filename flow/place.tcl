@@ -8,6 +8,7 @@ foreach lib $lib_files {
 read_db $flow_dir/5_pdn.odb
 read_sdc $flow_sdc
 source $rc_script
+follow_extraction_rules $rcx_rules
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers
 
@@ -81,4 +82,4 @@ puts "place: $cells cells, $buffers of them buffers"
 
 write_db $flow_dir/6_place.odb
 write_def $flow_dir/6_place.def
-write_verilog $flow_dir/6_place.v
+write_verilog -remove_cells $bond_pad $flow_dir/6_place.v

@@ -1,5 +1,10 @@
 # Flow settings
 
+# Commands that the layout tool adds to OpenROAD's
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # Design and kit views
 # The views are those that sign-off reads: the flow platform's copy of the
 # kit for the technology, cells and pads, and its macros' LEF where it has
@@ -22,7 +27,8 @@ set macro_masters {
 set lef_files [list \
     $platform/lef/sg13g2_tech.lef \
     $platform/lef/sg13g2_stdcell.lef \
-    $platform/lef/sg13g2_io.lef]
+    $platform/lef/sg13g2_io.lef \
+    $platform/lef/bondpad_70x70.lef]
 set lib_files [list \
     $platform/lib/sg13g2_stdcell_$corner.lib \
     $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
@@ -32,21 +38,34 @@ foreach master $macro_masters {
     set folder [expr {[file exists $sram/lib/${master}_$corner.lib] ? "$sram/lib" : "$platform/lib"}]
     lappend lib_files $folder/${master}_$corner.lib
 }
+set fast_corner fast_1p32V_m40C
+set fast_lib_files [list \
+    $platform/lib/sg13g2_stdcell_$fast_corner.lib \
+    $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $macro_masters {
+    lappend fast_lib_files $sram/lib/${master}_fast_1p32V_m55C.lib
+}
 set flow_sdc constraints/func.sdc
+# Wire estimates follow the extraction rules that sign-off uses, because
+# the layer values of the platform's RC script alone read about 0.7 ns more
+# clock latency than the extracted wires give.
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set synth_netlist build/synth/sarmon_chip.v
-set flow_dir build/flow
+# A stage can be tried on a copy of the databases in another folder.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # Floorplan
-# Synthesis gives 0.52 mm2 of cells and the macros take 1.27 mm2, which at
-# 53% need a core of 1,837 um square. The core is 3,855 sites of 0.48 um by
-# 489 rows of 3.78 um (1,850 um), with its corner on the routing grid. Around
-# it lie 20 um for the core ring, 180 um of pad, 70 um of bond pad and 70 um
-# of seal ring on each side.
-set core_sites 3855
-set core_rows 489
+# Synthesis of the frozen RTL gives 0.588 mm2 of standard cells and the
+# macros take 1.267 mm2, which at 53% need a core of 3.50 mm2, 1,871 um
+# square. The core is 3,898 sites of 0.48 um by 495 rows of 3.78 um
+# (1,871.0 um by 1,871.1 um), with its corner on the routing grid. Around it
+# lie 20 um for the core ring, 180 um of pad, 70 um of bond pad and 70 um of
+# seal ring on each side.
+set core_sites 3898
+set core_rows 495
 set core_origin {339.84 340.2}
-set die_side 2530.0
+set die_side 2551.0
 set pad_offset 140.0
 set site CoreSite
 set row_height 3.78
@@ -94,6 +113,9 @@ set pad_sides {
         u_pad_iovdd_s1 u_pad_iovss_s1
     }
 }
+set bond_pad bondpad_70x70
+set bond_pad_size 70.0
+set bond_pad_inset 5.0
 set pad_supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
 set pad_fillers {
     sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
@@ -168,7 +190,61 @@ set place_dont_use {
 # The cells' fanout limit of 8 binds the tree as well, so a leaf cluster
 # takes at most eight registers.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set modes {func shift bist}
+
+# Timing repair
+# Hold keeps 0.1 ns in hand until the routed wires are extracted.
+set setup_margin 0.05
+set hold_margin 0.1
+set eco_hold_margin 0.03
+
+# Spares and decap
+# Spare clusters stand on a grid that keeps every core point within the reach
+# of a spare, less an allowance for the move from a grid point to free sites.
+# The check measures the reach from a grid of core points. Each cluster holds
+# whole sets of spares, as many as give about 1% of the cells. Every spare
+# input is tied low but the flops' reset, and a tie cell drives at most eight
+# inputs, the cells' fanout limit. Decap takes a share of each row's cell
+# area, and small pieces follow until no point of a row lies farther from
+# decap than half the stretch. That comes to about 11% of the cell area and
+# leaves most of the gaps to repair and ECOs.
+set spare_prefix spare_
+set spare_share 0.01
+set spare_share_min 0.008
+set spare_share_max 0.015
+set spare_reach 300.0
+set spare_snap 40.0
+set spare_grid 10.0
+set spare_set {
+    sg13g2_sdfrbp_1 1
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   2
+    sg13g2_inv_1    2
+    sg13g2_mux2_1   1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set decap_prefix decap_
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.10
+set decap_share_min 0.08
+set decap_stretch 200.0
+set fill_masters {sg13g2_fill_*}
+
+# Global routing
+# Share of each layer's tracks held back from the global router
+set clock_layers Metal3-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 50
+set antenna_ratio_margin 30
+
+# Fill cells
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # Utilization of the placed design
 # Synthesis fills 53% of the core with cells and macros. Scan flops, repair

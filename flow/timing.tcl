@@ -10,6 +10,7 @@ foreach lib $lib_files {
 read_db $flow_dir/6_place.odb
 read_sdc constraints/$mode.sdc
 source $rc_script
+follow_extraction_rules $rcx_rules
 set_dont_use $place_dont_use
 
 # Trial clock tree

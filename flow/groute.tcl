@@ -1,0 +1,54 @@
+# Global routing, timing repair on the routes and antenna repair
+
+source flow/settings.tcl
+
+foreach lib [concat $lib_files $fast_lib_files] {
+    read_liberty $lib
+}
+read_db $flow_dir/8_spares.odb
+source $rc_script
+follow_extraction_rules $rcx_rules
+set_dont_use $place_dont_use
+set ::clock_tree_built 1
+source flow/scenes.tcl
+
+# Routing resources
+# Metal2 is crowded by pin access under the rails, so the router keeps
+# most of it in reserve, and the upper layers nearly all of theirs free.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# First global route
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $flow_dir/9_groute_congestion.rpt -verbose
+
+# Repair on the routed wires
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $flow_dir/9_groute_congestion_repair.rpt
+
+# Antenna diodes
+repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $flow_dir/9_groute_antenna.rpt
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name $flow_dir/9_groute_check_placement.rpt
+
+# Reports
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/9_groute_electrical.rpt
+report_scenes groute $flow_dir/9_groute_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $flow_dir/9_groute_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/9_groute_timing.rpt
+report_design_area
+
+write_guides $flow_dir/9_groute.guide
+write_db $flow_dir/9_groute.odb
+write_def $flow_dir/9_groute.def
