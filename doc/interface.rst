@@ -274,8 +274,9 @@ Blanking is decided for whole ticks, on the first word of each tick's opening
 frame as it reaches the blanking stage, and holds for the 2,048 words of that
 tick. A tick is blanked when any of these holds:
 
-- it was not scored: it opened while ``run`` was 0, during a reset, or before
-  the clear sequence ended (hold);
+- it was not scored: it opened while ``run`` was 0, during a reset, before
+  the clear sequence ended, or while the previous tick's job still ran
+  (hold);
 - fewer than 16 ticks have reached the blanking stage since the last reset
   ended or ``run`` was last set (hold);
 - its verdict is crossing, or its verdict had not settled (``ALARM.late``)
@@ -629,6 +630,11 @@ Where requests meet
        scoring starts at the first tick that opens after the clear
    * - ``LIMIT`` write while ``run`` is 1 or a job runs
      - Refused
+   * - A tick opens while the previous tick's job still runs or waits (a
+       link whose frame markers come early, so that ticks are shorter than
+       2,048 cycles)
+     - The running tick's verdict is crossing, and the new tick is not scored
+       and is blanked
    * - A descriptor arrives while an earlier one waits for its job
      - The earlier one counts as queued for rules 5 to 7; jobs run in arrival
        order
@@ -646,3 +652,11 @@ first rising edge after it), an SPI frame shifted on ``link_clk`` is served
 as in operation, and the twelve scan chains shift in on
 ``link_data[11:0]`` and out on ``tx_data[11:0]`` while ``scan_en`` is high.
 Hold both low in operation.
+
+During scan shift, hold ``rst_n`` high and ``spi_cs_n`` low. The chip
+select high resets the SPI frame registers asynchronously in test mode as in
+operation, and those registers lie in the chains, so a high ``spi_cs_n``
+clears the bits that pass through them. Each chain is 526 or 527 flops long,
+from the ``link_data`` pad of its number to the ``tx_data`` pad of the same
+number, and a bit appears on ``tx_data`` after exactly the chain's length in
+shift clocks.

@@ -121,6 +121,8 @@ module sarmon_tb;
   logic last_tick_pad;
   longint tick_rise;
   int pad_worst;
+  int pad_last_tick;
+  int pad_last_delay;
   int status_unknown;
 
   access_result last_result;
@@ -536,6 +538,8 @@ module sarmon_tb;
           end
           if (delay > pad_worst)
             pad_worst = delay;
+          pad_last_tick = owner.number;
+          pad_last_delay = delay;
         end
       end
     end
@@ -633,7 +637,8 @@ module sarmon_tb;
       received = '0;
       #(SPI_HALF);
       for (int j = 0; j < request.length; j++) begin
-        received[55 - j] = spi_miso;
+        if (j < 56)
+          received[55 - j] = spi_miso;
         spi_sclk = 1;
         spi_bit = j;
         if (request.post && ((read && j == 15) || (!read && j == 55)))
@@ -685,6 +690,12 @@ module sarmon_tb;
     spi_submit({read, addr, 8'h00, data}, 56, 1, safe, cs_high);
     spi_wait();
     value = spi_value;
+  endtask
+
+  // A frame clocked past bit 55, as a host that sends whole bytes may do
+  task automatic spi_long_access(bit read, bit [14:0] addr, bit [31:0] data, int length);
+    spi_submit({read, addr, 8'h00, data}, length, 1, 1, 100.0);
+    spi_wait();
   endtask
 
   // A frame that the model is not told about, cut after a number of bits; the caller waits with spi_wait
@@ -1857,13 +1868,15 @@ module sarmon_tb;
     spi_write(ADDR_ALARM, 32'h4);
 
     // Five rejected descriptors in five ticks: the fifth range joins the one whose start is nearest,
-    // which also blanks the tick between them
+    // which also blanks the tick between them. A sixth, just before the second range, joins that one
+    // and keeps its end.
     m = model.latest_tick + 1;
     plan_descriptor(m, 2, 51, zero, zero, 20, 0);
     plan_descriptor(m + 1, 2, 52, zero, zero, 59, 0);
     plan_descriptor(m + 2, 2, 53, zero, zero, 59, 0);
     plan_descriptor(m + 3, 2, 54, zero, zero, 59, 0);
     plan_descriptor(m + 4, 2, 55, zero, zero, 18, 0);
+    plan_descriptor(m + 5, 2, 57, zero, zero, 54, 0);
     wait_tick(m + 5);
     wait_phase(700);
     spi_write(ADDR_VETO_CLEAR, 32'h1);
@@ -1936,6 +1949,11 @@ module sarmon_tb;
     wait_cycles(100);
     expect_model(tick_blanked(b + 1) == 1 && tick_blanked(b + 2) == 1, "unscored ticks are blanked");
     expect_model(model.find_tick(b + 3).scored && tick_blanked(b + 3) == 1, "scoring resumes at the next tick, held");
+
+    // The sixth range blanks its own tick and none before it
+    wait_tick(m + 60);
+    wait_cycles(100);
+    expect_model(tick_blanked(m + 58) == 0 && tick_blanked(m + 59) == 1, "the sixth range blanks from its own tick");
 
     // The last of the five ranges still blanks its tick after a veto clear, and the clear after it releases the stream
     wait_tick(m + 62);
@@ -2040,9 +2058,51 @@ module sarmon_tb;
     spi_check(ADDR_ALARM);
   endtask
 
+  // WORST_TICK clears that land one cycle later in each tick, from before its verdict settles to after.
+  // Every tick settles at the same age, so the last clear that keeps the count came in the verdict's own cycle.
+  task automatic worst_tick_race(int age);
+    int kept;
+    bit cleared;
+    bit [31:0] value;
+    kept = 0;
+    cleared = 0;
+    for (int step = 0; step < 32 && !cleared; step++) begin
+      int number;
+      longint open;
+      number = model.latest_tick + 1;
+      open = model.next_open_estimate();
+      if (cycle > open + age - 14 + step - SPI_TO_BIT55) begin
+        wait_tick(number);
+        number++;
+        open = model.next_open_estimate();
+      end
+      while (cycle < open + age - 14 + step - SPI_TO_BIT55)
+        wait_cycles(1);
+      spi_submit({1'b0, ADDR_WORST_TICK, 8'h00, 32'h0}, 56, 1, 0, 100.0);
+      spi_wait();
+      wait_tick(number);
+      wait_phase(1150);
+      spi_read(ADDR_WORST_TICK, value);
+      if (pad_last_tick != number)
+        fail($sformatf("no tick pulse for tick %0d before WORST_TICK was read", number));
+      if (value == 0) begin
+        cleared = 1;
+      end else if (pad_last_delay - int'(value) < 0 || pad_last_delay - int'(value) > 4) begin
+        fail($sformatf("WORST_TICK %0d after a clear near the verdict of tick %0d, whose tick pulse rose %0d cycles after it opened",
+                       value, number, pad_last_delay));
+      end else begin
+        kept++;
+      end
+    end
+    if (kept == 0 || !cleared)
+      fail($sformatf("the WORST_TICK clears did not straddle the verdict: %0d kept the count, cleared %0d", kept, cleared));
+    note($sformatf("WORST_TICK cleared in %0d ticks at or before the verdict kept its count, then one later read 0", kept));
+  endtask
+
   // Registers, refusals and flags
   task automatic test_spi_registers();
     int first;
+    int alarm_tick;
     int worst;
     bit [31:0] value;
     bring_up(1_600_000);
@@ -2057,6 +2117,12 @@ module sarmon_tb;
     spi_check(ADDR_LIMIT);
     spi_write(ADDR_PROBE_POINT, 32'hFFFF_FFFF);
     spi_check(ADDR_PROBE_POINT);
+    spi_write(ADDR_PROBE_POINT, 32'h0);
+
+    // Frames clocked on past bit 55 write once and read back as usual
+    spi_long_access(0, ADDR_PROBE_POINT, 32'h0000_002A, 64);
+    spi_long_access(1, ADDR_PROBE_POINT, 32'h0, 72);
+    spi_long_access(1, ADDR_ID, 32'h0, 96);
     spi_write(ADDR_PROBE_POINT, 32'h0);
     spi_write(ADDR_CTRL, 32'hFFFF_FFF8);
     spi_check(ADDR_CTRL);
@@ -2121,10 +2187,12 @@ module sarmon_tb;
     check_worst_tick(worst);
     check_queue();
     spi_check(ADDR_LAST_DESC);
+    worst_tick_race(worst);
 
     // ALARM bits clear only where a 1 is written; the alarm pad follows
-    crc_fault[frame_of(first + 4, 20)] = 1;
-    wait_tick(first + 4);
+    alarm_tick = model.latest_tick + 1;
+    crc_fault[frame_of(alarm_tick, 20)] = 1;
+    wait_tick(alarm_tick);
     wait_phase(1150);
     spi_check(ADDR_ALARM);
     spi_write(ADDR_ALARM, 32'h1E);
@@ -2189,6 +2257,8 @@ module sarmon_tb;
     next_slot = 0;
     edge_slot = 0;
     pad_worst = 0;
+    pad_last_tick = -1;
+    pad_last_delay = 0;
     latency_samples = 0;
     data_offsets_set = 0;
     data_latency = -1;
