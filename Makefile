@@ -104,6 +104,16 @@ $(eval $(call layout_stage,10_droute,$(DROUTE_STAMP),$(GROUTE_STAMP),droute))
 $(eval $(call layout_stage,11_eco,$(ECO_STAMP),$(DROUTE_STAMP),eco))
 $(eval $(call layout_stage,final,$(FINAL_STAMP),$(ECO_STAMP),final))
 
+# Chip GDS: the final DEF with the kit's layouts, the seal ring and fill
+$(GDS_STAMP): | $(FINAL_STAMP)
+	@echo "final_gds: running"
+	@rm -f $(FLOW_DIR)/final_gds.*.done
+	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$(FLOW_DIR)/final.gds \
+	    -rd work_dir=$(FLOW_DIR)/gds_work -r flow/gds.py > $(FLOW_DIR)/final_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
+	@grep -E '^gds:' $(FLOW_DIR)/final_gds.log
+	@touch $@
+
 # Placed timing in the functional and self-test modes, and the picture
 $(REPORT_STAMP): | $(PLACE_STAMP)
 	@rm -f $(FLOW_DIR)/6_place_reports.*.done
@@ -179,13 +189,16 @@ signoff-early: | $(PLACE_STAMP)
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every step runs even after one has failed, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_OUT := build/signoff/sarmon
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS)
 
 signoff: | $(GDS_STAMP)
 	@passed=0; failed=0; \
 	echo "signoff: whole run, $(SIGNOFF_OUT)"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); then \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	for step in $(OWN_CHECKS); do \
 	    echo "signoff: $$step"; \
@@ -195,9 +208,32 @@ signoff: | $(GDS_STAMP)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Small copy of the placed picture for the README and the runs table
+# Hand-off views: GDS, netlist, LEF, SPEF, Liberty at each corner and the
+# SDC of each mode, in build/handoff
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+
+handoff: | $(GDS_STAMP)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow typ fast; do \
+	    echo "handoff: $$corner"; \
+	    CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/sarmon_chip.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/sarmon_chip.v
+	@ls $(HANDOFF_DIR)
+
+# Small copies of the placed and routed pictures for the README and runs/
 runs/placed.png: | $(REPORT_STAMP)
 	convert $(FLOW_DIR)/6_place.png -resize 480x480 $@
+
+runs/routed.png: | $(FINAL_STAMP)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png \
+	    $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+	convert $(FLOW_DIR)/final.png -resize 640x640 $@
 
 # Self-test run on a memory with a stuck data bit, which must report it
 bist-fault:

@@ -45,6 +45,12 @@ set fast_lib_files [list \
 foreach master $macro_masters {
     lappend fast_lib_files $sram/lib/${master}_fast_1p32V_m55C.lib
 }
+set typ_lib_files [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach master $macro_masters {
+    lappend typ_lib_files $sram/lib/${master}_typ_1p20V_25C.lib
+}
 set flow_sdc constraints/func.sdc
 # Wire estimates follow the extraction rules that sign-off uses, because
 # the layer values of the platform's RC script alone read about 0.7 ns more

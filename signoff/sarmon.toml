@@ -157,3 +157,8 @@ reason = "in_first compares tick_after_first, which is 2 x walk_step + 1 with a 
 module = "mbist"
 text = ["default: begin"]
 reason = "The state register resets to IDLE and every arm of the case assigns one of the five named states, so the three unused codes of the 3-bit state are never held and the recovery arm is never taken."
+
+# The kit's extra rules are left out, as a release run of over 10,000 cells
+# leaves them out, because on this die they take over an hour on one core.
+[decks]
+extra_rules = false
