@@ -299,6 +299,40 @@ if {[llength $shares]} {
         [expr {100 * [lindex $shares [expr {[llength $shares] / 2}]]}]]
 }
 
+# Wiring layers
+# Every signal and clock wire, vias included, stays on the top signal layer
+# or below. The chip's pins on the bond pads are pins, not wires, and nets
+# that only abut at the pads carry no wire.
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set wired_nets 0
+set high_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wired_nets
+    $decoder begin $wire
+    set highest 0
+    while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$operation == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$operation == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL"} {
+            set highest [expr {max($highest, [$layer getRoutingLevel])}]
+        }
+    }
+    if {$highest > $top_level} {
+        lappend high_nets [$net getName]
+    }
+}
+verdict "wiring layers" [expr {$wired_nets > 0 && [llength $high_nets] == 0}] \
+    "[llength $high_nets] of $wired_nets wired signal and clock nets above $top_signal_layer[expr {[llength $high_nets] ? ", such as [lindex $high_nets 0]" : ""}]"
+
 # Utilization of the placed design, without decap and fill
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set macro_area [area_of $macros]

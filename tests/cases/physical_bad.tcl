@@ -53,3 +53,16 @@ foreach spoiled_inst [$spoiled getInsts] {
     }
 }
 puts "physical_bad: removed $spoiled_count decap cells from the rows 600 um to 638 um above the core edge"
+
+# Add a TopMetal1 stub to the first routed signal net
+foreach spoiled_net [$spoiled getNets] {
+    if {[$spoiled_net getSigType] eq "SIGNAL" && [$spoiled_net getWire] ne "NULL"} break
+}
+lassign [[[lindex [$spoiled_net getITerms] 0] getInst] getLocation] spoiled_x spoiled_y
+set spoiled_encoder [odb::dbWireEncoder]
+$spoiled_encoder append [$spoiled_net getWire]
+$spoiled_encoder newPath [[ord::get_db_tech] findLayer TopMetal1] ROUTED
+$spoiled_encoder addPoint $spoiled_x $spoiled_y
+$spoiled_encoder addPoint [expr {$spoiled_x + 10 * $spoiled_dbu}] $spoiled_y
+$spoiled_encoder end
+puts "physical_bad: added a TopMetal1 wire to [$spoiled_net getName]"
