@@ -85,8 +85,11 @@ are named by their ``+test`` argument.
      - No placement site within 300 um of points under the middle of the edge
        macro rows.
      - high
-     - 50 um bands between the core edge and the north and south macro rows.
-     - floorplan check
+     - 50 um bands between the core edge and the north and south macro rows,
+       which hold the bottom and top rows of spare clusters.
+     - floorplan check (bands); ``make check-physical``, spare reach on the
+       final layout (270 um), and ``make check-physical-bad``, which removes
+       the cluster in the south band under ``u_coef_a`` and fails at 362 um
    * - S1
      - Unscored vectors reached the amplifiers after power-up with ``run``
        at 0, and after a restart in the middle of a tick.

@@ -17,6 +17,13 @@ eight SRAM macros and 69 pads, in one flat level (``sarmon``): top module
 frames, registers and resets are given in the interface document; this
 document gives the design behind them.
 
+The RTL is frozen at commit ``48fa415`` (two lanes, 64 points). Its
+synthesis gives 36,212 standard cells of 0.588 mm2, which at 53%
+utilization with the macros sets the core at 1,871.0 um by 1,871.1 um and
+the die at 2,551 um square (Floorplan). A later change to ``rtl/`` needs a
+reason from a sign-off report, a review case or a failing test, and is
+recorded in ``runs/``.
+
 Scoring
 -------
 
@@ -379,7 +386,12 @@ global placement, entering on ``link_data[11:0]`` and leaving on
 ``tx_data[11:0]`` through a test-mode mux in front of each pad. Flops are
 swapped for the kit's scan flops after the floorplan. Clock gates are
 ``sg13g2_slgcp_1`` with the scan enable on ``scan_en``. No chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. In shift every chain flop, the SPI registers
+included, is clocked by ``clk`` from one balanced tree, so the chains carry
+no lockup latches. Where a chain passes from one branch of the tree to
+another, hold is repaired in the ``shift`` mode at both corners like any
+other path, and sign-off times it there. ``scan_en`` reaches the flops
+through a buffer tree that keeps every driver within the fanout limit of 8.
 
 ``mbist`` runs March C- on all eight macros at once through their BIST ports,
 with one address counter: (w0 up), (r0 w1 up), (r1 w0 up), (r0 w1 down),
@@ -391,15 +403,20 @@ last element.
 Floorplan
 ---------
 
-The core is sized for 53% utilization of cells and macros. The plan's 0.52
-mm2 of cells and the macros' 1.27 mm2 need a core of 3.38 mm2, about 1,837
-um square. The core is drawn as 3,855 sites of 0.48 um by 489 rows of 3.78
-um, 1,850.4 um by 1,848.4 um. Each side adds 20 um of core ring, 180 um of
-pad, 70 um of bond-pad band and 70 um of seal ring, so the die is 2,530 um
-square. The die is core limited: the west side's 20 pads and their filler
-gaps take 1,690 um of the 1,890 um between its corners. The two-lane build
-placed at 57.8% (runs table), above the 53% target because the exact pulse
-bound grew the look-ahead; the outline is fixed at RTL freeze.
+The core is sized for 53% utilization of cells and macros at RTL freeze.
+Synthesis of the frozen RTL (runs table, RTL freeze) gives 0.588 mm2 of
+standard cells, and with the macros' 1.267 mm2 that needs a core of 3.50
+mm2, 1,871 um square. The core is drawn as 3,898 sites of 0.48 um by 495
+rows of 3.78 um, 1,871.0 um by 1,871.1 um. Each side adds 20 um of core
+ring, 180 um of pad, 70 um of bond pad and 70 um of seal ring, so the die is
+2,551 um square. The die is core limited: the west side's 20 pads and their
+filler gaps take 1,690 um of the 1,911 um between its corners. Scan flops,
+the clock tree, repair buffers, spares and tie cells raise the placed cells
+to 0.749 mm2, so the routed design fills 57.6% of the core (decap and fill
+cells aside).
+
+Every signal pad has a 70 um bond pad in the band outside it, joined to the
+pad's pin, and the chip's pins are drawn on the bond pads.
 
 Every macro's pins lie on one long edge (Metal2), which faces the logic. There
 are three macro rows and two logic bands.
@@ -439,6 +456,52 @@ the gaps in the south row. Channels between macros are at least 40 um wide and
 carry placement blockages. The 50 um bands between the core edge and the north
 and south macro rows hold spare cells, so that no point under a macro is more
 than 300 um from one.
+
+Clock trees
+-----------
+
+``clk`` has one tree from the ``link_clk`` pad to every register, clock gate
+and macro clock pin (``A_CLK`` and ``A_BIST_CLK``, and the two-port macro's
+``B_CLK`` and ``B_BIST_CLK``). Leaf clusters hold at most eight sinks and
+span at most 60 um, because the cells' fanout limit of 8 binds the tree too.
+The SPI registers sit behind the test clock mux, so the branch after the
+mux carries ``spi_sclk`` in operation and ``clk`` in test mode. ``tx_clk``
+is the tree's source forwarded through its output pad. The macros are
+clocked with the registers, without an early offset, because their read
+paths meet setup with margin once the tree is built.
+
+After the tree the constraints of every mode are read again, so that port
+budgets and crossings are timed from the propagated clocks, and setup and
+hold are repaired in every mode at the slow and fast corners. Hold keeps
+0.1 ns in hand until the routed wires are extracted.
+
+Spares and decap
+----------------
+
+Spare cells stand in 35 clusters on a 5 by 7 grid, 374 um by 304 um apart,
+whose top and bottom rows lie in the 50 um bands beside the north and south
+macro rows. A cluster holds two sets of a scan flop, two NAND2, two NOR2,
+two inverters and a 2:1 mux, 560 spares in all (1.3% of the cells), with
+every input tied through tie cells (the flop's reset high, all else low).
+The farthest core point, under the macros included, is 270 um from a spare.
+
+Decap is inserted before detailed routing in the gaps that placement left,
+10% of each row's cell area spread along the row with its cells, and small
+pieces follow until no cell is farther than 100 um from decap. That is 11.4%
+of the standard-cell area. Plain fill cells take the gaps that are left
+after routing, because decap cells beside routed wires can break the Metal1
+spacing rule.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to Metal5, clocks on Metal3 to Metal5.
+The global router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+Metal5 in reserve for pin access and detailed routing. Antenna diodes are
+added after global routing and again if the routed wires break the rule.
+A routed design that misses setup or hold on extracted wires is repaired
+by rounds that resize or buffer, route the touched nets again and extract
+them.
 
 Power
 -----

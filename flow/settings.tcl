@@ -52,9 +52,8 @@ foreach master $macro_masters {
     lappend typ_lib_files $sram/lib/${master}_typ_1p20V_25C.lib
 }
 set flow_sdc constraints/func.sdc
-# Wire estimates follow the extraction rules that sign-off uses, because
-# the layer values of the platform's RC script alone read about 0.7 ns more
-# clock latency than the extracted wires give.
+# Wire estimates follow the extraction rules that sign-off uses, so that
+# every repair aims at the wires that sign-off will extract.
 set rc_script $platform/setRC.tcl
 set rcx_rules $platform/rcx_patterns.rules
 set synth_netlist build/synth/sarmon_chip.v

@@ -2,8 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow. Figures are at the slow corner with 5% OCV
-and the specification's uncertainty; placement timing is taken with a trial
-clock tree that is not written back. A dash means the stage was not reached.
+and the specification's uncertainty, and hold at the fast corner; placement
+timing is taken with a trial clock tree that is not written back. Routed
+figures are sign-off's where the whole run was made, else the flow's on
+extracted wires. Overflow counts tracks over the global router's reserved
+capacity. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +62,32 @@ clock tree that is not written back. A dash means the stage was not reached.
      - 41,562
      - synth_lanes
 
+   * - trial route, 1,850 um core, no spares
+     - fill cells
+     - +0.651
+     - 0
+     - +0.094
+     - 57 (all edges with free tracks)
+     - 0 (router)
+     - -
+     - -
+     - route_first
+   * - RTL freeze outline, bond pads, spares and decap (``e35f800``)
+     - sealed, filled GDS; whole sign-off
+     - +0.701
+     - 0
+     - +0.056
+     - 18 (all edges with free tracks)
+     - 0 (router and kit deck)
+     - 57.6%
+     - 44,059
+     - route_first
+
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
 mode held low.
 
-``runs/placed.png`` is made by ``make runs/placed.png``, which shrinks the
-picture that the placement stage draws.
+``runs/placed.png`` and ``runs/routed.png`` are made by ``make
+runs/placed.png`` and ``make runs/routed.png``, which shrink the pictures of
+the placed and the final DEF. ``runs/signoff.csv`` holds the figures of the
+whole sign-off run of ``e35f800``, written by its ``--record``.
