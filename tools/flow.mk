@@ -84,3 +84,10 @@ define prove_equivalence
 	    || { grep -E 'diagnosis|Verdict' run.log | tail -20; exit 1; }
 	@grep -E 'Verdict' $(EQCHECK_DIR)/run.log
 endef
+
+# Programs of this layer, for the machine check of CI
+TOOL_PROGRAMS := gatesyn laypnr eqcheck poppy
+
+.PHONY: tool-programs
+tool-programs:
+	@echo $(TOOL_PROGRAMS)
