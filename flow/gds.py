@@ -114,22 +114,23 @@ inside_seal.transform(placement.to_itype(layout.dbu))
 step(f"seal ring of {die.width():.1f} x {die.height():.1f} um")
 
 # Fill
-# Each layer gets its patterns on a grid from the die's origin, the largest
-# first and the next in what is left. A pattern's copies stand apart by its
-# spacing, and every copy keeps the layer's distance from the drawn shapes
-# of its layer, seal ring included. Both keep a margin over the kit's rules
-# (MFil.b and MFil.c, TM1Fil.b and TM1Fil.c, GFil.c, GFil.d and AFil.i).
-# Metal fill in the routed core is made of bars along the layer's routing
-# direction, which fit between the wires.
+# Each layer gets its patterns, the largest first and the next in what is
+# left, each piece of free area at the offset that fits the most copies.
+# Bars along the routing direction then fit between the routed wires.
+# Copies keep their pattern's spacing from each other and the layer's
+# distance from its drawn shapes, seal ring included, both with a margin
+# over the kit's rules (MFil.b, MFil.c, TM1Fil.b, TM1Fil.c, GFil.c, GFil.d
+# and AFil.i).
 #
-# Activ and GatPoly fill are drawn as one pattern, a GatPoly square over
-# each Activ square with the 0.18 um end cap of GFil.j, so that both reach
-# their density in the little room outside the cells. It keeps out of every
-# cell, whose wells, implants and gates all lie within its own layout.
+# Activ and GatPoly fill are one pattern, a GatPoly square over each Activ
+# square with the 0.18 um end cap of GFil.j, so that both reach their
+# density in the little room outside the cells.
 #
-# Metal2 gets the densest pattern and Metal3 and Metal4 the lightest: the
-# pad ring draws almost no Metal2, but Metal3 to TopMetal1 over 80% of its
-# area, which would take those layers past their 60% limit.
+# The large metal squares stand closest on Metal2 and farthest apart on
+# Metal5. The pad ring draws almost no Metal2 but Metal3 to TopMetal1 over
+# 80% of its area, and Metal5 is also filled over the macros, so one
+# pattern for all would leave Metal2 near its 35% floor and take Metal5
+# towards its 60% limit.
 front_end = (1, 5, 6, 7, 14, 28, 31, 44, 46)
 activ_large = [((1, 22), (0.2, 0.2, 4.6, 4.6)), ((5, 22), (0.0, 0.0, 4.8, 4.8))]
 activ_small = [((1, 22), (0.2, 0.2, 1.4, 1.4)), ((5, 22), (0.0, 0.0, 1.6, 1.6))]
@@ -145,8 +146,8 @@ fill_patterns = {
     "Metal1": ((8,), 0.5, [(box(8, 4.0, 4.0), 0.8), (box(8, 3.0, 1.0), 0.6), (box(8, 1.0, 1.0), 0.6)]),
     "Metal2": ((10,), 0.5, [(box(10, 4.0, 4.0), 0.6), (box(10, 1.0, 3.0), 0.6), (box(10, 1.0, 1.0), 0.6)]),
     "Metal3": ((30,), 0.5, [(box(30, 4.0, 4.0), 1.2), (box(30, 3.0, 1.0), 0.6), (box(30, 1.0, 1.0), 0.6)]),
-    "Metal4": ((50,), 0.5, [(box(50, 4.0, 4.0), 1.2), (box(50, 1.0, 3.0), 0.6), (box(50, 1.0, 1.0), 0.6)]),
-    "Metal5": ((67,), 0.5, [(box(67, 4.0, 4.0), 1.2), (box(67, 3.0, 1.0), 0.6), (box(67, 1.0, 1.0), 0.6)]),
+    "Metal4": ((50,), 0.5, [(box(50, 4.0, 4.0), 1.6), (box(50, 1.0, 3.0), 0.6), (box(50, 1.0, 1.0), 0.6)]),
+    "Metal5": ((67,), 0.5, [(box(67, 4.0, 4.0), 2.0), (box(67, 3.0, 1.0), 0.6), (box(67, 1.0, 1.0), 0.6)]),
     "TopMetal1": ((126,), 3.1, [(box(126, 10.0, 10.0), 3.1), (box(126, 5.0, 5.0), 3.1)]),
     "TopMetal2": ((134,), 3.1, [(box(134, 10.0, 10.0), 3.1), (box(134, 5.0, 5.0), 3.1)]),
 }
@@ -179,11 +180,15 @@ def drawn(numbers, skipped):
 
 
 # Fill each layer
-# Pads and bond pads keep every layer's fill out, macros only that of the
-# layers they draw. The kit's SRAMs draw nothing above Metal4, and without
-# Metal5 fill over them the windows around them stay under 25% of Metal5.
-# The keep-out grows by the distance less half the closest spacing, since
-# every footprint carries half its spacing around its boxes.
+# Pads and bond pads keep all fill out, macros only that of the layers they
+# draw, and cells that of Activ and GatPoly. The kit's SRAMs draw nothing
+# above Metal4, and without Metal5 fill over them the 800 um windows around
+# them stay under 25% of Metal5. The keep-out grows by the distance less
+# half the closest spacing, since every footprint carries half its spacing.
+# The offsets follow the free area's corners, which lie on the
+# manufacturing grid, and every copy is checked to lie on it too.
+with open(lef_files[0]) as text:
+    grid = round(float(re.search(r"MANUFACTURINGGRID (\S+) ;", text.read())[1]) / layout.dbu)
 die_area = die.area()
 for name, (numbers, distance, patterns) in fill_patterns.items():
     if name == "Activ":
