@@ -3,19 +3,30 @@ First routed chip and whole sign-off run
 
 The frozen RTL was taken from placement through clock trees, spares and
 decap, routing, repair, fill cells and the sealed, filled GDS, and the whole
-sign-off ran on the result (``make signoff SIGNOFF_FLAGS=--record`` on
-commit ``e35f800``). Every check passed except one item of ``routing``,
-which is listed in ``signoff/pending``, and the project's ten own checks
-passed. The run took 24 minutes of sign-off and about six minutes of flow.
+sign-off ran on the result (``make signoff SIGNOFF_FLAGS=--record`` in the
+working tree of commit ``e35f800``). Every check passed except one item of
+``routing``, which is listed in ``signoff/pending``, and the project's ten
+own checks passed. The run took 24 minutes of sign-off and about six
+minutes of flow.
+
+The GDS script committed in ``e35f800`` was not the one that run used, and
+on a clean checkout it stopped with a name error before writing the GDS.
+Commit ``0de75dc`` carries the working script, and ``make signoff`` on a
+clean checkout of it rebuilt everything in 34 minutes and gave the same
+figures: 29 checks passed, the record of ``runs/signoff.csv`` among them,
+``routing`` open on the same item, and ten own checks passed.
+
+From the clean run of ``0de75dc``:
 
 .. code-block:: text
 
-   PASS  slack        63 of 63 items passed, 237 s
-   PASS  drc          3 of 3 items passed, 1270 s
-   PASS  lvs          28 of 28 items passed, 1431 s
-   PASS  ir           2 of 2 items passed, 858 s
+   PASS  slack        63 of 63 items passed, 258 s
+   PASS  ir           2 of 2 items passed, 778 s
+   PASS  lvs          28 of 28 items passed, 1403 s
+   PASS  drc          3 of 3 items passed, 1578 s
+   PASS  record       20 of 20 items passed, 0 s
          fail top_layer: 41 nets above Metal5: alarm on TopMetal2 at 958.000 105.000 um, ...
-   SIGNOFF OPEN sarmon (not signed off): 28 passed; open: routing
+   SIGNOFF OPEN sarmon (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
 Hold that was not there
 -----------------------
@@ -60,7 +71,7 @@ Figures
 
    * - Figure
      - Trial route, 1,850 um core
-     - Whole run, ``e35f800``
+     - Whole run, clean checkout of ``0de75dc``
    * - Setup slack, slow corner (ns)
      - 0.651 (flow)
      - 0.701

@@ -72,7 +72,7 @@ capacity. A dash means the stage was not reached.
      - -
      - -
      - route_first
-   * - RTL freeze outline, bond pads, spares and decap (``e35f800``)
+   * - RTL freeze outline, bond pads, spares and decap (``0de75dc``)
      - sealed, filled GDS; whole sign-off
      - +0.701
      - 0
@@ -90,4 +90,5 @@ mode held low.
 ``runs/placed.png`` and ``runs/routed.png`` are made by ``make
 runs/placed.png`` and ``make runs/routed.png``, which shrink the pictures of
 the placed and the final DEF. ``runs/signoff.csv`` holds the figures of the
-whole sign-off run of ``e35f800``, written by its ``--record``.
+whole sign-off run of ``e35f800``, written by its ``--record``; the clean
+run of ``0de75dc`` matched them.
