@@ -66,7 +66,9 @@ are named by their ``+test`` argument.
      - Each macro is enabled and compared only while the counter is below its
        size.
      - bench ``r6_r8_bist``; ``make bist-fault`` (a stuck bit in
-       ``u_headroom`` sets ``bist_fail`` and that memory's fault bit)
+       ``u_headroom`` sets ``bist_fail`` and that memory's fault bit);
+       ``make sim-bist-netlist`` on the final netlist, and
+       ``make sim-bist-netlist-stuck`` (a stuck cell in ``u_pred``)
    * - R7
      - Random delay-line and window contents went out or crossed after
        power-on, and a ``core_reset`` left stale predictions.
