@@ -58,10 +58,24 @@ Global routing
 --------------
 
 Global routing leaves 18 tracks over the reserved capacity on 15 gcell
-edges, all on Metal2 in the channel west of ``u_delay``, with free tracks on
-every edge, and detailed routing ends with no violation. Reserving less of
+edges, all on Metal2 in the channel between ``u_headroom`` and ``u_delay``,
+hugging the two macros' edges, with free tracks on every edge, and detailed routing ends with no violation. Reserving less of
 Metal2 moved the spot without clearing it (0.55: 8 tracks, 0.4: 3 tracks),
 so the reservation of 0.65 stays and the spot is left as it is.
+
+The kit's extra rules
+---------------------
+
+The configuration leaves the kit's extra DRC rules out, as a release run of
+this size does. They were run once on the GDS of ``0de75dc`` from a
+throwaway copy of the configuration with ``extra_rules = true`` and
+``--only drc``. Four of the six parts of the deck finished and one found
+markers: four ``Slt.c.TM2`` (TopMetal2 wide enough to need slots), each
+60 um by about 47 um where a north or south VDD pad's TopMetal2 meets
+the feed that the grid draws from it to the core ring (at x 1,103 um and
+1,293 um on the south side, 816 um and 1,581 um on the north). The other two
+parts had not finished after an hour and are not counted. The feeds are to
+be split or slotted in the next layout change.
 
 Figures
 -------
