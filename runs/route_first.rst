@@ -69,12 +69,12 @@ The kit's extra rules
 The configuration leaves the kit's extra DRC rules out, as a release run of
 this size does. They were run once on the GDS of ``0de75dc`` from a
 throwaway copy of the configuration with ``extra_rules = true`` and
-``--only drc``. Four of the six parts of the deck finished and one found
+``--only drc``. Five of the six parts of the deck finished and one found
 markers: four ``Slt.c.TM2`` (TopMetal2 wide enough to need slots), each
 60 um by about 47 um where a north or south VDD pad's TopMetal2 meets
 the feed that the grid draws from it to the core ring (at x 1,103 um and
-1,293 um on the south side, 816 um and 1,581 um on the north). The other two
-parts had not finished after an hour and are not counted. The feeds are to
+1,293 um on the south side, 816 um and 1,581 um on the north). The sixth part had
+not finished after 80 minutes when the session ended and is not counted. The feeds are to
 be split or slotted in the next layout change.
 
 Figures
