@@ -37,7 +37,7 @@ endef
 # value. The reset is held for its shortest length, three cycles. A pass
 # takes under a minute, so the wall bounds a failing run. Only exit 0 is a
 # pass.
-EQCHECK_DIR := build/eqcheck
+EQUIV_DIR := build/equiv
 EQCHECK_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,\
     $(shell echo 'source flow/settings.tcl; puts $$lib_files' | tclsh)) $(realpath tools/eqcheck_pads.lib)
 EQCHECK_WALL ?= 600
@@ -70,19 +70,19 @@ comma := ,
 
 # $(call prove_equivalence,NETLIST,STAGES)
 define prove_equivalence
-	@rm -rf $(EQCHECK_DIR)
-	@mkdir -p $(EQCHECK_DIR)/in
-	cp $(1) $(EQCHECK_DIR)/in/netlist.v
-	cp -r $(2) $(EQCHECK_DIR)/in/stages
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	cp $(1) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(2) $(EQUIV_DIR)/in/stages
 	@echo "eqcheck: reference of the RTL, LANES = $(LANES)"
 	gatesyn ref --top sarmon_chip -G LANES=$(LANES) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	    --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) \
-	    > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
-	@printf '%s\n' "$$EQCHECK_JOB" > $(EQCHECK_DIR)/job.yaml
+	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@printf '%s\n' "$$EQCHECK_JOB" > $(EQUIV_DIR)/job.yaml
 	@echo "eqcheck: $(1) against the RTL, at most $(EQCHECK_WALL) s"
-	cd $(EQCHECK_DIR) && cd "$$(pwd -P)" && eqcheck --config job.yaml > run.log 2>&1 \
+	cd $(EQUIV_DIR) && cd "$$(pwd -P)" && eqcheck --config job.yaml > run.log 2>&1 \
 	    || { grep -E 'diagnosis|Verdict' run.log | tail -20; exit 1; }
-	@grep -E 'Verdict' $(EQCHECK_DIR)/run.log
+	@grep -E 'Verdict' $(EQUIV_DIR)/run.log
 endef
 
 # Programs of this layer, for the machine check of CI
