@@ -56,7 +56,7 @@ FINAL_STAMP := $(call stamp,$(FLOW_DIR),final,$(FINAL_KEY))
 GDS_STAMP := $(call stamp,$(FLOW_DIR),final_gds,$(GDS_KEY))
 CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
 
-.PHONY: all synth floorplan place route gds check-floorplan check-floorplan-bad ci-flow eqcheck bist-fault \
+.PHONY: all synth floorplan place route gds check-floorplan check-floorplan-bad ci-flow equiv bist-fault \
     signoff-ci signoff-early signoff ci clean
 
 all: place
@@ -174,7 +174,7 @@ $(NETSIM_TARGETS): | $(FINAL_STAMP)
 ci-flow: place check-floorplan check-floorplan-bad
 
 # Equivalence of the placed, scan-stitched netlist to the RTL
-eqcheck: | $(PLACE_STAMP)
+equiv: | $(PLACE_STAMP)
 	$(call prove_equivalence,$(FLOW_DIR)/6_place.v,$(SYNTH_DIR)/stages)
 
 # Sign-off checks on the sources, and the early run on the placed design
@@ -241,7 +241,7 @@ bist-fault:
 
 # Continuous integration
 # Every step runs even after one has failed, and the target fails if any did.
-CI_STEPS := signoff-ci bist-fault ci-flow eqcheck signoff-early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-ci bist-fault ci-flow equiv signoff-early check-floorplan check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -260,4 +260,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(EQCHECK_DIR)
+	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(EQUIV_DIR)
