@@ -91,3 +91,22 @@ TOOL_PROGRAMS := gatesyn laypnr eqcheck poppy
 .PHONY: tool-programs
 tool-programs:
 	@echo $(TOOL_PROGRAMS)
+
+# Cells of each unit synthesized alone, against the plan's estimates
+# A unit alone is built for area and keeps its ports, so the sum comes out a
+# little above the whole core's count.
+UNIT_LIST := link_rx delay_line scheduler mac_lanes score window lookahead verdict link_tx \
+    spi_port regs mbist flags reset_sync clock_gate clock_mux sync_2ff \
+    sram_2p_1024x32 sram_1p_1024x64 sram_1p_1024x32 sram_1p_256x64 sram_1p_64x64 sarmon_core
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p build/units
+	@for unit in $(UNIT_LIST); do \
+	    case $$unit in scheduler|mac_lanes|window|sarmon_core) parameters="LANES $(LANES)";; *) parameters="";; esac; \
+	    THREADS=$(THREADS) gatesyn tools/unit_cells.tcl $$unit "$$parameters" $(RTL_FILES) \
+	        > build/units/$$unit.log 2>&1 || { tail -20 build/units/$$unit.log; exit 1; }; \
+	    awk -v unit=$$unit '/^cells /{cells=$$2} /^registers /{registers=$$2} \
+	        END{if (cells == "") exit 1; printf "%-18s %7d cells %6d registers\n", unit, cells, registers}' \
+	        build/units/$$unit.log || { echo "unit-cells: no count for $$unit"; exit 1; }; \
+	done
+
