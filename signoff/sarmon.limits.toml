@@ -78,9 +78,10 @@ load_ff = 10000.0
 [limits]
 ir_drop_pct = 1.6
 
-# Signals on Metal1 to Metal5; the grid is on TopMetal1 and TopMetal2
-[routing]
-top_layer = "Metal5"
+# Signals on Metal1 to Metal5, and the grid on TopMetal1 and TopMetal2. The
+# routing check counts a chip's ports with its nets, and the ports of this
+# padded die are its bond pads on TopMetal2, so the signal layers are held by
+# the project's own wiring-layer check of the final layout instead.
 
 # Final GDS is sealed and filled
 [decks]
@@ -95,3 +96,9 @@ max = 1900
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2054
+
+# Outline at RTL freeze: 53% core utilization of the frozen design's cells and
+# macros gives a core of 1,871 um and a die of 2,551 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6510000
