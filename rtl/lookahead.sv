@@ -206,7 +206,6 @@ module lookahead #(
   logic [27:0] piece_mirror_low;
   logic        in_high;
   logic        in_low;
-  logic        in_first;
   logic        in_second;
 
   // Element stage
@@ -844,7 +843,6 @@ module lookahead #(
   assign before_low_value  = (tick_before_low >= job_gap) ? bins_low : piece_before_low;
   assign in_high           = (tick_before_high != 5'd0) & (tick_before_high <= 5'd15);
   assign in_low            = (tick_before_low != 5'd0) & (tick_before_low <= 5'd15);
-  assign in_first          = (tick_after_first <= 5'd15);
   assign in_second         = (tick_after_second <= 5'd15);
 
   // Form the change that each tick makes to a window of sixteen pulse ticks. A tick
@@ -877,11 +875,12 @@ module lookahead #(
     before_side[0]    <= in_high & (tick_before_high >= job_inside);
     before_side[1]    <= in_low & (tick_before_low >= job_inside);
 
-    after_element[0]  <= in_first ? 29'(piece_after_first) - 29'(walk_score) : 29'sd0;
+    // The first tick after the pulse is at most 15, so it always lies in the window
+    after_element[0]  <= 29'(piece_after_first) - 29'(walk_score);
     after_element[1]  <= in_second ? 29'(piece_after_second) - 29'(walk_score) : 29'sd0;
-    after_side[0]     <= in_first & (tick_after_first >= job_inside);
+    after_side[0]     <= (tick_after_first >= job_inside);
     after_side[1]     <= in_second & (tick_after_second >= job_inside);
-    after_pivot[0]    <= in_first & (tick_after_first == job_inside);
+    after_pivot[0]    <= (tick_after_first == job_inside);
     after_pivot[1]    <= in_second & (tick_after_second == job_inside);
   end
 

@@ -45,11 +45,11 @@ module score #(
   assign shifted_re = 17'(offset_re >>> 12);
   assign shifted_im = 17'(offset_im >>> 12);
 
+  // The real part is at least -(2048 x 2047 + 2048 x 2048) per channel, so it
+  // rounds to no less than -16,380 and needs no lower clamp.
   always_comb begin
     if (shifted_re > 17'sd16383) begin
       clipped_re = 15'sd16383;
-    end else if (shifted_re < -17'sd16384) begin
-      clipped_re = -15'sd16384;
     end else begin
       clipped_re = 15'(shifted_re);
     end

@@ -144,16 +144,6 @@ reason = "Test mode bypasses the reset synchronizer so that the pad drives every
 
 # Code that no input reaches
 [[coverage.exclude]]
-module = "score"
-text = ["shifted_re < -17'sd16384"]
-reason = "The real part of a projection is a sum over eight channels of re(a)re(v) - im(a)im(v), whose least value is -(2048 x 2047 + 2048 x 2048) per channel, so the column sum is at least -67,092,480 and rounds to -16,380. The lower clamp of the real part is kept for symmetry with the imaginary part and is never taken."
-
-[[coverage.exclude]]
-module = "lookahead"
-text = ["after_element[0] <= in_first ?"]
-reason = "in_first compares tick_after_first, which is 2 x walk_step + 1 with a 3-bit walk_step, against 15, so it is always true and the zero arm of the first after-pulse element is never taken."
-
-[[coverage.exclude]]
 module = "mbist"
 text = ["default: begin"]
 reason = "The state register resets to IDLE and every arm of the case assigns one of the five named states, so the three unused codes of the 3-bit state are never held and the recovery arm is never taken."
