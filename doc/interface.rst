@@ -653,6 +653,10 @@ as in operation, and the twelve scan chains shift in on
 ``link_data[11:0]`` and out on ``tx_data[11:0]`` while ``scan_en`` is high.
 Hold both low in operation.
 
+In test mode, too, the SPI port ignores a frame that began while ``rst_n``
+was low. A frame is served only if ``spi_cs_n`` was high on at least one
+rising edge of ``link_clk`` after ``rst_n`` rose and before the frame began.
+
 During scan shift, hold ``rst_n`` high and ``spi_cs_n`` low. The chip
 select high resets the SPI frame registers asynchronously in test mode as in
 operation, and those registers lie in the chains, so a high ``spi_cs_n``

@@ -49,6 +49,7 @@ module spi_port (
   logic        spi_clear;
   logic        spi_cleared;
   logic        cs_n_sync;
+  logic        cs_n_sync_rst_n;
   logic        armed;
   logic        ready_toggle;
   logic [31:0] response_rdata;
@@ -184,9 +185,14 @@ module spi_port (
 
   // Arm the port when the chip select is high at the end of reset, or later. The
   // synchronizer runs through reset, so a frame may start in the first cycle after it.
+  // Test mode bypasses the reset synchronizers, so there the chip select synchronizer
+  // is held low in reset instead. Otherwise it would still show a chip select that
+  // fell up to two cycles before rst_n rose, and arm the port for that frame.
+  assign cs_n_sync_rst_n = rst_n | ~test_mode;
+
   sync_2ff u_cs_n_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (cs_n_sync_rst_n),
     .d     (spi_cs_n),
     .q     (cs_n_sync)
   );
