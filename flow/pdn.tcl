@@ -58,6 +58,7 @@ set inner_edge [expr {round($ring_core_offset * $dbu)}]
 set outer_edge [expr {round(($ring_core_offset + $ring_width + $ring_spacing) * $dbu)}]
 set margin [expr {round(10.0 * $dbu)}]
 set half_feed [expr {round(10.0 * $dbu)}]
+set feed_gap [expr {round(10.0 * $dbu)}]
 set feeds {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -135,17 +136,27 @@ foreach inst [$block getInsts] {
         set high [expr {min($high, $centre + $half_feed)}]
     }
 
-    # Feed from the pin across the ring to the core-side edge of its bar
-    switch $side {
-        south { set feed [list $low $bottom $high [expr {[$core yMin] - $reach}]] }
-        north { set feed [list $low [expr {[$core yMax] + $reach}] $high $top] }
-        west { set feed [list $left $low [expr {[$core xMin] - $reach}] $high] }
-        east { set feed [list [expr {[$core xMax] + $reach}] $low $right $high] }
+    # Split a wide feed into straps
+    # Top metal wider than 30 um needs slots, so a feed across the whole pin
+    # is drawn as straps of at most 20 um with 10 um between them.
+    set count [expr {int(ceil(double($high - $low + $feed_gap) / (2 * $half_feed + $feed_gap)))}]
+    set width [expr {(($high - $low - ($count - 1) * $feed_gap) / $count) / 10 * 10}]
+    for {set strap 0} {$strap < $count} {incr strap} {
+        set strap_low [expr {$low + $strap * ($width + $feed_gap)}]
+        set strap_high [expr {$strap_low + $width}]
+
+        # Feed from the pin across the ring to the core-side edge of its bar
+        switch $side {
+            south { set feed [list $strap_low $bottom $strap_high [expr {[$core yMin] - $reach}]] }
+            north { set feed [list $strap_low [expr {[$core yMax] + $reach}] $strap_high $top] }
+            west { set feed [list $left $strap_low [expr {[$core xMin] - $reach}] $strap_high] }
+            east { set feed [list [expr {[$core xMax] + $reach}] $strap_low $right $strap_high] }
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire [$tech findLayer $layer] {*}$feed STRIPE
+        lappend feeds [list [$inst getName] $net_name [expr {$pin_layer ne $layer}] $feed]
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$feed STRIPE
-    lappend feeds [list [$inst getName] $net_name [expr {$pin_layer ne $layer}] $feed]
-    puts "pdn: [$inst getName] feeds $net_name on $layer from its $pin_layer pin"
+    puts "pdn: [$inst getName] feeds $net_name on $layer from its $pin_layer pin in $count straps"
 }
 
 # Vias where a feed meets its bar or a TopMetal1 pad pin
