@@ -13,16 +13,33 @@ set ::clock_tree_built 1
 source flow/scenes.tcl
 
 # Routing resources
-# Metal2 is crowded by pin access under the rails, so the router keeps
-# most of it in reserve, and the upper layers nearly all of theirs free.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Count gcell edges over capacity
+# The router writes its congestion report only when some edge is over, so an
+# old report is removed first and a missing one counts as none. Detailed
+# routing starts only from a global route with no edge over.
+proc check_overflow {report} {
+    set edges 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set edges [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
+    puts "groute: $edges gcell edges over capacity ([file tail $report])"
+    if {$edges > 0} {
+        error "groute: global routing overflows on $edges gcell edges"
+    }
+}
+file delete $flow_dir/9_groute_congestion.rpt $flow_dir/9_groute_congestion_repair.rpt
+
 # First global route
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $flow_dir/9_groute_congestion.rpt -verbose
+check_overflow $flow_dir/9_groute_congestion.rpt
 
 # Repair on the routed wires
 estimate_parasitics -global_routing
@@ -33,6 +50,7 @@ detailed_placement
 global_connect
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/9_groute_congestion_repair.rpt
+check_overflow $flow_dir/9_groute_congestion_repair.rpt
 
 # Antenna diodes
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin

@@ -75,6 +75,7 @@ create_blockage -region [list $core_left [expr {$core_top - $macro_band}] $core_
 # Narrow channels between neighbouring macros, and between a macro and the
 # core edge, take soft blockages so that the placer leaves them to routing.
 set boxes {}
+set channel_sides {}
 foreach {name x anchor offset orient pin_edge} $macros {
     set box [[$block findInst $name] getBBox]
     lappend boxes [list $name {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]]
@@ -84,6 +85,7 @@ foreach one $boxes {
 
     # Nearest macro to the east that shares some height
     set east $core_right
+    set east_name ""
     set low $bottom
     set high $top
     foreach other $boxes {
@@ -91,6 +93,7 @@ foreach one $boxes {
         if {$other_name eq $name || $other_left < $right || $other_bottom >= $top || $other_top <= $bottom} continue
         if {$other_left < $east} {
             set east $other_left
+            set east_name $other_name
             set low [expr {max($bottom, $other_bottom)}]
             set high [expr {min($top, $other_top)}]
         }
@@ -102,6 +105,9 @@ foreach one $boxes {
     if {$width > 0 && $width <= $macro_channel_max} {
         create_blockage -soft -region [list $right $low $east $high]
         puts [format "macros: channel of %.1f um east of %s" $width $name]
+        if {$east_name ne ""} {
+            lappend channel_sides [list $name east] [list $east_name west]
+        }
     }
 
     # Core edge to the west, where no macro stands between
@@ -117,6 +123,24 @@ foreach one $boxes {
         create_blockage -soft -region [list $core_left $bottom $left $top]
         puts [format "macros: channel of %.1f um west of %s" $width $name]
     }
+}
+
+# Channel mouths
+# Every wire that crosses the middle row through a channel between macros
+# turns at the macro corners where the channel opens into the cell bands. The
+# corners beyond the halo take soft blockages, which keep logic out, so that
+# the cells' pin access does not take the Metal2 tracks that those turns need.
+# Decap, which has no signal pins, may still fill them.
+foreach side [lsort -unique $channel_sides] {
+    lassign $side name edge
+    set box [[$block findInst $name] getBBox]
+    set x [expr {($edge eq "east" ? [$box xMax] : [$box xMin]) / double($dbu)}]
+    set x_far [expr {$edge eq "east" ? $x + $macro_mouth : $x - $macro_mouth}]
+    set bottom [expr {[$box yMin] / double($dbu) - $macro_halo}]
+    set top [expr {[$box yMax] / double($dbu) + $macro_halo}]
+    create_blockage -soft -region [list [expr {min($x, $x_far)}] [expr {$bottom - $macro_mouth}] [expr {max($x, $x_far)}] $bottom]
+    create_blockage -soft -region [list [expr {min($x, $x_far)}] $top [expr {max($x, $x_far)}] [expr {$top + $macro_mouth}]]
+    puts [format "macros: channel mouths kept free at the %s corners of %s" $edge $name]
 }
 
 write_db $flow_dir/3_macros.odb

@@ -138,6 +138,7 @@ set pad_fillers {
 # in the middle overflowed by 1,349 tracks at the mouth of that channel.
 set macro_band 50.0
 set macro_halo 10.0
+set macro_mouth 20.0
 set macro_channel_min 40.0
 set macro_channel_max 250.0
 set macros {
@@ -242,9 +243,14 @@ set decap_stretch 200.0
 set fill_masters {sg13g2_fill_*}
 
 # Global routing
-# Share of each layer's tracks held back from the global router
+# Share of each layer's tracks held back from the global router. Metal2 and
+# Metal3 keep a third for pin access and the cells' own wiring. Metal4 is
+# nearly all free, because the vertical wiring between the cell bands crosses
+# the middle macro row on it. Holding back two thirds of Metal2 and half of
+# Metal3 left 18 tracks over at the mouths of the middle-row channel, and
+# detailed routing takes seconds either way.
 set clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.15}
 set route_congestion_iterations 50
 set antenna_ratio_margin 30
 
