@@ -208,6 +208,21 @@ signoff: | $(GDS_STAMP)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The kit's extra DRC rules on the final GDS, in a run of their own
+# The main configuration leaves them out, as a release run of this size
+# does, because their front-end part runs for hours on one core. This run
+# takes the same configuration with the extra rules on and more patience.
+DRC_EXTRA_CONFIG := build/signoff/sarmon_extra.toml
+DRC_EXTRA_OUT := build/signoff/drc_extra
+.PHONY: drc-extra
+
+drc-extra: | $(GDS_STAMP)
+	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = 20/' \
+	    $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG) || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
+	signoff run $(DRC_EXTRA_CONFIG) -j 6 --only drc --out $(DRC_EXTRA_OUT)
+
 # Hand-off views: GDS, netlist, LEF, SPEF, Liberty at each corner and the
 # SDC of each mode, in build/handoff
 HANDOFF_DIR := build/handoff

@@ -233,10 +233,12 @@ step(f"{labels} pin labels on their metal")
 
 # Write and read back
 # The GDS takes its name only once it has read back whole, so that make
-# never finds a broken one up to date.
+# never finds a broken one up to date. It carries no time stamps, so that
+# two builds of one layout give the same file, byte for byte.
 part_file = gds_file + ".part"
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(part_file, save)
 check = db.Layout()
 check.read(part_file)
