@@ -67,9 +67,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Power over the peak part of the workload run alone: every point scored, a
+# pulse scored every tick and the link full, after bring-up and loading
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # Board loads on the output pads
 [[timing.macro_pin]]

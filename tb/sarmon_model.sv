@@ -208,6 +208,11 @@ package sarmon_model_pkg;
     bit blanked;
     int blank_state;
     int pad_pulses;
+    int vector_re[8];
+    int vector_im[8];
+    longint job_known_until;
+    bit cut_short;
+    bit opened_early;
   endclass
 
   class pulse_record;
@@ -376,6 +381,8 @@ package sarmon_model_pkg;
     int count_crossing;
     int count_early_root;
     int count_early_nodes;
+    int count_root_standins;
+    int count_node_standins;
     int count_dominance;
     int count_reason[9];
 
@@ -758,11 +765,16 @@ package sarmon_model_pkg;
 
     function void open_tick(longint c);
       tick_record t;
+      tick_record previous;
+      previous = find_tick(latest_tick);
       t = new();
       t.number = tick_count;
       t.open_cycle = c;
       t.first_word = frame_start;
       t.first_cross = -1;
+      t.job_known_until = -1;
+      t.vector_re = vec_re;
+      t.vector_im = vec_im;
       tick_count++;
       latest_tick = t.number;
       frame_tick_open = 1;
@@ -779,6 +791,11 @@ package sarmon_model_pkg;
         timing_error($sformatf("tick %0d opens at the end of the clear sequence", t.number));
       t.scored = ready_now();
       t.pulse_before = last_job_arrival >= 0 && c - last_job_arrival < 1900;
+      if (previous != null && previous.scored && !core_in_reset && job_still_runs(previous, t.number, c)) begin
+        t.scored = 0;
+        t.opened_early = 1;
+        cut_short(previous, t.number, c);
+      end
       if (t.scored)
         score_tick(t);
       else
@@ -788,6 +805,46 @@ package sarmon_model_pkg;
         void'(ticks.pop_front());
       if (verbose)
         $display("[%0d] model: tick %0d opens, scored %0d", c, t.number, t.scored);
+    endfunction
+
+    // Whether the job of a scored tick still runs or waits when tick number opens at cycle c: surely within
+    // TICK_JOB_SURE cycles of its opening or up to a cycle that the bench knows it to reach, surely not after
+    // TICK_JOB_LONGEST
+    function bit job_still_runs(tick_record t, int number, longint c);
+      if (c <= t.open_cycle + TICK_JOB_SURE || c <= t.job_known_until)
+        return 1;
+      if (c <= t.open_cycle + TICK_JOB_LONGEST)
+        timing_error($sformatf("tick %0d opens %0d cycles after tick %0d, whose job may or may not still run",
+                               number, c - t.open_cycle, t.number));
+      return 0;
+    endfunction
+
+    // The bench knows that a tick's job runs at least until a given cycle, because its verdict has not settled
+    function void job_runs_until(int number, longint until_cycle);
+      tick_record t;
+      t = find_tick(number);
+      if (t != null)
+        t.job_known_until = until_cycle;
+    endfunction
+
+    // A tick opened while the job of the previous one still ran: that tick's verdict is crossing, and the rows
+    // that its job has left score the new vector, so every point must score the same on both
+    function void cut_short(tick_record t, int number, longint c);
+      t.cut_short = 1;
+      for (int p = 0; p < POINTS; p++)
+        if (point_score(p, t.vector_re, t.vector_im) != point_score(p, vec_re, vec_im)) begin
+          timing_error($sformatf("tick %0d opens during the job of tick %0d with a vector that scores point %0d otherwise",
+                                 number, t.number, p));
+          break;
+        end
+      $display("[%0d] model: tick %0d opens %0d cycles after tick %0d, whose job still runs: tick %0d is crossing, tick %0d not scored",
+               c, number, c - t.open_cycle, t.number, t.number, number);
+      if (!t.crossing) begin
+        t.crossing = 1;
+        count_crossing++;
+        if (!t.early)
+          veto.post(1, c, c + 4);
+      end
     endfunction
 
     function void score_tick(tick_record t);
@@ -800,12 +857,12 @@ package sarmon_model_pkg;
       if (!coef_valid || !state_valid)
         timing_error("a tick is scored before the memories are known (run the self-test first)");
 
-      // Take the bin of a blanked previous tick out of every window
+      // Take the bin of a blanked or unscored previous tick out of every window
       previous = find_tick(t.number - 1);
-      if (previous != null && previous.decided && previous.blank_state != 0) begin
+      if (previous != null && (!previous.scored || (previous.decided && previous.blank_state != 0))) begin
         int pb;
         pb = ((previous.number % 16) + 16) % 16;
-        if (previous.blank_state == 2)
+        if (previous.scored && previous.blank_state == 2)
           for (int p = 0; p < POINTS; p++)
             if (window_bins[p][pb] != 0) begin
               timing_error($sformatf("tick %0d may or may not have been blanked, and its bins are not zero",
@@ -821,11 +878,15 @@ package sarmon_model_pkg;
       // Stand-in of the root and of every node
       rscore = root_score(vec_re, vec_im);
       t.root_standin = rscore + root_carried <= limit;
+      if (t.root_standin)
+        count_root_standins++;
       all_nodes = 1;
       for (int n = 0; n < NODES; n++) begin
         nscore[n] = node_score(n, vec_re, vec_im);
         if (nscore[n] + node_carried[n] > limit)
           all_nodes = 0;
+        else
+          count_node_standins++;
       end
       t.nodes_standin = all_nodes;
       t.standin = t.root_standin || all_nodes;

@@ -218,6 +218,16 @@ module sarmon_tb;
     return $signed(12'($urandom()));
   endfunction
 
+  // A random word that differs from the one sent in its slot of the previous frame, and from the next vector
+  // sample where the next frame opens a tick, so that every slot toggles from frame to frame
+  function automatic bit [11:0] fresh_word(bit [11:0] previous, bit avoid_next, bit [11:0] next);
+    bit [11:0] word;
+    do
+      word = 12'($urandom());
+    while (word == previous || (avoid_next && word == next));
+    return word;
+  endfunction
+
   function automatic void build_frame();
     int f;
     bit [15:0] crc;
@@ -229,21 +239,25 @@ module sarmon_tb;
     f = model.frame_no + 1;
     for (int ch = 0; ch < 8; ch++) begin
       bit opening;
+      bit before_opening;
       opening = (f % 64) == 0;
-      frame_word[2 * ch] = (opening && vec_fixed[ch]) ? vec_re[ch][11:0] : 12'($urandom());
-      frame_word[2 * ch + 1] = (opening && vec_fixed[ch]) ? vec_im[ch][11:0] : 12'($urandom());
+      before_opening = ((f + 1) % 64) == 0 && vec_fixed[ch];
+      frame_word[2 * ch] = (opening && vec_fixed[ch]) ? vec_re[ch][11:0]
+                         : fresh_word(frame_word[2 * ch], before_opening, vec_re[ch][11:0]);
+      frame_word[2 * ch + 1] = (opening && vec_fixed[ch]) ? vec_im[ch][11:0]
+                             : fresh_word(frame_word[2 * ch + 1], before_opening, vec_im[ch][11:0]);
     end
 
     // Idle descriptor slots carry noise under an idle header
-    begin
+    do begin
       int kind;
       kind = $urandom_range(0, 13);
       if (kind >= 1)
         kind += 2;
       header = {kind[3:0], 8'($urandom())};
-    end
+    end while (header == frame_word[16]);
     for (int s = 17; s < 30; s++)
-      frame_word[s] = 12'($urandom());
+      frame_word[s] = fresh_word(frame_word[s], 0, 12'h000);
 
     half_first = 0;
     half_second = 0;
@@ -334,6 +348,20 @@ module sarmon_tb;
     return tick_number * 64 + frame_in_tick;
   endfunction
 
+  // Cut the frames of a tick after its opening frame, so that the next tick opens length cycles after it
+  // (95 to 2,048). The first frames stay whole, one is cut short, and the rest carry one word each.
+  function automatic void plan_short_tick(int tick_number, int length);
+    int spare;
+    spare = length - 32 - 63;
+    for (int f = 1; f < 64; f++) begin
+      int words;
+      words = 1 + ((spare > 31) ? 31 : spare);
+      spare -= words - 1;
+      if (words < 32)
+        cut_slot[frame_of(tick_number, f)] = words;
+    end
+  endfunction
+
   function automatic void plan_descriptor(int tick_number, int frame_in_tick, int seq, int amp_re[8], int amp_im[8],
                                           int offset, int duration, int flavor = 0);
     descriptor_t d;
@@ -375,13 +403,15 @@ module sarmon_tb;
     expected_data = model.out_data;
     low_ok = model.out_maybe_low && tx_frame === 1'b0 && tx_data === 12'h000;
 
-    // Latency from the frame marker
+    // Latency from the frame marker; markers on consecutive words keep the latency already seen
     if (tx_frame === 1'b1) begin
       int found;
       found = -1;
       for (int back = 2040; back <= 2060; back++)
         if (cycle - back > 0 && sent_frame[int'((cycle - back) % 4096)])
           found = back;
+      if (latency_samples > 0 && cycle - latency_seen > 0 && sent_frame[int'((cycle - latency_seen) % 4096)])
+        found = latency_seen;
       if (found < 0)
         fail("east frame marker with no link marker 2,040 to 2,060 cycles before");
       else if (latency_samples == 0)
@@ -514,6 +544,10 @@ module sarmon_tb;
       foreach (model.ticks[i])
         if (model.ticks[i].open_cycle < cycle)
           owner = model.ticks[i];
+
+      // A tick that opens during the previous tick's job makes that tick settle as crossing at once
+      if (owner != null && owner.opened_early && cycle - owner.open_cycle <= 8)
+        owner = model.find_tick(owner.number - 1);
       if (owner == null || model.core_in_reset) begin
         fail("tick pulse with no opened tick");
       end else if (!owner.scored) begin
@@ -802,14 +836,19 @@ module sarmon_tb;
     note($sformatf("rst_n low for %0d cycles", low_cycles));
   endtask
 
-  // Read through the SPI port in test mode, where it shifts on link_clk; called just after an edge
-  task automatic test_mode_read(bit [14:0] addr, output bit [55:0] received);
-    bit [55:0] bits;
-    bits = {1'b1, addr, 8'h00, 32'h0};
+  // Shift one SPI frame in test mode, one bit on each edge of link_clk; called just after an edge.
+  // With reset_edges above zero, rst_n is low, spi_cs_n falls that many edges before rst_n rises,
+  // and bit 0 is taken on the first edge after the release.
+  task automatic test_mode_frame(bit [55:0] bits, int reset_edges, output bit [55:0] received);
     received = '0;
     #(input_delay);
     spi_cs_n = 0;
     spi_mosi = bits[55];
+    if (reset_edges > 0) begin
+      wait_cycles(reset_edges);
+      #(input_delay);
+      rst_n = 1;
+    end
     for (int j = 0; j < 56; j++) begin
       wait_cycles(1);
       #(input_delay);
@@ -820,6 +859,10 @@ module sarmon_tb;
     end
     spi_cs_n = 1;
     spi_mosi = 0;
+  endtask
+
+  task automatic test_mode_read(bit [14:0] addr, output bit [55:0] received);
+    test_mode_frame({1'b1, addr, 8'h00, 32'h0}, 0, received);
   endtask
 
   // Release rst_n in test mode with scan_en low. The pads are judged here alone, since the model
@@ -857,6 +900,35 @@ module sarmon_tb;
       fail($sformatf("test mode read: frame bits 0 to 23 are %h, expected status 80 after rst_n", received[55:32]));
     if (received[31:0] !== 32'h5341_524D)
       fail($sformatf("test mode read: ID is %h", received[31:0]));
+
+    // Frames whose chip select fell one and two cycles before rst_n rose are ignored
+    for (int lead = 1; lead <= 2; lead++) begin
+      bit [6:0] probe;
+      string cycles_word;
+      probe = 7'h28 + 7'(lead);
+      cycles_word = (lead > 1) ? "cycles" : "cycle";
+      wait_cycles(4);
+      #(input_delay);
+      rst_n = 0;
+      wait_cycles(4);
+      test_mode_frame({1'b0, ADDR_PROBE_POINT, 8'h00, 25'h0, probe}, lead, received);
+      note($sformatf("test mode write of PROBE_POINT = %0d, chip select low %0d %s before rst_n rose", probe, lead,
+                     cycles_word));
+
+      // Keep the chip select high for two cycles, then read PROBE_POINT and ID
+      wait_cycles(2);
+      test_mode_read(ADDR_PROBE_POINT, received);
+      note($sformatf("test mode read of PROBE_POINT: status %h, data %h", received[39:32], received[31:0]));
+      if (received[39:32] !== 8'h80)
+        fail($sformatf("test mode read after an early frame: status %h, expected 80", received[39:32]));
+      if (received[31:0] === 32'(probe))
+        fail($sformatf("the write of a frame begun %0d %s before rst_n rose was carried out", lead, cycles_word));
+      else if (received[31:0] !== 32'h0)
+        fail($sformatf("test mode read of PROBE_POINT after rst_n gave %h, expected 0", received[31:0]));
+      test_mode_read(ADDR_ID, received);
+      if (received[31:0] !== 32'h5341_524D)
+        fail($sformatf("test mode read of ID after an early frame gave %h", received[31:0]));
+    end
 
     // Leave test mode in reset
     wait_cycles(4);
@@ -1072,75 +1144,151 @@ module sarmon_tb;
     note("warm-up over, windows empty");
   endtask
 
-  // Sustained workload and worst tick (R3)
+  // Sample turned by a number of quarter turns; no part is -2048, so every turn is exact
+  function automatic void quarter_turn(int re, int im, int turns, output int turned_re, output int turned_im);
+    case (turns % 4)
+      0: begin
+        turned_re = re;
+        turned_im = im;
+      end
+      1: begin
+        turned_re = -im;
+        turned_im = re;
+      end
+      2: begin
+        turned_re = -re;
+        turned_im = -im;
+      end
+      default: begin
+        turned_re = im;
+        turned_im = -re;
+      end
+    endcase
+  endfunction
+
+  function automatic int signed_magnitude(int low, int high);
+    int magnitude;
+    magnitude = $urandom_range(low, high);
+    return $urandom_range(0, 1) ? magnitude : -magnitude;
+  endfunction
+
+  // Peak workload and worst tick (R3): every point scored with no stand-in, a pulse job every tick, the link full
   task automatic test_workload();
-    int points;
-    int ticks;
+    int peak_ticks;
     int first;
     int worst;
+    int number;
+    int planned;
+    int from_tick;
+    int candidate;
+    int base_re[8];
+    int base_im[8];
     int re[8];
     int im[8];
     int amp_re[8];
     int amp_im[8];
     realtime power_from;
     realtime power_to;
-    if (!$value$plusargs("points=%d", points))
-      points = 32;
-    if (!$value$plusargs("ticks=%d", ticks))
-      ticks = 20;
+    if (!$value$plusargs("ticks=%d", peak_ticks))
+      peak_ticks = 16;
     bring_up(32'h0FFF_FFFF);
 
-    // Load random coefficients within half range on every channel
-    for (int p = 0; p < points; p++)
+    // Base vector with every part between 1,200 and 2,047 in magnitude, given a quarter turn each tick.
+    // A turn leaves every score as it was, give or take rounding, while every sample changes.
+    for (int ch = 0; ch < 8; ch++) begin
+      base_re[ch] = signed_magnitude(1200, 2047);
+      base_im[ch] = signed_magnitude(1200, 2047);
+    end
+
+    // Points get random coefficients within +-200. A column then projects to at most 1,600 after rounding,
+    // so a score is at most 15,360,000 and 16 of them fit under the limit with any vector or amplitudes.
+    for (int p = 0; p < POINTS; p++)
       for (int k = 0; k < 3; k++) begin
         for (int ch = 0; ch < 8; ch++) begin
-          re[ch] = $signed(10'($urandom()));
-          im[ch] = $signed(10'($urandom()));
+          re[ch] = $urandom_range(0, 400) - 200;
+          im[ch] = $urandom_range(0, 400) - 200;
         end
         set_column(point_base(p), k, re, im);
       end
-    note($sformatf("coefficients of %0d points loaded", points));
+    note($sformatf("coefficients of all %0d points loaded", POINTS));
 
-    // Node 0 and the root see full-scale samples on channels 0 to 3, so neither ever stands in
+    // Nodes and the root get full-scale coefficients that line up with the base vector. Every column then
+    // projects to at least 9,590, so their scores exceed 368,000,000 and none ever stands in.
+    for (int n = 0; n <= NODES; n++)
+      for (int k = 0; k < 4; k++) begin
+        for (int ch = 0; ch < 8; ch++)
+          quarter_turn((base_re[ch] < 0) ? -2047 : 2047, (base_im[ch] < 0) ? 2047 : -2047, n + k, re[ch], im[ch]);
+        set_column((n < NODES) ? node_base(n) : ROOT_BASE, k, re, im);
+      end
+    note("node and root factors loaded");
+
     for (int ch = 0; ch < 8; ch++) begin
-      re[ch] = (ch < 4) ? -2048 : 0;
-      im[ch] = (ch < 4) ? -2048 : 0;
+      quarter_turn(base_re[ch], base_im[ch], model.latest_tick + 1, re[ch], im[ch]);
+      set_vector(ch, re[ch], im[ch]);
     end
-    for (int k = 0; k < 4; k++) begin
-      set_column(node_base(0), k, re, im);
-      set_column(ROOT_BASE, k, re, im);
-    end
-    for (int ch = 0; ch < 4; ch++)
-      set_vector(ch, -2048, -2048);
-
     start_engine();
     wait_first_scored(first);
 
-    // Plan one descriptor a tick, arriving in one of the last four frames so its pulse job delays the next tick job
-    for (int i = 0; i < ticks; i++) begin
-      for (int ch = 0; ch < 8; ch++) begin
-        amp_re[ch] = $signed(10'($urandom()));
-        amp_im[ch] = $signed(10'($urandom()));
+    // Every tick a descriptor arrives in one of its last four frames, so its pulse job still runs when the next
+    // tick opens. The power window runs from the first tick that leaves unblanked after the hold, for peak_ticks
+    // whole ticks at the east pads.
+    number = -1;
+    planned = 0;
+    from_tick = -1;
+    candidate = first;
+    power_from = 0;
+    power_to = 0;
+    while (power_to == 0) begin
+      wait_cycles(1);
+      if (model.latest_tick != number) begin
+        number = model.latest_tick;
+        for (int ch = 0; ch < 8; ch++) begin
+          quarter_turn(base_re[ch], base_im[ch], number + 1, re[ch], im[ch]);
+          set_vector(ch, re[ch], im[ch]);
+        end
+        if (from_tick < 0 || number + 1 <= from_tick + peak_ticks) begin
+          for (int ch = 0; ch < 8; ch++) begin
+            amp_re[ch] = signed_magnitude(1, 2047);
+            amp_im[ch] = signed_magnitude(1, 2047);
+          end
+          plan_descriptor(number + 1, 62 - planned % 4, planned + 1, amp_re, amp_im, 2, 1);
+          planned++;
+        end
+        if ((number - first) % 4 == 0)
+          note($sformatf("tick %0d, %0d pulses queued, worst tick so far %0d cycles", number, model.queue_count(),
+                         pad_worst));
       end
-      plan_descriptor(first + 1 + i, 62 - i % 4, i + 1, amp_re, amp_im, 2, 1);
+      if (alarm !== 1'b0)
+        fail($sformatf("alarm is %b during the workload", alarm));
+
+      // Open the window at the first tick that passes, and close it peak_ticks ticks later
+      if (tick_blanked(candidate) == 1) begin
+        candidate++;
+      end else if (tick_blanked(candidate) == 0) begin
+        if (from_tick < 0) begin
+          from_tick = candidate;
+          power_from = $realtime;
+          note($sformatf("tick %0d is the first to pass; power window opens", from_tick));
+        end else if (candidate == from_tick + peak_ticks) begin
+          power_to = $realtime;
+          note($sformatf("tick %0d reaches the blanking stage; power window closes after %0d ticks", candidate,
+                         peak_ticks));
+        end
+        candidate++;
+      end
     end
-    power_from = $realtime;
-    for (int i = 0; i < ticks + 3; i++) begin
-      wait_tick(first + 1 + i);
-      if (i % 4 == 0)
-        note($sformatf("tick %0d, %0d pulses queued, worst tick so far %0d cycles", model.latest_tick, model.queue_count(),
-                       pad_worst));
-    end
+    for (int t = from_tick; t < from_tick + peak_ticks; t++)
+      expect_model(tick_blanked(t) == 0, $sformatf("tick %0d in the power window passes", t));
 
     // Stop the engine, then read the figures once no tick is scored
-    power_to = $realtime;
     stop_engine();
     check_worst_tick(worst);
     spi_check(ADDR_ALARM);
     spi_check(ADDR_STATUS);
     spi_check(ADDR_EARLY);
     check_queue();
-    expect_model(model.count_reason[0] == ticks, "every workload pulse queued");
+    expect_model(model.count_reason[0] == planned, "every workload pulse queued");
+    expect_model(model.count_root_standins == 0 && model.count_node_standins == 0, "no node or root stands in");
     expect_model(model.count_early_root == 0 && model.count_early_nodes == 0, "no early verdict in the workload");
     expect_model(model.count_crossing == 0, "no crossing tick in the workload");
     if (latency_samples == 0)
@@ -1151,6 +1299,7 @@ module sarmon_tb;
       fail($sformatf("east data follows the link %0d cycles late, the frame marker %0d", data_latency, latency_seen));
     if (data_passed < 1000)
       fail("too few words passed unblanked to measure the data latency");
+    note($sformatf("%0d pulses queued, power window %0d ns long", planned, longint'(power_to - power_from)));
     $display("FIGURE tick_cycles %0d", worst);
     $display("FIGURE latency_cycles %0d", latency_seen);
     $display("FIGURE workload_from_ns %0d", longint'(power_from));
@@ -1249,6 +1398,19 @@ module sarmon_tb;
     check_last_desc(6, 0);
     check_queue();
 
+    // A one-tick pulse of 160,000 right after a queued pulse of 15 ticks at 96,100. Only the queued ticks, which
+    // all come after its arrival, take the bound over the limit (1,601,500), so the pulse is vetoed.
+    a2 = model.latest_tick + 1;
+    fill(amp_re, 0);
+    fill(amp_im, 0);
+    amp_re[0] = 1241;
+    plan_descriptor(a2, 2, 7, amp_re, amp_im, s1 + 40 - a2, 15);
+    amp_re[0] = 1600;
+    plan_descriptor(a2 + 3, 2, 8, amp_re, amp_im, s1 + 55 - (a2 + 3), 1);
+    check_last_desc(7, 0);
+    check_last_desc(8, 8);
+    check_queue();
+
     // Read the slots' tick ranges with the engine stopped
     stop_engine();
     for (int slot = 0; slot < 4; slot++) begin
@@ -1256,7 +1418,8 @@ module sarmon_tb;
       spi_check(WINDOW_DESC + 15'(16 * slot + 7));
     end
     spi_check(ADDR_QUEUE);
-    expect_model(model.count_reason[0] == 5, "the pulse between two queued pulses is queued");
+    expect_model(model.count_reason[0] == 6, "every pulse but the two over the limit is queued");
+    expect_model(model.count_reason[8] == 2, "the pulse after a queued pulse is vetoed by the queued ticks alone");
   endtask
 
   // Pulses against windows of 50,000 a tick at every scored point and a limit of 1,600,000
@@ -2055,6 +2218,80 @@ module sarmon_tb;
     wait_tick(2);
     wait_phase(1150);
     spi_check(ADDR_TICK);
+    spi_check(ADDR_ALARM);
+
+    early_markers();
+  endtask
+
+  // Early frame markers make a tick open while the previous tick's job still runs
+  task automatic early_markers();
+    int t;
+    int settle;
+    bit [31:0] value;
+
+    // Point 0 scores 2,048 a tick, while the root and node 0 score 16,760,836, so no tick settles early. The tick
+    // numbers have started again after core_reset, so the link events planned for the first ones are dropped.
+    stop_engine();
+    spi_write(ADDR_ALARM, 32'h1F);
+    plan.delete();
+    crc_fault.delete();
+    cut_slot.delete();
+    no_marker.delete();
+    set_coefficient(point_base(0), 0, 0, 64, 0);
+    for (int k = 0; k < 4; k++) begin
+      set_coefficient(node_base(0), k, 0, -2048, -2048);
+      set_coefficient(ROOT_BASE, k, 0, -2048, -2048);
+    end
+    set_vector(0, 2047, 2047);
+    start_engine();
+    warm_up();
+
+    // The next tick opens 600 cycles after this one, in the middle of its job
+    t = model.latest_tick + 1;
+    plan_short_tick(t, 600);
+    wait_tick(t + 1);
+    note($sformatf("tick %0d opened %0d cycles after tick %0d", t + 1,
+                   model.find_tick(t + 1).open_cycle - model.find_tick(t).open_cycle, t));
+    wait_phase(900);
+    spi_check(ADDR_ALARM);
+    spi_check(ADDR_STATUS);
+    spi_write(ADDR_ALARM, 32'h3);
+    wait_tick(t + 2);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(t + 3);
+    wait_cycles(100);
+    expect_model(model.find_tick(t).crossing && model.find_tick(t).cut_short, "a tick cut short by the next one crosses");
+    expect_model(!model.find_tick(t + 1).scored && tick_blanked(t + 1) == 1, "a tick that opens early is not scored");
+    expect_model(tick_blanked(t) == 1 && tick_blanked(t + 2) == 0, "both ticks are blanked, and the next passes");
+
+    // Find when a whole tick job settles, then open the next tick one cycle before that. The job is still scoring
+    // its last point then, so the tick is cut short.
+    spi_write(ADDR_WORST_TICK, 32'h0);
+    wait_tick(t + 4);
+    wait_phase(1400);
+    spi_read(ADDR_WORST_TICK, value);
+    settle = value[11:0];
+    note($sformatf("a whole tick job settles %0d cycles after its tick opens", settle));
+    if (settle < TICK_JOB_SURE || settle > TICK_JOB_LONGEST) begin
+      fail($sformatf("WORST_TICK reads %0d after whole tick jobs, outside %0d to %0d", settle, TICK_JOB_SURE,
+                     TICK_JOB_LONGEST));
+      return;
+    end
+    wait_tick(t + 5);
+    model.job_runs_until(t + 5, model.find_tick(t + 5).open_cycle + settle - 1);
+    plan_short_tick(t + 5, settle - 1);
+    wait_tick(t + 6);
+    wait_phase(900);
+    spi_write(ADDR_ALARM, 32'h3);
+    wait_tick(t + 7);
+    wait_phase(700);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(t + 8);
+    wait_cycles(100);
+    expect_model(model.find_tick(t + 5).cut_short && !model.find_tick(t + 6).scored,
+                 "a tick that opens one cycle before the previous verdict settles cuts that tick short");
+    expect_model(tick_blanked(t + 7) == 0, "the stream passes again after the early tick");
     spi_check(ADDR_ALARM);
   endtask
 
