@@ -11,7 +11,8 @@ generator announces, would push any point over its limit, the chip drops
 leaves.
 
 The chip is built in IHP SG13G2 with a pad ring and runs from one 100 MHz
-clock taken from the link clock pad. It holds about 32,000 standard cells,
+clock taken from the link clock pad. It holds about 36,400 standard cells
+after synthesis (the plan's estimate of 32,000 is corrected under Units),
 eight SRAM macros and 69 pads, in one flat level (``sarmon``): top module
 ``sarmon_chip`` (pads and core) and core module ``sarmon_core``. The pads,
 frames, registers and resets are given in the interface document; this
@@ -22,7 +23,13 @@ synthesis gives 36,212 standard cells of 0.588 mm2, which at 53%
 utilization with the macros sets the core at 1,871.0 um by 1,871.1 um and
 the die at 2,551 um square (Floorplan). A later change to ``rtl/`` needs a
 reason from a sign-off report, a review case or a failing test, and is
-recorded in ``runs/``.
+recorded in ``runs/``. Two such changes followed, both recorded in the
+closure run of the testbench: the removal of two branches that no input
+reaches (the lower clamp of a projection's real part in ``score`` and the
+zero arm of the first after-pulse element in ``lookahead``), found by
+review of the coverage exclusions, and a fix of the SPI port in test mode,
+where a frame whose chip select fell up to two cycles before ``rst_n`` rose
+was carried out, found by a failing test. The outline stays as frozen.
 
 Scoring
 -------
@@ -273,55 +280,86 @@ every later window.
 Units
 -----
 
+The plan estimated each unit's cells at four lanes. The right-hand column
+gives each unit synthesized alone at two lanes, built for area with the
+chip's cells and register policy (``make unit-cells`` on the RTL of the
+closure run). A unit alone keeps its ports, so the core synthesized whole
+comes out lower, at 35,448 cells, and the chip's timing-driven synthesis at
+36,427 standard cells besides the 69 pads and eight macros.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Job
      - Planned cells
+     - Synthesized alone
    * - ``link_rx``
      - input registers, slot and frame counters, CRC, vector buffer (double
        buffered), descriptor assembly
      - 1,500
+     - 1,206
    * - ``delay_line``
      - packs two words per entry into ``u_delay``, fixed read offset, unpacks
      - 600
+     - 174
    * - ``scheduler``
      - runs the tick job (root, nodes, points) and the pulse job, issues
        coefficient rows
      - 1,500
+     - 325
    * - ``mac_lanes``
      - ``LANES`` complex multiply-accumulate lanes of four 12 x 12 multipliers,
        lane sum, column accumulate
      - 15,000
+     - 6,897
    * - ``score``
      - rounds each projection to 15 bits, squares, sums over columns
      - 2,500
+     - 1,373
    * - ``window``
      - bins, window sums, carried sums and their maxima, clear sequence
      - 3,000
+     - 5,987
    * - ``lookahead``
      - descriptor rules, pulse slots, pulse bound, mark range
      - 2,500
+     - 14,215
    * - ``verdict`` and ``link_tx``
      - verdict queue, veto latch, blanking, east output registers, forwarded
        clock
      - 800
+     - 1,463
    * - ``spi_port`` and ``regs``
      - SPI mode 0 slave, clock crossing, register file, memory windows
      - 2,000
+     - 2,572
    * - ``mbist``
      - March C- on every macro's BIST port
      - 2,000
+     - 1,529
    * - ``flags``, wrappers, pad ring
      - flag phase, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
-       ``reset_sync``, ``sram_*``
+       ``reset_sync``, ``sram_*`` (pads not counted)
      - 600
+     - 554
+   * - total
+     - 
+     - about 32,000
+     - 36,295
+
+The estimate of 32,000 cells was low, and it is the estimate that is
+corrected here, not the design. Half the plan went to four lanes of
+multipliers, which two lanes halve. The look-ahead's exact pulse bound, with
+its sixteen-tick window walk over eight queued pulses, takes about 14,200
+cells against 2,500 planned, and the window's running maxima and clear
+sequence about 6,000 against 3,000. The kit has no flop with an enable, so
+every register with an enable also carries a hold mux.
 
 ``LANES`` sets the number of lanes, 2 or 4, and the chip supports
 32 x ``LANES`` points. The plan was four lanes; at the first synthesis of the
 whole design, four lanes gave 43,624 cells and two gave 36,289, so ``LANES``
-is set to 2, nearest the planned 32,000 cells, and the chip supports 64
+is set to 2, nearest the estimate of 32,000 cells, and the chip supports 64
 points (runs table, synthesis of the two settings). A coefficient row always holds four channels, so with
 two lanes each row takes two cycles. Three lanes would need a row of three
 channels and a layout that does not fit the 1,024 rows, so it is not offered.
