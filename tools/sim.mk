@@ -21,7 +21,11 @@ KIT_MODELS = \
 # Design and bench files and the runs come from design.json
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# Each entry keeps all its plusargs, joined by commas, and is named as
+# sign-off names its run (test=r7_resets,verilator+rand+reset+2)
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+run_args = $$(echo $$run | tr ',' ' ')
+run_name = $$(echo $$run | sed 's/^+//; s/,+/,/g')
 
 # Verilator: the pads' inout model needs ASSIGNIN off; long bench processes compile at -O1
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -41,11 +45,12 @@ $(SIM_BUILD)/verilator/bench: $(DESIGN_FILES) $(BENCH_FILES)
 bench: $(SIM_BUILD)/verilator/bench
 	@rm -f $(SIM_BUILD)/verilator/summary.txt
 	@for run in $(BENCH_RUNS); do \
-	    $(SIM_BUILD)/verilator/bench +verilator+seed+1 +test=$$run +period_ns=$(SIM_PERIOD_NS) \
-	        > $(SIM_BUILD)/verilator/$$run.log 2>&1; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/verilator/$$run.log | tail -1); \
-	    seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(SIM_BUILD)/verilator/$$run.log); \
-	    printf '%-16s %6s s  %s\n' $$run "$$seconds" "$${verdict:-no verdict}" | tee -a $(SIM_BUILD)/verilator/summary.txt; \
+	    name=$(run_name); \
+	    $(SIM_BUILD)/verilator/bench +verilator+seed+1 $(run_args) +period_ns=$(SIM_PERIOD_NS) \
+	        > $(SIM_BUILD)/verilator/$$name.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/verilator/$$name.log | tail -1); \
+	    seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(SIM_BUILD)/verilator/$$name.log); \
+	    printf '%-40s %6s s  %s\n' $$name "$$seconds" "$${verdict:-no verdict}" | tee -a $(SIM_BUILD)/verilator/summary.txt; \
 	done
 	@awk '{ total += $$2 } END { printf "total cpu %.1f s\n", total }' $(SIM_BUILD)/verilator/summary.txt
 	@! grep -qv 'BENCH PASS' $(SIM_BUILD)/verilator/summary.txt
@@ -64,12 +69,13 @@ $(SIM_BUILD)/poppy/files.f: $(DESIGN_FILES) $(BENCH_FILES)
 bench-poppy: $(SIM_BUILD)/poppy/files.f
 	@rm -f $(SIM_BUILD)/poppy/summary.txt
 	@for run in $(BENCH_RUNS); do \
+	    name=$(run_name); \
 	    start=$$(date +%s.%N); \
 	    poppy sim -f $(SIM_BUILD)/poppy/files.f $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache \
-	        +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/$$run.log 2>&1; \
+	        $(run_args) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/$$name.log 2>&1; \
 	    end=$$(date +%s.%N); \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy/$$run.log | tail -1); \
-	    printf '%-16s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}" \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy/$$name.log | tail -1); \
+	    printf '%-40s %6.1f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}" \
 	        | tee -a $(SIM_BUILD)/poppy/summary.txt; \
 	done
 	@! grep -qv 'BENCH PASS' $(SIM_BUILD)/poppy/summary.txt
