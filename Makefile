@@ -238,7 +238,26 @@ handoff: | $(GDS_STAMP)
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/sarmon_chip.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/sarmon_chip.v
+	$(MAKE) --no-print-directory pads
+	cp $(FLOW_DIR)/pads.rst $(HANDOFF_DIR)/pads.rst
 	@ls $(HANDOFF_DIR)
+
+# Pad list of the final layout, which must match the committed doc/pads.rst
+# make pads-update writes a new doc/pads.rst after a change of the pad ring.
+.PHONY: pads pads-update
+
+$(FLOW_DIR)/pads.rst: $(FINAL_STAMP) scripts/pad_list.tcl
+	PADS_DEF=$(FLOW_DIR)/final.def PADS_RST=$@ $(CHECK) scripts/pad_list.tcl > $(FLOW_DIR)/pads.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/pads.log; exit 1; }
+	@grep -E '^pad_list:' $(FLOW_DIR)/pads.log
+
+pads: $(FLOW_DIR)/pads.rst
+	@if ! diff -u doc/pads.rst $(FLOW_DIR)/pads.rst; then \
+	    echo "pads: doc/pads.rst differs from the final layout; make pads-update writes it anew"; exit 1; fi
+	@echo "pads: doc/pads.rst matches the final layout"
+
+pads-update: $(FLOW_DIR)/pads.rst
+	cp $(FLOW_DIR)/pads.rst doc/pads.rst
 
 # Small copies of the placed and routed pictures for the README and runs/
 runs/placed.png: | $(REPORT_STAMP)
