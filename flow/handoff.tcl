@@ -31,6 +31,7 @@ write_timing_model -library_name ${top}_$corner_name $out/${top}_$corner_name.li
 if {$corner_name eq "slow"} {
     write_spef $out/$top.spef
     write_abstract_lef $out/$top.lef
+    write_verilog -include_pwr_gnd -remove_cells $bond_pad $out/${top}_pg.v
     foreach mode $modes {
         write_sdc -mode $mode -map_hpins $out/${top}_$mode.sdc
     }
