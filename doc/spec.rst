@@ -548,6 +548,33 @@ Power
 Signals route on Metal1 to Metal5. The grid is Metal1 rails, TopMetal1
 vertical and TopMetal2 horizontal straps and a core ring on both, fed only
 from the six VDD and six VSS pads. Metal5 straps cross each macro's Metal4
-supply pins. The static drop limit is 1.6% per rail at the peak workload (no
-skipping, a pulse every tick, link full), which is 2% at 1.25 times that power,
-since the drop is linear in the current.
+supply pins. Each core supply pad feeds its bar of the ring on TopMetal2, or
+on TopMetal1 for a VSS pad on the north or south side. A feed wider than
+20 um is drawn as straps of at most 20 um with 10 um between them, because
+top metal over 30 um wide needs slots.
+
+The static drop limit is 1.6% per rail at the peak workload (no skipping, a
+pulse every tick, link full), which is 2% at 1.25 times that power, since
+the drop is linear in the current. The power is taken from the testbench's
+workload run, over a window of 16 ticks (327,680 ns) after bring-up, in
+which the run drives exactly that peak:
+
+- every one of the 64 points is scored at every tick, because the nodes and
+  the root hold factors that line up with the vector and score far above
+  any headroom, so none stands in;
+- one descriptor is accepted in every tick, in one of its last four frames,
+  so a pulse job runs in every tick and is still running when the next tick
+  opens;
+- every word slot of every frame carries a word that differs from the one in
+  the same slot of the frame before: vector samples that turn by a quarter
+  turn each tick, descriptor words, and random words under an idle header in
+  the descriptor slots that carry no descriptor;
+- no tick crosses and no pulse is vetoed, so the east link passes every
+  word unblanked.
+
+The point coefficients are random within +-200, which keeps every window
+under the limit. Their upper bits therefore switch less than full-scale
+coefficients would, so the multipliers' power is somewhat understated. The
+whole sign-off run of ``ab31cec`` measured 99.8 mW and a drop of 0.38% on
+VDD and 0.55% on VSS over that window, about a third of the limit, which
+covers that.

@@ -403,8 +403,9 @@ Runs
      - 0.5
      - 3.7 (without it)
 
-``bench-poppy`` drops every plusarg of an entry after the first, so its last
-entry runs ``r7_resets`` without the random start. ``bench-poppy-random``
+``bench-poppy`` then dropped every plusarg of an entry after the first, so
+its last entry ran ``r7_resets`` without the random start; the tool layer's
+bench targets now keep them all. ``bench-poppy-random``
 passed ``r7_resets``, ``link_errors`` and ``r1_pulses`` with seeds 1 and 2,
 and Verilator passed ``workload``, ``link_errors`` and ``r1_pulses`` with
 seeds 2, 3 and 7 and a random start state.
@@ -419,5 +420,6 @@ Not done
 
 Two branches of ``u_verdict`` stay unreached, for the reasons given above,
 and no exclusion was added for them. Mutants 27, 97, 103 and 109 stay
-survivors, with the reasons given above. The power and IR-drop checks were
-not run with the new window. No other sign-off check was run.
+survivors, with the reasons given above. The power and IR-drop figures of
+the new window are in the closure record of the routed chip, from the whole
+sign-off run.

@@ -82,6 +82,17 @@ capacity. A dash means the stage was not reached.
      - 57.6%
      - 44,059
      - route_first
+   * - closure: feeds in straps, channel mouths, router reserve, peak
+       workload, RTL fixes (``ab31cec``)
+     - sealed, filled GDS; whole sign-off, SIGNOFF PASS
+     - +0.477
+     - 0
+     - +0.033
+     - 0
+     - 0 (router, kit deck and its extra rules)
+     - 57.6%
+     - 44,335
+     - closure_layout, bench_closure
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -90,5 +101,5 @@ mode held low.
 ``runs/placed.png`` and ``runs/routed.png`` are made by ``make
 runs/placed.png`` and ``make runs/routed.png``, which shrink the pictures of
 the placed and the final DEF. ``runs/signoff.csv`` holds the figures of the
-whole sign-off run of ``e35f800``, written by its ``--record``; the clean
-run of ``0de75dc`` matched them.
+whole sign-off run of a clean checkout of ``ab31cec``, written by its
+``--record``.
