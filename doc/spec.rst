@@ -450,7 +450,7 @@ ring, 180 um of pad, 70 um of bond pad and 70 um of seal ring, so the die is
 2,551 um square. The die is core limited: the west side's 20 pads and their
 filler gaps take 1,690 um of the 1,911 um between its corners. Scan flops,
 the clock tree, repair buffers, spares and tie cells raise the placed cells
-to 0.749 mm2, so the routed design fills 57.6% of the core (decap and fill
+to 0.751 mm2, so the routed design fills 57.6% of the core (decap and fill
 cells aside).
 
 Every signal pad has a 70 um bond pad in the band outside it, joined to the
@@ -491,7 +491,11 @@ centred at mid-height, so the pass-through
 crosses the die in the upper band without passing over a macro. The SPI pads
 enter through the gap between ``u_bins`` and ``u_sums``, and the flags through
 the gaps in the south row. Channels between macros are at least 40 um wide and
-carry placement blockages. The 50 um bands between the core edge and the north
+carry soft placement blockages, and so do 20 um squares at the macro corners
+where a channel opens into a band, just outside the 10 um halo. Every wire
+that crosses a macro row through a channel turns at those corners, and
+without the squares the cells there took the Metal2 tracks that the turns
+need (closure record of the routed chip). The 50 um bands between the core edge and the north
 and south macro rows hold spare cells, so that no point under a macro is more
 than 300 um from one.
 
@@ -535,8 +539,11 @@ Routing
 -------
 
 Signals and clocks route on Metal2 to Metal5, clocks on Metal3 to Metal5.
-The global router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
-Metal5 in reserve for pin access and detailed routing. Antenna diodes are
+The global router keeps 30% of Metal2 and Metal3, 5% of Metal4 and 15% of
+Metal5 in reserve for pin access and the cells' own wiring, and detailed
+routing starts only from a global route with no gcell edge over capacity.
+Metal4 is kept nearly free because the vertical wiring between the bands
+crosses the middle macro row on it. Antenna diodes are
 added after global routing and again if the routed wires break the rule.
 A routed design that misses setup or hold on extracted wires is repaired
 by rounds that resize or buffer, route the touched nets again and extract
