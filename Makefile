@@ -223,8 +223,10 @@ drc-extra: | $(GDS_STAMP)
 	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG) || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
 	signoff run $(DRC_EXTRA_CONFIG) -j 6 --only drc --out $(DRC_EXTRA_OUT)
 
-# Hand-off views: GDS, netlist, LEF, SPEF, Liberty at each corner and the
-# SDC of each mode, in build/handoff
+# Hand-off views: GDS, netlist with and without supply pins, LEF, SPEF,
+# Liberty at each corner, the SDC files that sign-off reads for each mode
+# (bist.sdc sources func.sdc, and both func.sdc and shift.sdc source
+# interfaces.sdc) and the pad list, in build/handoff
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
 
@@ -238,6 +240,8 @@ handoff: | $(GDS_STAMP)
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/sarmon_chip.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/sarmon_chip.v
+	mkdir -p $(HANDOFF_DIR)/sdc
+	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
 	$(MAKE) --no-print-directory pads
 	cp $(FLOW_DIR)/pads.rst $(HANDOFF_DIR)/pads.rst
 	@ls $(HANDOFF_DIR)

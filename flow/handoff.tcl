@@ -32,8 +32,5 @@ if {$corner_name eq "slow"} {
     write_spef $out/$top.spef
     write_abstract_lef $out/$top.lef
     write_verilog -include_pwr_gnd -remove_cells $bond_pad $out/${top}_pg.v
-    foreach mode $modes {
-        write_sdc -mode $mode -map_hpins $out/${top}_$mode.sdc
-    }
 }
 puts "handoff: $corner_name views in $out"
