@@ -95,6 +95,30 @@ run below was made on it.
    SIGNOFF PASS sarmon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    10 passed, 0 failed
 
+The kit's extra rules
+---------------------
+
+``make drc-extra`` ran the extra rules on that GDS with every deck part
+finished, and so did a run on the GDS of ``0de75dc`` for the count before
+(same configuration, its own output folder). Each took about two hours, most
+of it in the front-end part, which ran 7,296 s and 6,970 s on one core.
+
+.. code-block:: text
+
+   before (0de75dc)
+   FAIL  drc          3 of 4 items passed, 7594 s
+         fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1133.00, 304.85) ...
+   after (ab31cec)
+   PASS  drc          3 of 3 items passed, 7275 s
+         note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+In both runs the front-end part also wrote 14,748 markers of two
+recommended rules, ``Pad.gR`` (1,680, TopMetal1 enclosure of TopVia2 within
+a bond pad) and ``Pad.kR`` (13,068, TopVia2 under a pad), all at the bond
+pads, which are the kit's ``bondpad_70x70`` cells. Sign-off reads those cells
+as black boxes and does not count them; the pads' own via stack was left as
+the kit draws it.
+
 Figures
 -------
 
@@ -110,9 +134,9 @@ Figures
    * - Extra DRC rules, ``Slt.c.TM2``
      - 4
      - 0
-   * - Extra DRC rules, all parts
-     - EXTRA_BEFORE
-     - EXTRA_AFTER
+   * - Extra DRC rules, sign-off's verdict, all six parts finished
+     - FAIL, 4 markers (``Slt.c.TM2``)
+     - PASS, 0 markers
    * - Power, typical corner
      - 53.9 mW (whole workload run)
      - 99.8 mW (peak window)
