@@ -1,0 +1,449 @@
+Raccoon-SARMON integration notes
+================================
+
+Raccoon-SARMON sits on the board between the waveform generator, which
+drives its west link pads, and the RF amplifiers, which take the east link
+pads. The link words pass through the chip with a constant latency of 2,050
+cycles of the 100 MHz link clock. A host reaches the registers and memories
+through the SPI port on the north side, and the system monitor samples the
+veto, alarm and self-test flags on the south side. The die is 2,551 um
+square with 69 pads in IHP SG13G2. These notes give what you need to wire
+the chip, time its ports and bring it up. What the chip does at its pads and
+registers is given in the interface document, and the design behind it in
+the specification.
+
+Pads and supplies
+-----------------
+
+The pad list gives each pad with its cell, its bond pad centre and its
+function, side by side. Signal inputs use the kit's ``sg13g2_IOPadIn`` and
+outputs its ``sg13g2_IOPadOut16mA``. The signal pads are grouped by side as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Connects to
+   * - west
+     - ``link_clk``, ``link_frame``, ``link_data[11:0]``
+     - waveform generator
+   * - east
+     - ``tx_clk``, ``tx_frame``, ``tx_data[11:0]``
+     - RF amplifiers
+   * - north
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``,
+       ``test_mode``, ``scan_en``
+     - host and tester
+   * - south
+     - ``veto_n``, ``alarm``, ``ready``, ``tick``, ``bist_done``,
+       ``bist_fail``
+     - system monitor
+
+Tie ``test_mode`` and ``scan_en`` low in operation. ``spi_miso`` is driven
+at all times, so it needs a MISO line of its own and cannot share a bus with
+other SPI devices.
+
+There are 28 supply pads. VDD and VSS feed the core, and IOVDD and IOVSS
+feed the pad ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 1
+     - 1
+     - 2
+     - 2
+   * - east
+     - 1
+     - 1
+     - 2
+     - 2
+   * - north
+     - 2
+     - 2
+     - 2
+     - 2
+   * - south
+     - 2
+     - 2
+     - 2
+     - 2
+   * - total
+     - 6
+     - 6
+     - 8
+     - 8
+
+The core is fed only through the six VDD and six VSS pads. Each of them is
+joined to its bar of the core ring, and no other pad is joined to the
+ring. The ring and the straps on TopMetal1 and TopMetal2 carry the supply to
+the Metal1 rails of the cells, and Metal5 straps reach the SRAM macros'
+supply pins. The IR-drop figures below take the current from these twelve
+pads alone.
+
+The chip was checked at three corners, with the kit's pad Liberty at the I/O
+supply given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Core supply
+     - I/O supply
+     - Temperature
+     - Used for
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+     - setup and hold
+   * - typical
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+     - power and IR drop
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+     - hold
+
+Board loads and input transitions
+---------------------------------
+
+Timing assumed the following board conditions. No driving cell is named for
+the inputs, so only the transition below is assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Value
+   * - Load on each output pad
+     - 10 pF
+   * - Transition at each input pad
+     - 1.0 ns
+   * - On-chip variation
+     - 5% on all delays, early and late
+
+Note that the kit's output pad limits its pad pin to about 2 pF, although
+its delay tables reach 15 pF. Sign-off holds the output pads to their delay
+tables' range instead of that limit, so the 10 pF load is timed from the
+tables. The output budgets below hold for loads up to 10 pF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+     - Setup uncertainty
+   * - ``clk``
+     - ``link_clk`` pad
+     - 10 ns (100 MHz), 50 ns (20 MHz) in scan shift
+     - all
+     - 0.30 ns, 1.50 ns in shift
+   * - ``tx_clk``
+     - ``clk`` forwarded through the ``tx_clk`` output pad
+     - as ``clk``
+     - all
+     - as ``clk``
+   * - ``spi_clk``
+     - ``spi_sclk`` pad
+     - 40 ns (25 MHz at most)
+     - ``func``, ``bist``
+     - 1.20 ns
+   * - ``flag_clk``
+     - none (virtual)
+     - 20 ns (50 MHz)
+     - ``func``, ``bist``
+     - 0.60 ns
+
+Hold uncertainty is 0.05 ns on all clocks. The whole core runs on ``clk``,
+which is the link clock itself, so the waveform generator must supply
+``link_clk`` whenever the chip is to work, SPI traffic included. The east
+data changes after the rising edge of ``tx_clk``, which is ``clk`` leaving
+through an output pad beside the data.
+
+``spi_clk`` is asynchronous to ``clk``. SPI requests and answers cross
+between the two through two-stage synchronizers, so you can run
+``spi_sclk`` at any rate up to 25 MHz without a phase relation to
+``link_clk``. In test mode the SPI registers are switched to ``clk``, and
+``spi_sclk`` clocks nothing.
+
+``flag_clk`` stands for the 50 MHz clock with which your system samples the
+south flags. It must rise with ``link_clk`` at the start of the even link
+slots. The flags change only on those edges, so each value is held for at
+least two cycles, and their phase is set by the first ``link_frame`` after
+``rst_n`` (slot 0 is even). The flags are timed with a setup multicycle of
+two ``clk`` cycles on that basis. The phase does not change with
+``core_reset`` or a framing error.
+
+Port budgets
+------------
+
+The constraints have three modes: ``func`` (operation), ``shift`` (scan
+shift, with ``test_mode`` and ``scan_en`` high) and ``bist`` (operation with
+the macros' self-test ports enabled). ``bist`` takes the budgets of
+``func``. A budget is the external delay from the clock edge at its pad, the
+board and the far device's setup or hold included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock in ``func`` and ``bist``
+     - Clock in ``shift``
+     - Max (ns)
+     - Min (ns)
+   * - ``link_data[11:0]``, ``link_frame``
+     - in
+     - ``clk`` at ``link_clk``
+     - ``clk`` at ``link_clk``
+     - 4.0
+     - 0.5
+   * - ``tx_data[11:0]``, ``tx_frame``
+     - out
+     - ``tx_clk``
+     - ``tx_clk``
+     - 4.5
+     - 0.0
+   * - ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``spi_clk``
+     - ``clk``
+     - 18.0
+     - 0.0
+   * - ``spi_miso``
+     - out
+     - ``spi_clk``
+     - ``clk``
+     - 18.0
+     - 0.0
+   * - ``veto_n``, ``alarm``, ``ready``, ``tick``, ``bist_done``,
+       ``bist_fail``
+     - out
+     - ``flag_clk``, two-cycle setup
+     - ``clk``
+     - 8.0
+     - 0.0
+
+On the west link, data and frame marker must arrive between 0.5 ns and
+4.0 ns after the rising edge of ``link_clk`` at its pad. On the east link,
+your receiver and board together may take up to 4.5 ns before the next
+rising edge of ``tx_clk``. The SPI port is mode 0, with ``spi_mosi`` sampled
+and ``spi_miso`` launched on the rising edge of ``spi_sclk``. The host
+samples ``spi_miso`` on the next rising edge, a whole period later.
+``spi_cs_n`` must stay high for at least two ``spi_sclk`` periods between
+frames (80 ns at 25 MHz).
+
+``rst_n`` has no budget. It asserts asynchronously, and only its spread
+inside the chip is bounded, to 10 ns. ``test_mode`` and ``scan_en`` are held
+constant in each mode and have no budget either.
+
+The whole sign-off run of a clean checkout of commit ``ab31cec`` met timing
+in all three modes, with a worst setup slack of +0.477 ns at the slow corner
+and a worst hold slack of +0.033 ns over the slow and fast corners.
+
+Resets and bring-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n`` low
+     - 3 cycles of ``link_clk``
+     - registers on the second rising edge of ``link_clk`` after ``rst_n``
+       rises, the core datapath on the fourth
+   * - ``CTRL.core_reset`` set
+     - one SPI write
+     - the core stays in reset for 2 cycles after the write that clears it
+   * - ``spi_cs_n`` high
+     - 2 periods of ``spi_sclk``
+     - the next frame starts when ``spi_cs_n`` falls
+
+``rst_n`` resets everything but the memory contents and latches the veto.
+``core_reset`` resets the core datapath alone, while the registers and the
+SPI port stay alive. After ``rst_n`` the SPI port ignores a frame that began
+while ``rst_n`` was low, so raise ``spi_cs_n`` before your first frame. What
+each reset clears and keeps is given in the interface document (Resets).
+
+Bring the chip up in this order. Register and field names are those of the
+interface document (Registers), which also gives their addresses.
+
+#. Hold ``rst_n`` low, ``test_mode`` and ``scan_en`` low and ``spi_cs_n``
+   high, and run ``link_clk`` at 100 MHz.
+#. Release ``rst_n`` after at least three cycles. Read ``ID``, which returns
+   0x5341_524D. The status byte of the first frame is 0x80.
+#. Set ``CTRL.core_reset`` in one write. In a second write, keep
+   ``core_reset`` set and write 1 to ``bist_start``. The memory self-test
+   then runs on all eight memories (see Memory self-test).
+#. When ``bist_done`` rises, check that ``bist_fail`` is low and the fault
+   bits of ``BIST`` are zero, then clear ``core_reset``. The core leaves
+   reset and the clear sequence runs for 1,024 cycles. Wait until
+   ``STATUS`` shows that it has ended.
+#. With ``run`` still 0, load the coefficient rows through the memory
+   windows and write ``LIMIT``. The row layout is given in the interface
+   document (Coefficient rows). This chip has two lanes and supports points
+   0 to 63.
+#. Set ``CTRL.run``. The clear sequence runs again, and ``ready`` rises when
+   it ends.
+#. Write 1 to ``VETO_CLEAR``. Read ``ALARM`` and clear any bit that is set
+   by writing it with 1.
+
+The link may carry traffic from the start. Ticks that open while ``run`` is
+0 are not scored and are blanked. After ``run`` is set, the east data stays
+blanked for at least 16 ticks, and it is then released at the start of the
+next tick that is neither marked nor held. During a reset, and until the
+delay line holds 2,050 new words, ``tx_data`` and ``tx_frame`` are both low.
+
+Memory self-test
+----------------
+
+The self-test runs March C- on all eight SRAM macros at once at 100 MHz. It
+starts only if ``core_reset`` is set both before and after the write of
+``bist_start``, and no self-test is running. A start written in the same
+write that sets or clears ``core_reset`` is refused. A refused start sets
+``EVENTS.bist_refused``, and the rest of its write takes effect.
+
+The test takes 10,240 cycles plus a few (about 102 us). While it runs,
+writes to ``run`` and ``core_reset`` are ignored and memory window accesses
+are refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Where you read it
+   * - test ended
+     - ``bist_done`` pad high; ``STATUS`` bit 5; ``BIST`` bit 8
+   * - fault found
+     - ``bist_fail`` pad high from the first miscompare; ``STATUS`` bit 6
+   * - faulty memory
+     - ``BIST`` bits [7:0], one bit a memory in the order given in the
+       interface document (Registers)
+   * - test running
+     - ``STATUS`` bit 4; ``BIST`` bit 9
+
+``bist_done`` and ``bist_fail`` are cleared by the next self-test start or by
+``rst_n``. The self-test leaves all memories at zero, clears ``run`` and
+latches the veto, so you must reload the coefficients, set ``run`` and clear
+the veto before the chip passes a tick again.
+
+Scan test
+---------
+
+The chip holds twelve scan chains, which shift at 20 MHz on ``link_clk``.
+Chain n enters on ``link_data[n]`` and leaves on ``tx_data[n]`` through a
+test-mode multiplexer in front of the output pad. Each chain is 526 or 527
+flops long, and a bit appears on ``tx_data[n]`` after exactly the chain's
+length in shift clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - During shift
+   * - ``test_mode``
+     - high
+   * - ``scan_en``
+     - high
+   * - ``link_clk``
+     - 20 MHz
+   * - ``rst_n``
+     - high
+   * - ``spi_cs_n``
+     - low
+
+Hold ``spi_cs_n`` low during shift. It resets the SPI frame registers
+asynchronously in test mode too, and those registers lie in the chains, so a
+high ``spi_cs_n`` clears the bits that pass through them. Test mode bypasses
+both reset synchronizers, so the registers and the core datapath leave reset
+at once when ``rst_n`` rises.
+
+The chains hold all the flops of the logic, the SPI registers included, and
+in test mode they are all clocked by ``clk``. The clock gates take their
+test enable from ``scan_en``, so gated registers shift too. No chain ends on
+the first stage of a synchronizer. The chains do not hold the contents of
+the SRAM macros, which the memory self-test covers, nor the spare scan
+flops, whose clocks are tied.
+
+Power and IR drop
+-----------------
+
+The figures come from the whole sign-off run of a clean checkout of commit
+``ab31cec``, at the typical corner, with the switching activity of the
+testbench's workload run. They are taken over a window of 16 ticks
+(327,680 ns) after bring-up, in which all 64 points are scored at each
+tick, a pulse is scored in each tick and all link slots carry changing
+data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Power
+     - 99.8 mW
+     -
+   * - Static IR drop, VDD
+     - 0.38%
+     - 1.6%
+   * - Static IR drop, VSS
+     - 0.55%
+     - 1.6%
+   * - Static IR drop at 1.25 times that power, VDD and VSS
+     - 0.47%, 0.68%
+     - 2%
+
+The drop is linear in the current, so the limit of 2% at 1.25 times the
+peak power is 1.6% at the peak itself.
+
+What was not checked
+--------------------
+
+- Timing, power and the netlist simulations of the SRAM macros rest on the
+  kit's Liberty and behavioural models, so their figures are estimates.
+- The power and IR drop rest on the activity of a simulated testbench run.
+  Its point coefficients lie within +-200, so the upper bits of the
+  multipliers switch less than with full-scale coefficients, and their
+  power is somewhat understated.
+- The scan shift, self-test and four-state reset simulations of the final
+  netlist run without back-annotated delays. No SDF simulation was run.
+- No timing mode covers scan capture (``test_mode`` high, ``scan_en`` low),
+  so no capture clock rate has been checked.
+- The chains carry no lockup latches. Hold where a chain passes between
+  branches of the clock tree is met by repair and timed by sign-off in the
+  ``shift`` mode.
+- The 10 pF load on the output pads is beyond the pad pin's capacitance
+  limit of about 2 pF, and is checked only against the range of the pads'
+  delay tables.
+- The final netlist is proved equal to the RTL with scan and test mode held
+  low, but for 174 of 20,939 compare points (multiplier products), which
+  rest on 20,000 random cycles.
+- The kit's extra DRC rules are not part of the sign-off run. They are run
+  apart on the final GDS (``make drc-extra``), and on the GDS of
+  ``ab31cec`` sign-off passed them with all parts finished. Markers of two
+  recommended rules on the kit's bond pad cells are not counted.
+- Two known limits of the SPI port are described in the interface document
+  and are not yet fixed: a memory window access in the cycle after a
+  descriptor arrives, with the engine stopped, can be lost without a
+  refusal, so send no descriptors while you use the windows; and in test
+  mode a window read returns zero, so use the windows in operation only.
