@@ -331,9 +331,9 @@ Flags
 SPI port
 --------
 
-The port is an SPI mode 0 slave. A frame starts when ``spi_cs_n`` falls and
-carries 56 bits, most significant first, with ``spi_mosi`` sampled on each
-rising edge of ``spi_sclk``.
+The port is an SPI mode 0 slave. ``spi_sclk`` idles low, and ``spi_mosi`` is
+sampled on each rising edge of ``spi_sclk``. A frame starts when
+``spi_cs_n`` falls and carries 56 bits, most significant first.
 
 .. list-table::
    :header-rows: 1
@@ -345,33 +345,56 @@ rising edge of ``spi_sclk``.
    * - 1 to 15
      - Word address [14:0]
    * - 16 to 23
-     - Dummy; ``spi_miso`` carries the status byte of the previous frame
+     - Dummy; ``spi_miso`` carries the status byte
    * - 24 to 55
      - Data [31:0]: write data on ``spi_mosi``, read data on ``spi_miso``
 
 ``spi_miso`` changes after each rising edge of ``spi_sclk`` and is sampled by
 the host on the next rising edge. Bit j of the frame on ``spi_miso`` is
-launched by the rising edge of bit j-1, and bits 0 to 15 are low. The status
-byte holds bit 7 = 1, bit 6 = the previous frame's access was refused, and
-bits 5 to 0 zero; after ``rst_n`` it is 0x80. ``spi_miso`` is driven at all
-times, so it needs a MISO line of its own.
-A read takes effect after bit 15 and a write after bit 55. A frame cut short
-by ``spi_cs_n`` rising performs no write. ``spi_cs_n`` must stay high for at
-least two ``spi_sclk`` periods (80 ns at 25 MHz) between frames, and
-``link_clk`` must run during SPI traffic.
+launched by the rising edge of bit j-1, and bits 0 to 15 are low.
+``spi_miso`` is driven at all times, so it needs a MISO line of its own. Bits
+clocked after bit 55 are ignored.
 
-An access that the chip refuses writes nothing, reads zero, sets the refused
-bit of the next status byte and sets ``EVENTS.refused``. A refused self-test
-start is not a refused access: it sets ``EVENTS.bist_refused`` alone, and the
-rest of its write takes effect.
+.. list-table:: Status byte (frame bits 16 to 23)
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 7
+     - Always 1
+   * - 6
+     - The access of the previous frame was refused
+   * - 5 to 0
+     - Zero
+
+The first status byte after ``rst_n`` is 0x80. After a frame that was cut
+short, bit 6 of the next status byte is not defined.
+
+A read takes effect after bit 15 and a write after bit 55. No read has a side
+effect. A frame cut short by ``spi_cs_n`` rising before bit 55 performs no
+write, and a write whose bit 55 has been clocked is carried out even if
+``spi_cs_n`` rises at once. ``spi_cs_n`` must stay high for at least two
+``spi_sclk`` periods (80 ns at 25 MHz) between frames. Every request is
+served on ``clk``, so ``link_clk`` must run during SPI traffic.
+
+An access that the chip refuses writes nothing, reads zero, sets bit 6 of the
+next status byte and sets ``EVENTS.refused``. Each register and memory window
+below gives when it is refused. A refused self-test start is not a refused
+access (see ``CTRL``).
 
 Registers
 ---------
 
-All registers are 32 bits. Bits not listed read zero and ignore writes.
-Addresses that are neither registers nor memory windows read zero and ignore
-writes without refusal. Registers marked core are in the core datapath and are
-refused while the core is in reset.
+The registers are 32 bits wide, at word addresses 0x0000 to 0x000F. Bits that
+are not listed read zero and ignore writes. A write to a read-only register
+changes nothing. Addresses that are neither registers nor memory windows
+(0x0010 to 0x0FFF, 0x2B00 to 0x2BFF and 0x3000 to 0x7FFF) read zero and
+ignore writes, without refusal.
+
+The core registers (marked core) belong to the core datapath. Both ``rst_n`` and
+``core_reset`` reset them, and every access to them, read or write, is
+refused while ``STATUS.core_in_reset`` is 1. The other registers are reset by
+``rst_n`` alone and keep their values through ``core_reset``.
 
 .. list-table::
    :header-rows: 1
@@ -379,120 +402,579 @@ refused while the core is in reset.
    * - Address
      - Name
      - Access
-     - Bits
+     - Reset by
+     - Refused
    * - 0x0000
      - ``ID``
      - read
-     - [31:0] 0x5341_524D
+     - none
+     - never
    * - 0x0001
      - ``CTRL``
      - read, write
-     - [0] ``run`` (reset 0); [1] ``core_reset`` (reset 0); [2] ``bist_start``
-       (write 1 to start, reads 0)
+     - ``rst_n``
+     - never
    * - 0x0002
      - ``STATUS``
      - read
-     - [0] veto latched; [1] alarm; [2] ready; [3] clear sequence running;
-       [4] self-test running; [5] ``bist_done``; [6] ``bist_fail``;
-       [7] east data blanked now; [8] core in reset; [9] engine busy (a
-       tick or pulse job runs or waits)
+     - see fields
+     - never
    * - 0x0003
      - ``VETO_CLEAR``
      - write
-     - [0] write 1 to clear the veto latch
+     - none
+     - never
    * - 0x0004
      - ``ALARM``
      - read, write 1 to clear
-     - [0] ``crc``; [1] ``frame``; [2] ``reject``; [3] ``dominance``;
-       [4] ``late``
+     - ``rst_n``
+     - never
    * - 0x0005
      - ``LIMIT``
-     - read, write while stopped
-     - [27:0] SAR limit L of every point (reset 0)
+     - read, write
+     - ``rst_n``
+     - a write unless the engine is stopped
    * - 0x0006
-     - ``TICK`` (core)
+     - ``TICK``
      - read
-     - [15:0] number of the latest opened tick
+     - both (core)
+     - in core reset
    * - 0x0007
-     - ``WORST_TICK`` (core)
-     - read, write any value to clear
-     - [11:0] most cycles from a tick's opening to its verdict settling
+     - ``WORST_TICK``
+     - read, write to clear
+     - both (core)
+     - in core reset
    * - 0x0008
-     - ``QUEUE`` (core)
+     - ``QUEUE``
      - read
-     - [7:0] occupied pulse slots
+     - both (core)
+     - in core reset
    * - 0x0009
-     - ``LAST_DESC`` (core)
+     - ``LAST_DESC``
      - read
-     - [7:0] sequence number; [11:8] reason (0 queued, 1 to 8 as above);
-       [31] valid
+     - both (core)
+     - in core reset
    * - 0x000A
      - ``BIST``
      - read
-     - [7:0] fault per memory; [8] done; [9] running
+     - ``rst_n``
+     - never
    * - 0x000B
      - ``EVENTS``
      - read, write 1 to clear
-     - [0] ``refused``; [1] ``bist_refused``
+     - ``rst_n``
+     - never
    * - 0x000C
-     - ``EARLY`` (core)
+     - ``EARLY``
      - read
-     - [15:0] ticks whose verdict settled early (saturates)
+     - both (core)
+     - in core reset
    * - 0x000D
      - ``PROBE_POINT``
      - read, write
-     - [6:0] point whose results ``PROBE_SUM`` and ``PROBE_SCORE`` show,
-       from the next tick that scores it
+     - ``rst_n``
+     - never
    * - 0x000E
-     - ``PROBE_SUM`` (core)
+     - ``PROBE_SUM``
      - read
-     - [31:0] that point's window sum after the latest tick
+     - both (core)
+     - in core reset
    * - 0x000F
-     - ``PROBE_SCORE`` (core)
+     - ``PROBE_SCORE``
      - read
-     - [31:0] that point's latest tick score, before saturation
+     - both (core)
+     - in core reset
 
-The fault bits of ``BIST`` and the ``BIST`` status are in memory order
-``u_delay``, ``u_coef_a``, ``u_coef_b``, ``u_headroom``, ``u_bins``,
-``u_sums``, ``u_desc``, ``u_pred`` from bit 0.
+The Reset column of the field tables gives the value after either reset that
+resets the register. When the engine counts as stopped is given in Memory
+windows.
+
+ID (0x0000)
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [31:0]
+     - ``id``
+     - read
+     - 0x5341_524D
+     - Chip identity (ASCII "SARM"), a constant
+
+CTRL (0x0001)
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [0]
+     - ``run``
+     - read, write
+     - 0
+     - 1 lets the engine score ticks. A write that changes it from 0 to 1
+       starts a clear sequence and the 16-tick hold (see Resets), and
+       ``ready`` rises when the clear ends. A write that clears it stops
+       scoring from the next tick, while jobs that run or wait finish. The
+       end of a self-test clears it.
+   * - [1]
+     - ``core_reset``
+     - read, write
+     - 0
+     - 1 holds the core datapath in reset (see Resets)
+   * - [2]
+     - ``bist_start``
+     - write 1 to start
+     - reads 0
+     - A write of 1 starts the memory self-test if ``core_reset`` is 1
+       before the write, the same write keeps it 1, and no self-test runs.
+       Otherwise the start is refused and sets ``EVENTS.bist_refused``, but
+       the access itself is not refused. A write of 0 does nothing.
+
+The fields of one write take effect in the same cycle, whether or not its
+self-test start is refused. While a self-test runs (``BIST.running``), writes
+to ``run`` and ``core_reset`` are ignored.
+
+STATUS (0x0002)
+~~~~~~~~~~~~~~~
+
+Every bit is read-only, and all are sampled in the same cycle. The After
+``rst_n`` column gives what you read once the core datapath has left
+``rst_n``, 4 cycles after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - After ``rst_n``
+     - In core reset
+     - Meaning
+   * - [0]
+     - ``veto``
+     - 1
+     - 1
+     - The veto is latched (``veto_n`` shows it inverted)
+   * - [1]
+     - ``alarm``
+     - 0
+     - unchanged
+     - Any bit of ``ALARM`` is set
+   * - [2]
+     - ``ready``
+     - 0
+     - 0
+     - The level that the ``ready`` pad shows: ``run`` is 1, the core is
+       out of reset, no self-test runs, and no clear sequence runs or waits
+   * - [3]
+     - ``clear_running``
+     - 1
+     - 0
+     - A clear sequence runs, or waits for the engine to become idle. It
+       reads 1 from the end of a core reset until its clear ends.
+   * - [4]
+     - ``bist_busy``
+     - 0
+     - unchanged
+     - A self-test runs (as ``BIST.running``)
+   * - [5]
+     - ``bist_done``
+     - 0
+     - unchanged
+     - A self-test has ended (as ``BIST.done``)
+   * - [6]
+     - ``bist_fail``
+     - 0
+     - unchanged
+     - Any fault bit of ``BIST`` is set
+   * - [7]
+     - ``blanking``
+     - 1
+     - 1
+     - The east data is blanked now
+   * - [8]
+     - ``core_in_reset``
+     - 0
+     - 1
+     - ``CTRL.core_reset`` is 1, or the core datapath is in reset (after
+       ``rst_n``, during a self-test, and for 2 cycles after ``core_reset``
+       is cleared)
+   * - [9]
+     - ``engine_busy``
+     - 0
+     - 0
+     - A tick or pulse job runs or waits
+
+VETO_CLEAR (0x0003)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [0]
+     - ``clear``
+     - write 1
+     - reads 0
+     - A write of 1 clears the veto latch, unless a veto is set in the same
+       cycle. A write of 0 does nothing. While the core is in reset the
+       latch stays set, and the write has no effect.
+
+ALARM (0x0004)
+~~~~~~~~~~~~~~
+
+Each bit is set by its event and stays set until you write 1 to it. Writing 0
+leaves a bit as it is. An event in the cycle of the clear keeps its bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Set when
+   * - [0]
+     - ``crc``
+     - read, write 1 to clear
+     - 0
+     - A frame fails its CRC, or a misplaced marker cuts it short
+   * - [1]
+     - ``frame``
+     - read, write 1 to clear
+     - 0
+     - A frame marker comes in the wrong slot, or is missing
+   * - [2]
+     - ``reject``
+     - read, write 1 to clear
+     - 0
+     - A descriptor is rejected (reasons 1 to 7)
+   * - [3]
+     - ``dominance``
+     - read, write 1 to clear
+     - 0
+     - A point crosses in a tick whose verdict had settled early as not
+       crossing (see Coefficient rows)
+   * - [4]
+     - ``late``
+     - read, write 1 to clear
+     - 0
+     - A tick reaches the blanking stage without a settled verdict
+
+LIMIT (0x0005)
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [27:0]
+     - ``limit``
+     - read, write
+     - 0
+     - SAR limit L of every point, in score units. A write is refused unless
+       the engine is stopped. A read is never refused.
+
+TICK (0x0006, core)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [15:0]
+     - ``tick_number``
+     - read
+     - 0
+     - Number of the latest tick to open, scored or not. It wraps from
+       65,535 to 0. The first tick after a reset is numbered 0, so the field
+       reads 0 until the second one opens.
+
+WORST_TICK (0x0007, core)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [11:0]
+     - ``worst_tick``
+     - read, write to clear
+     - 0
+     - Most cycles from a tick's opening to its verdict settling, over the
+       ticks that settled since the last clear, saturating at 4,095. A write
+       of any value clears it.
+
+QUEUE (0x0008, core)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [7:0]
+     - ``queue``
+     - read
+     - 0
+     - Bit s is 1 while pulse slot s is held: from the arrival of a
+       descriptor that passes rules 1 to 7 until its job vetoes it, or until
+       its tick ``E`` has ended. The start of every clear sequence empties
+       all slots.
+
+LAST_DESC (0x0009, core)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [7:0]
+     - ``last_desc_seq``
+     - read
+     - 0
+     - Sequence number of the latest descriptor to arrive
+   * - [11:8]
+     - ``last_desc_reason``
+     - read
+     - 0
+     - Its reason (see Descriptor outcomes): 0 queued, 1 to 7 rejected, 8
+       vetoed, 15 while its pulse job waits or runs
+   * - [31]
+     - ``last_desc_valid``
+     - read
+     - 0
+     - A descriptor has arrived since the last reset
+
+A clear sequence leaves ``LAST_DESC`` as it is.
+
+BIST (0x000A)
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [7:0]
+     - ``fault``
+     - read
+     - 0
+     - Bit m is 1 if the running or last self-test has found a fault in
+       memory m. It is set at the first miscompare in that memory.
+   * - [8]
+     - ``done``
+     - read
+     - 0
+     - A self-test has ended
+   * - [9]
+     - ``running``
+     - read
+     - 0
+     - A self-test runs
+
+The memories are numbered from bit 0 in the order ``u_delay``, ``u_coef_a``,
+``u_coef_b``, ``u_headroom``, ``u_bins``, ``u_sums``, ``u_desc``,
+``u_pred``. A self-test start clears ``fault`` and ``done``. ``rst_n`` clears
+the whole register, also in the middle of a test.
+
+EVENTS (0x000B)
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Set when
+   * - [0]
+     - ``refused``
+     - read, write 1 to clear
+     - 0
+     - An SPI access is refused
+   * - [1]
+     - ``bist_refused``
+     - read, write 1 to clear
+     - 0
+     - A self-test start is refused
+
+Only SPI accesses set these bits, and the chip serves one access at a time,
+so a clear never meets a setting event.
+
+EARLY (0x000C, core)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [15:0]
+     - ``early_count``
+     - read
+     - 0
+     - Number of ticks whose verdict settled early as not crossing,
+       saturating at 65,535. Only a reset clears it.
+
+PROBE_POINT (0x000D)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [6:0]
+     - ``probe_point``
+     - read, write
+     - 0
+     - Point whose results ``PROBE_SUM`` and ``PROBE_SCORE`` show, from the
+       first tick scored after the write. Write a point from 0 to 63, the
+       points of this chip. With a larger value, ``PROBE_SUM`` and
+       ``PROBE_SCORE`` are not defined.
+
+PROBE_SUM (0x000E, core)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [31:0]
+     - ``probe_sum``
+     - read
+     - 0
+     - Window sum of the probed point after the latest tick that scored it
+       (``W_new`` in the specification, Ticks)
+
+PROBE_SCORE (0x000F, core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [31:0]
+     - ``probe_score``
+     - read
+     - 0
+     - Score of the probed point in the latest tick that scored it, before
+       saturation
+
+Both probe registers keep their values through a clear sequence and change
+only when a tick scores the probed point.
 
 Memory windows
 --------------
 
 The memories can be read and written through windows while the engine is
-stopped: ``run`` is 0, no tick or pulse job runs or waits, the core is out of
-reset, and neither the clear sequence nor a self-test is running. Any other
-window access, and a ``LIMIT`` write at such a time, is refused. The clear
-sequence at the next start zeroes ``u_bins``, ``u_sums``, ``u_pred`` and
-``u_headroom``, so their windows serve reading and the test of the access
-path. A 64-bit entry
+stopped. It is stopped when ``CTRL.run`` is 0 and ``STATUS`` bits 3, 4, 8 and
+9 all read 0: the core is out of reset, no clear sequence or self-test runs,
+and no tick or pulse job runs or waits. Any other window access is refused,
+and so is a ``LIMIT`` write at such a time. A window read returns the 32-bit
+word at its address, and a write changes that word alone. A 64-bit entry
 takes two addresses, the lower for bits [31:0].
+
+The clear sequence at the next start zeroes ``u_bins``, ``u_sums``,
+``u_pred`` and ``u_headroom``, so their windows serve reading and the test of
+the access path. The contents of every memory are not defined after power-up
+and are zero after a self-test. Entries that the engine does not use keep what
+you write to them until the next clear sequence or self-test.
 
 .. list-table::
    :header-rows: 1
 
    * - Addresses
      - Memory
-     - Address of entry e
+     - Address of a word
+     - Content
    * - 0x1000 to 0x1FFF
-     - ``u_coef_a`` and ``u_coef_b``, one coefficient row r in four words
-     - 0x1000 + 4r + w: w = 0 and 1 ``u_coef_a`` [31:0] and [63:32], w = 2
-       ``u_coef_b`` [31:0], w = 3 reads zero
+     - ``u_coef_a`` and ``u_coef_b``
+     - 0x1000 + 4r + w for row r: w = 0 and 1 ``u_coef_a`` [31:0] and
+       [63:32], w = 2 ``u_coef_b`` [31:0]
+     - Coefficient row r (see Coefficient rows). Word w = 3 reads zero and
+       ignores writes, and is refused like the rest of the window.
    * - 0x2000 to 0x27FF
      - ``u_bins``
-     - 0x2000 + 2e + half
+     - 0x2000 + 16p + b
+     - Bin b of point p in bits [27:0], with bits [31:28] written as zero
+       by the engine
    * - 0x2800 to 0x29FF
      - ``u_sums``
-     - 0x2800 + 2e + half
+     - 0x2800 + 2p + h
+     - Point p: window sum for h = 0, carried sum for h = 1
    * - 0x2A00 to 0x2A7F
      - ``u_headroom``
-     - 0x2A00 + 2e + half
+     - 0x2A00 + 2e + h
+     - Largest carried sum of node e (0 to 15), or of the root (e = 16), for
+       h = 0. Word h = 1 is unused.
    * - 0x2A80 to 0x2AFF
      - ``u_desc``
-     - 0x2A80 + 2e + half
+     - 0x2A80 + 2(8s + w) + h
+     - Word w of slot s. Words 0 to 2 hold the eight amplitudes, channel c
+       in bits [24c+23:24c] of their 192 bits with its I part in the low 12
+       bits. Word 3 holds the start tick in bits [15:0], the end tick in
+       [31:16] and the sequence number in [39:32].
    * - 0x2C00 to 0x2FFF
      - ``u_pred``
-     - 0x2C00 + e
+     - 0x2C00 + 128s + p
+     - Per-tick score of the pulse in slot s at point p in bits [27:0],
+       saturated like a bin, with bits [31:28] written as zero by the engine
+
+This chip scores points 0 to 63 and uses only their bins and sums, nodes 0
+to 15 and the root in ``u_headroom``, and words 0 to 3 of each slot in
+``u_desc``.
 
 Coefficient rows
 ~~~~~~~~~~~~~~~~
@@ -561,12 +1043,14 @@ Resets
 ``rst_n`` asserts at once and releases into the ``clk`` domain through a
 two-stage synchronizer, and the core datapath through a second one, so the
 registers leave reset on the second rising edge of ``link_clk`` after
-``rst_n`` rises and the core datapath on the fourth. While the core is in reset, link words are ignored,
-the east pads are low, descriptors are lost, and SPI accesses to core
-registers and memory windows are refused. The link receiver accepts the word
-registered on the first rising edge after the core leaves reset. After
-``rst_n``, the SPI port ignores a frame that began while ``rst_n`` was low,
-until ``spi_cs_n`` has been high.
+``rst_n`` rises and the core datapath on the fourth. While the core is in
+reset, link words are ignored, the east pads are low, descriptors are lost,
+and SPI accesses to core registers and memory windows are refused, as are
+``LIMIT`` writes. The link receiver accepts the word registered on the first
+rising edge after the core leaves reset. After ``rst_n``, the SPI port
+ignores a frame that began while ``rst_n`` was low, until ``spi_cs_n`` has
+been high. Such a frame writes nothing, and the data of a read in it is not
+defined.
 
 When the core leaves reset, and whenever ``run`` is set, a clear sequence
 writes zero to every entry of ``u_bins``, ``u_sums``, ``u_pred`` and
@@ -579,68 +1063,138 @@ Memory self-test
 
 A write of 1 to ``CTRL.bist_start`` starts March C- on all eight memories if
 ``core_reset`` is 1 both before and after that write and no self-test is
-running. Otherwise it
-is refused and sets ``EVENTS.bist_refused``. While a self-test runs, writes to
-``run`` and ``core_reset`` are ignored. The test takes 10,240 cycles plus a few, leaves
-every memory at zero, sets ``bist_done`` and the fault bits, clears ``run`` and
-latches the veto. You must reload the coefficients, set ``run`` and clear the
-veto before the chip passes a tick again.
+running. Otherwise it is refused and sets ``EVENTS.bist_refused``. While a
+self-test runs, writes to ``run`` and ``core_reset`` are ignored. The test
+takes 10,240 cycles plus a few, leaves every memory at zero, sets
+``bist_done`` and the fault bits, clears ``run`` and latches the veto. The
+core stays in reset until you clear ``core_reset``. You must then reload the
+coefficients, set ``run`` and clear the veto before the chip passes a tick
+again.
 
 Where requests meet
 -------------------
 
-.. list-table::
+The chip serves one SPI access at a time, so two SPI accesses never meet in
+the registers. The tables give the outcome wherever an access meets the
+engine, the link or a reset, and wherever the engine's own requests meet.
+Where the outcome depends on the order, the tables say that the order is
+free, and your checks must accept either value.
+
+.. list-table:: Registers
    :header-rows: 1
 
    * - Requests
      - Outcome
-   * - SPI window access while the engine runs
-     - Refused; the engine is never disturbed
+   * - ``VETO_CLEAR`` write and a veto-setting event in the same cycle
+     - The veto stays latched
+   * - ``VETO_CLEAR`` write while the core is in reset
+     - No effect, since the veto stays latched
+   * - ``VETO_CLEAR`` write while a marked tick is still in the delay line
+     - The veto clears, and the marked tick latches it again (see
+       Pass-through and blanking)
+   * - ``ALARM`` clear and a setting event in the same cycle
+     - The bit stays set
+   * - ``WORST_TICK`` clear and a verdict in the same cycle
+     - The register takes the new verdict's cycle count
+   * - ``PROBE_POINT`` write while a tick job runs
+     - Order free: that tick's results for the new point may or may not
+       reach ``PROBE_SUM`` and ``PROBE_SCORE``. From the next scored tick,
+       they show the new point.
+   * - Read of ``PROBE_SUM``, ``PROBE_SCORE``, ``EARLY`` or ``WORST_TICK``
+       while a tick job runs
+     - Order free: the value before or after that tick's update
+   * - Read of ``TICK`` as a tick opens, or of ``QUEUE`` or ``LAST_DESC``
+       as a descriptor is checked, its job decides or a slot retires
+     - Order free: the old or the new value
+   * - Core register access in the frame after the write that sets
+       ``core_reset``
+     - Refused
+   * - Core register access in the frame after the write that clears
+       ``core_reset``
+     - Served
+   * - ``LIMIT`` write while ``run`` is 1 or a job runs or waits
+     - Refused
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Window access while ``run`` is 1, a job runs or waits, or a clear
+       sequence runs
+     - Refused, and the engine is never disturbed
+   * - Window access during a self-test or a core reset
+     - Refused
+   * - Window access while the engine is stopped and a descriptor arrives
+       on the link
+     - Not defined: the access can be refused, or lost without refusal.
+       Send no descriptors while you use the windows.
+   * - ``run`` set again while jobs from before the stop still run or wait
+     - The clear sequence waits until the engine is idle, and ``ready``
+       stays low until it ends
+   * - A clear sequence starts while pulses are queued
+     - The queue is emptied, and ``LAST_DESC`` is kept
+
+.. list-table:: Engine and link
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
    * - A tick opens while a pulse job runs
      - The pulse job stops at the end of its current point, the tick job
        runs, and the pulse job then resumes
+   * - A tick opens while the previous tick's job still runs or waits (a
+       link whose frame markers come early, so that ticks are shorter than
+       2,048 cycles)
+     - The running tick's verdict is crossing, and the new tick is not scored
+       and is blanked
    * - A descriptor arrives while a tick job runs or waits
      - Its rules are checked at once; its pulse job runs after the tick job
+   * - A descriptor arrives while an earlier one waits for its job
+     - The earlier one counts as queued for rules 5 to 7; jobs run in
+       arrival order
    * - Two descriptors in one tick
      - The second is rejected (reason 4)
    * - A descriptor with eight pulses queued
      - Rejected (reason 6)
-   * - Veto clear and a setting event in the same cycle
-     - The veto stays latched
-   * - ``ALARM`` or ``EVENTS`` clear and a setting event in the same cycle
-     - The bit stays set
-   * - ``WORST_TICK`` clear and a verdict in the same cycle
-     - The register takes the new verdict's cycle count
-   * - Self-test start while the engine runs
-     - Refused (``EVENTS.bist_refused``)
-   * - SPI window access during a self-test
-     - Refused
-   * - ``core_reset`` set during an SPI access to a core register
-     - The access is refused; the SPI frame completes normally
-   * - ``rst_n`` during an SPI frame
-     - The frame is lost; raise ``spi_cs_n`` before the next
-   * - ``core_reset`` or ``rst_n`` during a link frame
-     - Words during reset are ignored; the receiver synchronizes again on
-       the next ``link_frame``
    * - ``run`` cleared while a job runs or waits
      - The jobs finish; ticks that open afterwards are not scored; window
        accesses are refused until the engine is idle (``STATUS`` bit 9)
    * - ``run`` set in the middle of a tick
      - The clear sequence runs; that tick stays unscored and blanked, and
        scoring starts at the first tick that opens after the clear
-   * - ``LIMIT`` write while ``run`` is 1 or a job runs
-     - Refused
-   * - A tick opens while the previous tick's job still runs or waits (a
-       link whose frame markers come early, so that ticks are shorter than
-       2,048 cycles)
-     - The running tick's verdict is crossing, and the new tick is not scored
-       and is blanked
-   * - A descriptor arrives while an earlier one waits for its job
-     - The earlier one counts as queued for rules 5 to 7; jobs run in arrival
-       order
+
+.. list-table:: Resets and self-test
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``rst_n`` during an SPI frame
+     - The frame is lost, and a write in it is never carried out after
+       ``rst_n`` rises. Raise ``spi_cs_n`` before the next frame.
+   * - SPI frame that began while ``rst_n`` was low
+     - Ignored (see Resets)
+   * - ``core_reset`` or ``rst_n`` during a link frame
+     - Words during reset are ignored; the receiver synchronizes again on
+       the next ``link_frame``
+   * - ``rst_n`` while ``core_reset`` is 1
+     - ``core_reset`` returns to 0, and the core leaves reset with
+       ``rst_n``
    * - ``bist_start`` written in the same write that sets or clears
        ``core_reset``
      - Refused (``EVENTS.bist_refused``); the rest of the write takes effect
+   * - Self-test start while the engine runs (``core_reset`` is 0)
+     - Refused (``EVENTS.bist_refused``)
+   * - ``CTRL`` write while a self-test runs
+     - ``run`` and ``core_reset`` keep their values, and a self-test start
+       in the write is refused (``EVENTS.bist_refused``)
+   * - ``CTRL`` write as a self-test ends
+     - The write of ``run`` and ``core_reset`` may be ignored in whole or
+       in part. Write ``CTRL`` after ``BIST.done`` reads 1.
+   * - ``rst_n`` during a self-test
+     - The test stops, ``BIST`` reads zero and the contents of every memory
+       are not defined. Run the self-test again, or reload every memory
+       that you use.
 
 Test mode
 ---------
@@ -648,10 +1202,10 @@ Test mode
 With ``test_mode`` high the SPI registers run on ``clk``, both reset
 synchronizers are bypassed (the registers and the core datapath leave reset
 at once when ``rst_n`` rises, and the link receiver takes the word of the
-first rising edge after it), an SPI frame shifted on ``link_clk`` is served
-as in operation, and the twelve scan chains shift in on
-``link_data[11:0]`` and out on ``tx_data[11:0]`` while ``scan_en`` is high.
-Hold both low in operation.
+first rising edge after it), register accesses in an SPI frame shifted on
+``link_clk`` are served as in operation, and the twelve scan chains shift in
+on ``link_data[11:0]`` and out on ``tx_data[11:0]`` while ``scan_en`` is
+high. Hold both low in operation. Use the memory windows in operation only.
 
 In test mode, too, the SPI port ignores a frame that began while ``rst_n``
 was low. A frame is served only if ``spi_cs_n`` was high on at least one
