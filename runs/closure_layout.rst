@@ -75,6 +75,29 @@ every link slot carrying changing data), and sign-off takes the power over
 its 16 steady ticks alone (``[power]`` from ``workload_from_ns`` to
 ``workload_to_ns``).
 
+Other changes of the round
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Before
+     - After
+   * - Unreachable branches in ``score`` and ``lookahead``, removed after a
+       review of their coverage exclusions
+     - 3 exclusions; coverage 99.77% of lines, 99.64% of branches
+     - 1 exclusion (``mbist``'s recovery arm); 99.88%, 99.76%; final
+       netlist proved equal to the synthesized one and to the RTL as
+       before (whole run below)
+   * - Lines of the top-level Makefile that name a tool of the tool layer
+     - 2 (the equivalence target and its folder variable)
+     - 0; the target is ``equiv`` and its command stays in ``tools/``
+   * - Planned size in the specification
+     - about 32,000 cells
+     - 36,468 synthesized, with each unit's count beside the plan's
+       estimate (``make unit-cells``); the design is unchanged
+
 Whole run
 ---------
 
