@@ -91,7 +91,8 @@ Other changes of the round
        netlist proved equal to the synthesized one and to the RTL as
        before (whole run below)
    * - Lines of the top-level Makefile that name a tool of the tool layer
-     - 2 (the equivalence target and its folder variable)
+     - 4 (the equivalence target in its rule, the phony list and the CI
+       steps, and its folder variable)
      - 0; the target is ``equiv`` and its command stays in ``tools/``
    * - Planned size in the specification
      - about 32,000 cells
