@@ -186,3 +186,100 @@ sim-xcheck-no-reset:
 	@! cmp -s $(NETLIST) $(NETSIM_BUILD)/veto_no_reset.v || { echo "sim-xcheck-no-reset: the edit changed nothing"; exit 1; }
 	$(call netsim,xcheck_no_reset,netlist_xcheck_tb,$(NETSIM_BUILD)/veto_no_reset.v,$(KIT_MODELS) tb/netlist_xcheck.sv)
 	$(call netsim_caught,xcheck_no_reset,XCHECK FAIL,ERROR: veto_n is x)
+
+# Netlist simulations with the routed delays
+# The cell and pad models keep their specify blocks, so the SDF annotates
+# them and a violated timing check turns the flop unknown. FUNCTIONAL takes
+# the specify blocks out of the SRAM models alone, so that Poppy times each
+# macro at its pins from the SDF. The kit's own specify block holds the BIST
+# clock to A_DOUT path at 1 ns, which no Liberty arc replaces, and that path
+# wins over the annotated A_CLK one because both pins share a clock net.
+# The slow corner takes the SDF's maximum values, the fast corner its minimum.
+NETSIM_SDF_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -tchk_xgen --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS)
+SDF_CORNERS = slow fast
+sdf_values_slow = max
+sdf_values_fast = min
+
+# $(call netsim_sdf,RUN,TOP,MODE,CORNER,MODELS AND OPTIONS): log, exit status, timing-check report and wall time
+define netsim_sdf
+	@test -f $(NETLIST) || { echo "$(1): no netlist $(NETLIST)"; exit 1; }
+	@test -f $(NETSIM_BUILD)/sarmon_chip_$(3)_$(4).sdf || { echo "$(1): no SDF $(NETSIM_BUILD)/sarmon_chip_$(3)_$(4).sdf"; exit 1; }
+	@echo "$(1): $(NETLIST) with $(NETSIM_BUILD)/sarmon_chip_$(3)_$(4).sdf, $(sdf_values_$(4)) values"
+	@rm -f $(NETSIM_BUILD)/$(1).tchk
+	@start=$$(date +%s.%N); \
+	{ poppy sim $(NETSIM_SDF_FLAGS) --top $(2) -sdf $(sdf_values_$(4)):$(2).dut=$(NETSIM_BUILD)/sarmon_chip_$(3)_$(4).sdf \
+	    -tchk_report $(NETSIM_BUILD)/$(1).tchk $(5) $(NETLIST) $(NETSIM_BENCH) +netlist=$(NETLIST) 2>&1; \
+	    echo $$? > $(NETSIM_BUILD)/$(1).status; } | tee $(NETSIM_BUILD)/$(1).log; \
+	printf '%s: %.1f s wall, exit %s\n' $(1) $$(echo "$$(date +%s.%N) - $$start" | bc) \
+	    $$(cat $(NETSIM_BUILD)/$(1).status) | tee -a $(NETSIM_BUILD)/$(1).log
+endef
+
+# $(call netsim_annotated,RUN): every cell, path, timing check and macro of the SDF applied
+# The only entries that may stay unapplied are the wires from an output
+# pad's pad pin to its port, which have no delay and no load to carry one.
+SDF_COMPLETE = \
+	'cells ([1-9][0-9]*)/\1 matched \(0 not found, 0 CELLTYPE mismatch\)' \
+	'IOPATH ([1-9][0-9]*) \(\1 applied\)' \
+	'INTERCONNECT/PORT [0-9]+ \([1-9][0-9]* applied, 0 unresolved\)' \
+	'TIMINGCHECK ([1-9][0-9]*) \(\1 applied\)' \
+	'skipped constructs 0; parse errors 0;' \
+	' 0 infeasible;' \
+	'macro shells: ([1-9][0-9]*)/\1 matched'
+
+define netsim_annotated
+	@summary="$$(grep '^\[sdf\]' $(NETSIM_BUILD)/$(1).log)"; \
+	short=0; \
+	for pattern in $(SDF_COMPLETE); do \
+	    printf '%s\n' "$$summary" | grep -Eq "$$pattern" \
+	        || { printf "%s: SDF not fully applied, no '%s'\n" $(1) "$$pattern"; short=1; }; \
+	done; \
+	if grep -q 'entries were not applied' $(NETSIM_BUILD)/$(1).log; then \
+	    grep 'entries were not applied' $(NETSIM_BUILD)/$(1).log; short=1; fi; \
+	test $$short = 0 || { echo "$(1): FAILED"; exit 1; }; \
+	echo "$(1): SDF applied to every cell, path, timing check and macro"
+endef
+
+# $(call netsim_timing_clean,RUN): timing checks ran and none was violated
+define netsim_timing_clean
+	@grep -q '^\[tchk\] timing checks (notifier x-injection ON' $(NETSIM_BUILD)/$(1).log \
+	    || { echo "$(1): the timing checks did not run"; echo "$(1): FAILED"; exit 1; }
+	@test -f $(NETSIM_BUILD)/$(1).tchk || { echo "$(1): no timing-check report"; echo "$(1): FAILED"; exit 1; }
+	@violations=$$(tail -n +2 $(NETSIM_BUILD)/$(1).tchk | wc -l); \
+	if test $$violations -ne 0; then \
+	    echo "$(1): $$violations timing-check violations in $(NETSIM_BUILD)/$(1).tchk, the first:"; \
+	    head -9 $(NETSIM_BUILD)/$(1).tchk; echo "$(1): FAILED"; exit 1; \
+	fi; \
+	echo "$(1): no timing-check violation"
+endef
+
+.PHONY: sim-scan-sdf sim-bist-sdf sim-scan-cut-sdf sim-bist-sdf-stuck \
+    $(SDF_CORNERS:%=sim-scan-sdf-%) $(SDF_CORNERS:%=sim-bist-sdf-%)
+
+# Shift at 20 MHz through every chain
+sim-scan-sdf: $(SDF_CORNERS:%=sim-scan-sdf-%)
+
+$(SDF_CORNERS:%=sim-scan-sdf-%): sim-scan-sdf-%:
+	$(call netsim_sdf,scan_sdf_$*,netlist_scan_tb,shift,$*,$(KIT_MODELS) tb/netlist_scan.sv)
+	$(call netsim_annotated,scan_sdf_$*)
+	$(call netsim_timing_clean,scan_sdf_$*)
+	$(call netsim_passed,scan_sdf_$*,SCAN PASS)
+
+# March C- at 100 MHz
+sim-bist-sdf: $(SDF_CORNERS:%=sim-bist-sdf-%)
+
+$(SDF_CORNERS:%=sim-bist-sdf-%): sim-bist-sdf-%:
+	$(call netsim_sdf,bist_sdf_$*,netlist_bist_tb,bist,$*,$(KIT_MODELS) tb/netlist_bist.sv)
+	$(call netsim_annotated,bist_sdf_$*)
+	$(call netsim_timing_clean,bist_sdf_$*)
+	$(call netsim_passed,bist_sdf_$*,BIST PASS)
+
+# The cut chain and the stuck cell with delays, at the fast corner
+sim-scan-cut-sdf:
+	$(call netsim_sdf,scan_cut_sdf,netlist_scan_tb,shift,fast,$(KIT_MODELS) $(SCAN_CUT) -DNETLIST_CASE=netlist_scan_cut tb/netlist_scan.sv)
+	$(call netsim_annotated,scan_cut_sdf)
+	$(call netsim_caught,scan_cut_sdf,SCAN FAIL,ERROR: chain [0-9]*: tx_data)
+
+sim-bist-sdf-stuck:
+	$(call netsim_sdf,bist_stuck_sdf,netlist_bist_tb,bist,fast,$(STUCK_KIT_MODELS) $(STUCK_MODEL) tb/netlist_bist.sv)
+	$(call netsim_annotated,bist_stuck_sdf)
+	$(call netsim_caught,bist_stuck_sdf,BIST FAIL,ERROR: faults in u_pred$$)
