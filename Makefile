@@ -164,11 +164,37 @@ check-physical-bad: | $(FINAL_STAMP)
 # Simulations of the final netlist: scan shift, memory self-test and the
 # four-state reset check, and each on a bad input, which must fail.
 # NETLIST=build/flow/6_place.v runs them on the placed netlist.
-NETSIM_TARGETS := sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset
-.PHONY: check-physical check-physical-bad $(NETSIM_TARGETS)
+# The scan shift and the self-test run again with the routed delays of the
+# slow and fast corners, and so do their bad inputs at the fast corner. The
+# delays are written from the final database, so these runs take the final
+# netlist alone.
+NETSIM_DIR := build/netsim
+SDF_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
+SDF_STAMP := $(call stamp,$(NETSIM_DIR),sdf,$(SDF_KEY))
+NETSIM_SDF_TARGETS := sim-scan-sdf sim-bist-sdf sim-scan-cut-sdf sim-bist-sdf-stuck
+NETSIM_TARGETS := sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset \
+    $(NETSIM_SDF_TARGETS)
+.PHONY: check-physical check-physical-bad sdf $(NETSIM_TARGETS)
 
 $(NETSIM_TARGETS): | $(FINAL_STAMP)
 	$(MAKE) --no-print-directory -f tools/sim.mk $@
+
+$(NETSIM_SDF_TARGETS): | $(SDF_STAMP)
+
+sdf: $(SDF_STAMP)
+
+$(SDF_STAMP): | $(FINAL_STAMP)
+	@mkdir -p $(NETSIM_DIR)
+	@rm -f $(NETSIM_DIR)/sdf.*.done
+	@for corner in slow fast; do \
+	    echo "sdf: $$corner"; \
+	    CORNER=$$corner $(LAYOUT) flow/sdf.tcl > $(NETSIM_DIR)/sdf_$$corner.log 2>&1 \
+	        || { tail -20 $(NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
+	    grep -E '^sdf:' $(NETSIM_DIR)/sdf_$$corner.log; \
+	done
+	$(call check_layout_log,$(NETSIM_DIR)/sdf_slow.log)
+	$(call check_layout_log,$(NETSIM_DIR)/sdf_fast.log)
+	@touch $@
 
 # Synthesis through placement with every check of the flow
 ci-flow: place check-floorplan check-floorplan-bad

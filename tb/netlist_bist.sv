@@ -5,6 +5,8 @@
 module netlist_bist_tb;
 
   localparam real PERIOD = 10.0;
+  localparam real START = 100.0;
+  localparam real STROBE_LEAD = 1.0;
   localparam int MARCH_CYCLES = 10240;
   localparam int MARCH_SLACK = 256;
 
@@ -130,8 +132,13 @@ module netlist_bist_tb;
   endfunction
 
   // Clock, cycle count and the bist_fail pad, which must never rise
+  // The first edge waits until the netlist has settled from its unknown
+  // start under rst_n. With slow-corner delays the logic is still settling
+  // at 5 ns, where an edge breaks the setup and hold checks of the flops and
+  // macros.
   initial begin
     link_clk = 0;
+    #(START);
     forever #(PERIOD / 2.0) link_clk = ~link_clk;
   end
 
@@ -141,7 +148,18 @@ module netlist_bist_tb;
   always @(posedge link_clk)
     cycle++;
 
-  always @(negedge link_clk)
+  // Sample the pads 1 ns before each rising edge
+  // With slow-corner delays the flags change about 7 ns after the link_clk
+  // edge, so a sample at the falling edge would see them a cycle later than
+  // at the fast corner or without delays.
+  event strobe;
+
+  always @(posedge link_clk) begin
+    #(PERIOD - STROBE_LEAD);
+    -> strobe;
+  end
+
+  always @(strobe)
     if (watching && bist_fail !== 1'b0 && fail_seen < 0) begin
       fail_seen = cycle;
       fail($sformatf("bist_fail is %b during the self-test", bist_fail));
@@ -196,7 +214,7 @@ module netlist_bist_tb;
     // Wait for bist_done
     done_at = -1;
     while (cycle - started < MARCH_CYCLES + MARCH_SLACK + 200) begin
-      @(negedge link_clk);
+      @(strobe);
       if (bist_done === 1'b1) begin
         done_at = cycle;
         break;
