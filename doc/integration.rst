@@ -425,8 +425,9 @@ What was not checked
   Its point coefficients lie within +-200, so the upper bits of the
   multipliers switch less than with full-scale coefficients, and their
   power is somewhat understated.
-- The scan shift, self-test and four-state reset simulations of the final
-  netlist run without back-annotated delays. No SDF simulation was run.
+- The four-state reset simulation of the final netlist runs without
+  delays. Scan shift and the self-test also run with the routed delays of
+  the slow and fast corners, from SDF that carries no on-chip variation.
 - No timing mode covers scan capture (``test_mode`` high, ``scan_en`` low),
   so no capture clock rate has been checked.
 - The chains carry no lockup latches. Hold where a chain passes between
