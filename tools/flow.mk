@@ -13,6 +13,11 @@ LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_spla
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 CHECK = openroad -no_init -exit
 
+# Parasitics: OpenROAD's extraction with the kit's rules, as sign-off reads
+# them. laypnr's own extraction of the final layout gave 18% more wire
+# capacitance (506 pF against 430 pF in total).
+EXTRACT = openroad -no_init -threads $(THREADS) -exit
+
 # Log checks
 # A constraint whose query matches nothing is only a warning in both tools:
 # gatesyn's SDC-002 and OpenSTA's "not found" warnings in laypnr.
