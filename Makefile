@@ -36,6 +36,7 @@ DROUTE_KEY := $(call hash,$(GROUTE_KEY),$(ROUTE_INPUTS) flow/droute.tcl)
 ECO_KEY := $(call hash,$(DROUTE_KEY),$(ROUTE_INPUTS) flow/eco.tcl)
 FINAL_KEY := $(call hash,$(ECO_KEY),$(ROUTE_INPUTS) flow/final.tcl)
 GDS_KEY := $(call hash,$(FINAL_KEY),flow/gds.py)
+PARASITICS_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) flow/extract.tcl)
 CHECK_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) scripts/check_floorplan.tcl)
 
 stamp = $(1)/$(2).$(3).done
@@ -54,6 +55,7 @@ DROUTE_STAMP := $(call stamp,$(FLOW_DIR),10_droute,$(DROUTE_KEY))
 ECO_STAMP := $(call stamp,$(FLOW_DIR),11_eco,$(ECO_KEY))
 FINAL_STAMP := $(call stamp,$(FLOW_DIR),final,$(FINAL_KEY))
 GDS_STAMP := $(call stamp,$(FLOW_DIR),final_gds,$(GDS_KEY))
+PARASITICS_STAMP := $(call stamp,$(FLOW_DIR),parasitics,$(PARASITICS_KEY))
 CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
 
 .PHONY: all synth floorplan place route gds check-floorplan check-floorplan-bad ci-flow equiv bist-fault \
@@ -114,6 +116,17 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 	@grep -E '^gds:' $(FLOW_DIR)/final_gds.log
 	@touch $@
 
+# Parasitics of the final layout at the slow, typical and fast corners
+parasitics: $(PARASITICS_STAMP)
+
+$(PARASITICS_STAMP): | $(FINAL_STAMP)
+	@echo "parasitics: running"
+	@rm -f $(FLOW_DIR)/parasitics.*.done
+	$(EXTRACT) flow/extract.tcl > $(FLOW_DIR)/parasitics.log 2>&1 || { tail -20 $(FLOW_DIR)/parasitics.log; exit 1; }
+	@if grep -E '\[ERROR' $(FLOW_DIR)/parasitics.log; then exit 1; fi
+	@grep -E '^extract:' $(FLOW_DIR)/parasitics.log
+	@touch $@
+
 # Placed timing in the functional and self-test modes, and the picture
 $(REPORT_STAMP): | $(PLACE_STAMP)
 	@rm -f $(FLOW_DIR)/6_place_reports.*.done
@@ -169,7 +182,7 @@ check-physical-bad: | $(FINAL_STAMP)
 # delays are written from the final database, so these runs take the final
 # netlist alone.
 NETSIM_DIR := build/netsim
-SDF_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
+SDF_KEY := $(call hash,$(PARASITICS_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
 SDF_STAMP := $(call stamp,$(NETSIM_DIR),sdf,$(SDF_KEY))
 NETSIM_SDF_TARGETS := sim-scan-sdf sim-bist-sdf sim-scan-cut-sdf sim-bist-sdf-stuck
 NETSIM_TARGETS := sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset \
@@ -183,7 +196,7 @@ $(NETSIM_SDF_TARGETS): | $(SDF_STAMP)
 
 sdf: $(SDF_STAMP)
 
-$(SDF_STAMP): | $(FINAL_STAMP)
+$(SDF_STAMP): | $(PARASITICS_STAMP)
 	@mkdir -p $(NETSIM_DIR)
 	@rm -f $(NETSIM_DIR)/sdf.*.done
 	@for corner in slow fast; do \
@@ -219,7 +232,7 @@ signoff-early: | $(PLACE_STAMP)
 # the figures.
 SIGNOFF_OUT := build/signoff/sarmon
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS)
+OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS) handoff check-views check-views-bad
 
 signoff: | $(GDS_STAMP)
 	@passed=0; failed=0; \
@@ -249,21 +262,25 @@ drc-extra: | $(GDS_STAMP)
 	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG) || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
 	signoff run $(DRC_EXTRA_CONFIG) -j 6 --only drc --out $(DRC_EXTRA_OUT)
 
-# Hand-off views: GDS, netlist with and without supply pins, LEF, SPEF,
+# Hand-off views: GDS, netlist with and without supply pins, LEF, SPEF and
 # Liberty at each corner, the SDC files that sign-off reads for each mode
 # (bist.sdc sources func.sdc, and both func.sdc and shift.sdc source
 # interfaces.sdc) and the pad list, in build/handoff
 HANDOFF_DIR := build/handoff
-.PHONY: handoff
+HANDOFF_CORNERS := slow typ fast
+.PHONY: handoff parasitics check-views check-views-bad
 
-handoff: | $(GDS_STAMP)
+handoff: | $(GDS_STAMP) $(PARASITICS_STAMP)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	@for corner in slow typ fast; do \
+	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$corner"; \
 	    CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    grep -E '^handoff:' $(HANDOFF_DIR)/$$corner.log; \
+	    cp $(FLOW_DIR)/sarmon_chip_$$corner.spef $(HANDOFF_DIR)/; \
 	done
+	$(call check_layout_log,$(HANDOFF_DIR)/slow.log)
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/sarmon_chip.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/sarmon_chip.v
 	mkdir -p $(HANDOFF_DIR)/sdc
@@ -271,6 +288,32 @@ handoff: | $(GDS_STAMP)
 	$(MAKE) --no-print-directory pads
 	cp $(FLOW_DIR)/pads.rst $(HANDOFF_DIR)/pads.rst
 	@ls $(HANDOFF_DIR)
+
+# Timing models against sign-off's port figures at each corner
+# They read the functional mode's timing tables of the last whole sign-off
+# run, so make signoff runs them after it.
+TIMER = sta -no_init -no_splash -exit
+VIEWS_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+check_views = VIEWS_LIB=$(HANDOFF_DIR)/sarmon_chip_$(1).lib VIEWS_STA=$(SIGNOFF_OUT)/timing/func/$(2)/sta.tsv \
+    VIEWS_WORK=$(HANDOFF_DIR)/check_views_$(1) $(TIMER) scripts/check_views.tcl
+
+check-views:
+	@failed=0; \
+	for pair in $(VIEWS_CORNERS); do \
+	    view=$${pair%%:*}; corner=$${pair#*:}; \
+	    $(call check_views,$$view,$$corner) > $(HANDOFF_DIR)/check_views_$$view.log 2>&1 || failed=1; \
+	    grep -E '^check_views: (FAIL|PASS|not compared)' $(HANDOFF_DIR)/check_views_$$view.log \
+	        || { echo "check-views: no verdict for $$view"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# The fast model against the slow corner's figures, which must fail
+check-views-bad:
+	@if $(call check_views,fast,slow_1p08V_125C) > $(HANDOFF_DIR)/check_views_bad.log 2>&1; then \
+	    echo "check-views-bad: the check passed the fast model at the slow corner"; exit 1; \
+	fi
+	@grep -E '^check_views: FAIL,' $(HANDOFF_DIR)/check_views_bad.log
+	@echo "check-views-bad: the check failed the fast model at the slow corner, as it must"
 
 # Pad list of the final layout, which must match the committed doc/pads.rst
 # make pads-update writes a new doc/pads.rst after a change of the pad ring.

@@ -10,7 +10,6 @@ foreach lib $corner_libs {
     read_liberty $lib
 }
 read_db $flow_dir/final.odb
-source $rc_script
 
 # Remove the bond pads in this session
 # The netlist is written without them, so their wires would be the only SDF
@@ -36,8 +35,9 @@ foreach mode $sim_modes {
     set_propagated_clock [get_clocks -quiet * -filter "is_virtual == false"]
 }
 
-# Extracted wires
-extract_for_timing $rcx_rules
+# Parasitics of this corner, from flow/extract.tcl, after the constraints
+read_spef $flow_dir/${top}_$corner_name.spef
+
 
 # Write one SDF per mode
 # Arcs that timing leaves out are written with zero delay. These are the
