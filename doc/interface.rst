@@ -612,7 +612,9 @@ Every bit is read-only, and all are sampled in the same cycle. The After
      - ``engine_busy``
      - 0
      - 0
-     - A tick or pulse job runs or waits
+     - A tick or pulse job runs or waits, or the look-ahead checks a
+       descriptor that has arrived (for a few cycles after its arrival,
+       also while ``run`` is 0)
 
 VETO_CLEAR (0x0003)
 ~~~~~~~~~~~~~~~~~~~
@@ -1127,8 +1129,11 @@ free, and your checks must accept either value.
      - Refused
    * - Window access while the engine is stopped and a descriptor arrives
        on the link
-     - Not defined: the access can be refused, or lost without refusal.
-       Send no descriptors while you use the windows.
+     - The descriptor is rejected (reason 1) and uses no memory. An access
+       that reaches the core while the descriptor is being checked, for a
+       few cycles after it arrives, is refused, and any other is carried
+       out. An access that was taken keeps the memories until it has been
+       issued, so none is lost.
    * - ``run`` set again while jobs from before the stop still run or wait
      - The clear sequence waits until the engine is idle, and ``ready``
        stays low until it ends
@@ -1205,7 +1210,12 @@ at once when ``rst_n`` rises, and the link receiver takes the word of the
 first rising edge after it), register accesses in an SPI frame shifted on
 ``link_clk`` are served as in operation, and the twelve scan chains shift in
 on ``link_data[11:0]`` and out on ``tx_data[11:0]`` while ``scan_en`` is
-high. Hold both low in operation. Use the memory windows in operation only.
+high. Hold both low in operation.
+
+Use the memory windows in operation only. In test mode the SPI frame is
+shifted at the rate of ``link_clk``, so the dummy byte lasts eight core
+cycles, which is less than a memory read takes to return through the
+crossing. A window read in test mode therefore returns zero.
 
 In test mode, too, the SPI port ignores a frame that began while ``rst_n``
 was low. A frame is served only if ``spi_cs_n`` was high on at least one

@@ -316,9 +316,11 @@ module regs (
   assign clear_running = (clear_busy | clear_pending) & ~core_in_reset;
   assign engine_busy   = ~engine_idle & ~core_in_reset;
 
-  // Grant the memories to the host while the engine is stopped. A grant ends only by
-  // a host write or a self-test, so an access that was granted keeps it.
-  assign host_owns = stopped;
+  // Grant the memories to the host while the engine is stopped
+  // Keep the grant for an access already taken. A descriptor that arrives while
+  // run is 0 clears engine_idle for a few cycles without using a memory, and the
+  // access issued in the cycle after its request must still reach the memory.
+  assign host_owns = stopped | (|window_req);
 
   // Select the register to read
   always_comb begin

@@ -130,6 +130,7 @@ module sarmon_tb;
   int spi_issued;
   int spi_completed;
   bit [31:0] spi_value;
+  bit [7:0] spi_status;
 
   // Reporting
 
@@ -374,6 +375,37 @@ module sarmon_tb;
     d.flavor = flavor;
     plan.push_back(d);
   endfunction
+
+  // Descriptor stream
+  bit stream_on;
+  int stream_count;
+
+  // Plan a descriptor in every second frame while stream_on is set, a few frames ahead. Each one starts at the same
+  // tick, so that all their marks fall into one range however long the stream runs.
+  task automatic feed_descriptors(int start_tick);
+    int next_frame;
+    next_frame = model.frame_no + 3;
+    while (stream_on) begin
+      while (plan.size() > 0 && plan[0].first_frame + 1 < model.frame_no)
+        void'(plan.pop_front());
+      while (next_frame <= model.frame_no + 8) begin
+        descriptor_t d;
+        d.first_frame = next_frame;
+        d.seq = stream_count % 256;
+        for (int ch = 0; ch < 8; ch++) begin
+          d.amp_re[ch] = random_sample();
+          d.amp_im[ch] = random_sample();
+        end
+        d.offset = start_tick - (next_frame + 1) / 64;
+        d.duration = 1;
+        d.flavor = 0;
+        plan.push_back(d);
+        stream_count++;
+        next_frame += 2;
+      end
+      wait_cycles(16);
+    end
+  endtask
 
   // East pads
 
@@ -697,6 +729,7 @@ module sarmon_tb;
       end
       last_result = result;
       spi_value = received[31:0];
+      spi_status = received[39:32];
       spi_completed++;
     end
   endtask
@@ -2448,6 +2481,309 @@ module sarmon_tb;
     // A window equal to the limit passes, one above it crosses
     limit_boundary(20_000, 0);
     limit_boundary(19_999, 1);
+
+    // Window accesses that meet descriptors while run is 0
+    windows_under_descriptors();
+  endtask
+
+  // Window accesses under a descriptor stream
+
+  // Cycles from submitting a frame to its request in the core: bit 55 of a write, bit 15 of a read, then the
+  // clock crossing
+  localparam int WRITE_LEAD = 226;
+  localparam int READ_LEAD = 66;
+
+  // Request phase after an arrival at which no descriptor is being checked
+  localparam int QUIET_PHASE = 40;
+
+  bit [14:0] sweep_words[$];
+  bit sweep_taken[bit [14:0]];
+
+  // Pick distinct words of a window, leaving out the spare word of each coefficient row
+  function automatic void pick_words(bit [14:0] base, int span, int count);
+    int picked;
+    picked = 0;
+    while (picked < count) begin
+      bit [14:0] address;
+      address = base + 15'($urandom_range(0, span - 1));
+      if (!sweep_taken.exists(address) && !(base == WINDOW_COEF && address[1:0] == 2'd3)) begin
+        sweep_taken[address] = 1;
+        sweep_words.push_back(address);
+        picked++;
+      end
+    end
+  endfunction
+
+  function automatic void shuffle_words(ref bit [14:0] words[$]);
+    for (int i = words.size() - 1; i > 0; i--) begin
+      int j;
+      bit [14:0] swap;
+      j = $urandom_range(0, i);
+      swap = words[i];
+      words[i] = words[j];
+      words[j] = swap;
+    end
+  endfunction
+
+  // Phase in the descriptor period at which a request submitted now reaches the core. Phase 0 is the edge that
+  // registers the last word of a descriptor.
+  function automatic int request_phase(int lead);
+    longint reference;
+    reference = arrival_cycles[arrival_cycles.size() - 1];
+    return int'(((cycle + lead - reference) % 64 + 64) % 64);
+  endfunction
+
+  // Send one frame so that its request reaches the core at a given phase; only a posted frame is seen by the model
+  task automatic spi_at_phase(bit read, bit [14:0] address, bit [31:0] data, int phase, bit post = 0);
+    spi_wait();
+    while (request_phase(read ? READ_LEAD : WRITE_LEAD) != phase)
+      wait_cycles(1);
+    spi_submit({read, address, 8'h00, data}, 56, post, 0, 100.0);
+    spi_wait();
+  endtask
+
+  function automatic int arrivals_seen();
+    int total;
+    total = 0;
+    foreach (model.count_reason[i])
+      total += model.count_reason[i];
+    return total;
+  endfunction
+
+  // Read LAST_DESC and ALARM between arrivals, clear ALARM.reject and see the next descriptor set it again
+  task automatic check_stream();
+    bit [31:0] last_desc;
+    status_unknown = 1;
+    spi_at_phase(1, ADDR_LAST_DESC, 32'h0, QUIET_PHASE, 1);
+    last_desc = spi_value;
+    if (last_desc[31] !== 1'b1 || last_desc[11:8] !== 4'd1)
+      fail($sformatf("LAST_DESC %h under the descriptor stream, expected reason 1", last_desc));
+    spi_at_phase(0, ADDR_ALARM, 32'h4, QUIET_PHASE, 1);
+    spi_at_phase(1, ADDR_ALARM, 32'h0, QUIET_PHASE, 1);
+    if (spi_value[2] !== 1'b1)
+      fail($sformatf("ALARM %h: the descriptor after the clear did not set reject", spi_value));
+    if (alarm !== 1'b1)
+      fail("alarm is low after a descriptor that run 0 rejects");
+    note($sformatf("LAST_DESC %h, ALARM.reject set again after its clear", last_desc));
+  endtask
+
+  // Descriptors arrive every 64 cycles while run is 0, and each one keeps the look-ahead busy for a few cycles.
+  // Window writes and reads are sent so that their requests sweep every phase of that period. Each access must be
+  // carried out or refused, never lost.
+  task automatic windows_under_descriptors();
+    bit [31:0] value;
+    bit [31:0] old_value[bit [14:0]];
+    bit [31:0] expected[bit [14:0]];
+    bit [31:0] care[bit [14:0]];
+    bit write_served[bit [14:0]];
+    int write_phase[bit [14:0]];
+    bit [14:0] order[$];
+    bit [31:0] read_value[$];
+    bit read_refused[$];
+    bit [14:0] recheck[$];
+    int served_writes;
+    int refused_writes;
+    int lost_writes;
+    int served_reads;
+    int refused_reads;
+    int wrong_reads;
+    int refused_at[64];
+    int read_refused_at[64];
+    int arrived_before;
+    int reason_one_before;
+    string phases;
+    access_result scratch;
+
+    // Stop the engine and wait until it is idle
+    stop_engine();
+    for (int tries = 0; tries < 20; tries++) begin
+      spi_read(ADDR_STATUS, value);
+      if (!value[9] && !value[3])
+        break;
+      wait_cycles(200);
+    end
+    if (value[9] || value[3] || value[4] || value[8] || value[2])
+      fail($sformatf("STATUS %h after run was cleared, expected the engine idle", value));
+    note($sformatf("run 0, STATUS %h", value));
+
+    // Drop link events planned for tick numbers from before the core resets
+    plan.delete();
+    crc_fault.delete();
+    cut_slot.delete();
+    no_marker.delete();
+
+    // Start the descriptor stream
+    spi_write(ADDR_ALARM, 32'h1F);
+    arrived_before = arrivals_seen();
+    reason_one_before = model.count_reason[1];
+    stream_count = 0;
+    stream_on = 1;
+    fork
+      feed_descriptors(model.latest_tick + 400);
+    join_none
+    while (arrivals_seen() == arrived_before)
+      wait_cycles(8);
+    note("descriptors arrive every 64 cycles");
+    check_stream();
+
+    // Pick the words
+    sweep_words.delete();
+    sweep_taken.delete();
+    pick_words(WINDOW_COEF, 4096, 96);
+    pick_words(WINDOW_BINS, 2048, 96);
+    pick_words(WINDOW_SUMS, 512, 32);
+    pick_words(WINDOW_HEADROOM, 128, 16);
+    pick_words(WINDOW_DESC, 128, 16);
+    pick_words(WINDOW_PRED, 1024, 128);
+    shuffle_words(sweep_words);
+    scratch = new();
+    served_writes = 0;
+    refused_writes = 0;
+    foreach (refused_at[i]) begin
+      refused_at[i] = 0;
+      read_refused_at[i] = 0;
+    end
+
+    // Write each word with its request one phase later than the last, and read EVENTS after it
+    foreach (sweep_words[i]) begin
+      bit [14:0] address;
+      bit [31:0] data;
+      int phase;
+      address = sweep_words[i];
+      model.window_access(cycle, 1, address, 32'h0, scratch);
+      old_value[address] = scratch.value;
+      do
+        data = $urandom();
+      while (data == scratch.value);
+      phase = i % 64;
+      write_phase[address] = phase;
+      spi_at_phase(0, address, data, phase);
+      if (spi_status[6] !== 1'b0)
+        fail($sformatf("write 0x%04h: status %h reports the register access before it as refused", address,
+                       spi_status));
+
+      spi_raw(1, ADDR_EVENTS, 32'h0, 56);
+      spi_wait();
+      if (spi_value[31:1] !== 31'h0 || spi_status[6] !== spi_value[0])
+        fail($sformatf("write 0x%04h: EVENTS %h disagrees with status %h", address, spi_value, spi_status));
+      if (spi_value[0] === 1'b1) begin
+        refused_writes++;
+        refused_at[phase]++;
+        expected[address] = old_value[address];
+        care[address] = scratch.care;
+        write_served[address] = 0;
+        spi_raw(0, ADDR_EVENTS, 32'h1, 56);
+        spi_wait();
+      end else begin
+        served_writes++;
+        model.window_access(cycle, 0, address, data, scratch);
+        expected[address] = data;
+        care[address] = 32'hFFFF_FFFF;
+        write_served[address] = 1;
+      end
+      if ((i + 1) % 64 == 0) begin
+        note($sformatf("%0d window writes: %0d served, %0d refused", i + 1, served_writes, refused_writes));
+        check_stream();
+      end
+    end
+
+    // Read every word back, sweeping the phases again; the status byte of each frame reports the read before it
+    order = sweep_words;
+    shuffle_words(order);
+    foreach (order[k]) begin
+      spi_at_phase(1, order[k], 32'h0, (k + 32) % 64);
+      read_value.push_back(spi_value);
+      if (k > 0)
+        read_refused.push_back(spi_status[6]);
+    end
+    spi_raw(1, ADDR_EVENTS, 32'h0, 56);
+    spi_wait();
+    read_refused.push_back(spi_status[6]);
+    served_reads = 0;
+    refused_reads = 0;
+    foreach (order[k]) begin
+      bit [14:0] address;
+      address = order[k];
+      if (read_refused[k] === 1'b1) begin
+        refused_reads++;
+        read_refused_at[(k + 32) % 64]++;
+        if (read_value[k] !== 32'h0)
+          fail($sformatf("refused read of 0x%04h returned %h", address, read_value[k]));
+        recheck.push_back(address);
+      end else begin
+        served_reads++;
+        if (((read_value[k] ^ expected[address]) & care[address]) !== 32'h0)
+          recheck.push_back(address);
+      end
+    end
+    if (spi_value[0] !== (refused_reads > 0))
+      fail($sformatf("EVENTS %h after the reads, of which %0d were refused", spi_value, refused_reads));
+    spi_raw(0, ADDR_EVENTS, 32'h1, 56);
+    spi_wait();
+    note($sformatf("%0d window reads: %0d served, %0d refused, %0d to read again between arrivals", order.size(),
+                   served_reads, refused_reads, recheck.size()));
+
+    // Read again between arrivals what was refused or did not match, and tell a wrong read from a lost write
+    lost_writes = 0;
+    wrong_reads = 0;
+    foreach (recheck[i]) begin
+      bit [14:0] address;
+      int k;
+      address = recheck[i];
+      spi_at_phase(1, address, 32'h0, QUIET_PHASE);
+      value = spi_value;
+      spi_raw(1, ADDR_EVENTS, 32'h0, 56);
+      spi_wait();
+      if (spi_status[6] !== 1'b0 || spi_value[0] !== 1'b0) begin
+        fail($sformatf("read of 0x%04h between arrivals was refused", address));
+        continue;
+      end
+      k = -1;
+      foreach (order[j])
+        if (order[j] == address)
+          k = j;
+      if (((value ^ expected[address]) & care[address]) == 32'h0) begin
+        if (read_refused[k] !== 1'b1) begin
+          wrong_reads++;
+          fail($sformatf("read of 0x%04h at phase %0d returned %h, not refused; the word holds %h", address,
+                         (k + 32) % 64, read_value[k], value));
+        end
+      end else if (write_served[address] && ((value ^ old_value[address]) & care[address]) == 32'h0) begin
+        lost_writes++;
+        fail($sformatf("write of %h to 0x%04h at phase %0d was neither carried out nor refused; the word holds %h",
+                       expected[address], address, write_phase[address], value));
+      end else begin
+        fail($sformatf("0x%04h holds %h, expected %h (%s write at phase %0d)", address, value, expected[address],
+                       write_served[address] ? "served" : "refused", write_phase[address]));
+      end
+    end
+
+    // Stop the stream and let the planned descriptors arrive
+    stream_on = 0;
+    wait_cycles(400);
+    if (arrivals_seen() - arrived_before != stream_count || model.count_reason[1] - reason_one_before != stream_count)
+      fail($sformatf("%0d descriptors sent, %0d arrived, %0d rejected with reason 1", stream_count,
+                     arrivals_seen() - arrived_before, model.count_reason[1] - reason_one_before));
+    status_unknown = 1;
+    spi_read(ADDR_LAST_DESC, value);
+    if (value !== {1'b1, 19'h0, 4'd1, 8'(stream_count - 1)})
+      fail($sformatf("LAST_DESC %h after the last descriptor of the stream", value));
+    spi_check(ADDR_EVENTS);
+    spi_check(ADDR_ALARM);
+
+    note($sformatf("%0d descriptors rejected with reason 1 while the windows were used", stream_count));
+    phases = "";
+    foreach (refused_at[i])
+      if (refused_at[i] > 0)
+        phases = {phases, $sformatf(" %0d", i)};
+    note($sformatf("writes refused at phases%s", (phases == "") ? " none" : phases));
+    phases = "";
+    foreach (read_refused_at[i])
+      if (read_refused_at[i] > 0)
+        phases = {phases, $sformatf(" %0d", i)};
+    note($sformatf("reads refused at phases%s", (phases == "") ? " none" : phases));
+    note($sformatf("window writes %0d served, %0d refused, %0d lost; reads %0d served, %0d refused, %0d wrong",
+                   served_writes, refused_writes, lost_writes, served_reads, refused_reads, wrong_reads));
   endtask
 
   // From empty windows after the hold, point 0 scores 10,000 a tick, so its second sent tick brings the window to 20,000
@@ -2508,6 +2844,8 @@ module sarmon_tb;
     cut_pending = -1;
     cut_next = -1;
     test_window = 0;
+    stream_on = 0;
+    stream_count = 0;
     for (int ch = 0; ch < 8; ch++) begin
       vec_re[ch] = 0;
       vec_im[ch] = 0;
