@@ -248,9 +248,11 @@ set fill_masters {sg13g2_fill_*}
 # nearly all free, because the vertical wiring between the cell bands crosses
 # the middle macro row on it. Holding back two thirds of Metal2 and half of
 # Metal3 left 18 tracks over at the mouths of the middle-row channel, and
-# detailed routing takes seconds either way.
+# detailed routing takes seconds either way. Metal5 keeps a tenth, because
+# the horizontal buses that gather above u_headroom from every memory took
+# one track more than a reserve of 15% left on three gcell edges.
 set clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 set route_congestion_iterations 50
 set antenna_ratio_margin 30
 
