@@ -55,8 +55,11 @@ bench: $(SIM_BUILD)/verilator/bench
 	@awk '{ total += $$2 } END { printf "total cpu %.1f s\n", total }' $(SIM_BUILD)/verilator/summary.txt
 	@! grep -qv 'BENCH PASS' $(SIM_BUILD)/verilator/summary.txt
 
+# The simulator exits 0 after a failed run, so the verdict line decides
 bench-run: $(SIM_BUILD)/verilator/bench
-	$(SIM_BUILD)/verilator/bench +verilator+seed+$(SEED) +test=$(RUN) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS)
+	$(SIM_BUILD)/verilator/bench +verilator+seed+$(SEED) +test=$(RUN) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) \
+	    | tee $(SIM_BUILD)/verilator/$(RUN).run.log
+	@grep -q '^BENCH PASS' $(SIM_BUILD)/verilator/$(RUN).run.log
 
 # Poppy compiles and runs in one step, in four states
 POPPY_FLAGS = --top sarmon_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads $(SIM_THREADS) \
