@@ -117,12 +117,13 @@ proc model_slack {port delay} {
 # Ports with a known difference
 # A one-cell model cannot credit the clock path that the forwarded tx_clk
 # shares with the registers that launch the east link (clock reconvergence
-# pessimism), so there it may read up to forwarded_credit_ns lower than the
-# flat layout, never higher. The set_max_delay bounds of the asynchronous
+# pessimism), so there it may read lower than the flat layout, never higher.
+# The credit is at most the 10% derate spread of the clock path from the
+# link_clk pad to the launching registers, about 1.6 ns at the slow corner. The set_max_delay bounds of the asynchronous
 # inputs ignore clock latency, which arcs relative to link_clk cannot carry:
 # their max figures are printed and not compared.
 set forwarded_ports {tx_frame tx_data*}
-set forwarded_credit_ns 0.150
+set forwarded_credit_ns 0.160
 set latency_free_ports {rst_n spi_cs_n}
 
 proc matches {port patterns} {
