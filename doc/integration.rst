@@ -254,9 +254,10 @@ frames (80 ns at 25 MHz).
 inside the chip is bounded, to 10 ns. ``test_mode`` and ``scan_en`` are held
 constant in each mode and have no budget either.
 
-The whole sign-off run of a clean checkout of commit ``ab31cec`` met timing
-in all three modes, with a worst setup slack of +0.477 ns at the slow corner
-and a worst hold slack of +0.033 ns over the slow and fast corners.
+The whole sign-off run of release 1.0 (a clean checkout of commit
+``1d0335e``) met timing in all three modes, with a worst setup slack of
++1.091 ns at the slow corner and a worst hold slack of +0.056 ns over the
+slow and fast corners.
 
 Resets and bring-up
 -------------------
@@ -387,8 +388,8 @@ flops, whose clocks are tied.
 Power and IR drop
 -----------------
 
-The figures come from the whole sign-off run of a clean checkout of commit
-``ab31cec``, at the typical corner, with the switching activity of the
+The figures come from the whole sign-off run of release 1.0 (a clean
+checkout of commit ``1d0335e``), at the typical corner, with the switching activity of the
 testbench's workload run. They are taken over a window of 16 ticks
 (327,680 ns) after bring-up, in which all 64 points are scored at each
 tick, a pulse is scored in each tick and all link slots carry changing
@@ -401,20 +402,96 @@ data.
      - Measured
      - Limit
    * - Power
-     - 99.8 mW
+     - 100.1 mW
      -
    * - Static IR drop, VDD
-     - 0.38%
+     - 0.39%
      - 1.6%
    * - Static IR drop, VSS
      - 0.55%
      - 1.6%
    * - Static IR drop at 1.25 times that power, VDD and VSS
-     - 0.47%, 0.68%
+     - 0.49%, 0.69%
      - 2%
 
 The drop is linear in the current, so the limit of 2% at 1.25 times the
 peak power is 1.6% at the peak itself.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into
+``build/handoff``. They all come from the database that the sign-off run
+judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``sarmon_chip.gds``
+     - the sealed and filled layout
+   * - ``sarmon_chip.v``
+     - the final netlist, without supply pins or bond pads
+   * - ``sarmon_chip_pg.v``
+     - the same netlist with the supply pins of every cell and macro, for
+       LVS and power-aware simulation
+   * - ``sarmon_chip.lef``
+     - the abstract of the die, with its bond pads as pins
+   * - ``sarmon_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of every routed net at each corner
+   * - ``sarmon_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - a timing model of the chip in the functional mode at each corner
+   * - ``sdc/func.sdc``, ``shift.sdc``, ``bist.sdc``, ``interfaces.sdc``
+     - the constraints of each mode as sign-off reads them (``bist.sdc``
+       sources ``func.sdc``, and both ``func.sdc`` and ``shift.sdc`` source
+       ``interfaces.sdc``)
+   * - ``pads.rst``
+     - the pad list, equal to the committed copy in ``doc/pads.rst``
+
+The parasitics are extracted once with the kit's extraction rules, which
+are nominal only. The slow and fast files scale every capacitance by 1.12
+and 0.88, the spread of the kit's maximum and minimum rule sets, through
+their unit line. Resistance is nominal in all three. These are the
+parasitics that the sign-off timing reads.
+
+Each timing model is written with one corner loaded, from that corner's
+SPEF and the functional constraints. It is a single cell named
+``sarmon_chip`` with setup and hold checks at the inputs, clock-to-output
+arcs at the outputs and the clock's insertion delay. Time it with propagated
+clocks. ``make check-views`` places each model in a board-level netlist,
+reads ``func.sdc`` and compares the slack at every signal pad with the
+figure of the last whole sign-off run at the same corner. The run of
+release 1.0 gave the following differences (model minus sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - West link, SPI, flags (43 figures)
+     - East link (26 figures)
+   * - slow
+     - -0.007 to +0.003 ns
+     - -0.140 to -0.044 ns
+   * - typical
+     - -0.001 to +0.004 ns
+     - -0.088 to -0.024 ns
+   * - fast
+     - -0.002 to +0.002 ns
+     - -0.061 to -0.019 ns
+
+The east link reads lower in the model because a single cell cannot credit
+the part of the clock tree that ``tx_clk`` shares with the registers that
+launch ``tx_data`` and ``tx_frame``. The model is pessimistic there, never
+optimistic. The bounds on ``rst_n`` and ``spi_cs_n`` (``set_max_delay``
+with ``-ignore_clock_latency``) cannot be carried by arcs relative to
+``link_clk``, so the model gives them 0.6 to 1.4 ns more slack than the layout
+has. Both inputs keep more than 6 ns of slack in the layout at every corner.
+No model is written for the ``shift`` and ``bist`` modes.
+
+The netlist simulations with routed delays read SDF that ``make sdf``
+writes from the same SPEF at the slow and fast corners, for the ``shift``
+and ``bist`` modes.
 
 What was not checked
 --------------------
@@ -428,6 +505,9 @@ What was not checked
 - The four-state reset simulation of the final netlist runs without
   delays. Scan shift and the self-test also run with the routed delays of
   the slow and fast corners, from SDF that carries no on-chip variation.
+- The SPEF at the slow and fast corners scales capacitance alone. The
+  kit's maximum and minimum rule sets also move wire resistance, by up to
+  about 23% on Metal1, which no view carries.
 - No timing mode covers scan capture (``test_mode`` high, ``scan_en`` low),
   so no capture clock rate has been checked.
 - The chains carry no lockup latches. Hold where a chain passes between
@@ -437,14 +517,12 @@ What was not checked
   limit of about 2 pF, and is checked only against the range of the pads'
   delay tables.
 - The final netlist is proved equal to the RTL with scan and test mode held
-  low, but for 174 of 20,939 compare points (multiplier products), which
+  low, but for 173 of 20,939 compare points (multiplier products), which
   rest on 20,000 random cycles.
 - The kit's extra DRC rules are not part of the sign-off run. They are run
   apart on the final GDS (``make drc-extra``), and on the GDS of
-  ``ab31cec`` sign-off passed them with all parts finished. Markers of two
+  release 1.0 sign-off passed them with all parts finished. Markers of two
   recommended rules on the kit's bond pad cells are not counted.
-- Two known limits of the SPI port are described in the interface document
-  and are not yet fixed: a memory window access in the cycle after a
-  descriptor arrives, with the engine stopped, can be lost without a
-  refusal, so send no descriptors while you use the windows; and in test
-  mode a window read returns zero, so use the windows in operation only.
+- In test mode a memory window read returns zero, because the SPI frame
+  then runs at the link clock rate, so use the windows in operation only.
+  This is described in the interface document (Test mode).

@@ -923,7 +923,8 @@ Memory windows
 The memories can be read and written through windows while the engine is
 stopped. It is stopped when ``CTRL.run`` is 0 and ``STATUS`` bits 3, 4, 8 and
 9 all read 0: the core is out of reset, no clear sequence or self-test runs,
-and no tick or pulse job runs or waits. Any other window access is refused,
+no tick or pulse job runs or waits, and no descriptor that has arrived is
+being checked. Any other window access is refused,
 and so is a ``LIMIT`` write at such a time. A window read returns the 32-bit
 word at its address, and a write changes that word alone. A 64-bit entry
 takes two addresses, the lower for bits [31:0].
@@ -1114,7 +1115,8 @@ free, and your checks must accept either value.
    * - Core register access in the frame after the write that clears
        ``core_reset``
      - Served
-   * - ``LIMIT`` write while ``run`` is 1 or a job runs or waits
+   * - ``LIMIT`` write while ``run`` is 1, a job runs or waits, or a
+       descriptor that has arrived is being checked
      - Refused
 
 .. list-table:: Memories

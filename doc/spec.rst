@@ -23,13 +23,17 @@ synthesis gives 36,212 standard cells of 0.588 mm2, which at 53%
 utilization with the macros sets the core at 1,871.0 um by 1,871.1 um and
 the die at 2,551 um square (Floorplan). A later change to ``rtl/`` needs a
 reason from a sign-off report, a review case or a failing test, and is
-recorded in ``runs/``. Two such changes followed, both recorded in the
-closure run of the testbench: the removal of two branches that no input
+recorded in ``runs/``. Three such changes followed. Two are recorded in
+the closure run of the testbench: the removal of two branches that no input
 reaches (the lower clamp of a projection's real part in ``score`` and the
 zero arm of the first after-pulse element in ``lookahead``), found by
 review of the coverage exclusions, and a fix of the SPI port in test mode,
 where a frame whose chip select fell up to two cycles before ``rst_n`` rose
-was carried out, found by a failing test. The outline stays as frozen.
+was carried out, found by a failing test. The third, found by review of the
+register map and shown by a failing test (``runs/bench_window.rst``), keeps
+the memories granted to a window access that was already taken, which a
+descriptor arriving while ``run`` is 0 could take away. The outline stays
+as frozen.
 
 Scoring
 -------
@@ -285,7 +289,9 @@ gives each unit synthesized alone at two lanes, built for area with the
 chip's cells and register policy (``make unit-cells`` on the RTL of the
 closure run). A unit alone keeps its ports, so the core synthesized whole
 comes out lower, at 35,448 cells, and the chip's timing-driven synthesis at
-36,427 standard cells besides the 69 pads and eight macros.
+36,427 standard cells besides the 69 pads and eight macros (release 1.0:
+36,972 cells in the sign-off run's count, after the change to the register
+file).
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +456,7 @@ ring, 180 um of pad, 70 um of bond pad and 70 um of seal ring, so the die is
 2,551 um square. The die is core limited: the west side's 20 pads and their
 filler gaps take 1,690 um of the 1,911 um between its corners. Scan flops,
 the clock tree, repair buffers, spares and tie cells raise the placed cells
-to 0.751 mm2, so the routed design fills 57.6% of the core (decap and fill
+to 0.759 mm2, so the routed design fills 57.9% of the core (decap and fill
 cells aside).
 
 Every signal pad has a 70 um bond pad in the band outside it, joined to the
@@ -539,11 +545,13 @@ Routing
 -------
 
 Signals and clocks route on Metal2 to Metal5, clocks on Metal3 to Metal5.
-The global router keeps 30% of Metal2 and Metal3, 5% of Metal4 and 15% of
+The global router keeps 30% of Metal2 and Metal3, 5% of Metal4 and 10% of
 Metal5 in reserve for pin access and the cells' own wiring, and detailed
 routing starts only from a global route with no gcell edge over capacity.
 Metal4 is kept nearly free because the vertical wiring between the bands
-crosses the middle macro row on it. Antenna diodes are
+crosses the middle macro row on it. Metal5 carries the horizontal read
+buses that gather above ``u_headroom`` from every memory, which needed one
+track more than a reserve of 15% left there. Antenna diodes are
 added after global routing and again if the routed wires break the rule.
 A routed design that misses setup or hold on extracted wires is repaired
 by rounds that resize or buffer, route the touched nets again and extract
@@ -582,6 +590,6 @@ which the run drives exactly that peak:
 The point coefficients are random within +-200, which keeps every window
 under the limit. Their upper bits therefore switch less than full-scale
 coefficients would, so the multipliers' power is somewhat understated. The
-whole sign-off run of ``ab31cec`` measured 99.8 mW and a drop of 0.38% on
-VDD and 0.55% on VSS over that window, about a third of the limit, which
+whole sign-off run of release 1.0 (``1d0335e``) measured 100.1 mW and a
+drop of 0.39% on VDD and 0.55% on VSS over that window, about a third of the limit, which
 covers that.

@@ -93,6 +93,17 @@ capacity. A dash means the stage was not reached.
      - 57.6%
      - 44,335
      - closure_layout, bench_closure
+   * - release 1.0: window grant kept, Metal5 reserve 10%, hand-off
+       parasitics and timing models (``1d0335e``)
+     - sealed, filled GDS; whole sign-off and release run, SIGNOFF PASS
+     - +1.091
+     - 0
+     - +0.056
+     - 0
+     - 0 (router, kit deck and its extra rules)
+     - 57.9%
+     - 45,049
+     - release, bench_window
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -101,5 +112,5 @@ mode held low.
 ``runs/placed.png`` and ``runs/routed.png`` are made by ``make
 runs/placed.png`` and ``make runs/routed.png``, which shrink the pictures of
 the placed and the final DEF. ``runs/signoff.csv`` holds the figures of the
-whole sign-off run of a clean checkout of ``ab31cec``, written by its
-``--record``.
+whole sign-off run of a clean checkout of ``1d0335e`` (release 1.0),
+written by its ``--record``.

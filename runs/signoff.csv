@@ -3,17 +3,17 @@ sarmon,bench_latency_cycles,2050
 sarmon,bench_tick_cycles,1068
 sarmon,bench_workload_from_ns,4.25032e+06
 sarmon,bench_workload_to_ns,4.578e+06
-sarmon,cell_area_um2,750833
+sarmon,cell_area_um2,758973
 sarmon,core_area_um2,3.5009e+06
 sarmon,die_area_um2,6.5076e+06
-sarmon,excepted_endpoints,5020
+sarmon,excepted_endpoints,5052
 sarmon,exceptions,14
-sarmon,hold_slack_ns,0.032951
+sarmon,hold_slack_ns,0.055849
 sarmon,max_delays_ns,38
 sarmon,multicycles,3
 sarmon,period_ns,10
-sarmon,power_mw,99.7907
-sarmon,setup_slack_ns,0.476732
-sarmon,synth_cells,36468
+sarmon,power_mw,100.102
+sarmon,setup_slack_ns,1.0912
+sarmon,synth_cells,36972
 sarmon,timed_endpoints,44894
-sarmon,wire_length_um,2.89978e+06
+sarmon,wire_length_um,2.9536e+06
