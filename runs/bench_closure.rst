@@ -8,8 +8,8 @@ a tick that opens while the previous tick's job still runs is driven in
 ``link_errors``, and the reset run keeps its check of an early SPI frame in
 test mode, which failed on the frozen design. The bench still has twelve
 runs. They pass in Verilator, in Verilator from a random start state
-(``r7_resets``) and in Poppy, and together take 14.5 s of Verilator time
-in sign-off's bench check, against 12.1 s before.
+(``r7_resets``) and in the four-state simulator, and together take 14.5 s of
+Verilator time in sign-off's bench check, against 12.1 s before.
 
 Peak workload
 -------------
@@ -88,8 +88,8 @@ it out. After two cycles with ``spi_cs_n`` high, a read of ``PROBE_POINT``
 must return 0 and a read of ``ID`` must return ``0x5341524D``.
 
 On the design as frozen the port carried out both writes. The run failed in
-Verilator, in Verilator from a random start state and in Poppy, with the same
-lines::
+Verilator, in Verilator from a random start state and in the four-state
+simulator, with the same lines::
 
    [104232] r7_resets: test mode write of PROBE_POINT = 41, chip select low 1 cycle before rst_n rose
    [104290] r7_resets: test mode read of PROBE_POINT: status 80, data 00000029
@@ -148,7 +148,8 @@ when reset ended, and armed the port for that frame.
 
 ``rtl/spi_port.sv`` has since been changed (its comments give how), and the
 port now ignores both frames. ``r7_resets`` passes in Verilator, in Verilator
-from a random start state and in Poppy, with these lines::
+from a random start state and in the four-state simulator, with these
+lines::
 
    [104232] r7_resets: test mode write of PROBE_POINT = 41, chip select low 1 cycle before rst_n rose
    [104290] r7_resets: test mode read of PROBE_POINT: status 80, data 00000000
@@ -353,7 +354,7 @@ Runs
    * - Run
      - Simulated cycles
      - Verilator CPU (s)
-     - Poppy wall (s)
+     - Four-state simulator wall (s)
    * - ``workload``
      - 463,401
      - 4.1
@@ -403,12 +404,12 @@ Runs
      - 0.5
      - 3.7 (without it)
 
-``bench-poppy`` then dropped every plusarg of an entry after the first, so
-its last entry ran ``r7_resets`` without the random start; the tool layer's
-bench targets now keep them all. ``bench-poppy-random``
-passed ``r7_resets``, ``link_errors`` and ``r1_pulses`` with seeds 1 and 2,
-and Verilator passed ``workload``, ``link_errors`` and ``r1_pulses`` with
-seeds 2, 3 and 7 and a random start state.
+The four-state bench run then dropped every plusarg of an entry after the
+first, so its last entry ran ``r7_resets`` without the random start; the
+tool layer's bench targets now keep them all. The four-state bench run from
+a random start state passed ``r7_resets``, ``link_errors`` and ``r1_pulses``
+with seeds 1 and 2, and Verilator passed ``workload``, ``link_errors`` and
+``r1_pulses`` with seeds 2, 3 and 7 and a random start state.
 
 Sign-off's gate-level check (``--only gatesim``) passed all twelve runs on
 the synthesized netlist and on the final netlist, each from three random

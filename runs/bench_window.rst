@@ -90,11 +90,11 @@ On both register files the refused accesses came at phases 4 and 5. Every
 lost write and every wrong read on the frozen one came at phase 3, the cycle
 before, which the sweep hit six times for writes and six times for reads.
 The figures were the same in Verilator, in Verilator from a random start
-state (``+verilator+rand+reset+2``) and in Poppy. With seed 2 and a random
-start the frozen file lost 6 writes and gave 5 wrong reads, and with seed 3
-it lost 6 and gave 6. The changed file passed with seeds 1, 2 and 3 from a
-random start, and in Poppy from a random start with seed 2. The frozen run
-ends with these lines::
+state (``+verilator+rand+reset+2``) and in the four-state simulator. With
+seed 2 and a random start the frozen file lost 6 writes and gave 5 wrong
+reads, and with seed 3 it lost 6 and gave 6. The changed file passed with
+seeds 1, 2 and 3 from a random start, and in the four-state simulator from a
+random start with seed 2. The frozen run ends with these lines::
 
    [468421] ERROR: write of f6e8b222 to 0x2ac4 at phase 3 was neither carried out nor refused; the word holds 00000000
    [468933] ERROR: write of 841759d1 to 0x1452 at phase 3 was neither carried out nor refused; the word holds 00000000
@@ -128,7 +128,7 @@ Run time
    * - ``spi_registers``, Verilator CPU (s)
      - 0.7
      - 3.2
-   * - ``spi_registers``, Poppy wall (s)
+   * - ``spi_registers``, four-state simulator wall (s)
      - not measured
      - 10.2
    * - all twelve runs, Verilator CPU (s)
