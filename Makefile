@@ -10,6 +10,11 @@ LANES ?= 2
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# Constraints that synthesis and the layout stages read
+# The flow times func, shift and bist alone, so the capture mode's file stays
+# out of the stage keys, and the release 1.0 database still rebuilds byte
+# for byte.
+LAYOUT_SDC := constraints/bist.sdc constraints/func.sdc constraints/interfaces.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
 SETTINGS := flow/settings.tcl
 
@@ -20,15 +25,15 @@ SETTINGS := flow/settings.tcl
 # order-only prerequisites for the same reason.
 hash = $(firstword $(shell (echo '$(1)'; cat /dev/null $(2)) | sha256sum))
 
-SYNTH_KEY := $(call hash,synth LANES=$(LANES),$(RTL_FILES) $(SDC_FILES) $(SETTINGS) tools/synth.tcl tools/flow.mk)
+SYNTH_KEY := $(call hash,synth LANES=$(LANES),$(RTL_FILES) $(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
 FLOORPLAN_KEY := $(call hash,$(SYNTH_KEY),$(SETTINGS) flow/floorplan.tcl)
 PAD_RING_KEY := $(call hash,$(FLOORPLAN_KEY),$(SETTINGS) flow/pad_ring.tcl)
 MACROS_KEY := $(call hash,$(PAD_RING_KEY),$(SETTINGS) flow/macros.tcl)
 SCAN_SWAP_KEY := $(call hash,$(MACROS_KEY),$(SETTINGS) flow/scan_swap.tcl)
 PDN_KEY := $(call hash,$(SCAN_SWAP_KEY),$(SETTINGS) flow/pdn.tcl)
-PLACE_KEY := $(call hash,$(PDN_KEY),$(SETTINGS) $(SDC_FILES) flow/place.tcl flow/stitch.tcl)
-REPORT_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) $(SDC_FILES) flow/timing.tcl flow/picture.tcl)
-ROUTE_INPUTS := $(SETTINGS) $(SDC_FILES) flow/scenes.tcl
+PLACE_KEY := $(call hash,$(PDN_KEY),$(SETTINGS) $(LAYOUT_SDC) flow/place.tcl flow/stitch.tcl)
+REPORT_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) $(LAYOUT_SDC) flow/timing.tcl flow/picture.tcl)
+ROUTE_INPUTS := $(SETTINGS) $(LAYOUT_SDC) flow/scenes.tcl
 CTS_KEY := $(call hash,$(PLACE_KEY),$(ROUTE_INPUTS) flow/cts.tcl)
 SPARES_KEY := $(call hash,$(CTS_KEY),$(SETTINGS) flow/spares.tcl)
 GROUTE_KEY := $(call hash,$(SPARES_KEY),$(ROUTE_INPUTS) flow/groute.tcl)
@@ -264,8 +269,8 @@ drc-extra: | $(GDS_STAMP)
 
 # Hand-off views: GDS, netlist with and without supply pins, LEF, SPEF and
 # Liberty at each corner, the SDC files that sign-off reads for each mode
-# (bist.sdc sources func.sdc, and both func.sdc and shift.sdc source
-# interfaces.sdc) and the pad list, in build/handoff
+# (bist.sdc sources func.sdc, and func.sdc, shift.sdc and capture.sdc
+# source interfaces.sdc) and the pad list, in build/handoff
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
 .PHONY: handoff parasitics check-views check-views-bad

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 puts "sdf: $bond_pads bond pads left out"
 
 # Modes of the netlist testbenches
-set sim_modes {shift bist}
+set sim_modes {shift bist capture}
 foreach mode $sim_modes {
     read_sdc -mode $mode constraints/$mode.sdc
     define_scene ${mode}_$corner_name -mode $mode -liberty $corner_libs

@@ -25,17 +25,18 @@ modes = ["func", "bist"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.30]
 
-# Scan shift at 20 MHz on the link clock
+# Scan shift and capture at 20 MHz on the link clock
 [[timing.clock]]
 name = ["clk", "tx_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.50]
 
-# SPI clock, asynchronous to the core clock
+# SPI clock, asynchronous to the core clock. In test mode the SPI registers
+# run on clk through the test clock mux, so spi_clk clocks nothing there.
 [[timing.clock]]
 name = ["spi_clk"]
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
 
@@ -49,20 +50,20 @@ uncertainty_ns = [0.05, 0.60]
 # West link, to the clock pad
 [[timing.port]]
 name = ["link_data*", "link_frame"]
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 input_ns = [0.5, 4.0]
 
 # East link, to its forwarded clock
 [[timing.port]]
 name = ["tx_data*", "tx_frame", "tx_clk"]
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 output_ns = [0.0, 4.5]
 load_ff = 10000.0
 
 # SPI port
 [[timing.port]]
 name = ["spi_cs_n", "spi_mosi", "spi_miso"]
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 load_ff = 10000.0
@@ -70,7 +71,7 @@ load_ff = 10000.0
 # Veto, status and BIST flags, held two cycles
 [[timing.port]]
 name = ["veto_n", "alarm", "ready", "tick", "bist_done", "bist_fail"]
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 output_ns = [0.0, 8.0]
 load_ff = 10000.0
 

@@ -52,6 +52,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
@@ -120,6 +124,14 @@ from = ["spi_cs_n"]
 to = ["u_core.u_spi_port.u_cs_n_sync.stage1"]
 reason = "The chip select pad is asynchronous to clk. It only arms the port through sync_2ff, so that a frame begun during rst_n is dropped."
 
+# Chip select in scan capture
+[[crossing]]
+scheme = "static"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_port.bit_count", "u_core.u_spi_port.shift_in", "u_core.u_spi_port.shift_out"]
+modes = ["capture"]
+reason = "In test mode the SPI frame registers run on clk and spi_cs_n reaches only their resets. The tester holds spi_cs_n low through shift and capture, and capture.sdc times its recovery and removal against clk as well."
+
 # Resets of the SPI side
 [[crossing]]
 scheme = "other"
@@ -139,12 +151,12 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "rst_n asserts at once and is released into clk by reset_sync."
 
-# Chip reset in scan shift
+# Chip reset in scan shift and capture
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "Test mode bypasses the reset synchronizer so that the pad drives every reset pin, and the chains shift with rst_n held high."
+modes = ["shift", "capture"]
+reason = "Test mode bypasses the reset synchronizer so that the pad drives every reset pin, and the tester holds rst_n high through shift and capture."
 
 # Code that no input reaches
 [[coverage.exclude]]
