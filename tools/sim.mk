@@ -286,3 +286,47 @@ sim-bist-sdf-stuck:
 	$(call netsim_sdf,bist_stuck_sdf,netlist_bist_tb,bist,fast,$(STUCK_KIT_MODELS) $(STUCK_MODEL) tb/netlist_bist.sv)
 	$(call netsim_annotated,bist_stuck_sdf)
 	$(call netsim_caught,bist_stuck_sdf,BIST FAIL,ERROR: faults in u_pred$$)
+
+# Scan capture
+# The zero-delay run writes every captured bit as the reference, and each
+# timed run compares with it, from the same patterns and memory contents.
+CAPTURE_PATTERNS ?= 4
+CAPTURE_REFERENCE = $(NETSIM_BUILD)/capture_reference.txt
+CAPTURE_ARGS = $(KIT_MODELS) tb/netlist_capture.sv +patterns=$(CAPTURE_PATTERNS)
+
+.PHONY: sim-capture sim-capture-sdf sim-capture-late-leaf-sdf $(SDF_CORNERS:%=sim-capture-sdf-%)
+
+sim-capture:
+	$(call netsim,capture,netlist_capture_tb,$(NETLIST),$(CAPTURE_ARGS) +write_reference=$(CAPTURE_REFERENCE))
+	$(call netsim_passed,capture,CAPTURE PASS)
+
+sim-capture-sdf: $(SDF_CORNERS:%=sim-capture-sdf-%)
+
+$(SDF_CORNERS:%=sim-capture-sdf-%): sim-capture-sdf-%: sim-capture
+	$(call netsim_sdf,capture_sdf_$*,netlist_capture_tb,capture,$*,$(CAPTURE_ARGS) +reference=$(CAPTURE_REFERENCE))
+	$(call netsim_annotated,capture_sdf_$*)
+	$(call netsim_timing_clean,capture_sdf_$*)
+	$(call netsim_passed,capture_sdf_$*,CAPTURE PASS)
+
+# One clock leaf of the fast capture SDF made late, chosen by the script
+# from the netlist. The run must fail, and every mismatch must name one of
+# that leaf's flops, since the same run with the unmodified SDF matches.
+LATE_LEAF_SCRIPT = tests/cases/capture_late_leaf.tcl
+LATE_LEAF_FLOPS = $(NETSIM_BUILD)/capture_late_leaf.flops
+
+sim-capture-late-leaf-sdf: sim-capture
+	@test -f $(NETSIM_BUILD)/sarmon_chip_capture_fast.sdf \
+	    || { echo "sim-capture-late-leaf-sdf: no SDF $(NETSIM_BUILD)/sarmon_chip_capture_fast.sdf"; exit 1; }
+	tclsh $(LATE_LEAF_SCRIPT) $(NETLIST) $(NETSIM_BUILD)/sarmon_chip_capture_fast.sdf \
+	    $(NETSIM_BUILD)/sarmon_chip_capture_late_fast.sdf $(LATE_LEAF_FLOPS)
+	$(call netsim_sdf,capture_late_leaf_sdf,netlist_capture_tb,capture_late,fast,$(CAPTURE_ARGS) +reference=$(CAPTURE_REFERENCE))
+	$(call netsim_annotated,capture_late_leaf_sdf)
+	$(call netsim_caught,capture_late_leaf_sdf,CAPTURE FAIL,ERROR: pattern [0-9]*. chain [0-9]*. flop [0-9]* (.*): captured)
+	@grep '^capture: ERROR:' $(NETSIM_BUILD)/capture_late_leaf_sdf.log > $(NETSIM_BUILD)/capture_late_leaf.errors; \
+	errors=$$(wc -l < $(NETSIM_BUILD)/capture_late_leaf.errors); \
+	on_leaf=$$(sed -n 's/^capture: ERROR: pattern [0-9]*, chain [0-9]*, flop [0-9]* (\(.*\)): captured.*/\1/p' \
+	    $(NETSIM_BUILD)/capture_late_leaf.errors | grep -cxF -f $(LATE_LEAF_FLOPS)); \
+	echo "sim-capture-late-leaf-sdf: $$errors mismatches, $$on_leaf of them on the late leaf's flops"; \
+	head -20 $(NETSIM_BUILD)/capture_late_leaf.errors; \
+	test $$errors -gt 0 && test $$on_leaf = $$errors \
+	    || { echo "sim-capture-late-leaf-sdf: the late leaf was not caught on its own flops alone"; exit 1; }
