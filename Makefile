@@ -4,6 +4,10 @@ include tools/flow.mk
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+# The capture ECO's layout is the delivered one, and the views, parasitics,
+# netlist simulations and sign-off read it.
+ECO_DIR := build/eco
+DELIVERED_DIR := $(ECO_DIR)
 
 # Lanes of the scoring engine (2 to 4)
 LANES ?= 2
@@ -41,7 +45,9 @@ DROUTE_KEY := $(call hash,$(GROUTE_KEY),$(ROUTE_INPUTS) flow/droute.tcl)
 ECO_KEY := $(call hash,$(DROUTE_KEY),$(ROUTE_INPUTS) flow/eco.tcl)
 FINAL_KEY := $(call hash,$(ECO_KEY),$(ROUTE_INPUTS) flow/final.tcl)
 GDS_KEY := $(call hash,$(FINAL_KEY),flow/gds.py)
-PARASITICS_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) flow/extract.tcl)
+CAPTURE_ECO_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) $(SDC_FILES) flow/scenes.tcl flow/eco_capture.tcl)
+CAPTURE_GDS_KEY := $(call hash,$(CAPTURE_ECO_KEY),flow/gds.py)
+PARASITICS_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) flow/extract.tcl)
 CHECK_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) scripts/check_floorplan.tcl)
 
 stamp = $(1)/$(2).$(3).done
@@ -60,7 +66,7 @@ DROUTE_STAMP := $(call stamp,$(FLOW_DIR),10_droute,$(DROUTE_KEY))
 ECO_STAMP := $(call stamp,$(FLOW_DIR),11_eco,$(ECO_KEY))
 FINAL_STAMP := $(call stamp,$(FLOW_DIR),final,$(FINAL_KEY))
 GDS_STAMP := $(call stamp,$(FLOW_DIR),final_gds,$(GDS_KEY))
-PARASITICS_STAMP := $(call stamp,$(FLOW_DIR),parasitics,$(PARASITICS_KEY))
+PARASITICS_STAMP := $(call stamp,$(DELIVERED_DIR),parasitics,$(PARASITICS_KEY))
 CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
 
 .PHONY: all synth floorplan place route gds check-floorplan check-floorplan-bad ci-flow equiv bist-fault \
@@ -121,15 +127,82 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 	@grep -E '^gds:' $(FLOW_DIR)/final_gds.log
 	@touch $@
 
-# Parasitics of the final layout at the slow, typical and fast corners
+# Capture ECO
+# The release 1.0 database and GDS stay as the stages above build them. The
+# ECO reads that database and writes its own views to build/eco. Its RTL
+# change, eco/*.patch, is applied to a copy of rtl/, which the ECO's
+# synthesis and sign-off read through build/eco/design.json.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_DIR)/src/%)
+ECO_RTL_KEY := $(call hash,eco rtl,$(RTL_FILES) $(ECO_PATCHES) design.json)
+ECO_SYNTH_KEY := $(call hash,$(ECO_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
+ECO_RTL_STAMP := $(call stamp,$(ECO_DIR),rtl,$(ECO_RTL_KEY))
+ECO_SYNTH_STAMP := $(call stamp,$(ECO_DIR)/synth,synth,$(ECO_SYNTH_KEY))
+CAPTURE_ECO_STAMP := $(call stamp,$(ECO_DIR),eco_capture,$(CAPTURE_ECO_KEY))
+CAPTURE_GDS_STAMP := $(call stamp,$(ECO_DIR),final_gds,$(CAPTURE_GDS_KEY))
+.PHONY: eco-rtl eco-synth eco
+
+eco-rtl: $(ECO_RTL_STAMP)
+eco-synth: $(ECO_SYNTH_STAMP)
+eco: $(CAPTURE_GDS_STAMP)
+
+$(ECO_RTL_STAMP):
+	@echo "eco-rtl: $(words $(ECO_PATCHES)) patches on a copy of rtl/"
+	@rm -rf $(ECO_DIR)/src $(ECO_DIR)/rtl.*.done
+	@mkdir -p $(ECO_DIR)/src
+	cp -r rtl $(ECO_DIR)/src/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch || exit 1; \
+	done
+	python3 -c "import json; d = json.load(open('design.json')); \
+	    d['files'] = ['$(ECO_DIR)/src/' + name for name in d['files']]; \
+	    json.dump(d, open('$(ECO_DIR)/design.json', 'w'), indent=2)"
+	@touch $@
+
+$(ECO_SYNTH_STAMP): | $(ECO_RTL_STAMP)
+	@echo "eco-synth: $(words $(ECO_RTL_FILES)) RTL files, LANES = $(LANES)"
+	@mkdir -p $(ECO_DIR)/synth
+	@rm -f $(ECO_DIR)/synth/synth.*.done
+	$(SYNTHESIZE) $(ECO_DIR)/synth $(FLOW_SDC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	$(call check_synthesis_log,$(ECO_DIR)/synth/synth.log)
+	@awk '/^cells /{print "eco-synth: " $$2 " cells"}' $(ECO_DIR)/synth/results.rpt
+	@touch $@
+
+# Hold gate of the self-test enables, wired from a spare on the routed
+# release database, and its GDS
+$(CAPTURE_ECO_STAMP): | $(FINAL_STAMP)
+	@echo "eco_capture: running"
+	@mkdir -p $(ECO_DIR)
+	@rm -f $(ECO_DIR)/eco_capture.*.done
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_capture.tcl > $(ECO_DIR)/eco_capture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_capture.log; exit 1; }
+	$(call check_layout_log,$(ECO_DIR)/eco_capture.log)
+	@grep -E '^eco_capture:' $(ECO_DIR)/eco_capture.log
+	@touch $@
+
+$(CAPTURE_GDS_STAMP): | $(CAPTURE_ECO_STAMP)
+	@echo "final_gds: running on the ECO layout"
+	@rm -f $(ECO_DIR)/final_gds.*.done
+	klayout -zz -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$(ECO_DIR)/final.gds \
+	    -rd work_dir=$(ECO_DIR)/gds_work -r flow/gds.py > $(ECO_DIR)/final_gds.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/final_gds.log; exit 1; }
+	@grep -E '^gds:' $(ECO_DIR)/final_gds.log
+	@touch $@
+
+DELIVERED_STAMP := $(CAPTURE_ECO_STAMP)
+DELIVERED_GDS_STAMP := $(CAPTURE_GDS_STAMP)
+
+# Parasitics of the delivered layout at the slow, typical and fast corners
 parasitics: $(PARASITICS_STAMP)
 
-$(PARASITICS_STAMP): | $(FINAL_STAMP)
+$(PARASITICS_STAMP): | $(DELIVERED_STAMP)
 	@echo "parasitics: running"
-	@rm -f $(FLOW_DIR)/parasitics.*.done
-	$(EXTRACT) flow/extract.tcl > $(FLOW_DIR)/parasitics.log 2>&1 || { tail -20 $(FLOW_DIR)/parasitics.log; exit 1; }
-	@if grep -E '\[ERROR' $(FLOW_DIR)/parasitics.log; then exit 1; fi
-	@grep -E '^extract:' $(FLOW_DIR)/parasitics.log
+	@rm -f $(DELIVERED_DIR)/parasitics.*.done
+	FLOW_DIR=$(DELIVERED_DIR) $(EXTRACT) flow/extract.tcl > $(DELIVERED_DIR)/parasitics.log 2>&1 \
+	    || { tail -20 $(DELIVERED_DIR)/parasitics.log; exit 1; }
+	@if grep -E '\[ERROR' $(DELIVERED_DIR)/parasitics.log; then exit 1; fi
+	@grep -E '^extract:' $(DELIVERED_DIR)/parasitics.log
 	@touch $@
 
 # Placed timing in the functional and self-test modes, and the picture
@@ -165,13 +238,13 @@ check-floorplan-bad: | $(PLACE_STAMP)
 	@grep -E 'FAIL' $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed the bad placement, as it must"
 
-# Spares, decap and utilization of the final layout
-check-physical: | $(FINAL_STAMP)
-	CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK) scripts/check_physical.tcl
+# Spares, decap and utilization of the delivered layout
+check-physical: | $(DELIVERED_STAMP)
+	CHECK_DEF=$(DELIVERED_DIR)/final.def $(CHECK) scripts/check_physical.tcl
 
 # The same check on a layout spoiled on purpose, which must fail
-check-physical-bad: | $(FINAL_STAMP)
-	@if CHECK_DEF=$(FLOW_DIR)/final.def CHECK_EDIT=tests/cases/physical_bad.tcl \
+check-physical-bad: | $(DELIVERED_STAMP)
+	@if CHECK_DEF=$(DELIVERED_DIR)/final.def CHECK_EDIT=tests/cases/physical_bad.tcl \
 	    $(CHECK) scripts/check_physical.tcl > $(FLOW_DIR)/check_physical_bad.log 2>&1; then \
 	    cat $(FLOW_DIR)/check_physical_bad.log; \
 	    echo "check-physical-bad: the check passed a bad layout"; exit 1; \
@@ -189,13 +262,15 @@ check-physical-bad: | $(FINAL_STAMP)
 NETSIM_DIR := build/netsim
 SDF_KEY := $(call hash,$(PARASITICS_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
 SDF_STAMP := $(call stamp,$(NETSIM_DIR),sdf,$(SDF_KEY))
-NETSIM_SDF_TARGETS := sim-scan-sdf sim-bist-sdf sim-scan-cut-sdf sim-bist-sdf-stuck
+NETSIM_SDF_TARGETS := sim-scan-sdf sim-bist-sdf sim-scan-cut-sdf sim-bist-sdf-stuck sim-capture-sdf \
+    sim-capture-late-leaf-sdf
 NETSIM_TARGETS := sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset \
-    $(NETSIM_SDF_TARGETS)
+    sim-capture $(NETSIM_SDF_TARGETS)
+NETLIST ?= $(DELIVERED_DIR)/final.v
 .PHONY: check-physical check-physical-bad sdf $(NETSIM_TARGETS)
 
-$(NETSIM_TARGETS): | $(FINAL_STAMP)
-	$(MAKE) --no-print-directory -f tools/sim.mk $@
+$(NETSIM_TARGETS): | $(DELIVERED_STAMP)
+	$(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(NETLIST) $@
 
 $(NETSIM_SDF_TARGETS): | $(SDF_STAMP)
 
@@ -206,7 +281,7 @@ $(SDF_STAMP): | $(PARASITICS_STAMP)
 	@rm -f $(NETSIM_DIR)/sdf.*.done
 	@for corner in slow fast; do \
 	    echo "sdf: $$corner"; \
-	    CORNER=$$corner $(LAYOUT) flow/sdf.tcl > $(NETSIM_DIR)/sdf_$$corner.log 2>&1 \
+	    CORNER=$$corner FLOW_DIR=$(DELIVERED_DIR) $(LAYOUT) flow/sdf.tcl > $(NETSIM_DIR)/sdf_$$corner.log 2>&1 \
 	        || { tail -20 $(NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
 	    grep -E '^sdf:' $(NETSIM_DIR)/sdf_$$corner.log; \
 	done
@@ -222,24 +297,27 @@ equiv: | $(PLACE_STAMP)
 	$(call prove_equivalence,$(FLOW_DIR)/6_place.v,$(SYNTH_DIR)/stages)
 
 # Sign-off checks on the sources, and the early run on the placed design
-SIGNOFF_CONFIG := signoff/sarmon.toml
+# CI judges the release configuration, whose RTL is rtl/ itself, and the
+# whole run judges the delivered layout.
+CI_CONFIG := signoff/sarmon.toml
+SIGNOFF_CONFIG := signoff/sarmon_eco.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff/ci
+	signoff run $(CI_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff/ci
 
 signoff-early: | $(PLACE_STAMP)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
+	signoff run $(CI_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every step runs even after one has failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
-SIGNOFF_OUT := build/signoff/sarmon
+SIGNOFF_OUT := build/signoff/sarmon_eco
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS) handoff check-views check-views-bad
 
-signoff: | $(GDS_STAMP)
+signoff: | $(DELIVERED_GDS_STAMP) $(ECO_SYNTH_STAMP)
 	@passed=0; failed=0; \
 	echo "signoff: whole run, $(SIGNOFF_OUT)"; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then \
@@ -260,7 +338,7 @@ DRC_EXTRA_CONFIG := build/signoff/sarmon_extra.toml
 DRC_EXTRA_OUT := build/signoff/drc_extra
 .PHONY: drc-extra
 
-drc-extra: | $(GDS_STAMP)
+drc-extra: | $(DELIVERED_GDS_STAMP)
 	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = 20/' \
 	    $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
@@ -275,23 +353,23 @@ HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
 .PHONY: handoff parasitics check-views check-views-bad
 
-handoff: | $(GDS_STAMP) $(PARASITICS_STAMP)
+handoff: | $(DELIVERED_GDS_STAMP) $(PARASITICS_STAMP)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$corner"; \
-	    CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    CORNER=$$corner FLOW_DIR=$(DELIVERED_DIR) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	    grep -E '^handoff:' $(HANDOFF_DIR)/$$corner.log; \
-	    cp $(FLOW_DIR)/sarmon_chip_$$corner.spef $(HANDOFF_DIR)/; \
+	    cp $(DELIVERED_DIR)/sarmon_chip_$$corner.spef $(HANDOFF_DIR)/; \
 	done
 	$(call check_layout_log,$(HANDOFF_DIR)/slow.log)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/sarmon_chip.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/sarmon_chip.v
+	cp $(DELIVERED_DIR)/final.gds $(HANDOFF_DIR)/sarmon_chip.gds
+	cp $(DELIVERED_DIR)/final.v $(HANDOFF_DIR)/sarmon_chip.v
 	mkdir -p $(HANDOFF_DIR)/sdc
 	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
 	$(MAKE) --no-print-directory pads
-	cp $(FLOW_DIR)/pads.rst $(HANDOFF_DIR)/pads.rst
+	cp $(DELIVERED_DIR)/pads.rst $(HANDOFF_DIR)/pads.rst
 	@ls $(HANDOFF_DIR)
 
 # Timing models against sign-off's port figures at each corner
@@ -320,32 +398,32 @@ check-views-bad:
 	@grep -E '^check_views: FAIL,' $(HANDOFF_DIR)/check_views_bad.log
 	@echo "check-views-bad: the check failed the fast model at the slow corner, as it must"
 
-# Pad list of the final layout, which must match the committed doc/pads.rst
+# Pad list of the delivered layout, which must match the committed doc/pads.rst
 # make pads-update writes a new doc/pads.rst after a change of the pad ring.
 .PHONY: pads pads-update
 
-$(FLOW_DIR)/pads.rst: $(FINAL_STAMP) scripts/pad_list.tcl
-	PADS_DEF=$(FLOW_DIR)/final.def PADS_RST=$@ $(CHECK) scripts/pad_list.tcl > $(FLOW_DIR)/pads.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/pads.log; exit 1; }
-	@grep -E '^pad_list:' $(FLOW_DIR)/pads.log
+$(DELIVERED_DIR)/pads.rst: $(DELIVERED_STAMP) scripts/pad_list.tcl
+	PADS_DEF=$(DELIVERED_DIR)/final.def PADS_RST=$@ $(CHECK) scripts/pad_list.tcl > $(DELIVERED_DIR)/pads.log 2>&1 \
+	    || { tail -20 $(DELIVERED_DIR)/pads.log; exit 1; }
+	@grep -E '^pad_list:' $(DELIVERED_DIR)/pads.log
 
-pads: $(FLOW_DIR)/pads.rst
-	@if ! diff -u doc/pads.rst $(FLOW_DIR)/pads.rst; then \
+pads: $(DELIVERED_DIR)/pads.rst
+	@if ! diff -u doc/pads.rst $(DELIVERED_DIR)/pads.rst; then \
 	    echo "pads: doc/pads.rst differs from the final layout; make pads-update writes it anew"; exit 1; fi
 	@echo "pads: doc/pads.rst matches the final layout"
 
-pads-update: $(FLOW_DIR)/pads.rst
-	cp $(FLOW_DIR)/pads.rst doc/pads.rst
+pads-update: $(DELIVERED_DIR)/pads.rst
+	cp $(DELIVERED_DIR)/pads.rst doc/pads.rst
 
 # Small copies of the placed and routed pictures for the README and runs/
 runs/placed.png: | $(REPORT_STAMP)
 	convert $(FLOW_DIR)/6_place.png -resize 480x480 $@
 
-runs/routed.png: | $(FINAL_STAMP)
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png \
-	    $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
-	convert $(FLOW_DIR)/final.png -resize 640x640 $@
+runs/routed.png: | $(DELIVERED_STAMP)
+	PICTURE_DEF=$(DELIVERED_DIR)/final.def PICTURE_PNG=$(DELIVERED_DIR)/final.png \
+	    $(PICTURE) flow/picture.tcl > $(DELIVERED_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(DELIVERED_DIR)/final_picture.log; exit 1; }
+	convert $(DELIVERED_DIR)/final.png -resize 640x640 $@
 
 # Self-test run on a memory with a stuck data bit, which must report it
 bist-fault:

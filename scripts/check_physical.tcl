@@ -42,12 +42,14 @@ proc square_microns {area} {
 # Logic cells are the standard cells other than decap and fill. Spares are
 # the gates and flops that carry the spare prefix, without their tie cells,
 # and they are counted against the other logic cells, which are the design's
-# cells before the spares went in.
+# cells before the spares went in. A spare whose output drives a net has
+# been taken into the logic by an ECO and counts as a logic cell.
 set spare_masters [dict keys $spare_set]
 set tie_masters [list $spare_tie_low $spare_tie_high]
 set macros {}
 set logic {}
 set spares {}
+set used_spares {}
 set spare_ties {}
 set decaps {}
 set fills {}
@@ -76,7 +78,17 @@ foreach inst [$block getInsts] {
     lappend logic $inst
     if {[string match $spare_prefix* [$inst getName]]} {
         if {$name in $spare_masters} {
-            lappend spares $inst
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set used 1
+                }
+            }
+            if {$used} {
+                lappend used_spares $inst
+            } else {
+                lappend spares $inst
+            }
         } elseif {$name in $tie_masters} {
             lappend spare_ties $inst
         }
@@ -85,6 +97,7 @@ foreach inst [$block getInsts] {
 set others [expr {[llength $logic] - [llength $spares] - [llength $spare_ties]}]
 puts "check_physical: [llength $logic] logic cells ([llength $spares] spares, [llength $spare_ties] spare tie cells),\
     [llength $decaps] decap, [llength $fills] fill, [llength $macros] macros"
+puts "check_physical: [llength $used_spares] spares used by an ECO[expr {[llength $used_spares] ? ": [lmap inst $used_spares {$inst getName}]" : ""}]"
 
 # Spare count
 set share [expr {$others ? double([llength $spares]) / $others : 0.0}]
