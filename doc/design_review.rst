@@ -218,3 +218,16 @@ of a 12 ns window; a rising-edge SPI launch leaves about 21 ns, a falling-edge
 one 0.8 ns; the east link about 2 ns) and the vertical tracks through the
 middle-row gaps. No power figure was estimated, so the IR budget was not
 checked at review.
+
+Found after release 1.0
+-----------------------
+
+The scan capture simulation of the release 1.0 netlist, not a review, found
+one more fault. The self-test enable register lies in a scan chain, so in
+shift and capture every macro's ``A_BIST_EN`` changed with the chains next
+to macro accesses, which the macros forbid and no timing mode checks. Ten
+captured bits of ``u_delay`` then differed between the runs with and
+without delays (high severity for test, none in operation). The fix holds
+the enable low in test mode, as a metal-only ECO with a spare multiplexer
+(``eco/mbist_test_hold.patch``, ``runs/capture_eco.rst``), and it is
+covered by ``make sim-capture-sdf`` at both corners.

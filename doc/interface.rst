@@ -1223,10 +1223,14 @@ In test mode, too, the SPI port ignores a frame that began while ``rst_n``
 was low. A frame is served only if ``spi_cs_n`` was high on at least one
 rising edge of ``link_clk`` after ``rst_n`` rose and before the frame began.
 
-During scan shift, hold ``rst_n`` high and ``spi_cs_n`` low. The chip
-select high resets the SPI frame registers asynchronously in test mode as in
-operation, and those registers lie in the chains, so a high ``spi_cs_n``
-clears the bits that pass through them. Each chain is 526 or 527 flops long,
-from the ``link_data`` pad of its number to the ``tx_data`` pad of the same
-number, and a bit appears on ``tx_data`` after exactly the chain's length in
-shift clocks.
+During scan shift and capture, hold ``rst_n`` high and ``spi_cs_n`` low. The
+chip select high resets the SPI frame registers asynchronously in test mode
+as in operation, and those registers lie in the chains, so a high
+``spi_cs_n`` clears the bits that pass through them. To capture, drop
+``scan_en`` with ``test_mode`` still high and give one ``link_clk`` edge at
+the shift rate. Every chain flop then takes its functional input. Do not
+start the memory self-test in test mode: the macros' self-test enables are
+held low there, so its accesses would not reach the memories. Each chain is
+526 or 527 flops long, from the ``link_data`` pad of its number to the
+``tx_data`` pad of the same number, and a bit appears on ``tx_data`` after
+exactly the chain's length in shift clocks.

@@ -402,12 +402,12 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` is 100 MHz from ``link_clk`` in the ``func`` and ``bist`` modes and 20
-MHz in ``shift``. ``spi_clk`` comes from ``spi_sclk``, at most 25 MHz, and is
-asynchronous to ``clk``. ``tx_clk`` is ``clk`` forwarded through its output
-pad. The south flags are timed against ``flag_clk``, a 50 MHz clock that rises
-with ``clk`` at the start of even link slots, with a two-cycle setup
-multicycle that the testbench backs by asserting that the flags change only
-there.
+MHz in ``shift`` and ``capture``. ``spi_clk`` comes from ``spi_sclk``, at most
+25 MHz, and is asynchronous to ``clk``. ``tx_clk`` is ``clk`` forwarded
+through its output pad. The south flags are timed against ``flag_clk``, a 50
+MHz clock that rises with ``clk`` at the start of even link slots, with a
+two-cycle setup multicycle that the testbench backs by asserting that the
+flags change only there.
 
 ``rst_n`` resets both domains at once. The ``clk`` domain leaves reset through
 a two-stage synchronizer, which test mode bypasses. ``CTRL.core_reset`` holds
@@ -436,6 +436,16 @@ no lockup latches. Where a chain passes from one branch of the tree to
 another, hold is repaired in the ``shift`` mode at both corners like any
 other path, and sign-off times it there. ``scan_en`` reaches the flops
 through a buffer tree that keeps every driver within the fanout limit of 8.
+Capture is timed as a mode of its own, with ``scan_en`` low, at the shift
+rate. Since the timer checks both data inputs of a scan flop in every mode,
+the hold repair of the ``shift`` mode covers the capture paths too, the SPI
+registers on ``clk`` included. In test mode the macros' self-test enables are held low,
+because the enable register shifts with the chains and a change of
+``A_BIST_EN`` next to an access leaves the access undefined. The macros then
+take the chains' values on their functional ports alone. This gate is not
+in ``rtl/``, whose RTL stays as frozen for release 1.0: it is the patch
+``eco/mbist_test_hold.patch``, made in the delivered layout by a metal-only
+ECO.
 
 ``mbist`` runs March C- on all eight macros at once through their BIST ports,
 with one address counter: (w0 up), (r0 w1 up), (r1 w0 up), (r0 w1 down),

@@ -104,6 +104,17 @@ capacity. A dash means the stage was not reached.
      - 57.9%
      - 45,049
      - release, bench_window
+   * - release 1.1: capture mode, metal-only capture ECO on the release 1.0
+       database (``240b6c9``)
+     - sealed, filled GDS; whole sign-off with four modes, SIGNOFF PASS
+     - +1.091
+     - 0
+     - +0.057
+     - 0
+     - 0 (router and kit deck)
+     - 57.9%
+     - 45,049
+     - release_1_1, capture_timing, capture_eco
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -111,6 +122,7 @@ mode held low.
 
 ``runs/placed.png`` and ``runs/routed.png`` are made by ``make
 runs/placed.png`` and ``make runs/routed.png``, which shrink the pictures of
-the placed and the final DEF. ``runs/signoff.csv`` holds the figures of the
-whole sign-off run of a clean checkout of ``1d0335e`` (release 1.0),
-written by its ``--record``.
+the placed DEF and of the delivered one. ``runs/signoff.csv`` holds the figures of the
+whole sign-off runs of clean checkouts of ``1d0335e`` (release 1.0, rows
+``sarmon``, three modes) and ``240b6c9`` (release 1.1, rows ``sarmon_eco``),
+written by their ``--record``.

@@ -17,3 +17,21 @@ sarmon,setup_slack_ns,1.0912
 sarmon,synth_cells,36972
 sarmon,timed_endpoints,44894
 sarmon,wire_length_um,2.9536e+06
+sarmon_eco,bench_latency_cycles,2050
+sarmon_eco,bench_tick_cycles,1068
+sarmon_eco,bench_workload_from_ns,4.25032e+06
+sarmon_eco,bench_workload_to_ns,4.578e+06
+sarmon_eco,cell_area_um2,758973
+sarmon_eco,core_area_um2,3.5009e+06
+sarmon_eco,die_area_um2,6.5076e+06
+sarmon_eco,excepted_endpoints,8438
+sarmon_eco,exceptions,16
+sarmon_eco,hold_slack_ns,0.056534
+sarmon_eco,max_delays_ns,38
+sarmon_eco,multicycles,3
+sarmon_eco,period_ns,10
+sarmon_eco,power_mw,100.102
+sarmon_eco,setup_slack_ns,1.0912
+sarmon_eco,synth_cells,36264
+sarmon_eco,timed_endpoints,59860
+sarmon_eco,wire_length_um,2.95433e+06
