@@ -152,9 +152,9 @@ Clocks
      - Setup uncertainty
    * - ``clk``
      - ``link_clk`` pad
-     - 10 ns (100 MHz), 50 ns (20 MHz) in scan shift
+     - 10 ns (100 MHz), 50 ns (20 MHz) in scan shift and capture
      - all
-     - 0.30 ns, 1.50 ns in shift
+     - 0.30 ns, 1.50 ns in shift and capture
    * - ``tx_clk``
      - ``clk`` forwarded through the ``tx_clk`` output pad
      - as ``clk``
@@ -194,11 +194,13 @@ two ``clk`` cycles on that basis. The phase does not change with
 Port budgets
 ------------
 
-The constraints have three modes: ``func`` (operation), ``shift`` (scan
-shift, with ``test_mode`` and ``scan_en`` high) and ``bist`` (operation with
-the macros' self-test ports enabled). ``bist`` takes the budgets of
-``func``. A budget is the external delay from the clock edge at its pad, the
-board and the far device's setup or hold included.
+The constraints have four modes: ``func`` (operation), ``bist`` (operation
+with the macros' self-test ports enabled), ``shift`` (scan shift, with
+``test_mode`` and ``scan_en`` high) and ``capture`` (scan capture, with
+``test_mode`` high and ``scan_en`` low). ``bist`` takes the budgets of
+``func``, and ``capture`` those of ``shift``. A budget is the external delay
+from the clock edge at its pad, the board and the far device's setup or hold
+included.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +208,7 @@ board and the far device's setup or hold included.
    * - Ports
      - Direction
      - Clock in ``func`` and ``bist``
-     - Clock in ``shift``
+     - Clock in ``shift`` and ``capture``
      - Max (ns)
      - Min (ns)
    * - ``link_data[11:0]``, ``link_frame``
@@ -254,10 +256,11 @@ frames (80 ns at 25 MHz).
 inside the chip is bounded, to 10 ns. ``test_mode`` and ``scan_en`` are held
 constant in each mode and have no budget either.
 
-The whole sign-off run of release 1.0 (a clean checkout of commit
-``1d0335e``) met timing in all three modes, with a worst setup slack of
-+1.091 ns at the slow corner and a worst hold slack of +0.056 ns over the
-slow and fast corners.
+The whole sign-off run of release 1.1 (a clean checkout of commit
+``240b6c9``) met timing in all four modes, with a worst setup slack of
++1.091 ns at the slow corner and a worst hold slack of +0.057 ns over the
+slow and fast corners. In ``capture`` the worst setup slack is +1.511 ns,
+on the 10 ns bound of ``rst_n``, and the worst hold slack +0.057 ns.
 
 Resets and bring-up
 -------------------
@@ -361,22 +364,49 @@ length in shift clocks.
 
    * - Pad
      - During shift
+     - During capture
    * - ``test_mode``
+     - high
      - high
    * - ``scan_en``
      - high
+     - low
    * - ``link_clk``
      - 20 MHz
+     - one rising edge, at least 50 ns after the last shift edge
    * - ``rst_n``
+     - high
      - high
    * - ``spi_cs_n``
      - low
+     - low
+   * - ``link_data``, ``link_frame``, ``spi_mosi``
+     - scan data on ``link_data``
+     - pattern values, within the input budgets against ``clk``
 
-Hold ``spi_cs_n`` low during shift. It resets the SPI frame registers
-asynchronously in test mode too, and those registers lie in the chains, so a
-high ``spi_cs_n`` clears the bits that pass through them. Test mode bypasses
-both reset synchronizers, so the registers and the core datapath leave reset
-at once when ``rst_n`` rises.
+A pattern shifts every chain in, drops ``scan_en``, gives one capture edge
+and raises ``scan_en`` again to shift the captured bits out, usually while
+the next pattern shifts in. Change ``scan_en`` away from the rising edges
+of ``link_clk``. The capture simulation changes it, and the pattern's input
+values, at the falling edges. Capture is timed at the shift rate, 20 MHz,
+so use no faster capture clock. ``rst_n`` stays high in capture too,
+because the constraints time the reset pad for its spread alone, not for
+recovery against a capture edge, so a pattern must not pulse it.
+
+In test mode the macros' self-test enables are held low, so the macros take
+the chains' values on their functional ports, and a pattern reads and
+writes them like any other logic. Give the macros defined contents before
+the first pattern if your patterns observe their outputs, and keep in mind
+that the patterns themselves write to them. The capture simulation
+(``make sim-capture-sdf``) fills every macro from a seed, applies four
+random patterns and compares every captured bit of the netlist with routed
+delays against the same netlist without delays.
+
+Hold ``spi_cs_n`` low during shift and capture. It resets the SPI frame
+registers asynchronously in test mode too, and those registers lie in the
+chains, so a high ``spi_cs_n`` clears the bits that pass through them. Test
+mode bypasses both reset synchronizers, so the registers and the core
+datapath leave reset at once when ``rst_n`` rises.
 
 The chains hold all the flops of the logic, the SPI registers included, and
 in test mode they are all clocked by ``clk``. The clock gates take their
@@ -388,12 +418,11 @@ flops, whose clocks are tied.
 Power and IR drop
 -----------------
 
-The figures come from the whole sign-off run of release 1.0 (a clean
-checkout of commit ``1d0335e``), at the typical corner, with the switching activity of the
-testbench's workload run. They are taken over a window of 16 ticks
-(327,680 ns) after bring-up, in which all 64 points are scored at each
-tick, a pulse is scored in each tick and all link slots carry changing
-data.
+The figures come from the whole sign-off run of release 1.1 (a clean
+checkout of commit ``240b6c9``), at the typical corner, with the switching
+activity of the testbench's workload run. They are taken over a window of 16
+ticks (327,680 ns) after bring-up, in which all 64 points are scored at each
+tick, a pulse is scored in each tick and all link slots carry changing data.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +449,10 @@ peak power is 1.6% at the peak itself.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
-``build/handoff``. They all come from the database that the sign-off run
-judges.
+``make handoff`` writes the views of the delivered layout into
+``build/handoff``. That layout is the capture ECO on the release 1.0
+database (``build/eco``), and every view comes from the database that the
+sign-off run judges.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +472,11 @@ judges.
      - parasitics of every routed net at each corner
    * - ``sarmon_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - a timing model of the chip in the functional mode at each corner
-   * - ``sdc/func.sdc``, ``shift.sdc``, ``bist.sdc``, ``interfaces.sdc``
+   * - ``sdc/func.sdc``, ``bist.sdc``, ``shift.sdc``, ``capture.sdc``,
+       ``interfaces.sdc``
      - the constraints of each mode as sign-off reads them (``bist.sdc``
-       sources ``func.sdc``, and both ``func.sdc`` and ``shift.sdc`` source
-       ``interfaces.sdc``)
+       sources ``func.sdc``, and ``func.sdc``, ``shift.sdc`` and
+       ``capture.sdc`` source ``interfaces.sdc``)
    * - ``pads.rst``
      - the pad list, equal to the committed copy in ``doc/pads.rst``
 
@@ -462,7 +493,7 @@ arcs at the outputs and the clock's insertion delay. Time it with propagated
 clocks. ``make check-views`` places each model in a board-level netlist,
 reads ``func.sdc`` and compares the slack at every signal pad with the
 figure of the last whole sign-off run at the same corner. The run of
-release 1.0 gave the following differences (model minus sign-off).
+release 1.1 gave the following differences (model minus sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -487,11 +518,11 @@ optimistic. The bounds on ``rst_n`` and ``spi_cs_n`` (``set_max_delay``
 with ``-ignore_clock_latency``) cannot be carried by arcs relative to
 ``link_clk``, so the model gives them 0.6 to 1.4 ns more slack than the layout
 has. Both inputs keep more than 6 ns of slack in the layout at every corner.
-No model is written for the ``shift`` and ``bist`` modes.
+No model is written for the ``bist``, ``shift`` and ``capture`` modes.
 
 The netlist simulations with routed delays read SDF that ``make sdf``
-writes from the same SPEF at the slow and fast corners, for the ``shift``
-and ``bist`` modes.
+writes from the same SPEF at the slow and fast corners, for the ``shift``,
+``bist`` and ``capture`` modes.
 
 What was not checked
 --------------------
@@ -503,25 +534,29 @@ What was not checked
   multipliers switch less than with full-scale coefficients, and their
   power is somewhat understated.
 - The four-state reset simulation of the final netlist runs without
-  delays. Scan shift and the self-test also run with the routed delays of
-  the slow and fast corners, from SDF that carries no on-chip variation.
+  delays. Scan shift, scan capture and the self-test also run with the
+  routed delays of the slow and fast corners, from SDF that carries no
+  on-chip variation and gives the ``scan_en`` and ``test_mode`` trees no
+  delay, since each is constant in its mode.
+- The capture simulation applies four random patterns. It shows that every
+  captured bit matches the netlist without delays, not a fault coverage,
+  and what a macro does in a capture cycle rests on the kit's behavioural
+  model.
 - The SPEF at the slow and fast corners scales capacitance alone. The
   kit's maximum and minimum rule sets also move wire resistance, by up to
   about 23% on Metal1, which no view carries.
-- No timing mode covers scan capture (``test_mode`` high, ``scan_en`` low),
-  so no capture clock rate has been checked.
 - The chains carry no lockup latches. Hold where a chain passes between
   branches of the clock tree is met by repair and timed by sign-off in the
   ``shift`` mode.
 - The 10 pF load on the output pads is beyond the pad pin's capacitance
   limit of about 2 pF, and is checked only against the range of the pads'
   delay tables.
-- The final netlist is proved equal to the RTL with scan and test mode held
-  low, but for 173 of 20,939 compare points (multiplier products), which
-  rest on 20,000 random cycles.
+- The final netlist is proved equal to the RTL with the ECO's patch, with
+  scan and test mode held low, but for 173 of 20,939 compare points
+  (multiplier products), which rest on 20,000 random cycles.
 - The kit's extra DRC rules are not part of the sign-off run. They are run
-  apart on the final GDS (``make drc-extra``), and on the GDS of
-  release 1.0 sign-off passed them with all parts finished. Markers of two
+  apart on the final GDS (``make drc-extra``), and on the ECO's GDS of
+  release 1.1 sign-off passed them with all parts finished. Markers of two
   recommended rules on the kit's bond pad cells are not counted.
 - In test mode a memory window read returns zero, because the SPI frame
   then runs at the link clock rate, so use the windows in operation only.
