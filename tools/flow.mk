@@ -73,21 +73,27 @@ export EQCHECK_JOB
 space := $(subst ,, )
 comma := ,
 
-# $(call prove_equivalence,NETLIST,STAGES)
+# $(call prove_equivalence,NETLIST,STAGES[,RTL_FILES,LANES,FOLDER])
+# The RTL, lane count and folder default to the release's.
+equiv_rtl = $(if $(3),$(3),$(RTL_FILES))
+equiv_lanes = $(if $(4),$(4),$(LANES))
+equiv_dir = $(if $(5),$(5),$(EQUIV_DIR))
 define prove_equivalence
-	@rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/in
-	cp $(1) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(2) $(EQUIV_DIR)/in/stages
-	@echo "eqcheck: reference of the RTL, LANES = $(LANES)"
-	gatesyn ref --top sarmon_chip -G LANES=$(LANES) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
-	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	@printf '%s\n' "$$EQCHECK_JOB" > $(EQUIV_DIR)/job.yaml
+	@rm -rf $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))
+	@mkdir -p $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/in
+	cp $(1) $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/in/netlist.v
+	cp -r $(2) $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/in/stages
+	@echo "eqcheck: reference of the RTL, LANES = $(call equiv_lanes,$(1),$(2),$(3),$(4),$(5))"
+	gatesyn ref --top sarmon_chip -G LANES=$(call equiv_lanes,$(1),$(2),$(3),$(4),$(5)) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	    --findings $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/in/reference.findings \
+	    -o $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/in/reference.v $(call equiv_rtl,$(1),$(2),$(3),$(4),$(5)) \
+	    > $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/reference.log 2>&1 \
+	    || { tail -20 $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/reference.log; exit 1; }
+	@printf '%s\n' "$$EQCHECK_JOB" > $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/job.yaml
 	@echo "eqcheck: $(1) against the RTL, at most $(EQCHECK_WALL) s"
-	cd $(EQUIV_DIR) && cd "$$(pwd -P)" && eqcheck --config job.yaml > run.log 2>&1 \
+	cd $(call equiv_dir,$(1),$(2),$(3),$(4),$(5)) && cd "$$(pwd -P)" && eqcheck --config job.yaml > run.log 2>&1 \
 	    || { grep -E 'diagnosis|Verdict' run.log | tail -20; exit 1; }
-	@grep -E 'Verdict' $(EQUIV_DIR)/run.log
+	@grep -E 'Verdict' $(call equiv_dir,$(1),$(2),$(3),$(4),$(5))/run.log
 endef
 
 # Programs of this layer, for the machine check of CI
