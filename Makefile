@@ -451,3 +451,178 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(EQUIV_DIR)
+
+# Four-lane derivative, sarmon4
+# Its RTL is a copy of rtl/ with the capture ECO's patch and the derivative's
+# own patches (sarmon4/*.patch, LANES = 4 and the points field), so the
+# release's inputs stay as they are. Its design JSON names the copy and
+# gives the bench the lane count by a define. Its layout runs the release's
+# flow scripts with sarmon4/settings.tcl read after flow/settings.tcl, in
+# build/sarmon4.
+S4_DIR := build/sarmon4
+S4_LANES := 4
+S4_PATCHES := $(ECO_PATCHES) $(sort $(wildcard sarmon4/*.patch))
+S4_RTL_FILES := $(RTL_FILES:%=$(S4_DIR)/src/%)
+S4_SETTINGS := $(SETTINGS) sarmon4/settings.tcl
+S4_RTL_KEY := $(call hash,sarmon4 rtl,$(RTL_FILES) $(S4_PATCHES) design.json)
+S4_SYNTH_KEY := $(call hash,$(S4_RTL_KEY) LANES=$(S4_LANES),$(LAYOUT_SDC) $(S4_SETTINGS) tools/synth.tcl tools/flow.mk)
+S4_RTL_STAMP := $(call stamp,$(S4_DIR),rtl,$(S4_RTL_KEY))
+S4_SYNTH_STAMP := $(call stamp,$(S4_DIR)/synth,synth,$(S4_SYNTH_KEY))
+.PHONY: sarmon4-rtl sarmon4-synth
+
+sarmon4-rtl: $(S4_RTL_STAMP)
+sarmon4-synth: $(S4_SYNTH_STAMP)
+
+$(S4_RTL_STAMP):
+	@echo "sarmon4-rtl: $(words $(S4_PATCHES)) patches on a copy of rtl/"
+	@rm -rf $(S4_DIR)/src $(S4_DIR)/rtl.*.done
+	@mkdir -p $(S4_DIR)/src
+	cp -r rtl $(S4_DIR)/src/
+	@for patch in $(S4_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(S4_DIR)/src < $$patch || exit 1; \
+	done
+	python3 -c "import json; d = json.load(open('design.json')); \
+	    d['files'] = ['$(S4_DIR)/src/' + name for name in d['files']]; \
+	    d['bench']['defines'] = {'LANES': '$(S4_LANES)'}; \
+	    json.dump(d, open('$(S4_DIR)/design.json', 'w'), indent=2)"
+	@touch $@
+
+$(S4_SYNTH_STAMP): LANES := $(S4_LANES)
+$(S4_SYNTH_STAMP): | $(S4_RTL_STAMP)
+	@echo "sarmon4-synth: $(words $(S4_RTL_FILES)) RTL files, LANES = $(S4_LANES)"
+	@mkdir -p $(S4_DIR)/synth
+	@rm -f $(S4_DIR)/synth/synth.*.done
+	PRODUCT_SETTINGS=sarmon4/settings.tcl $(SYNTHESIZE) $(S4_DIR)/synth $(FLOW_SDC) $(S4_RTL_FILES) \
+	    > $(S4_DIR)/synth/synth.log 2>&1 \
+	    || { tail -20 $(S4_DIR)/synth/synth.log; exit 1; }
+	$(call check_synthesis_log,$(S4_DIR)/synth/synth.log)
+	@grep -E 'FLOW-040' $(S4_DIR)/synth/synth.log || true
+	@awk '/^cells /{print "sarmon4-synth: " $$2 " cells"}' $(S4_DIR)/synth/results.rpt
+	@touch $@
+
+# Derivative layout stages
+S4_FLOW_DIR := $(S4_DIR)/flow
+S4_LAYOUT := PRODUCT_SETTINGS=sarmon4/settings.tcl FLOW_DIR=$(S4_FLOW_DIR) $(LAYOUT)
+S4_FLOORPLAN_KEY := $(call hash,$(S4_SYNTH_KEY),$(S4_SETTINGS) flow/floorplan.tcl)
+S4_PAD_RING_KEY := $(call hash,$(S4_FLOORPLAN_KEY),$(S4_SETTINGS) flow/pad_ring.tcl)
+S4_MACROS_KEY := $(call hash,$(S4_PAD_RING_KEY),$(S4_SETTINGS) flow/macros.tcl)
+S4_SCAN_SWAP_KEY := $(call hash,$(S4_MACROS_KEY),$(S4_SETTINGS) flow/scan_swap.tcl)
+S4_PDN_KEY := $(call hash,$(S4_SCAN_SWAP_KEY),$(S4_SETTINGS) flow/pdn.tcl)
+S4_PLACE_KEY := $(call hash,$(S4_PDN_KEY),$(S4_SETTINGS) $(LAYOUT_SDC) flow/place.tcl flow/lane_guides.tcl flow/stitch.tcl)
+S4_REPORT_KEY := $(call hash,$(S4_PLACE_KEY),$(S4_SETTINGS) $(LAYOUT_SDC) flow/timing.tcl flow/picture.tcl)
+S4_ROUTE_INPUTS := $(S4_SETTINGS) $(LAYOUT_SDC) flow/scenes.tcl
+S4_CTS_KEY := $(call hash,$(S4_PLACE_KEY),$(S4_ROUTE_INPUTS) flow/cts.tcl)
+S4_SPARES_KEY := $(call hash,$(S4_CTS_KEY),$(S4_SETTINGS) flow/spares.tcl)
+S4_GROUTE_KEY := $(call hash,$(S4_SPARES_KEY),$(S4_ROUTE_INPUTS) flow/groute.tcl)
+S4_DROUTE_KEY := $(call hash,$(S4_GROUTE_KEY),$(S4_ROUTE_INPUTS) flow/droute.tcl)
+S4_ECO_KEY := $(call hash,$(S4_DROUTE_KEY),$(S4_ROUTE_INPUTS) flow/eco.tcl)
+S4_FINAL_KEY := $(call hash,$(S4_ECO_KEY),$(S4_ROUTE_INPUTS) flow/final.tcl)
+S4_GDS_KEY := $(call hash,$(S4_FINAL_KEY),flow/gds.py)
+S4_CHECK_KEY := $(call hash,$(S4_PLACE_KEY),$(S4_SETTINGS) scripts/check_floorplan.tcl)
+
+S4_FLOORPLAN_STAMP := $(call stamp,$(S4_FLOW_DIR),1_floorplan,$(S4_FLOORPLAN_KEY))
+S4_PAD_RING_STAMP := $(call stamp,$(S4_FLOW_DIR),2_pad_ring,$(S4_PAD_RING_KEY))
+S4_MACROS_STAMP := $(call stamp,$(S4_FLOW_DIR),3_macros,$(S4_MACROS_KEY))
+S4_SCAN_SWAP_STAMP := $(call stamp,$(S4_FLOW_DIR),4_scan_swap,$(S4_SCAN_SWAP_KEY))
+S4_PDN_STAMP := $(call stamp,$(S4_FLOW_DIR),5_pdn,$(S4_PDN_KEY))
+S4_PLACE_STAMP := $(call stamp,$(S4_FLOW_DIR),6_place,$(S4_PLACE_KEY))
+S4_REPORT_STAMP := $(call stamp,$(S4_FLOW_DIR),6_place_reports,$(S4_REPORT_KEY))
+S4_CTS_STAMP := $(call stamp,$(S4_FLOW_DIR),7_cts,$(S4_CTS_KEY))
+S4_SPARES_STAMP := $(call stamp,$(S4_FLOW_DIR),8_spares,$(S4_SPARES_KEY))
+S4_GROUTE_STAMP := $(call stamp,$(S4_FLOW_DIR),9_groute,$(S4_GROUTE_KEY))
+S4_DROUTE_STAMP := $(call stamp,$(S4_FLOW_DIR),10_droute,$(S4_DROUTE_KEY))
+S4_ECO_STAMP := $(call stamp,$(S4_FLOW_DIR),11_eco,$(S4_ECO_KEY))
+S4_FINAL_STAMP := $(call stamp,$(S4_FLOW_DIR),final,$(S4_FINAL_KEY))
+S4_GDS_STAMP := $(call stamp,$(S4_FLOW_DIR),final_gds,$(S4_GDS_KEY))
+S4_CHECK_STAMP := $(call stamp,$(S4_FLOW_DIR),6_place_check,$(S4_CHECK_KEY))
+.PHONY: floorplan-sarmon4 place-sarmon4 route-sarmon4 gds-sarmon4 check-floorplan-sarmon4
+
+floorplan-sarmon4: $(S4_PDN_STAMP)
+place-sarmon4: $(S4_REPORT_STAMP)
+route-sarmon4: $(S4_FINAL_STAMP)
+gds-sarmon4: $(S4_GDS_STAMP)
+check-floorplan-sarmon4: $(S4_CHECK_STAMP)
+
+define s4_layout_stage
+$(2): | $(3)
+	@echo "sarmon4 $(1): running"
+	@mkdir -p $(S4_FLOW_DIR)
+	@rm -f $(S4_FLOW_DIR)/$(1).*.done
+	$(S4_LAYOUT) flow/$(4).tcl > $(S4_FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(S4_FLOW_DIR)/$(1).log; exit 1; }
+	$(call check_layout_log,$(S4_FLOW_DIR)/$(1).log)
+	@grep -E '^($(4)|lane_guides):' $(S4_FLOW_DIR)/$(1).log || true
+	@touch $$@
+endef
+$(eval $(call s4_layout_stage,1_floorplan,$(S4_FLOORPLAN_STAMP),$(S4_SYNTH_STAMP),floorplan))
+$(eval $(call s4_layout_stage,2_pad_ring,$(S4_PAD_RING_STAMP),$(S4_FLOORPLAN_STAMP),pad_ring))
+$(eval $(call s4_layout_stage,3_macros,$(S4_MACROS_STAMP),$(S4_PAD_RING_STAMP),macros))
+$(eval $(call s4_layout_stage,4_scan_swap,$(S4_SCAN_SWAP_STAMP),$(S4_MACROS_STAMP),scan_swap))
+$(eval $(call s4_layout_stage,5_pdn,$(S4_PDN_STAMP),$(S4_SCAN_SWAP_STAMP),pdn))
+$(eval $(call s4_layout_stage,6_place,$(S4_PLACE_STAMP),$(S4_PDN_STAMP),place))
+$(eval $(call s4_layout_stage,7_cts,$(S4_CTS_STAMP),$(S4_PLACE_STAMP),cts))
+$(eval $(call s4_layout_stage,8_spares,$(S4_SPARES_STAMP),$(S4_CTS_STAMP),spares))
+$(eval $(call s4_layout_stage,9_groute,$(S4_GROUTE_STAMP),$(S4_SPARES_STAMP),groute))
+$(eval $(call s4_layout_stage,10_droute,$(S4_DROUTE_STAMP),$(S4_GROUTE_STAMP),droute))
+$(eval $(call s4_layout_stage,11_eco,$(S4_ECO_STAMP),$(S4_DROUTE_STAMP),eco))
+$(eval $(call s4_layout_stage,final,$(S4_FINAL_STAMP),$(S4_ECO_STAMP),final))
+
+$(S4_GDS_STAMP): | $(S4_FINAL_STAMP)
+	@echo "sarmon4 final_gds: running"
+	@rm -f $(S4_FLOW_DIR)/final_gds.*.done
+	klayout -zz -rd def_file=$(S4_FLOW_DIR)/final.def -rd gds_file=$(S4_FLOW_DIR)/final.gds \
+	    -rd work_dir=$(S4_FLOW_DIR)/gds_work -r flow/gds.py > $(S4_FLOW_DIR)/final_gds.log 2>&1 \
+	    || { tail -20 $(S4_FLOW_DIR)/final_gds.log; exit 1; }
+	@grep -E '^gds:' $(S4_FLOW_DIR)/final_gds.log
+	@touch $@
+
+# Placed timing and picture of the derivative
+$(S4_REPORT_STAMP): | $(S4_PLACE_STAMP)
+	@rm -f $(S4_FLOW_DIR)/6_place_reports.*.done
+	@for mode in func bist; do \
+	    echo "sarmon4 timing: $$mode"; \
+	    MODE=$$mode $(S4_LAYOUT) flow/timing.tcl > $(S4_FLOW_DIR)/6_place_timing_$$mode.log 2>&1 \
+	        || { tail -20 $(S4_FLOW_DIR)/6_place_timing_$$mode.log; exit 1; }; \
+	    grep -E '^timing:' $(S4_FLOW_DIR)/6_place_timing_$$mode.log; \
+	done
+	$(call check_layout_log,$(S4_FLOW_DIR)/6_place_timing_func.log)
+	$(call check_layout_log,$(S4_FLOW_DIR)/6_place_timing_bist.log)
+	PRODUCT_SETTINGS=sarmon4/settings.tcl PICTURE_DEF=$(S4_FLOW_DIR)/6_place.def PICTURE_PNG=$(S4_FLOW_DIR)/6_place.png \
+	    $(PICTURE) flow/picture.tcl > $(S4_FLOW_DIR)/6_place_picture.log 2>&1 \
+	    || { tail -20 $(S4_FLOW_DIR)/6_place_picture.log; exit 1; }
+	@touch $@
+
+$(S4_CHECK_STAMP): | $(S4_PLACE_STAMP)
+	@rm -f $(S4_FLOW_DIR)/6_place_check.*.done
+	PRODUCT_SETTINGS=sarmon4/settings.tcl CHECK_DEF=$(S4_FLOW_DIR)/6_place.def $(CHECK) scripts/check_floorplan.tcl
+	@touch $@
+
+# The derivative's floorplan check on the release's spoiled placement and on
+# a placement with lane 0 over the wrong macro, each of which must fail
+.PHONY: check-floorplan-bad-sarmon4
+check-floorplan-bad-sarmon4: | $(S4_PLACE_STAMP)
+	@for edit in tests/cases/floorplan_bad.tcl tests/cases/floorplan_lanes_bad.tcl; do \
+	    log=$(S4_FLOW_DIR)/check_floorplan_bad_$$(basename $$edit .tcl).log; \
+	    if PRODUCT_SETTINGS=sarmon4/settings.tcl CHECK_DEF=$(S4_FLOW_DIR)/6_place.def CHECK_EDIT=$$edit \
+	        $(CHECK) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        cat $$log; echo "check-floorplan-bad-sarmon4: the check passed $$edit"; exit 1; \
+	    fi; \
+	    grep -E 'FAIL' $$log; \
+	done
+	@grep -q 'lane 0: FAIL' $(S4_FLOW_DIR)/check_floorplan_bad_floorplan_lanes_bad.log \
+	    || { echo "check-floorplan-bad-sarmon4: the lane check did not fail"; exit 1; }
+	@echo "check-floorplan-bad-sarmon4: the check failed both bad placements, as it must"
+
+# The derivative's equivalence, sign-off of its sources and early sign-off
+S4_CONFIG := signoff/sarmon4.toml
+.PHONY: equiv-sarmon4 signoff-ci-sarmon4 signoff-early-sarmon4 ci-flow-sarmon4
+
+equiv-sarmon4: | $(S4_PLACE_STAMP)
+	$(call prove_equivalence,$(S4_FLOW_DIR)/6_place.v,$(S4_DIR)/synth/stages,$(S4_RTL_FILES),$(S4_LANES),$(S4_DIR)/equiv)
+
+signoff-ci-sarmon4: | $(S4_RTL_STAMP)
+	signoff run $(S4_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff/ci_sarmon4
+
+signoff-early-sarmon4: | $(S4_PLACE_STAMP)
+	signoff run $(S4_CONFIG) -j $(THREADS) --early $(S4_FLOW_DIR)/6_place.def --out build/signoff/early_sarmon4
+
+ci-flow-sarmon4: place-sarmon4 check-floorplan-sarmon4 check-floorplan-bad-sarmon4

@@ -26,7 +26,11 @@ foreach {name x anchor offset orient pin_edge} $macros {
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL"} continue
         set box [$mterm getBBox]
-        lappend phase [expr {(([$box xMin] + [$box xMax]) / 2) % round($track_pitch_x * $dbu)}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$orient in {MY R180}} {
+            set centre [expr {[$master getWidth] - $centre}]
+        }
+        lappend phase [expr {$centre % round($track_pitch_x * $dbu)}]
     }
     set phase [lindex [lsort -integer $phase] [expr {[llength $phase] / 2}]]
     set x [expr {round(($core_left + $x) / $track_pitch_x) * $track_pitch_x - $phase / double($dbu)}]

@@ -12,6 +12,11 @@ follow_extraction_rules $rcx_rules
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers
 
+# Regions that a derivative's settings ask for
+if {[info exists lane_module]} {
+    source flow/lane_guides.tcl
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -264,3 +264,10 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 # buffers and tie cells add about three points at placement, and the clock
 # tree and hold repair will add more, so the check allows 62%.
 set utilization_max 0.62
+
+# Derivative products
+# A derivative's settings file, named by PRODUCT_SETTINGS, is read last and
+# sets what differs from the release.
+if {[info exists ::env(PRODUCT_SETTINGS)]} {
+    source $::env(PRODUCT_SETTINGS)
+}

@@ -433,6 +433,90 @@ while {[llength $pending]} {
 }
 verdict "scan enable tree" [expr {$widest <= 8}] "reaches $reached scan enable pins, at most $widest loads a net (8 allowed)"
 
+# Lanes over the macro bits that feed them
+# Where the settings name lanes, each lane's registers must stand in the band
+# above the macro row that holds its coefficient bits, centred over the pins
+# of those bits. The pins are found by tracing the lane's distribute
+# registers back through logic to the read registers and on to the macro.
+# The check reads no Liberty, so registers are known as the scan flops.
+proc data_sources {registers} {
+    set sources {}
+    set pins {}
+    set seen [dict create]
+    set queue [lmap inst $registers { $inst findITerm D }]
+    while {[llength $queue]} {
+        set iterm [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend pins $driver
+            } elseif {[dict exists $seen [$inst getName]]} {
+                continue
+            } elseif {[$master getName] in $::scan_masters} {
+                dict set seen [$inst getName] 1
+                lappend sources $inst
+            } else {
+                dict set seen [$inst getName] 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend queue $input
+                    }
+                }
+            }
+        }
+    }
+    return [list $sources $pins]
+}
+
+if {[info exists lane_module]} {
+    set lane_centres {}
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        set registers {}
+        set coef_registers {}
+        foreach inst $cell_insts {
+            set name [string map {\\ {}} [$inst getName]]
+            foreach stage $lane_stages {
+                if {[string match "$lane_module/$stage\\\[$lane\\\]*" $name]} {
+                    lappend registers $inst
+                    if {$stage eq [lindex $lane_stages 0]} {
+                        lappend coef_registers $inst
+                    }
+                }
+            }
+        }
+        set pins {}
+        foreach source [lindex [data_sources $coef_registers] 0] {
+            lappend pins {*}[lindex [data_sources [list $source]] 1]
+        }
+        if {![llength $registers] || ![llength $pins]} {
+            verdict "lane $lane" 0 "[llength $registers] registers, [llength $pins] macro pins of its bits"
+            continue
+        }
+        set xs [lsort -integer [lmap inst $registers { expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2} }]]
+        set ys [lsort -integer [lmap inst $registers { expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2} }]]
+        set centre_x [lindex $xs [expr {[llength $xs] / 2}]]
+        set centre_y [lindex $ys [expr {[llength $ys] / 2}]]
+        set pin_left [tcl::mathfunc::min {*}[lmap pin $pins { [$pin getBBox] xMin }]]
+        set pin_right [tcl::mathfunc::max {*}[lmap pin $pins { [$pin getBBox] xMax }]]
+        set macro_top [tcl::mathfunc::max {*}[lmap pin $pins { [[$pin getInst] getBBox] yMax }]]
+        set band_top [$core yMax]
+        foreach other $macro_insts {
+            set box [$other getBBox]
+            if {[$box yMin] > $macro_top && [$box xMin] < $pin_right && [$box xMax] > $pin_left} {
+                set band_top [expr {min($band_top, [$box yMin])}]
+            }
+        }
+        set over [expr {$centre_x >= $pin_left && $centre_x <= $pin_right && $centre_y > $macro_top && $centre_y < $band_top}]
+        verdict "lane $lane" $over [format "%d registers centred at (%s, %s), over its %d macro pins from %s to %s and in the band from %s to %s" \
+            [llength $registers] [microns $centre_x] [microns $centre_y] [llength $pins] [microns $pin_left] [microns $pin_right] \
+            [microns $macro_top] [microns $band_top]]
+    }
+}
+
 # Signal routing layers
 set layer_names {Metal1 Metal2 Metal3 Metal4 Metal5}
 lassign [split $signal_layers -] low high

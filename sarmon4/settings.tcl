@@ -1,0 +1,39 @@
+# Four-lane derivative settings, read after flow/settings.tcl
+
+set synth_netlist build/sarmon4/synth/sarmon_chip.v
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/sarmon4/flow"}]
+
+# Floorplan
+# Synthesis of the frozen four-lane RTL gives 0.664 mm2 of standard cells,
+# and with the macros' 1.267 mm2 at 53% that needs a core of 3.64 mm2,
+# 1,908.3 um square. The core is 3,976 sites by 505 rows (1,908.5 um by
+# 1,908.9 um) at the release's origin, with the same 340 um of ring, pad,
+# bond pad and seal ring on each side.
+set core_sites 3976
+set core_rows 505
+set die_side 2589.0
+
+# Macros
+# The middle row stands 18.9 um above mid-height, so that the lower band,
+# which holds the four lanes, takes all of the core's new height. The
+# coefficient macros are turned (R180) so that each lane's bits leave the
+# macros beneath it: lane 3 at the west of u_coef_b, lane 2 from the east
+# end of u_coef_b and the west end of u_coef_a, then lanes 1 and 0.
+set macros {
+    u_core/u_coef_b/u_macro     46.0    south 50.0          R180 north
+    u_core/u_coef_a/u_macro     532.6   south 50.0          R180 north
+    u_core/u_pred/u_macro       1387.1  south 50.0          MX north
+    u_core/u_desc/u_macro       60.0    below_middle -18.9  R0 south
+    u_core/u_headroom/u_macro   60.0    above_middle 18.9   MX north
+    u_core/u_delay/u_macro      1084.5  middle 18.9         MX north
+    u_core/u_bins/u_macro       50.0    north 50.0          R0 south
+    u_core/u_sums/u_macro       1015.5  north 50.0          R0 south
+}
+
+# Lanes
+# Each lane's distribute registers, multipliers and complex product stay in a
+# region above the coefficient bits that feed the lane, filled to half.
+set lane_module u_core/u_mac_lanes
+set lane_count 4
+set lane_stages {distribute_coef distribute_sample product_rr product_ii product_ri product_ir complex_re complex_im}
+set lane_density 0.5
