@@ -18,18 +18,23 @@ KIT_MODELS = \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
 
-# Design and bench files and the runs come from design.json
-DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+# Design and bench files, the bench's defines and the runs come from the
+# design JSON, design.json unless DESIGN_JSON names another
+# (DESIGN_JSON=build/sarmon4/design.json for the four-lane derivative)
+DESIGN_JSON ?= design.json
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_DEFINES := $(shell python3 -c "import json; \
+    print(' '.join('-D%s=%s' % item for item in json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', {}).items()))")
 # Each entry keeps all its plusargs, joined by commas, and is named as
 # sign-off names its run (test=r7_resets,verilator+rand+reset+2)
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 run_args = $$(echo $$run | tr ',' ' ')
 run_name = $$(echo $$run | sed 's/^+//; s/,+/,/g')
 
 # Verilator: the pads' inout model needs ASSIGNIN off; long bench processes compile at -O1
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	-Wno-ASSIGNIN -Wno-MODDUP -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	-Wno-ASSIGNIN -Wno-MODDUP -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_DEFINES) \
 	--x-initial unique --x-assign unique --output-split-cfuncs 1000 -j $(SIM_THREADS) \
 	--top-module sarmon_tb -o bench
 
@@ -62,7 +67,7 @@ bench-run: $(SIM_BUILD)/verilator/bench
 	@grep -q '^BENCH PASS' $(SIM_BUILD)/verilator/$(RUN).run.log
 
 # Poppy compiles and runs in one step, in four states
-POPPY_FLAGS = --top sarmon_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads $(SIM_THREADS) \
+POPPY_FLAGS = --top sarmon_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_DEFINES) --threads $(SIM_THREADS) \
 	--build-threads $(SIM_THREADS) --seed $(SEED)
 
 $(SIM_BUILD)/poppy/files.f: $(DESIGN_FILES) $(BENCH_FILES)
