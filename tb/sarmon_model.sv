@@ -1,10 +1,33 @@
 // Raccoon-SARMON reference model
 
+// Lanes of the build under test; the four-lane derivative's bench defines it
+`ifndef LANES
+`define LANES 2
+`endif
+
 package sarmon_model_pkg;
 
-  localparam int POINTS = 64;
+  localparam int LANES = `LANES;
+  localparam int POINTS = 32 * LANES;
   localparam int NODES = 16;
-  localparam int NODE_POINTS = 4;
+  localparam int NODE_POINTS = 2 * LANES;
+
+  // Coefficient rows
+  localparam int NODE_BASE = 768;
+  localparam int ROOT_BASE = NODE_BASE + 8 * NODES;
+
+  // Job lengths
+  // A column's projection takes 8 / LANES cycles. A tick job scores the root, the nodes and every point, then
+  // drains and writes u_headroom. A pulse job gives each point at least eight cycles.
+  localparam int PROJECTION = 8 / LANES;
+  localparam int TICK_ISSUE = (4 * (NODES + 1) + 3 * POINTS) * PROJECTION;
+  localparam int TICK_DRAIN = 40;
+  localparam int TICK_JOB = TICK_ISSUE + TICK_DRAIN;
+  localparam int PULSE_SLOT = (3 * PROJECTION > 8) ? 3 * PROJECTION : 8;
+  localparam int PULSE_ISSUE = POINTS * PULSE_SLOT;
+  localparam int PULSE_DRAIN = 26;
+  localparam int PULSE_JOB = PULSE_ISSUE + PULSE_DRAIN;
+
   localparam int LATENCY = 2050;
   localparam int TICK_LENGTH = 2048;
   localparam int DEADLINE = 2033;
@@ -16,9 +39,20 @@ package sarmon_model_pkg;
   localparam int FLAG_LAG = 4;
   localparam int REJECT_WINDOW = 16;
   localparam int JOB_WINDOW = 5000;
-  localparam int JOB_SURE = 700;
-  localparam int TICK_JOB_SURE = 1000;
-  localparam int TICK_JOB_LONGEST = 1200;
+
+  // A pulse job surely runs or waits for JOB_SURE cycles after its descriptor arrives. A tick job surely runs for
+  // TICK_JOB_SURE cycles after its tick opens, and surely not after TICK_JOB_LONGEST, which allows for a pulse job
+  // that yields at a point boundary and for the window unit's last writes.
+  localparam int JOB_SURE = PULSE_ISSUE - 64;
+  localparam int TICK_JOB_SURE = TICK_JOB - 80;
+  localparam int TICK_JOB_LONGEST = TICK_JOB + 120;
+
+  // A pulse job whose descriptor arrived less than this before a tick opens may still run then, behind a whole
+  // tick job
+  localparam int PULSE_REACH = TICK_JOB + PULSE_JOB + PULSE_DRAIN;
+
+  // CTRL.points: 0 on the two-lane chip, which supports 64 points
+  localparam int CTRL_POINTS = (LANES == 2) ? 0 : POINTS;
   localparam int BIST_SLACK = 96;
   localparam int CLEAR_SLACK = 32;
 
@@ -204,6 +238,7 @@ package sarmon_model_pkg;
     bit early_allowed;
     bit dominance;
     bit pulse_before;
+    longint pulse_age;
     bit decided;
     bit blanked;
     int blank_state;
@@ -749,11 +784,11 @@ package sarmon_model_pkg;
     endfunction
 
     function longint node_score(int n, int sample_re[8], int sample_im[8]);
-      return factor_score(768 + 8 * n, 4, sample_re, sample_im);
+      return factor_score(NODE_BASE + 8 * n, 4, sample_re, sample_im);
     endfunction
 
     function longint root_score(int sample_re[8], int sample_im[8]);
-      return factor_score(896, 4, sample_re, sample_im);
+      return factor_score(ROOT_BASE, 4, sample_re, sample_im);
     endfunction
 
     function tick_record find_tick(int number);
@@ -790,7 +825,8 @@ package sarmon_model_pkg;
       if (run && !clear_done && clear_lo >= 0 && c >= clear_lo && c <= clear_hi)
         timing_error($sformatf("tick %0d opens at the end of the clear sequence", t.number));
       t.scored = ready_now();
-      t.pulse_before = last_job_arrival >= 0 && c - last_job_arrival < 1900;
+      t.pulse_before = last_job_arrival >= 0 && c - last_job_arrival < PULSE_REACH;
+      t.pulse_age = (last_job_arrival >= 0) ? c - last_job_arrival : -1;
       if (previous != null && previous.scored && !core_in_reset && job_still_runs(previous, t.number, c)) begin
         t.scored = 0;
         t.opened_early = 1;
@@ -1505,7 +1541,7 @@ package sarmon_model_pkg;
         timing_error($sformatf("read of 0x%04h while a tick job may still be running", addr));
       case (addr)
         ADDR_ID: result.value = 32'h5341_524D;
-        ADDR_CTRL: result.value = {30'h0, core_reset, run};
+        ADDR_CTRL: result.value = {8'(CTRL_POINTS), 22'h0, core_reset, run};
         ADDR_STATUS: status_value(c, result);
         ADDR_ALARM: begin
           for (int i = 0; i < 5; i++) begin

@@ -53,7 +53,7 @@ module sarmon_tb;
   localparam int SPI_TO_BIT15 = 63;
   localparam int SPI_TO_BIT55 = 224;
   localparam int EARLY_ROOT_BOUND = 200;
-  localparam int EARLY_NODES_BOUND = 400;
+  localparam int EARLY_NODES_BOUND = 4 * (NODES + 1) * PROJECTION + 128;
 
   sarmon_model model;
   string test_name;
@@ -849,10 +849,8 @@ module sarmon_tb;
   endfunction
 
   function automatic int node_base(int n);
-    return 768 + 8 * n;
+    return NODE_BASE + 8 * n;
   endfunction
-
-  localparam int ROOT_BASE = 896;
 
   // Reset and bring-up
 
@@ -1100,6 +1098,22 @@ module sarmon_tb;
     spi_write(ADDR_PROBE_POINT, point);
   endtask
 
+  // Host loading: read CTRL.points before any coefficient and refuse a model made for another number of points,
+  // whose node factors would cover the wrong members. The model here is point 0 with node 0 and the root.
+  task automatic host_load(int model_points, output bit loaded);
+    bit [31:0] value;
+    int supported;
+    spi_read(ADDR_CTRL, value);
+    supported = (value[31:24] == 8'd0) ? 64 : int'(value[31:24]);
+    loaded = model_points == supported;
+    if (!loaded) begin
+      note($sformatf("host refuses a model of %0d points, CTRL.points gives %0d", model_points, supported));
+      return;
+    end
+    load_single_point();
+    note($sformatf("host loaded a model of %0d points", model_points));
+  endtask
+
   task automatic read_probe();
     spi_check(ADDR_PROBE_SUM);
     spi_check(ADDR_PROBE_SCORE);
@@ -1111,11 +1125,11 @@ module sarmon_tb;
 
   bit [14:0] probe_addresses[] = '{
     15'h1000, 15'h1001, 15'h1002, 15'h1003, 15'h1FFC, 15'h1FFD, 15'h1FFE,
-    15'h2000, 15'h2001, 15'h27FF,
-    15'h2800, 15'h2801, 15'h29FE, 15'h29FF,
+    15'h2000, 15'h2001, 15'h27FF, WINDOW_BINS + 15'(16 * (POINTS - 1)),
+    15'h2800, 15'h2801, 15'h29FE, 15'h29FF, WINDOW_SUMS + 15'(2 * (POINTS - 1)),
     15'h2A20, 15'h2A21, 15'h2A7E, 15'h2A7F,
     15'h2A80, 15'h2A81, 15'h2AFF,
-    15'h2C00, 15'h2FFF
+    15'h2C00, 15'h2FFF, WINDOW_PRED + 15'(POINTS - 1)
   };
 
   bit [14:0] reset_registers[] = '{ADDR_ID, ADDR_CTRL, ADDR_LIMIT, ADDR_PROBE_POINT, ADDR_BIST, ADDR_EVENTS, ADDR_ALARM,
@@ -1259,6 +1273,7 @@ module sarmon_tb;
       quarter_turn(base_re[ch], base_im[ch], model.latest_tick + 1, re[ch], im[ch]);
       set_vector(ch, re[ch], im[ch]);
     end
+    set_probe(POINTS - 1);
     start_engine();
     wait_first_scored(first);
 
@@ -1313,8 +1328,21 @@ module sarmon_tb;
     for (int t = from_tick; t < from_tick + peak_ticks; t++)
       expect_model(tick_blanked(t) == 0, $sformatf("tick %0d in the power window passes", t));
 
+    // A pulse job runs when every tick of the window opens, since its descriptor arrived in the last four frames
+    // before and the job takes longer than that
+    for (int t = from_tick; t < from_tick + peak_ticks; t++) begin
+      tick_record opened;
+      opened = model.find_tick(t);
+      expect_model(opened != null && opened.pulse_age > 0 && opened.pulse_age <= 4 * 32 + 16,
+                   $sformatf("a pulse job runs as tick %0d opens", t));
+    end
+
     // Stop the engine, then read the figures once no tick is scored
     stop_engine();
+    read_probe();
+    expect_model(model.probe_score != 0, $sformatf("point %0d scores", POINTS - 1));
+    note($sformatf("%0d points scored in every tick, point %0d last with PROBE_SCORE %0d", POINTS, POINTS - 1,
+                   model.probe_score));
     check_worst_tick(worst);
     spi_check(ADDR_ALARM);
     spi_check(ADDR_STATUS);
@@ -1959,7 +1987,8 @@ module sarmon_tb;
     int first;
     bring_up(1_600_000);
 
-    // Points 0, 4 and 8 on channels 0, 1 and 2; node 1 is too weak for point 4, the root ignores channel 2
+    // The first points of nodes 0, 1 and 2 on channels 0, 1 and 2; node 1 is too weak for its point, the root
+    // ignores channel 2
     set_coefficient(point_base(0), 0, 0, 1024, 0);
     set_coefficient(point_base(NODE_POINTS), 0, 1, 1024, 0);
     set_coefficient(point_base(2 * NODE_POINTS), 0, 2, 1024, 0);
@@ -1992,7 +2021,7 @@ module sarmon_tb;
     spi_check(ADDR_EARLY);
     expect_model(model.count_early_nodes > 0, "every node stands in");
 
-    // Point 4 crosses under node 1, which stood in: dominance alarm
+    // Node 1's point crosses under node 1, which stood in: dominance alarm
     for (int i = 0; i < 10 && model.count_dominance == 0; i++)
       wait_tick(model.latest_tick + 1);
     expect_model(model.count_dominance > 0, "a dominance alarm through the nodes");
@@ -2004,7 +2033,7 @@ module sarmon_tb;
     spi_write(ADDR_ALARM, 32'h8);
     spi_check(ADDR_ALARM);
 
-    // Let point 4's window drain and release the stream, then point 8 crosses while the root stands in
+    // Let that point's window drain and release the stream, then node 2's point crosses while the root stands in
     wait_tick(model.latest_tick + 17);
     wait_phase(700);
     spi_write(ADDR_VETO_CLEAR, 32'h1);
@@ -2374,11 +2403,18 @@ module sarmon_tb;
     int first;
     int alarm_tick;
     int worst;
+    int issued;
+    bit loaded;
     bit [31:0] value;
     bring_up(1_600_000);
     spi_check(ADDR_ID);
-    spi_check(ADDR_CTRL);
     spi_check(ADDR_STATUS);
+
+    // Identity: CTRL.points gives 128 on the four-lane chip and 0 on the two-lane one, which supports 64
+    spi_read(ADDR_CTRL, value);
+    if (value[31:24] !== 8'(CTRL_POINTS))
+      fail($sformatf("CTRL.points reads %0d on a chip of %0d points, expected %0d", value[31:24], POINTS, CTRL_POINTS));
+    note($sformatf("CTRL.points reads %0d, %0d lanes and %0d points", value[31:24], LANES, POINTS));
 
     // Register widths
     spi_write(ADDR_LIMIT, 32'hFFFF_FFFF);
@@ -2423,9 +2459,20 @@ module sarmon_tb;
       wait_cycles(16);
     spi_check(WINDOW_BINS);
 
-    // Running: windows refused, LIMIT held
+    // The host refuses a model of the other build's size and writes nothing, then loads one of its own size
     spi_write(ADDR_LIMIT, 1_600_000);
-    load_single_point();
+    issued = spi_issued;
+    host_load((POINTS == 64) ? 128 : 64, loaded);
+    if (loaded || spi_issued != issued + 1)
+      fail($sformatf("the host loaded a model of %0d points into a chip of %0d", (POINTS == 64) ? 128 : 64, POINTS));
+    spi_check(WINDOW_COEF + 15'(4 * point_base(0)));
+    spi_check(WINDOW_COEF + 15'(4 * node_base(0)));
+    spi_check(WINDOW_COEF + 15'(4 * ROOT_BASE));
+    host_load(POINTS, loaded);
+    if (!loaded)
+      fail($sformatf("the host refused a model of %0d points on a chip of %0d", POINTS, POINTS));
+
+    // Running: windows refused, LIMIT held
     set_vector(0, 400, 0);
     start_engine();
     expect_refused(1, WINDOW_COEF);
@@ -2856,8 +2903,9 @@ module sarmon_tb;
     input_delay = period_ns / 10.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // The workload loads every point through the SPI port, about 6,000 cycles a point
     if (!$value$plusargs("max_cycles=%d", max_cycles))
-      max_cycles = 600000;
+      max_cycles = 600000 + 6000 * (POINTS - 64);
     model = new();
     model.verbose = $test$plusargs("verbose");
 
@@ -2871,7 +2919,7 @@ module sarmon_tb;
     next_slot = 25;
     drive_slot = 24;
     drive_word();
-    $display("[0] %s: link clock %0.2f ns, SPI clock 40 ns", test_name, period_ns);
+    $display("[0] %s: link clock %0.2f ns, SPI clock 40 ns, %0d lanes", test_name, period_ns, LANES);
 
     fork
       clock_process();
@@ -2885,6 +2933,8 @@ module sarmon_tb;
     rst_n = 1;
     note("rst_n released after 3 cycles");
 
+    if (LANES != 2 && LANES != 4)
+      fail($sformatf("LANES is %0d; the chip is built with 2 or 4", LANES));
     case (test_name)
       "workload": test_workload();
       "r1_pulses": test_r1_pulses();
