@@ -309,26 +309,40 @@ signoff-ci:
 signoff-early: | $(PLACE_STAMP)
 	signoff run $(CI_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
 
-# Whole sign-off of the final layout, then the project's own checks
+# Whole sign-off of each product's final layout, then its own checks
+# The release's delivered layout comes first, then the four-lane derivative's.
 # Every step runs even after one has failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_OUT := build/signoff/sarmon_eco
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS) handoff check-views check-views-bad
+# The derivative's whole run and own checks follow the release's
+S4_SIGNOFF_OUT := build/signoff/sarmon4
+S4_OWN_CHECKS = check-floorplan-sarmon4 check-floorplan-bad-sarmon4 check-physical-sarmon4 check-physical-bad-sarmon4 \
+    $(S4_NETSIM_TARGETS)
 
 signoff: | $(DELIVERED_GDS_STAMP) $(ECO_SYNTH_STAMP)
-	@passed=0; failed=0; \
-	echo "signoff: whole run, $(SIGNOFF_OUT)"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then \
-	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	for step in $(OWN_CHECKS); do \
-	    echo "signoff: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); else echo "signoff: $$step FAILED"; failed=$$((failed + 1)); fi; \
+	@total=0; \
+	for product in release sarmon4; do \
+	    passed=0; failed=0; \
+	    if [ $$product = release ]; then \
+	        config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); checks="$(OWN_CHECKS)"; \
+	    else \
+	        config=$(S4_CONFIG); out=$(S4_SIGNOFF_OUT); checks="$(S4_OWN_CHECKS)"; \
+	    fi; \
+	    echo "signoff: $$product, whole run of $$config, $$out"; \
+	    if signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out; then \
+	        passed=$$((passed + 1)); else echo "signoff: $$product whole run FAILED"; failed=$$((failed + 1)); fi; \
+	    for step in $$checks; do \
+	        echo "signoff: $$product, $$step"; \
+	        if $(MAKE) --no-print-directory $$step; then \
+	            passed=$$((passed + 1)); else echo "signoff: $$product, $$step FAILED"; failed=$$((failed + 1)); fi; \
+	    done; \
+	    echo "signoff: $$product, $$passed passed, $$failed failed"; \
+	    total=$$((total + failed)); \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$total -eq 0
 
 # The kit's extra DRC rules on the final GDS, in a run of their own
 # The main configuration leaves them out, as a release run of this size
@@ -431,7 +445,8 @@ bist-fault:
 
 # Continuous integration
 # Every step runs even after one has failed, and the target fails if any did.
-CI_STEPS := signoff-ci bist-fault ci-flow equiv signoff-early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-ci bist-fault ci-flow equiv signoff-early check-floorplan check-floorplan-bad \
+    signoff-ci-sarmon4 ci-flow-sarmon4 equiv-sarmon4 signoff-early-sarmon4
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -626,3 +641,57 @@ signoff-early-sarmon4: | $(S4_PLACE_STAMP)
 	signoff run $(S4_CONFIG) -j $(THREADS) --early $(S4_FLOW_DIR)/6_place.def --out build/signoff/early_sarmon4
 
 ci-flow-sarmon4: place-sarmon4 check-floorplan-sarmon4 check-floorplan-bad-sarmon4
+
+# The derivative's parasitics, delays and own checks of its final layout
+S4_NETSIM_DIR := $(S4_DIR)/netsim
+S4_PARASITICS_KEY := $(call hash,$(S4_FINAL_KEY),$(S4_SETTINGS) flow/extract.tcl)
+S4_SDF_KEY := $(call hash,$(S4_PARASITICS_KEY),$(S4_SETTINGS) $(SDC_FILES) flow/sdf.tcl)
+S4_PARASITICS_STAMP := $(call stamp,$(S4_FLOW_DIR),parasitics,$(S4_PARASITICS_KEY))
+S4_SDF_STAMP := $(call stamp,$(S4_NETSIM_DIR),sdf,$(S4_SDF_KEY))
+S4_NETSIM_TARGETS := $(NETSIM_TARGETS:%=%-sarmon4)
+.PHONY: parasitics-sarmon4 sdf-sarmon4 check-physical-sarmon4 check-physical-bad-sarmon4 $(S4_NETSIM_TARGETS)
+
+parasitics-sarmon4: $(S4_PARASITICS_STAMP)
+sdf-sarmon4: $(S4_SDF_STAMP)
+
+$(S4_PARASITICS_STAMP): | $(S4_FINAL_STAMP)
+	@echo "sarmon4 parasitics: running"
+	@rm -f $(S4_FLOW_DIR)/parasitics.*.done
+	PRODUCT_SETTINGS=sarmon4/settings.tcl FLOW_DIR=$(S4_FLOW_DIR) $(EXTRACT) flow/extract.tcl \
+	    > $(S4_FLOW_DIR)/parasitics.log 2>&1 || { tail -20 $(S4_FLOW_DIR)/parasitics.log; exit 1; }
+	@if grep -E '\[ERROR' $(S4_FLOW_DIR)/parasitics.log; then exit 1; fi
+	@grep -E '^extract:' $(S4_FLOW_DIR)/parasitics.log
+	@touch $@
+
+$(S4_SDF_STAMP): | $(S4_PARASITICS_STAMP)
+	@mkdir -p $(S4_NETSIM_DIR)
+	@rm -f $(S4_NETSIM_DIR)/sdf.*.done
+	@for corner in slow fast; do \
+	    echo "sarmon4 sdf: $$corner"; \
+	    CORNER=$$corner SDF_DIR=$(S4_NETSIM_DIR) $(S4_LAYOUT) flow/sdf.tcl > $(S4_NETSIM_DIR)/sdf_$$corner.log 2>&1 \
+	        || { tail -20 $(S4_NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
+	    grep -E '^sdf:' $(S4_NETSIM_DIR)/sdf_$$corner.log; \
+	done
+	$(call check_layout_log,$(S4_NETSIM_DIR)/sdf_slow.log)
+	$(call check_layout_log,$(S4_NETSIM_DIR)/sdf_fast.log)
+	@touch $@
+
+$(S4_NETSIM_TARGETS): %-sarmon4: | $(S4_FINAL_STAMP)
+	$(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(S4_FLOW_DIR)/final.v NETSIM_BUILD=$(S4_NETSIM_DIR) $*
+
+$(NETSIM_SDF_TARGETS:%=%-sarmon4): | $(S4_SDF_STAMP)
+
+check-physical-sarmon4: | $(S4_FINAL_STAMP)
+	PRODUCT_SETTINGS=sarmon4/settings.tcl CHECK_DEF=$(S4_FLOW_DIR)/final.def $(CHECK) scripts/check_physical.tcl
+
+check-physical-bad-sarmon4: | $(S4_FINAL_STAMP)
+	@if PRODUCT_SETTINGS=sarmon4/settings.tcl CHECK_DEF=$(S4_FLOW_DIR)/final.def CHECK_EDIT=tests/cases/physical_bad.tcl \
+	    $(CHECK) scripts/check_physical.tcl > $(S4_FLOW_DIR)/check_physical_bad.log 2>&1; then \
+	    cat $(S4_FLOW_DIR)/check_physical_bad.log; \
+	    echo "check-physical-bad-sarmon4: the check passed a bad layout"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(S4_FLOW_DIR)/check_physical_bad.log
+	@echo "check-physical-bad-sarmon4: the check failed the bad layout, as it must"
+
+# make signoff builds the derivative's layout too
+signoff: | $(S4_GDS_STAMP) $(S4_SYNTH_STAMP)

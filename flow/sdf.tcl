@@ -43,7 +43,7 @@ read_spef $flow_dir/${top}_$corner_name.spef
 # Arcs that timing leaves out are written with zero delay. These are the
 # flops' reset arcs and the arcs from inputs held constant by ties or by the
 # mode's case analysis, which the testbench of that mode holds constant too.
-set out build/netsim
+set out [expr {[info exists ::env(SDF_DIR)] ? $::env(SDF_DIR) : "build/netsim"}]
 file mkdir $out
 foreach mode $sim_modes {
     set_mode $mode
