@@ -231,3 +231,60 @@ without delays (high severity for test, none in operation). The fix holds
 the enable low in test mode, as a metal-only ECO with a spare multiplexer
 (``eco/mbist_test_hold.patch``, ``runs/capture_eco.rst``), and it is
 covered by ``make sim-capture-sdf`` at both corners.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``sarmon4``) was reviewed in the same way against
+the requirements, the plan's four-lane section and the released
+specification and interface (D1 to D4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Both builds reported the same identity and have the same pinout, so
+       a host could load a 128-point model into release 1.1, whose points
+       64 to 127 would go unsupervised and whose node factors would apply
+       to the wrong points, or a 64-point model into the derivative.
+     - high
+     - The derivative's patch gives the points supported in the read-only
+       field ``CTRL.points`` (128); release 1.x reads 0 there and keeps its
+       identity. The interface gives both values and tells the host to
+       refuse a model of another size.
+     - bench ``spi_registers`` at both builds, which reads the field and
+       runs a host sequence that refuses a model of the wrong size
+   * - D2
+     - Sign-off would have elaborated the derivative at two lanes: the
+       design JSON has no parameters and a bench may not override one, and
+       editing ``rtl/`` would change the release's stage keys.
+     - high
+     - The derivative's RTL is a copy of ``rtl/`` with the capture ECO's
+       patch and ``sarmon4/four_lanes.patch`` (``LANES`` = 4), and its
+       design JSON names the copy and gives the bench ``LANES`` by a define.
+     - ``runs/sarmon4_bench.rst`` (128 points scored, mutants drawn from
+       the copy), ``make equiv-sarmon4`` (reference at four lanes), and the
+       release's two GDS files rebuilt byte for byte from a clean checkout
+   * - D3
+     - The die goal, locked before the derivative's freeze, left 0.6% of
+       cell area in hand before the core needed another row.
+     - medium
+     - The derivative's limits carry no die goal until its freeze; the
+       outline is derived from the freeze synthesis.
+     - ``runs/sarmon4_freeze.rst`` and the specification (Four-lane
+       derivative)
+   * - D4
+     - A fault found at four lanes in code that both builds share would
+       make the one bench fail at two lanes, with no rule for it.
+     - medium
+     - Such a fault is fixed in the derivative's patch, its failing run
+       stays in the bench and in the release configurations' pending list,
+       and release 1.1 is reported open until a functional ECO.
+     - ``runs/sarmon4_bench.rst``: no fault was found at four lanes, so the
+       rule has not been applied

@@ -304,8 +304,9 @@ interface document (Registers), which also gives their addresses.
    ``STATUS`` shows that it has ended.
 #. With ``run`` still 0, load the coefficient rows through the memory
    windows and write ``LIMIT``. The row layout is given in the interface
-   document (Coefficient rows). This chip has two lanes and supports points
-   0 to 63.
+   document (Coefficient rows). Read ``CTRL.points`` first: release 1.x
+   reads 0 and supports points 0 to 63, the four-lane build reads 128 and
+   supports points 0 to 127. Refuse a model of another size.
 #. Set ``CTRL.run``. The clear sequence runs again, and ``ready`` rises when
    it ends.
 #. Write 1 to ``VETO_CLEAR``. Read ``ALARM`` and clear any bit that is set

@@ -539,6 +539,13 @@ CTRL (0x0001)
        before the write, the same write keeps it 1, and no self-test runs.
        Otherwise the start is refused and sets ``EVENTS.bist_refused``, but
        the access itself is not refused. A write of 0 does nothing.
+   * - [31:24]
+     - ``points``
+     - read
+     - 0 or 128
+     - Points that the chip supports: 128 on the four-lane build
+       (``sarmon4``). Release 1.x reads 0 here and supports 64 points.
+       Writes are ignored.
 
 The fields of one write take effect in the same cycle, whether or not its
 self-test start is refused. While a self-test runs (``BIST.running``), writes
@@ -874,9 +881,10 @@ PROBE_POINT (0x000D)
      - read, write
      - 0
      - Point whose results ``PROBE_SUM`` and ``PROBE_SCORE`` show, from the
-       first tick scored after the write. Write a point from 0 to 63, the
-       points of this chip. With a larger value, ``PROBE_SUM`` and
-       ``PROBE_SCORE`` are not defined.
+       first tick scored after the write. Write a point that the chip
+       supports, 0 to 63 on release 1.x and 0 to 127 on the four-lane
+       build. With a larger value, ``PROBE_SUM`` and ``PROBE_SCORE`` are
+       not defined.
 
 PROBE_SUM (0x000E, core)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -975,9 +983,9 @@ you write to them until the next clear sequence or self-test.
      - Per-tick score of the pulse in slot s at point p in bits [27:0],
        saturated like a bin, with bits [31:28] written as zero by the engine
 
-This chip scores points 0 to 63 and uses only their bins and sums, nodes 0
-to 15 and the root in ``u_headroom``, and words 0 to 3 of each slot in
-``u_desc``.
+Release 1.x scores points 0 to 63 and uses only their bins and sums, and
+the four-lane build scores points 0 to 127. Both use nodes 0 to 15 and the
+root in ``u_headroom``, and words 0 to 3 of each slot in ``u_desc``.
 
 Coefficient rows
 ~~~~~~~~~~~~~~~~
@@ -1011,10 +1019,38 @@ each member's, so allow a margin of a few LSB per column. A factor that does
 not is found when a member crosses in a tick that had settled early, which
 sets ``ALARM.dominance``.
 
-This chip is built with two lanes (``LANES`` = 2), so it supports points 0
-to 63, and node n covers points 4n to 4n+3. Rows of points 64 to 127 are
-unused. A build with four lanes supports all 128 points with the same row
-layout.
+Two builds share the pinout and the register map, and can be swapped on a
+board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``LANES``
+     - Points
+     - Node n covers
+     - ``ID``
+     - ``CTRL.points``
+   * - release 1.x (``sarmon``)
+     - 2
+     - 0 to 63
+     - points 4n to 4n+3
+     - 0x5341_524D
+     - 0
+   * - four-lane derivative (``sarmon4``)
+     - 4
+     - 0 to 127
+     - points 8n to 8n+7
+     - 0x5341_524D
+     - 128
+
+On release 1.x the rows of points 64 to 127 are written and never read. You
+must read ``CTRL.points`` after ``rst_n`` and before loading coefficients,
+node factors and limits, and refuse a model whose size differs: a 128-point
+model in a release 1.x chip leaves points 64 to 127 unsupervised and applies
+each node factor to the wrong points, and a 64-point model in the
+four-lane build applies node n's factor to points that it does not
+dominate.
 
 Resets
 ------
