@@ -125,21 +125,29 @@ foreach lane [dict keys $lane_cells] {
         [expr {$right / double($dbu)}] [expr {($bottom + $height) / double($dbu)}]]
 }
 
-# Channel mouth under a lane that two macros feed
-# The strip of that channel between the macros' halos, level with the halos,
-# takes a hard blockage: the lane's clock leaves and repair buffers otherwise
-# pack its row solid, and that row then has no room for decap.
+# Channel under a lane that two macros feed
+# The rows of the channel between those macros, up to the top of their halos,
+# are removed. The lane's bits leave both macros beside that channel, so the
+# clock leaves, buffers and repairs of the lane were legalized into it and
+# packed its short rows solid, with no room for decap. A blockage would not
+# serve, because the spare and decap stage places by rows alone.
 foreach lane [dict keys $lane_pins] {
     set macros [lsort -unique [lmap iterm [dict get $lane_pins $lane] { $iterm getInst }]]
     if {[llength $macros] != 2} continue
     lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] west east
-    set west_box [$west getBBox]
-    set east_box [$east getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
-    set left [expr {([$west_box xMax] + $halo) / double($dbu)}]
-    set right [expr {([$east_box xMin] - $halo) / double($dbu)}]
-    set top [expr {max([$west_box yMax], [$east_box yMax])}]
-    create_blockage -region [list $left [expr {$top / double($dbu)}] $right [expr {($top + $halo) / double($dbu)}]]
-    puts [format "lane_guides: channel mouth under lane %d blocked from %.1f to %.1f" $lane $left $right]
+    set left [expr {[[$west getBBox] xMax] + $halo}]
+    set right [expr {[[$east getBBox] xMin] - $halo}]
+    set top [expr {max([[$west getBBox] yMax], [[$east getBBox] yMax])}]
+    set bottom [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+    set removed 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMax] > $bottom && [$box yMin] < $top + $halo} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    puts [format "lane_guides: %d rows removed from the channel under lane %d, from %.1f to %.1f" \
+        $removed $lane [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
 }
-

@@ -19,21 +19,40 @@ set die_side 2589.0
 # coefficient macros are turned (R180) so that each lane's bits leave the
 # macros beneath it: lane 3 at the west of u_coef_b, lane 2 from the east
 # end of u_coef_b and the west end of u_coef_a, then lanes 1 and 0.
+# The core's new width goes to the middle-row channel west of u_delay, which
+# grows from 240 um to 277 um and still takes its soft blockage: the wiring
+# between the bands that crosses the middle row is heavier at four lanes,
+# and with the release's 240 um the first global route overflowed at the
+# channel's corners.
+set macro_channel_max 300.0
 set macros {
     u_core/u_coef_b/u_macro     46.0    south 50.0          R180 north
     u_core/u_coef_a/u_macro     532.6   south 50.0          R180 north
     u_core/u_pred/u_macro       1387.1  south 50.0          MX north
     u_core/u_desc/u_macro       60.0    below_middle -18.9  R0 south
     u_core/u_headroom/u_macro   60.0    above_middle 18.9   MX north
-    u_core/u_delay/u_macro      1084.5  middle 18.9         MX north
+    u_core/u_delay/u_macro      1121.9  middle 18.9         MX north
     u_core/u_bins/u_macro       50.0    north 50.0          R0 south
     u_core/u_sums/u_macro       1015.5  north 50.0          R0 south
 }
 
 # Lanes
 # Each lane's distribute registers, multipliers and complex product stay in a
-# region above the coefficient bits that feed the lane, filled to half.
+# region above the coefficient bits that feed the lane, filled to 70%. At
+# half, the four regions took most of the lower band's height from x 396 um
+# to 1,646 um, and the look-ahead, which no longer fitted over u_pred, was
+# split around u_delay, so its wires crowded the middle row's channel.
 set lane_module u_core/u_mac_lanes
 set lane_count 4
 set lane_stages {distribute_coef distribute_sample product_rr product_ii product_ri product_ir complex_re complex_im}
-set lane_density 0.5
+set lane_density 0.7
+
+# Global routing
+# Metal4 keeps no reserve and Metal3 a quarter. With the release's 5% on
+# Metal4 the first global route overflowed by one track at u_delay's
+# south-west corner, where vertical wires from the east of the lower band
+# turn up into the middle-row channel; with Metal4 free it overflowed by one
+# Metal2 track at the channel's other corners, where those wires turn. Tried
+# on the same placement, a quarter on Metal3 or on Metal2 routed with no edge
+# over, before and after repair. Metal2 keeps its third for pin access.
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.0 Metal5 0.1}
