@@ -37,7 +37,13 @@ proc check_overflow {report} {
 file delete $flow_dir/9_groute_congestion.rpt $flow_dir/9_groute_congestion_repair.rpt
 
 # First global route
-global_route -congestion_iterations $route_congestion_iterations \
+# A derivative's settings may turn off timing-driven routing, whose choice
+# is kept for the incremental routes that follow.
+set route_options {}
+if {[info exists route_critical_nets]} {
+    lappend route_options -critical_nets_percentage $route_critical_nets
+}
+global_route {*}$route_options -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $flow_dir/9_groute_congestion.rpt -verbose
 check_overflow $flow_dir/9_groute_congestion.rpt
 

@@ -20,6 +20,18 @@ if {[info exists lane_module]} {
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# The regions guide global placement alone
+# Legalization keeps other cells out of a region, so it would push the
+# decap, spares and repair buffers placed there later out of it.
+if {[info exists lane_module]} {
+    foreach group [[ord::get_db_block] getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [[ord::get_db_block] getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+
 # Scan chains
 source flow/stitch.tcl
 

@@ -48,11 +48,12 @@ set lane_stages {distribute_coef distribute_sample product_rr product_ii product
 set lane_density 0.7
 
 # Global routing
-# Metal4 keeps no reserve and Metal3 a quarter. With the release's 5% on
-# Metal4 the first global route overflowed by one track at u_delay's
-# south-west corner, where vertical wires from the east of the lower band
-# turn up into the middle-row channel; with Metal4 free it overflowed by one
-# Metal2 track at the channel's other corners, where those wires turn. Tried
-# on the same placement, a quarter on Metal3 or on Metal2 routed with no edge
-# over, before and after repair. Metal2 keeps its third for pin access.
-set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.0 Metal5 0.1}
+# Routing is not timing-driven. With the timing-critical nets held to their
+# shortest routes, global routing before or after repair overflowed by one or
+# two tracks at a corner of the middle-row channel in every run, where the
+# wires that cross the middle row turn into the bands, and loosening the
+# layers' reserves only moved the corner. Tried on the same placement, with
+# the release's reserves and no net routed by timing, neither route had an
+# edge over, and the tightest area fell from 106% to 102% of what detailed
+# routing can fill. Repair on the routed wires follows as before.
+set route_critical_nets 0
