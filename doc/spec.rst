@@ -584,7 +584,7 @@ the drop is linear in the current. The power is taken from the testbench's
 workload run, over a window of 16 ticks (327,680 ns) after bring-up, in
 which the run drives exactly that peak:
 
-- every one of the 64 points is scored at every tick, because the nodes and
+- every one of the 32 x ``LANES`` points is scored at every tick, because the nodes and
   the root hold factors that line up with the vector and score far above
   any headroom, so none stands in;
 - one descriptor is accepted in every tick, in one of its last four frames,
@@ -603,3 +603,77 @@ coefficients would, so the multipliers' power is somewhat understated. The
 whole sign-off run of release 1.0 (``1d0335e``) measured 100.1 mW and a
 drop of 0.39% on VDD and 0.55% on VSS over that window, about a third of the limit, which
 covers that.
+
+Four-lane derivative
+--------------------
+
+The derivative ``sarmon4`` is the same chip at ``LANES`` = 4. It supports all
+128 points with nodes of eight points, and keeps the release's pinout, pad
+order, clocks, modes, port budgets, macros, memory layout, register map and
+scan structure. Its own outline and floorplan follow from its synthesis.
+
+RTL and identity
+~~~~~~~~~~~~~~~~
+
+``rtl/`` stays as frozen for the release. The derivative's RTL is a copy that
+make builds in ``build/sarmon4/src``: ``rtl/`` with the capture ECO's patch
+and ``sarmon4/four_lanes.patch``, which sets the ``LANES`` default of
+``sarmon_chip`` and ``sarmon_core`` to 4 and gives the points supported in
+``CTRL.points`` (bits 31:24, 128), where release 1.x reads 0. The two builds
+share the pinout and can be swapped on a board, so the host reads that field
+before it loads a model (interface document, Coefficient rows).
+
+The derivative's RTL is frozen at commit ``d726a90``. Its synthesis at the
+slow corner gives 42,424 standard cells of 0.664 mm2 and 6,692 registers
+(``runs/sarmon4_freeze.rst``). A later change to the derivative's RTL needs a
+reason from a sign-off report, a review case or a failing test, and is
+recorded in ``runs/``. None has been made.
+
+Outline
+~~~~~~~
+
+At 53% utilization, 0.664 mm2 of cells and 1.267 mm2 of macros need a core
+of 3.64 mm2, 1,908.3 um square. The core is drawn as 3,976 sites by 505
+rows, 1,908.5 um by 1,908.9 um, at the release's origin, and with the same
+340 um of core ring, pad, bond pad and seal ring on each side the die is
+2,589 um square (6.703 mm2). The die stays core limited.
+
+Floorplan
+~~~~~~~~~
+
+The three macro rows and two logic bands stay. The middle row stands
+18.9 um above mid-height, so that the lower band, which holds the four lanes,
+takes all of the core's new height, and the core's new width widens the
+middle-row channel west of ``u_delay`` from 240 um to 277 um.
+
+The coefficient macros are turned (R180). Their data pins then rise from
+east to west, so that each lane's 24 bits leave the macros beneath it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Bits
+     - Over (x from the die's west edge)
+   * - 3
+     - ``u_coef_b`` bits 31:8
+     - 396 um to 702 um, the west of ``u_coef_b``
+   * - 2
+     - ``u_coef_b`` bits 7:0, ``u_coef_a`` bits 63:48
+     - 713 um to 1,052 um, across the channel between the two
+   * - 1
+     - ``u_coef_a`` bits 47:24
+     - 1,063 um to 1,377 um
+   * - 0
+     - ``u_coef_a`` bits 23:0
+     - 1,388 um to 1,646 um, the east of ``u_coef_a``
+
+Each lane's read registers, distribute registers, four multipliers and
+complex product (about 2,800 cells) are held in a region that spans its pins
+and starts above the macro row, as tall as its cells need at 70% (the
+placement script finds them by tracing each lane's registers back to the
+macro). Other cells may share the regions. The channel between the two
+coefficient macros, under lane 2, has no rows, because that lane's clock
+leaves and buffers otherwise packed its short rows solid with no room for
+decap. The floorplan check finds each lane's registers over the pins of its
+bits and in the lower band.
