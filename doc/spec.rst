@@ -677,3 +677,29 @@ coefficient macros, under lane 2, has no rows, because that lane's clock
 leaves and buffers otherwise packed its short rows solid with no room for
 decap. The floorplan check finds each lane's registers over the pins of its
 bits and in the lower band.
+
+Tick timing at 128 points
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-lane workload run of the testbench scores all 128 points in every
+tick, with a pulse job running when each tick opens (``runs/sarmon4_bench.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate (Timing of a tick)
+     - Measured, four lanes
+     - Measured, two lanes
+   * - tick job without a pulse
+     - about 945 cycles
+     - 921
+     - 1,057
+   * - worst tick (``bench_tick_cycles``), goal 1,900
+     - about 975 cycles
+     - 927
+     - 1,068
+   * - pass-through latency (``bench_latency_cycles``), goal 2,054
+     - 2,050
+     - 2,050
+     - 2,050

@@ -115,6 +115,29 @@ capacity. A dash means the stage was not reached.
      - 57.9%
      - 45,049
      - release_1_1, capture_timing, capture_eco
+   * - ``sarmon4``, first placement: lanes filled to half (``d726a90``)
+     - detailed placement; spares failed (a row without decap)
+     - -0.434
+     - -29.376
+     - -
+     - -
+     - -
+     - 56.4%
+     - 47,449
+     - sarmon4_freeze, sarmon4_place
+   * - ``sarmon4``, lanes at 70%, regions for global placement alone,
+       277 um middle channel, global routing not timing-driven
+       (``4fe0393``)
+     - sealed, filled GDS; whole sign-off with four modes, all checks of
+       the design passed (``record`` had no row yet)
+     - +0.744
+     - 0
+     - +0.034
+     - 0
+     - 0 (router and kit deck)
+     - 57.5%
+     - 47,319
+     - sarmon4_place, sarmon4_first_pass
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
