@@ -95,12 +95,21 @@ Run on the derivative's final netlist (``make <check>-sarmon4``):
    * - four-state reset check, and the flag without reset
      - pass; the flag without reset fails
    * - March C- with the routed delays, slow corner
-     - **fails**: 335 setup and recovery timing-check violations on 16
-       flops (168 on ``u_verdict/nodes_clear[3]``, short by 87 ps; others
-       in ``u_spi_port``, ``u_regs`` and ``u_lookahead``), ``bist_fail``
-       unknown, and the self-test does not end. Sign-off times the same
-       layout in the ``bist`` mode with at least 0.74 ns of setup slack at
-       the slow corner. Not explained yet; the fast corner and the stuck
+     - **fails**. The first run had 335 setup and recovery timing-check
+       violations on 16 flops, ``bist_fail`` unknown and a self-test that
+       did not end. The first of them was the reset synchronizer's recovery
+       check, short by 7 ps: the testbench released ``rst_n`` 1 ns after a
+       clock edge, within the recovery time of the tree's delayed edge, and
+       the check made the synchronizer unknown. The testbench now releases
+       ``rst_n`` half a period after the edge. The run then still fails,
+       with 469 setup violations on 15 flops (224 on
+       ``u_verdict/nodes_clear[3]``, short by 87 ps every 80 ns; others in
+       ``u_spi_port``, ``u_regs`` and ``u_lookahead``) and the ``BIST``
+       register reading an unknown bit. The flagged change of
+       ``nodes_clear[3]``'s D pin comes 1.29 ns after the clock's pad edge,
+       before any path launched by that edge can arrive (sign-off's worst
+       path to that pin has 5.7 ns of slack), so it is not one of the timed
+       paths; its source is not found yet. The fast corner and the stuck
        cell with delays were not reached or did not fail as planted
    * - scan capture, zero delay
      - **fails**: in pattern 3 of 4 the reference run captured x in bits 0

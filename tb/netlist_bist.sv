@@ -180,9 +180,13 @@ module netlist_bist_tb;
     scan_en = 0;
 
     // Reset for eight cycles, longer than the three that the interface asks
+    // rst_n rises half a period after an edge of the pad. Released 1 ns
+    // after it, it reached the reset synchronizer within the recovery time
+    // of the tree's delayed edge on the four-lane layout's slow corner, and
+    // the timing check made the synchronizer unknown.
     rst_n = 0;
     repeat (8) @(posedge link_clk);
-    #(PERIOD / 10.0);
+    #(PERIOD / 2.0);
     rst_n = 1;
     repeat (8) @(posedge link_clk);
     note("rst_n released");
