@@ -703,3 +703,15 @@ tick, with a pulse job running when each tick opens (``runs/sarmon4_bench.rst``)
      - 2,050
      - 2,050
      - 2,050
+
+First full pass
+~~~~~~~~~~~~~~~
+
+The first full pass of the derivative (``runs/sarmon4_first_pass.rst``, commit
+``4fe0393``) reached a sealed, filled GDS. Its whole sign-off run passed
+every check of the design in all four modes, with setup met by 0.744 ns at
+the slow corner and hold by 0.034 ns at the fast one. The peak workload,
+with all 128 points scored in every tick, draws 116.1 mW at the typical
+corner, 16% more than the release's 100.1 mW, and the static drop is 0.47%
+on VDD and 0.68% on VSS, against the limit of 1.6%. The routed design fills
+57.5% of the core (decap and fill cells aside).
