@@ -148,4 +148,8 @@ runs/placed.png`` and ``make runs/routed.png``, which shrink the pictures of
 the placed DEF and of the delivered one. ``runs/signoff.csv`` holds the figures of the
 whole sign-off runs of clean checkouts of ``1d0335e`` (release 1.0, rows
 ``sarmon``, three modes) and ``240b6c9`` (release 1.1, rows ``sarmon_eco``),
-written by their ``--record``.
+written by their ``--record``. The clean-checkout run of ``ee1264d``
+rewrote the ``sarmon_eco`` rows with the same figures but the power
+(100.11 mW against 100.10 mW, after the testbench became one source for two
+lane counts) and added the ``sarmon4`` rows of the derivative's first
+pass.

@@ -123,3 +123,23 @@ The release's capture simulation runs its four patterns without an
 unknown. Both failures are left for the derivative's closure, together
 with the sign-off limit on the die, which joins the derivative's locked
 limits after this freeze.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+commit ``ee1264d`` took 103 minutes for both products. It rebuilt the
+derivative's layout with the same figures as above, and ended::
+
+    SIGNOFF PASS sarmon_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: release, 20 passed, 0 failed
+    SIGNOFF PASS sarmon4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: sarmon4, 13 passed, 5 failed
+
+The five failed steps are the derivative's scan capture, capture with the
+slow and fast delays, its late-leaf bad input (all behind the capture
+reference), March C- with the slow corner's delays, and the stuck cell with
+delays behind it. That checkout still released ``rst_n`` 1 ns after an edge
+in the self-test run; the testbench change that followed it was run on the
+release's delivered netlist from the same build, where March C- passed at
+both corners with no timing-check violation and the stuck cell was caught.
