@@ -97,3 +97,9 @@ max = 1900
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2054
+
+# Outline at the derivative's RTL freeze: 53% core utilization of its frozen
+# cells and the macros gives a core of 1,908.5 um and a die of 2,589 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6705000
