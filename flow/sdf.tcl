@@ -39,6 +39,95 @@ foreach mode $sim_modes {
 read_spef $flow_dir/${top}_$corner_name.spef
 
 
+# Scan links that cross between clocks in a mode that holds scan enable low
+# A chain may pass from a flop of one functional clock to a flop of another
+# (spi_clk and clk in the func and bist modes). There the scan-data input
+# (SCD) changes at the other clock's edges, which the constraints leave
+# without a hold check, while the mode holds the flop's scan enable (SCE) at
+# 0, so the flop's mux never selects SCD. The kit's cell model checks setup
+# and hold at SCD whatever SCE is, and a violation turns the flop unknown, a
+# fault that the flop cannot have. Returns the SDF names of the flops whose
+# SCD checks are left out of this mode's SDF: SCE at 0 by case analysis, and
+# SCD reached through buffers, delay cells and inverters alone from a flop
+# whose clocks differ from the flop's own.
+proc sdf_name {name} {
+    regsub -all {([^A-Za-z0-9_])} $name {\\\1} escaped
+    return $escaped
+}
+
+proc clock_names {pin} {
+    return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+}
+
+proc crossing_scan_links {} {
+    set flops {}
+    foreach inst [get_cells *] {
+        set name [get_full_name $inst]
+        if {![string match sg13g2_sdf* [get_property $inst ref_name]]} {
+            continue
+        }
+        if {[sta::pin_sim_logic_value [get_pins $name/SCE]] ne "0"} {
+            continue
+        }
+        # Walk back from SCD to the cell that drives it through the chain
+        set pin [get_pins $name/SCD]
+        set source ""
+        for {set step 0} {$step < 16} {incr step} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                set pin [get_pins [get_full_name $cell]/A]
+                continue
+            }
+            if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
+                set source [get_full_name $cell]
+            }
+            break
+        }
+        if {$source eq ""} {
+            continue
+        }
+        set own [clock_names [get_pins $name/CLK]]
+        set theirs [clock_names [get_pins $source/CLK]]
+        if {$own ne $theirs} {
+            lappend flops [sdf_name $name]
+        }
+    }
+    return $flops
+}
+
+# Copy the SDF without the SCD setup and hold lines of the listed flops
+proc drop_scan_data_checks {sdf flops} {
+    set listed [dict create]
+    foreach flop $flops {
+        dict set listed $flop 1
+    }
+    set in [open $sdf r]
+    set text [read $in]
+    close $in
+    set kept {}
+    set current ""
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*\(INSTANCE (.*)\)\s*$} $line -> instance]} {
+            set current $instance
+        } elseif {[dict exists $listed $current]
+                  && [regexp {^\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) SCD\)} $line]} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    set outfile [open $sdf w]
+    puts -nonewline $outfile [join $kept "\n"]
+    close $outfile
+    return $dropped
+}
+
 # Write one SDF per mode
 # Arcs that timing leaves out are written with zero delay. These are the
 # flops' reset arcs and the arcs from inputs held constant by ties or by the
@@ -52,4 +141,12 @@ foreach mode $sim_modes {
     write_sdf -scene $scene $sdf
     puts [format "sdf: %s, worst setup slack %.3f ns, worst hold slack %.3f ns" $sdf \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    set flops [crossing_scan_links]
+    set dropped [drop_scan_data_checks $sdf $flops]
+    if {$dropped != 4 * [llength $flops]} {
+        puts "ERROR: sdf: $mode: $dropped SCD check lines left out for [llength $flops] flops, not four each"
+        exit 1
+    }
+    puts [format "sdf: %s: SCD checks of %d flops left out (SCE held at 0, SCD from a flop of another clock)" \
+        $mode [llength $flops]]
 }
