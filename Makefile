@@ -611,6 +611,25 @@ $(S4_CHECK_STAMP): | $(S4_PLACE_STAMP)
 	PRODUCT_SETTINGS=sarmon4/settings.tcl CHECK_DEF=$(S4_FLOW_DIR)/6_place.def $(CHECK) scripts/check_floorplan.tcl
 	@touch $@
 
+# Congestion map of the derivative's first global route
+# It maps the routing input that the flow folder holds, so S4_FLOW_DIR can
+# name a trial's folder. The router writes the usage of every gcell and the
+# picture shows the fuller direction of each around the middle macro row.
+S4_CONGESTION_AREA := 950 1150 1650 1600
+.PHONY: congestion-sarmon4
+congestion-sarmon4:
+	@test -f $(S4_FLOW_DIR)/8_spares.odb -a -f $(S4_FLOW_DIR)/8_spares.def \
+	    || { echo "congestion-sarmon4: no routing input in $(S4_FLOW_DIR)"; exit 1; }
+	$(S4_LAYOUT) flow/congestion.tcl > $(S4_FLOW_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(S4_FLOW_DIR)/congestion.log; exit 1; }
+	@grep -E '^congestion:' $(S4_FLOW_DIR)/congestion.log
+	PRODUCT_SETTINGS=sarmon4/settings.tcl PICTURE_DEF=$(S4_FLOW_DIR)/8_spares.def \
+	    PICTURE_GCELLS=$(S4_FLOW_DIR)/congestion_gcells.txt PICTURE_AREA="$(S4_CONGESTION_AREA)" \
+	    PICTURE_RESOLUTION=1.6 PICTURE_PNG=$(S4_FLOW_DIR)/congestion.png \
+	    $(PICTURE) flow/picture.tcl > $(S4_FLOW_DIR)/congestion_picture.log 2>&1 \
+	    || { tail -20 $(S4_FLOW_DIR)/congestion_picture.log; exit 1; }
+	@echo "congestion-sarmon4: $(S4_FLOW_DIR)/congestion.png"
+
 # The derivative's floorplan check on the release's spoiled placement and on
 # a placement with lane 0 over the wrong macro, each of which must fail
 .PHONY: check-floorplan-bad-sarmon4

@@ -114,6 +114,23 @@ foreach one $boxes {
         }
     }
 
+    # Channel without rows
+    # A product's settings may take the rows out of the channel east of a
+    # macro, so that no supply rails, and none of their via stacks down from
+    # the straps, take the channel's vertical tracks.
+    if {[info exists rowless_channels] && $name in $rowless_channels} {
+        set removed 0
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMin] >= round($right * $dbu) && [$row_box xMax] <= round($east * $dbu) \
+                && [$row_box yMax] > round($low * $dbu) && [$row_box yMin] < round($high * $dbu)} {
+                odb::dbRow_destroy $row
+                incr removed
+            }
+        }
+        puts [format "macros: %d rows removed from the channel east of %s" $removed $name]
+    }
+
     # Core edge to the west, where no macro stands between
     set open 1
     foreach other $boxes {

@@ -36,6 +36,15 @@ set macros {
     u_core/u_sums/u_macro       1015.5  north 50.0          R0 south
 }
 
+# The wires that cross the middle row fill the vertical tracks of the
+# channel beside u_desc and u_headroom and turn at its corners, where the
+# timing-driven global route was left a track short after repair. Global
+# placement keeps logic out of the channel, so its rows are taken out, and
+# with them the rails and the via stacks that each core strap drops to them
+# every 30 um, which held about five of a gcell's fifteen tracks on Metal2
+# and Metal4.
+set rowless_channels {u_core/u_desc/u_macro u_core/u_headroom/u_macro}
+
 # Lanes
 # Each lane's distribute registers, multipliers and complex product stay in a
 # region above the coefficient bits that feed the lane, filled to 70%. At
@@ -46,14 +55,3 @@ set lane_module u_core/u_mac_lanes
 set lane_count 4
 set lane_stages {distribute_coef distribute_sample product_rr product_ii product_ri product_ir complex_re complex_im}
 set lane_density 0.7
-
-# Global routing
-# Routing is not timing-driven. With the timing-critical nets held to their
-# shortest routes, global routing before or after repair overflowed by one or
-# two tracks at a corner of the middle-row channel in every run, where the
-# wires that cross the middle row turn into the bands, and loosening the
-# layers' reserves only moved the corner. Tried on the same placement, with
-# the release's reserves and no net routed by timing, neither route had an
-# edge over, and the tightest area fell from 106% to 102% of what detailed
-# routing can fill. Repair on the routed wires follows as before.
-set route_critical_nets 0
