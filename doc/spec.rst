@@ -627,7 +627,25 @@ The derivative's RTL is frozen at commit ``d726a90``. Its synthesis at the
 slow corner gives 42,424 standard cells of 0.664 mm2 and 6,692 registers
 (``runs/sarmon4_freeze.rst``). A later change to the derivative's RTL needs a
 reason from a sign-off report, a review case or a failing test, and is
-recorded in ``runs/``. None has been made.
+recorded in ``runs/``.
+
+One change has been made since the freeze. ``sarmon4/macro_shift_hold.patch``
+gates each macro's functional request (``A_MEN``, and ``B_MEN`` of
+``u_delay``) with ``~scan_en`` in the five memory wrappers, so that no macro
+is accessed while the chains shift. Its reason is the scan capture run of the
+first-pass netlist, whose reference captured unknown bits in ``u_headroom``'s
+read register: during the first load the shifting chains made enabled writes
+with data flops that had not yet received a known bit, and a later capture
+read the word (``runs/sarmon4_capture_memory.rst``). In functional operation
+``scan_en`` is low and the RTL behaves as frozen. Synthesis of the changed
+RTL gives 42,897 cells with the pads and macros, against 42,501 at the
+freeze. The placed netlist was proved equal to the changed RTL
+with scan and test mode held low, and the bench at four lanes gave the
+freeze's figures: tick 927 cycles, latency 2,050, coverage 99.884% of lines
+and 99.640% of branches, mutants 29 of 30 and 17 of 20 on control. The
+survivors are the same four mutations, numbered 27, 99, 103 and 109 in this
+draw (99 was 97 before the gates added two mutation points). The layout was
+run again from synthesis.
 
 Outline
 ~~~~~~~
