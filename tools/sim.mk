@@ -293,17 +293,26 @@ sim-bist-sdf-stuck:
 	$(call netsim_caught,bist_stuck_sdf,BIST FAIL,ERROR: faults in u_pred$$)
 
 # Scan capture
-# The zero-delay run writes every captured bit as the reference, and each
-# timed run compares with it, from the same patterns and memory contents.
+# The memory self-test runs first, in operation, and leaves every macro at
+# zero. The zero-delay run then writes every captured bit as the reference,
+# and each timed run compares with it, from the same patterns.
 CAPTURE_PATTERNS ?= 4
 CAPTURE_REFERENCE = $(NETSIM_BUILD)/capture_reference.txt
 CAPTURE_ARGS = $(KIT_MODELS) tb/netlist_capture.sv +patterns=$(CAPTURE_PATTERNS)
 
-.PHONY: sim-capture sim-capture-sdf sim-capture-late-leaf-sdf $(SDF_CORNERS:%=sim-capture-sdf-%)
+.PHONY: sim-capture sim-capture-first-load sim-capture-sdf sim-capture-late-leaf-sdf $(SDF_CORNERS:%=sim-capture-sdf-%)
 
 sim-capture:
 	$(call netsim,capture,netlist_capture_tb,$(NETLIST),$(CAPTURE_ARGS) +write_reference=$(CAPTURE_REFERENCE))
 	$(call netsim_passed,capture,CAPTURE PASS)
+
+# Seed 1 makes a write in the first load and a read in pattern 0's capture of
+# word 0 of u_desc. A netlist whose macros take writes while the chains shift
+# (release 1.1) stores unknown bits there and captures them.
+sim-capture-first-load:
+	$(call netsim,capture_first_load,netlist_capture_tb,$(NETLIST),$(KIT_MODELS) tb/netlist_capture.sv +seed=1 +patterns=4 \
+	    +write_reference=$(NETSIM_BUILD)/capture_first_load_reference.txt)
+	$(call netsim_passed,capture_first_load,CAPTURE PASS)
 
 sim-capture-sdf: $(SDF_CORNERS:%=sim-capture-sdf-%)
 
