@@ -265,7 +265,7 @@ SDF_STAMP := $(call stamp,$(NETSIM_DIR),sdf,$(SDF_KEY))
 NETSIM_SDF_TARGETS := sim-scan-sdf sim-bist-sdf sim-scan-cut-sdf sim-bist-sdf-stuck sim-capture-sdf \
     sim-capture-late-leaf-sdf
 NETSIM_TARGETS := sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset \
-    sim-capture $(NETSIM_SDF_TARGETS)
+    sim-capture sim-capture-first-load $(NETSIM_SDF_TARGETS)
 NETLIST ?= $(DELIVERED_DIR)/final.v
 .PHONY: check-physical check-physical-bad sdf $(NETSIM_TARGETS)
 

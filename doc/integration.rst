@@ -357,7 +357,7 @@ Scan test
 The chip holds twelve scan chains, which shift at 20 MHz on ``link_clk``.
 Chain n enters on ``link_data[n]`` and leaves on ``tx_data[n]`` through a
 test-mode multiplexer in front of the output pad. Each chain is 526 or 527
-flops long, and a bit appears on ``tx_data[n]`` after exactly the chain's
+flops long (557 or 558 on the four-lane derivative), and a bit appears on ``tx_data[n]`` after exactly the chain's
 length in shift clocks.
 
 .. list-table::
@@ -394,14 +394,31 @@ so use no faster capture clock. ``rst_n`` stays high in capture too,
 because the constraints time the reset pad for its spread alone, not for
 recovery against a capture edge, so a pattern must not pulse it.
 
-In test mode the macros' self-test enables are held low, so the macros take
-the chains' values on their functional ports, and a pattern reads and
-writes them like any other logic. Give the macros defined contents before
-the first pattern if your patterns observe their outputs, and keep in mind
-that the patterns themselves write to them. The capture simulation
-(``make sim-capture-sdf``) fills every macro from a seed, applies four
-random patterns and compares every captured bit of the netlist with routed
-delays against the same netlist without delays.
+In test mode the macros' self-test enables are held low, and the macros
+take the chains' values on their functional ports. The macros power up with
+unknown contents, so give them a known background before the first
+pattern. Run the memory self-test in normal operation (``test_mode`` low),
+which leaves every word at zero and every read register holding a known
+word, then, with ``link_clk`` low, raise ``test_mode`` and ``scan_en``,
+drop ``spi_cs_n`` and apply the patterns.
+
+On the four-lane derivative the macros' functional requests are also held
+off while ``scan_en`` is high, so a macro is read or written only in a
+capture cycle, from the loaded pattern, and every captured bit follows from
+the background and the patterns. On release 1.x the macros also take the
+accesses that the shifting bits make. During the first load after the
+self-test, data flops that hold no known bit yet are written into the
+macros, and a later capture can read them back (``make
+sim-capture-first-load`` shows one such case on release 1.1). On release
+1.x, mask the captured bits of the memory wrappers' read registers
+(``rdata`` of each wrapper and ``bist_rdata`` of ``u_delay``), which are the
+only flops that the macros' outputs reach.
+
+The capture simulation (``make sim-capture-sdf``) runs this procedure. It
+runs March C- at 100 MHz through the SPI port and checks its result,
+starting every SPI frame at a falling edge of ``link_clk``, and then applies
+four random patterns at 20 MHz and compares every captured bit of the
+netlist with routed delays against the same netlist without delays.
 
 Hold ``spi_cs_n`` low during shift and capture. It resets the SPI frame
 registers asynchronously in test mode too, and those registers lie in the

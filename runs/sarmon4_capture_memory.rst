@@ -56,6 +56,79 @@ read paths. A known background before the patterns is still needed for
 silicon, since the macros power up unknown; that is the capture procedure
 below.
 
+Capture procedure
+-----------------
+
+The bench had made the macro contents known by writing the models' arrays
+and read registers after the reset, which a tester cannot do. It now runs
+what a tester runs. With ``test_mode`` low it resets the chip, starts March
+C- through the SPI port at 100 MHz and checks the result as the self-test
+run does. March C- ends with a read of zero at every address, so every word
+then holds zero and every read register a known word (``u_delay``'s port A
+holds all ones, the others zero). With ``link_clk`` and ``spi_sclk`` low it
+raises ``test_mode`` and ``scan_en``, drops ``spi_cs_n``, resets through the
+test-mode bypass and applies the same patterns at 20 MHz as before. The
+self-test runs at 100 MHz because at 20 MHz a register read is answered
+only one ``spi_sclk`` period before the frame needs the data. Every SPI
+frame begins at a falling edge of ``link_clk``: begun just after a rising
+edge, on the first-pass netlist with the capture mode's SDF (which keeps
+every scan-data check, as all flops share one clock in that mode), the same
+run gave 432 timing-check violations at the slow corner and 294 at the
+fast, on the scan-data pins fed from the SPI clock
+(``runs/netlist_bist_crossing.rst``).
+
+``make sim-capture-first-load`` is a directed run of the same bench with
+seed 1: its first load writes word 0 of ``u_desc`` and its pattern 0 reads
+it in the capture.
+
+Release 1.1
+-----------
+
+Release 1.1 has the same fault. Its memory wrappers are the frozen RTL's,
+whose requests stay live while the chains shift. On its delivered netlist
+the standard run (seed 20261) happens to read no such word and passes, but
+the directed run does not. At shift edge 266 of 527 of the first load
+(128,135 ns) ``u_desc`` word 0 is written with the full mask and takes 23
+unknown bits, shift edge 526 reads it, and pattern 0's capture takes all 23
+bits into ``u_desc``'s read register::
+
+    CAPTURE FAIL, 23 unknown bits in the reference (pattern 0, u_desc/rdata, chains 4 and 5)
+
+The kit's model also ignores accesses with an unknown enable or address,
+which the first load makes many of, so on silicon more words could take
+unknown bits than the counts show. The directed run stays in the release's
+own checks as a failing run and stands in ``signoff/pending`` under
+``sarmon`` and ``sarmon_eco``. The fix for the release would be a second
+functional ECO on its database: nine two-input gates in front of the nine
+request pins, from spare cells, with ``scan_en`` taken from the nets that
+already reach each wrapper's clock gate. It is not made yet. Until it is, a
+tester must mask the captured bits of the wrappers' read registers on
+release 1.x, as the integration notes say.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (new bench)
+     - Release 1.1
+     - First-pass derivative
+     - Derivative with the hold
+   * - ``sim-capture`` (seed 20261)
+     - pass
+     - fail, 10 unknown bits (``u_desc``)
+     - pass
+   * - ``sim-capture-first-load`` (seed 1)
+     - fail, 23 unknown bits
+     - fail, 6 unknown bits (``u_sums``)
+     - pass
+   * - ``sim-capture-sdf-slow``, ``-fast``
+     - pass, no violation
+     - every bit matches, failed on the reference's unknowns
+     - pass, no violation
+   * - ``sim-capture-late-leaf-sdf``
+     - fails as planted
+     - not judged
+     - see below
+
 With the old bench, which fills the macro models hierarchically after the
 reset, the fixed netlist's reference had no unknown bit in 4 and in 40
 patterns, against 2 in 4 and 2 in 40 on the first-pass netlist.

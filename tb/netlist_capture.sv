@@ -10,6 +10,20 @@ module netlist_capture_tb;
   localparam int DEFAULT_PATTERNS = 4;
   localparam int DEFAULT_SEED = 20261;
 
+  // Self-test in operation, before test mode
+  localparam real SELF_TEST_PERIOD = 10.0;
+  localparam real START = 100.0;
+  localparam real STROBE_LEAD = 1.0;
+  localparam int SELF_TEST_RESET_CYCLES = 8;
+  localparam int MARCH_CYCLES = 10240;
+  localparam int MARCH_SLACK = 256;
+
+  localparam bit [14:0] ADDR_ID = 15'h0000;
+  localparam bit [14:0] ADDR_CTRL = 15'h0001;
+  localparam bit [14:0] ADDR_STATUS = 15'h0002;
+  localparam bit [14:0] ADDR_BIST = 15'h000A;
+  localparam bit [14:0] ADDR_EVENTS = 15'h000B;
+
   // Flops that may capture an unknown value, each with its reason
   string known_unknown[$];
 
@@ -17,9 +31,9 @@ module netlist_capture_tb;
   logic link_clk = 1'b0;
   logic link_frame;
   logic [11:0] link_data;
-  logic spi_sclk;
-  logic spi_cs_n;
-  logic spi_mosi;
+  wire spi_sclk;
+  wire spi_cs_n;
+  wire spi_mosi;
   logic rst_n;
   logic test_mode;
   logic scan_en;
@@ -54,6 +68,26 @@ module netlist_capture_tb;
     .tick       (tick),
     .bist_done  (bist_done),
     .bist_fail  (bist_fail)
+  );
+
+  // SPI pads, from the host in operation and from the bench in test mode
+  bit spi_from_host = 1'b1;
+  wire host_sclk;
+  wire host_cs_n;
+  wire host_mosi;
+  logic scan_sclk;
+  logic scan_cs_n;
+  logic scan_mosi;
+
+  assign spi_sclk = spi_from_host ? host_sclk : scan_sclk;
+  assign spi_cs_n = spi_from_host ? host_cs_n : scan_cs_n;
+  assign spi_mosi = spi_from_host ? host_mosi : scan_mosi;
+
+  netlist_spi_host spi (
+    .spi_sclk (host_sclk),
+    .spi_cs_n (host_cs_n),
+    .spi_mosi (host_mosi),
+    .spi_miso (spi_miso)
   );
 
   int failures;
@@ -431,55 +465,118 @@ module netlist_capture_tb;
   endfunction
 
   // Memory contents
-  // Both runs write the same words into the kit model's arrays and read
-  // registers, in the same order, after the reset. A read register holds an
-  // unknown word until its port first reads, and in test mode a port may
-  // never read before a pattern captures its output.
-  int memory_words;
+  // The macros and their read registers hold no known word after power-up,
+  // and a tester cannot write them directly. The bench therefore runs March
+  // C- in operation first, as a tester would. It ends with a read of zero at
+  // every address, so every word is zero and every read register is known.
+  longint cycle;
 
-  task automatic fill_memories();
-    memory_words = 0;
-    for (int a = 0; a < $size(dut.\u_core/u_bins/u_macro .i_SRAM_1P_behavioral_bm_bist.memory); a++) begin
-      dut.\u_core/u_bins/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[a] = draw_word();
-      memory_words++;
+  always @(posedge link_clk)
+    cycle++;
+
+  // Register access with the status byte checked
+  // Each frame starts at a falling edge of link_clk. In operation the SPI
+  // registers run on spi_sclk, and some of them drive the scan input of a
+  // link_clk flop, whose setup and hold checks apply whatever scan_en is.
+  // The spi_sclk edges come every 20 ns, so at a 10 ns period they all fall
+  // on falling edges of link_clk, 5 ns from the nearest rising edge.
+  bit first_frame = 1'b1;
+
+  task automatic access(input bit read, input bit [14:0] address, input bit [31:0] write_data,
+                        output logic [31:0] value);
+    logic [55:0] received;
+    logic [7:0] status;
+    @(negedge link_clk);
+    spi.transfer(read, address, write_data, received);
+    status = received[39:32];
+    value = received[31:0];
+    if (received[55:40] !== 16'h0000)
+      fail($sformatf("spi_miso is %h in frame bits 0 to 15, not low", received[55:40]));
+    if (status[7] !== 1'b1 || status[5:0] !== 6'h00 || $isunknown(status))
+      fail($sformatf("status byte %b", status));
+    else if (first_frame && status !== 8'h80)
+      fail($sformatf("status byte %h after rst_n, expected 80", status));
+    else if (status[6])
+      fail($sformatf("the access before the one to %h was refused", address));
+    first_frame = 0;
+  endtask
+
+  task automatic write(bit [14:0] address, bit [31:0] write_data);
+    logic [31:0] ignored;
+    access(0, address, write_data, ignored);
+  endtask
+
+  task automatic read(input bit [14:0] address, output logic [31:0] value);
+    access(1, address, 32'h0, value);
+  endtask
+
+  task automatic run_self_test();
+    logic [31:0] value;
+    longint started;
+    longint done_at;
+
+    // Reset for eight cycles and release half a period after an edge
+    // A release 1 ns after the edge fails the reset synchronizer's recovery
+    // check at the slow corner.
+    repeat (SELF_TEST_RESET_CYCLES) @(posedge link_clk);
+    #(SELF_TEST_PERIOD / 2.0);
+    rst_n = 1;
+    repeat (8) @(posedge link_clk);
+    $display("capture: rst_n released in operation, link_clk at 100 MHz");
+
+    // Check the port
+    read(ADDR_ID, value);
+    if (value !== 32'h5341_524D)
+      fail($sformatf("ID reads %h", value));
+
+    // Start March C- under core_reset
+    write(ADDR_CTRL, 32'h2);
+    write(ADDR_CTRL, 32'h6);
+    started = cycle;
+    $display("capture: memory self-test started");
+    read(ADDR_EVENTS, value);
+    if (value[1] !== 1'b0)
+      fail($sformatf("the self-test start was refused (EVENTS %h)", value));
+    read(ADDR_BIST, value);
+    if (value[9] !== 1'b1)
+      fail($sformatf("BIST reads %h, not running", value));
+
+    // Wait for bist_done, sampled 1 ns before each rising edge
+    // The flags change about 7 ns after the edge at the slow corner.
+    done_at = -1;
+    while (cycle - started < MARCH_CYCLES + MARCH_SLACK + 200) begin
+      @(posedge link_clk);
+      #(SELF_TEST_PERIOD - STROBE_LEAD);
+      if (bist_fail !== 1'b0) begin
+        fail($sformatf("bist_fail is %b during the self-test", bist_fail));
+        break;
+      end
+      if (bist_done === 1'b1) begin
+        done_at = cycle;
+        break;
+      end
     end
-    for (int a = 0; a < $size(dut.\u_core/u_coef_a/u_macro .i_SRAM_1P_behavioral_bm_bist.memory); a++) begin
-      dut.\u_core/u_coef_a/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[a] = draw_word();
-      memory_words++;
+    if (done_at < 0) begin
+      fail($sformatf("the self-test did not end with bist_done in %0d cycles", cycle - started));
+      return;
     end
-    for (int a = 0; a < $size(dut.\u_core/u_coef_b/u_macro .i_SRAM_1P_behavioral_bm_bist.memory); a++) begin
-      dut.\u_core/u_coef_b/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[a] = 32'(draw_word());
-      memory_words++;
-    end
-    for (int a = 0; a < $size(dut.\u_core/u_delay/u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr); a++) begin
-      dut.\u_core/u_delay/u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[a] = 32'(draw_word());
-      memory_words++;
-    end
-    for (int a = 0; a < $size(dut.\u_core/u_desc/u_macro .i_SRAM_1P_behavioral_bm_bist.memory); a++) begin
-      dut.\u_core/u_desc/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[a] = draw_word();
-      memory_words++;
-    end
-    for (int a = 0; a < $size(dut.\u_core/u_headroom/u_macro .i_SRAM_1P_behavioral_bm_bist.memory); a++) begin
-      dut.\u_core/u_headroom/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[a] = draw_word();
-      memory_words++;
-    end
-    for (int a = 0; a < $size(dut.\u_core/u_pred/u_macro .i_SRAM_1P_behavioral_bm_bist.memory); a++) begin
-      dut.\u_core/u_pred/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[a] = 32'(draw_word());
-      memory_words++;
-    end
-    for (int a = 0; a < $size(dut.\u_core/u_sums/u_macro .i_SRAM_1P_behavioral_bm_bist.memory); a++) begin
-      dut.\u_core/u_sums/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[a] = draw_word();
-      memory_words++;
-    end
-    dut.\u_core/u_bins/u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = draw_word();
-    dut.\u_core/u_coef_a/u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = draw_word();
-    dut.\u_core/u_coef_b/u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = 32'(draw_word());
-    dut.\u_core/u_delay/u_macro .i_SRAM_2P_behavioral_bm_bist.dr_a_r = 32'(draw_word());
-    dut.\u_core/u_delay/u_macro .i_SRAM_2P_behavioral_bm_bist.dr_b_r = 32'(draw_word());
-    dut.\u_core/u_desc/u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = draw_word();
-    dut.\u_core/u_headroom/u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = draw_word();
-    dut.\u_core/u_pred/u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = 32'(draw_word());
-    dut.\u_core/u_sums/u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = draw_word();
+    if (done_at - started < MARCH_CYCLES - 64 || done_at - started > MARCH_CYCLES + MARCH_SLACK)
+      fail($sformatf("the self-test took %0d cycles, not about %0d", done_at - started, MARCH_CYCLES));
+    repeat (4) @(posedge link_clk);
+
+    // Check the result
+    read(ADDR_BIST, value);
+    if (value[7:0] !== 8'h00)
+      fail($sformatf("BIST reads %h, with memory faults", value));
+    if (value[9:8] !== 2'b01)
+      fail($sformatf("BIST done and running bits are %b, expected done alone", value[9:8]));
+    read(ADDR_STATUS, value);
+    if (value[6:4] !== 3'b010)
+      fail($sformatf("STATUS bits 6 to 4 are %b, expected bist_done alone", value[6:4]));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b and bist_fail %b after the self-test", bist_done, bist_fail));
+    if (failures == 0)
+      $display("capture: March C- passed in %0d cycles", done_at - started);
   endtask
 
   // Patterns
@@ -665,29 +762,35 @@ module netlist_capture_tb;
     pattern_changed = 0;
   endfunction
 
-  // Clock at 20 MHz, first rising edge at 25 ns
+  // Clock, 100 MHz in operation and 20 MHz in test mode
   // The clock starts low from its declaration. Set in an initial block, its
   // step from x at time zero would count as a falling edge in one run and
   // not in the other, and shift the timed run a cycle against the reference.
-  initial
-    forever #(PERIOD / 2.0) link_clk = ~link_clk;
+  // The first edge waits until the netlist has settled from its unknown
+  // start, which takes longer than 5 ns at the slow corner. The self-test
+  // runs at the operating rate, because at 20 MHz a register read is
+  // answered only one spi_sclk period before the frame sends its data.
+  real half_period = SELF_TEST_PERIOD / 2.0;
+
+  initial begin
+    #(START);
+    forever #(half_period) link_clk = ~link_clk;
+  end
 
   initial begin
     string netlist;
     int cycles;
     failures = 0;
 
-    // Hold the test straps from time zero, with rst_n asserted. spi_cs_n is
-    // held low, because while it is high the SPI frame registers are held
-    // in reset.
-    test_mode = 1;
-    scan_en = 1;
+    // Start in operation, with rst_n asserted
+    test_mode = 0;
+    scan_en = 0;
     rst_n = 0;
     link_frame = 0;
     link_data = '0;
-    spi_sclk = 0;
-    spi_cs_n = 0;
-    spi_mosi = 0;
+    scan_sclk = 0;
+    scan_cs_n = 0;
+    scan_mosi = 0;
 
     if (!$value$plusargs("patterns=%d", patterns))
       patterns = DEFAULT_PATTERNS;
@@ -712,19 +815,38 @@ module netlist_capture_tb;
     cycles = RESET_CYCLES + 2 + (patterns + 1) * (longest + 1) + 20;
     fork
       begin
-        #(PERIOD * cycles);
-        fail($sformatf("watchdog: the run did not finish in %0d cycles", cycles));
+        #(START + SELF_TEST_PERIOD * (MARCH_CYCLES + 20000) + PERIOD * cycles);
+        fail($sformatf("watchdog: the run did not end within the self-test's bound and %0d shift cycles", cycles));
         finish_run();
       end
     join_none
 
-    // Reset every flop through the test-mode bypass, then fill the memories
+    // Run the memory self-test in operation
+    run_self_test();
+    if (failures > 0)
+      finish_run();
+
+    // Slow the clock to the shift rate
+    @(negedge link_clk);
+    half_period = PERIOD / 2.0;
+    repeat (2) @(negedge link_clk);
+
+    // Enter test mode with spi_cs_n low and rst_n asserted
+    // The straps change a quarter period after a falling edge, while
+    // link_clk and spi_sclk are both low, so that the SPI clock multiplexer
+    // switches between two low inputs. A high spi_cs_n would hold the SPI
+    // frame registers in reset, and these lie in the chains.
+    #(PERIOD / 4.0);
+    spi_from_host = 0;
+    test_mode = 1;
+    scan_en = 1;
+    rst_n = 0;
+
+    // Reset every flop through the test-mode bypass
     repeat (RESET_CYCLES) @(negedge link_clk);
     rst_n = 1;
     repeat (2) @(negedge link_clk);
-    fill_memories();
-    $display("capture: seed %0d, %0d patterns, %0d memory words filled after the reset", random_seed, patterns,
-             memory_words);
+    $display("capture: test mode, seed %0d, %0d patterns", random_seed, patterns);
 
     compared = 0;
     mismatches = 0;
@@ -755,15 +877,15 @@ module netlist_capture_tb;
       scan_en = 0;
       link_data = capture_link_data[p];
       link_frame = capture_link_frame[p];
-      spi_sclk = capture_spi_sclk[p];
-      spi_mosi = capture_spi_mosi[p];
+      scan_sclk = capture_spi_sclk[p];
+      scan_mosi = capture_spi_mosi[p];
       @(posedge link_clk);
       @(negedge link_clk);
       strobe(p, 0);
       scan_en = 1;
       link_frame = 0;
-      spi_sclk = 0;
-      spi_mosi = 0;
+      scan_sclk = 0;
+      scan_mosi = 0;
     end
 
     if (writing)
