@@ -263,15 +263,53 @@ foreach leaf $candidates {
         }
     }
 }
+
+# Without such a leaf, make the clock pins of the chains' first flops late
+# Where the chains are stitched across leaves, every leaf holds a flop whose
+# scan input comes from another leaf over a path as short as its capture
+# paths, so no leaf can be late in capture alone. A first flop shifts from
+# its pad, which changes at the falling edge. Its clock pin is made 10 ns
+# late, past every change of its data input in the shift, which the cell's
+# checks would flag whatever the scan enable is, and short of the falling
+# edge, so that a capture takes the value launched by the same edge. The
+# bench runs the memory self-test with the same delays before the patterns,
+# so flops of the SPI port, the registers, the self-test controller and the
+# memory wrappers are left out.
+set late_pins {}
+set late_branch_ns 10.0
+set self_test_units {u_core/u_spi_port/* u_core/u_regs/* u_core/u_mbist/* u_core/u_bins/* u_core/u_coef_a/*
+    u_core/u_coef_b/* u_core/u_delay/* u_core/u_desc/* u_core/u_headroom/* u_core/u_pred/* u_core/u_sums/*}
 if {$chosen eq ""} {
-    puts "late leaf: ERROR: no candidate leaf has a capture path from another leaf"
-    exit 1
+    puts "late leaf: no leaf shifts from its own flops alone; making the first flops of the chains late"
+    foreach flop [lsort [array names leaf_of]] {
+        set in_self_test 0
+        foreach pattern $self_test_units {
+            if {[string match $pattern $flop]} {
+                set in_self_test 1
+            }
+        }
+        if {!$in_self_test && [string match u_pad_link_data_* [scan_source $flop]]} {
+            lappend late_pins $flop/CLK
+            lappend heads $flop
+        }
+    }
+    if {[llength $late_pins] == 0} {
+        puts "late leaf: ERROR: no candidate leaf has a capture path from another leaf, and no chain starts at a pad"
+        exit 1
+    }
+    set chosen [lindex $heads 0]
+    set leaf_flops($chosen) $heads
 }
-set added [format %.3f [expr {$chosen_path + $margin}]]
-puts [format "late leaf: chose %s (%d flops, clock at %.3f ns), whose flop %s captures from %s on %s in %.3f ns" \
-    $chosen [llength $leaf_flops($chosen)] $clock_arrival($chosen_flop) $chosen_flop $chosen_source \
-    $leaf_of($chosen_source) $chosen_path]
-puts "late leaf: adding $added ns to every IOPATH of $chosen"
+if {[llength $late_pins] == 0} {
+    set added [format %.3f [expr {$chosen_path + $margin}]]
+    puts [format "late leaf: chose %s (%d flops, clock at %.3f ns), whose flop %s captures from %s on %s in %.3f ns" \
+        $chosen [llength $leaf_flops($chosen)] $clock_arrival($chosen_flop) $chosen_flop $chosen_source \
+        $leaf_of($chosen_source) $chosen_path]
+    puts "late leaf: adding $added ns to every IOPATH of $chosen"
+} else {
+    set added [format %.3f $late_branch_ns]
+    puts "late leaf: adding $added ns to the clock wires into [llength $late_pins] first flops: $late_pins"
+}
 
 # Copy the SDF with the leaf's paths delayed
 set in [open $sdf_path r]
@@ -281,7 +319,8 @@ set changed 0
 while {[gets $in line] >= 0} {
     if {[regexp {^\s*\(INSTANCE\s*(\S*)\)} $line -> instance]} {
         set instance [plain $instance]
-    } elseif {$instance eq $chosen && [string match *(IOPATH* $line]} {
+    } elseif {([llength $late_pins] == 0 && $instance eq $chosen && [string match *(IOPATH* $line])
+              || ([llength $late_pins] > 0 && [regexp {\(INTERCONNECT \S+ (\S+) } $line -> to] && [plain $to] in $late_pins)} {
         set edited ""
         set rest $line
         while {[regexp -indices {\(([-0-9.]+):([-0-9.]*):([-0-9.]+)\)} $rest whole]} {
@@ -306,10 +345,10 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 if {$changed == 0} {
-    puts "late leaf: ERROR: no IOPATH of $chosen in $sdf_path"
+    puts "late leaf: ERROR: no delay of $chosen changed in $sdf_path"
     exit 1
 }
-puts "late leaf: $changed IOPATH rows changed, written to $late_sdf_path"
+puts "late leaf: $changed rows changed, written to $late_sdf_path"
 
 # List the leaf's flops as the netlist names them
 set fd [open $flop_list_path w]
