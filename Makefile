@@ -320,7 +320,7 @@ OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS
 # The derivative's whole run and own checks follow the release's
 S4_SIGNOFF_OUT := build/signoff/sarmon4
 S4_OWN_CHECKS = check-floorplan-sarmon4 check-floorplan-bad-sarmon4 check-physical-sarmon4 check-physical-bad-sarmon4 \
-    $(S4_NETSIM_TARGETS)
+    $(S4_NETSIM_TARGETS) handoff-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
 
 signoff: | $(DELIVERED_GDS_STAMP) $(ECO_SYNTH_STAMP)
 	@total=0; \
@@ -391,8 +391,12 @@ handoff: | $(DELIVERED_GDS_STAMP) $(PARASITICS_STAMP)
 # run, so make signoff runs them after it.
 TIMER = sta -no_init -no_splash -exit
 VIEWS_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-check_views = VIEWS_LIB=$(HANDOFF_DIR)/sarmon_chip_$(1).lib VIEWS_STA=$(SIGNOFF_OUT)/timing/func/$(2)/sta.tsv \
-    VIEWS_WORK=$(HANDOFF_DIR)/check_views_$(1) $(TIMER) scripts/check_views.tcl
+# $(call check_views,VIEW,CORNER[,HANDOFF_DIR,SIGNOFF_OUT])
+# The folders default to the release's.
+views_dir = $(if $(3),$(3),$(HANDOFF_DIR))
+views_run = $(if $(4),$(4),$(SIGNOFF_OUT))
+check_views = VIEWS_LIB=$(views_dir)/sarmon_chip_$(1).lib VIEWS_STA=$(views_run)/timing/func/$(2)/sta.tsv \
+    VIEWS_WORK=$(views_dir)/check_views_$(1) $(TIMER) scripts/check_views.tcl
 
 check-views:
 	@failed=0; \
@@ -711,6 +715,85 @@ check-physical-bad-sarmon4: | $(S4_FINAL_STAMP)
 	fi
 	@grep -E 'FAIL' $(S4_FLOW_DIR)/check_physical_bad.log
 	@echo "check-physical-bad-sarmon4: the check failed the bad layout, as it must"
+
+# The kit's extra DRC rules on the derivative's GDS, as drc-extra does
+S4_DRC_EXTRA_CONFIG := build/signoff/sarmon4_extra.toml
+S4_DRC_EXTRA_OUT := build/signoff/drc_extra_sarmon4
+.PHONY: drc-extra-sarmon4
+
+drc-extra-sarmon4: | $(S4_GDS_STAMP)
+	@mkdir -p $(dir $(S4_DRC_EXTRA_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = 20/' \
+	    $(S4_CONFIG) > $(S4_DRC_EXTRA_CONFIG)
+	@grep -q '^extra_rules = true$$' $(S4_DRC_EXTRA_CONFIG) || { echo "drc-extra-sarmon4: no extra_rules line to turn on"; exit 1; }
+	signoff run $(S4_DRC_EXTRA_CONFIG) -j 6 --only drc --out $(S4_DRC_EXTRA_OUT)
+
+# Derivative hand-off views, in a folder of their own
+S4_HANDOFF_DIR := $(S4_DIR)/handoff
+.PHONY: handoff-sarmon4 pads-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
+
+handoff-sarmon4: | $(S4_GDS_STAMP) $(S4_PARASITICS_STAMP)
+	@rm -rf $(S4_HANDOFF_DIR)
+	@mkdir -p $(S4_HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "sarmon4 handoff: $$corner"; \
+	    CORNER=$$corner HANDOFF_DIR=$(S4_HANDOFF_DIR) $(S4_LAYOUT) flow/handoff.tcl > $(S4_HANDOFF_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(S4_HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    grep -E '^handoff:' $(S4_HANDOFF_DIR)/$$corner.log; \
+	    cp $(S4_FLOW_DIR)/sarmon_chip_$$corner.spef $(S4_HANDOFF_DIR)/; \
+	done
+	$(call check_layout_log,$(S4_HANDOFF_DIR)/slow.log)
+	cp $(S4_FLOW_DIR)/final.gds $(S4_HANDOFF_DIR)/sarmon_chip.gds
+	cp $(S4_FLOW_DIR)/final.v $(S4_HANDOFF_DIR)/sarmon_chip.v
+	mkdir -p $(S4_HANDOFF_DIR)/sdc
+	cp $(SDC_FILES) $(S4_HANDOFF_DIR)/sdc/
+	$(MAKE) --no-print-directory pads-sarmon4
+	cp $(S4_FLOW_DIR)/pads.rst $(S4_HANDOFF_DIR)/pads.rst
+	@ls $(S4_HANDOFF_DIR)
+
+$(S4_FLOW_DIR)/pads.rst: $(S4_FINAL_STAMP) scripts/pad_list.tcl
+	PRODUCT_SETTINGS=sarmon4/settings.tcl PADS_DEF=$(S4_FLOW_DIR)/final.def PADS_RST=$@ \
+	    $(CHECK) scripts/pad_list.tcl > $(S4_FLOW_DIR)/pads.log 2>&1 \
+	    || { tail -20 $(S4_FLOW_DIR)/pads.log; exit 1; }
+	@grep -E '^pad_list:' $(S4_FLOW_DIR)/pads.log
+
+# The derivative's die is wider, so its bond pad centres move: every other
+# column must equal doc/pads.rst, and the move of each side is printed.
+PAD_CENTRE := ^     - [0-9.]+, [0-9.]+$$
+
+pads-sarmon4: $(S4_FLOW_DIR)/pads.rst
+	@grep -vE '$(PAD_CENTRE)' doc/pads.rst > $(S4_FLOW_DIR)/pads_release.txt
+	@grep -vE '$(PAD_CENTRE)' $(S4_FLOW_DIR)/pads.rst > $(S4_FLOW_DIR)/pads_derivative.txt
+	@if ! diff -u $(S4_FLOW_DIR)/pads_release.txt $(S4_FLOW_DIR)/pads_derivative.txt; then \
+	    echo "pads-sarmon4: the derivative's pads differ from doc/pads.rst beyond their centres"; exit 1; fi
+	@grep -E '^   \* - [a-z]|$(PAD_CENTRE)' doc/pads.rst | paste - - > $(S4_FLOW_DIR)/pads_moves.txt
+	@grep -E '$(PAD_CENTRE)' $(S4_FLOW_DIR)/pads.rst | paste $(S4_FLOW_DIR)/pads_moves.txt - \
+	    | awk -F'\t' '{ split($$2, a, /[ ,]+/); split($$3, b, /[ ,]+/); side = $$1; sub(/.*- /, "", side); \
+	        move = sprintf("%+.1f, %+.1f", b[3] - a[3], b[4] - a[4]); \
+	        if (!(side in seen)) { seen[side] = move; order[++n] = side } \
+	        else if (seen[side] != move) { seen[side] = seen[side] " and others" } } \
+	        END { for (i = 1; i <= n; i++) printf "pads-sarmon4: %s side, bond pad centres moved by %s um\n", order[i], seen[order[i]] }'
+	@echo "pads-sarmon4: the derivative's pads match doc/pads.rst but for their centres"
+
+# The derivative's timing models against its last whole sign-off run
+check-views-sarmon4:
+	@failed=0; \
+	for pair in $(VIEWS_CORNERS); do \
+	    view=$${pair%%:*}; corner=$${pair#*:}; \
+	    $(call check_views,$$view,$$corner,$(S4_HANDOFF_DIR),$(S4_SIGNOFF_OUT)) \
+	        > $(S4_HANDOFF_DIR)/check_views_$$view.log 2>&1 || failed=1; \
+	    grep -E '^check_views: (FAIL|PASS|not compared)' $(S4_HANDOFF_DIR)/check_views_$$view.log \
+	        || { echo "check-views-sarmon4: no verdict for $$view"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+check-views-bad-sarmon4:
+	@if $(call check_views,fast,slow_1p08V_125C,$(S4_HANDOFF_DIR),$(S4_SIGNOFF_OUT)) \
+	    > $(S4_HANDOFF_DIR)/check_views_bad.log 2>&1; then \
+	    echo "check-views-bad-sarmon4: the check passed the fast model at the slow corner"; exit 1; \
+	fi
+	@grep -E '^check_views: FAIL,' $(S4_HANDOFF_DIR)/check_views_bad.log
+	@echo "check-views-bad-sarmon4: the check failed the fast model at the slow corner, as it must"
 
 # make signoff builds the derivative's layout too
 signoff: | $(S4_GDS_STAMP) $(S4_SYNTH_STAMP)

@@ -10,7 +10,9 @@ foreach lib $corner_libs {
     read_liberty $lib
 }
 read_db $flow_dir/final.odb
-set out build/handoff
+
+# Output folder, the release's unless HANDOFF_DIR names another
+set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 
 # Functional mode alone, at this corner alone
 # With several corners loaded, a timing model takes the slow clock-to-output
