@@ -716,6 +716,16 @@ check-physical-bad-sarmon4: | $(S4_FINAL_STAMP)
 	@grep -E 'FAIL' $(S4_FLOW_DIR)/check_physical_bad.log
 	@echo "check-physical-bad-sarmon4: the check failed the bad layout, as it must"
 
+# Small copies of the derivative's placed and routed pictures
+runs/sarmon4_placed.png: | $(S4_REPORT_STAMP)
+	convert $(S4_FLOW_DIR)/6_place.png -resize 480x480 $@
+
+runs/sarmon4_routed.png: | $(S4_FINAL_STAMP)
+	PRODUCT_SETTINGS=sarmon4/settings.tcl PICTURE_DEF=$(S4_FLOW_DIR)/final.def PICTURE_PNG=$(S4_FLOW_DIR)/final.png \
+	    $(PICTURE) flow/picture.tcl > $(S4_FLOW_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(S4_FLOW_DIR)/final_picture.log; exit 1; }
+	convert $(S4_FLOW_DIR)/final.png -resize 640x640 $@
+
 # The kit's extra DRC rules on the derivative's GDS, as drc-extra does
 S4_DRC_EXTRA_CONFIG := build/signoff/sarmon4_extra.toml
 S4_DRC_EXTRA_OUT := build/signoff/drc_extra_sarmon4

@@ -467,10 +467,29 @@ peak power is 1.6% at the peak itself.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the delivered layout into
-``build/handoff``. That layout is the capture ECO on the release 1.0
-database (``build/eco``), and every view comes from the database that the
-sign-off run judges.
+Each product has views of its own, made from the layout that its sign-off
+run judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Made by
+     - Folder
+     - Layout
+   * - release 1.x (``sarmon``)
+     - ``make handoff``
+     - ``build/handoff``
+     - the capture ECO on the release 1.0 database (``build/eco``)
+   * - four-lane derivative (``sarmon4``)
+     - ``make handoff-sarmon4``
+     - ``build/sarmon4/handoff``
+     - the derivative's final layout (``build/sarmon4/flow``), whose RTL
+       already carries the ECO's change
+
+Both folders hold the files below under the same names, and the Liberty
+libraries and the cell are named alike in both, so take every view of a
+product from its own folder.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +515,25 @@ sign-off run judges.
        sources ``func.sdc``, and ``func.sdc``, ``shift.sdc`` and
        ``capture.sdc`` source ``interfaces.sdc``)
    * - ``pads.rst``
-     - the pad list, equal to the committed copy in ``doc/pads.rst``
+     - the pad list; the release's equals ``doc/pads.rst``, the
+       derivative's differs in the bond pad centres alone
+
+The two products share the pinout (the same 69 pads in the same order, with
+the same cells and signals) and the SDC files, so either chip can stand on a
+board wired for the other. Their GDS, LEF, netlists, SPEF and Liberty
+differ, because the derivative's core holds four lanes and its die is
+2,589 um square, and a view of one product does not hold for the other.
+Because the host cannot tell the two apart by their pads, it must read
+``CTRL.points`` (0 on release 1.x, 128 on the derivative) before it loads
+coefficients, node factors and limits, and refuse a set made for the other
+size, as in step 5 of the bring-up.
+
+``make handoff`` fails unless the pad list of the final layout equals
+``doc/pads.rst``. ``make handoff-sarmon4`` fails unless every column but the
+bond pad centre equals it, and prints how far each side's centres moved.
+Each side's pads are centred on the larger die, so every centre lies 19 um
+further along its side, and the east and north pads lie 38 um further out.
+Take the derivative's bonding diagram from its own ``pads.rst``.
 
 The parasitics are extracted once with the kit's extraction rules, which
 are nominal only. The slow and fast files scale every capacitance by 1.12
@@ -537,6 +574,22 @@ with ``-ignore_clock_latency``) cannot be carried by arcs relative to
 ``link_clk``, so the model gives them 0.6 to 1.4 ns more slack than the layout
 has. Both inputs keep more than 6 ns of slack in the layout at every corner.
 No model is written for the ``bist``, ``shift`` and ``capture`` modes.
+
+``make check-views-sarmon4`` compares the derivative's models with its own
+last whole sign-off run (``build/signoff/sarmon4``) in the same way, and
+``make check-views-bad-sarmon4`` must fail on its fast model at the slow
+corner. Sixty-eight port figures agree at every corner, the east link
+again reading up to 0.151 ns lower in the model. ``link_data[11]`` does not:
+its worst path in sign-off is the scan input of chain 11, whose first flop
+on the derivative is an SPI-port register on ``spi_clk``, and that path is
+bounded by the 10 ns maximum delay without clock latency between ``clk`` and
+``spi_clk``, which arcs relative to ``link_clk`` cannot carry. The model
+gives the pad's functional path instead, 1.04 ns more slack than the scan
+path at the slow corner. The functional path to ``u_link_rx/data_in[11]``
+has 3.868 ns of slack in sign-off and 3.945 ns in the model. In functional
+operation ``scan_en`` is low and the scan path is not taken, so the model
+holds for the board, but the check fails and the difference is listed as
+open.
 
 The netlist simulations with routed delays read SDF that ``make sdf``
 writes from the same SPEF at the slow and fast corners, for the ``shift``,

@@ -733,3 +733,18 @@ with all 128 points scored in every tick, draws 116.1 mW at the typical
 corner, 16% more than the release's 100.1 mW, and the static drop is 0.47%
 on VDD and 0.68% on VSS, against the limit of 1.6%. The routed design fills
 57.5% of the core (decap and fill cells aside).
+
+Second pass
+~~~~~~~~~~~
+
+The second pass (``runs/sarmon4_second_pass.rst``) rebuilt the derivative
+from synthesis with the macro request hold, no rows in the middle channel
+beside ``u_desc`` and ``u_headroom`` (so that the core straps drop no via
+stacks there), and timing-driven global routing, as the release has
+(``runs/sarmon4_groute_corner.rst``). Global routing left no edge over
+capacity before or after repair. Its whole sign-off run passed every check
+of the design in all four modes, with setup met by 0.902 ns at the slow
+corner and hold by 0.055 ns, 115.35 mW at the typical corner, and the die of
+6,702,900 um2 within its goal of 6,705,000 um2. The routed design fills
+57.8% of the core.
+

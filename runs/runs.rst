@@ -138,6 +138,18 @@ capacity. A dash means the stage was not reached.
      - 57.5%
      - 47,319
      - sarmon4_place, sarmon4_first_pass
+   * - ``sarmon4`` with the macro request hold, middle channel without
+       rows, global routing timing-driven (``0d726a7``, ``ffcd39c``)
+     - sealed, filled GDS; whole sign-off with four modes, all checks of
+       the design passed
+     - +0.902
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and kit deck)
+     - 57.8%
+     - 47,882
+     - sarmon4_groute_corner, sarmon4_second_pass
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -152,4 +164,5 @@ written by their ``--record``. The clean-checkout run of ``ee1264d``
 rewrote the ``sarmon_eco`` rows with the same figures but the power
 (100.11 mW against 100.10 mW, after the testbench became one source for two
 lane counts) and added the ``sarmon4`` rows of the derivative's first
-pass.
+pass. A ``--record`` run of the derivative's second pass, on the working
+build of ``3606d35``, wrote the ``sarmon4`` rows anew.

@@ -51,9 +51,13 @@ the wrapper of ``u_headroom``, at a normal density (52% of the area).
 Runs
 ----
 
-The first row is the previous build's own. Each other run started from a
-copy of that build's databases, the routing input or, where the run placed
-again, the pad ring, and ran the stages at 4 threads. The overflow columns give the router's final report of
+The first two rows are routes of the first-pass layout (``4fe0393``), its own
+and one from a copy of its routing input. The other runs placed again from
+the pad ring of the RTL with the macro request hold
+(``runs/sarmon4_capture_memory.rst``), the third with the channel's rows in
+place and the routing not timing-driven, as ``make gds-sarmon4`` ran it
+before this change. The runs used 4 or 8 threads, which give the same
+routes. The overflow columns give the router's final report of
 the first global route (Metal2, Metal3, Metal4 and Metal5 edges over) and
 the gcell edges over after the repair on the routed wires. Setup is the
 worst slack of ``func_slow`` and hold the worst of all scenes, both from the
@@ -80,6 +84,13 @@ stage's own report.
      - 0 edges
      - +0.655
      - +0.100
+   * - RTL with the request hold, rows in the channel, not timing-driven
+     - 0 / 0 / 0 / 0
+     - not reported
+     - 1 edge, 1 track, at (1188.0, 1368.0), beside the north-east corner
+       of ``u_headroom``
+     - not reported
+     - not reported
    * - logic kept off 60 um by 50 um of the east end of ``u_headroom``,
        placed again, timing-driven
      - 0 / 0 / 0 / 0
@@ -87,16 +98,19 @@ stage's own report.
      - 2 edges, 1 track each
      - not reported
      - not reported
-   * - rows out of the channel, placed again, timing-driven
+   * - rows out of the channel, placed again, timing-driven (``make
+       gds-sarmon4`` of ``0d726a7``, the layout now built)
      - 0 / 0 / 0 / 0
      - 100% at (1195.2, 1224.0)
      - 0 edges
      - +0.971
      - +0.101
 
-The previous layout routed timing-driven had no edge over, before or after
+The first-pass layout routed timing-driven had no edge over, before or after
 repair, and gave the same first route at one to four threads, so the overflow
 that had turned timing-driven routing off did not appear on that placement.
+The placement of the changed RTL showed it again, even without timing-driven
+routing: after repair one edge was a track over at the corner.
 
 The keep-out above the east end of ``u_headroom`` took the cells' pins out of
 the turn. Under it Metal2 and Metal4 fell from 61% to 52% and Metal3 and
@@ -133,5 +147,6 @@ Not checked
 - Each change was tried on one placement seed. The corner stays near 100%,
   and the keep-out run shows that another placement can leave a track over,
   so a route over a few seeds would tell how much margin the change gives.
-- The stages after detailed routing, the sign-off run, the static IR drop
-  and DRC and LVS were not run on the changed derivative.
+- The trials themselves stopped at global or detailed routing. The layout
+  built with the change went on through the whole sign-off run
+  (``runs/sarmon4_second_pass.rst``).
