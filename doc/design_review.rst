@@ -286,5 +286,12 @@ specification and interface (D1 to D4).
      - Such a fault is fixed in the derivative's patch, its failing run
        stays in the bench and in the release configurations' pending list,
        and release 1.1 is reported open until a functional ECO.
-     - ``runs/sarmon4_bench.rst``: no fault was found at four lanes, so the
-       rule has not been applied
+     - ``runs/sarmon4_bench.rst``: no fault at four lanes in the bench.
+       Two faults were found in the derivative's netlist runs. The macros'
+       writes during the shift (``runs/sarmon4_capture_memory.rst``) are in
+       release 1.1 too: the derivative's patch holds the requests off, the
+       directed run ``sim-capture-first-load`` fails on the release and
+       stands in ``signoff/pending``, and release 1.1 is reported open until
+       a second ECO. The scan-data checks across the SPI clock
+       (``runs/netlist_bist_crossing.rst``) were a fault of the simulation,
+       fixed for both products in how the SDF is written

@@ -118,6 +118,32 @@ memory wrappers, which the bench's self-test uses before the patterns. Seven
 flops qualified, and the run failed on two captures of
 ``u_mac_lanes/product_ii[3][20]``, with no timing-check violation.
 
+Release run
+-----------
+
+``signoff run signoff/sarmon4.toml --release`` on the same build, after the
+rows were written, ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sarmon4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Like the release's, it leaves the kit's extra DRC rules out (a release of
+over 10,000 cells); ``make drc-extra-sarmon4`` runs them apart.
+
+Extra DRC rules
+---------------
+
+``make drc-extra-sarmon4`` ran the kit's extra rules on the same GDS (MD5
+``52f5c08e067af40f78c0d479f4a8c9a8``) with every deck part finished::
+
+    PASS  drc          3 of 3 items passed, 7603 s
+            note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PARTIAL sarmon4_extra (not signed off): 1 passed; not run: ...
+
+The deck ran 863 rules, as on the release. The markers that it does not
+count lie inside the kit's pad and bond pad cells, which sign-off reads as
+black boxes, as on release 1.1.
+
 Hand-off views
 --------------
 
