@@ -173,3 +173,32 @@ made eight other pads differ, because the models do carry the scan inputs
 of flops on ``link_clk``, so it was dropped. The miss stands in
 ``signoff/pending``. The bad input (the fast model against the slow
 corner's figures) failed on 69 of 69 figures, as it must.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``8247361``,
+with an empty build folder, rebuilt both products from synthesis in 114
+minutes, and ``make gds`` then built the release 1.0 GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Whole run
+     - Own checks
+     - GDS MD5
+   * - release 1.1 (``sarmon_eco``)
+     - SIGNOFF PASS, 30 checks
+     - 20 of 21 pass; ``sim-capture-first-load`` fails (23 unknown bits),
+       as listed
+     - ECO ``63888e2192039ea1771179617ea3cfa5``, release 1.0
+       ``8981f67c86a02a44b17fd3225f5913b9``, both unchanged
+   * - ``sarmon4``
+     - SIGNOFF PASS, 29 checks
+     - 21 of 22 pass; ``check-views-sarmon4`` fails on ``link_data[11]``,
+       as listed
+     - ``52f5c08e067af40f78c0d479f4a8c9a8``, the working build's
+
+The ``--record`` rows it wrote equal the committed ones for both products.
+The make run ended with exit status 2 because of the two listed misses.
