@@ -10,11 +10,44 @@ set tolerance_ns 0.010
 file mkdir $work
 puts "check_views: $model_lib against $signoff_table"
 
-# Read sign-off's worst slack at each signal port
-# A port's input figure is the worst slack of the paths that start at it,
-# and an output's the worst of the paths that end at it.
+# Ports with a known difference
+# A one-cell model cannot credit the clock path that the forwarded tx_clk
+# shares with the registers that launch the east link (clock reconvergence
+# pessimism), so there it may read lower than the flat layout, never higher.
+# The credit is at most the 10% derate spread of the clock path from the
+# link_clk pad to the launching registers, about 1.6 ns at the slow corner.
+# The set_max_delay bounds that ignore clock latency count no clock latency
+# inside the chip, which the model's arcs relative to its clock pins always
+# hold: the asynchronous inputs, and paths from a port of one clock to
+# registers of the other across the clk/spi_clk boundary (such as a scan input
+# whose chain continues into the SPI port, timed in operation too). Their max
+# figures are printed and not compared.
+set forwarded_ports {tx_frame tx_data*}
+set forwarded_credit_ns 0.160
+set latency_free_ports {rst_n spi_cs_n}
+
+proc matches {port patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Read sign-off's worst slack at each signal port, by capturing clock
+# A port's input figure is the worst slack of the paths that start at it and
+# end at registers of one clock, and an output's the worst of the paths that
+# end at it. The capturing clock of a register comes from the table's clock
+# sink rows; a set_max_delay bound from an asynchronous input to a pin without
+# a clock counts as "unclocked". Any other port path without a capturing
+# clock fails the check.
 set kinds {setup recovery hold removal {output setup} {output hold}}
 set signoff_slack [dict create]
+set sink_clock [dict create]
+set latency_free_pairs {}
+set input_clock [dict create]
+set slack_rows {}
 set port_rows 0
 set file [open $signoff_table r]
 while {[gets $file line] >= 0} {
@@ -23,27 +56,63 @@ while {[gets $file line] >= 0} {
         port {
             incr port_rows
         }
+        sink {
+            lassign $fields - clock pin
+            dict set sink_clock [file dirname $pin] $clock
+        }
+        sdc {
+            # set_max_delay -ignore_clock_latency -from clocks:A -to clocks:B
+            if {[lindex $fields 1] eq "set_max_delay" && "-ignore_clock_latency" in $fields
+                && [regexp {\tclocks:(\S+)\t-to\tclocks:(\S+)\t} $line - from to]} {
+                lappend latency_free_pairs [list $from $to]
+            }
+            # set_input_delay VALUE -clock clocks:C ... ports:P
+            if {[lindex $fields 1] eq "set_input_delay"
+                && [regexp {\t-clock\tclocks:(\S+)\t.*\tports:(\S+)$} $line - clock port]} {
+                dict set input_clock $port $clock
+            }
+        }
         slack {
-            lassign $fields - delay kind - slack endpoint startpoint
-            if {$kind ni $kinds} {
-                continue
-            }
-            if {[string match "output *" $kind]} {
-                set key [list $endpoint $delay]
-            } else {
-                set key [list $startpoint $delay]
-            }
-            if {![dict exists $signoff_slack $key] || $slack < [dict get $signoff_slack $key]} {
-                dict set signoff_slack $key $slack
-            }
+            lappend slack_rows $fields
         }
     }
 }
 close $file
-if {$port_rows == 0 || [dict size $signoff_slack] == 0} {
-    puts "check_views: FAIL, no port or slack rows in $signoff_table"
+if {$port_rows == 0 || [llength $slack_rows] == 0 || [dict size $sink_clock] == 0} {
+    puts "check_views: FAIL, no port, slack or clock sink rows in $signoff_table"
     exit 1
 }
+set unmapped 0
+foreach fields $slack_rows {
+    lassign $fields - delay kind - slack endpoint startpoint
+    if {$kind ni $kinds} {
+        continue
+    }
+    if {[string match "output *" $kind]} {
+        set key [list $endpoint $delay output]
+    } elseif {[string first / $startpoint] < 0} {
+        set instance [file dirname $endpoint]
+        if {[dict exists $sink_clock $instance]} {
+            set key [list $startpoint $delay [dict get $sink_clock $instance]]
+        } elseif {$delay eq "max" && $kind eq "setup" && [matches $startpoint $latency_free_ports]} {
+            set key [list $startpoint $delay unclocked]
+        } else {
+            puts "check_views: FAIL, no clock sink row for the endpoint $endpoint of $startpoint"
+            incr unmapped
+            continue
+        }
+    } else {
+        continue
+    }
+    if {![dict exists $signoff_slack $key] || $slack < [dict get $signoff_slack $key]} {
+        dict set signoff_slack $key $slack
+    }
+}
+if {$unmapped > 0 || [dict size $signoff_slack] == 0} {
+    puts "check_views: FAIL, $unmapped port paths without a capturing clock, [dict size $signoff_slack] port figures read"
+    exit 1
+}
+puts "check_views: [dict size $signoff_slack] sign-off port figures read; clock pairs bounded without latency: $latency_free_pairs"
 
 # Wrap the model in a board-level netlist with the chip's ports
 read_liberty $model_lib
@@ -101,38 +170,42 @@ foreach clock [all_clocks] {
 }
 set_propagated_clock $source_clocks
 
-# Compare port by port
-proc model_slack {port delay} {
-    if {[get_property $port direction] eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+
+# Compare port by port, and an input's paths by capturing clock
+# The model checks a port against each clock pin at the port itself, so one
+# endpoint holds paths of several clocks: all are read, and the worst of each
+# capturing clock is kept, as in sign-off's figures.
+proc model_slacks {port delay} {
+    set slacks [dict create]
+    set input [expr {[get_property $port direction] eq "input"}]
+    if {$input} {
+        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 100 -endpoint_path_count 100]
     } else {
-        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 100 -endpoint_path_count 100]
     }
-    if {[llength $paths] == 0} {
-        return ""
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-# Ports with a known difference
-# A one-cell model cannot credit the clock path that the forwarded tx_clk
-# shares with the registers that launch the east link (clock reconvergence
-# pessimism), so there it may read lower than the flat layout, never higher.
-# The credit is at most the 10% derate spread of the clock path from the
-# link_clk pad to the launching registers, about 1.6 ns at the slow corner. The set_max_delay bounds of the asynchronous
-# inputs ignore clock latency, which arcs relative to link_clk cannot carry:
-# their max figures are printed and not compared.
-set forwarded_ports {tx_frame tx_data*}
-set forwarded_credit_ns 0.160
-set latency_free_ports {rst_n spi_cs_n}
-
-proc matches {port patterns} {
-    foreach pattern $patterns {
-        if {[string match $pattern $port]} {
-            return 1
+    foreach path $paths {
+        set clock output
+        if {$input} {
+            set endpoint_clock [get_property $path endpoint_clock]
+            set clock [expr {$endpoint_clock eq "" ? "unclocked" : [get_property $endpoint_clock name]}]
+        }
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $clock] || $slack < [dict get $slacks $clock]} {
+            dict set slacks $clock $slack
         }
     }
-    return 0
+    return $slacks
+}
+
+proc latency_free {port clock} {
+    global latency_free_ports latency_free_pairs input_clock
+    if {[matches $port $latency_free_ports]} {
+        return 1
+    }
+    if {![dict exists $input_clock $port]} {
+        return 0
+    }
+    return [expr {[list [dict get $input_clock $port] $clock] in $latency_free_pairs}]
 }
 
 set compared 0
@@ -140,33 +213,56 @@ set failed 0
 set not_compared 0
 foreach port [lsort [lmap port [get_ports *] {get_property $port name}]] {
     foreach delay {max min} {
-        set key [list $port $delay]
-        set model [model_slack [get_ports $port] $delay]
-        set have_signoff [dict exists $signoff_slack $key]
-        if {$model eq "" && !$have_signoff} {
-            continue
+        set model_figures [model_slacks [get_ports $port] $delay]
+        set clocks [dict keys $model_figures]
+        dict for {key slack} $signoff_slack {
+            lassign $key key_port key_delay key_clock
+            if {$key_port eq $port && $key_delay eq $delay && $key_clock ni $clocks} {
+                lappend clocks $key_clock
+            }
         }
-        if {$model eq "" || !$have_signoff} {
-            puts [format "check_views: FAIL %-14s %s figure only in %s" $port $delay \
-                [expr {$have_signoff ? "sign-off" : "the model"}]]
-            incr failed
-            continue
-        }
-        set reference [dict get $signoff_slack $key]
-        set difference [expr {$model - $reference}]
-        if {$delay eq "max" && [matches $port $latency_free_ports]} {
-            puts [format "check_views: not compared %-14s %s  model %8.4f ns  sign-off %8.4f ns (bound without clock latency)" \
-                $port $delay $model $reference]
-            incr not_compared
-            continue
-        }
-        set lowest [expr {[matches $port $forwarded_ports] ? -$forwarded_credit_ns : -$tolerance_ns}]
-        set verdict [expr {$difference >= $lowest && $difference <= $tolerance_ns ? "ok" : "FAIL"}]
-        puts [format "check_views: %-4s %-14s %s  model %8.4f ns  sign-off %8.4f ns  difference %7.4f ns" \
-            $verdict $port $delay $model $reference $difference]
-        incr compared
-        if {$verdict ne "ok"} {
-            incr failed
+        foreach clock [lsort $clocks] {
+            set key [list $port $delay $clock]
+            set label [expr {$clock eq "output" ? $port : "$port>$clock"}]
+            set have_model [dict exists $model_figures $clock]
+            set have_signoff [dict exists $signoff_slack $key]
+            if {$clock eq "unclocked" && !$have_model && $have_signoff} {
+                # A bound to a pin inside the chip that no register clocks
+                # (the reset bypass): the model has no pin to check it at.
+                puts [format "check_views: not compared %-22s %s  sign-off %8.4f ns (bound to a pin without a clock inside the chip)" \
+                    $label $delay [dict get $signoff_slack $key]]
+                incr not_compared
+                continue
+            }
+            if {(!$have_model || !$have_signoff) && $delay eq "max" && [latency_free $port $clock]} {
+                puts [format "check_views: not compared %-22s %s figure only in %s (bound without clock latency)" $label $delay \
+                    [expr {$have_signoff ? "sign-off" : "the model"}]]
+                incr not_compared
+                continue
+            }
+            if {!$have_model || !$have_signoff} {
+                puts [format "check_views: FAIL %-22s %s figure only in %s" $label $delay \
+                    [expr {$have_signoff ? "sign-off" : "the model"}]]
+                incr failed
+                continue
+            }
+            set model [dict get $model_figures $clock]
+            set reference [dict get $signoff_slack $key]
+            set difference [expr {$model - $reference}]
+            if {$delay eq "max" && [latency_free $port $clock]} {
+                puts [format "check_views: not compared %-22s %s  model %8.4f ns  sign-off %8.4f ns (bound without clock latency)" \
+                    $label $delay $model $reference]
+                incr not_compared
+                continue
+            }
+            set lowest [expr {[matches $port $forwarded_ports] ? -$forwarded_credit_ns : -$tolerance_ns}]
+            set verdict [expr {$difference >= $lowest && $difference <= $tolerance_ns ? "ok" : "FAIL"}]
+            puts [format "check_views: %-4s %-22s %s  model %8.4f ns  sign-off %8.4f ns  difference %7.4f ns" \
+                $verdict $label $delay $model $reference $difference]
+            incr compared
+            if {$verdict ne "ok"} {
+                incr failed
+            }
         }
     }
 }
@@ -175,7 +271,7 @@ if {$compared == 0} {
     exit 1
 }
 if {$failed > 0} {
-    puts "check_views: FAIL, $failed of [expr {$compared}] port figures differ by more than $tolerance_ns ns or are missing"
+    puts "check_views: FAIL, $failed of $compared port figures differ by more than $tolerance_ns ns or are missing"
     exit 1
 }
 puts "check_views: PASS, $compared port figures agree, $not_compared printed and not compared"
