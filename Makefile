@@ -133,6 +133,9 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 # change, eco/*.patch, is applied to a copy of rtl/, which the ECO's
 # synthesis and sign-off read through build/eco/design.json.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The scan hold ECO's RTL: the capture ECO's patches and the derivative's
+# request hold (the same five wrappers, the same change)
+ECO_SCAN_PATCHES := $(ECO_PATCHES) sarmon4/macro_shift_hold.patch
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_DIR)/src/%)
 ECO_RTL_KEY := $(call hash,eco rtl,$(RTL_FILES) $(ECO_PATCHES) design.json)
 ECO_SYNTH_KEY := $(call hash,$(ECO_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
@@ -737,6 +740,138 @@ drc-extra-sarmon4: | $(S4_GDS_STAMP)
 	    $(S4_CONFIG) > $(S4_DRC_EXTRA_CONFIG)
 	@grep -q '^extra_rules = true$$' $(S4_DRC_EXTRA_CONFIG) || { echo "drc-extra-sarmon4: no extra_rules line to turn on"; exit 1; }
 	signoff run $(S4_DRC_EXTRA_CONFIG) -j 6 --only drc --out $(S4_DRC_EXTRA_OUT)
+
+# Scan hold ECO on release 1.1's delivered database
+# Release 1.1's macros take their requests while the chains shift
+# (sim-capture-first-load). This second metal-only ECO holds each macro's
+# request pins low while scan_en is high, with nine spare multiplexers, on
+# the capture ECO's routed database; its RTL adds the derivative's request
+# hold to the capture ECO's patches. It has its own folder, sign-off
+# configuration and checks, and make signoff does not run it.
+ECO_SCAN_DIR := build/eco_scan
+ECO_SCAN_CONFIG := signoff/sarmon_eco_scan.toml
+ECO_SCAN_SIGNOFF_OUT := build/signoff/sarmon_eco_scan
+ECO_SCAN_NETSIM_DIR := $(ECO_SCAN_DIR)/netsim
+ECO_SCAN_RTL_FILES := $(RTL_FILES:%=$(ECO_SCAN_DIR)/src/%)
+ECO_SCAN_RTL_KEY := $(call hash,eco scan rtl,$(RTL_FILES) $(ECO_SCAN_PATCHES) design.json)
+ECO_SCAN_SYNTH_KEY := $(call hash,$(ECO_SCAN_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
+ECO_SCAN_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) $(SDC_FILES) flow/scenes.tcl flow/eco_scan_hold.tcl)
+ECO_SCAN_GDS_KEY := $(call hash,$(ECO_SCAN_KEY),flow/gds.py)
+ECO_SCAN_PARASITICS_KEY := $(call hash,$(ECO_SCAN_KEY),$(SETTINGS) flow/extract.tcl)
+ECO_SCAN_SDF_KEY := $(call hash,$(ECO_SCAN_PARASITICS_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
+ECO_SCAN_RTL_STAMP := $(call stamp,$(ECO_SCAN_DIR),rtl,$(ECO_SCAN_RTL_KEY))
+ECO_SCAN_SYNTH_STAMP := $(call stamp,$(ECO_SCAN_DIR)/synth,synth,$(ECO_SCAN_SYNTH_KEY))
+ECO_SCAN_STAMP := $(call stamp,$(ECO_SCAN_DIR),eco_scan,$(ECO_SCAN_KEY))
+ECO_SCAN_GDS_STAMP := $(call stamp,$(ECO_SCAN_DIR),final_gds,$(ECO_SCAN_GDS_KEY))
+ECO_SCAN_PARASITICS_STAMP := $(call stamp,$(ECO_SCAN_DIR),parasitics,$(ECO_SCAN_PARASITICS_KEY))
+ECO_SCAN_SDF_STAMP := $(call stamp,$(ECO_SCAN_NETSIM_DIR),sdf,$(ECO_SCAN_SDF_KEY))
+ECO_SCAN_NETSIM_TARGETS := $(NETSIM_TARGETS:%=%-eco-scan)
+ECO_SCAN_OWN_CHECKS := eco-scan-bad check-physical-eco-scan $(ECO_SCAN_NETSIM_TARGETS)
+.PHONY: eco-scan-rtl eco-scan-synth eco-scan eco-scan-gds eco-scan-bad signoff-eco-scan check-physical-eco-scan \
+    $(ECO_SCAN_NETSIM_TARGETS)
+
+eco-scan-rtl: $(ECO_SCAN_RTL_STAMP)
+eco-scan-synth: $(ECO_SCAN_SYNTH_STAMP)
+eco-scan: $(ECO_SCAN_STAMP)
+eco-scan-gds: $(ECO_SCAN_GDS_STAMP)
+
+$(ECO_SCAN_RTL_STAMP):
+	@echo "eco-scan-rtl: $(words $(ECO_SCAN_PATCHES)) patches on a copy of rtl/"
+	@rm -rf $(ECO_SCAN_DIR)/src $(ECO_SCAN_DIR)/rtl.*.done
+	@mkdir -p $(ECO_SCAN_DIR)/src
+	cp -r rtl $(ECO_SCAN_DIR)/src/
+	@for patch in $(ECO_SCAN_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SCAN_DIR)/src < $$patch || exit 1; \
+	done
+	python3 -c "import json; d = json.load(open('design.json')); \
+	    d['files'] = ['$(ECO_SCAN_DIR)/src/' + name for name in d['files']]; \
+	    json.dump(d, open('$(ECO_SCAN_DIR)/design.json', 'w'), indent=2)"
+	@touch $@
+
+$(ECO_SCAN_SYNTH_STAMP): | $(ECO_SCAN_RTL_STAMP)
+	@echo "eco-scan-synth: $(words $(ECO_SCAN_RTL_FILES)) RTL files, LANES = $(LANES)"
+	@mkdir -p $(ECO_SCAN_DIR)/synth
+	@rm -f $(ECO_SCAN_DIR)/synth/synth.*.done
+	$(SYNTHESIZE) $(ECO_SCAN_DIR)/synth $(FLOW_SDC) $(ECO_SCAN_RTL_FILES) > $(ECO_SCAN_DIR)/synth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SCAN_DIR)/synth/synth.log; exit 1; }
+	$(call check_synthesis_log,$(ECO_SCAN_DIR)/synth/synth.log)
+	@awk '/^cells /{print "eco-scan-synth: " $$2 " cells"}' $(ECO_SCAN_DIR)/synth/results.rpt
+	@touch $@
+
+$(ECO_SCAN_STAMP): | $(CAPTURE_ECO_STAMP)
+	@echo "eco_scan_hold: running"
+	@mkdir -p $(ECO_SCAN_DIR)
+	@rm -f $(ECO_SCAN_DIR)/eco_scan.*.done
+	ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR) $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/eco_scan_hold.log 2>&1 \
+	    || { tail -20 $(ECO_SCAN_DIR)/eco_scan_hold.log; exit 1; }
+	$(call check_layout_log,$(ECO_SCAN_DIR)/eco_scan_hold.log)
+	@grep -E '^eco_scan_hold:' $(ECO_SCAN_DIR)/eco_scan_hold.log
+	@touch $@
+
+$(ECO_SCAN_GDS_STAMP): | $(ECO_SCAN_STAMP)
+	@echo "final_gds: running on the scan hold ECO layout"
+	@rm -f $(ECO_SCAN_DIR)/final_gds.*.done
+	klayout -zz -rd def_file=$(ECO_SCAN_DIR)/final.def -rd gds_file=$(ECO_SCAN_DIR)/final.gds \
+	    -rd work_dir=$(ECO_SCAN_DIR)/gds_work -r flow/gds.py > $(ECO_SCAN_DIR)/final_gds.log 2>&1 \
+	    || { tail -20 $(ECO_SCAN_DIR)/final_gds.log; exit 1; }
+	@grep -E '^gds:' $(ECO_SCAN_DIR)/final_gds.log
+	@touch $@
+
+$(ECO_SCAN_PARASITICS_STAMP): | $(ECO_SCAN_STAMP)
+	@echo "eco-scan parasitics: running"
+	@rm -f $(ECO_SCAN_DIR)/parasitics.*.done
+	FLOW_DIR=$(ECO_SCAN_DIR) $(EXTRACT) flow/extract.tcl > $(ECO_SCAN_DIR)/parasitics.log 2>&1 \
+	    || { tail -20 $(ECO_SCAN_DIR)/parasitics.log; exit 1; }
+	@if grep -E '\[ERROR' $(ECO_SCAN_DIR)/parasitics.log; then exit 1; fi
+	@grep -E '^extract:' $(ECO_SCAN_DIR)/parasitics.log
+	@touch $@
+
+$(ECO_SCAN_SDF_STAMP): | $(ECO_SCAN_PARASITICS_STAMP)
+	@mkdir -p $(ECO_SCAN_NETSIM_DIR)
+	@rm -f $(ECO_SCAN_NETSIM_DIR)/sdf.*.done
+	@for corner in slow fast; do \
+	    echo "eco-scan sdf: $$corner"; \
+	    CORNER=$$corner FLOW_DIR=$(ECO_SCAN_DIR) SDF_DIR=$(ECO_SCAN_NETSIM_DIR) $(LAYOUT) flow/sdf.tcl \
+	        > $(ECO_SCAN_NETSIM_DIR)/sdf_$$corner.log 2>&1 || { tail -20 $(ECO_SCAN_NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
+	    grep -E '^sdf:' $(ECO_SCAN_NETSIM_DIR)/sdf_$$corner.log; \
+	done
+	$(call check_layout_log,$(ECO_SCAN_NETSIM_DIR)/sdf_slow.log)
+	$(call check_layout_log,$(ECO_SCAN_NETSIM_DIR)/sdf_fast.log)
+	@touch $@
+
+$(ECO_SCAN_NETSIM_TARGETS): %-eco-scan: | $(ECO_SCAN_STAMP)
+	$(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(ECO_SCAN_DIR)/final.v NETSIM_BUILD=$(ECO_SCAN_NETSIM_DIR) $*
+
+$(NETSIM_SDF_TARGETS:%=%-eco-scan): | $(ECO_SCAN_SDF_STAMP)
+
+# The ECO with every gate at its pin, which must fail on its slew check
+eco-scan-bad: | $(CAPTURE_ECO_STAMP)
+	@mkdir -p $(ECO_SCAN_DIR)/bad
+	@if ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR)/bad ECO_SCAN_EDIT=tests/cases/eco_scan_at_pin.tcl \
+	    $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/bad/eco_scan_hold.log 2>&1; then \
+	    echo "eco-scan-bad: the ECO passed with every gate at its pin"; exit 1; \
+	fi
+	@grep -E '^eco_scan_hold: [0-9]+ more pins|missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log
+	@grep -qE 'slew limits missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log \
+	    || { echo "eco-scan-bad: the ECO failed, but not on its slew check"; exit 1; }
+	@echo "eco-scan-bad: the slew check stopped the ECO with every gate at its pin, as it must"
+
+check-physical-eco-scan: | $(ECO_SCAN_STAMP)
+	CHECK_DEF=$(ECO_SCAN_DIR)/final.def $(CHECK) scripts/check_physical.tcl
+
+# Whole sign-off run of the scan hold ECO, then its own checks
+signoff-eco-scan: | $(ECO_SCAN_GDS_STAMP) $(ECO_SCAN_SYNTH_STAMP)
+	@passed=0; failed=0; \
+	echo "signoff: scan hold ECO, whole run of $(ECO_SCAN_CONFIG), $(ECO_SCAN_SIGNOFF_OUT)"; \
+	if signoff run $(ECO_SCAN_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SCAN_SIGNOFF_OUT); then \
+	    passed=$$((passed + 1)); else echo "signoff: scan hold ECO whole run FAILED"; failed=$$((failed + 1)); fi; \
+	for step in $(ECO_SCAN_OWN_CHECKS); do \
+	    echo "signoff: scan hold ECO, $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); else echo "signoff: scan hold ECO, $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: scan hold ECO, $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Derivative hand-off views, in a folder of their own
 S4_HANDOFF_DIR := $(S4_DIR)/handoff
