@@ -292,6 +292,9 @@ specification and interface (D1 to D4).
        release 1.1 too: the derivative's patch holds the requests off, the
        directed run ``sim-capture-first-load`` fails on the release and
        stands in ``signoff/pending``, and release 1.1 is reported open until
-       a second ECO. The scan-data checks across the SPI clock
+       a second ECO. That ECO, the scan hold ECO
+       (``runs/eco_scan_hold.rst``), holds the nine request pins with spare
+       multiplexers; the directed run passes on its netlist, and it is
+       signed off on a working build, not yet delivered. The scan-data checks across the SPI clock
        (``runs/netlist_bist_crossing.rst``) were a fault of the simulation,
        fixed for both products in how the SDF is written

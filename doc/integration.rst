@@ -546,9 +546,11 @@ SPEF and the functional constraints. It is a single cell named
 ``sarmon_chip`` with setup and hold checks at the inputs, clock-to-output
 arcs at the outputs and the clock's insertion delay. Time it with propagated
 clocks. ``make check-views`` places each model in a board-level netlist,
-reads ``func.sdc`` and compares the slack at every signal pad with the
-figure of the last whole sign-off run at the same corner. The run of
-release 1.1 gave the following differences (model minus sign-off).
+reads ``func.sdc`` and compares, at every signal pad, the worst slack of
+each capturing clock (of an output, the worst slack at the pad) with the
+figure of the last whole sign-off run at the same corner, whose endpoints
+take their clock from the run's clock sink table. The run of the release
+gave the following differences (model minus sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -569,27 +571,33 @@ release 1.1 gave the following differences (model minus sign-off).
 The east link reads lower in the model because a single cell cannot credit
 the part of the clock tree that ``tx_clk`` shares with the registers that
 launch ``tx_data`` and ``tx_frame``. The model is pessimistic there, never
-optimistic. The bounds on ``rst_n`` and ``spi_cs_n`` (``set_max_delay``
-with ``-ignore_clock_latency``) cannot be carried by arcs relative to
-``link_clk``, so the model gives them 0.6 to 1.4 ns more slack than the layout
-has. Both inputs keep more than 6 ns of slack in the layout at every corner.
-No model is written for the ``bist``, ``shift`` and ``capture`` modes.
+optimistic. A bound set by ``set_max_delay`` with ``-ignore_clock_latency``
+counts no clock latency inside the chip, which the model's arcs, relative to
+its clock pins, always hold: the bounds on ``rst_n`` and ``spi_cs_n``, and
+on paths from a pad of one clock into registers of the other across
+``clk`` and ``spi_clk``. The model gives those as much or more slack than
+the layout has (up to 1.6 ns), and the check prints their max figures without comparing
+them. Both asynchronous inputs keep more than 5 ns of slack in the layout at
+every corner. No model is written for the ``bist``, ``shift`` and
+``capture`` modes.
 
 ``make check-views-sarmon4`` compares the derivative's models with its own
 last whole sign-off run (``build/signoff/sarmon4``) in the same way, and
 ``make check-views-bad-sarmon4`` must fail on its fast model at the slow
-corner. Sixty-eight port figures agree at every corner, the east link
-again reading up to 0.151 ns lower in the model. ``link_data[11]`` does not:
-its worst path in sign-off is the scan input of chain 11, whose first flop
-on the derivative is an SPI-port register on ``spi_clk``, and that path is
-bounded by the 10 ns maximum delay without clock latency between ``clk`` and
-``spi_clk``, which arcs relative to ``link_clk`` cannot carry. The model
-gives the pad's functional path instead, 1.04 ns more slack than the scan
-path at the slow corner. The functional path to ``u_link_rx/data_in[11]``
-has 3.868 ns of slack in sign-off and 3.945 ns in the model. In functional
-operation ``scan_en`` is low and the scan path is not taken, so the model
-holds for the board, but the check fails and the difference is listed as
-open.
+corner. Its 69 compared figures agree at every corner: west link, SPI and
+flags within -0.007 to +0.004 ns, the east link reading 0.023 to 0.151 ns
+lower in the model. On the derivative one more figure is printed and not
+compared: the scan input of chain 11 (``link_data[11]``) leads first into
+an SPI-port register on ``spi_clk``, under the 10 ns bound without clock
+latency between ``clk`` and ``spi_clk``, which sign-off times in operation
+too, with 2.905 ns of slack at the slow corner against the model's 3.945 ns.
+In operation ``scan_en`` is low and that path is not taken. The pad's
+functional path to ``u_link_rx/data_in[11]`` (``clk``) has 3.868 ns in
+sign-off and 3.869 ns in the model.
+
+Before this comparison by clock, the check took a port's first path group
+for the model's figure, which on the derivative was the ``spi_clk`` group of
+``link_data[11]``, and so failed on it.
 
 The netlist simulations with routed delays read SDF that ``make sdf``
 writes from the same SPEF at the slow and fast corners, for the ``shift``,

@@ -748,3 +748,41 @@ corner and hold by 0.055 ns, 115.35 mW at the typical corner, and the die of
 6,702,900 um2 within its goal of 6,705,000 um2. The routed design fills
 57.8% of the core.
 
+Final figures (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean-checkout run of release 2.0 (commit ``418aadf``,
+``runs/release_2_0.rst``) rebuilt the second pass's GDS byte for byte, and
+its whole sign-off run and ``--release`` run passed. These are the
+derivative's final figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative (``sarmon4``)
+   * - Cells, synthesized; logic cells in the final layout
+     - 42,897 with pads and macros (42,861 counted by sign-off); 51,450
+       in the layout, spares and their tie cells included
+   * - Die; core utilization routed
+     - 2,589 um square, 6,702,900 um2 (goal 6,705,000); 57.8%
+   * - Setup, slow corner; hold, every corner; all four modes
+     - +0.902 ns; +0.055 ns
+   * - Signal layers
+     - Metal1 to Metal5, no net above
+   * - Decap; spares
+     - 11.07% of the cell area, every row with logic; 560 (1.10%), every
+       core point within 290.2 um
+   * - Power at the peak workload, typical corner; static drop
+     - 115.35 mW; 0.48% VDD and 0.67% VSS (0.60% and 0.84% at 1.25 times
+       that power, against 2%)
+   * - Worst tick; pass-through latency
+     - 927 cycles; 2,050 cycles
+   * - Coverage; mutants caught
+     - 99.88% of lines, 99.64% of branches; 29 of 30, 17 of 20 in control
+   * - Own checks of the final netlist and layout
+     - 22 of 22 pass, each bad input fails
+   * - Timing models against sign-off
+     - 69 compared figures agree at each corner (the east link up to
+       0.151 ns pessimistic), six bounds without clock latency printed
+

@@ -150,6 +150,40 @@ capacity. A dash means the stage was not reached.
      - 57.8%
      - 47,882
      - sarmon4_groute_corner, sarmon4_second_pass
+   * - scan hold ECO on the release 1.1 database, nine spare multiplexers
+       (``695d707``, working build)
+     - sealed, filled GDS; whole sign-off with four modes, all checks of
+       the design passed (``record`` had no row until its ``--record`` run)
+     - +1.093
+     - 0
+     - +0.056
+     - 0
+     - 0 (router and kit deck)
+     - 57.9%
+     - 45,049
+     - eco_scan_hold
+   * - release 2.0, clean checkout (``418aadf``): release 1.1
+     - ECO GDS byte for byte as before; whole sign-off with four modes
+       passed, ``--release`` SIGNOFF PASS (31 checks)
+     - +1.091
+     - 0
+     - +0.057
+     - 0
+     - 0 (router and kit deck)
+     - 57.9%
+     - 45,049
+     - release_2_0
+   * - release 2.0, clean checkout (``418aadf``): derivative
+     - GDS byte for byte as in the second pass; whole sign-off with four
+       modes passed, ``--release`` SIGNOFF PASS (30 checks)
+     - +0.902
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and kit deck)
+     - 57.8%
+     - 47,882
+     - release_2_0
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -165,4 +199,7 @@ rewrote the ``sarmon_eco`` rows with the same figures but the power
 (100.11 mW against 100.10 mW, after the testbench became one source for two
 lane counts) and added the ``sarmon4`` rows of the derivative's first
 pass. A ``--record`` run of the derivative's second pass, on the working
-build of ``3606d35``, wrote the ``sarmon4`` rows anew.
+build of ``3606d35``, wrote the ``sarmon4`` rows anew. The clean-checkout
+run of release 2.0 (``418aadf``) wrote the ``sarmon_eco`` and ``sarmon4``
+rows with the same figures, and a ``--record`` run of the scan hold ECO on a
+working build added the ``sarmon_eco_scan`` rows.

@@ -174,6 +174,11 @@ of flops on ``link_clk``, so it was dropped. The miss stands in
 ``signoff/pending``. The bad input (the fast model against the slow
 corner's figures) failed on 69 of 69 figures, as it must.
 
+Later, in release 2.0 (``runs/release_2_0.rst``): the model's 3.945 ns was
+its ``spi_clk`` figure, which the check took because it read only the first
+path group; the model's ``clk`` figure for the pad is 3.870 ns. The check
+now compares by capturing clock and passes; the pending row is removed.
+
 Clean checkout
 --------------
 

@@ -53,3 +53,21 @@ sarmon_eco,setup_slack_ns,1.0912
 sarmon_eco,synth_cells,36264
 sarmon_eco,timed_endpoints,59860
 sarmon_eco,wire_length_um,2.95433e+06
+sarmon_eco_scan,bench_latency_cycles,2050
+sarmon_eco_scan,bench_tick_cycles,1068
+sarmon_eco_scan,bench_workload_from_ns,4.25032e+06
+sarmon_eco_scan,bench_workload_to_ns,4.578e+06
+sarmon_eco_scan,cell_area_um2,758973
+sarmon_eco_scan,core_area_um2,3.5009e+06
+sarmon_eco_scan,die_area_um2,6.5076e+06
+sarmon_eco_scan,excepted_endpoints,7202
+sarmon_eco_scan,exceptions,16
+sarmon_eco_scan,hold_slack_ns,0.056327
+sarmon_eco_scan,max_delays_ns,38
+sarmon_eco_scan,multicycles,3
+sarmon_eco_scan,period_ns,10
+sarmon_eco_scan,power_mw,100.125
+sarmon_eco_scan,setup_slack_ns,1.09314
+sarmon_eco_scan,synth_cells,36590
+sarmon_eco_scan,timed_endpoints,59028
+sarmon_eco_scan,wire_length_um,2.95677e+06
