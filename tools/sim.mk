@@ -300,7 +300,8 @@ CAPTURE_PATTERNS ?= 4
 CAPTURE_REFERENCE = $(NETSIM_BUILD)/capture_reference.txt
 CAPTURE_ARGS = $(KIT_MODELS) tb/netlist_capture.sv +patterns=$(CAPTURE_PATTERNS)
 
-.PHONY: sim-capture sim-capture-first-load sim-capture-sdf sim-capture-late-leaf-sdf $(SDF_CORNERS:%=sim-capture-sdf-%)
+.PHONY: sim-capture sim-capture-first-load sim-capture-sdf sim-capture-late-leaf-sdf $(SDF_CORNERS:%=sim-capture-sdf-%) \
+    sim-capture-first-load-sdf $(SDF_CORNERS:%=sim-capture-first-load-sdf-%)
 
 sim-capture:
 	$(call netsim,capture,netlist_capture_tb,$(NETLIST),$(CAPTURE_ARGS) +write_reference=$(CAPTURE_REFERENCE))
@@ -309,10 +310,22 @@ sim-capture:
 # Seed 1 makes a write in the first load and a read in pattern 0's capture of
 # word 0 of u_desc. A netlist whose macros take writes while the chains shift
 # (release 1.1) stores unknown bits there and captures them.
+FIRST_LOAD_ARGS = $(KIT_MODELS) tb/netlist_capture.sv +seed=1 +patterns=4
+FIRST_LOAD_REFERENCE = $(NETSIM_BUILD)/capture_first_load_reference.txt
+
 sim-capture-first-load:
-	$(call netsim,capture_first_load,netlist_capture_tb,$(NETLIST),$(KIT_MODELS) tb/netlist_capture.sv +seed=1 +patterns=4 \
-	    +write_reference=$(NETSIM_BUILD)/capture_first_load_reference.txt)
+	$(call netsim,capture_first_load,netlist_capture_tb,$(NETLIST),$(FIRST_LOAD_ARGS) +write_reference=$(FIRST_LOAD_REFERENCE))
 	$(call netsim_passed,capture_first_load,CAPTURE PASS)
+
+# The directed first-load run with the capture mode's delays, against the
+# reference of the run without them
+sim-capture-first-load-sdf: $(SDF_CORNERS:%=sim-capture-first-load-sdf-%)
+
+$(SDF_CORNERS:%=sim-capture-first-load-sdf-%): sim-capture-first-load-sdf-%: sim-capture-first-load
+	$(call netsim_sdf,capture_first_load_sdf_$*,netlist_capture_tb,capture,$*,$(FIRST_LOAD_ARGS) +reference=$(FIRST_LOAD_REFERENCE))
+	$(call netsim_annotated,capture_first_load_sdf_$*)
+	$(call netsim_timing_clean,capture_first_load_sdf_$*)
+	$(call netsim_passed,capture_first_load_sdf_$*,CAPTURE PASS)
 
 sim-capture-sdf: $(SDF_CORNERS:%=sim-capture-sdf-%)
 
@@ -344,3 +357,33 @@ sim-capture-late-leaf-sdf: sim-capture
 	head -20 $(NETSIM_BUILD)/capture_late_leaf.errors; \
 	test $$errors -gt 0 && test $$on_leaf = $$errors \
 	    || { echo "sim-capture-late-leaf-sdf: the late leaf was not caught on its own flops alone"; exit 1; }
+
+# Macro writes in the first load, counted by the bench from the release of
+# rst_n in test mode to the first capture, with the words left unknown.
+# The run is a diagnostic, so a capture that fails on captured bits alone
+# (release 1.1 stores unknown data in the first load and captures it) still
+# passes once the counts are printed. Any other failure fails the target.
+# An empty MACRO_WRITES_SEED keeps the bench's default seed, and
+# MACRO_WRITES_SEED=1 repeats the directed first-load run.
+MACRO_WRITES_SEED ?=
+MACRO_WRITES_LOG = $(NETSIM_BUILD)/capture_macro_writes.log
+MACRO_WRITES_ARGS = $(CAPTURE_ARGS) $(if $(MACRO_WRITES_SEED),+seed=$(MACRO_WRITES_SEED)) +macro_writes \
+	+write_reference=$(NETSIM_BUILD)/capture_macro_writes_reference.txt
+CAPTURE_ERROR = ^capture: ERROR: pattern [0-9]*, chain [0-9]*, flop [0-9]* (
+
+.PHONY: sim-capture-macro-writes
+
+sim-capture-macro-writes:
+	$(call netsim,capture_macro_writes,netlist_capture_tb,$(NETLIST),$(MACRO_WRITES_ARGS))
+	@echo "sim-capture-macro-writes: $(NETLIST)"
+	@grep '^macro_writes:' $(MACRO_WRITES_LOG) || true
+	@grep -q '^macro_writes: 8 macros' $(MACRO_WRITES_LOG) \
+	    || { echo "sim-capture-macro-writes: no macro counts"; echo "sim-capture-macro-writes: FAILED"; exit 1; }
+	@if test "$$(cat $(NETSIM_BUILD)/capture_macro_writes.status)" = 0 && grep -q '^CAPTURE PASS$$' $(MACRO_WRITES_LOG); then \
+	    echo "sim-capture-macro-writes: CAPTURE PASS"; \
+	elif grep -q '^CAPTURE FAIL' $(MACRO_WRITES_LOG) && grep -q '$(CAPTURE_ERROR)' $(MACRO_WRITES_LOG) \
+	    && ! grep '^capture: ERROR:' $(MACRO_WRITES_LOG) | grep -qv '$(CAPTURE_ERROR)'; then \
+	    echo "sim-capture-macro-writes: CAPTURE FAIL on captured bits alone, $$(grep -c '$(CAPTURE_ERROR)' $(MACRO_WRITES_LOG)) printed"; \
+	else \
+	    echo "sim-capture-macro-writes: FAILED"; exit 1; \
+	fi
