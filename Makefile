@@ -4,10 +4,13 @@ include tools/flow.mk
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-# The capture ECO's layout is the delivered one, and the views, parasitics,
-# netlist simulations and sign-off read it.
+# Release 1.1 is the capture ECO on release 1.0's database, and release 2.1
+# the scan hold ECO on release 1.1's. The scan hold ECO's layout is the
+# delivered one, and the views, parasitics, netlist simulations and sign-off
+# read it.
 ECO_DIR := build/eco
-DELIVERED_DIR := $(ECO_DIR)
+ECO_SCAN_DIR := build/eco_scan
+DELIVERED_DIR := $(ECO_SCAN_DIR)
 
 # Lanes of the scoring engine (2 to 4)
 LANES ?= 2
@@ -47,7 +50,6 @@ FINAL_KEY := $(call hash,$(ECO_KEY),$(ROUTE_INPUTS) flow/final.tcl)
 GDS_KEY := $(call hash,$(FINAL_KEY),flow/gds.py)
 CAPTURE_ECO_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) $(SDC_FILES) flow/scenes.tcl flow/eco_capture.tcl)
 CAPTURE_GDS_KEY := $(call hash,$(CAPTURE_ECO_KEY),flow/gds.py)
-PARASITICS_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) flow/extract.tcl)
 CHECK_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) scripts/check_floorplan.tcl)
 
 stamp = $(1)/$(2).$(3).done
@@ -66,7 +68,6 @@ DROUTE_STAMP := $(call stamp,$(FLOW_DIR),10_droute,$(DROUTE_KEY))
 ECO_STAMP := $(call stamp,$(FLOW_DIR),11_eco,$(ECO_KEY))
 FINAL_STAMP := $(call stamp,$(FLOW_DIR),final,$(FINAL_KEY))
 GDS_STAMP := $(call stamp,$(FLOW_DIR),final_gds,$(GDS_KEY))
-PARASITICS_STAMP := $(call stamp,$(DELIVERED_DIR),parasitics,$(PARASITICS_KEY))
 CHECK_STAMP := $(call stamp,$(FLOW_DIR),6_place_check,$(CHECK_KEY))
 
 .PHONY: all synth floorplan place route gds check-floorplan check-floorplan-bad ci-flow equiv bist-fault \
@@ -130,12 +131,14 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 # Capture ECO
 # The release 1.0 database and GDS stay as the stages above build them. The
 # ECO reads that database and writes its own views to build/eco. Its RTL
-# change, eco/*.patch, is applied to a copy of rtl/, which the ECO's
-# synthesis and sign-off read through build/eco/design.json.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-# The scan hold ECO's RTL: the capture ECO's patches and the derivative's
-# request hold (the same five wrappers, the same change)
-ECO_SCAN_PATCHES := $(ECO_PATCHES) sarmon4/macro_shift_hold.patch
+# change, eco/mbist_test_hold.patch, is applied to a copy of rtl/, which the
+# ECO's synthesis and sign-off read through build/eco/design.json.
+ECO_PATCHES := eco/mbist_test_hold.patch
+# The scan hold ECO's RTL change, which holds each macro's requests while the
+# chains shift. The scan hold ECO applies it after the capture ECO's patch,
+# and the derivative after its own patches.
+SCAN_HOLD_PATCH := eco/macro_shift_hold.patch
+ECO_SCAN_PATCHES := $(ECO_PATCHES) $(SCAN_HOLD_PATCH)
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_DIR)/src/%)
 ECO_RTL_KEY := $(call hash,eco rtl,$(RTL_FILES) $(ECO_PATCHES) design.json)
 ECO_SYNTH_KEY := $(call hash,$(ECO_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
@@ -193,10 +196,88 @@ $(CAPTURE_GDS_STAMP): | $(CAPTURE_ECO_STAMP)
 	@grep -E '^gds:' $(ECO_DIR)/final_gds.log
 	@touch $@
 
-DELIVERED_STAMP := $(CAPTURE_ECO_STAMP)
-DELIVERED_GDS_STAMP := $(CAPTURE_GDS_STAMP)
+# Scan hold ECO on release 1.1's database
+# Release 1.1's macros take their requests while the chains shift
+# (sim-capture-first-load). This second metal-only ECO holds each macro's
+# request pins low while scan_en is high, with nine spare multiplexers, on
+# the capture ECO's routed database. Its RTL adds eco/macro_shift_hold.patch
+# to the capture ECO's patch.
+ECO_SCAN_RTL_FILES := $(RTL_FILES:%=$(ECO_SCAN_DIR)/src/%)
+ECO_SCAN_RTL_KEY := $(call hash,eco scan rtl,$(RTL_FILES) $(ECO_SCAN_PATCHES) design.json)
+ECO_SCAN_SYNTH_KEY := $(call hash,$(ECO_SCAN_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
+ECO_SCAN_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) $(SDC_FILES) flow/scenes.tcl flow/eco_scan_hold.tcl)
+ECO_SCAN_GDS_KEY := $(call hash,$(ECO_SCAN_KEY),flow/gds.py)
+ECO_SCAN_RTL_STAMP := $(call stamp,$(ECO_SCAN_DIR),rtl,$(ECO_SCAN_RTL_KEY))
+ECO_SCAN_SYNTH_STAMP := $(call stamp,$(ECO_SCAN_DIR)/synth,synth,$(ECO_SCAN_SYNTH_KEY))
+ECO_SCAN_STAMP := $(call stamp,$(ECO_SCAN_DIR),eco_scan,$(ECO_SCAN_KEY))
+ECO_SCAN_GDS_STAMP := $(call stamp,$(ECO_SCAN_DIR),final_gds,$(ECO_SCAN_GDS_KEY))
+.PHONY: eco-scan-rtl eco-scan-synth eco-scan eco-scan-gds eco-scan-bad
+
+eco-scan-rtl: $(ECO_SCAN_RTL_STAMP)
+eco-scan-synth: $(ECO_SCAN_SYNTH_STAMP)
+eco-scan: $(ECO_SCAN_STAMP)
+eco-scan-gds: $(ECO_SCAN_GDS_STAMP)
+
+$(ECO_SCAN_RTL_STAMP):
+	@echo "eco-scan-rtl: $(words $(ECO_SCAN_PATCHES)) patches on a copy of rtl/"
+	@rm -rf $(ECO_SCAN_DIR)/src $(ECO_SCAN_DIR)/rtl.*.done
+	@mkdir -p $(ECO_SCAN_DIR)/src
+	cp -r rtl $(ECO_SCAN_DIR)/src/
+	@for patch in $(ECO_SCAN_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SCAN_DIR)/src < $$patch || exit 1; \
+	done
+	python3 -c "import json; d = json.load(open('design.json')); \
+	    d['files'] = ['$(ECO_SCAN_DIR)/src/' + name for name in d['files']]; \
+	    json.dump(d, open('$(ECO_SCAN_DIR)/design.json', 'w'), indent=2)"
+	@touch $@
+
+$(ECO_SCAN_SYNTH_STAMP): | $(ECO_SCAN_RTL_STAMP)
+	@echo "eco-scan-synth: $(words $(ECO_SCAN_RTL_FILES)) RTL files, LANES = $(LANES)"
+	@mkdir -p $(ECO_SCAN_DIR)/synth
+	@rm -f $(ECO_SCAN_DIR)/synth/synth.*.done
+	$(SYNTHESIZE) $(ECO_SCAN_DIR)/synth $(FLOW_SDC) $(ECO_SCAN_RTL_FILES) > $(ECO_SCAN_DIR)/synth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SCAN_DIR)/synth/synth.log; exit 1; }
+	$(call check_synthesis_log,$(ECO_SCAN_DIR)/synth/synth.log)
+	@awk '/^cells /{print "eco-scan-synth: " $$2 " cells"}' $(ECO_SCAN_DIR)/synth/results.rpt
+	@touch $@
+
+$(ECO_SCAN_STAMP): | $(CAPTURE_ECO_STAMP)
+	@echo "eco_scan_hold: running"
+	@mkdir -p $(ECO_SCAN_DIR)
+	@rm -f $(ECO_SCAN_DIR)/eco_scan.*.done
+	ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR) $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/eco_scan_hold.log 2>&1 \
+	    || { tail -20 $(ECO_SCAN_DIR)/eco_scan_hold.log; exit 1; }
+	$(call check_layout_log,$(ECO_SCAN_DIR)/eco_scan_hold.log)
+	@grep -E '^eco_scan_hold:' $(ECO_SCAN_DIR)/eco_scan_hold.log
+	@touch $@
+
+$(ECO_SCAN_GDS_STAMP): | $(ECO_SCAN_STAMP)
+	@echo "final_gds: running on the scan hold ECO layout"
+	@rm -f $(ECO_SCAN_DIR)/final_gds.*.done
+	klayout -zz -rd def_file=$(ECO_SCAN_DIR)/final.def -rd gds_file=$(ECO_SCAN_DIR)/final.gds \
+	    -rd work_dir=$(ECO_SCAN_DIR)/gds_work -r flow/gds.py > $(ECO_SCAN_DIR)/final_gds.log 2>&1 \
+	    || { tail -20 $(ECO_SCAN_DIR)/final_gds.log; exit 1; }
+	@grep -E '^gds:' $(ECO_SCAN_DIR)/final_gds.log
+	@touch $@
+
+# The ECO with every gate at its pin, which must fail on its slew check
+eco-scan-bad: | $(CAPTURE_ECO_STAMP)
+	@mkdir -p $(ECO_SCAN_DIR)/bad
+	@if ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR)/bad ECO_SCAN_EDIT=tests/cases/eco_scan_at_pin.tcl \
+	    $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/bad/eco_scan_hold.log 2>&1; then \
+	    echo "eco-scan-bad: the ECO passed with every gate at its pin"; exit 1; \
+	fi
+	@grep -E '^eco_scan_hold: [0-9]+ more pins|missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log
+	@grep -qE 'slew limits missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log \
+	    || { echo "eco-scan-bad: the ECO failed, but not on its slew check"; exit 1; }
+	@echo "eco-scan-bad: the slew check stopped the ECO with every gate at its pin, as it must"
+
+DELIVERED_STAMP := $(ECO_SCAN_STAMP)
+DELIVERED_GDS_STAMP := $(ECO_SCAN_GDS_STAMP)
 
 # Parasitics of the delivered layout at the slow, typical and fast corners
+PARASITICS_KEY := $(call hash,$(ECO_SCAN_KEY),$(SETTINGS) flow/extract.tcl)
+PARASITICS_STAMP := $(call stamp,$(DELIVERED_DIR),parasitics,$(PARASITICS_KEY))
 parasitics: $(PARASITICS_STAMP)
 
 $(PARASITICS_STAMP): | $(DELIVERED_STAMP)
@@ -255,18 +336,19 @@ check-physical-bad: | $(DELIVERED_STAMP)
 	@grep -E 'FAIL' $(FLOW_DIR)/check_physical_bad.log
 	@echo "check-physical-bad: the check failed the bad layout, as it must"
 
-# Simulations of the final netlist: scan shift, memory self-test and the
-# four-state reset check, and each on a bad input, which must fail.
+# Simulations of the final netlist: scan shift, memory self-test, scan
+# capture, the directed first-load capture and the four-state reset check,
+# and each on a bad input, which must fail.
 # NETLIST=build/flow/6_place.v runs them on the placed netlist.
-# The scan shift and the self-test run again with the routed delays of the
-# slow and fast corners, and so do their bad inputs at the fast corner. The
-# delays are written from the final database, so these runs take the final
-# netlist alone.
+# The scan shift, the self-test and both capture runs run again with the
+# routed delays of the slow and fast corners, and so do the bad inputs of
+# the first three at the fast corner. The delays are written from the final
+# database, so these runs take the final netlist alone.
 NETSIM_DIR := build/netsim
 SDF_KEY := $(call hash,$(PARASITICS_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
 SDF_STAMP := $(call stamp,$(NETSIM_DIR),sdf,$(SDF_KEY))
 NETSIM_SDF_TARGETS := sim-scan-sdf sim-bist-sdf sim-scan-cut-sdf sim-bist-sdf-stuck sim-capture-sdf \
-    sim-capture-late-leaf-sdf
+    sim-capture-late-leaf-sdf sim-capture-first-load-sdf
 NETSIM_TARGETS := sim-scan sim-bist-netlist sim-xcheck sim-scan-cut sim-bist-netlist-stuck sim-xcheck-no-reset \
     sim-capture sim-capture-first-load $(NETSIM_SDF_TARGETS)
 NETLIST ?= $(DELIVERED_DIR)/final.v
@@ -292,6 +374,81 @@ $(SDF_STAMP): | $(PARASITICS_STAMP)
 	$(call check_layout_log,$(NETSIM_DIR)/sdf_fast.log)
 	@touch $@
 
+# The directed first-load run on release 1.1's netlist, which must fail on
+# the unknown bits that its macros store while the chains shift
+.PHONY: sim-capture-first-load-bad
+
+sim-capture-first-load-bad: | $(CAPTURE_ECO_STAMP)
+	@if $(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(ECO_DIR)/final.v NETSIM_BUILD=$(ECO_DIR)/netsim_bad \
+	    sim-capture-first-load > $(ECO_DIR)/first_load_bad.log 2>&1; then \
+	    echo "sim-capture-first-load-bad: the run passed release 1.1's netlist"; exit 1; \
+	fi
+	@grep -E '^capture: [0-9]+ bits recorded' $(ECO_DIR)/netsim_bad/capture_first_load.log
+	@grep -qE '^capture: ERROR: .*the reference captured x' $(ECO_DIR)/netsim_bad/capture_first_load.log \
+	    || { echo "sim-capture-first-load-bad: the run failed, but not on an unknown capture"; exit 1; }
+	@echo "sim-capture-first-load-bad: the run failed release 1.1's netlist on unknown captured bits, as it must"
+
+# Release 1.1
+# The capture ECO's layout rebuilds as the scan hold ECO's starting
+# database. Its whole sign-off run and its own checks have targets of their
+# own, and its directed first-load run fails (listed in signoff/pending).
+ECO_SIGNOFF_CONFIG := signoff/sarmon_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/sarmon_eco
+ECO_NETSIM_DIR := $(ECO_DIR)/netsim
+ECO_PARASITICS_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) flow/extract.tcl)
+ECO_SDF_KEY := $(call hash,$(ECO_PARASITICS_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
+ECO_PARASITICS_STAMP := $(call stamp,$(ECO_DIR),parasitics,$(ECO_PARASITICS_KEY))
+ECO_SDF_STAMP := $(call stamp,$(ECO_NETSIM_DIR),sdf,$(ECO_SDF_KEY))
+ECO_NETSIM_TARGETS := $(NETSIM_TARGETS:%=%-eco)
+ECO_OWN_CHECKS := check-physical-eco $(ECO_NETSIM_TARGETS)
+.PHONY: parasitics-eco sdf-eco check-physical-eco signoff-eco $(ECO_NETSIM_TARGETS)
+
+parasitics-eco: $(ECO_PARASITICS_STAMP)
+sdf-eco: $(ECO_SDF_STAMP)
+
+$(ECO_PARASITICS_STAMP): | $(CAPTURE_ECO_STAMP)
+	@echo "eco parasitics: running"
+	@rm -f $(ECO_DIR)/parasitics.*.done
+	FLOW_DIR=$(ECO_DIR) $(EXTRACT) flow/extract.tcl > $(ECO_DIR)/parasitics.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/parasitics.log; exit 1; }
+	@if grep -E '\[ERROR' $(ECO_DIR)/parasitics.log; then exit 1; fi
+	@grep -E '^extract:' $(ECO_DIR)/parasitics.log
+	@touch $@
+
+$(ECO_SDF_STAMP): | $(ECO_PARASITICS_STAMP)
+	@mkdir -p $(ECO_NETSIM_DIR)
+	@rm -f $(ECO_NETSIM_DIR)/sdf.*.done
+	@for corner in slow fast; do \
+	    echo "eco sdf: $$corner"; \
+	    CORNER=$$corner FLOW_DIR=$(ECO_DIR) SDF_DIR=$(ECO_NETSIM_DIR) $(LAYOUT) flow/sdf.tcl \
+	        > $(ECO_NETSIM_DIR)/sdf_$$corner.log 2>&1 || { tail -20 $(ECO_NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
+	    grep -E '^sdf:' $(ECO_NETSIM_DIR)/sdf_$$corner.log; \
+	done
+	$(call check_layout_log,$(ECO_NETSIM_DIR)/sdf_slow.log)
+	$(call check_layout_log,$(ECO_NETSIM_DIR)/sdf_fast.log)
+	@touch $@
+
+$(ECO_NETSIM_TARGETS): %-eco: | $(CAPTURE_ECO_STAMP)
+	$(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(ECO_DIR)/final.v NETSIM_BUILD=$(ECO_NETSIM_DIR) $*
+
+$(NETSIM_SDF_TARGETS:%=%-eco): | $(ECO_SDF_STAMP)
+
+check-physical-eco: | $(CAPTURE_ECO_STAMP)
+	CHECK_DEF=$(ECO_DIR)/final.def $(CHECK) scripts/check_physical.tcl
+
+signoff-eco: | $(CAPTURE_GDS_STAMP) $(ECO_SYNTH_STAMP)
+	@passed=0; failed=0; \
+	echo "signoff: release 1.1, whole run of $(ECO_SIGNOFF_CONFIG), $(ECO_SIGNOFF_OUT)"; \
+	if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); then \
+	    passed=$$((passed + 1)); else echo "signoff: release 1.1 whole run FAILED"; failed=$$((failed + 1)); fi; \
+	for step in $(ECO_OWN_CHECKS); do \
+	    echo "signoff: release 1.1, $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); else echo "signoff: release 1.1, $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: release 1.1, $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Synthesis through placement with every check of the flow
 ci-flow: place check-floorplan check-floorplan-bad
 
@@ -303,7 +460,7 @@ equiv: | $(PLACE_STAMP)
 # CI judges the release configuration, whose RTL is rtl/ itself, and the
 # whole run judges the delivered layout.
 CI_CONFIG := signoff/sarmon.toml
-SIGNOFF_CONFIG := signoff/sarmon_eco.toml
+SIGNOFF_CONFIG := signoff/sarmon_eco_scan.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
@@ -312,20 +469,23 @@ signoff-ci:
 signoff-early: | $(PLACE_STAMP)
 	signoff run $(CI_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
 
-# Whole sign-off of each product's final layout, then its own checks
-# The release's delivered layout comes first, then the four-lane derivative's.
-# Every step runs even after one has failed, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
-SIGNOFF_OUT := build/signoff/sarmon_eco
+# Whole sign-off of each product's delivered layout, then its own checks
+# The two-lane product's layout (the scan hold ECO) comes first, then the
+# four-lane derivative's. Every step runs even after one has failed, and the
+# target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# after a change that moves the figures.
+SIGNOFF_OUT := build/signoff/sarmon_eco_scan
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-physical check-physical-bad $(NETSIM_TARGETS) handoff check-views check-views-bad
+OWN_CHECKS := check-floorplan check-floorplan-bad check-physical check-physical-bad $(NETSIM_TARGETS) \
+    sim-capture-first-load-bad eco-scan-bad handoff check-views check-views-bad
 # The derivative's whole run and own checks follow the release's
 S4_SIGNOFF_OUT := build/signoff/sarmon4
 S4_OWN_CHECKS = check-floorplan-sarmon4 check-floorplan-bad-sarmon4 check-physical-sarmon4 check-physical-bad-sarmon4 \
     $(S4_NETSIM_TARGETS) handoff-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
 
-signoff: | $(DELIVERED_GDS_STAMP) $(ECO_SYNTH_STAMP)
+RELEASE_GDS := $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_SCAN_DIR)/final.gds
+
+signoff: | $(GDS_STAMP) $(CAPTURE_GDS_STAMP) $(DELIVERED_GDS_STAMP) $(ECO_SCAN_SYNTH_STAMP)
 	@total=0; \
 	for product in release sarmon4; do \
 	    passed=0; failed=0; \
@@ -345,6 +505,7 @@ signoff: | $(DELIVERED_GDS_STAMP) $(ECO_SYNTH_STAMP)
 	    echo "signoff: $$product, $$passed passed, $$failed failed"; \
 	    total=$$((total + failed)); \
 	done; \
+	md5sum $(RELEASE_GDS) $(S4_FLOW_DIR)/final.gds | sed 's/^/signoff: GDS MD5 /'; \
 	test $$total -eq 0
 
 # The kit's extra DRC rules on the final GDS, in a run of their own
@@ -475,15 +636,16 @@ clean:
 	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(EQUIV_DIR)
 
 # Four-lane derivative, sarmon4
-# Its RTL is a copy of rtl/ with the capture ECO's patch and the derivative's
-# own patches (sarmon4/*.patch, LANES = 4 and the points field), so the
+# Its RTL is a copy of rtl/ with the capture ECO's patch, the derivative's
+# own patch (sarmon4/four_lanes.patch, LANES = 4 and the points field) and
+# the scan hold ECO's patch, in that order, so the
 # release's inputs stay as they are. Its design JSON names the copy and
 # gives the bench the lane count by a define. Its layout runs the release's
 # flow scripts with sarmon4/settings.tcl read after flow/settings.tcl, in
 # build/sarmon4.
 S4_DIR := build/sarmon4
 S4_LANES := 4
-S4_PATCHES := $(ECO_PATCHES) $(sort $(wildcard sarmon4/*.patch))
+S4_PATCHES := $(ECO_PATCHES) sarmon4/four_lanes.patch $(SCAN_HOLD_PATCH)
 S4_RTL_FILES := $(RTL_FILES:%=$(S4_DIR)/src/%)
 S4_SETTINGS := $(SETTINGS) sarmon4/settings.tcl
 S4_RTL_KEY := $(call hash,sarmon4 rtl,$(RTL_FILES) $(S4_PATCHES) design.json)
@@ -741,138 +903,6 @@ drc-extra-sarmon4: | $(S4_GDS_STAMP)
 	@grep -q '^extra_rules = true$$' $(S4_DRC_EXTRA_CONFIG) || { echo "drc-extra-sarmon4: no extra_rules line to turn on"; exit 1; }
 	signoff run $(S4_DRC_EXTRA_CONFIG) -j 6 --only drc --out $(S4_DRC_EXTRA_OUT)
 
-# Scan hold ECO on release 1.1's delivered database
-# Release 1.1's macros take their requests while the chains shift
-# (sim-capture-first-load). This second metal-only ECO holds each macro's
-# request pins low while scan_en is high, with nine spare multiplexers, on
-# the capture ECO's routed database; its RTL adds the derivative's request
-# hold to the capture ECO's patches. It has its own folder, sign-off
-# configuration and checks, and make signoff does not run it.
-ECO_SCAN_DIR := build/eco_scan
-ECO_SCAN_CONFIG := signoff/sarmon_eco_scan.toml
-ECO_SCAN_SIGNOFF_OUT := build/signoff/sarmon_eco_scan
-ECO_SCAN_NETSIM_DIR := $(ECO_SCAN_DIR)/netsim
-ECO_SCAN_RTL_FILES := $(RTL_FILES:%=$(ECO_SCAN_DIR)/src/%)
-ECO_SCAN_RTL_KEY := $(call hash,eco scan rtl,$(RTL_FILES) $(ECO_SCAN_PATCHES) design.json)
-ECO_SCAN_SYNTH_KEY := $(call hash,$(ECO_SCAN_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
-ECO_SCAN_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) $(SDC_FILES) flow/scenes.tcl flow/eco_scan_hold.tcl)
-ECO_SCAN_GDS_KEY := $(call hash,$(ECO_SCAN_KEY),flow/gds.py)
-ECO_SCAN_PARASITICS_KEY := $(call hash,$(ECO_SCAN_KEY),$(SETTINGS) flow/extract.tcl)
-ECO_SCAN_SDF_KEY := $(call hash,$(ECO_SCAN_PARASITICS_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
-ECO_SCAN_RTL_STAMP := $(call stamp,$(ECO_SCAN_DIR),rtl,$(ECO_SCAN_RTL_KEY))
-ECO_SCAN_SYNTH_STAMP := $(call stamp,$(ECO_SCAN_DIR)/synth,synth,$(ECO_SCAN_SYNTH_KEY))
-ECO_SCAN_STAMP := $(call stamp,$(ECO_SCAN_DIR),eco_scan,$(ECO_SCAN_KEY))
-ECO_SCAN_GDS_STAMP := $(call stamp,$(ECO_SCAN_DIR),final_gds,$(ECO_SCAN_GDS_KEY))
-ECO_SCAN_PARASITICS_STAMP := $(call stamp,$(ECO_SCAN_DIR),parasitics,$(ECO_SCAN_PARASITICS_KEY))
-ECO_SCAN_SDF_STAMP := $(call stamp,$(ECO_SCAN_NETSIM_DIR),sdf,$(ECO_SCAN_SDF_KEY))
-ECO_SCAN_NETSIM_TARGETS := $(NETSIM_TARGETS:%=%-eco-scan)
-ECO_SCAN_OWN_CHECKS := eco-scan-bad check-physical-eco-scan $(ECO_SCAN_NETSIM_TARGETS)
-.PHONY: eco-scan-rtl eco-scan-synth eco-scan eco-scan-gds eco-scan-bad signoff-eco-scan check-physical-eco-scan \
-    $(ECO_SCAN_NETSIM_TARGETS)
-
-eco-scan-rtl: $(ECO_SCAN_RTL_STAMP)
-eco-scan-synth: $(ECO_SCAN_SYNTH_STAMP)
-eco-scan: $(ECO_SCAN_STAMP)
-eco-scan-gds: $(ECO_SCAN_GDS_STAMP)
-
-$(ECO_SCAN_RTL_STAMP):
-	@echo "eco-scan-rtl: $(words $(ECO_SCAN_PATCHES)) patches on a copy of rtl/"
-	@rm -rf $(ECO_SCAN_DIR)/src $(ECO_SCAN_DIR)/rtl.*.done
-	@mkdir -p $(ECO_SCAN_DIR)/src
-	cp -r rtl $(ECO_SCAN_DIR)/src/
-	@for patch in $(ECO_SCAN_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_SCAN_DIR)/src < $$patch || exit 1; \
-	done
-	python3 -c "import json; d = json.load(open('design.json')); \
-	    d['files'] = ['$(ECO_SCAN_DIR)/src/' + name for name in d['files']]; \
-	    json.dump(d, open('$(ECO_SCAN_DIR)/design.json', 'w'), indent=2)"
-	@touch $@
-
-$(ECO_SCAN_SYNTH_STAMP): | $(ECO_SCAN_RTL_STAMP)
-	@echo "eco-scan-synth: $(words $(ECO_SCAN_RTL_FILES)) RTL files, LANES = $(LANES)"
-	@mkdir -p $(ECO_SCAN_DIR)/synth
-	@rm -f $(ECO_SCAN_DIR)/synth/synth.*.done
-	$(SYNTHESIZE) $(ECO_SCAN_DIR)/synth $(FLOW_SDC) $(ECO_SCAN_RTL_FILES) > $(ECO_SCAN_DIR)/synth/synth.log 2>&1 \
-	    || { tail -20 $(ECO_SCAN_DIR)/synth/synth.log; exit 1; }
-	$(call check_synthesis_log,$(ECO_SCAN_DIR)/synth/synth.log)
-	@awk '/^cells /{print "eco-scan-synth: " $$2 " cells"}' $(ECO_SCAN_DIR)/synth/results.rpt
-	@touch $@
-
-$(ECO_SCAN_STAMP): | $(CAPTURE_ECO_STAMP)
-	@echo "eco_scan_hold: running"
-	@mkdir -p $(ECO_SCAN_DIR)
-	@rm -f $(ECO_SCAN_DIR)/eco_scan.*.done
-	ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR) $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/eco_scan_hold.log 2>&1 \
-	    || { tail -20 $(ECO_SCAN_DIR)/eco_scan_hold.log; exit 1; }
-	$(call check_layout_log,$(ECO_SCAN_DIR)/eco_scan_hold.log)
-	@grep -E '^eco_scan_hold:' $(ECO_SCAN_DIR)/eco_scan_hold.log
-	@touch $@
-
-$(ECO_SCAN_GDS_STAMP): | $(ECO_SCAN_STAMP)
-	@echo "final_gds: running on the scan hold ECO layout"
-	@rm -f $(ECO_SCAN_DIR)/final_gds.*.done
-	klayout -zz -rd def_file=$(ECO_SCAN_DIR)/final.def -rd gds_file=$(ECO_SCAN_DIR)/final.gds \
-	    -rd work_dir=$(ECO_SCAN_DIR)/gds_work -r flow/gds.py > $(ECO_SCAN_DIR)/final_gds.log 2>&1 \
-	    || { tail -20 $(ECO_SCAN_DIR)/final_gds.log; exit 1; }
-	@grep -E '^gds:' $(ECO_SCAN_DIR)/final_gds.log
-	@touch $@
-
-$(ECO_SCAN_PARASITICS_STAMP): | $(ECO_SCAN_STAMP)
-	@echo "eco-scan parasitics: running"
-	@rm -f $(ECO_SCAN_DIR)/parasitics.*.done
-	FLOW_DIR=$(ECO_SCAN_DIR) $(EXTRACT) flow/extract.tcl > $(ECO_SCAN_DIR)/parasitics.log 2>&1 \
-	    || { tail -20 $(ECO_SCAN_DIR)/parasitics.log; exit 1; }
-	@if grep -E '\[ERROR' $(ECO_SCAN_DIR)/parasitics.log; then exit 1; fi
-	@grep -E '^extract:' $(ECO_SCAN_DIR)/parasitics.log
-	@touch $@
-
-$(ECO_SCAN_SDF_STAMP): | $(ECO_SCAN_PARASITICS_STAMP)
-	@mkdir -p $(ECO_SCAN_NETSIM_DIR)
-	@rm -f $(ECO_SCAN_NETSIM_DIR)/sdf.*.done
-	@for corner in slow fast; do \
-	    echo "eco-scan sdf: $$corner"; \
-	    CORNER=$$corner FLOW_DIR=$(ECO_SCAN_DIR) SDF_DIR=$(ECO_SCAN_NETSIM_DIR) $(LAYOUT) flow/sdf.tcl \
-	        > $(ECO_SCAN_NETSIM_DIR)/sdf_$$corner.log 2>&1 || { tail -20 $(ECO_SCAN_NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
-	    grep -E '^sdf:' $(ECO_SCAN_NETSIM_DIR)/sdf_$$corner.log; \
-	done
-	$(call check_layout_log,$(ECO_SCAN_NETSIM_DIR)/sdf_slow.log)
-	$(call check_layout_log,$(ECO_SCAN_NETSIM_DIR)/sdf_fast.log)
-	@touch $@
-
-$(ECO_SCAN_NETSIM_TARGETS): %-eco-scan: | $(ECO_SCAN_STAMP)
-	$(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(ECO_SCAN_DIR)/final.v NETSIM_BUILD=$(ECO_SCAN_NETSIM_DIR) $*
-
-$(NETSIM_SDF_TARGETS:%=%-eco-scan): | $(ECO_SCAN_SDF_STAMP)
-
-# The ECO with every gate at its pin, which must fail on its slew check
-eco-scan-bad: | $(CAPTURE_ECO_STAMP)
-	@mkdir -p $(ECO_SCAN_DIR)/bad
-	@if ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR)/bad ECO_SCAN_EDIT=tests/cases/eco_scan_at_pin.tcl \
-	    $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/bad/eco_scan_hold.log 2>&1; then \
-	    echo "eco-scan-bad: the ECO passed with every gate at its pin"; exit 1; \
-	fi
-	@grep -E '^eco_scan_hold: [0-9]+ more pins|missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log
-	@grep -qE 'slew limits missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log \
-	    || { echo "eco-scan-bad: the ECO failed, but not on its slew check"; exit 1; }
-	@echo "eco-scan-bad: the slew check stopped the ECO with every gate at its pin, as it must"
-
-check-physical-eco-scan: | $(ECO_SCAN_STAMP)
-	CHECK_DEF=$(ECO_SCAN_DIR)/final.def $(CHECK) scripts/check_physical.tcl
-
-# Whole sign-off run of the scan hold ECO, then its own checks
-signoff-eco-scan: | $(ECO_SCAN_GDS_STAMP) $(ECO_SCAN_SYNTH_STAMP)
-	@passed=0; failed=0; \
-	echo "signoff: scan hold ECO, whole run of $(ECO_SCAN_CONFIG), $(ECO_SCAN_SIGNOFF_OUT)"; \
-	if signoff run $(ECO_SCAN_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SCAN_SIGNOFF_OUT); then \
-	    passed=$$((passed + 1)); else echo "signoff: scan hold ECO whole run FAILED"; failed=$$((failed + 1)); fi; \
-	for step in $(ECO_SCAN_OWN_CHECKS); do \
-	    echo "signoff: scan hold ECO, $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); else echo "signoff: scan hold ECO, $$step FAILED"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "signoff: scan hold ECO, $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
 # Derivative hand-off views, in a folder of their own
 S4_HANDOFF_DIR := $(S4_DIR)/handoff
 .PHONY: handoff-sarmon4 pads-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
@@ -942,3 +972,27 @@ check-views-bad-sarmon4:
 
 # make signoff builds the derivative's layout too
 signoff: | $(S4_GDS_STAMP) $(S4_SYNTH_STAMP)
+
+# Writes that each macro takes during the first scan load, and the words
+# left with unknown bits, on release 1.1, release 2.1 and the derivative,
+# with the capture run's seed and with the first-load run's (seed 1)
+MACRO_WRITES_DIR := build/macro_writes
+MACRO_WRITES_NETLISTS := release_1_1:$(ECO_DIR)/final.v release_2_1:$(ECO_SCAN_DIR)/final.v \
+    sarmon4:$(S4_FLOW_DIR)/final.v
+.PHONY: capture-macro-writes
+
+capture-macro-writes: | $(CAPTURE_ECO_STAMP) $(ECO_SCAN_STAMP) $(S4_FINAL_STAMP)
+	@mkdir -p $(MACRO_WRITES_DIR)
+	@failed=0; \
+	for pair in $(MACRO_WRITES_NETLISTS); do \
+	    name=$${pair%%:*}; netlist=$${pair#*:}; \
+	    for seed in default 1; do \
+	        echo "capture-macro-writes: $$name, seed $$seed"; \
+	        $(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$$netlist NETSIM_BUILD=$(MACRO_WRITES_DIR)/$$name/seed_$$seed \
+	            MACRO_WRITES_SEED=$$(test $$seed = default || echo $$seed) sim-capture-macro-writes \
+	            > $(MACRO_WRITES_DIR)/$$name.seed_$$seed.log 2>&1 || failed=1; \
+	        grep -E '^macro_writes:|^sim-capture-macro-writes: (CAPTURE|FAILED)' \
+	            $(MACRO_WRITES_DIR)/$$name.seed_$$seed.log | awk '!seen[$$0]++'; \
+	    done; \
+	done; \
+	test $$failed -eq 0

@@ -255,7 +255,7 @@ specification and interface (D1 to D4).
        to the wrong points, or a 64-point model into the derivative.
      - high
      - The derivative's patch gives the points supported in the read-only
-       field ``CTRL.points`` (128); release 1.x reads 0 there and keeps its
+       field ``CTRL.points`` (128); the two-lane product reads 0 there and keeps its
        identity. The interface gives both values and tells the host to
        refuse a model of another size.
      - bench ``spi_registers`` at both builds, which reads the field and
@@ -294,7 +294,13 @@ specification and interface (D1 to D4).
        stands in ``signoff/pending``, and release 1.1 is reported open until
        a second ECO. That ECO, the scan hold ECO
        (``runs/eco_scan_hold.rst``), holds the nine request pins with spare
-       multiplexers; the directed run passes on its netlist, and it is
-       signed off on a working build, not yet delivered. The scan-data checks across the SPI clock
+       multiplexers and is release 2.1's delivered layout. In the release
+       2.1 run (``runs/release_2_1.rst``) ``make signoff`` ran, on its
+       netlist, ``sim-capture-first-load`` and ``sim-capture-first-load-sdf``
+       at both corners, which pass, and ``sim-capture-first-load-bad``,
+       which must fail on release 1.1's netlist and did; ``make
+       capture-macro-writes`` counts no macro write during the first load
+       on release 2.1 and the derivative, and 205 on release 1.1. The
+       scan-data checks across the SPI clock
        (``runs/netlist_bist_crossing.rst``) were a fault of the simulation,
        fixed for both products in how the SDF is written

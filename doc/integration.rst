@@ -256,11 +256,11 @@ frames (80 ns at 25 MHz).
 inside the chip is bounded, to 10 ns. ``test_mode`` and ``scan_en`` are held
 constant in each mode and have no budget either.
 
-The whole sign-off run of release 1.1 (a clean checkout of commit
-``240b6c9``) met timing in all four modes, with a worst setup slack of
-+1.091 ns at the slow corner and a worst hold slack of +0.057 ns over the
-slow and fast corners. In ``capture`` the worst setup slack is +1.511 ns,
-on the 10 ns bound of ``rst_n``, and the worst hold slack +0.057 ns.
+The whole sign-off run of release 2.1's two-lane layout (the release 2.1 run)
+met timing in all four modes, with a worst setup slack of +1.093 ns at the
+slow corner and a worst hold slack of +0.056 ns over the slow and fast
+corners. In ``capture`` the worst setup slack is +1.511 ns, on the 10 ns
+bound of ``rst_n``. Release 1.1's layout gave +1.091 ns and +0.057 ns.
 
 Resets and bring-up
 -------------------
@@ -304,7 +304,7 @@ interface document (Registers), which also gives their addresses.
    ``STATUS`` shows that it has ended.
 #. With ``run`` still 0, load the coefficient rows through the memory
    windows and write ``LIMIT``. The row layout is given in the interface
-   document (Coefficient rows). Read ``CTRL.points`` first: release 1.x
+   document (Coefficient rows). Read ``CTRL.points`` first: the two-lane product
    reads 0 and supports points 0 to 63, the four-lane build reads 128 and
    supports points 0 to 127. Refuse a model of another size.
 #. Set ``CTRL.run``. The clear sequence runs again, and ``ready`` rises when
@@ -397,22 +397,33 @@ recovery against a capture edge, so a pattern must not pulse it.
 In test mode the macros' self-test enables are held low, and the macros
 take the chains' values on their functional ports. The macros power up with
 unknown contents, so give them a known background before the first
-pattern. Run the memory self-test in normal operation (``test_mode`` low),
-which leaves every word at zero and every read register holding a known
-word, then, with ``link_clk`` low, raise ``test_mode`` and ``scan_en``,
-drop ``spi_cs_n`` and apply the patterns.
+pattern. Run the memory self-test (March C-) in normal operation
+(``test_mode`` low), which leaves every word at zero and every read
+register holding a known word, then, with ``link_clk`` low, raise
+``test_mode`` and ``scan_en``, drop ``spi_cs_n`` and apply the patterns.
+This procedure holds for every part: release 1.1, release 2.1 and the
+four-lane derivative.
 
-On the four-lane derivative the macros' functional requests are also held
-off while ``scan_en`` is high, so a macro is read or written only in a
-capture cycle, from the loaded pattern, and every captured bit follows from
-the background and the patterns. On release 1.x the macros also take the
-accesses that the shifting bits make. During the first load after the
+On release 2.1 parts and on the derivative, the macros' functional requests
+are also held off while ``scan_en`` is high, so a macro is read or written
+only in a capture cycle, from the loaded pattern, and every captured bit
+follows from the background and the patterns. Release 1.1 parts also take
+the accesses that the shifting bits make. During the first load after the
 self-test, data flops that hold no known bit yet are written into the
 macros, and a later capture can read them back (``make
-sim-capture-first-load`` shows one such case on release 1.1). On release
-1.x, mask the captured bits of the memory wrappers' read registers
-(``rdata`` of each wrapper and ``bist_rdata`` of ``u_delay``), which are the
-only flops that the macros' outputs reach.
+sim-capture-first-load-eco`` shows one such case, 23 unknown bits of
+``u_desc``). On release 1.1 parts only, mask the captured bits of the
+memory wrappers' read registers (``rdata`` of each wrapper and
+``bist_rdata`` of ``u_delay``), which are the only flops that the macros'
+outputs reach. Release 2.1 and the derivative need no mask.
+
+Release 2.1 is a metal-only revision of release 1.1, and both read the same
+``ID`` (0x5341_524D) and the same ``CTRL.points`` (0). No register tells
+them apart, so the test program must take the revision from the part
+marking or the lot records, and apply the read-register mask to release
+1.1 lots alone. Applying the mask to a release 2.1 part only loses
+coverage of the macros' read paths. The identity does not change with a
+metal revision, and this stays open.
 
 The capture simulation (``make sim-capture-sdf``) runs this procedure. It
 runs March C- at 100 MHz through the SPI port and checks its result,
@@ -436,8 +447,8 @@ flops, whose clocks are tied.
 Power and IR drop
 -----------------
 
-The figures come from the whole sign-off run of release 1.1 (a clean
-checkout of commit ``240b6c9``), at the typical corner, with the switching
+The figures come from the whole sign-off run of release 2.1's two-lane
+layout (the release 2.1 run), at the typical corner, with the switching
 activity of the testbench's workload run. They are taken over a window of 16
 ticks (327,680 ns) after bring-up, in which all 64 points are scored at each
 tick, a pulse is scored in each tick and all link slots carry changing data.
@@ -477,15 +488,16 @@ run judges.
      - Made by
      - Folder
      - Layout
-   * - release 1.x (``sarmon``)
+   * - two-lane product, release 2.1 (``sarmon``)
      - ``make handoff``
      - ``build/handoff``
-     - the capture ECO on the release 1.0 database (``build/eco``)
+     - the scan hold ECO on release 1.1's layout, which is the capture ECO
+       on the release 1.0 database (``build/eco_scan``)
    * - four-lane derivative (``sarmon4``)
      - ``make handoff-sarmon4``
      - ``build/sarmon4/handoff``
      - the derivative's final layout (``build/sarmon4/flow``), whose RTL
-       already carries the ECO's change
+       already carries both ECOs' changes
 
 Both folders hold the files below under the same names, and the Liberty
 libraries and the cell are named alike in both, so take every view of a
@@ -524,7 +536,7 @@ board wired for the other. Their GDS, LEF, netlists, SPEF and Liberty
 differ, because the derivative's core holds four lanes and its die is
 2,589 um square, and a view of one product does not hold for the other.
 Because the host cannot tell the two apart by their pads, it must read
-``CTRL.points`` (0 on release 1.x, 128 on the derivative) before it loads
+``CTRL.points`` (0 on the two-lane product, 128 on the derivative) before it loads
 coefficients, node factors and limits, and refuse a set made for the other
 size, as in step 5 of the bring-up.
 

@@ -882,7 +882,7 @@ PROBE_POINT (0x000D)
      - 0
      - Point whose results ``PROBE_SUM`` and ``PROBE_SCORE`` show, from the
        first tick scored after the write. Write a point that the chip
-       supports, 0 to 63 on release 1.x and 0 to 127 on the four-lane
+       supports, 0 to 63 on the two-lane product and 0 to 127 on the four-lane
        build. With a larger value, ``PROBE_SUM`` and ``PROBE_SCORE`` are
        not defined.
 
@@ -1031,7 +1031,7 @@ board.
      - Node n covers
      - ``ID``
      - ``CTRL.points``
-   * - release 1.x (``sarmon``)
+   * - two-lane product (``sarmon``)
      - 2
      - 0 to 63
      - points 4n to 4n+3
@@ -1044,10 +1044,10 @@ board.
      - 0x5341_524D
      - 128
 
-On release 1.x the rows of points 64 to 127 are written and never read. You
+On the two-lane product the rows of points 64 to 127 are written and never read. You
 must read ``CTRL.points`` after ``rst_n`` and before loading coefficients,
 node factors and limits, and refuse a model whose size differs: a 128-point
-model in a release 1.x chip leaves points 64 to 127 unsupervised and applies
+model in a two-lane chip leaves points 64 to 127 unsupervised and applies
 each node factor to the wrong points, and a 64-point model in the
 four-lane build applies node n's factor to points that it does not
 dominate.

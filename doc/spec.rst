@@ -619,7 +619,7 @@ RTL and identity
 make builds in ``build/sarmon4/src``: ``rtl/`` with the capture ECO's patch
 and ``sarmon4/four_lanes.patch``, which sets the ``LANES`` default of
 ``sarmon_chip`` and ``sarmon_core`` to 4 and gives the points supported in
-``CTRL.points`` (bits 31:24, 128), where release 1.x reads 0. The two builds
+``CTRL.points`` (bits 31:24, 128), where the two-lane product reads 0. The two builds
 share the pinout and can be swapped on a board, so the host reads that field
 before it loads a model (interface document, Coefficient rows).
 
@@ -629,7 +629,8 @@ slow corner gives 42,424 standard cells of 0.664 mm2 and 6,692 registers
 reason from a sign-off report, a review case or a failing test, and is
 recorded in ``runs/``.
 
-One change has been made since the freeze. ``sarmon4/macro_shift_hold.patch``
+One change has been made since the freeze. ``eco/macro_shift_hold.patch``
+(kept with the ECOs' patches, since release 2.1's scan hold ECO applies it too)
 gates each macro's functional request (``A_MEN``, and ``B_MEN`` of
 ``u_delay``) with ``~scan_en`` in the five memory wrappers, so that no macro
 is accessed while the chains shift. Its reason is the scan capture run of the

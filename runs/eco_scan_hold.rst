@@ -138,3 +138,15 @@ run, no hand-off views and no run of the kit's extra rules, and ``make
 signoff`` does not run it. Release 1.1 stays the delivered layout until it
 has.
 
+
+Later
+-----
+
+Release 2.1 delivers this layout (``runs/release_2_1.rst``). Its checks are
+now those of ``make signoff``, and the targets without a suffix
+(``check-physical``, ``sim-capture-first-load``, ``handoff`` and the rest)
+act on ``build/eco_scan``. The targets with the suffix ``-eco-scan`` and
+``make signoff-eco-scan`` named above were removed; release 1.1's checks
+took the suffix ``-eco`` and ``make signoff-eco``. The RTL change moved
+from ``sarmon4/macro_shift_hold.patch`` to ``eco/macro_shift_hold.patch``
+without a change of content.

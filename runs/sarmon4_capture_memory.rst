@@ -12,20 +12,22 @@ reference run without delays::
 Trace
 -----
 
-A monitor on the ``u_headroom`` macro's port (outside the repository) showed
-where the unknown bits came from. In test mode the macros' functional ports
-stayed live while the chains shifted, so every shift cycle in which the
-passing chain state gave ``A_MEN`` and ``A_WEN`` high was a write. During the
-first load after the reset, the data flops, which have no reset, hold
-unknown values until known bits reach them along the chain:
+A monitor on the ``u_headroom`` macro's port showed where the unknown bits
+came from. In test mode the macros' functional ports stayed live while the
+chains shifted, so every shift cycle in which the passing chain state gave
+``A_MEN`` and ``A_WEN`` high was a write. During the first load after the
+reset, the data flops, which have no reset, hold unknown values until known
+bits reach them along the chain. That first monitor was not kept, and the
+first-pass netlist is no longer built, so its figures (first load from 0.56
+to 28.5 us) stand only as a diagnostic record:
 
 .. list-table::
    :header-rows: 1
 
-   * - First load (0.56 to 28.5 us)
+   * - ``u_headroom``, first load
      - First-pass netlist
      - With the request hold
-   * - enabled writes to ``u_headroom``
+   * - enabled writes
      - 69
      - 0 (1 in the first capture cycle, from known bits)
    * - of them with unknown data under the bit mask
@@ -34,6 +36,49 @@ unknown values until known bits reach them along the chain:
    * - words holding unknown bits at the load's end
      - 29 of 64 (151 bits)
      - 0
+
+The monitor is now an option of the capture bench (``+macro_writes``), and
+``make capture-macro-writes`` runs it on the netlists of release 1.1 (which
+has the same fault), release 2.1 (the scan hold ECO) and the derivative,
+with the capture run's seed (20261) and with the first-load run's (seed 1).
+It watches every macro port behind the model's self-test multiplexer from
+the test-mode reset to the first capture (114.76 to 141.21 us; 142.76 us on
+the derivative, whose longest chain is longer) and reads each array there.
+On the working build of the release 2.1 commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First load, all eight macros (``u_headroom``)
+     - Release 1.1, seed 20261
+     - Release 1.1, seed 1
+     - Release 2.1 and derivative, both seeds
+   * - enabled writes
+     - 205 (68)
+     - 225 (71)
+     - 0 (0)
+   * - of them with unknown data under the bit mask
+     - 101 (51)
+     - 115 (55)
+     - 0 (0)
+   * - of them to an unknown address
+     - 80 (36)
+     - 83 (38)
+     - 0 (0)
+   * - clock edges with an unknown request or write enable
+     - 1,426 (245)
+     - 1,457 (248)
+     - 0 (0)
+   * - words holding unknown bits at the load's end
+     - 12 words, 105 bits (2 words, 5 bits)
+     - 18 words, 153 bits (1 word, 5 bits)
+     - 0 (0)
+
+The kit's model skips a write to an unknown address and one whose enables
+are unknown, either of which can change a word on silicon, so the unknown
+words are a lower bound. With seed 1 the words left unknown include three
+of ``u_desc``, and pattern 0's capture reads 23 unknown bits from them
+(``sim-capture-first-load-eco``).
 
 In the shifts of the later loads the port read such words into the macro's
 read register, and the capture of pattern 3 took bits 0 and 4 of it into
@@ -46,7 +91,7 @@ good parts on it.
 Fix
 ---
 
-``sarmon4/macro_shift_hold.patch`` gates each macro's functional request
+``eco/macro_shift_hold.patch`` (first kept in ``sarmon4/``) gates each macro's functional request
 with ``~scan_en`` in the five memory wrappers. The macros are then accessed
 only in capture cycles, from a fully loaded pattern. In functional operation
 ``scan_en`` is low, and in the ``shift`` mode the requests are constant, so

@@ -3,7 +3,7 @@ design = "build/sarmon4/design.json"
 patience = 3
 
 # Four-lane derivative: the release's RTL with the capture ECO's patch and
-# sarmon4/*.patch, and its own layout
+# sarmon4/four_lanes.patch and the scan hold ECO's patch, and its own layout
 [files]
 synth = "build/sarmon4/synth/sarmon_chip.v"
 def = "build/sarmon4/flow/final.def"

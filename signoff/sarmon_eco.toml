@@ -2,7 +2,8 @@ include = ["signoff/sarmon.limits.toml", "signoff/sarmon_common.toml"]
 design = "build/eco/design.json"
 patience = 3
 
-# Delivered layout: the capture ECO on the release 1.0 database
+# Release 1.1's layout: the capture ECO on the release 1.0 database, and the
+# scan hold ECO's starting database
 [files]
 synth = "build/eco/synth/sarmon_chip.v"
 def = "build/eco/final.def"

@@ -2,7 +2,7 @@ include = ["signoff/sarmon.limits.toml", "signoff/sarmon_common.toml"]
 design = "build/eco_scan/design.json"
 patience = 3
 
-# Candidate layout: the scan hold ECO on release 1.1's delivered database
+# Delivered layout of release 2.1: the scan hold ECO on release 1.1's database
 [files]
 synth = "build/eco_scan/synth/sarmon_chip.v"
 def = "build/eco_scan/final.def"
@@ -11,7 +11,7 @@ gds = "build/eco_scan/final.gds"
 # Metal-only ECO
 # Nine spare multiplexers hold the macros' request pins (A_MEN, and B_MEN of
 # the two-port macro) low while scan_en is high, as the patched RTL gives
-# (the capture ECO's patch and sarmon4/macro_shift_hold.patch). No cell is
+# (the capture ECO's patch and eco/macro_shift_hold.patch). No cell is
 # added, moved or resized, and only the nets whose pins change are routed
 # again.
 [frozen]

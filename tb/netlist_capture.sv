@@ -762,6 +762,106 @@ module netlist_capture_tb;
     pattern_changed = 0;
   endfunction
 
+  // Macro writes in the first load
+  // With +macro_writes, every macro port is watched from the release of
+  // rst_n in test mode to the start of the first capture cycle, where the
+  // arrays are read. The ports are taken behind the model's BIST multiplexer,
+  // where the array takes its writes. A missing macro or array stops the
+  // compilation.
+  bit watch_macros;
+  bit macro_window;
+  realtime window_start;
+
+`define MACRO_COEF_B dut.\u_core/u_coef_b/u_macro .i_SRAM_1P_behavioral_bm_bist
+`define MACRO_COEF_A dut.\u_core/u_coef_a/u_macro .i_SRAM_1P_behavioral_bm_bist
+`define MACRO_PRED dut.\u_core/u_pred/u_macro .i_SRAM_1P_behavioral_bm_bist
+`define MACRO_DESC dut.\u_core/u_desc/u_macro .i_SRAM_1P_behavioral_bm_bist
+`define MACRO_HEADROOM dut.\u_core/u_headroom/u_macro .i_SRAM_1P_behavioral_bm_bist
+`define MACRO_DELAY dut.\u_core/u_delay/u_macro .i_SRAM_2P_behavioral_bm_bist
+`define MACRO_BINS dut.\u_core/u_bins/u_macro .i_SRAM_1P_behavioral_bm_bist
+`define MACRO_SUMS dut.\u_core/u_sums/u_macro .i_SRAM_1P_behavioral_bm_bist
+
+  macro_write_monitor #(.NAME("u_core/u_coef_b/u_macro"), .WIDTH(32), .DEPTH(1024)) coef_b_writes (
+    .clk (`MACRO_COEF_B.CLK_MUX), .men (`MACRO_COEF_B.MEN_MUX), .wen (`MACRO_COEF_B.WEN_MUX),
+    .din (`MACRO_COEF_B.DIN_MUX), .bm (`MACRO_COEF_B.BM_MUX), .address (`MACRO_COEF_B.ADDR_MUX),
+    .window (macro_window));
+
+  macro_write_monitor #(.NAME("u_core/u_coef_a/u_macro"), .WIDTH(64), .DEPTH(1024)) coef_a_writes (
+    .clk (`MACRO_COEF_A.CLK_MUX), .men (`MACRO_COEF_A.MEN_MUX), .wen (`MACRO_COEF_A.WEN_MUX),
+    .din (`MACRO_COEF_A.DIN_MUX), .bm (`MACRO_COEF_A.BM_MUX), .address (`MACRO_COEF_A.ADDR_MUX),
+    .window (macro_window));
+
+  macro_write_monitor #(.NAME("u_core/u_pred/u_macro"), .WIDTH(32), .DEPTH(1024)) pred_writes (
+    .clk (`MACRO_PRED.CLK_MUX), .men (`MACRO_PRED.MEN_MUX), .wen (`MACRO_PRED.WEN_MUX),
+    .din (`MACRO_PRED.DIN_MUX), .bm (`MACRO_PRED.BM_MUX), .address (`MACRO_PRED.ADDR_MUX),
+    .window (macro_window));
+
+  macro_write_monitor #(.NAME("u_core/u_desc/u_macro"), .WIDTH(64), .DEPTH(64)) desc_writes (
+    .clk (`MACRO_DESC.CLK_MUX), .men (`MACRO_DESC.MEN_MUX), .wen (`MACRO_DESC.WEN_MUX),
+    .din (`MACRO_DESC.DIN_MUX), .bm (`MACRO_DESC.BM_MUX), .address (`MACRO_DESC.ADDR_MUX),
+    .window (macro_window));
+
+  macro_write_monitor #(.NAME("u_core/u_headroom/u_macro"), .WIDTH(64), .DEPTH(64)) headroom_writes (
+    .clk (`MACRO_HEADROOM.CLK_MUX), .men (`MACRO_HEADROOM.MEN_MUX), .wen (`MACRO_HEADROOM.WEN_MUX),
+    .din (`MACRO_HEADROOM.DIN_MUX), .bm (`MACRO_HEADROOM.BM_MUX), .address (`MACRO_HEADROOM.ADDR_MUX),
+    .window (macro_window));
+
+  macro_write_monitor #(.NAME("u_core/u_delay/u_macro"), .PORTS(2), .WIDTH(32), .DEPTH(1024)) delay_writes (
+    .clk ({`MACRO_DELAY.B_CLK_MUX, `MACRO_DELAY.A_CLK_MUX}),
+    .men ({`MACRO_DELAY.B_MEN_MUX, `MACRO_DELAY.A_MEN_MUX}),
+    .wen ({`MACRO_DELAY.B_WEN_MUX, `MACRO_DELAY.A_WEN_MUX}),
+    .din ({`MACRO_DELAY.B_DIN_MUX, `MACRO_DELAY.A_DIN_MUX}),
+    .bm ({`MACRO_DELAY.B_BM_MUX, `MACRO_DELAY.A_BM_MUX}),
+    .address ({`MACRO_DELAY.B_ADDR_MUX, `MACRO_DELAY.A_ADDR_MUX}),
+    .window (macro_window));
+
+  macro_write_monitor #(.NAME("u_core/u_bins/u_macro"), .WIDTH(64), .DEPTH(1024)) bins_writes (
+    .clk (`MACRO_BINS.CLK_MUX), .men (`MACRO_BINS.MEN_MUX), .wen (`MACRO_BINS.WEN_MUX),
+    .din (`MACRO_BINS.DIN_MUX), .bm (`MACRO_BINS.BM_MUX), .address (`MACRO_BINS.ADDR_MUX),
+    .window (macro_window));
+
+  macro_write_monitor #(.NAME("u_core/u_sums/u_macro"), .WIDTH(64), .DEPTH(256)) sums_writes (
+    .clk (`MACRO_SUMS.CLK_MUX), .men (`MACRO_SUMS.MEN_MUX), .wen (`MACRO_SUMS.WEN_MUX),
+    .din (`MACRO_SUMS.DIN_MUX), .bm (`MACRO_SUMS.BM_MUX), .address (`MACRO_SUMS.ADDR_MUX),
+    .window (macro_window));
+
+  // Close the window and print a line for each macro and the totals
+  task automatic report_macro_writes();
+    int writes;
+    int unknown_data;
+    int unknown_address;
+    int unknown_enable;
+    int words;
+    int bits;
+    macro_window = 0;
+    $display("macro_writes: first load from %.3f us to %.3f us", window_start / 1000.0, $realtime / 1000.0);
+    writes = 0;
+    unknown_data = 0;
+    unknown_address = 0;
+    unknown_enable = 0;
+    words = 0;
+    bits = 0;
+    coef_b_writes.report(`MACRO_COEF_B.memory, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    coef_a_writes.report(`MACRO_COEF_A.memory, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    pred_writes.report(`MACRO_PRED.memory, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    desc_writes.report(`MACRO_DESC.memory, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    headroom_writes.report(`MACRO_HEADROOM.memory, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    delay_writes.report(`MACRO_DELAY.mem_arr, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    bins_writes.report(`MACRO_BINS.memory, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    sums_writes.report(`MACRO_SUMS.memory, writes, unknown_data, unknown_address, unknown_enable, words, bits);
+    $display("macro_writes: 8 macros, %0d enabled writes (%0d with unknown data under the bit mask, %0d with an unknown address), %0d possible writes with an unknown enable, %0d words (%0d bits) unknown at the load's end",
+             writes, unknown_data, unknown_address, unknown_enable, words, bits);
+  endtask
+
+`undef MACRO_COEF_B
+`undef MACRO_COEF_A
+`undef MACRO_PRED
+`undef MACRO_DESC
+`undef MACRO_HEADROOM
+`undef MACRO_DELAY
+`undef MACRO_BINS
+`undef MACRO_SUMS
+
   // Clock, 100 MHz in operation and 20 MHz in test mode
   // The clock starts low from its declaration. Set in an initial block, its
   // step from x at time zero would count as a falling edge in one run and
@@ -801,6 +901,7 @@ module netlist_capture_tb;
       fail($sformatf("+patterns=%0d, at least one is needed", patterns));
       finish_run();
     end
+    watch_macros = $test$plusargs("macro_writes");
     if (!$value$plusargs("netlist=%s", netlist)) begin
       fail("no +netlist= given");
       finish_run();
@@ -845,6 +946,8 @@ module netlist_capture_tb;
     // Reset every flop through the test-mode bypass
     repeat (RESET_CYCLES) @(negedge link_clk);
     rst_n = 1;
+    macro_window = watch_macros;
+    window_start = $realtime;
     repeat (2) @(negedge link_clk);
     $display("capture: test mode, seed %0d, %0d patterns", random_seed, patterns);
 
@@ -873,6 +976,10 @@ module netlist_capture_tb;
       if (p == patterns)
         break;
 
+      // Read the macros before the first capture
+      if (p == 0 && watch_macros)
+        report_macro_writes();
+
       // Capture once with scan_en low and random inputs held over the edge
       scan_en = 0;
       link_data = capture_link_data[p];
@@ -898,5 +1005,79 @@ module netlist_capture_tb;
       fail($sformatf("%0d bits strobed, not %0d", compared + unknowns, patterns * total_flops));
     finish_run();
   end
+
+endmodule
+
+// Writes at the ports of one macro
+module macro_write_monitor #(
+  parameter string NAME = "",
+  parameter int PORTS = 1,
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 64,
+  parameter int ADDRESS_BITS = $clog2(DEPTH)
+) (
+  input logic [PORTS-1:0] clk,
+  input logic [PORTS-1:0] men,
+  input logic [PORTS-1:0] wen,
+  input logic [PORTS*WIDTH-1:0] din,
+  input logic [PORTS*WIDTH-1:0] bm,
+  input logic [PORTS*ADDRESS_BITS-1:0] address,
+  input bit window
+);
+
+  int edges[PORTS];
+  int writes[PORTS];
+  int unknown_data[PORTS];
+  int unknown_enable[PORTS];
+  int unknown_address[PORTS];
+
+  // Sample each port at its rising clock edge, as the model does
+  // The model skips a write whose enables are unknown and one to an unknown
+  // address, either of which may change a word in silicon, so both are
+  // counted. The unknown words at the end are therefore a lower bound.
+  for (genvar p = 0; p < PORTS; p++) begin : port
+    always @(posedge clk[p])
+      if (window) begin
+        edges[p]++;
+        if (men[p] === 1'b1 && wen[p] === 1'b1) begin
+          writes[p]++;
+          if ($isunknown(din[p * WIDTH +: WIDTH] & bm[p * WIDTH +: WIDTH]))
+            unknown_data[p]++;
+          if ($isunknown(address[p * ADDRESS_BITS +: ADDRESS_BITS]))
+            unknown_address[p]++;
+        end else if (men[p] !== 1'b0 && wen[p] !== 1'b0) begin
+          unknown_enable[p]++;
+        end
+      end
+  end
+
+  // Count the array's unknown words, print the line and add to the totals
+  function automatic void report(input logic [WIDTH-1:0] words [DEPTH], inout int total_writes,
+                                 inout int total_unknown_data, inout int total_unknown_address,
+                                 inout int total_unknown_enable, inout int total_words, inout int total_bits);
+    string text;
+    int unknown_words;
+    int unknown_bits;
+    unknown_words = 0;
+    unknown_bits = 0;
+    foreach (words[i])
+      if ($isunknown(words[i])) begin
+        unknown_words++;
+        unknown_bits += $countbits(words[i], 1'bx, 1'bz);
+      end
+
+    text = {"macro_writes: ", NAME};
+    for (int p = 0; p < PORTS; p++) begin
+      text = {text, $sformatf(" port %s: %0d clock edges, %0d enabled writes (%0d with unknown data under the bit mask, %0d with an unknown address), %0d possible writes with an unknown enable,",
+                              (p == 0) ? "A" : "B", edges[p], writes[p], unknown_data[p], unknown_address[p], unknown_enable[p])};
+      total_writes += writes[p];
+      total_unknown_data += unknown_data[p];
+      total_unknown_address += unknown_address[p];
+      total_unknown_enable += unknown_enable[p];
+    end
+    $display("%s %0d of %0d words (%0d bits) unknown at the load's end", text, unknown_words, DEPTH, unknown_bits);
+    total_words += unknown_words;
+    total_bits += unknown_bits;
+  endfunction
 
 endmodule
