@@ -642,12 +642,13 @@ What was not checked
 - The 10 pF load on the output pads is beyond the pad pin's capacitance
   limit of about 2 pF, and is checked only against the range of the pads'
   delay tables.
-- The final netlist is proved equal to the RTL with the ECO's patch, with
+- The final netlist of release 2.1 is proved equal to the RTL with both
+  ECOs' patches, with
   scan and test mode held low, but for 173 of 20,939 compare points
   (multiplier products), which rest on 20,000 random cycles.
 - The kit's extra DRC rules are not part of the sign-off run. They are run
-  apart on the final GDS (``make drc-extra``), and on the ECO's GDS of
-  release 1.1 sign-off passed them with all parts finished. Markers of two
+  apart on the final GDS (``make drc-extra``), and on release 2.1's GDS
+  sign-off passed them with all parts finished. Markers of two
   recommended rules on the kit's bond pad cells are not counted.
 - In test mode a memory window read returns zero, because the SPI frame
   then runs at the link clock rate, so use the windows in operation only.

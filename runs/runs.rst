@@ -184,6 +184,29 @@ capacity. A dash means the stage was not reached.
      - 57.8%
      - 47,882
      - release_2_0
+   * - release 2.1, clean checkout (``58ce71b``): scan hold ECO, the
+       two-lane product's delivered layout
+     - GDS as on the ECO's working build; whole sign-off with four modes
+       passed, ``--release`` SIGNOFF PASS (31 checks)
+     - +1.093
+     - 0
+     - +0.056
+     - 0
+     - 0 (router and kit deck, extra rules too)
+     - 57.9%
+     - 45,049
+     - release_2_1
+   * - release 2.1, clean checkout (``58ce71b``): derivative
+     - GDS byte for byte as in release 2.0; whole sign-off with four modes
+       passed, ``--release`` SIGNOFF PASS (30 checks)
+     - +0.902
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and kit deck)
+     - 57.8%
+     - 47,882
+     - release_2_1
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -202,4 +225,8 @@ pass. A ``--record`` run of the derivative's second pass, on the working
 build of ``3606d35``, wrote the ``sarmon4`` rows anew. The clean-checkout
 run of release 2.0 (``418aadf``) wrote the ``sarmon_eco`` and ``sarmon4``
 rows with the same figures, and a ``--record`` run of the scan hold ECO on a
-working build added the ``sarmon_eco_scan`` rows.
+working build added the ``sarmon_eco_scan`` rows. The clean-checkout run of
+release 2.1 (``58ce71b``) wrote the ``sarmon_eco_scan`` and ``sarmon4`` rows
+with the same figures; the ``sarmon_eco`` rows stay those of release 2.0's
+run, since ``make signoff`` no longer runs release 1.1's configuration
+(``make signoff-eco`` does).
