@@ -746,7 +746,7 @@ stacks there), and timing-driven global routing, as the release has
 capacity before or after repair. Its whole sign-off run passed every check
 of the design in all four modes, with setup met by 0.902 ns at the slow
 corner and hold by 0.055 ns, 115.35 mW at the typical corner, and the die of
-6,702,900 um2 within its goal of 6,705,000 um2. The routed design fills
+6,702,921 um2 within its goal of 6,705,000 um2. The routed design fills
 57.8% of the core.
 
 Final figures (release 2.0)
@@ -766,7 +766,7 @@ derivative's final figures.
      - 42,897 with pads and macros (42,861 counted by sign-off); 51,450
        in the layout, spares and their tie cells included
    * - Die; core utilization routed
-     - 2,589 um square, 6,702,900 um2 (goal 6,705,000); 57.8%
+     - 2,589 um square, 6,702,921 um2 (goal 6,705,000); 57.8%
    * - Setup, slow corner; hold, every corner; all four modes
      - +0.902 ns; +0.055 ns
    * - Signal layers

@@ -140,7 +140,7 @@ Figures
      - 0.48%, 0.67%
    * - Die
      - 6,507,601 um2 (goal 6,510,000)
-     - 6,702,900 um2 (goal 6,705,000)
+     - 6,702,921 um2 (goal 6,705,000)
    * - Synthesized cells (sign-off count)
      - 36,264
      - 42,861

@@ -53,7 +53,7 @@ of ``make signoff SIGNOFF_FLAGS=--record`` writes it. Its figures:
    * - cells (sign-off's count)
      - 42,465 synthesized; 40,032 placed and routed, buffers and ties aside
    * - die
-     - 6,702,900 um2 (2,589 um square)
+     - 6,702,921 um2 (2,589 um square)
    * - power, workload's peak window, typical corner
      - 116.1 mW
    * - static IR drop

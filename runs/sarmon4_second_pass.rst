@@ -67,8 +67,8 @@ A second whole run with ``--record`` wrote the ``sarmon4`` rows of
      - 42,465
      - 42,861
    * - die (goal 6,705,000 um2)
-     - 6,702,900 um2
-     - 6,702,900 um2
+     - 6,702,921 um2
+     - 6,702,921 um2
    * - power, workload's peak window, typical corner
      - 116.1 mW
      - 115.35 mW
