@@ -150,7 +150,8 @@ CI
 
 ``.ci/run`` ran on a clean clone of ``58ce71b`` with an empty ``HOME`` and
 an empty build folder, beside the release run, and passed its 11 steps in
-976 s (16 minutes).
+976 s (16 minutes). It passed again on ``a9c696c``, which adds this record
+and the README's picture of the delivered layout, in 889 s (15 minutes).
 
 Figures
 -------
