@@ -5,6 +5,17 @@ THREADS ?= 8
 # Synthesis: gatesyn SCRIPT OUT_DIR SDC RTL_FILES
 SYNTHESIZE = THREADS=$(THREADS) LANES=$(LANES) gatesyn tools/synth.tcl
 
+# Modules that the synthesis above left as black boxes, one at a time, each
+# appended to its netlist: $(call synthesize_apart,OUT_DIR,RTL_FILES)
+define synthesize_apart
+	@for module in $$(cat $(1)/apart.txt); do \
+	    echo "synthesis: $$module built apart"; \
+	    gatesyn tools/synth_apart.tcl $(1) $$module $(2) > $(1)/$$module.log 2>&1 \
+	        || { tail -20 $(1)/$$module.log; exit 1; }; \
+	    cat $(1)/$$module.v >> $(1)/sarmon_chip.v; \
+	done
+endef
+
 # Layout stages: laypnr runs the OpenROAD Tcl scripts of flow/
 LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
 
