@@ -41,7 +41,7 @@ PDN_KEY := $(call hash,$(SCAN_SWAP_KEY),$(SETTINGS) flow/pdn.tcl)
 PLACE_KEY := $(call hash,$(PDN_KEY),$(SETTINGS) $(LAYOUT_SDC) flow/place.tcl flow/stitch.tcl)
 REPORT_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) $(LAYOUT_SDC) flow/timing.tcl flow/picture.tcl)
 ROUTE_INPUTS := $(SETTINGS) $(LAYOUT_SDC) flow/scenes.tcl
-CTS_KEY := $(call hash,$(PLACE_KEY),$(ROUTE_INPUTS) flow/cts.tcl)
+CTS_KEY := $(call hash,$(PLACE_KEY),$(ROUTE_INPUTS) flow/cts.tcl flow/gate_trees.tcl)
 SPARES_KEY := $(call hash,$(CTS_KEY),$(SETTINGS) flow/spares.tcl)
 GROUTE_KEY := $(call hash,$(SPARES_KEY),$(ROUTE_INPUTS) flow/groute.tcl)
 DROUTE_KEY := $(call hash,$(GROUTE_KEY),$(ROUTE_INPUTS) flow/droute.tcl)
@@ -443,7 +443,7 @@ signoff-eco: | $(CAPTURE_GDS_STAMP) $(ECO_SYNTH_STAMP)
 	    passed=$$((passed + 1)); else echo "signoff: release 1.1 whole run FAILED"; failed=$$((failed + 1)); fi; \
 	for step in $(ECO_OWN_CHECKS); do \
 	    echo "signoff: release 1.1, $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(STEP_MAKE) $$step; then \
 	        passed=$$((passed + 1)); else echo "signoff: release 1.1, $$step FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff: release 1.1, $$passed passed, $$failed failed"; \
@@ -469,16 +469,27 @@ signoff-ci:
 signoff-early: | $(PLACE_STAMP)
 	signoff run $(CI_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out build/signoff/early
 
+# Steps of the loops below
+# The loops name make through this variable, because make runs a recipe
+# line that names $(MAKE) even under -n, and the line also starts sign-off.
+# make -n then prints the loops without running them.
+STEP_MAKE = $(MAKE) --no-print-directory
+
 # Whole sign-off of each product's delivered layout, then its own checks
 # The two-lane product's layout (the scan hold ECO) comes first, then the
-# four-lane derivative's. Every step runs even after one has failed, and the
+# low-power revision's and the four-lane derivative's. Every step runs even
+# after one has failed, and the
 # target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # after a change that moves the figures.
 SIGNOFF_OUT := build/signoff/sarmon_eco_scan
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-physical check-physical-bad $(NETSIM_TARGETS) \
     sim-capture-first-load-bad eco-scan-bad handoff check-views check-views-bad
-# The derivative's whole run and own checks follow the release's
+# The revision's and the derivative's whole runs and own checks follow the
+# release's
+LP_SIGNOFF_OUT := build/signoff/sarmon_lp
+LP_OWN_CHECKS = check-floorplan-lp check-floorplan-bad-lp check-physical-lp check-physical-bad-lp \
+    $(LP_NETSIM_TARGETS) sim-scan-gate-tied-lp handoff-lp check-views-lp check-views-bad-lp
 S4_SIGNOFF_OUT := build/signoff/sarmon4
 S4_OWN_CHECKS = check-floorplan-sarmon4 check-floorplan-bad-sarmon4 check-physical-sarmon4 check-physical-bad-sarmon4 \
     $(S4_NETSIM_TARGETS) handoff-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
@@ -487,25 +498,25 @@ RELEASE_GDS := $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_SCAN_DIR)/final.
 
 signoff: | $(GDS_STAMP) $(CAPTURE_GDS_STAMP) $(DELIVERED_GDS_STAMP) $(ECO_SCAN_SYNTH_STAMP)
 	@total=0; \
-	for product in release sarmon4; do \
+	for product in release sarmon_lp sarmon4; do \
 	    passed=0; failed=0; \
-	    if [ $$product = release ]; then \
-	        config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); checks="$(OWN_CHECKS)"; \
-	    else \
-	        config=$(S4_CONFIG); out=$(S4_SIGNOFF_OUT); checks="$(S4_OWN_CHECKS)"; \
-	    fi; \
+	    case $$product in \
+	        release) config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); checks="$(OWN_CHECKS)";; \
+	        sarmon_lp) config=$(LP_CONFIG); out=$(LP_SIGNOFF_OUT); checks="$(LP_OWN_CHECKS)";; \
+	        sarmon4) config=$(S4_CONFIG); out=$(S4_SIGNOFF_OUT); checks="$(S4_OWN_CHECKS)";; \
+	    esac; \
 	    echo "signoff: $$product, whole run of $$config, $$out"; \
 	    if signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out; then \
 	        passed=$$((passed + 1)); else echo "signoff: $$product whole run FAILED"; failed=$$((failed + 1)); fi; \
 	    for step in $$checks; do \
 	        echo "signoff: $$product, $$step"; \
-	        if $(MAKE) --no-print-directory $$step; then \
+	        if $(STEP_MAKE) $$step; then \
 	            passed=$$((passed + 1)); else echo "signoff: $$product, $$step FAILED"; failed=$$((failed + 1)); fi; \
 	    done; \
 	    echo "signoff: $$product, $$passed passed, $$failed failed"; \
 	    total=$$((total + failed)); \
 	done; \
-	md5sum $(RELEASE_GDS) $(S4_FLOW_DIR)/final.gds | sed 's/^/signoff: GDS MD5 /'; \
+	md5sum $(RELEASE_GDS) $(LP_FLOW_DIR)/final.gds $(S4_FLOW_DIR)/final.gds | sed 's/^/signoff: GDS MD5 /'; \
 	test $$total -eq 0
 
 # The kit's extra DRC rules on the final GDS, in a run of their own
@@ -614,6 +625,7 @@ bist-fault:
 # Continuous integration
 # Every step runs even after one has failed, and the target fails if any did.
 CI_STEPS := signoff-ci bist-fault ci-flow equiv signoff-early check-floorplan check-floorplan-bad \
+    signoff-ci-lp ci-flow-lp equiv-lp signoff-early-lp \
     signoff-ci-sarmon4 ci-flow-sarmon4 equiv-sarmon4 signoff-early-sarmon4
 
 ci:
@@ -621,7 +633,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(STEP_MAKE) $$step; then \
 	        result=passed; passed=$$((passed + 1)); \
 	    else \
 	        result=FAILED; failed=$$((failed + 1)); \
@@ -695,7 +707,7 @@ S4_PDN_KEY := $(call hash,$(S4_SCAN_SWAP_KEY),$(S4_SETTINGS) flow/pdn.tcl)
 S4_PLACE_KEY := $(call hash,$(S4_PDN_KEY),$(S4_SETTINGS) $(LAYOUT_SDC) flow/place.tcl flow/lane_guides.tcl flow/stitch.tcl)
 S4_REPORT_KEY := $(call hash,$(S4_PLACE_KEY),$(S4_SETTINGS) $(LAYOUT_SDC) flow/timing.tcl flow/picture.tcl)
 S4_ROUTE_INPUTS := $(S4_SETTINGS) $(LAYOUT_SDC) flow/scenes.tcl
-S4_CTS_KEY := $(call hash,$(S4_PLACE_KEY),$(S4_ROUTE_INPUTS) flow/cts.tcl)
+S4_CTS_KEY := $(call hash,$(S4_PLACE_KEY),$(S4_ROUTE_INPUTS) flow/cts.tcl flow/gate_trees.tcl)
 S4_SPARES_KEY := $(call hash,$(S4_CTS_KEY),$(S4_SETTINGS) flow/spares.tcl)
 S4_GROUTE_KEY := $(call hash,$(S4_SPARES_KEY),$(S4_ROUTE_INPUTS) flow/groute.tcl)
 S4_DROUTE_KEY := $(call hash,$(S4_GROUTE_KEY),$(S4_ROUTE_INPUTS) flow/droute.tcl)
@@ -996,3 +1008,327 @@ capture-macro-writes: | $(CAPTURE_ECO_STAMP) $(ECO_SCAN_STAMP) $(S4_FINAL_STAMP)
 	    done; \
 	done; \
 	test $$failed -eq 0
+
+# Low-power revision, sarmon_lp
+# The two-lane chip rebuilt from synthesis with its holding registers behind
+# clock gates. Its RTL is a copy of rtl/ with the capture ECO's patch, the
+# scan hold ECO's patch and the revision's power patches, in that order. Its
+# synthesis infers the gates from the load enables and reads the revision's
+# synthesis constraints. Its layout runs the release's flow scripts with
+# sarmon_lp/settings.tcl read after flow/settings.tcl, in build/sarmon_lp,
+# on the release's die, pad ring, macro places and power grid.
+LP_DIR := build/sarmon_lp
+LP_POWER_PATCHES := $(sort $(wildcard sarmon_lp/*.patch))
+LP_PATCHES := $(ECO_SCAN_PATCHES) $(LP_POWER_PATCHES)
+LP_RTL_FILES := $(RTL_FILES:%=$(LP_DIR)/src/%)
+LP_SETTINGS := $(SETTINGS) sarmon_lp/settings.tcl
+LP_SYNTH_SDC := constraints/synthesis_lp.sdc
+LP_RTL_KEY := $(call hash,sarmon_lp rtl,$(RTL_FILES) $(LP_PATCHES) design.json)
+LP_SYNTH_KEY := $(call hash,$(LP_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(LP_SYNTH_SDC) $(LP_SETTINGS) \
+    tools/synth.tcl tools/synth_apart.tcl tools/flow.mk)
+LP_RTL_STAMP := $(call stamp,$(LP_DIR),rtl,$(LP_RTL_KEY))
+LP_SYNTH_STAMP := $(call stamp,$(LP_DIR)/synth,synth,$(LP_SYNTH_KEY))
+.PHONY: rtl-lp synth-lp
+
+rtl-lp: $(LP_RTL_STAMP)
+synth-lp: $(LP_SYNTH_STAMP)
+
+$(LP_RTL_STAMP):
+	@echo "rtl-lp: $(words $(LP_PATCHES)) patches on a copy of rtl/"
+	@rm -rf $(LP_DIR)/src $(LP_DIR)/rtl.*.done
+	@mkdir -p $(LP_DIR)/src
+	cp -r rtl $(LP_DIR)/src/
+	@for patch in $(LP_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(LP_DIR)/src < $$patch || exit 1; \
+	done
+	python3 -c "import json; d = json.load(open('design.json')); \
+	    d['files'] = ['$(LP_DIR)/src/' + name for name in d['files']]; \
+	    json.dump(d, open('$(LP_DIR)/design.json', 'w'), indent=2)"
+	@touch $@
+
+# Synthesis, and the gates and gated registers of each unit
+$(LP_SYNTH_STAMP): | $(LP_RTL_STAMP)
+	@echo "synth-lp: $(words $(LP_RTL_FILES)) RTL files, LANES = $(LANES)"
+	@mkdir -p $(LP_DIR)/synth
+	@rm -f $(LP_DIR)/synth/synth.*.done
+	PRODUCT_SETTINGS=sarmon_lp/settings.tcl $(SYNTHESIZE) $(LP_DIR)/synth $(LP_SYNTH_SDC) $(LP_RTL_FILES) \
+	    > $(LP_DIR)/synth/synth.log 2>&1 \
+	    || { tail -20 $(LP_DIR)/synth/synth.log; exit 1; }
+	$(call check_synthesis_log,$(LP_DIR)/synth/synth.log)
+	$(call synthesize_apart,$(LP_DIR)/synth,$(LP_RTL_FILES))
+	@awk '/^cells /{print "synth-lp: " $$2 " cells"}' $(LP_DIR)/synth/results.rpt
+	tclsh scripts/clock_gates.tcl $(LP_DIR)/synth/sarmon_chip.v > $(LP_DIR)/synth/clock_gates.rpt
+	@cat $(LP_DIR)/synth/clock_gates.rpt
+	@touch $@
+
+# Revision layout stages
+LP_FLOW_DIR := $(LP_DIR)/flow
+LP_LAYOUT := PRODUCT_SETTINGS=sarmon_lp/settings.tcl FLOW_DIR=$(LP_FLOW_DIR) $(LAYOUT)
+LP_FLOORPLAN_KEY := $(call hash,$(LP_SYNTH_KEY),$(LP_SETTINGS) flow/floorplan.tcl)
+LP_PAD_RING_KEY := $(call hash,$(LP_FLOORPLAN_KEY),$(LP_SETTINGS) flow/pad_ring.tcl)
+LP_MACROS_KEY := $(call hash,$(LP_PAD_RING_KEY),$(LP_SETTINGS) flow/macros.tcl)
+LP_SCAN_SWAP_KEY := $(call hash,$(LP_MACROS_KEY),$(LP_SETTINGS) flow/scan_swap.tcl)
+LP_PDN_KEY := $(call hash,$(LP_SCAN_SWAP_KEY),$(LP_SETTINGS) flow/pdn.tcl)
+LP_PLACE_KEY := $(call hash,$(LP_PDN_KEY),$(LP_SETTINGS) $(LAYOUT_SDC) flow/place.tcl flow/stitch.tcl)
+LP_REPORT_KEY := $(call hash,$(LP_PLACE_KEY),$(LP_SETTINGS) $(LAYOUT_SDC) flow/timing.tcl flow/picture.tcl)
+LP_ROUTE_INPUTS := $(LP_SETTINGS) $(LAYOUT_SDC) flow/scenes.tcl
+LP_CTS_KEY := $(call hash,$(LP_PLACE_KEY),$(LP_ROUTE_INPUTS) flow/cts.tcl flow/gate_trees.tcl)
+LP_SPARES_KEY := $(call hash,$(LP_CTS_KEY),$(LP_SETTINGS) flow/spares.tcl)
+LP_GROUTE_KEY := $(call hash,$(LP_SPARES_KEY),$(LP_ROUTE_INPUTS) flow/groute.tcl)
+LP_DROUTE_KEY := $(call hash,$(LP_GROUTE_KEY),$(LP_ROUTE_INPUTS) flow/droute.tcl)
+LP_ECO_KEY := $(call hash,$(LP_DROUTE_KEY),$(LP_ROUTE_INPUTS) flow/eco.tcl)
+LP_FINAL_KEY := $(call hash,$(LP_ECO_KEY),$(LP_ROUTE_INPUTS) flow/final.tcl)
+LP_GDS_KEY := $(call hash,$(LP_FINAL_KEY),flow/gds.py)
+LP_CHECK_KEY := $(call hash,$(LP_PLACE_KEY),$(LP_SETTINGS) scripts/check_floorplan.tcl)
+
+LP_FLOORPLAN_STAMP := $(call stamp,$(LP_FLOW_DIR),1_floorplan,$(LP_FLOORPLAN_KEY))
+LP_PAD_RING_STAMP := $(call stamp,$(LP_FLOW_DIR),2_pad_ring,$(LP_PAD_RING_KEY))
+LP_MACROS_STAMP := $(call stamp,$(LP_FLOW_DIR),3_macros,$(LP_MACROS_KEY))
+LP_SCAN_SWAP_STAMP := $(call stamp,$(LP_FLOW_DIR),4_scan_swap,$(LP_SCAN_SWAP_KEY))
+LP_PDN_STAMP := $(call stamp,$(LP_FLOW_DIR),5_pdn,$(LP_PDN_KEY))
+LP_PLACE_STAMP := $(call stamp,$(LP_FLOW_DIR),6_place,$(LP_PLACE_KEY))
+LP_REPORT_STAMP := $(call stamp,$(LP_FLOW_DIR),6_place_reports,$(LP_REPORT_KEY))
+LP_CTS_STAMP := $(call stamp,$(LP_FLOW_DIR),7_cts,$(LP_CTS_KEY))
+LP_SPARES_STAMP := $(call stamp,$(LP_FLOW_DIR),8_spares,$(LP_SPARES_KEY))
+LP_GROUTE_STAMP := $(call stamp,$(LP_FLOW_DIR),9_groute,$(LP_GROUTE_KEY))
+LP_DROUTE_STAMP := $(call stamp,$(LP_FLOW_DIR),10_droute,$(LP_DROUTE_KEY))
+LP_ECO_STAMP := $(call stamp,$(LP_FLOW_DIR),11_eco,$(LP_ECO_KEY))
+LP_FINAL_STAMP := $(call stamp,$(LP_FLOW_DIR),final,$(LP_FINAL_KEY))
+LP_GDS_STAMP := $(call stamp,$(LP_FLOW_DIR),final_gds,$(LP_GDS_KEY))
+LP_CHECK_STAMP := $(call stamp,$(LP_FLOW_DIR),6_place_check,$(LP_CHECK_KEY))
+.PHONY: floorplan-lp place-lp route-lp gds-lp check-floorplan-lp
+
+floorplan-lp: $(LP_PDN_STAMP)
+place-lp: $(LP_REPORT_STAMP)
+route-lp: $(LP_FINAL_STAMP)
+gds-lp: $(LP_GDS_STAMP)
+check-floorplan-lp: $(LP_CHECK_STAMP)
+
+define lp_layout_stage
+$(2): | $(3)
+	@echo "sarmon_lp $(1): running"
+	@mkdir -p $(LP_FLOW_DIR)
+	@rm -f $(LP_FLOW_DIR)/$(1).*.done
+	$(LP_LAYOUT) flow/$(4).tcl > $(LP_FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(LP_FLOW_DIR)/$(1).log; exit 1; }
+	$(call check_layout_log,$(LP_FLOW_DIR)/$(1).log)
+	@grep -E '^$(4):' $(LP_FLOW_DIR)/$(1).log || true
+	@touch $$@
+endef
+$(eval $(call lp_layout_stage,1_floorplan,$(LP_FLOORPLAN_STAMP),$(LP_SYNTH_STAMP),floorplan))
+$(eval $(call lp_layout_stage,2_pad_ring,$(LP_PAD_RING_STAMP),$(LP_FLOORPLAN_STAMP),pad_ring))
+$(eval $(call lp_layout_stage,3_macros,$(LP_MACROS_STAMP),$(LP_PAD_RING_STAMP),macros))
+$(eval $(call lp_layout_stage,4_scan_swap,$(LP_SCAN_SWAP_STAMP),$(LP_MACROS_STAMP),scan_swap))
+$(eval $(call lp_layout_stage,5_pdn,$(LP_PDN_STAMP),$(LP_SCAN_SWAP_STAMP),pdn))
+$(eval $(call lp_layout_stage,6_place,$(LP_PLACE_STAMP),$(LP_PDN_STAMP),place))
+$(eval $(call lp_layout_stage,7_cts,$(LP_CTS_STAMP),$(LP_PLACE_STAMP),cts))
+$(eval $(call lp_layout_stage,8_spares,$(LP_SPARES_STAMP),$(LP_CTS_STAMP),spares))
+$(eval $(call lp_layout_stage,9_groute,$(LP_GROUTE_STAMP),$(LP_SPARES_STAMP),groute))
+$(eval $(call lp_layout_stage,10_droute,$(LP_DROUTE_STAMP),$(LP_GROUTE_STAMP),droute))
+$(eval $(call lp_layout_stage,11_eco,$(LP_ECO_STAMP),$(LP_DROUTE_STAMP),eco))
+$(eval $(call lp_layout_stage,final,$(LP_FINAL_STAMP),$(LP_ECO_STAMP),final))
+
+$(LP_GDS_STAMP): | $(LP_FINAL_STAMP)
+	@echo "sarmon_lp final_gds: running"
+	@rm -f $(LP_FLOW_DIR)/final_gds.*.done
+	klayout -zz -rd def_file=$(LP_FLOW_DIR)/final.def -rd gds_file=$(LP_FLOW_DIR)/final.gds \
+	    -rd work_dir=$(LP_FLOW_DIR)/gds_work -r flow/gds.py > $(LP_FLOW_DIR)/final_gds.log 2>&1 \
+	    || { tail -20 $(LP_FLOW_DIR)/final_gds.log; exit 1; }
+	@grep -E '^gds:' $(LP_FLOW_DIR)/final_gds.log
+	@touch $@
+
+# Placed timing and picture of the revision
+$(LP_REPORT_STAMP): | $(LP_PLACE_STAMP)
+	@rm -f $(LP_FLOW_DIR)/6_place_reports.*.done
+	@for mode in func bist; do \
+	    echo "sarmon_lp timing: $$mode"; \
+	    MODE=$$mode $(LP_LAYOUT) flow/timing.tcl > $(LP_FLOW_DIR)/6_place_timing_$$mode.log 2>&1 \
+	        || { tail -20 $(LP_FLOW_DIR)/6_place_timing_$$mode.log; exit 1; }; \
+	    grep -E '^timing:' $(LP_FLOW_DIR)/6_place_timing_$$mode.log; \
+	done
+	$(call check_layout_log,$(LP_FLOW_DIR)/6_place_timing_func.log)
+	$(call check_layout_log,$(LP_FLOW_DIR)/6_place_timing_bist.log)
+	PRODUCT_SETTINGS=sarmon_lp/settings.tcl PICTURE_DEF=$(LP_FLOW_DIR)/6_place.def PICTURE_PNG=$(LP_FLOW_DIR)/6_place.png \
+	    $(PICTURE) flow/picture.tcl > $(LP_FLOW_DIR)/6_place_picture.log 2>&1 \
+	    || { tail -20 $(LP_FLOW_DIR)/6_place_picture.log; exit 1; }
+	@touch $@
+
+$(LP_CHECK_STAMP): | $(LP_PLACE_STAMP)
+	@rm -f $(LP_FLOW_DIR)/6_place_check.*.done
+	PRODUCT_SETTINGS=sarmon_lp/settings.tcl CHECK_DEF=$(LP_FLOW_DIR)/6_place.def $(CHECK) scripts/check_floorplan.tcl
+	@touch $@
+
+# The revision's floorplan check on the release's spoiled placement, which
+# must fail
+.PHONY: check-floorplan-bad-lp
+check-floorplan-bad-lp: | $(LP_PLACE_STAMP)
+	@if PRODUCT_SETTINGS=sarmon_lp/settings.tcl CHECK_DEF=$(LP_FLOW_DIR)/6_place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+	    $(CHECK) scripts/check_floorplan.tcl > $(LP_FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	    cat $(LP_FLOW_DIR)/check_floorplan_bad.log; \
+	    echo "check-floorplan-bad-lp: the check passed a bad placement"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(LP_FLOW_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan-bad-lp: the check failed the bad placement, as it must"
+
+# The revision's equivalence, sign-off of its sources and early sign-off
+LP_CONFIG := signoff/sarmon_lp.toml
+.PHONY: equiv-lp signoff-ci-lp signoff-early-lp ci-flow-lp
+
+equiv-lp: | $(LP_PLACE_STAMP)
+	$(call prove_equivalence,$(LP_FLOW_DIR)/6_place.v,$(LP_DIR)/synth/stages,$(LP_RTL_FILES),$(LANES),$(LP_DIR)/equiv)
+
+signoff-ci-lp: | $(LP_RTL_STAMP)
+	signoff run $(LP_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff/ci_lp
+
+signoff-early-lp: | $(LP_PLACE_STAMP)
+	signoff run $(LP_CONFIG) -j $(THREADS) --early $(LP_FLOW_DIR)/6_place.def --out build/signoff/early_lp
+
+ci-flow-lp: place-lp check-floorplan-lp check-floorplan-bad-lp
+
+# The revision's parasitics, delays and own checks of its final layout
+LP_NETSIM_DIR := $(LP_DIR)/netsim
+LP_PARASITICS_KEY := $(call hash,$(LP_FINAL_KEY),$(LP_SETTINGS) flow/extract.tcl)
+LP_SDF_KEY := $(call hash,$(LP_PARASITICS_KEY),$(LP_SETTINGS) $(SDC_FILES) flow/sdf.tcl)
+LP_PARASITICS_STAMP := $(call stamp,$(LP_FLOW_DIR),parasitics,$(LP_PARASITICS_KEY))
+LP_SDF_STAMP := $(call stamp,$(LP_NETSIM_DIR),sdf,$(LP_SDF_KEY))
+LP_NETSIM_TARGETS := $(NETSIM_TARGETS:%=%-lp)
+.PHONY: parasitics-lp sdf-lp check-physical-lp check-physical-bad-lp $(LP_NETSIM_TARGETS)
+
+parasitics-lp: $(LP_PARASITICS_STAMP)
+sdf-lp: $(LP_SDF_STAMP)
+
+$(LP_PARASITICS_STAMP): | $(LP_FINAL_STAMP)
+	@echo "sarmon_lp parasitics: running"
+	@rm -f $(LP_FLOW_DIR)/parasitics.*.done
+	PRODUCT_SETTINGS=sarmon_lp/settings.tcl FLOW_DIR=$(LP_FLOW_DIR) $(EXTRACT) flow/extract.tcl \
+	    > $(LP_FLOW_DIR)/parasitics.log 2>&1 || { tail -20 $(LP_FLOW_DIR)/parasitics.log; exit 1; }
+	@if grep -E '\[ERROR' $(LP_FLOW_DIR)/parasitics.log; then exit 1; fi
+	@grep -E '^extract:' $(LP_FLOW_DIR)/parasitics.log
+	@touch $@
+
+$(LP_SDF_STAMP): | $(LP_PARASITICS_STAMP)
+	@mkdir -p $(LP_NETSIM_DIR)
+	@rm -f $(LP_NETSIM_DIR)/sdf.*.done
+	@for corner in slow fast; do \
+	    echo "sarmon_lp sdf: $$corner"; \
+	    CORNER=$$corner SDF_DIR=$(LP_NETSIM_DIR) $(LP_LAYOUT) flow/sdf.tcl > $(LP_NETSIM_DIR)/sdf_$$corner.log 2>&1 \
+	        || { tail -20 $(LP_NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
+	    grep -E '^sdf:' $(LP_NETSIM_DIR)/sdf_$$corner.log; \
+	done
+	$(call check_layout_log,$(LP_NETSIM_DIR)/sdf_slow.log)
+	$(call check_layout_log,$(LP_NETSIM_DIR)/sdf_fast.log)
+	@touch $@
+
+$(LP_NETSIM_TARGETS): %-lp: | $(LP_FINAL_STAMP)
+	$(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(LP_FLOW_DIR)/final.v NETSIM_BUILD=$(LP_NETSIM_DIR) $*
+
+$(NETSIM_SDF_TARGETS:%=%-lp): | $(LP_SDF_STAMP)
+
+# Scan shift on the revision's netlist with the test enable of one inferred
+# clock gate tied low, which must lose bits of its chain
+.PHONY: sim-scan-gate-tied-lp
+LP_GATE_TIED_NETLIST := $(LP_NETSIM_DIR)/gate_tied.v
+
+sim-scan-gate-tied-lp: | $(LP_FINAL_STAMP)
+	@mkdir -p $(LP_NETSIM_DIR)/gate_tied
+	awk -f tests/cases/netlist_gate_tied.awk $(LP_FLOW_DIR)/final.v > $(LP_GATE_TIED_NETLIST)
+	@if cmp -s $(LP_FLOW_DIR)/final.v $(LP_GATE_TIED_NETLIST); then \
+	    echo "sim-scan-gate-tied-lp: the edit changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(LP_GATE_TIED_NETLIST) \
+	    NETSIM_BUILD=$(LP_NETSIM_DIR)/gate_tied sim-scan > $(LP_NETSIM_DIR)/gate_tied.log 2>&1; then \
+	    echo "sim-scan-gate-tied-lp: the scan shift passed with a gate's test enable tied"; exit 1; \
+	fi
+	@grep -E 'mismatch|FAIL|ERROR' $(LP_NETSIM_DIR)/gate_tied.log | head -5
+	@echo "sim-scan-gate-tied-lp: the scan shift lost bits behind the tied gate, as it must"
+
+check-physical-lp: | $(LP_FINAL_STAMP)
+	PRODUCT_SETTINGS=sarmon_lp/settings.tcl CHECK_DEF=$(LP_FLOW_DIR)/final.def $(CHECK) scripts/check_physical.tcl
+
+check-physical-bad-lp: | $(LP_FINAL_STAMP)
+	@if PRODUCT_SETTINGS=sarmon_lp/settings.tcl CHECK_DEF=$(LP_FLOW_DIR)/final.def CHECK_EDIT=tests/cases/physical_bad.tcl \
+	    $(CHECK) scripts/check_physical.tcl > $(LP_FLOW_DIR)/check_physical_bad.log 2>&1; then \
+	    cat $(LP_FLOW_DIR)/check_physical_bad.log; \
+	    echo "check-physical-bad-lp: the check passed a bad layout"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(LP_FLOW_DIR)/check_physical_bad.log
+	@echo "check-physical-bad-lp: the check failed the bad layout, as it must"
+
+# Small copies of the revision's placed and routed pictures
+runs/lp_placed.png: | $(LP_REPORT_STAMP)
+	convert $(LP_FLOW_DIR)/6_place.png -resize 480x480 $@
+
+runs/lp_routed.png: | $(LP_FINAL_STAMP)
+	PRODUCT_SETTINGS=sarmon_lp/settings.tcl PICTURE_DEF=$(LP_FLOW_DIR)/final.def PICTURE_PNG=$(LP_FLOW_DIR)/final.png \
+	    $(PICTURE) flow/picture.tcl > $(LP_FLOW_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(LP_FLOW_DIR)/final_picture.log; exit 1; }
+	convert $(LP_FLOW_DIR)/final.png -resize 640x640 $@
+
+# The kit's extra DRC rules on the revision's GDS, as drc-extra does
+LP_DRC_EXTRA_CONFIG := build/signoff/sarmon_lp_extra.toml
+LP_DRC_EXTRA_OUT := build/signoff/drc_extra_lp
+.PHONY: drc-extra-lp
+
+drc-extra-lp: | $(LP_GDS_STAMP)
+	@mkdir -p $(dir $(LP_DRC_EXTRA_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = 20/' \
+	    $(LP_CONFIG) > $(LP_DRC_EXTRA_CONFIG)
+	@grep -q '^extra_rules = true$$' $(LP_DRC_EXTRA_CONFIG) || { echo "drc-extra-lp: no extra_rules line to turn on"; exit 1; }
+	signoff run $(LP_DRC_EXTRA_CONFIG) -j 6 --only drc --out $(LP_DRC_EXTRA_OUT)
+
+# Revision hand-off views, in a folder of their own
+# The revision's pads are the release's, so its pad list must equal
+# doc/pads.rst.
+LP_HANDOFF_DIR := $(LP_DIR)/handoff
+
+.PHONY: handoff-lp pads-lp check-views-lp check-views-bad-lp
+
+handoff-lp: | $(LP_GDS_STAMP) $(LP_PARASITICS_STAMP)
+	@rm -rf $(LP_HANDOFF_DIR)
+	@mkdir -p $(LP_HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "sarmon_lp handoff: $$corner"; \
+	    CORNER=$$corner HANDOFF_DIR=$(LP_HANDOFF_DIR) $(LP_LAYOUT) flow/handoff.tcl > $(LP_HANDOFF_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(LP_HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    grep -E '^handoff:' $(LP_HANDOFF_DIR)/$$corner.log; \
+	    cp $(LP_FLOW_DIR)/sarmon_chip_$$corner.spef $(LP_HANDOFF_DIR)/; \
+	done
+	$(call check_layout_log,$(LP_HANDOFF_DIR)/slow.log)
+	cp $(LP_FLOW_DIR)/final.gds $(LP_HANDOFF_DIR)/sarmon_chip.gds
+	cp $(LP_FLOW_DIR)/final.v $(LP_HANDOFF_DIR)/sarmon_chip.v
+	mkdir -p $(LP_HANDOFF_DIR)/sdc
+	cp $(SDC_FILES) $(LP_HANDOFF_DIR)/sdc/
+	$(MAKE) --no-print-directory pads-lp
+	cp $(LP_FLOW_DIR)/pads.rst $(LP_HANDOFF_DIR)/pads.rst
+	@ls $(LP_HANDOFF_DIR)
+
+$(LP_FLOW_DIR)/pads.rst: $(LP_FINAL_STAMP) scripts/pad_list.tcl
+	PRODUCT_SETTINGS=sarmon_lp/settings.tcl PADS_DEF=$(LP_FLOW_DIR)/final.def PADS_RST=$@ \
+	    $(CHECK) scripts/pad_list.tcl > $(LP_FLOW_DIR)/pads.log 2>&1 \
+	    || { tail -20 $(LP_FLOW_DIR)/pads.log; exit 1; }
+	@grep -E '^pad_list:' $(LP_FLOW_DIR)/pads.log
+
+pads-lp: $(LP_FLOW_DIR)/pads.rst
+	@if ! diff -u doc/pads.rst $(LP_FLOW_DIR)/pads.rst; then \
+	    echo "pads-lp: the revision's pad list differs from doc/pads.rst"; exit 1; fi
+	@echo "pads-lp: the revision's pad list matches doc/pads.rst"
+
+check-views-lp:
+	@failed=0; \
+	for pair in $(VIEWS_CORNERS); do \
+	    view=$${pair%%:*}; corner=$${pair#*:}; \
+	    $(call check_views,$$view,$$corner,$(LP_HANDOFF_DIR),$(LP_SIGNOFF_OUT)) \
+	        > $(LP_HANDOFF_DIR)/check_views_$$view.log 2>&1 || failed=1; \
+	    grep -E '^check_views: (FAIL|PASS|not compared)' $(LP_HANDOFF_DIR)/check_views_$$view.log \
+	        || { echo "check-views-lp: no verdict for $$view"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+check-views-bad-lp:
+	@if $(call check_views,fast,slow_1p08V_125C,$(LP_HANDOFF_DIR),$(LP_SIGNOFF_OUT)) \
+	    > $(LP_HANDOFF_DIR)/check_views_bad.log 2>&1; then \
+	    echo "check-views-bad-lp: the check passed the fast model at the slow corner"; exit 1; \
+	fi
+	@grep -E '^check_views: FAIL,' $(LP_HANDOFF_DIR)/check_views_bad.log
+	@echo "check-views-bad-lp: the check failed the fast model at the slow corner, as it must"
+
+# make signoff builds the revision's layout too
+signoff: | $(LP_GDS_STAMP) $(LP_SYNTH_STAMP)

@@ -29,12 +29,21 @@ estimate_parasitics -placement
 report_clock_skew > $flow_dir/7_cts_skew.rpt
 
 # Electrical, setup and hold repair
-repair_design
+# A product's settings may keep a share of each capacitance limit in hand.
+set repair_options {}
+if {[info exists repair_cap_margin]} {
+    lappend repair_options -cap_margin $repair_cap_margin
+}
+repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/7_cts_check_placement.rpt
 global_connect
+
+# Trees below the clock gates
+source flow/gate_trees.tcl
+check_gate_trees [ord::get_db_block] $cts_cluster_size
 
 # Reports
 estimate_parasitics -placement

@@ -49,7 +49,12 @@ check_overflow $flow_dir/9_groute_congestion.rpt
 
 # Repair on the routed wires
 estimate_parasitics -global_routing
-repair_design
+# A product's settings may keep a share of each capacitance limit in hand.
+set repair_options {}
+if {[info exists repair_cap_margin]} {
+    lappend repair_options -cap_margin $repair_cap_margin
+}
+repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

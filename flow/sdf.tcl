@@ -100,8 +100,52 @@ proc crossing_scan_links {} {
     return $flops
 }
 
-# Copy the SDF without the SCD setup and hold lines of the listed flops
-proc drop_scan_data_checks {sdf flops} {
+# First stages of synchronizers
+# A synchronizer's first stage takes its D input from another clock or an
+# asynchronous port, and a setup or hold miss there is what the second
+# stage is for. The kit's cell model turns the flop unknown instead, and
+# the unknown bit then runs through the second stage as no silicon bit can.
+# Returns the SDF names of the first stages, found by the settings' name
+# pattern, whose D is reached through buffers, delay cells and inverters
+# from a flop of another clock or from an input pad.
+proc crossing_sync_stages {} {
+    global sync_first_stage
+    set flops {}
+    foreach inst [get_cells *] {
+        set name [get_full_name $inst]
+        if {![string match sg13g2_sdf* [get_property $inst ref_name]] || ![string match $sync_first_stage $name]} {
+            continue
+        }
+        set pin [get_pins $name/D]
+        set source ""
+        for {set step 0} {$step < 16} {incr step} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                set pin [get_pins [get_full_name $cell]/A]
+                continue
+            }
+            if {[string match sg13g2_IOPad* $master]} {
+                set source pad
+            } elseif {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
+                set source [get_full_name $cell]
+            }
+            break
+        }
+        if {$source eq "pad" || ($source ne "" && [clock_names [get_pins $name/CLK]] ne [clock_names [get_pins $source/CLK]])} {
+            lappend flops [sdf_name $name]
+        }
+    }
+    return $flops
+}
+
+# Copy the SDF without the setup and hold lines of one data pin of the
+# listed flops
+proc drop_data_checks {sdf flops data_pin} {
     set listed [dict create]
     foreach flop $flops {
         dict set listed $flop 1
@@ -116,7 +160,7 @@ proc drop_scan_data_checks {sdf flops} {
         if {[regexp {^\s*\(INSTANCE (.*)\)\s*$} $line -> instance]} {
             set current $instance
         } elseif {[dict exists $listed $current]
-                  && [regexp {^\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) SCD\)} $line]} {
+                  && [regexp "^\\s*\\((SETUP|HOLD|SETUPHOLD) \\((posedge|negedge) $data_pin\\)" $line]} {
             incr dropped
             continue
         }
@@ -142,11 +186,19 @@ foreach mode $sim_modes {
     puts [format "sdf: %s, worst setup slack %.3f ns, worst hold slack %.3f ns" $sdf \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
     set flops [crossing_scan_links]
-    set dropped [drop_scan_data_checks $sdf $flops]
+    set dropped [drop_data_checks $sdf $flops SCD]
     if {$dropped != 4 * [llength $flops]} {
         puts "ERROR: sdf: $mode: $dropped SCD check lines left out for [llength $flops] flops, not four each"
         exit 1
     }
     puts [format "sdf: %s: SCD checks of %d flops left out (SCE held at 0, SCD from a flop of another clock)" \
         $mode [llength $flops]]
+    set stages [crossing_sync_stages]
+    set dropped [drop_data_checks $sdf $stages D]
+    if {$dropped != 4 * [llength $stages]} {
+        puts "ERROR: sdf: $mode: $dropped D check lines left out for [llength $stages] synchronizer stages, not four each"
+        exit 1
+    }
+    puts [format "sdf: %s: D checks of %d synchronizer first stages left out (D from another clock or a pad)" \
+        $mode [llength $stages]]
 }

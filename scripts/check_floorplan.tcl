@@ -410,6 +410,7 @@ set scan_enable [[[find_inst [lindex $scan_enable_pad 0]] findITerm [lindex $sca
 set pending [list $scan_enable]
 set widest 0
 set reached 0
+set enabled [dict create]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -421,6 +422,7 @@ while {[llength $pending]} {
         set master [$inst getMaster]
         if {[[$iterm getMTerm] getName] in {SCE}} {
             incr reached
+            dict set enabled [$inst getName] 1
         } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -432,6 +434,21 @@ while {[llength $pending]} {
     set widest [expr {max($widest, $loads)}]
 }
 verdict "scan enable tree" [expr {$widest <= 8}] "reaches $reached scan enable pins, at most $widest loads a net (8 allowed)"
+
+# Test enables of the clock gates
+# Every gate, written or inferred by synthesis, must take scan_en, or its
+# registers stop shifting whenever its enable is low.
+set gate_count 0
+set off_tree {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gate_count
+    if {![dict exists $enabled [$inst getName]]} {
+        lappend off_tree [$inst getName]
+    }
+}
+verdict "clock gates" [expr {[llength $off_tree] == 0}] \
+    "$gate_count gates, [expr {$gate_count - [llength $off_tree]}] with the test enable on the scan_en tree[expr {[llength $off_tree] ? ", not [join [lrange $off_tree 0 2] {, }]" : ""}]"
 
 # Lanes over the macro bits that feed them
 # Where the settings name lanes, each lane's registers must stand in the band

@@ -117,10 +117,10 @@ proc output_of {instance} {
 # Walk the clock tree from the link clock pad and note each sink's arrival
 # and the buffer that drives it
 set root u_pad_link_clk/p2c
-set work [list [list $pin_net($root) $root [arc u_pad_link_clk pad p2c]]]
+set work [list [list $pin_net($root) $root [arc u_pad_link_clk pad p2c] 0]]
 while {[llength $work] > 0} {
     set work [lassign $work item]
-    lassign $item net driver arrival
+    lassign $item net driver arrival gated
     if {![info exists net_loads($net)]} continue
     foreach load $net_loads($net) {
         set instance [string range $load 0 [expr {[string last / $load] - 1}]]
@@ -136,9 +136,11 @@ while {[llength $work] > 0} {
             if {$delay eq ""} {
                 set delay 0.0
             }
-            lappend work [list $pin_net($instance/$out) $instance/$out [expr {$at + $delay}]]
+            set behind_gate [expr {$gated || [string match sg13g2_slgcp* $master]}]
+            lappend work [list $pin_net($instance/$out) $instance/$out [expr {$at + $delay}] $behind_gate]
         } else {
             set clock_arrival($instance) $at
+            set clock_gated($instance) $gated
             set driver_instance [string range $driver 0 [expr {[string last / $driver] - 1}]]
             lappend branch_sinks($driver_instance) $load
         }
@@ -186,11 +188,17 @@ proc scan_source {flop} {
 
 # Keep the leaves whose flops shift only from a link_data pad or from flops
 # of the same leaf. Any other scan input would see the late clock in shift
-# as well, and the test would fail on the shift instead of the capture.
+# as well, and the test would fail on the shift instead of the capture. A
+# flop behind a clock gate captures only where the pattern opens its gate,
+# so leaves behind gates are left out too.
 set candidates {}
 foreach leaf $leaves {
     set clean 1
     foreach flop $leaf_flops($leaf) {
+        if {$clock_gated($flop)} {
+            set clean 0
+            break
+        }
         set source [scan_source $flop]
         if {[string match u_pad_link_data_* $source]} continue
         if {[info exists leaf_of($source)] && $leaf_of($source) eq $leaf} continue
