@@ -15,7 +15,10 @@ puts "check_views: $model_lib against $signoff_table"
 # shares with the registers that launch the east link (clock reconvergence
 # pessimism), so there it may read lower than the flat layout, never higher.
 # The credit is at most the 10% derate spread of the clock path from the
-# link_clk pad to the launching registers, about 1.6 ns at the slow corner.
+# link_clk pad to the launching registers, whose latest clock arrival the
+# sign-off table gives at each corner (about 1.6 ns at the slow corner on
+# the release, 1.9 ns on the low-power revision, whose gates deepen the
+# tree).
 # The set_max_delay bounds that ignore clock latency count no clock latency
 # inside the chip, which the model's arcs relative to its clock pins always
 # hold: the asynchronous inputs, and paths from a port of one clock to
@@ -23,7 +26,8 @@ puts "check_views: $model_lib against $signoff_table"
 # whose chain continues into the SPI port, timed in operation too). Their max
 # figures are printed and not compared.
 set forwarded_ports {tx_frame tx_data*}
-set forwarded_credit_ns 0.160
+set forwarded_launch {u_core/u_link_tx/*}
+set derate_spread 0.10
 set latency_free_ports {rst_n spi_cs_n}
 
 proc matches {port patterns} {
@@ -57,8 +61,11 @@ while {[gets $file line] >= 0} {
             incr port_rows
         }
         sink {
-            lassign $fields - clock pin
+            lassign $fields - clock pin arrival
             dict set sink_clock [file dirname $pin] $clock
+            if {[string match $forwarded_launch $pin] && [string is double -strict $arrival]} {
+                set launch_latency [expr {[info exists launch_latency] ? max($launch_latency, $arrival) : $arrival}]
+            }
         }
         sdc {
             # set_max_delay -ignore_clock_latency -from clocks:A -to clocks:B
@@ -78,6 +85,13 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
+if {![info exists launch_latency]} {
+    puts "check_views: FAIL, no clock arrival of the east link's launching registers in $signoff_table"
+    exit 1
+}
+set forwarded_credit_ns [expr {$derate_spread * $launch_latency}]
+puts [format "check_views: east link credit %.3f ns, %.0f%% of the launching registers' clock arrival %.3f ns" \
+    $forwarded_credit_ns [expr {100 * $derate_spread}] $launch_latency]
 if {$port_rows == 0 || [llength $slack_rows] == 0 || [dict size $sink_clock] == 0} {
     puts "check_views: FAIL, no port, slack or clock sink rows in $signoff_table"
     exit 1
