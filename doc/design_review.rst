@@ -304,3 +304,62 @@ specification and interface (D1 to D4).
        scan-data checks across the SPI clock
        (``runs/netlist_bist_crossing.rst``) were a fault of the simulation,
        fixed for both products in how the SDF is written
+
+Low-power revision
+------------------
+
+The low-power revision (``sarmon_lp``) was reviewed against the
+requirements, the plan's section on the revision and the released
+specification (P1 to P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Synthesis ties the test enable of every gate that it infers, and the
+       scan swap joins ``scan_en`` only to the flops that it swaps. The six
+       flag registers share the enable ``update``, which in shift follows
+       shifting registers, so their gate would open on some edges only and
+       the chain through them would lose or repeat bits.
+     - high
+     - The scan swap connects the test enable of every tied
+       ``sg13g2_slgcp_1`` to the ``scan_en`` pad's net and stops if a test
+       enable is driven by anything but a tie cell or ``scan_en`` through
+       buffers. The floorplan and scan check counts the gates and fails
+       one whose test enable is off the ``scan_en`` tree.
+     - ``make check-floorplan-lp`` in CI; ``make sim-scan-lp``, with the
+       slow and fast delays too; ``make sim-scan-gate-tied-lp``, which ties
+       the first inferred gate's test enable low and must fail
+   * - P2
+     - A gate of nine or ten registers with one buffer drives nine or ten
+       clock pins and breaks the cells' fanout limit of 8. Without a
+       buffer, the drive-1 gate gives 0.167 ns of slew into 0.039 pF at the
+       typical corner, over the 150 ps clock-pin limit.
+     - medium
+     - No driver below a gate takes more than eight sinks, and every gate
+       drives buffers alone. The scan swap joins the gates of one enable
+       into groups of at most 64 registers, and the clock tree stage stops
+       on a gate that drives a register or a driver with more than eight
+       sinks.
+     - the clock tree stage's check (``flow/gate_trees.tcl``) and the
+       whole sign-off run's electrical check
+   * - P3
+     - The plan first counted 14 mW of savings at 3.5 uW a register, but a
+       gated register still draws 0.74 uW, 122 of the SPI side's registers
+       are not clocked in the power window, and every gate draws about
+       2 uW. Net, the registers save 10.9 mW and 500 gates of eight cost
+       1.1 mW, which would leave 40.9 mW, over the target.
+     - high
+     - The budget names three terms (registers, gates, the tree below the
+       gates), groups are kept at 16 registers or more, and the trial
+       layout's power at the typical corner is compared with the budget
+       before the release runs.
+     - the trial and whole sign-off runs of the revision
+       (``runs/sarmon_lp_power.rst``) and the whole run's goal on core
+       power

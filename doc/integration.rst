@@ -475,6 +475,30 @@ tick, a pulse is scored in each tick and all link slots carry changing data.
 The drop is linear in the current, so the limit of 2% at 1.25 times the
 peak power is 1.6% at the peak itself.
 
+Low-power revision
+------------------
+
+The low-power revision (``sarmon_lp``) is the two-lane product rebuilt with
+clock gates. It has the same pads in the same order, the same SDC files,
+the same register map and the same behaviour at every pin, so a board, a
+host program and these notes serve it as they serve release 2.1. Only its
+power, its layout views and the order of its scan chains differ.
+
+Its core draws about a third less at the peak workload (the specification
+gives the figures), so the static drop is lower too. Size the board's core
+supply as for release 2.1, since a part of either kind can stand on it.
+
+The revision reads the same ``ID`` and ``CTRL.points`` as release 2.1, so
+no register tells the two apart. Take the revision from the part marking or
+the lot records. For scan test, use the revision's own patterns: its chains
+have the same pads and lengths within one flop, but the layout stitched
+them anew, so the flops stand in another order, and the patterns of one
+part fail on the other. March C- and the capture procedure above apply
+unchanged. Every clock gate shifts in ``shift`` (its test enable is
+``scan_en``), and in ``capture`` each gate follows its enable, so a
+captured register whose gate is closed keeps its loaded bit, as the
+revision's netlist computes.
+
 Hand-off views
 --------------
 
@@ -493,13 +517,18 @@ run judges.
      - ``build/handoff``
      - the scan hold ECO on release 1.1's layout, which is the capture ECO
        on the release 1.0 database (``build/eco_scan``)
+   * - low-power revision (``sarmon_lp``)
+     - ``make handoff-lp``
+     - ``build/sarmon_lp/handoff``
+     - the revision's final layout (``build/sarmon_lp/flow``), whose RTL
+       carries both ECOs' changes and its power patch
    * - four-lane derivative (``sarmon4``)
      - ``make handoff-sarmon4``
      - ``build/sarmon4/handoff``
      - the derivative's final layout (``build/sarmon4/flow``), whose RTL
        already carries both ECOs' changes
 
-Both folders hold the files below under the same names, and the Liberty
+The folders hold the files below under the same names, and the Liberty
 libraries and the cell are named alike in both, so take every view of a
 product from its own folder.
 
@@ -527,8 +556,9 @@ product from its own folder.
        sources ``func.sdc``, and ``func.sdc``, ``shift.sdc`` and
        ``capture.sdc`` source ``interfaces.sdc``)
    * - ``pads.rst``
-     - the pad list; the release's equals ``doc/pads.rst``, the
-       derivative's differs in the bond pad centres alone
+     - the pad list; the release's and the revision's equal
+       ``doc/pads.rst``, the derivative's differs in the bond pad centres
+       alone
 
 The two products share the pinout (the same 69 pads in the same order, with
 the same cells and signals) and the SDC files, so either chip can stand on a

@@ -787,3 +787,132 @@ derivative's final figures.
      - 69 compared figures agree at each corner (the east link up to
        0.151 ns pessimistic), six bounds without clock latency printed
 
+
+Low-power revision
+------------------
+
+The revision ``sarmon_lp`` is the two-lane chip rebuilt from synthesis with
+the registers that hold behind clock gates, on the release's die, pad
+ring, macro places and power grid. At the pins and in every register that a
+port can read it behaves as release 2.1, so a board and a host need not
+tell the two apart. Its RTL is a copy that make builds in
+``build/sarmon_lp/src``: ``rtl/`` with both ECOs' patches and
+``sarmon_lp/load_enables.patch``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis turns every load enable shared by 16 register bits or more into
+gates of ``sg13g2_slgcp_1``. A gate draws about 2 uW of its own, since its
+latch and clock pin run every cycle, and each register behind a closed gate
+saves about 2.8 uW, so a group of 16 pays for its gate many times over
+while the gates stay few. The largest group is 64 registers: the drive-1
+gate reaches them through one level of eight leaf buffers at the fanout
+limit of 8, so the enable paths lose only one buffer's delay below the
+gate. Synthesis splits each enable into gates of at most eight registers,
+and the scan swap joins the gates of one enable into groups of up to 64.
+
+The power patch gives 669 register bits in seven pipeline stages a load
+enable: the look-ahead's scan, compare, element, pair, combine and top
+stages and the score unit's square stage. Each stage loaded every cycle
+although its input changes only with the valid of the stage before it, and
+each read as 3.7 to 4.1 uW a bit in the release's power run, the clock
+pin's share, while its data rarely changed. Each stage now loads on the
+valid that feeds it, and every reader of these registers already uses them
+only under the next stage's valid, so no port or readable register sees a
+difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated registers
+   * - ``u_lookahead``
+     - 54
+     - 2,014
+   * - ``u_window``
+     - 24
+     - 1,150
+   * - ``u_link_rx``
+     - 8, 4 of them written
+     - 821
+   * - ``u_mac_lanes``
+     - 3, 1 of them written
+     - 596
+   * - ``u_verdict``, ``u_score``, ``u_regs``
+     - 8, 3, 3
+     - 137, 114, 105
+   * - ``u_spi_port``, ``u_scheduler``, ``u_delay_line``
+     - 2, 1, 1
+     - 80, 24, 18
+   * - memory wrappers, written
+     - 9
+     - 448
+   * - all
+     - 116
+     - 5,507 of 6,320
+
+The layout's scan swap puts the test enable of every gate that synthesis
+inferred on the ``scan_en`` pad's net, so every register shifts in
+``shift`` whatever its enable does, and in ``capture`` and ``bist`` the
+gates follow their enables. The clock tree builder gives each gate a tree
+of its own with at most eight sinks on any driver, so a gate of n
+registers drives ceil(n/8) leaf buffers or a level above them. The gating
+checks at the gates' enable pins are timed in every mode at both corners
+with the same OCV and uncertainty as every other path.
+
+Budget
+~~~~~~
+
+The target is core power, the total less the pads, of at most 40.0 mW at
+the peak workload and the typical corner, a fifth below release 2.1's
+50.73 mW. The pads draw the same 49.4 mW in both, nearly all of it the
+east link driving its board load. The budget has three terms: the gated
+registers save about 10.9 mW (about 3,960 registers at 2.76 uW each),
+about 250 gates of 16 cost 0.5 mW (500 gates of eight would cost 1.1 mW),
+and the clock tree below the gates, which stops with them, saves 3 to
+4 mW, which brings the core to 36.5 to 38.5 mW.
+
+Figures
+~~~~~~~
+
+The whole sign-off run of the revision's layout on the working build of
+``896f55d`` passed every check and goal (``runs/sarmon_lp_power.rst``), and
+its own checks passed. The clean-checkout run that makes it a release is
+still to come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Revision (``sarmon_lp``)
+   * - Core power (total less pads), peak workload, typical corner
+     - 50.73 mW
+     - 33.69 mW (goal 40.0)
+   * - Registers; clock gates; clock tree; macros; logic
+     - 22.04; 0.04; 8.21; 15.94; 4.51 mW
+     - 9.10; 0.26; 4.39; 15.93; 4.01 mW
+   * - Total power; static drop, VDD and VSS
+     - 100.13 mW; 0.39%, 0.55%
+     - 83.07 mW; 0.27%, 0.39%
+   * - Cells, synthesized; logic cells in the layout
+     - 36,590; 45,049
+     - 29,752; 37,603
+   * - Setup, slow corner, four modes; hold, every corner
+     - +1.093 ns; +0.056 ns
+     - +0.827 ns (a gating check); +0.054 ns
+   * - Decap; spares
+     - 11.36%; 550
+     - 11.54%; 350 (0.94%), every core point within 267 um
+   * - Utilization, routed
+     - 57.9%
+     - 56.3%
+
+The revision's power is lower in every class but the macros and the pads.
+Its gates replace the registers' feedback multiplexers, so it has a fifth
+fewer cells, and the clock tree below a gate stops with it. The placement
+density of the revision is 0.55, the release's 0.60 scaled by the ratio of
+cell areas, so that the cells spread over as much of the core, and its
+seed is 2 (``runs/sarmon_lp_first_pass.rst``).

@@ -117,3 +117,27 @@ link-clock flop's check window. Its GDS is unchanged; its ``bist`` SDF
 changed and its timed self-test runs were rerun, with the results above.
 Silicon of either product is not affected, since the flop ignores SCD while
 SCE is 0.
+
+Later: the synchronizers' first stages
+--------------------------------------
+
+On the low-power revision's first routed layout the same run failed on 6
+setup violations at one flop, the first stage of the SPI request
+synchronizer, whose D input takes ``request_toggle`` from ``spi_clk``::
+
+   t        instance                                        check   limit  short_by
+   876501   u_core/u_spi_port/u_request_sync/stage1$_DFF_PN0_  $setup  362    35
+
+The bench's phase, with every ``spi_sclk`` edge on a ``link_clk`` edge,
+puts the toggle's change 35 ps inside the first stage's setup window on
+that layout. A miss there is what the second stage is for, while the
+kit's cell model turns the flop unknown and the unknown bit runs on
+through the second stage. The sign-off crossing check judges these
+synchronizers (scheme ``synchroniser``). ``flow/sdf.tcl`` now also leaves
+the four D checks out of every synchronizer's first stage (found by the
+settings' name pattern) whose D is reached from a flop of another clock or
+from an input pad: three stages in the ``bist`` SDF, and the chip select's
+first stage in the ``shift`` and ``capture`` SDF, which the tester holds
+still. The script fails unless exactly four lines go per stage. The
+releases' and the derivative's SDF change with it, and their timed runs
+are run again by ``make signoff``.

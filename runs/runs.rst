@@ -207,6 +207,53 @@ capacity. A dash means the stage was not reached.
      - 57.8%
      - 47,882
      - release_2_1
+   * - low-power revision, first global routes (working build before
+       ``896f55d``): release settings; more Metal2; channel rows taken out;
+       routability-driven placement
+     - global route (judgement)
+     - -
+     - -
+     - -
+     - 2; 1 and 7; 13; 10 edges over
+     - -
+     - 54.8% placed
+     - 29,782 synthesized
+     - sarmon_lp_first_pass
+   * - low-power revision, placement trials: density 0.60, 20 um corner
+       blockage; 40 um corner blockage; density 0.55; seeds 1, 2, 3 each
+     - global route (judgement)
+     - -
+     - -
+     - -
+     - 10, 0 then 1, 4; 7, 0, 2; 7, 0, 9 edges over
+     - -
+     - -
+     - -
+     - sarmon_lp_first_pass
+   * - low-power revision, first routed layout (working build before
+       ``896f55d``): density 0.55, seed 2
+     - sealed, filled GDS; whole sign-off failed on one pin over its
+       capacitance limit; core power 33.75 mW
+     - +0.818
+     - 0
+     - +0.069
+     - 0
+     - 0 (router and kit deck)
+     - 56.3%
+     - 37,603
+     - sarmon_lp_power
+   * - low-power revision, capacitance kept in hand (``896f55d``, working
+       build)
+     - sealed, filled GDS; whole sign-off passed (29 checks), core power
+       33.69 mW; ``--record`` wrote the ``sarmon_lp`` rows
+     - +0.827
+     - 0
+     - +0.054
+     - 0
+     - 0 (router and kit deck)
+     - 56.3%
+     - 37,603
+     - sarmon_lp_power
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -229,4 +276,5 @@ working build added the ``sarmon_eco_scan`` rows. The clean-checkout run of
 release 2.1 (``58ce71b``) wrote the ``sarmon_eco_scan`` and ``sarmon4`` rows
 with the same figures; the ``sarmon_eco`` rows stay those of release 2.0's
 run, since ``make signoff`` no longer runs release 1.1's configuration
-(``make signoff-eco`` does).
+(``make signoff-eco`` does). A ``--record`` run of the low-power revision on
+the working build of ``896f55d`` added the ``sarmon_lp`` rows.

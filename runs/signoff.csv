@@ -71,3 +71,22 @@ sarmon_eco_scan,setup_slack_ns,1.09314
 sarmon_eco_scan,synth_cells,36590
 sarmon_eco_scan,timed_endpoints,59028
 sarmon_eco_scan,wire_length_um,2.95677e+06
+sarmon_lp,bench_latency_cycles,2050
+sarmon_lp,bench_tick_cycles,1068
+sarmon_lp,bench_workload_from_ns,4.25032e+06
+sarmon_lp,bench_workload_to_ns,4.578e+06
+sarmon_lp,cell_area_um2,703942
+sarmon_lp,core_area_um2,3.5009e+06
+sarmon_lp,core_power_mw,33.689
+sarmon_lp,die_area_um2,6.5076e+06
+sarmon_lp,excepted_endpoints,7030
+sarmon_lp,exceptions,16
+sarmon_lp,hold_slack_ns,0.054454
+sarmon_lp,max_delays_ns,38
+sarmon_lp,multicycles,3
+sarmon_lp,period_ns,10
+sarmon_lp,power_mw,83.0722
+sarmon_lp,setup_slack_ns,0.827331
+sarmon_lp,synth_cells,29752
+sarmon_lp,timed_endpoints,59428
+sarmon_lp,wire_length_um,2.77621e+06
