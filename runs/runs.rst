@@ -245,7 +245,8 @@ capacity. A dash means the stage was not reached.
    * - low-power revision, capacitance kept in hand (``896f55d``, working
        build)
      - sealed, filled GDS; whole sign-off passed (29 checks), core power
-       33.69 mW; ``--record`` wrote the ``sarmon_lp`` rows
+       33.69 mW; ``--record`` wrote the ``sarmon_lp`` rows; ``--release``
+       SIGNOFF PASS (30 checks)
      - +0.827
      - 0
      - +0.054

@@ -24,7 +24,9 @@ The first run failed on one item, with every goal met::
 there, and sign-off reads the slow corner's wires with 1.12 times the
 capacitance. The repairs at the clock tree and the global route now keep
 11% of each capacitance limit in hand on the revision
-(``repair_cap_margin``). The second run passed, 29 checks.
+(``repair_cap_margin``). The second run passed, 29 checks, and
+``--release`` on the same build passed too (30 checks; the record compared
+21 of 21 rows with those that the second run wrote).
 
 Power by class
 --------------
