@@ -139,5 +139,8 @@ settings' name pattern) whose D is reached from a flop of another clock or
 from an input pad: three stages in the ``bist`` SDF, and the chip select's
 first stage in the ``shift`` and ``capture`` SDF, which the tester holds
 still. The script fails unless exactly four lines go per stage. The
-releases' and the derivative's SDF change with it, and their timed runs
-are run again by ``make signoff``.
+releases' and the derivative's SDF change with it. On the working build of
+``312f888``, release 2.1's and the derivative's runs with the slow and
+fast delays (scan shift, March C-, their bad inputs, scan capture, the
+late-leaf bad input and the first-load run) passed again with the new
+SDF, and their GDS files were rebuilt with the same MD5s.
