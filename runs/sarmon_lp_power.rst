@@ -26,7 +26,10 @@ capacitance. The repairs at the clock tree and the global route now keep
 11% of each capacitance limit in hand on the revision
 (``repair_cap_margin``). The second run passed, 29 checks, and
 ``--release`` on the same build passed too (30 checks; the record compared
-21 of 21 rows with those that the second run wrote).
+21 of 21 rows with those that the second run wrote). ``make drc-extra-lp``
+ran the kit's extra rules on the same GDS: clean, every part finished, in
+9,219 s, with the 965 ``Pad.fR`` markers inside the pad cells not counted,
+as on the release.
 
 Power by class
 --------------
