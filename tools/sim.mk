@@ -44,7 +44,7 @@ $(SIM_BUILD)/verilator/bench: $(DESIGN_FILES) $(BENCH_FILES)
 	    $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	    || (tail -20 $(SIM_BUILD)/verilator/build.log; exit 1)
 
-.PHONY: bench bench-run bench-poppy bench-poppy-run bench-poppy-random bench-headroom-fault
+.PHONY: bench bench-run bench-poppy bench-poppy-run bench-poppy-random bench-headroom-fault bench-flag-phase-bad
 
 # Run every entry of design.json; the summary gives each run's verdict and CPU time
 bench: $(SIM_BUILD)/verilator/bench
@@ -112,6 +112,41 @@ bench-headroom-fault: $(SIM_BUILD)/headroom_fault/bench
 	    > $(SIM_BUILD)/headroom_fault/r6_r8_bist.log 2>&1; \
 	grep -h 'stuck at\|BIST reads\|^BENCH' $(SIM_BUILD)/headroom_fault/r6_r8_bist.log; \
 	test "$$(grep '^BENCH' $(SIM_BUILD)/headroom_fault/r6_r8_bist.log | tail -1)" = "BENCH PASS"
+
+# Bench on a copy of the RTL whose flag divider is phased one edge late; only
+# a run that fails on the flag phase passes
+FLAG_PHASE_EDIT = tests/cases/flags_phase_late.sed
+FLAG_PHASE_DIR = $(SIM_BUILD)/flag_phase_bad
+FLAG_PHASE_SOURCE = $(filter %/flags.sv,$(DESIGN_FILES))
+FLAG_PHASE_FILES = $(addprefix $(FLAG_PHASE_DIR)/rtl/,$(notdir $(DESIGN_FILES)))
+FLAG_PHASE_RUN = r7_resets
+FLAG_PHASE_ERROR = ERROR: south flags changed from [01]* to [01]* on edge [0-9]*, -*[0-9]* edges from the frame marker
+
+$(FLAG_PHASE_DIR)/rtl.done: $(DESIGN_FILES) $(FLAG_PHASE_EDIT)
+	@mkdir -p $(FLAG_PHASE_DIR)/rtl
+	cp $(DESIGN_FILES) $(FLAG_PHASE_DIR)/rtl/
+	sed -f $(FLAG_PHASE_EDIT) $(FLAG_PHASE_SOURCE) > $(FLAG_PHASE_DIR)/rtl/flags.sv
+	@! cmp -s $(FLAG_PHASE_SOURCE) $(FLAG_PHASE_DIR)/rtl/flags.sv \
+	    || { echo "bench-flag-phase-bad: the edit changed nothing"; exit 1; }
+	@touch $@
+
+$(FLAG_PHASE_DIR)/bench: $(FLAG_PHASE_DIR)/rtl.done $(BENCH_FILES)
+	verilator $(VERILATOR_FLAGS) --Mdir $(FLAG_PHASE_DIR) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    $(KIT_MODELS) $(FLAG_PHASE_FILES) $(BENCH_FILES) > $(FLAG_PHASE_DIR)/build.log 2>&1 \
+	    || (tail -20 $(FLAG_PHASE_DIR)/build.log; exit 1)
+
+bench-flag-phase-bad: $(FLAG_PHASE_DIR)/bench
+	@$(FLAG_PHASE_DIR)/bench +verilator+seed+1 +test=$(FLAG_PHASE_RUN) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(FLAG_PHASE_DIR)/$(FLAG_PHASE_RUN).log 2>&1; \
+	grep -m 3 'ERROR' $(FLAG_PHASE_DIR)/$(FLAG_PHASE_RUN).log; \
+	echo "$$(grep -c '$(FLAG_PHASE_ERROR)' $(FLAG_PHASE_DIR)/$(FLAG_PHASE_RUN).log) flag changes off the phase"; \
+	grep '^BENCH' $(FLAG_PHASE_DIR)/$(FLAG_PHASE_RUN).log; \
+	if grep -q '^BENCH FAIL' $(FLAG_PHASE_DIR)/$(FLAG_PHASE_RUN).log \
+	    && grep -q '$(FLAG_PHASE_ERROR)' $(FLAG_PHASE_DIR)/$(FLAG_PHASE_RUN).log; then \
+	    echo "bench-flag-phase-bad: the bench failed the late flag phase, as it must"; \
+	else \
+	    echo "bench-flag-phase-bad: the bench did not fail the late flag phase"; exit 1; \
+	fi
 
 # Netlist simulations
 # The scan shift, the memory self-test and the four-state reset check run on
