@@ -116,7 +116,6 @@ module sarmon_tb;
 
   // South monitor
   logic [5:0] last_flags;
-  int flag_parity;
   longint flag_changes;
   logic last_tick_pad;
   longint tick_rise;
@@ -124,6 +123,19 @@ module sarmon_tb;
   int pad_last_tick;
   int pad_last_delay;
   int status_unknown;
+
+  // Flag phase in edges of clk
+  typedef struct {
+    longint at;
+    logic [5:0] from;
+    logic [5:0] to;
+  } flag_change_t;
+
+  longint release_edge;
+  bit release_test_mode;
+  longint phase_edge;
+  longint phase_checked;
+  flag_change_t unphased[$];
 
   access_result last_result;
   int spi_bit;
@@ -165,7 +177,12 @@ module sarmon_tb;
     note($sformatf("%0d cycles, %0d ticks scored, %0d crossing, %0d early by root, %0d early by nodes, %0d dominance",
                    cycle, model.count_scored, model.count_crossing, model.count_early_root, model.count_early_nodes,
                    model.count_dominance));
-    note($sformatf("east words compared %0d, passed unblanked %0d, flag changes %0d", data_checked, data_passed, flag_changes));
+    note($sformatf("east words compared %0d, passed unblanked %0d, flag changes %0d, %0d of them checked against the flag phase",
+                   data_checked, data_passed, flag_changes, phase_checked));
+    if (phase_edge < 0)
+      fail("no frame marker set the flag phase after the last release of rst_n");
+    if (phase_checked == 0)
+      fail("no south flag change was checked against the flag phase");
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -192,6 +209,7 @@ module sarmon_tb;
       edge_slot = drive_slot;
       sent_data[int'(cycle % 4096)] = link_data;
       sent_frame[int'(cycle % 4096)] = link_frame;
+      track_flag_phase();
       model.clock(cycle, link_data, link_frame, !rst_n || rst_fell || test_window);
       rst_fell = 0;
       if (cycle == 2)
@@ -212,6 +230,43 @@ module sarmon_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(edge_done);
   endtask
+
+  // Find the edge that registers the first frame marker after rst_n rises. The clk domain leaves
+  // reset two edges after the release, so a marker on either of those edges goes unseen, except
+  // in test mode, which bypasses the synchronizer.
+  function automatic void track_flag_phase();
+    if (!rst_n || rst_fell) begin
+      if (unphased.size() > 0)
+        fail($sformatf("south flags changed %0d times after rst_n rose, from edge %0d, with no frame marker to phase them",
+                       unphased.size(), unphased[0].at));
+      unphased.delete();
+      release_edge = -1;
+      phase_edge = -1;
+      return;
+    end
+    if (release_edge < 0) begin
+      release_edge = cycle;
+      release_test_mode = test_mode;
+    end
+    if (phase_edge < 0 && link_frame && cycle >= release_edge + (release_test_mode ? 0 : 2)) begin
+      string mode;
+      phase_edge = cycle;
+      mode = release_test_mode ? "in test mode" : "in operation";
+      note($sformatf("flag phase set by the frame marker on edge %0d, edge %0d after rst_n rose %s", cycle,
+                     cycle - release_edge + 1, mode));
+      foreach (unphased[i])
+        check_flag_phase(unphased[i]);
+      unphased.delete();
+    end
+  endfunction
+
+  // Fail a flag change an odd number of edges away from the phasing marker
+  function automatic void check_flag_phase(flag_change_t change);
+    phase_checked++;
+    if ((change.at - phase_edge) % 2 != 0)
+      fail($sformatf("south flags changed from %b to %b on edge %0d, %0d edges from the frame marker that set their phase",
+                     change.from, change.to, change.at, change.at - phase_edge));
+  endfunction
 
   // Link generator
 
@@ -534,25 +589,31 @@ module sarmon_tb;
       last_flags = flags;
       return;
     end
-    if (!rst_n || rst_fell || test_window) begin
+    if (!rst_n || rst_fell) begin
       last_flags = flags;
       last_tick_pad = tick;
       return;
     end
 
-    // Flags change only on the edge of one parity of the link slot
+    // Judge each change against the phase, in test mode as well. A change before the marker waits for it.
     if (flags !== last_flags && !$isunknown(last_flags)) begin
+      flag_change_t change;
       flag_changes++;
       if (trace_flags)
         note($sformatf("flags bist_fail bist_done tick ready alarm veto_n: %b -> %b (slot %0d)", last_flags, flags, edge_slot));
-      if (flag_parity < 0) begin
-        flag_parity = edge_slot % 2;
-        note($sformatf("south flags change on edges that register %s link slots", flag_parity ? "odd" : "even"));
-      end else if (edge_slot % 2 != flag_parity) begin
-        fail($sformatf("south flags changed from %b to %b on an edge that registers slot %0d", last_flags, flags, edge_slot));
-      end
+      change.at = cycle;
+      change.from = last_flags;
+      change.to = flags;
+      if (phase_edge >= 0)
+        check_flag_phase(change);
+      else
+        unphased.push_back(change);
     end
     last_flags = flags;
+    if (test_window) begin
+      last_tick_pad = tick;
+      return;
+    end
 
     if (first_failure(10, model.flag_known(0, value) && veto_n !== !value))
       fail($sformatf("veto_n is %b, expected %b", veto_n, !value));
@@ -2868,7 +2929,10 @@ module sarmon_tb;
     cycle = 0;
     started = 0;
     failures = 0;
-    flag_parity = -1;
+    release_edge = -1;
+    release_test_mode = 0;
+    phase_edge = -1;
+    phase_checked = 0;
     flag_changes = 0;
     tick_rise = 0;
     data_checked = 0;
