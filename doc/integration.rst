@@ -184,12 +184,9 @@ between the two through two-stage synchronizers, so you can run
 ``spi_sclk`` clocks nothing.
 
 ``flag_clk`` stands for the 50 MHz clock with which your system samples the
-south flags. It must rise with ``link_clk`` at the start of the even link
-slots. The flags change only on those edges, so each value is held for at
-least two cycles, and their phase is set by the first ``link_frame`` after
-``rst_n`` (slot 0 is even). The flags are timed with a setup multicycle of
-two ``clk`` cycles on that basis. The phase does not change with
-``core_reset`` or a framing error.
+south flags. It must rise on the edges on which the flags change, which the
+interface gives (Pads), and the flags are timed with a setup multicycle of
+two ``clk`` cycles on that basis.
 
 Port budgets
 ------------

@@ -108,11 +108,13 @@ The six VDD and six VSS pads feed the core, and the eight IOVDD and eight IOVSS
 pads feed the pad ring. West and east each hold one VDD, one VSS, two IOVDD
 and two IOVSS pads, and north and south two of each.
 
-The south flags are registered on ``clk`` and change only on every second
-rising edge, so each value is held for at least two cycles. The phase is set
-once after ``rst_n`` by the first ``link_frame`` (slot 0 is even) and is not
-changed by ``core_reset`` or framing errors. The system samples the flags with
-a 50 MHz clock that rises with ``link_clk`` at the start of even link slots.
+The south flags are registered on ``clk``. They change only on the rising
+edge of ``link_clk`` that registers the marker of the first frame after
+``rst_n`` (slot 0) and on every second edge after it, so each value is held
+for at least two cycles. Your 50 MHz sampling clock must rise on these edges,
+so that each sample takes the value launched one flag period before. The
+phase stays as set when ``core_reset``, a framing error or a misplaced marker
+moves the slots.
 
 Link
 ----
@@ -161,8 +163,10 @@ tick opens on the cycle after that vector's last word (slot 15) is registered.
 
 If the opening frame fails its CRC, the tick is still scored but its verdict is
 crossing, and ``ALARM.crc`` is set. An opening frame that is cut before slot 15
-opens its tick at the cut, with a crossing verdict. Any other frame that fails its CRC sets
-``ALARM.crc`` and its descriptor words are dropped.
+opens its tick at the cut, with a crossing verdict. The tick counts as scored,
+and its scores, made from an incomplete vector, are not defined. Any other
+frame that fails its CRC sets ``ALARM.crc`` and its descriptor words are
+dropped.
 
 Descriptors
 ~~~~~~~~~~~
@@ -254,7 +258,10 @@ the rules of later descriptors while its pulse job waits or runs; the job then
 queues it, or vetoes it and frees the slot. A queued pulse keeps its slot
 until tick ``E`` has ended. ``LAST_DESC`` reports the sequence number and
 reason of the latest descriptor to arrive (reason 15 while its job waits or
-runs), and ``QUEUE`` the occupied slots. The veto and marks of a descriptor
+runs), and ``QUEUE`` the occupied slots. Rules 1 to 7 are checked within
+about 32 cycles of the descriptor's arrival, and ``LAST_DESC``, ``QUEUE``,
+``ALARM.reject`` and the veto of a rejected descriptor change at that
+decision. The veto and marks of a descriptor
 take effect before the first word of its start tick reaches the blanking
 stage whenever the start offset is 2 or more (at least 4,080 cycles after
 arrival); a pulse job alone takes about 2,000 to 2,600 cycles, and one that
@@ -275,7 +282,8 @@ frame as it reaches the blanking stage, and holds for the 2,048 words of that
 tick. A tick is blanked when any of these holds:
 
 - it was not scored: it opened while ``run`` was 0, during a reset, before
-  the clear sequence ended, or while the previous tick's job still ran
+  the clear sequence ended, or while an earlier tick's job still ran or
+  waited
   (hold);
 - fewer than 16 ticks have reached the blanking stage since the last reset
   ended or ``run`` was last set (hold);
@@ -328,6 +336,9 @@ Flags
        rises when the first miscompare is seen)
      - A self-test starts, or ``rst_n``
 
+Each flag follows its state on the next flag edge, within two cycles, so
+``tick`` rises within two cycles of the verdict settling.
+
 SPI port
 --------
 
@@ -370,7 +381,9 @@ clocked after bit 55 are ignored.
 The first status byte after ``rst_n`` is 0x80. After a frame that was cut
 short, bit 6 of the next status byte is not defined.
 
-A read takes effect after bit 15 and a write after bit 55. No read has a side
+A read takes effect after bit 15 and a write after bit 55. The chip acts on
+the request on the fourth or fifth rising edge of ``link_clk`` after the
+rising edge of ``spi_sclk`` that clocks that bit. No read has a side
 effect. A frame cut short by ``spi_cs_n`` rising before bit 55 performs no
 write, and a write whose bit 55 has been clocked is carried out even if
 ``spi_cs_n`` rises at once. ``spi_cs_n`` must stay high for at least two
@@ -620,8 +633,8 @@ Every bit is read-only, and all are sampled in the same cycle. The After
      - 0
      - 0
      - A tick or pulse job runs or waits, or the look-ahead checks a
-       descriptor that has arrived (for a few cycles after its arrival,
-       also while ``run`` is 0)
+       descriptor that has arrived (for that time after its arrival, given
+       under Descriptors, also while ``run`` is 0)
 
 VETO_CLEAR (0x0003)
 ~~~~~~~~~~~~~~~~~~~
@@ -969,14 +982,15 @@ you write to them until the next clear sequence or self-test.
      - ``u_headroom``
      - 0x2A00 + 2e + h
      - Largest carried sum of node e (0 to 15), or of the root (e = 16), for
-       h = 0. Word h = 1 is unused.
+       h = 0. Word h = 1 is written as zero by the engine.
    * - 0x2A80 to 0x2AFF
      - ``u_desc``
      - 0x2A80 + 2(8s + w) + h
      - Word w of slot s. Words 0 to 2 hold the eight amplitudes, channel c
        in bits [24c+23:24c] of their 192 bits with its I part in the low 12
        bits. Word 3 holds the start tick in bits [15:0], the end tick in
-       [31:16] and the sequence number in [39:32].
+       [31:16] and the sequence number in [39:32], and bits [63:40] are
+       written as zero by the engine.
    * - 0x2C00 to 0x2FFF
      - ``u_pred``
      - 0x2C00 + 128s + p
@@ -1136,9 +1150,9 @@ free, and your checks must accept either value.
    * - ``WORST_TICK`` clear and a verdict in the same cycle
      - The register takes the new verdict's cycle count
    * - ``PROBE_POINT`` write while a tick job runs
-     - Order free: that tick's results for the new point may or may not
-       reach ``PROBE_SUM`` and ``PROBE_SCORE``. From the next scored tick,
-       they show the new point.
+     - Order free: that tick's results for the old point, for the new
+       point, or neither, may reach ``PROBE_SUM`` and ``PROBE_SCORE``. From
+       the next scored tick, they show the new point.
    * - Read of ``PROBE_SUM``, ``PROBE_SCORE``, ``EARLY`` or ``WORST_TICK``
        while a tick job runs
      - Order free: the value before or after that tick's update
@@ -1168,9 +1182,9 @@ free, and your checks must accept either value.
    * - Window access while the engine is stopped and a descriptor arrives
        on the link
      - The descriptor is rejected (reason 1) and uses no memory. An access
-       that reaches the core while the descriptor is being checked, for a
-       few cycles after it arrives, is refused, and any other is carried
-       out. An access that was taken keeps the memories until it has been
+       that reaches the core while the descriptor is being checked (for
+       that time, given under Descriptors) is refused, and any other is
+       carried out. An access that was taken keeps the memories until it has been
        issued, so none is lost.
    * - ``run`` set again while jobs from before the stop still run or wait
      - The clear sequence waits until the engine is idle, and ``ready``
@@ -1186,7 +1200,7 @@ free, and your checks must accept either value.
    * - A tick opens while a pulse job runs
      - The pulse job stops at the end of its current point, the tick job
        runs, and the pulse job then resumes
-   * - A tick opens while the previous tick's job still runs or waits (a
+   * - A tick opens while an earlier tick's job still runs or waits (a
        link whose frame markers come early, so that ticks are shorter than
        2,048 cycles)
      - The running tick's verdict is crossing, and the new tick is not scored

@@ -161,8 +161,9 @@ the next one.
 
 The look-ahead keeps up to four ranges of marked ticks, one for each rejected
 or vetoed descriptor not yet past. A fifth range is merged with the range
-whose start is nearest to its own, which blanks the ticks between them too,
-and is safe. A range empties when the blanking stage passes its end.
+whose start is nearest to its own (either one, if two are equally near),
+which blanks the ticks between them too, and is safe. A range empties when
+tick E reaches the blanking stage.
 
 Timing of a tick
 ~~~~~~~~~~~~~~~~
@@ -405,9 +406,9 @@ Clocks, resets and crossings
 MHz in ``shift`` and ``capture``. ``spi_clk`` comes from ``spi_sclk``, at most
 25 MHz, and is asynchronous to ``clk``. ``tx_clk`` is ``clk`` forwarded
 through its output pad. The south flags are timed against ``flag_clk``, a 50
-MHz clock that rises with ``clk`` at the start of even link slots, with a
-two-cycle setup multicycle that the testbench backs by asserting that the
-flags change only there.
+MHz clock that rises on the edges on which the flags change (interface,
+Pads), with a two-cycle setup multicycle that the testbench backs by
+asserting that the flags change only there.
 
 ``rst_n`` resets both domains at once. The ``clk`` domain leaves reset through
 a two-stage synchronizer, which test mode bypasses. ``CTRL.core_reset`` holds
