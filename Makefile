@@ -4,13 +4,9 @@ include tools/flow.mk
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-# Release 1.1 is the capture ECO on release 1.0's database, and release 2.1
-# the scan hold ECO on release 1.1's. The scan hold ECO's layout is the
-# delivered one, and the views, parasitics, netlist simulations and sign-off
-# read it.
-ECO_DIR := build/eco
-ECO_SCAN_DIR := build/eco_scan
-DELIVERED_DIR := $(ECO_SCAN_DIR)
+# The two-lane product's layout is built from rtl/ by the stages below, and
+# the views, parasitics, netlist simulations and sign-off read it
+DELIVERED_DIR := $(FLOW_DIR)
 
 # Lanes of the scoring engine (2 to 4)
 LANES ?= 2
@@ -19,8 +15,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 # Constraints that synthesis and the layout stages read
 # The flow times func, shift and bist alone, so the capture mode's file stays
-# out of the stage keys, and the release 1.0 database still rebuilds byte
-# for byte.
+# out of the stage keys.
 LAYOUT_SDC := constraints/bist.sdc constraints/func.sdc constraints/interfaces.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
 SETTINGS := flow/settings.tcl
@@ -48,8 +43,6 @@ DROUTE_KEY := $(call hash,$(GROUTE_KEY),$(ROUTE_INPUTS) flow/droute.tcl)
 ECO_KEY := $(call hash,$(DROUTE_KEY),$(ROUTE_INPUTS) flow/eco.tcl)
 FINAL_KEY := $(call hash,$(ECO_KEY),$(ROUTE_INPUTS) flow/final.tcl)
 GDS_KEY := $(call hash,$(FINAL_KEY),flow/gds.py)
-CAPTURE_ECO_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) $(SDC_FILES) flow/scenes.tcl flow/eco_capture.tcl)
-CAPTURE_GDS_KEY := $(call hash,$(CAPTURE_ECO_KEY),flow/gds.py)
 CHECK_KEY := $(call hash,$(PLACE_KEY),$(SETTINGS) scripts/check_floorplan.tcl)
 
 stamp = $(1)/$(2).$(3).done
@@ -128,155 +121,11 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 	@grep -E '^gds:' $(FLOW_DIR)/final_gds.log
 	@touch $@
 
-# Capture ECO
-# The release 1.0 database and GDS stay as the stages above build them. The
-# ECO reads that database and writes its own views to build/eco. Its RTL
-# change, eco/mbist_test_hold.patch, is applied to a copy of rtl/, which the
-# ECO's synthesis and sign-off read through build/eco/design.json.
-ECO_PATCHES := eco/mbist_test_hold.patch
-# The scan hold ECO's RTL change, which holds each macro's requests while the
-# chains shift. The scan hold ECO applies it after the capture ECO's patch,
-# and the derivative after its own patches.
-SCAN_HOLD_PATCH := eco/macro_shift_hold.patch
-ECO_SCAN_PATCHES := $(ECO_PATCHES) $(SCAN_HOLD_PATCH)
-ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_DIR)/src/%)
-ECO_RTL_KEY := $(call hash,eco rtl,$(RTL_FILES) $(ECO_PATCHES) design.json)
-ECO_SYNTH_KEY := $(call hash,$(ECO_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
-ECO_RTL_STAMP := $(call stamp,$(ECO_DIR),rtl,$(ECO_RTL_KEY))
-ECO_SYNTH_STAMP := $(call stamp,$(ECO_DIR)/synth,synth,$(ECO_SYNTH_KEY))
-CAPTURE_ECO_STAMP := $(call stamp,$(ECO_DIR),eco_capture,$(CAPTURE_ECO_KEY))
-CAPTURE_GDS_STAMP := $(call stamp,$(ECO_DIR),final_gds,$(CAPTURE_GDS_KEY))
-.PHONY: eco-rtl eco-synth eco
-
-eco-rtl: $(ECO_RTL_STAMP)
-eco-synth: $(ECO_SYNTH_STAMP)
-eco: $(CAPTURE_GDS_STAMP)
-
-$(ECO_RTL_STAMP):
-	@echo "eco-rtl: $(words $(ECO_PATCHES)) patches on a copy of rtl/"
-	@rm -rf $(ECO_DIR)/src $(ECO_DIR)/rtl.*.done
-	@mkdir -p $(ECO_DIR)/src
-	cp -r rtl $(ECO_DIR)/src/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch || exit 1; \
-	done
-	python3 -c "import json; d = json.load(open('design.json')); \
-	    d['files'] = ['$(ECO_DIR)/src/' + name for name in d['files']]; \
-	    json.dump(d, open('$(ECO_DIR)/design.json', 'w'), indent=2)"
-	@touch $@
-
-$(ECO_SYNTH_STAMP): | $(ECO_RTL_STAMP)
-	@echo "eco-synth: $(words $(ECO_RTL_FILES)) RTL files, LANES = $(LANES)"
-	@mkdir -p $(ECO_DIR)/synth
-	@rm -f $(ECO_DIR)/synth/synth.*.done
-	$(SYNTHESIZE) $(ECO_DIR)/synth $(FLOW_SDC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	$(call check_synthesis_log,$(ECO_DIR)/synth/synth.log)
-	@awk '/^cells /{print "eco-synth: " $$2 " cells"}' $(ECO_DIR)/synth/results.rpt
-	@touch $@
-
-# Hold gate of the self-test enables, wired from a spare on the routed
-# release database, and its GDS
-$(CAPTURE_ECO_STAMP): | $(FINAL_STAMP)
-	@echo "eco_capture: running"
-	@mkdir -p $(ECO_DIR)
-	@rm -f $(ECO_DIR)/eco_capture.*.done
-	ECO_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_capture.tcl > $(ECO_DIR)/eco_capture.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/eco_capture.log; exit 1; }
-	$(call check_layout_log,$(ECO_DIR)/eco_capture.log)
-	@grep -E '^eco_capture:' $(ECO_DIR)/eco_capture.log
-	@touch $@
-
-$(CAPTURE_GDS_STAMP): | $(CAPTURE_ECO_STAMP)
-	@echo "final_gds: running on the ECO layout"
-	@rm -f $(ECO_DIR)/final_gds.*.done
-	klayout -zz -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$(ECO_DIR)/final.gds \
-	    -rd work_dir=$(ECO_DIR)/gds_work -r flow/gds.py > $(ECO_DIR)/final_gds.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/final_gds.log; exit 1; }
-	@grep -E '^gds:' $(ECO_DIR)/final_gds.log
-	@touch $@
-
-# Scan hold ECO on release 1.1's database
-# Release 1.1's macros take their requests while the chains shift
-# (sim-capture-first-load). This second metal-only ECO holds each macro's
-# request pins low while scan_en is high, with nine spare multiplexers, on
-# the capture ECO's routed database. Its RTL adds eco/macro_shift_hold.patch
-# to the capture ECO's patch.
-ECO_SCAN_RTL_FILES := $(RTL_FILES:%=$(ECO_SCAN_DIR)/src/%)
-ECO_SCAN_RTL_KEY := $(call hash,eco scan rtl,$(RTL_FILES) $(ECO_SCAN_PATCHES) design.json)
-ECO_SCAN_SYNTH_KEY := $(call hash,$(ECO_SCAN_RTL_KEY) LANES=$(LANES),$(LAYOUT_SDC) $(SETTINGS) tools/synth.tcl tools/flow.mk)
-ECO_SCAN_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) $(SDC_FILES) flow/scenes.tcl flow/eco_scan_hold.tcl)
-ECO_SCAN_GDS_KEY := $(call hash,$(ECO_SCAN_KEY),flow/gds.py)
-ECO_SCAN_RTL_STAMP := $(call stamp,$(ECO_SCAN_DIR),rtl,$(ECO_SCAN_RTL_KEY))
-ECO_SCAN_SYNTH_STAMP := $(call stamp,$(ECO_SCAN_DIR)/synth,synth,$(ECO_SCAN_SYNTH_KEY))
-ECO_SCAN_STAMP := $(call stamp,$(ECO_SCAN_DIR),eco_scan,$(ECO_SCAN_KEY))
-ECO_SCAN_GDS_STAMP := $(call stamp,$(ECO_SCAN_DIR),final_gds,$(ECO_SCAN_GDS_KEY))
-.PHONY: eco-scan-rtl eco-scan-synth eco-scan eco-scan-gds eco-scan-bad
-
-eco-scan-rtl: $(ECO_SCAN_RTL_STAMP)
-eco-scan-synth: $(ECO_SCAN_SYNTH_STAMP)
-eco-scan: $(ECO_SCAN_STAMP)
-eco-scan-gds: $(ECO_SCAN_GDS_STAMP)
-
-$(ECO_SCAN_RTL_STAMP):
-	@echo "eco-scan-rtl: $(words $(ECO_SCAN_PATCHES)) patches on a copy of rtl/"
-	@rm -rf $(ECO_SCAN_DIR)/src $(ECO_SCAN_DIR)/rtl.*.done
-	@mkdir -p $(ECO_SCAN_DIR)/src
-	cp -r rtl $(ECO_SCAN_DIR)/src/
-	@for patch in $(ECO_SCAN_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_SCAN_DIR)/src < $$patch || exit 1; \
-	done
-	python3 -c "import json; d = json.load(open('design.json')); \
-	    d['files'] = ['$(ECO_SCAN_DIR)/src/' + name for name in d['files']]; \
-	    json.dump(d, open('$(ECO_SCAN_DIR)/design.json', 'w'), indent=2)"
-	@touch $@
-
-$(ECO_SCAN_SYNTH_STAMP): | $(ECO_SCAN_RTL_STAMP)
-	@echo "eco-scan-synth: $(words $(ECO_SCAN_RTL_FILES)) RTL files, LANES = $(LANES)"
-	@mkdir -p $(ECO_SCAN_DIR)/synth
-	@rm -f $(ECO_SCAN_DIR)/synth/synth.*.done
-	$(SYNTHESIZE) $(ECO_SCAN_DIR)/synth $(FLOW_SDC) $(ECO_SCAN_RTL_FILES) > $(ECO_SCAN_DIR)/synth/synth.log 2>&1 \
-	    || { tail -20 $(ECO_SCAN_DIR)/synth/synth.log; exit 1; }
-	$(call check_synthesis_log,$(ECO_SCAN_DIR)/synth/synth.log)
-	@awk '/^cells /{print "eco-scan-synth: " $$2 " cells"}' $(ECO_SCAN_DIR)/synth/results.rpt
-	@touch $@
-
-$(ECO_SCAN_STAMP): | $(CAPTURE_ECO_STAMP)
-	@echo "eco_scan_hold: running"
-	@mkdir -p $(ECO_SCAN_DIR)
-	@rm -f $(ECO_SCAN_DIR)/eco_scan.*.done
-	ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR) $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/eco_scan_hold.log 2>&1 \
-	    || { tail -20 $(ECO_SCAN_DIR)/eco_scan_hold.log; exit 1; }
-	$(call check_layout_log,$(ECO_SCAN_DIR)/eco_scan_hold.log)
-	@grep -E '^eco_scan_hold:' $(ECO_SCAN_DIR)/eco_scan_hold.log
-	@touch $@
-
-$(ECO_SCAN_GDS_STAMP): | $(ECO_SCAN_STAMP)
-	@echo "final_gds: running on the scan hold ECO layout"
-	@rm -f $(ECO_SCAN_DIR)/final_gds.*.done
-	klayout -zz -rd def_file=$(ECO_SCAN_DIR)/final.def -rd gds_file=$(ECO_SCAN_DIR)/final.gds \
-	    -rd work_dir=$(ECO_SCAN_DIR)/gds_work -r flow/gds.py > $(ECO_SCAN_DIR)/final_gds.log 2>&1 \
-	    || { tail -20 $(ECO_SCAN_DIR)/final_gds.log; exit 1; }
-	@grep -E '^gds:' $(ECO_SCAN_DIR)/final_gds.log
-	@touch $@
-
-# The ECO with every gate at its pin, which must fail on its slew check
-eco-scan-bad: | $(CAPTURE_ECO_STAMP)
-	@mkdir -p $(ECO_SCAN_DIR)/bad
-	@if ECO_DIR=$(ECO_DIR) ECO_SCAN_DIR=$(ECO_SCAN_DIR)/bad ECO_SCAN_EDIT=tests/cases/eco_scan_at_pin.tcl \
-	    $(LAYOUT) flow/eco_scan_hold.tcl > $(ECO_SCAN_DIR)/bad/eco_scan_hold.log 2>&1; then \
-	    echo "eco-scan-bad: the ECO passed with every gate at its pin"; exit 1; \
-	fi
-	@grep -E '^eco_scan_hold: [0-9]+ more pins|missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log
-	@grep -qE 'slew limits missed' $(ECO_SCAN_DIR)/bad/eco_scan_hold.log \
-	    || { echo "eco-scan-bad: the ECO failed, but not on its slew check"; exit 1; }
-	@echo "eco-scan-bad: the slew check stopped the ECO with every gate at its pin, as it must"
-
-DELIVERED_STAMP := $(ECO_SCAN_STAMP)
-DELIVERED_GDS_STAMP := $(ECO_SCAN_GDS_STAMP)
+DELIVERED_STAMP := $(FINAL_STAMP)
+DELIVERED_GDS_STAMP := $(GDS_STAMP)
 
 # Parasitics of the delivered layout at the slow, typical and fast corners
-PARASITICS_KEY := $(call hash,$(ECO_SCAN_KEY),$(SETTINGS) flow/extract.tcl)
+PARASITICS_KEY := $(call hash,$(FINAL_KEY),$(SETTINGS) flow/extract.tcl)
 PARASITICS_STAMP := $(call stamp,$(DELIVERED_DIR),parasitics,$(PARASITICS_KEY))
 parasitics: $(PARASITICS_STAMP)
 
@@ -374,81 +223,6 @@ $(SDF_STAMP): | $(PARASITICS_STAMP)
 	$(call check_layout_log,$(NETSIM_DIR)/sdf_fast.log)
 	@touch $@
 
-# The directed first-load run on release 1.1's netlist, which must fail on
-# the unknown bits that its macros store while the chains shift
-.PHONY: sim-capture-first-load-bad
-
-sim-capture-first-load-bad: | $(CAPTURE_ECO_STAMP)
-	@if $(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(ECO_DIR)/final.v NETSIM_BUILD=$(ECO_DIR)/netsim_bad \
-	    sim-capture-first-load > $(ECO_DIR)/first_load_bad.log 2>&1; then \
-	    echo "sim-capture-first-load-bad: the run passed release 1.1's netlist"; exit 1; \
-	fi
-	@grep -E '^capture: [0-9]+ bits recorded' $(ECO_DIR)/netsim_bad/capture_first_load.log
-	@grep -qE '^capture: ERROR: .*the reference captured x' $(ECO_DIR)/netsim_bad/capture_first_load.log \
-	    || { echo "sim-capture-first-load-bad: the run failed, but not on an unknown capture"; exit 1; }
-	@echo "sim-capture-first-load-bad: the run failed release 1.1's netlist on unknown captured bits, as it must"
-
-# Release 1.1
-# The capture ECO's layout rebuilds as the scan hold ECO's starting
-# database. Its whole sign-off run and its own checks have targets of their
-# own, and its directed first-load run fails (listed in signoff/pending).
-ECO_SIGNOFF_CONFIG := signoff/sarmon_eco.toml
-ECO_SIGNOFF_OUT := build/signoff/sarmon_eco
-ECO_NETSIM_DIR := $(ECO_DIR)/netsim
-ECO_PARASITICS_KEY := $(call hash,$(CAPTURE_ECO_KEY),$(SETTINGS) flow/extract.tcl)
-ECO_SDF_KEY := $(call hash,$(ECO_PARASITICS_KEY),$(SETTINGS) $(SDC_FILES) flow/sdf.tcl)
-ECO_PARASITICS_STAMP := $(call stamp,$(ECO_DIR),parasitics,$(ECO_PARASITICS_KEY))
-ECO_SDF_STAMP := $(call stamp,$(ECO_NETSIM_DIR),sdf,$(ECO_SDF_KEY))
-ECO_NETSIM_TARGETS := $(NETSIM_TARGETS:%=%-eco)
-ECO_OWN_CHECKS := check-physical-eco $(ECO_NETSIM_TARGETS)
-.PHONY: parasitics-eco sdf-eco check-physical-eco signoff-eco $(ECO_NETSIM_TARGETS)
-
-parasitics-eco: $(ECO_PARASITICS_STAMP)
-sdf-eco: $(ECO_SDF_STAMP)
-
-$(ECO_PARASITICS_STAMP): | $(CAPTURE_ECO_STAMP)
-	@echo "eco parasitics: running"
-	@rm -f $(ECO_DIR)/parasitics.*.done
-	FLOW_DIR=$(ECO_DIR) $(EXTRACT) flow/extract.tcl > $(ECO_DIR)/parasitics.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/parasitics.log; exit 1; }
-	@if grep -E '\[ERROR' $(ECO_DIR)/parasitics.log; then exit 1; fi
-	@grep -E '^extract:' $(ECO_DIR)/parasitics.log
-	@touch $@
-
-$(ECO_SDF_STAMP): | $(ECO_PARASITICS_STAMP)
-	@mkdir -p $(ECO_NETSIM_DIR)
-	@rm -f $(ECO_NETSIM_DIR)/sdf.*.done
-	@for corner in slow fast; do \
-	    echo "eco sdf: $$corner"; \
-	    CORNER=$$corner FLOW_DIR=$(ECO_DIR) SDF_DIR=$(ECO_NETSIM_DIR) $(LAYOUT) flow/sdf.tcl \
-	        > $(ECO_NETSIM_DIR)/sdf_$$corner.log 2>&1 || { tail -20 $(ECO_NETSIM_DIR)/sdf_$$corner.log; exit 1; }; \
-	    grep -E '^sdf:' $(ECO_NETSIM_DIR)/sdf_$$corner.log; \
-	done
-	$(call check_layout_log,$(ECO_NETSIM_DIR)/sdf_slow.log)
-	$(call check_layout_log,$(ECO_NETSIM_DIR)/sdf_fast.log)
-	@touch $@
-
-$(ECO_NETSIM_TARGETS): %-eco: | $(CAPTURE_ECO_STAMP)
-	$(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$(ECO_DIR)/final.v NETSIM_BUILD=$(ECO_NETSIM_DIR) $*
-
-$(NETSIM_SDF_TARGETS:%=%-eco): | $(ECO_SDF_STAMP)
-
-check-physical-eco: | $(CAPTURE_ECO_STAMP)
-	CHECK_DEF=$(ECO_DIR)/final.def $(CHECK) scripts/check_physical.tcl
-
-signoff-eco: | $(CAPTURE_GDS_STAMP) $(ECO_SYNTH_STAMP)
-	@passed=0; failed=0; \
-	echo "signoff: release 1.1, whole run of $(ECO_SIGNOFF_CONFIG), $(ECO_SIGNOFF_OUT)"; \
-	if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); then \
-	    passed=$$((passed + 1)); else echo "signoff: release 1.1 whole run FAILED"; failed=$$((failed + 1)); fi; \
-	for step in $(ECO_OWN_CHECKS); do \
-	    echo "signoff: release 1.1, $$step"; \
-	    if $(STEP_MAKE) $$step; then \
-	        passed=$$((passed + 1)); else echo "signoff: release 1.1, $$step FAILED"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "signoff: release 1.1, $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
 # Synthesis through placement with every check of the flow
 ci-flow: place check-floorplan check-floorplan-bad
 
@@ -457,10 +231,8 @@ equiv: | $(PLACE_STAMP)
 	$(call prove_equivalence,$(FLOW_DIR)/6_place.v,$(SYNTH_DIR)/stages)
 
 # Sign-off checks on the sources, and the early run on the placed design
-# CI judges the release configuration, whose RTL is rtl/ itself, and the
-# whole run judges the delivered layout.
 CI_CONFIG := signoff/sarmon.toml
-SIGNOFF_CONFIG := signoff/sarmon_eco_scan.toml
+SIGNOFF_CONFIG := signoff/sarmon.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
@@ -475,18 +247,17 @@ signoff-early: | $(PLACE_STAMP)
 # make -n then prints the loops without running them.
 STEP_MAKE = $(MAKE) --no-print-directory
 
-# Whole sign-off of each product's delivered layout, then its own checks
-# The two-lane product's layout (the scan hold ECO) comes first, then the
-# low-power revision's and the four-lane derivative's. Every step runs even
-# after one has failed, and the
+# Whole sign-off of each product's layout, then its own checks
+# The two-lane product comes first, then the low-power revision and the
+# four-lane derivative. Every step runs even after one has failed, and the
 # target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # after a change that moves the figures.
-SIGNOFF_OUT := build/signoff/sarmon_eco_scan
+SIGNOFF_OUT := build/signoff/sarmon
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-physical check-physical-bad $(NETSIM_TARGETS) \
-    sim-capture-first-load-bad eco-scan-bad handoff check-views check-views-bad
+    handoff check-views check-views-bad
 # The revision's and the derivative's whole runs and own checks follow the
-# release's
+# two-lane product's
 LP_SIGNOFF_OUT := build/signoff/sarmon_lp
 LP_OWN_CHECKS = check-floorplan-lp check-floorplan-bad-lp check-physical-lp check-physical-bad-lp \
     $(LP_NETSIM_TARGETS) sim-scan-gate-tied-lp handoff-lp check-views-lp check-views-bad-lp
@@ -494,14 +265,12 @@ S4_SIGNOFF_OUT := build/signoff/sarmon4
 S4_OWN_CHECKS = check-floorplan-sarmon4 check-floorplan-bad-sarmon4 check-physical-sarmon4 check-physical-bad-sarmon4 \
     $(S4_NETSIM_TARGETS) handoff-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
 
-RELEASE_GDS := $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_SCAN_DIR)/final.gds
-
-signoff: | $(GDS_STAMP) $(CAPTURE_GDS_STAMP) $(DELIVERED_GDS_STAMP) $(ECO_SCAN_SYNTH_STAMP)
+signoff: | $(GDS_STAMP) $(SYNTH_STAMP)
 	@total=0; \
-	for product in release sarmon_lp sarmon4; do \
+	for product in sarmon sarmon_lp sarmon4; do \
 	    passed=0; failed=0; \
 	    case $$product in \
-	        release) config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); checks="$(OWN_CHECKS)";; \
+	        sarmon) config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); checks="$(OWN_CHECKS)";; \
 	        sarmon_lp) config=$(LP_CONFIG); out=$(LP_SIGNOFF_OUT); checks="$(LP_OWN_CHECKS)";; \
 	        sarmon4) config=$(S4_CONFIG); out=$(S4_SIGNOFF_OUT); checks="$(S4_OWN_CHECKS)";; \
 	    esac; \
@@ -516,7 +285,7 @@ signoff: | $(GDS_STAMP) $(CAPTURE_GDS_STAMP) $(DELIVERED_GDS_STAMP) $(ECO_SCAN_S
 	    echo "signoff: $$product, $$passed passed, $$failed failed"; \
 	    total=$$((total + failed)); \
 	done; \
-	md5sum $(RELEASE_GDS) $(LP_FLOW_DIR)/final.gds $(S4_FLOW_DIR)/final.gds | sed 's/^/signoff: GDS MD5 /'; \
+	md5sum $(FLOW_DIR)/final.gds $(LP_FLOW_DIR)/final.gds $(S4_FLOW_DIR)/final.gds | sed 's/^/signoff: GDS MD5 /'; \
 	test $$total -eq 0
 
 # The kit's extra DRC rules on the final GDS, in a run of their own
@@ -648,16 +417,15 @@ clean:
 	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(EQUIV_DIR)
 
 # Four-lane derivative, sarmon4
-# Its RTL is a copy of rtl/ with the capture ECO's patch, the derivative's
-# own patch (sarmon4/four_lanes.patch, LANES = 4 and the points field) and
-# the scan hold ECO's patch, in that order, so the
-# release's inputs stay as they are. Its design JSON names the copy and
-# gives the bench the lane count by a define. Its layout runs the release's
-# flow scripts with sarmon4/settings.tcl read after flow/settings.tcl, in
-# build/sarmon4.
+# Its RTL is a copy of rtl/ with the derivative's own patch
+# (sarmon4/four_lanes.patch, LANES = 4 and the points field), so the
+# two-lane product's inputs stay as they are. Its design JSON names the copy
+# and gives the bench the lane count by a define. Its layout runs the
+# two-lane product's flow scripts with sarmon4/settings.tcl read after
+# flow/settings.tcl, in build/sarmon4.
 S4_DIR := build/sarmon4
 S4_LANES := 4
-S4_PATCHES := $(ECO_PATCHES) sarmon4/four_lanes.patch $(SCAN_HOLD_PATCH)
+S4_PATCHES := sarmon4/four_lanes.patch
 S4_RTL_FILES := $(RTL_FILES:%=$(S4_DIR)/src/%)
 S4_SETTINGS := $(SETTINGS) sarmon4/settings.tcl
 S4_RTL_KEY := $(call hash,sarmon4 rtl,$(RTL_FILES) $(S4_PATCHES) design.json)
@@ -985,41 +753,16 @@ check-views-bad-sarmon4:
 # make signoff builds the derivative's layout too
 signoff: | $(S4_GDS_STAMP) $(S4_SYNTH_STAMP)
 
-# Writes that each macro takes during the first scan load, and the words
-# left with unknown bits, on release 1.1, release 2.1 and the derivative,
-# with the capture run's seed and with the first-load run's (seed 1)
-MACRO_WRITES_DIR := build/macro_writes
-MACRO_WRITES_NETLISTS := release_1_1:$(ECO_DIR)/final.v release_2_1:$(ECO_SCAN_DIR)/final.v \
-    sarmon4:$(S4_FLOW_DIR)/final.v
-.PHONY: capture-macro-writes
-
-capture-macro-writes: | $(CAPTURE_ECO_STAMP) $(ECO_SCAN_STAMP) $(S4_FINAL_STAMP)
-	@mkdir -p $(MACRO_WRITES_DIR)
-	@failed=0; \
-	for pair in $(MACRO_WRITES_NETLISTS); do \
-	    name=$${pair%%:*}; netlist=$${pair#*:}; \
-	    for seed in default 1; do \
-	        echo "capture-macro-writes: $$name, seed $$seed"; \
-	        $(MAKE) --no-print-directory -f tools/sim.mk NETLIST=$$netlist NETSIM_BUILD=$(MACRO_WRITES_DIR)/$$name/seed_$$seed \
-	            MACRO_WRITES_SEED=$$(test $$seed = default || echo $$seed) sim-capture-macro-writes \
-	            > $(MACRO_WRITES_DIR)/$$name.seed_$$seed.log 2>&1 || failed=1; \
-	        grep -E '^macro_writes:|^sim-capture-macro-writes: (CAPTURE|FAILED)' \
-	            $(MACRO_WRITES_DIR)/$$name.seed_$$seed.log | awk '!seen[$$0]++'; \
-	    done; \
-	done; \
-	test $$failed -eq 0
-
 # Low-power revision, sarmon_lp
 # The two-lane chip rebuilt from synthesis with its holding registers behind
-# clock gates. Its RTL is a copy of rtl/ with the capture ECO's patch, the
-# scan hold ECO's patch and the revision's power patches, in that order. Its
-# synthesis infers the gates from the load enables and reads the revision's
+# clock gates. Its RTL is a copy of rtl/ with the revision's power patches.
+# Its synthesis infers the gates from the load enables and reads the revision's
 # synthesis constraints. Its layout runs the release's flow scripts with
 # sarmon_lp/settings.tcl read after flow/settings.tcl, in build/sarmon_lp,
 # on the release's die, pad ring, macro places and power grid.
 LP_DIR := build/sarmon_lp
 LP_POWER_PATCHES := $(sort $(wildcard sarmon_lp/*.patch))
-LP_PATCHES := $(ECO_SCAN_PATCHES) $(LP_POWER_PATCHES)
+LP_PATCHES := $(LP_POWER_PATCHES)
 LP_RTL_FILES := $(RTL_FILES:%=$(LP_DIR)/src/%)
 LP_SETTINGS := $(SETTINGS) sarmon_lp/settings.tcl
 LP_SYNTH_SDC := constraints/synthesis_lp.sdc

@@ -749,6 +749,7 @@ module sarmon_core #(
   mbist u_mbist (
     .clk                  (clk),
     .rst_n                (chip_rst_n),
+    .test_mode            (test_mode),
     .bist_start           (bist_start),
     .bist_busy            (bist_busy),
     .bist_done            (bist_finished),

@@ -26,9 +26,12 @@ module sram_1p_64x64 (
   logic        read_pending;
   logic        read_clk;
 
+  // No functional access while scan_en is high: a shift would store the
+  // chains' passing bits, unknown until the first load ends, and a later
+  // capture would read them. Accesses come from the loaded pattern alone.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (req),
+    .A_MEN       (req & ~scan_en),
     .A_WEN       (we),
     .A_REN       (~we),
     .A_ADDR      (addr),

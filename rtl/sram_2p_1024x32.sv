@@ -34,9 +34,12 @@ module sram_2p_1024x32 (
   logic        a_read_clk;
   logic        b_read_clk;
 
+  // No functional access while scan_en is high: a shift would store the
+  // chains' passing bits, unknown until the first load ends, and a later
+  // capture would read them. Accesses come from the loaded pattern alone.
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (write_req),
+    .A_MEN       (write_req & ~scan_en),
     .A_WEN       (1'b1),
     .A_REN       (1'b0),
     .A_ADDR      (write_addr),
@@ -53,7 +56,7 @@ module sram_2p_1024x32 (
     .A_BIST_DIN  (bist_wdata),
     .A_BIST_BM   (bist_wmask),
     .B_CLK       (clk),
-    .B_MEN       (read_req),
+    .B_MEN       (read_req & ~scan_en),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
     .B_ADDR      (read_addr),
