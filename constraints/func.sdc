@@ -31,9 +31,10 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 set flags [get_ports {veto_n alarm ready tick bist_done bist_fail}]
 set_output_delay -clock flag_clk -max 8.0 $flags
 set_output_delay -clock flag_clk -min 0.0 $flags
-# The flags change only on the clk edges that start even link slots, which
-# are the rising edges of the 50 MHz flag sampling clock, so each value is
-# launched a whole flag period before it is sampled. Hold stays on the edge.
+# The flags change only on the clk edge that registers the marker of the
+# first frame after rst_n and on every second edge after it, which are the
+# rising edges of the 50 MHz flag sampling clock, so each value is launched a
+# whole flag period before it is sampled. Hold stays on the edge.
 set_multicycle_path -setup 2 -start -from [get_clocks clk] -to $flags
 set_multicycle_path -hold 1 -start -from [get_clocks clk] -to $flags
 

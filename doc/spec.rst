@@ -77,10 +77,18 @@ where B_next is the bin of tick t - 15, the one that tick t + 1 replaces. A
 point of tick t + 1 crosses exactly when its score plus c exceeds L.
 
 The bins count only what was sent. A tick that is blanked sends zeros, so its
-bin is set to zero, and taken off the window sum, in the next tick's pass: the
-blanking decision for tick t is known 15 cycles before tick t + 1 opens. The
-carried sum of tick t assumes that tick t is sent, so it can only be too large
-when tick t is blanked, which makes the early verdict conservative.
+bin is set to zero, and taken off the window sum, in the pass of the first
+scored tick whose job starts its last node after the blanking decision. A
+tick job starts its last node 128 cycles after it starts at four lanes and
+256 at two. The decision for tick t comes 15 cycles before tick t + 1 opens
+when tick t is whole, and s - 15 cycles after it when tick t is s words
+short, so for a tick up to 31 words short it is the next tick's pass.
+A tick that is not scored is always blanked, and its bin is zeroed in the
+same way once its decision is taken, so one pass can zero several bins. A
+bin is left alone when a later tick with the same bin has opened by the
+decision, because that tick then owns it. The carried sum of tick t assumes
+that tick t is sent, so it can only be too large when tick t is blanked,
+which makes the early verdict conservative.
 
 Dominance tree and early verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,9 +215,14 @@ chip supports 64 points, whose nodes cover four points each: the tick job takes
 about 1,080 cycles and the pulse job about 800.
 
 In each six-cycle point slot of a tick job, the window pass reads the point's
-oldest bin, the bin after it and, if the previous tick was blanked, that
-tick's bin from ``u_bins``, writes the new bin and the zeroed one, and reads
-and writes the window sum and carried sum in ``u_sums``. In each eight-cycle
+oldest bin and the bin after it from ``u_bins``, writes the new bin, and
+reads and writes the window sum and carried sum in ``u_sums``. Bins to zero
+add a read and a write of their entries. Where adding up the bins that stay
+reads fewer entries than taking the old and zeroed bins off the window sum,
+the pass does that instead.
+Where a point needs more cycles of ``u_bins`` than its rows take, the
+scheduler leaves a gap after each point: after a run of 15 unscored ticks
+a point takes nine cycles at four lanes. In each eight-cycle
 slot of a pulse job it reads up to eight entries of ``u_bins`` and up to four
 scores of queued pulses from ``u_pred``, and writes s(p). Bins are packed two
 to a 64-bit entry and written with the bit mask.

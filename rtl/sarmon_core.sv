@@ -126,7 +126,9 @@ module sarmon_core #(
   logic                 tick_request;
   logic                 tick_active;
   logic [3:0]           job_bin;
-  logic                 job_zero;
+  logic [15:0]          void_bins;
+  logic                 last_node_start;
+  logic [3:0]           point_gap;
   logic                 pulse_ready;
   logic                 job_start;
   logic                 job_tick;
@@ -427,26 +429,28 @@ module sarmon_core #(
     .LANES     (LANES),
     .TAG_WIDTH (TAG_WIDTH)
   ) u_scheduler (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .tick_request   (tick_request),
-    .pulse_ready    (pulse_ready),
-    .clear_write    (clear_write),
-    .lanes_busy     (lanes_busy),
-    .score_busy     (score_busy),
-    .window_busy    (window_busy),
-    .lookahead_busy (lookahead_busy),
-    .coef_req       (coef_req),
-    .coef_addr      (coef_addr),
-    .row_valid      (row_valid),
-    .row_half       (row_half),
-    .row_tag        (row_tag),
-    .job_start      (job_start),
-    .job_tick       (job_tick),
-    .job_pulse      (job_pulse),
-    .tick_active    (tick_active),
-    .lanes_enable   (lanes_enable),
-    .engine_idle    (engine_idle)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .tick_request    (tick_request),
+    .pulse_ready     (pulse_ready),
+    .clear_write     (clear_write),
+    .lanes_busy      (lanes_busy),
+    .score_busy      (score_busy),
+    .window_busy     (window_busy),
+    .lookahead_busy  (lookahead_busy),
+    .point_gap       (point_gap),
+    .coef_req        (coef_req),
+    .coef_addr       (coef_addr),
+    .row_valid       (row_valid),
+    .row_half        (row_half),
+    .row_tag         (row_tag),
+    .job_start       (job_start),
+    .job_tick        (job_tick),
+    .job_pulse       (job_pulse),
+    .tick_active     (tick_active),
+    .last_node_start (last_node_start),
+    .lanes_enable    (lanes_enable),
+    .engine_idle     (engine_idle)
   );
 
   mac_lanes #(
@@ -495,7 +499,9 @@ module sarmon_core #(
     .job_start       (job_start),
     .job_tick        (job_tick),
     .job_bin         (job_bin),
-    .job_zero        (job_zero),
+    .last_node_start (last_node_start),
+    .void_bins       (void_bins),
+    .point_gap       (point_gap),
     .score_valid     (score_valid),
     .score_total     (score_total),
     .score_tag       (score_tag),
@@ -599,8 +605,9 @@ module sarmon_core #(
     .tick_active       (tick_active),
     .tick_request      (tick_request),
     .job_bin           (job_bin),
-    .job_zero          (job_zero),
+    .void_bins         (void_bins),
     .job_start         (job_start),
+    .last_node_start   (last_node_start),
     .job_tick          (job_tick),
     .item_valid        (item_valid),
     .item_kind         (item_kind),

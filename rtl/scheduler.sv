@@ -17,6 +17,7 @@ module scheduler #(
   input  logic                 score_busy,
   input  logic                 window_busy,
   input  logic                 lookahead_busy,
+  input  logic [3:0]           point_gap,
 
   // Coefficient rows
   output logic                 coef_req,
@@ -32,6 +33,7 @@ module scheduler #(
   output logic                 job_tick,
   output logic                 job_pulse,
   output logic                 tick_active,
+  output logic                 last_node_start,
   output logic                 lanes_enable,
   output logic                 engine_idle
 );
@@ -62,6 +64,8 @@ module scheduler #(
   logic [1:0]           column;
   logic                 half;
   logic [3:0]           slot_cycle;
+  logic [3:0]           gap_count;
+  logic                 point_end;
   logic [9:0]           address;
   logic                 issue_now;
   logic                 column_last;
@@ -110,13 +114,36 @@ module scheduler #(
   always_comb begin
     issue_now = 1'b0;
     if (state == TICK) begin
-      issue_now = (slot_cycle[0] == 1'b0) | (BEATS == 1);
+      issue_now = (gap_count == 4'd0) & ((slot_cycle[0] == 1'b0) | (BEATS == 1));
     end else if (state == PULSE) begin
       issue_now = (int'(slot_cycle) < ROWS) & ((slot_cycle[0] == 1'b0) | (BEATS == 1));
     end
   end
 
   assign point_done = issue_now & half & column_last;
+
+  // Leave a gap after each point of a tick job while the window unit needs more
+  // memory cycles per point than the rows take, to zero bins of blanked ticks
+  assign point_end = (state == TICK) & point_done & (kind == 2'(KIND_POINT)) & ~item_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count <= '0;
+    end else if (point_end) begin
+      gap_count <= point_gap;
+    end else if (gap_count != 4'd0) begin
+      gap_count <= gap_count - 4'd1;
+    end
+  end
+
+  // Mark the first row of the last node, where the window unit takes the bins to zero
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_node_start <= 1'b0;
+    end else begin
+      last_node_start <= (state == TICK) & issue_now & half & column_last & (kind == 2'(KIND_NODE)) & (item == 7'd14);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +187,9 @@ module scheduler #(
         end
 
         TICK: begin
-          slot_cycle <= slot_cycle + 4'd1;
+          if (gap_count == 4'd0) begin
+            slot_cycle <= slot_cycle + 4'd1;
+          end
           if (issue_now) begin
             address <= address + 10'd1;
             half    <= ~half;

@@ -21,8 +21,9 @@ module verdict (
   input  logic        tick_active,
   output logic        tick_request,
   output logic [3:0]  job_bin,
-  output logic        job_zero,
+  output logic [15:0] void_bins,
   input  logic        job_start,
+  input  logic        last_node_start,
   input  logic        job_tick,
   input  logic        item_valid,
   input  logic [1:0]  item_kind,
@@ -84,14 +85,14 @@ module verdict (
   logic             pending_bound;
   logic [1:0]       pending_entry;
   logic [15:0]      pending_tick;
-  logic             request_zero;
+  logic             pending_leaves;
+  logic             job_leaves;
   logic             job_bound;
   logic [1:0]       job_entry;
   logic [15:0]      job_number;
   logic [4:0]       nodes_clear;
   logic             completed_valid;
   logic [15:0]      completed_tick;
-  logic             previous_scored;
   logic             result;
   logic             root_clear;
   logic             node_clear;
@@ -117,9 +118,7 @@ module verdict (
   logic             decision;
   logic             blank_now;
   logic [4:0]       ticks_seen;
-  logic             decided_valid;
-  logic [3:0]       decided_tag;
-  logic             decided_blank;
+  logic [1:0]       bin_ticks [16];
   logic             veto_set;
 
   // Enter each opened tick while the queue has room, and score it when the engine
@@ -132,18 +131,49 @@ module verdict (
   assign tick_request = entered & scored;
   assign collision    = tick_open & tick_active;
 
-  // Zero the bin of the tick before a scored tick when that tick was blanked, or was
-  // not scored at all. A decision that is not known yet keeps the bin, which can only
-  // overstate the window.
-  assign request_zero = ~previous_scored | (decided_valid & decided_blank & (decided_tag == tick_number[3:0] - 4'd1));
-
+  // Count the ticks of each bin between opening and the blanking stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_scored <= 1'b0;
-    end else if (tick_open) begin
-      previous_scored <= tick_request;
+      for (int bin = 0; bin < 16; bin++) begin
+        bin_ticks[bin] <= '0;
+      end
+    end else begin
+      for (int bin = 0; bin < 16; bin++) begin
+        if (tick_open && tick_number[3:0] == 4'(bin) && !(tick_arrives && dl_tick_tag == 4'(bin))) begin
+          if (bin_ticks[bin] != 2'd3) begin
+            bin_ticks[bin] <= bin_ticks[bin] + 2'd1;
+          end
+        end else if (tick_arrives && dl_tick_tag == 4'(bin) && !(tick_open && tick_number[3:0] == 4'(bin))) begin
+          if (bin_ticks[bin] != 2'd0) begin
+            bin_ticks[bin] <= bin_ticks[bin] - 2'd1;
+          end
+        end
+      end
     end
   end
+
+  // Mark the bin of every blanked tick as it reaches the blanking stage, unless a later
+  // tick of the same bin has opened, which owns the bin from then on. The window takes
+  // the marks when a tick job starts its last node and zeroes those bins in that pass.
+  // The clear sequence zeroes every bin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      void_bins <= '0;
+    end else if (clear_busy) begin
+      void_bins <= '0;
+    end else begin
+      if (last_node_start) begin
+        void_bins <= '0;
+      end
+      if (tick_arrives && decision && bin_ticks[dl_tick_tag] == 2'd1) begin
+        void_bins[dl_tick_tag] <= 1'b1;
+      end
+    end
+  end
+
+  // Entries of the pending and the running job that leave at the blanking stage
+  assign pending_leaves = tick_arrives & head_valid & (read_pointer == pending_entry);
+  assign job_leaves     = tick_arrives & head_valid & (read_pointer == job_entry);
 
   // Results of the bound tick job
   assign result      = item_valid & job_bound;
@@ -157,7 +187,6 @@ module verdict (
       pending_bound   <= 1'b0;
       pending_entry   <= '0;
       pending_tick    <= '0;
-      job_zero        <= 1'b0;
       job_bound       <= 1'b0;
       job_entry       <= '0;
       job_number      <= '0;
@@ -165,24 +194,22 @@ module verdict (
       completed_valid <= 1'b0;
       completed_tick  <= '0;
     end else begin
+      // A new request rebinds the pending job even as the old pending entry leaves, and
+      // an entry that leaves as its job starts does not bind it
       if (tick_request) begin
         pending_bound <= 1'b1;
         pending_entry <= write_pointer;
         pending_tick  <= tick_number;
-        job_zero      <= request_zero;
-      end else if (job_start && job_tick) begin
+      end else if ((job_start && job_tick) || pending_leaves) begin
         pending_bound <= 1'b0;
       end
       if (job_start && job_tick) begin
         job_entry   <= pending_entry;
         job_number  <= pending_tick;
-        job_bound   <= pending_bound;
+        job_bound   <= pending_bound & ~pending_leaves;
         nodes_clear <= '0;
-      end else if (tick_arrives && head_valid && read_pointer == job_entry) begin
+      end else if (job_leaves) begin
         job_bound <= 1'b0;
-      end
-      if (tick_arrives && head_valid && read_pointer == pending_entry) begin
-        pending_bound <= 1'b0;
       end
       if (node_clear) begin
         nodes_clear <= nodes_clear + 5'd1;
@@ -325,13 +352,13 @@ module verdict (
 
   // Decide the blanking of a tick as its first word arrives. The oldest entry is
   // always taken, and one that is missing, belongs to another tick or has not settled
-  // counts as a crossing that came late.
+  // by that cycle counts as a crossing that came late.
   assign tick_arrives     = dl_valid & dl_tick_start;
   assign head_valid       = entry_valid[read_pointer];
   assign head_tick_number = entry_tick[read_pointer];
   assign head_match       = head_valid & (entry_tick[read_pointer][3:0] == dl_tick_tag);
   assign head_scored      = head_match & entry_scored[read_pointer];
-  assign late             = ~head_match | (head_scored & ~entry_settled[read_pointer]);
+  assign late             = ~head_match | (head_scored & ~entry_settled[read_pointer] & ~settle[read_pointer]);
   assign held             = (head_match & ~entry_scored[read_pointer]) | (ticks_seen < 5'd16);
   assign marked           = late | (head_scored & (entry_crossing[read_pointer] | entry_crc_bad[read_pointer]))
                           | (head_match & head_in_range);
@@ -341,17 +368,11 @@ module verdict (
   // Count ticks at the blanking stage from a reset or a start, for the hold
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      blanking      <= 1'b1;
-      ticks_seen    <= '0;
-      decided_valid <= 1'b0;
-      decided_tag   <= '0;
-      decided_blank <= 1'b1;
+      blanking   <= 1'b1;
+      ticks_seen <= '0;
     end else begin
       if (tick_arrives) begin
-        blanking      <= decision;
-        decided_valid <= 1'b1;
-        decided_tag   <= dl_tick_tag;
-        decided_blank <= decision;
+        blanking <= decision;
       end
       if (start) begin
         ticks_seen <= '0;

@@ -16,7 +16,9 @@ module window #(
   input  logic                 job_start,
   input  logic                 job_tick,
   input  logic [3:0]           job_bin,
-  input  logic                 job_zero,
+  input  logic                 last_node_start,
+  input  logic [15:0]          void_bins,
+  output logic [3:0]           point_gap,
 
   // Scores
   input  logic                 score_valid,
@@ -79,21 +81,43 @@ module window #(
   localparam int KIND_ROOT  = 2;
   localparam int TAG_PULSE  = TAG_WIDTH - 1;
   localparam int TAG_LAST   = TAG_WIDTH - 2;
+  localparam int ROW_CYCLES = 24 / LANES;
   localparam logic [27:0] BIN_FULL = 28'hFFFFFFF;
 
   // Job parameters
   logic [3:0]  tick_bin;
-  logic        zero_previous;
+  logic [3:0]  next_bin;
   logic [2:0]  entry_here;
-  logic [2:0]  entry_before;
-  logic [2:0]  entry_after;
+
+  // Plan of the pass: entries read and written for every point
+  logic [15:0] pass_void;
+  logic [15:0] tick_half;
+  logic [15:0] next_half;
+  logic [15:0] subtract_set;
+  logic [15:0] keep_set;
+  logic [7:0]  subtract_entries;
+  logic [7:0]  keep_entries;
+  logic [7:0]  void_entries;
+  logic [3:0]  subtract_reads;
+  logic [3:0]  keep_reads;
+  logic [3:0]  void_writes;
+  logic [4:0]  point_cycles;
+  logic        plan_armed;
+  logic        plan_ready;
+  logic        recount;
+  logic [7:0]  read_entries;
+  logic [7:0]  zero_entries;
+  logic [15:0] minus_halves;
+  logic [15:0] plus_halves;
+  logic        next_void;
 
   // Prefetch sequencer
   logic        prefetch_active;
   logic [1:0]  prefetch_kind;
   logic [6:0]  prefetch_item;
   logic        prefetch_op;
-  logic        prefetch_two;
+  logic [7:0]  prefetch_left;
+  logic [7:0]  op_set;
   logic [1:0]  reserved;
   logic        op_first;
   logic        op_last;
@@ -106,24 +130,27 @@ module window #(
   logic [1:0]  return_first;
   logic [1:0]  return_last;
   logic [1:0]  return_point;
+  logic [2:0]  return_entry [2];
+  logic [27:0] return_low;
+  logic [27:0] return_high;
+  logic [1:0]  return_minus;
+  logic [1:0]  return_plus;
+  logic [33:0] return_change;
   logic [31:0] assemble_value;
-  logic [27:0] assemble_old;
+  logic [33:0] assemble_change;
   logic [27:0] assemble_next;
-  logic [27:0] assemble_zeroed;
   logic        finalize_valid;
 
   // Record queue
   logic [31:0] queue_value [DEPTH];
-  logic [27:0] queue_old [DEPTH];
+  logic [33:0] queue_change [DEPTH];
   logic [27:0] queue_next [DEPTH];
-  logic [27:0] queue_zeroed [DEPTH];
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [1:0]  queue_count;
   logic [31:0] record_value;
-  logic [27:0] record_old;
+  logic [33:0] record_change;
   logic [27:0] record_next;
-  logic [27:0] record_zeroed;
   logic        score_tick;
 
   // Compute pipeline
@@ -135,9 +162,8 @@ module window #(
   logic [27:0] stage1_bin;
   logic        stage1_saturated;
   logic [31:0] stage1_value;
-  logic [27:0] stage1_old;
+  logic [33:0] stage1_change;
   logic [27:0] stage1_next;
-  logic [27:0] stage1_zeroed;
 
   logic        stage2_valid;
   logic [1:0]  stage2_kind;
@@ -168,8 +194,10 @@ module window #(
   logic [27:0] stage4_bin;
   logic [31:0] stage4_sum;
   logic [31:0] stage4_carried;
-  logic        stage5_zero;
-  logic [6:0]  stage5_index;
+  logic [7:0]  zero_left;
+  logic [6:0]  zero_index;
+  logic [2:0]  zero_entry;
+  logic        zero_write;
 
   // Carried-sum maxima
   logic [31:0] node_maximum;
@@ -188,35 +216,104 @@ module window #(
   logic        write_sums;
   logic        write_headroom;
 
-  // Latch the bin of the tick being scored and whether to zero the bin before it
+  // Latch the bin of the tick being scored
   always_ff @(posedge clk) begin
     if (job_start && job_tick) begin
-      tick_bin      <= job_bin;
-      zero_previous <= job_zero;
+      tick_bin <= job_bin;
     end
   end
 
-  // Entries of u_bins around the bin of this tick
-  assign entry_here   = tick_bin[3:1];
-  assign entry_before = tick_bin[3:1] - 3'd1;
-  assign entry_after  = tick_bin[3:1] + 3'd1;
+  assign next_bin   = tick_bin + 4'd1;
+  assign entry_here = tick_bin[3:1];
+  assign tick_half  = 16'd1 << tick_bin;
+  assign next_half  = 16'd1 << next_bin;
 
-  // Reads of the current item. An even bin shares its entry with the next bin, and an
-  // odd bin with the bin before it, so a point needs one or two entries.
-  assign op_point     = (prefetch_kind == 2'(KIND_POINT));
-  assign prefetch_two = op_point & (tick_bin[0] | zero_previous);
-  assign op_first     = ~prefetch_op;
-  assign op_last      = ~prefetch_two | prefetch_op;
+  // Take the bins to zero as the job starts its last node. The tick's own bin is
+  // rewritten by this pass, so a mark on it is dropped.
+  always_ff @(posedge clk) begin
+    if (last_node_start) begin
+      pass_void <= void_bins & ~tick_half;
+    end
+  end
+
+  // Plan the reads of each point. Either subtract the old bin and the bins to zero from
+  // the stored window sum, or add up the bins that stay, whichever reads fewer entries.
+  assign subtract_set = pass_void | tick_half | next_half;
+  assign keep_set     = ~(pass_void | tick_half);
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      subtract_entries[entry] = subtract_set[2 * entry] | subtract_set[2 * entry + 1];
+      keep_entries[entry]     = keep_set[2 * entry] | keep_set[2 * entry + 1] | (3'(entry) == entry_here);
+      void_entries[entry]     = (pass_void[2 * entry] | pass_void[2 * entry + 1]) & (3'(entry) != entry_here);
+    end
+    subtract_reads = '0;
+    keep_reads     = '0;
+    void_writes    = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      subtract_reads = subtract_reads + 4'(subtract_entries[entry]);
+      keep_reads     = keep_reads + 4'(keep_entries[entry]);
+      void_writes    = void_writes + 4'(void_entries[entry]);
+    end
+  end
+
+  assign point_cycles = 5'((keep_reads < subtract_reads) ? keep_reads : subtract_reads) + 5'(void_writes) + 5'd1;
+
+  // Hold the plan for the rest of the pass, and open the points once it is set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_armed <= 1'b0;
+      plan_ready <= 1'b0;
+    end else if (job_start && job_tick) begin
+      plan_armed <= 1'b0;
+      plan_ready <= 1'b0;
+    end else begin
+      plan_armed <= last_node_start;
+      if (plan_armed) begin
+        plan_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_armed) begin
+      recount      <= keep_reads < subtract_reads;
+      read_entries <= (keep_reads < subtract_reads) ? keep_entries : subtract_entries;
+      zero_entries <= void_entries;
+      minus_halves <= (keep_reads < subtract_reads) ? 16'd0 : (pass_void | tick_half);
+      plus_halves  <= (keep_reads < subtract_reads) ? keep_set : 16'd0;
+      next_void    <= |(pass_void & next_half);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_gap <= '0;
+    end else if (job_start && job_tick) begin
+      point_gap <= '0;
+    end else if (plan_armed) begin
+      point_gap <= (point_cycles > 5'(ROW_CYCLES)) ? 4'(point_cycles - 5'(ROW_CYCLES)) : 4'd0;
+    end
+  end
+
+  // Reads of the current item. A point reads the entries of its plan, lowest first.
+  assign op_point = (prefetch_kind == 2'(KIND_POINT));
+  assign op_set   = prefetch_op ? prefetch_left : read_entries;
+  assign op_first = ~prefetch_op;
+  assign op_last  = ~op_point | ((op_set & (op_set - 8'd1)) == 8'd0);
 
   always_comb begin
     op_entry = entry_here;
-    if (prefetch_op) begin
-      op_entry = tick_bin[0] ? entry_after : entry_before;
+    for (int entry = 7; entry >= 0; entry--) begin
+      if (op_set[entry]) begin
+        op_entry = 3'(entry);
+      end
     end
   end
 
-  // Start an item only with room for its record, and yield to writes
-  assign op_fire = prefetch_active & (~op_first | (reserved < 2'(DEPTH)))
+  // Start an item only with room for its record, a point only once the plan is set, and
+  // yield to writes
+  assign op_fire = prefetch_active & (~op_first | (reserved < 2'(DEPTH))) & (~op_point | plan_ready)
                  & ~(op_point & write_bins) & ~(op_point & op_first & write_sums) & ~(~op_point & write_headroom);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -225,13 +322,16 @@ module window #(
       prefetch_kind   <= 2'(KIND_POINT);
       prefetch_item   <= '0;
       prefetch_op     <= 1'b0;
+      prefetch_left   <= '0;
     end else if (job_start && job_tick) begin
       prefetch_active <= 1'b1;
       prefetch_kind   <= 2'(KIND_ROOT);
       prefetch_item   <= '0;
       prefetch_op     <= 1'b0;
+      prefetch_left   <= '0;
     end else if (op_fire) begin
-      prefetch_op <= ~op_last;
+      prefetch_op   <= ~op_last;
+      prefetch_left <= op_set & ~(8'd1 << op_entry);
       if (op_last) begin
         prefetch_item <= prefetch_item + 7'd1;
         case (prefetch_kind)
@@ -276,9 +376,33 @@ module window #(
   end
 
   always_ff @(posedge clk) begin
-    return_first <= {return_first[0], op_first};
-    return_last  <= {return_last[0], op_last};
-    return_point <= {return_point[0], op_point};
+    return_first    <= {return_first[0], op_first};
+    return_last     <= {return_last[0], op_last};
+    return_point    <= {return_point[0], op_point};
+    return_entry[0] <= op_entry;
+    return_entry[1] <= return_entry[0];
+  end
+
+  // Signed change of the window sum from the two bins of a returned entry
+  assign return_low   = bins_rdata[27:0];
+  assign return_high  = bins_rdata[59:32];
+  assign return_minus = {minus_halves[2 * return_entry[1] + 1], minus_halves[2 * return_entry[1]]};
+  assign return_plus  = {plus_halves[2 * return_entry[1] + 1], plus_halves[2 * return_entry[1]]};
+
+  always_comb begin
+    return_change = '0;
+    if (return_minus[0]) begin
+      return_change = return_change - 34'(return_low);
+    end
+    if (return_minus[1]) begin
+      return_change = return_change - 34'(return_high);
+    end
+    if (return_plus[0]) begin
+      return_change = return_change + 34'(return_low);
+    end
+    if (return_plus[1]) begin
+      return_change = return_change + 34'(return_high);
+    end
   end
 
   // Assemble the record from the returned words
@@ -286,22 +410,17 @@ module window #(
     if (return_valid[1]) begin
       if (!return_point[1]) begin
         assemble_value <= headroom_rdata[31:0];
-      end else if (return_first[1]) begin
-        assemble_value  <= sums_rdata[31:0];
-        assemble_zeroed <= '0;
-        if (tick_bin[0]) begin
-          assemble_old <= bins_rdata[59:32];
-          if (zero_previous) begin
-            assemble_zeroed <= bins_rdata[27:0];
-          end
-        end else begin
-          assemble_old  <= bins_rdata[27:0];
-          assemble_next <= bins_rdata[59:32];
-        end
-      end else if (tick_bin[0]) begin
-        assemble_next <= bins_rdata[27:0];
       end else begin
-        assemble_zeroed <= bins_rdata[59:32];
+        if (return_first[1]) begin
+          assemble_value  <= recount ? 32'd0 : sums_rdata[31:0];
+          assemble_change <= return_change;
+          assemble_next   <= '0;
+        end else begin
+          assemble_change <= assemble_change + return_change;
+        end
+        if (return_entry[1] == next_bin[3:1] && !next_void) begin
+          assemble_next <= next_bin[0] ? return_high : return_low;
+        end
       end
     end
   end
@@ -334,28 +453,24 @@ module window #(
   always_ff @(posedge clk) begin
     if (finalize_valid) begin
       queue_value[queue_write]  <= assemble_value;
-      queue_old[queue_write]    <= assemble_old;
+      queue_change[queue_write] <= assemble_change;
       queue_next[queue_write]   <= assemble_next;
-      queue_zeroed[queue_write] <= assemble_zeroed;
     end
   end
 
   // Oldest record
   always_comb begin
     record_value  = queue_value[0];
-    record_old    = queue_old[0];
+    record_change = queue_change[0];
     record_next   = queue_next[0];
-    record_zeroed = queue_zeroed[0];
     if (queue_read == 2'd1) begin
       record_value  = queue_value[1];
-      record_old    = queue_old[1];
+      record_change = queue_change[1];
       record_next   = queue_next[1];
-      record_zeroed = queue_zeroed[1];
     end else if (queue_read == 2'd2) begin
       record_value  = queue_value[2];
-      record_old    = queue_old[2];
+      record_change = queue_change[2];
       record_next   = queue_next[2];
-      record_zeroed = queue_zeroed[2];
     end
   end
 
@@ -377,13 +492,13 @@ module window #(
       stage1_saturated <= (score_total[31:28] != 4'd0);
       stage1_bin       <= (score_total[31:28] != 4'd0) ? BIN_FULL : score_total[27:0];
       stage1_value     <= record_value;
-      stage1_old       <= record_old;
+      stage1_change    <= record_change;
       stage1_next      <= record_next;
-      stage1_zeroed    <= record_zeroed;
     end
   end
 
-  // Take the leaving bins off the window, or add the largest carried sum to a node score
+  // Take the leaving and zeroed bins off the window, or add the largest carried sum to a
+  // node score
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
@@ -402,7 +517,7 @@ module window #(
       stage2_saturated <= stage1_saturated;
       stage2_next      <= stage1_next;
       if (stage1_kind == 2'(KIND_POINT)) begin
-        stage2_sum <= 33'(stage1_value) - 33'(stage1_old) - 33'(stage1_zeroed);
+        stage2_sum <= 33'(34'(stage1_value) + stage1_change);
       end else begin
         stage2_sum <= 33'(stage1_score) + 33'(stage1_value);
       end
@@ -489,16 +604,13 @@ module window #(
     end
   end
 
-  // Write the zeroed bin a cycle after the new one where they lie in different
-  // entries, then the largest carried sums
+  // Write the largest carried sums after the last point of each node and of the root
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage5_zero <= 1'b0;
-      node_write  <= 1'b0;
-      root_write  <= 1'b0;
+      node_write <= 1'b0;
+      root_write <= 1'b0;
     end else begin
-      stage5_zero <= stage4_valid & zero_previous & ~tick_bin[0];
-      node_write  <= stage4_valid & node_last;
+      node_write <= stage4_valid & node_last;
       if (stage4_valid && stage4_last) begin
         root_write <= 1'b1;
       end else if (!node_write) begin
@@ -507,9 +619,31 @@ module window #(
     end
   end
 
+  // Zero the point's other entries of the plan after its new bin, one a cycle
+  always_comb begin
+    zero_entry = '0;
+    for (int entry = 7; entry >= 0; entry--) begin
+      if (zero_left[entry]) begin
+        zero_entry = 3'(entry);
+      end
+    end
+  end
+
+  assign zero_write = (zero_left != 8'd0) & ~clear_write & ~stage4_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_left <= '0;
+    end else if (stage4_valid) begin
+      zero_left <= zero_entries;
+    end else if (zero_write) begin
+      zero_left <= zero_left & ~(8'd1 << zero_entry);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage4_valid) begin
-      stage5_index <= stage4_index;
+      zero_index <= stage4_index;
     end
   end
 
@@ -545,7 +679,7 @@ module window #(
   end
 
   // Give the ports to the clear, then to writes, then to reads
-  assign write_bins     = clear_write | stage4_valid | stage5_zero;
+  assign write_bins     = clear_write | stage4_valid | zero_write;
   assign write_sums     = (clear_write & (clear_address < 10'd256)) | stage4_valid;
   assign write_headroom = (clear_write & (clear_address < 10'd64)) | node_write | root_write;
 
@@ -562,14 +696,15 @@ module window #(
       bins_addr = {stage4_index, entry_here};
       if (tick_bin[0]) begin
         bins_wdata = {4'd0, stage4_bin, 32'd0};
-        bins_wmask = zero_previous ? '1 : {{32{1'b1}}, 32'd0};
+        bins_wmask = {{32{1'b1}}, {32{pass_void[tick_bin - 4'd1]}}};
       end else begin
-        bins_wmask = {32'd0, {32{1'b1}}};
+        bins_wdata = {32'd0, 4'd0, stage4_bin};
+        bins_wmask = {{32{pass_void[tick_bin + 4'd1]}}, {32{1'b1}}};
       end
-    end else if (stage5_zero) begin
-      bins_addr  = {stage5_index, entry_before};
+    end else if (zero_write) begin
+      bins_addr  = {zero_index, zero_entry};
       bins_wdata = '0;
-      bins_wmask = {{32{1'b1}}, 32'd0};
+      bins_wmask = {{32{pass_void[2 * zero_entry + 1]}}, {32{pass_void[2 * zero_entry]}}};
     end else if (op_fire && op_point) begin
       bins_addr = {prefetch_item, op_entry};
     end
@@ -608,12 +743,15 @@ module window #(
   end
 
   assign busy = prefetch_active | (reserved != 2'd0) | (return_valid != 2'd0) | finalize_valid
-              | stage1_valid | stage2_valid | stage3_valid | stage3_item | stage4_valid | stage5_zero
+              | stage1_valid | stage2_valid | stage3_valid | stage3_item | stage4_valid | (zero_left != 8'd0)
               | node_write | root_write;
 
   // Every score finds its record ready, and results never meet
   assert property (@(posedge clk) disable iff (!rst_n) !score_tick || (queue_count != 2'd0));
   assert property (@(posedge clk) disable iff (!rst_n) !stage3_item || !stage4_valid);
+
+  // A point's zero writes end before the next point's new bin
+  assert property (@(posedge clk) disable iff (!rst_n) !stage4_valid || (zero_left == 8'd0));
 
   // The pulse job reads bins only while this unit leaves the port alone
   assert property (@(posedge clk) disable iff (!rst_n) !pulse_bins_req || !(write_bins || (op_fire && op_point)));

@@ -51,6 +51,14 @@ package sarmon_model_pkg;
   // tick job
   localparam int PULSE_REACH = TICK_JOB + PULSE_JOB + PULSE_DRAIN;
 
+  // A tick job reaches its point of no return when it starts its last node, after the root and 15 nodes. The job
+  // starts a few cycles after its tick opens, or up to about 30 behind a pulse job that yields at a point boundary.
+  localparam int NO_RETURN = 16 * 4 * PROJECTION;
+  localparam int START_LEAD = 4;
+  localparam int START_BEHIND_PULSE = 40;
+
+  localparam int VERDICT_DEPTH = 4;
+
   // CTRL.points: 0 on the two-lane chip, which supports 64 points
   localparam int CTRL_POINTS = (LANES == 2) ? 0 : POINTS;
   localparam int BIST_SLACK = 96;
@@ -210,6 +218,16 @@ package sarmon_model_pkg;
       return state;
     endfunction
 
+    // Value from now until a later cycle, as far as the changes posted so far go
+    function int through(longint last);
+      if (state == 2)
+        return 2;
+      foreach (pending[i])
+        if (pending[i].lo <= last && int'(pending[i].value) != state)
+          return 2;
+      return state;
+    endfunction
+
     function bit pad_known(longint cycle);
       if (state == 2 || cycle <= unsure_until)
         return 0;
@@ -248,6 +266,13 @@ package sarmon_model_pkg;
     longint job_known_until;
     bit cut_short;
     bit opened_early;
+    int cut_tick;
+    longint crc_cycle;
+    bit entered;
+    bit late;
+    int took;
+    int assumed_blank;
+    int assumed_by;
   endclass
 
   class pulse_record;
@@ -364,6 +389,8 @@ package sarmon_model_pkg;
 
     // Ticks, pulses and marks
     tick_record ticks[$];
+    int verdict_entries[$];
+    int bin_owner[16];
     int tick_count;
     int latest_tick;
     int arrived_tick;
@@ -435,6 +462,8 @@ package sarmon_model_pkg;
         ring_blank[i] = 1;
         ring_blank_tick[i] = -1;
       end
+      foreach (bin_owner[b])
+        bin_owner[b] = -1;
       coef_valid = 0;
       desc_known = 0;
       pred_known = 0;
@@ -467,6 +496,7 @@ package sarmon_model_pkg;
       first_pending = 0;
       open_cycle_pending = -1;
       ticks.delete();
+      verdict_entries.delete();
       tick_count = 0;
       latest_tick = -1;
       arrived_tick = -1;
@@ -798,16 +828,30 @@ package sarmon_model_pkg;
       return null;
     endfunction
 
+    // Latest tick that was scored, whose job may still run or wait
+    function tick_record latest_scored();
+      for (int i = ticks.size() - 1; i >= 0; i--)
+        if (ticks[i].scored)
+          return ticks[i];
+      return null;
+    endfunction
+
     function void open_tick(longint c);
       tick_record t;
-      tick_record previous;
-      previous = find_tick(latest_tick);
+      tick_record running;
+      bit collides;
+      running = latest_scored();
       t = new();
       t.number = tick_count;
       t.open_cycle = c;
       t.first_word = frame_start;
       t.first_cross = -1;
       t.job_known_until = -1;
+      t.cut_tick = -1;
+      t.crc_cycle = -1;
+      t.took = -1;
+      t.assumed_blank = -1;
+      t.assumed_by = -1;
       t.vector_re = vec_re;
       t.vector_im = vec_im;
       tick_count++;
@@ -824,14 +868,31 @@ package sarmon_model_pkg;
         timing_error($sformatf("tick %0d opens inside a control write window [%0d, %0d]", t.number, ctrl_lo, ctrl_hi));
       if (run && !clear_done && clear_lo >= 0 && c >= clear_lo && c <= clear_hi)
         timing_error($sformatf("tick %0d opens at the end of the clear sequence", t.number));
-      t.scored = ready_now();
       t.pulse_before = last_job_arrival >= 0 && c - last_job_arrival < PULSE_REACH;
       t.pulse_age = (last_job_arrival >= 0) ? c - last_job_arrival : -1;
-      if (previous != null && previous.scored && !core_in_reset && job_still_runs(previous, t.number, c)) begin
-        t.scored = 0;
-        t.opened_early = 1;
-        cut_short(previous, t.number, c);
+
+      // A tick that finds the verdict queue full is not entered, so its mark will find no entry
+      t.entered = verdict_entries.size() < VERDICT_DEPTH;
+      if (t.entered)
+        verdict_entries.push_back(t.number);
+      else
+        $display("[%0d] model: tick %0d opens with the verdict queue full and is not entered", c, t.number);
+
+      // Any tick that opens while the latest scored tick's job still runs or waits cuts that tick short. Once that
+      // tick is crossing, a tick that is not entered changes nothing, so its timing need not be known.
+      collides = 0;
+      if (running != null) begin
+        if (t.entered || !running.cut_short)
+          collides = job_still_runs(running, t.number, c);
+        else
+          collides = c <= running.open_cycle + TICK_JOB_LONGEST || c <= running.job_known_until;
       end
+      if (collides) begin
+        t.opened_early = 1;
+        t.cut_tick = running.number;
+        cut_short(running, t.number, c);
+      end
+      t.scored = ready_now() && t.entered && !collides;
       if (t.scored)
         score_tick(t);
       else
@@ -883,8 +944,94 @@ package sarmon_model_pkg;
       end
     endfunction
 
+    // Blanking of a tick as far as it is known now, 1 blanked, 0 passed and 2 not known. A tick that has not reached
+    // the blanking stage yet is judged on what is known so far, and its decision is checked against that later.
+    function int expected_blanking(tick_record u);
+      int ahead;
+      if (u.decided)
+        return u.blank_state;
+      if (!u.entered)
+        return 1;
+
+      // Every tick before it reaches the blanking stage first, and one without an entry takes another tick's entry
+      ahead = 0;
+      foreach (ticks[i])
+        if (ticks[i].number > blank_tick && ticks[i].number < u.number) begin
+          ahead++;
+          if (!ticks[i].entered)
+            return 2;
+        end
+      if (!u.scored || reached + ahead < 16 || u.crossing)
+        return 1;
+      foreach (mark_lo[i])
+        if (u.number >= mark_lo[i] && u.number <= mark_hi[i])
+          return 1;
+      return veto.through(u.first_word + LATENCY - 1);
+    endfunction
+
+    // Zero the bins that no longer count, before the points of tick t are scored: those of unscored ticks since the
+    // last scored one, and those of blanked ticks decided before this job reaches its point of no return
+    function void zero_bins(tick_record t);
+      longint lo;
+      longint hi;
+      string zeroed;
+      int count;
+      lo = t.open_cycle + NO_RETURN;
+      hi = lo + START_LEAD + (t.pulse_before ? START_BEHIND_PULSE : 0);
+      zeroed = "";
+      count = 0;
+      for (int b = 0; b < 16; b++) begin
+        int u;
+        bit zero;
+        u = bin_owner[b];
+        if (u < 0)
+          continue;
+        zero = 0;
+        if (u <= t.number - 16) begin
+          zero = b != t.number % 16;
+        end else begin
+          tick_record owner;
+          longint decision;
+          owner = find_tick(u);
+          if (owner == null) begin
+            timing_error($sformatf("tick %0d holds bin %0d but is no longer recorded", u, b));
+            continue;
+          end
+          decision = owner.first_word + LATENCY - 1;
+          if (decision >= lo - 2 && decision <= hi + 2) begin
+            timing_error($sformatf("tick %0d reaches the blanking stage as the job of tick %0d reaches its last node",
+                                   u, t.number));
+          end else if (decision < lo) begin
+            int state;
+            state = expected_blanking(owner);
+            if (!owner.decided) begin
+              owner.assumed_blank = state;
+              owner.assumed_by = t.number;
+            end
+            if (state == 2)
+              for (int p = 0; p < POINTS; p++)
+                if (window_bins[p][b] != 0) begin
+                  timing_error($sformatf("tick %0d may or may not be blanked, and its bins are not zero", u));
+                  break;
+                end
+            zero = state != 0;
+          end
+        end
+        if (zero) begin
+          for (int p = 0; p < POINTS; p++) begin
+            wsum[p] -= window_bins[p][b];
+            window_bins[p][b] = 0;
+          end
+          bin_owner[b] = -1;
+          zeroed = {zeroed, $sformatf(" %0d", u + ((t.number - 1 - u) / 16) * 16)};
+          count++;
+        end
+      end
+      if (verbose || count > 1 || (count == 1 && zeroed != $sformatf(" %0d", t.number - 1)))
+        $display("[%0d] model: the pass of tick %0d zeroes the bins of ticks%s", t.open_cycle, t.number, zeroed);
+    endfunction
+
     function void score_tick(tick_record t);
-      tick_record previous;
       longint nscore[NODES];
       longint rscore;
       bit all_nodes;
@@ -892,24 +1039,7 @@ package sarmon_model_pkg;
       int next;
       if (!coef_valid || !state_valid)
         timing_error("a tick is scored before the memories are known (run the self-test first)");
-
-      // Take the bin of a blanked or unscored previous tick out of every window
-      previous = find_tick(t.number - 1);
-      if (previous != null && (!previous.scored || (previous.decided && previous.blank_state != 0))) begin
-        int pb;
-        pb = ((previous.number % 16) + 16) % 16;
-        if (previous.scored && previous.blank_state == 2)
-          for (int p = 0; p < POINTS; p++)
-            if (window_bins[p][pb] != 0) begin
-              timing_error($sformatf("tick %0d may or may not have been blanked, and its bins are not zero",
-                                     previous.number));
-              break;
-            end
-        for (int p = 0; p < POINTS; p++) begin
-          wsum[p] -= window_bins[p][pb];
-          window_bins[p][pb] = 0;
-        end
-      end
+      zero_bins(t);
 
       // Stand-in of the root and of every node
       rscore = root_score(vec_re, vec_im);
@@ -952,6 +1082,7 @@ package sarmon_model_pkg;
           probe_score = score[31:0];
         end
       end
+      bin_owner[b] = t.number;
       probe_known = probe_point < POINTS && t.open_cycle - probe_write_cycle > 8;
 
       // Largest carried sum per node and over all points
@@ -975,6 +1106,7 @@ package sarmon_model_pkg;
       if (t == null)
         return;
       t.crc_known = 1;
+      t.crc_cycle = c;
       t.crc_ok = good;
       if (!t.scored)
         return;
@@ -992,8 +1124,9 @@ package sarmon_model_pkg;
         count_crossing++;
       if (t.early && early_count < 65535)
         early_count++;
+      // A verdict never settles before the CRC is checked, which matters when the opening frame is cut early
       if (t.crossing)
-        veto.post(1, t.open_cycle, t.open_cycle + DEADLINE);
+        veto.post(1, c + 1, t.open_cycle + DEADLINE);
       if (t.dominance)
         alarm_bits[ALARM_DOMINANCE].post(1, t.open_cycle, t.open_cycle + DEADLINE);
       if (verbose || t.crossing || t.dominance) begin
@@ -1268,17 +1401,30 @@ package sarmon_model_pkg;
           mark_lo.delete(i);
           mark_hi.delete(i);
         end
-      held = !t.scored || reached < 16;
+
+      // Take the oldest entry; a missing one, or one of another tick, makes the verdict late
+      t.late = 1;
+      t.took = -1;
+      if (verdict_entries.size() > 0) begin
+        t.took = verdict_entries.pop_front();
+        t.late = t.took != number;
+        if (t.late && t.took % 16 == number % 16)
+          timing_error($sformatf("tick %0d takes the entry of tick %0d, which has the same tag", number, t.took));
+      end
+      held = (!t.late && !t.scored) || reached < 16;
       reached++;
       if (t.scored && !t.crc_known)
         timing_error($sformatf("tick %0d reaches the blanking stage before its CRC is known", number));
-      marked = t.scored && t.crossing;
-      foreach (mark_lo[i])
-        if (number >= mark_lo[i] && number <= mark_hi[i])
-          marked = 1;
+      marked = t.late || (t.scored && t.crossing);
+      if (!t.late)
+        foreach (mark_lo[i])
+          if (number >= mark_lo[i] && number <= mark_hi[i])
+            marked = 1;
       latched = veto.at(c);
       if (marked)
         veto.post(1, c, c);
+      if (t.late)
+        alarm_bits[ALARM_LATE].post(1, c - 1, c + 4);
       if (held || marked)
         blank_mode = 1;
       else
@@ -1287,6 +1433,10 @@ package sarmon_model_pkg;
       t.decided = 1;
       t.blanked = blank_mode == 1;
       t.blank_state = blank_mode;
+      if (t.assumed_blank >= 0 && t.assumed_blank != 2 && blank_mode != t.assumed_blank)
+        timing_error($sformatf("tick %0d is %s at the blanking stage, but the pass of tick %0d took it as %s", number,
+                               (blank_mode == 0) ? "passed" : "blanked", t.assumed_by,
+                               t.assumed_blank ? "blanked" : "passed"));
       if (verbose || blank_mode != 1 || marked) begin
         string text;
         if (blank_mode == 0)
@@ -1297,7 +1447,9 @@ package sarmon_model_pkg;
           text = "blanked if the veto latched in time";
         if (held)
           text = {text, " (held)"};
-        if (marked)
+        if (t.late)
+          text = {text, " (late, no verdict entry)"};
+        else if (marked)
           text = {text, " (marked)"};
         $display("[%0d] model: tick %0d at the blanking stage: %s", c, number, text);
       end
@@ -1360,6 +1512,8 @@ package sarmon_model_pkg;
         if (t.decided) begin
           t.decided = 0;
           reached--;
+          if (t.took >= 0)
+            verdict_entries.push_front(t.took);
         end
       end
     endfunction
@@ -1417,6 +1571,8 @@ package sarmon_model_pkg;
       for (int n = 0; n < NODES; n++)
         node_carried[n] = 0;
       root_carried = 0;
+      foreach (bin_owner[b])
+        bin_owner[b] = -1;
       state_valid = 1;
       chain = 0;
     endfunction

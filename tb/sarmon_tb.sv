@@ -122,6 +122,7 @@ module sarmon_tb;
   int pad_worst;
   int pad_last_tick;
   int pad_last_delay;
+  int pad_delay[int];
   int status_unknown;
 
   // Flag phase in edges of clk
@@ -638,9 +639,9 @@ module sarmon_tb;
         if (model.ticks[i].open_cycle < cycle)
           owner = model.ticks[i];
 
-      // A tick that opens during the previous tick's job makes that tick settle as crossing at once
+      // A tick that opens during a tick's job makes that tick settle as crossing at once
       if (owner != null && owner.opened_early && cycle - owner.open_cycle <= 8)
-        owner = model.find_tick(owner.number - 1);
+        owner = model.find_tick(owner.cut_tick);
       if (owner == null || model.core_in_reset) begin
         fail("tick pulse with no opened tick");
       end else if (!owner.scored) begin
@@ -652,7 +653,8 @@ module sarmon_tb;
         if (owner.scored) begin
           if (owner.pad_pulses > 1)
             fail($sformatf("second tick pulse for tick %0d", owner.number));
-          if (delay < 16)
+          // An opening frame cut short has its CRC checked at the cut, which opens the tick
+          if (!owner.crc_known || cycle <= owner.crc_cycle)
             fail($sformatf("tick %0d settled %0d cycles after opening, before its CRC was checked", owner.number, delay));
           if (delay > DEADLINE + 3)
             fail($sformatf("tick %0d settled %0d cycles after opening, after its first word reached the blanking stage",
@@ -667,6 +669,7 @@ module sarmon_tb;
             pad_worst = delay;
           pad_last_tick = owner.number;
           pad_last_delay = delay;
+          pad_delay[owner.number] = delay;
         end
       end
     end
@@ -2913,6 +2916,278 @@ module sarmon_tb;
   endtask
 
 
+  // Verdict queue: bins of blanked ticks, ticks that open during a job, and verdicts that must settle
+
+  localparam int TICK_GOAL = 1900;
+
+  bit vectors_frozen;
+
+  function automatic void random_vector();
+    for (int ch = 0; ch < 6; ch++)
+      set_vector(ch, random_sample(), random_sample());
+  endfunction
+
+  // Give the next tick new samples on channels 0 to 5 whenever a tick opens
+  task automatic vary_vectors();
+    int seen;
+    seen = model.latest_tick;
+    forever begin
+      wait_cycles(1);
+      if (model.latest_tick != seen) begin
+        seen = model.latest_tick;
+        if (!vectors_frozen)
+          random_vector();
+      end
+    end
+  endtask
+
+  // Start the engine and run normal ticks through the hold. Returns the tick that the case changes, which opens
+  // after three ticks that left the hold.
+  task automatic queue_start(bit clear_veto, output int target);
+    int from;
+    spi_write(ADDR_ALARM, 32'h1F);
+    wait_phase(60);
+    spi_write(ADDR_CTRL, 32'h1);
+    if (clear_veto)
+      spi_write(ADDR_VETO_CLEAR, 32'h1);
+    from = model.latest_tick;
+    target = from + 19;
+    wait_tick(target - 1);
+    wait_phase(700);
+    expect_model(model.find_tick(target - 1).scored && tick_blanked(target - 2) == (clear_veto ? 0 : 1),
+                 clear_veto ? "ticks pass after the hold" : "the veto blanks every tick after the hold");
+  endtask
+
+  // Read the bins and sums of point 0 with the engine stopped. Each listed tick was blanked, so its bin must read
+  // zero unless a later tick has written it, and the window sum must be the sum of the 16 bins.
+  task automatic check_point_window(string name, int blanked[$], int written[$]);
+    bit [31:0] bin_values[16];
+    bit [31:0] window;
+    bit [31:0] carried;
+    longint total;
+    int latest[16];
+    string text;
+    total = 0;
+    text = "";
+    for (int b = 0; b < 16; b++) begin
+      spi_read(WINDOW_BINS + 15'(b), bin_values[b]);
+      total += bin_values[b];
+      text = {text, $sformatf(" %08h", bin_values[b])};
+    end
+    spi_read(WINDOW_SUMS, window);
+    spi_read(WINDOW_SUMS + 15'd1, carried);
+    note($sformatf("%s: point 0 bins 0 to 15:%s", name, text));
+    note($sformatf("%s: window sum %08h, sum of the bins %08h, carried sum %08h", name, window, total, carried));
+    if (longint'(window) != total)
+      fail($sformatf("%s: window sum %08h differs from the sum of the bins, %08h", name, window, total));
+
+    // Check each bin against the latest listed tick that falls in it
+    foreach (latest[b])
+      latest[b] = -1;
+    foreach (blanked[i])
+      latest[blanked[i] % 16] = blanked[i];
+    foreach (written[i])
+      if (latest[written[i] % 16] < written[i])
+        latest[written[i] % 16] = -1;
+    foreach (latest[b])
+      if (latest[b] >= 0 && bin_values[b] != 0)
+        fail($sformatf("%s: bin %0d reads %08h, but its latest tick %0d was blanked, so it must read zero", name, b,
+                       bin_values[b], latest[b]));
+  endtask
+
+  // Score up to tick last, clear run in it, check that no verdict came late and read the window
+  task automatic queue_finish(string name, int blanked[$], int last, bit last_sent);
+    bit [31:0] value;
+    int written[$];
+    for (int x = last - 2; x <= last; x++)
+      written.push_back(x);
+    wait_tick(last);
+    stop_engine();
+    if (last_sent)
+      expect_sent(name, last);
+    spi_read(ADDR_ALARM, value);
+    if (value[ALARM_LATE] !== 1'b0)
+      fail($sformatf("%s: ALARM %h has late set, so a tick reached the blanking stage without a settled verdict", name,
+                     value));
+    check_point_window(name, blanked, written);
+  endtask
+
+  // A scored tick's verdict settled once, within the goal
+  task automatic expect_settled(string name, int number);
+    if (!pad_delay.exists(number))
+      fail($sformatf("%s: no tick pulse for tick %0d, which was scored", name, number));
+    else if (pad_delay[number] > TICK_GOAL)
+      fail($sformatf("%s: tick %0d settled %0d cycles after opening, beyond the goal of %0d", name, number,
+                     pad_delay[number], TICK_GOAL));
+    else
+      note($sformatf("%s: tick %0d settled %0d cycles after opening", name, number, pad_delay[number]));
+  endtask
+
+  // While the words of a tick leave on the east pads, STATUS must show them unblanked
+  task automatic expect_sent(string name, int number);
+    bit [31:0] value;
+    spi_read(ADDR_STATUS, value);
+    if (value[7] !== 1'b0)
+      fail($sformatf("%s: STATUS %h shows tick %0d blanked, though its window is under the limit", name, value, number));
+    expect_model(tick_blanked(number) == 0, $sformatf("tick %0d passes", number));
+  endtask
+
+  task automatic expect_worst_tick(string name);
+    int worst;
+    check_worst_tick(worst);
+    note($sformatf("%s: WORST_TICK %0d", name, worst));
+    if (worst > TICK_GOAL)
+      fail($sformatf("%s: WORST_TICK reads %0d, beyond the goal of %0d", name, worst, TICK_GOAL));
+  endtask
+
+  // The opening frame is cut after a number of words, so its tick opens at the cut, crossing, and is blanked. The
+  // next tick opens 17 minus that number of cycles before the cut tick reaches the blanking stage, and its job
+  // reaches its last node long after, so its pass must zero the cut tick's bin.
+  task automatic cut_opening_frame(int words);
+    string name;
+    int t;
+    int blanked[$];
+    name = $sformatf("opening frame cut after %0d words", words);
+    queue_start(1, t);
+    cut_slot[frame_of(t, 0)] = words;
+    wait_tick(t + 1);
+    note($sformatf("%s: tick %0d opened %0d cycles after tick %0d, %0d cycles before that tick's blanking decision",
+                   name, t + 1, model.find_tick(t + 1).open_cycle - model.find_tick(t).open_cycle, t,
+                   model.decision_cycle(t) - model.find_tick(t + 1).open_cycle));
+    wait_phase(700);
+    spi_write(ADDR_ALARM, 32'h1F);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    expect_model(model.find_tick(t).scored && model.find_tick(t).crossing, "the tick opened at the cut crosses");
+    blanked.push_back(t);
+    queue_finish(name, blanked, t + 3, 1);
+    expect_model(tick_blanked(t) == 1 && tick_blanked(t + 1) == 0 && model.find_tick(t + 3).scored,
+                 "only the cut tick is blanked");
+  endtask
+
+  // With the veto latched every tick is blanked. Frame 20 is cut after a number of words, so the tick is 16 to 31
+  // words short and the next tick opens before its blanking decision.
+  task automatic cut_blanked_tick(int words);
+    string name;
+    int t;
+    int blanked[$];
+    name = $sformatf("frame 20 cut after %0d words under the veto", words);
+    queue_start(0, t);
+    expect_model(model.veto.state == 1, "the veto is latched");
+    cut_slot[frame_of(t, 20)] = words;
+    wait_tick(t + 1);
+    note($sformatf("%s: tick %0d opened %0d cycles after tick %0d, %0d cycles before that tick's blanking decision",
+                   name, t + 1, model.find_tick(t + 1).open_cycle - model.find_tick(t).open_cycle, t,
+                   model.decision_cycle(t) - model.find_tick(t + 1).open_cycle));
+    wait_phase(700);
+    spi_write(ADDR_ALARM, 32'h1F);
+    for (int x = t - 3; x <= t + 2; x++)
+      blanked.push_back(x);
+    queue_finish(name, blanked, t + 3, 0);
+    expect_model(tick_blanked(t) == 1 && !model.find_tick(t).crossing && model.find_tick(t + 3).scored,
+                 "the veto blanks a tick that does not cross");
+  endtask
+
+  // The opening frame is 16 words long, so the tick opens after slot 15 and crosses at the cut. The next tick
+  // opens as the cut tick's first word reaches the blanking stage, and must settle and pass.
+  task automatic opening_frame_16();
+    string name;
+    int t;
+    int blanked[$];
+    name = "opening frame of 16 words";
+    queue_start(1, t);
+    cut_slot[frame_of(t, 0)] = 16;
+    wait_tick(t);
+    wait_phase(700);
+    spi_write(ADDR_WORST_TICK, 32'h0);
+    pad_worst = 0;
+    wait_tick(t + 1);
+    note($sformatf("%s: tick %0d opened %0d cycles after tick %0d, %0d cycles before that tick's blanking decision",
+                   name, t + 1, model.find_tick(t + 1).open_cycle - model.find_tick(t).open_cycle, t,
+                   model.decision_cycle(t) - model.find_tick(t + 1).open_cycle));
+    wait_phase(700);
+    spi_write(ADDR_ALARM, 32'h1F);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    wait_tick(t + 2);
+    wait_phase(700);
+    expect_sent(name, t + 1);
+    expect_settled(name, t + 1);
+    blanked.push_back(t);
+    queue_finish(name, blanked, t + 3, 1);
+    expect_worst_tick(name);
+    expect_model(model.find_tick(t).crossing && model.find_tick(t + 1).scored, "the cut tick crosses, the next is scored");
+  endtask
+
+  // Tick t has a whole opening frame, and it and the count - 1 ticks after it carry one-word frames after that, so
+  // each of the next count ticks opens 95 cycles after the one before, while a job runs or the verdict queue is
+  // full. None of them is scored. The ticks after them are normal, and must be scored, settle and pass.
+  task automatic early_ticks(int count, int normal);
+    string name;
+    int t;
+    int blanked[$];
+    name = (count == 1) ? "next tick opened during the job" : $sformatf("%0d ticks opened during the job", count);
+    queue_start(1, t);
+    vectors_frozen = 1;
+    for (int i = 0; i < count; i++)
+      plan_short_tick(t + i, 95);
+    wait_tick(t + count);
+    vectors_frozen = 0;
+    random_vector();
+    note($sformatf("%s: ticks %0d to %0d opened %0d cycles apart", name, t, t + count,
+                   model.find_tick(t + 1).open_cycle - model.find_tick(t).open_cycle));
+    wait_phase(700);
+    spi_write(ADDR_WORST_TICK, 32'h0);
+    pad_worst = 0;
+    wait_tick(t + count + 1);
+    wait_phase(700);
+    spi_write(ADDR_ALARM, 32'h1F);
+    spi_write(ADDR_VETO_CLEAR, 32'h1);
+    expect_model(model.find_tick(t).crossing && tick_blanked(t) == 1, "the tick whose job ran crosses");
+    for (int x = t + 1; x <= t + count; x++)
+      expect_model(!model.find_tick(x).scored && tick_blanked(x) == 1, $sformatf("tick %0d is not scored", x));
+    for (int x = t + count + 2; x <= t + count + normal; x++) begin
+      wait_tick(x);
+      wait_phase(700);
+      expect_sent(name, x - 1);
+    end
+    for (int x = t; x <= t + count; x++)
+      blanked.push_back(x);
+    queue_finish(name, blanked, t + count + normal, 1);
+    for (int x = t + count + 1; x <= t + count + normal; x++)
+      expect_settled(name, x);
+    expect_worst_tick(name);
+  endtask
+
+  task automatic test_verdict_queue();
+    int opening_cuts[] = '{1, 2, 6, 14, 15};
+    int blanked_cuts[] = '{1, 5, 15, 16};
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 1_000_000;
+    bring_up(200_000_000);
+
+    // Point 0 scores channels 4 and 5, and node 0 and the root have the same column, so they dominate it exactly
+    set_coefficient(point_base(0), 0, 4, 300, 0);
+    set_coefficient(point_base(0), 0, 5, 0, 200);
+    set_coefficient(node_base(0), 0, 4, 300, 0);
+    set_coefficient(node_base(0), 0, 5, 0, 200);
+    set_coefficient(ROOT_BASE, 0, 4, 300, 0);
+    set_coefficient(ROOT_BASE, 0, 5, 0, 200);
+    random_vector();
+    vectors_frozen = 0;
+    fork
+      vary_vectors();
+    join_none
+
+    // The veto has been latched since the self-test, for the cases that need it
+    foreach (blanked_cuts[i])
+      cut_blanked_tick(blanked_cuts[i]);
+    opening_frame_16();
+    early_ticks(1, 2);
+    early_ticks(20, 3);
+    foreach (opening_cuts[i])
+      cut_opening_frame(opening_cuts[i]);
+  endtask
+
+
   // Main
 
   initial begin
@@ -3009,8 +3284,19 @@ module sarmon_tb;
       "r7_resets": test_r7_resets();
       "dominance": test_dominance();
       "veto_blanking": test_veto_blanking();
-      "link_errors": test_link_errors();
+      "link_errors": begin
+        test_link_errors();
+
+        // Run the verdict queue's cases after a reset, in the same run
+        rst_pulse(3);
+        plan.delete();
+        crc_fault.delete();
+        cut_slot.delete();
+        no_marker.delete();
+        test_verdict_queue();
+      end
       "spi_registers": test_spi_registers();
+      "verdict_queue": test_verdict_queue();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
