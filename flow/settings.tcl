@@ -133,9 +133,13 @@ set pad_fillers {
 # the top edge below the core's top (north), or the top edge, bottom edge or
 # centre against mid-height (below_middle, above_middle, middle). The pin
 # edge is the side that the macro's pins face once placed (R0 has them at the
-# bottom). The middle row leaves 240 um between u_headroom and u_delay and
-# 60 um and 80 um at the core edges, because a first global route with 140 um
-# in the middle overflowed by 1,349 tracks at the mouth of that channel.
+# bottom). The middle row leaves 243 um between u_headroom and u_delay and
+# 56 um and 101 um at the core edges, because a first global route with 140 um
+# in the middle overflowed by 1,349 tracks at the mouth of that channel. The
+# east edge of u_desc and u_headroom lies on a boundary of the router's 7.2 um
+# gcells (x = 1,180.7 um), so that the first column of the channel, where the
+# crossing wires turn round the macros' corners, is whole. With the edge in
+# the middle of a gcell, that column's Metal2 overflowed on every trial.
 set macro_band 50.0
 set macro_halo 10.0
 set macro_mouth 20.0
@@ -145,12 +149,19 @@ set macros {
     u_core/u_coef_b/u_macro     46.0    south 50.0          MX north
     u_core/u_coef_a/u_macro     532.6   south 50.0          MX north
     u_core/u_pred/u_macro       1387.1  south 50.0          MX north
-    u_core/u_desc/u_macro       60.0    below_middle 0.0    R0 south
-    u_core/u_headroom/u_macro   60.0    above_middle 0.0    MX north
+    u_core/u_desc/u_macro       56.64   below_middle 0.0    R0 south
+    u_core/u_headroom/u_macro   56.64   above_middle 0.0    MX north
     u_core/u_delay/u_macro      1084.5  middle 0.0          MX north
     u_core/u_bins/u_macro       50.0    north 50.0          R0 south
     u_core/u_sums/u_macro       1015.5  north 50.0          R0 south
 }
+
+# The wires that cross the middle row fill the vertical tracks of the
+# channel beside u_desc and u_headroom and turn at its corners. Global
+# placement keeps logic out of the channel anyway, so its rows are taken
+# out, and with them the rails and the via stacks that each core strap drops
+# to them, as on the four-lane derivative.
+set rowless_channels {u_core/u_desc/u_macro u_core/u_headroom/u_macro}
 
 # Power grid
 set ring_width 5.0
@@ -185,8 +196,10 @@ set sync_first_stage {*stage1*}
 # Placement
 # Repairs take no pad, bus holder, latch clock gate or the double-drive
 # reset flop, as in synthesis, and no scan flop, which only the swap places.
+# Of seeds 1 and 2 with the settings above, seed 2 leaves no gcell edge over
+# capacity and seed 1 one, in the band above u_headroom (runs/runs.rst).
 set place_density 0.60
-set place_seed 1
+set place_seed 2
 set place_dont_use {
     sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_lgcp_1 sg13g2_slgcp_1
@@ -244,15 +257,18 @@ set fill_masters {sg13g2_fill_*}
 
 # Global routing
 # Share of each layer's tracks held back from the global router. Metal2 and
-# Metal3 keep a third for pin access and the cells' own wiring. Metal4 is
+# Metal3 keep a fifth for pin access and the cells' own wiring. Metal4 is
 # nearly all free, because the vertical wiring between the cell bands crosses
 # the middle macro row on it. Holding back two thirds of Metal2 and half of
 # Metal3 left 18 tracks over at the mouths of the middle-row channel, and
-# detailed routing takes seconds either way. Metal5 keeps a tenth, because
-# the horizontal buses that gather above u_headroom from every memory took
-# one track more than a reserve of 15% left on three gcell edges.
+# detailed routing takes seconds either way. Metal5, which no cell pin uses,
+# keeps a twentieth, because the horizontal buses that gather above
+# u_headroom from every memory fill the band above its east end. With the
+# window unit's bin zeroing (about 1,100 more cells) a third on Metal2 and
+# Metal3 and a tenth on Metal5 left 1 to 8 edges over there and at the
+# channel's corners on every placement seed tried.
 set clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.1}
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 set route_congestion_iterations 50
 set antenna_ratio_margin 30
 

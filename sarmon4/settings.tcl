@@ -55,3 +55,9 @@ set lane_module u_core/u_mac_lanes
 set lane_count 4
 set lane_stages {distribute_coef distribute_sample product_rr product_ii product_ri product_ir complex_re complex_im}
 set lane_density 0.7
+
+# Placement
+# The derivative keeps placement seed 1, on which its channel and lane
+# regions were judged (runs/sarmon4_groute_corner.rst), whatever seed the
+# two-lane product takes.
+set place_seed 1
