@@ -255,7 +255,7 @@ STEP_MAKE = $(MAKE) --no-print-directory
 SIGNOFF_OUT := build/signoff/sarmon
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-physical check-physical-bad $(NETSIM_TARGETS) \
-    handoff check-views check-views-bad
+    handoff check-views check-views-bad flag-phase-bad
 # The revision's and the derivative's whole runs and own checks follow the
 # two-lane product's
 LP_SIGNOFF_OUT := build/signoff/sarmon_lp
@@ -390,6 +390,11 @@ runs/routed.png: | $(DELIVERED_STAMP)
 # Self-test run on a memory with a stuck data bit, which must report it
 bist-fault:
 	$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=build/sim bench-headroom-fault
+
+# The bench on flags phased one edge late, which must fail on the flag phase
+.PHONY: flag-phase-bad
+flag-phase-bad:
+	$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=build/sim bench-flag-phase-bad
 
 # Continuous integration
 # Every step runs even after one has failed, and the target fails if any did.
