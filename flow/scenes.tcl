@@ -6,6 +6,13 @@
 foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
 }
+
+# Hold allowance at the macros' clock pins
+foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_allowance}] [get_pins u_core/*/u_macro/*_CLK]
+}
+set_mode [lindex $modes 0]
 if {![info exists ::scenes_defined]} {
     foreach mode $modes {
         define_scene ${mode}_slow -mode $mode -liberty $lib_files

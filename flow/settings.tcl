@@ -215,10 +215,18 @@ set cts_cluster_diameter 60.0
 set modes {func shift bist}
 
 # Timing repair
-# Hold keeps 0.1 ns in hand until the routed wires are extracted.
+# Hold keeps 0.1 ns in hand until the routed wires are extracted. The
+# macros' clock pins take 0.1 ns more hold uncertainty than the
+# constraints give, for what sign-off adds at the fast corner (5% OCV and
+# 0.88 times the wire capacitance) and the flow's timing leaves out. Into a
+# macro, whose clock pin comes late and whose hold time is about 0.39 ns,
+# that came to 0.1 ns: the flow read +0.087 ns of hold at u_desc's
+# A_DIN[28] where sign-off read -0.012 ns.
 set setup_margin 0.05
 set hold_margin 0.1
 set eco_hold_margin 0.03
+set hold_uncertainty 0.05
+set macro_hold_allowance 0.1
 
 # Spares and decap
 # Spare clusters stand on a grid that keeps every core point within the reach
