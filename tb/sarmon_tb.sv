@@ -1437,8 +1437,12 @@ module sarmon_tb;
     int a1, s1, e1;
     int a2, s2, e2;
     int a3, s3;
+    int arrival;
     int amp_re[8];
     int amp_im[8];
+    // Channel 0 from tick a - 13 to a + 3
+    int played_re[17] = '{2000, 0, 1600, 1200, 0, 0, 800, 1800, 0, 400, 0, 1400, 0, 1600, 0, 1800, 1160};
+    int played_im[17] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1600, 0, 1800, 0};
     bring_up(1_600_000);
     load_single_point();
     set_vector(0, 4, 0);
@@ -1545,6 +1549,57 @@ module sarmon_tb;
     spi_check(ADDR_QUEUE);
     expect_model(model.count_reason[0] == 6, "every pulse but the two over the limit is queued");
     expect_model(model.count_reason[8] == 2, "the pulse after a queued pulse is vetoed by the queued ticks alone");
+
+    // Two one-tick pulses over bins that differ strongly from tick to tick, in windows emptied by a restart. The
+    // first arrives in tick a, where the 14 bins it reads sum to 1,195,000, and scores 405,000, so its bound equals
+    // the limit. It is queued and then played. The second arrives in tick a + 3, where its 14 bins sum to 1,274,100,
+    // and scores 325,901, so its bound exceeds the limit by one. A bin read too high would veto the first, and a
+    // nonzero bin read too low would queue the second. Because the second scores less than the first, the same
+    // value read in every bin would turn at least one of them.
+    start_engine();
+    set_vector(0, 0, 0);
+    warm_up();
+    arrival = model.latest_tick + 15;
+    fill(amp_re, 0);
+    fill(amp_im, 0);
+    amp_re[0] = 1800;
+    amp_im[0] = 1800;
+    plan_descriptor(arrival, 2, 9, amp_re, amp_im, 2, 1);
+    amp_re[0] = 1804;
+    amp_im[0] = 1400;
+    plan_descriptor(arrival + 3, 2, 10, amp_re, amp_im, 2, 1);
+    note($sformatf("pulse at the limit in tick %0d, pulse over it in tick %0d, bins from tick %0d", arrival + 2,
+                   arrival + 5, arrival - 13));
+
+    for (int t = model.latest_tick; t <= arrival + 5; t++) begin
+      int index;
+      wait_tick(t);
+
+      // Play the bins from tick a - 13 to a + 3, the first pulse at a + 2
+      index = t + 1 - (arrival - 13);
+      if (index >= 0 && index < 17)
+        set_vector(0, played_re[index], played_im[index]);
+      else
+        set_vector(0, 0, 0);
+
+      wait_phase(1150);
+      read_probe();
+      if (t == arrival)
+        expect_model(model.wsum[0] == 1_195_000, "the bins up to the first arrival make 1,195,000");
+      if (t == arrival + 2) begin
+        expect_model(model.wsum[0] == 1_600_000, "the window of the played pulse is at the limit");
+        check_last_desc(9, 0);
+      end
+    end
+    check_last_desc(10, 8);
+    check_queue();
+    wait_tick(arrival + 6);
+    wait_cycles(100);
+    spi_check(ADDR_ALARM);
+    expect_model(model.count_reason[0] == 7 && model.count_reason[8] == 3,
+                 "the pulse at the limit is queued and the one over it vetoed");
+    expect_model(model.count_crossing == 0, "the tick at the limit does not cross");
+    expect_model(tick_blanked(arrival + 5) == 1, "the start tick of the pulse over the limit is blanked");
   endtask
 
   // Pulses against windows of 50,000 a tick at every scored point and a limit of 1,600,000
