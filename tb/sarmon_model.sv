@@ -1522,7 +1522,9 @@ package sarmon_model_pkg;
     function void resolve_blanking(int number, bit blanked);
       tick_record t;
       t = find_tick(number);
-      if (t == null || t.blank_state != 2)
+      if (t == null)
+        return;
+      if (t.blank_state != 2)
         return;
       t.blank_state = blanked;
       t.blanked = blanked;
@@ -1687,7 +1689,9 @@ package sarmon_model_pkg;
     function bit job_running(longint c);
       tick_record t;
       t = find_tick(latest_tick);
-      if (t == null || !t.scored)
+      if (t == null)
+        return 0;
+      if (!t.scored)
         return 0;
       return c >= t.open_cycle - 2 && c <= t.open_cycle + TICK_JOB_LONGEST;
     endfunction

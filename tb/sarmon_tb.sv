@@ -640,8 +640,9 @@ module sarmon_tb;
           owner = model.ticks[i];
 
       // A tick that opens during a tick's job makes that tick settle as crossing at once
-      if (owner != null && owner.opened_early && cycle - owner.open_cycle <= 8)
-        owner = model.find_tick(owner.cut_tick);
+      if (owner != null)
+        if (owner.opened_early && cycle - owner.open_cycle <= 8)
+          owner = model.find_tick(owner.cut_tick);
       if (owner == null || model.core_in_reset) begin
         fail("tick pulse with no opened tick");
       end else if (!owner.scored) begin
@@ -1099,7 +1100,10 @@ module sarmon_tb;
     int from;
     from = model.latest_tick;
     t = model.find_tick(from);
-    if (t == null || cycle >= t.open_cycle + phase) begin
+    if (t == null) begin
+      wait_tick(from + 1);
+      t = model.find_tick(model.latest_tick);
+    end else if (cycle >= t.open_cycle + phase) begin
       wait_tick(from + 1);
       t = model.find_tick(model.latest_tick);
     end
@@ -1232,7 +1236,9 @@ module sarmon_tb;
   function automatic int tick_blanked(int number);
     tick_record t;
     t = model.find_tick(number);
-    if (t == null || !t.decided)
+    if (t == null)
+      return -1;
+    if (!t.decided)
       return -1;
     return t.blanked;
   endfunction
