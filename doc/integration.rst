@@ -509,21 +509,20 @@ run judges.
      - Made by
      - Folder
      - Layout
-   * - two-lane product, release 2.1 (``sarmon``)
+   * - two-lane product (``sarmon``)
      - ``make handoff``
      - ``build/handoff``
-     - the scan hold ECO on release 1.1's layout, which is the capture ECO
-       on the release 1.0 database (``build/eco_scan``)
+     - the final layout built from ``rtl/`` (``build/flow``)
    * - low-power revision (``sarmon_lp``)
      - ``make handoff-lp``
      - ``build/sarmon_lp/handoff``
-     - the revision's final layout (``build/sarmon_lp/flow``), whose RTL
-       carries both ECOs' changes and its power patch
+     - the revision's final layout (``build/sarmon_lp/flow``), from
+       ``rtl/`` with its power patch
    * - four-lane derivative (``sarmon4``)
      - ``make handoff-sarmon4``
      - ``build/sarmon4/handoff``
-     - the derivative's final layout (``build/sarmon4/flow``), whose RTL
-       already carries both ECOs' changes
+     - the derivative's final layout (``build/sarmon4/flow``), from
+       ``rtl/`` with its own patch
 
 The folders hold the files below under the same names, and the Liberty
 libraries and the cell are named alike in both, so take every view of a
@@ -669,14 +668,14 @@ What was not checked
 - The 10 pF load on the output pads is beyond the pad pin's capacitance
   limit of about 2 pF, and is checked only against the range of the pads'
   delay tables.
-- The final netlist of release 2.1 is proved equal to the RTL with both
-  ECOs' patches, with
-  scan and test mode held low, but for 173 of 20,939 compare points
-  (multiplier products), which rest on 20,000 random cycles.
+- Each product's final netlist is proved equal to its RTL with scan and
+  test mode held low, but for a few hundred multiplier products of about
+  21,000 compare points, which rest on 20,000 random cycles.
 - The kit's extra DRC rules are not part of the sign-off run. They are run
   apart on the final GDS (``make drc-extra``), and on release 2.1's GDS
   sign-off passed them with all parts finished. Markers of two
-  recommended rules on the kit's bond pad cells are not counted.
+  recommended rules on the kit's bond pad cells are not counted. They have
+  not been run on the layouts built from the mended verdict queue.
 - In test mode a memory window read returns zero, because the SPI frame
   then runs at the link clock rate, so use the windows in operation only.
   This is described in the interface document (Test mode).

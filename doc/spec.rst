@@ -513,10 +513,14 @@ are three macro rows and two logic bands.
      - ``u_bins``, ``u_sums``
      - south
 
-The middle row leaves a 240 um channel between ``u_headroom`` and
-``u_delay``, and 60 um and 80 um at the core edges, because a first global
+The middle row leaves a 243 um channel between ``u_headroom`` and
+``u_delay``, and 56 um and 101 um at the core edges, because a first global
 route with the plan's 140 um channel overflowed by 1,349 tracks at its mouth
-(runs table, middle macro row channel). The west and east link pads are
+(runs table, middle macro row channel). The channel has no rows, so no
+rails or strap vias take its tracks, and the east edge of ``u_desc`` and
+``u_headroom`` lies on a boundary of the router's 7.2 um gcells, so that the
+channel's first column, where the crossing wires turn, is whole (record of
+the verdict queue mend). The west and east link pads are
 centred at mid-height, so the pass-through
 crosses the die in the upper band without passing over a macro. The SPI pads
 enter through the gap between ``u_bins`` and ``u_sums``, and the flags through

@@ -255,6 +255,79 @@ capacity. A dash means the stage was not reached.
      - 56.3%
      - 37,603
      - sarmon_lp_power
+   * - verdict queue mend, first global routes (working build before
+       ``68b2a72``): flow settings as they were; channel rows taken out
+     - global route (judgement)
+     - -
+     - -
+     - -
+     - two-lane 5, revision 12; 6, 5, derivative 2 after repair
+     - -
+     - -
+     - 37,811 and 30,787 synthesized
+     - verdict_mend
+   * - verdict queue mend, placement and routing trials: wider channel,
+       corner blockages, reserve region, routability, seeds, density,
+       reserves, gcell-aligned macro edge (table in the record)
+     - global route (judgement)
+     - -
+     - -
+     - -
+     - 0 to 244 edges over; 0 with the aligned edge, lower reserves and
+       seed 2
+     - -
+     - -
+     - -
+     - verdict_mend
+   * - two-lane product, mended RTL (``68b2a72``, working build)
+     - sealed, filled GDS; whole sign-off failed on hold at the fast
+       corner (-0.012 ns into ``u_desc``'s A_DIN[28])
+     - -
+     - -
+     - -0.012
+     - 0
+     - 0 (router)
+     - -
+     - 37,811 synthesized
+     - verdict_mend
+   * - two-lane product, hold allowance at the macros (``c0ef6d4``,
+       working build)
+     - sealed, filled GDS; whole sign-off passed every check but coverage,
+       where the testbench stopped on a null record (mended in
+       ``5f5ce33``, coverage then passed); ``--record`` wrote the
+       ``sarmon`` rows
+     - +0.836
+     - 0
+     - +0.064
+     - 0
+     - 0 (router and kit deck)
+     - 58.2%
+     - 45,958
+     - verdict_mend
+   * - low-power revision, mended RTL (``c0ef6d4``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks), core power
+       34.14 mW; ``--record`` wrote the ``sarmon_lp`` rows
+     - +0.717
+     - 0
+     - +0.045
+     - 0
+     - 0 (router and kit deck)
+     - 56.7%
+     - 39,138
+     - verdict_mend
+   * - four-lane derivative, mended RTL (``c0ef6d4`` and the aligned edge,
+       working build)
+     - sealed, filled GDS; whole sign-off failed on slew: seven pins of the
+       scan enable's branch to the memories' clock gates at up to 2.66 ns
+       against 2.51 ns
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - 44,808 synthesized
+     - verdict_mend
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -277,5 +350,10 @@ working build added the ``sarmon_eco_scan`` rows. The clean-checkout run of
 release 2.1 (``58ce71b``) wrote the ``sarmon_eco_scan`` and ``sarmon4`` rows
 with the same figures; the ``sarmon_eco`` rows stay those of release 2.0's
 run, since ``make signoff`` no longer runs release 1.1's configuration
-(``make signoff-eco`` does). A ``--record`` run of the low-power revision on
-the working build of ``896f55d`` added the ``sarmon_lp`` rows.
+(``make signoff-eco`` did). A ``--record`` run of the low-power revision on
+the working build of ``896f55d`` added the ``sarmon_lp`` rows. On the
+working build of ``c0ef6d4``, with the mended verdict queue, ``--record``
+runs wrote the ``sarmon`` rows (now the two-lane layout built from
+``rtl/``) and the ``sarmon_lp`` rows anew; the ``sarmon_eco`` and
+``sarmon_eco_scan`` rows stay those of releases 2.0 and 2.1, whose
+configurations run at ``99373ae``.

@@ -3,20 +3,20 @@ sarmon,bench_latency_cycles,2050
 sarmon,bench_tick_cycles,1068
 sarmon,bench_workload_from_ns,4.25032e+06
 sarmon,bench_workload_to_ns,4.578e+06
-sarmon,cell_area_um2,758973
+sarmon,cell_area_um2,770367
 sarmon,core_area_um2,3.5009e+06
 sarmon,die_area_um2,6.5076e+06
-sarmon,excepted_endpoints,5052
-sarmon,exceptions,14
-sarmon,hold_slack_ns,0.055849
+sarmon,excepted_endpoints,7382
+sarmon,exceptions,16
+sarmon,hold_slack_ns,0.064453
 sarmon,max_delays_ns,38
 sarmon,multicycles,3
 sarmon,period_ns,10
-sarmon,power_mw,100.102
-sarmon,setup_slack_ns,1.0912
-sarmon,synth_cells,36972
-sarmon,timed_endpoints,44894
-sarmon,wire_length_um,2.9536e+06
+sarmon,power_mw,100.443
+sarmon,setup_slack_ns,0.836145
+sarmon,synth_cells,37775
+sarmon,timed_endpoints,59470
+sarmon,wire_length_um,3.01605e+06
 sarmon4,bench_latency_cycles,2050
 sarmon4,bench_tick_cycles,927
 sarmon4,bench_workload_from_ns,7.01512e+06
@@ -75,18 +75,18 @@ sarmon_lp,bench_latency_cycles,2050
 sarmon_lp,bench_tick_cycles,1068
 sarmon_lp,bench_workload_from_ns,4.25032e+06
 sarmon_lp,bench_workload_to_ns,4.578e+06
-sarmon_lp,cell_area_um2,703942
+sarmon_lp,cell_area_um2,720003
 sarmon_lp,core_area_um2,3.5009e+06
-sarmon_lp,core_power_mw,33.689
+sarmon_lp,core_power_mw,34.1362
 sarmon_lp,die_area_um2,6.5076e+06
-sarmon_lp,excepted_endpoints,7030
+sarmon_lp,excepted_endpoints,7250
 sarmon_lp,exceptions,16
-sarmon_lp,hold_slack_ns,0.054454
+sarmon_lp,hold_slack_ns,0.045228
 sarmon_lp,max_delays_ns,38
 sarmon_lp,multicycles,3
 sarmon_lp,period_ns,10
-sarmon_lp,power_mw,83.0722
-sarmon_lp,setup_slack_ns,0.827331
-sarmon_lp,synth_cells,29752
-sarmon_lp,timed_endpoints,59428
-sarmon_lp,wire_length_um,2.77621e+06
+sarmon_lp,power_mw,83.5207
+sarmon_lp,setup_slack_ns,0.717242
+sarmon_lp,synth_cells,30757
+sarmon_lp,timed_endpoints,59872
+sarmon_lp,wire_length_um,2.93664e+06

@@ -23,14 +23,17 @@ set die_side 2589.0
 # grows from 240 um to 277 um and still takes its soft blockage: the wiring
 # between the bands that crosses the middle row is heavier at four lanes,
 # and with the release's 240 um the first global route overflowed at the
-# channel's corners.
+# channel's corners. The east edge of u_desc and u_headroom lies on a gcell
+# boundary, as on the two-lane product: with the hold padding at the macros
+# the repair on global routes left the half-blocked column there one
+# track over.
 set macro_channel_max 300.0
 set macros {
     u_core/u_coef_b/u_macro     46.0    south 50.0          R180 north
     u_core/u_coef_a/u_macro     532.6   south 50.0          R180 north
     u_core/u_pred/u_macro       1387.1  south 50.0          MX north
-    u_core/u_desc/u_macro       60.0    below_middle -18.9  R0 south
-    u_core/u_headroom/u_macro   60.0    above_middle 18.9   MX north
+    u_core/u_desc/u_macro       56.64   below_middle -18.9  R0 south
+    u_core/u_headroom/u_macro   56.64   above_middle 18.9   MX north
     u_core/u_delay/u_macro      1121.9  middle 18.9         MX north
     u_core/u_bins/u_macro       50.0    north 50.0          R0 south
     u_core/u_sums/u_macro       1015.5  north 50.0          R0 south
@@ -61,3 +64,12 @@ set lane_density 0.7
 # regions were judged (runs/sarmon4_groute_corner.rst), whatever seed the
 # two-lane product takes.
 set place_seed 1
+
+# Electrical repair
+# Sign-off reads the slow corner's wires with 1.12 times the capacitance of
+# the flow's estimates, and the derivative's first whole run after the
+# window unit's bin zeroing found the scan enable's branch to the memories'
+# clock gates at 2.66 ns of slew against 2.51 ns (rebuffer1244). The repairs
+# at the clock tree and the global route keep 11% of each capacitance limit
+# in hand, as the low-power revision's do.
+set repair_cap_margin 11
