@@ -29,10 +29,14 @@ estimate_parasitics -placement
 report_clock_skew > $flow_dir/7_cts_skew.rpt
 
 # Electrical, setup and hold repair
-# A product's settings may keep a share of each capacitance limit in hand.
+# A product's settings may keep a share of each capacitance and slew limit in
+# hand.
 set repair_options {}
 if {[info exists repair_cap_margin]} {
     lappend repair_options -cap_margin $repair_cap_margin
+}
+if {[info exists repair_slew_margin]} {
+    lappend repair_options -slew_margin $repair_slew_margin
 }
 repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin

@@ -71,5 +71,7 @@ set place_seed 1
 # window unit's bin zeroing found the scan enable's branch to the memories'
 # clock gates at 2.66 ns of slew against 2.51 ns (rebuffer1244). The repairs
 # at the clock tree and the global route keep 11% of each capacitance limit
-# in hand, as the low-power revision's do.
+# in hand, as the low-power revision's do. That left 2.55 ns, so they
+# also keep a tenth of each slew limit in hand.
 set repair_cap_margin 11
+set repair_slew_margin 10
