@@ -253,11 +253,11 @@ frames (80 ns at 25 MHz).
 inside the chip is bounded, to 10 ns. ``test_mode`` and ``scan_en`` are held
 constant in each mode and have no budget either.
 
-The whole sign-off run of release 2.1's two-lane layout (the release 2.1 run)
-met timing in all four modes, with a worst setup slack of +1.093 ns at the
-slow corner and a worst hold slack of +0.056 ns over the slow and fast
-corners. In ``capture`` the worst setup slack is +1.511 ns, on the 10 ns
-bound of ``rst_n``. Release 1.1's layout gave +1.091 ns and +0.057 ns.
+The whole sign-off run of the two-lane layout on the working build of
+``c0ef6d4`` met timing in all four modes, with a worst setup slack of
++0.836 ns at the slow corner and a worst hold slack of +0.064 ns over the
+slow and fast corners. In ``capture`` the worst setup slack is +1.816 ns.
+Release 2.1's layout gave +1.093 ns and +0.056 ns.
 
 Resets and bring-up
 -------------------
@@ -444,8 +444,8 @@ flops, whose clocks are tied.
 Power and IR drop
 -----------------
 
-The figures come from the whole sign-off run of release 2.1's two-lane
-layout (the release 2.1 run), at the typical corner, with the switching
+The figures come from the whole sign-off run of the two-lane layout on the
+working build of ``c0ef6d4``, at the typical corner, with the switching
 activity of the testbench's workload run. They are taken over a window of 16
 ticks (327,680 ns) after bring-up, in which all 64 points are scored at each
 tick, a pulse is scored in each tick and all link slots carry changing data.
@@ -457,7 +457,7 @@ tick, a pulse is scored in each tick and all link slots carry changing data.
      - Measured
      - Limit
    * - Power
-     - 100.1 mW
+     - 100.4 mW
      -
    * - Static IR drop, VDD
      - 0.39%

@@ -148,3 +148,107 @@ horizontal band above ``u_headroom``, which the lower reserves on Metal3
 and Metal5 (which no cell pin uses) cleared on seed 2. The settings carry
 each reason (``flow/settings.tcl``, ``sarmon4/settings.tcl``). The
 derivative keeps its floorplan and seed 1.
+
+Hold into the macros
+--------------------
+
+The two-lane layout's first whole run missed hold at the fast corner::
+
+    fail hold/func/fast_1p32V_m40C: -0.012013 ns (at least 0),
+    u_core/u_link_rx/desc_amp[156]$_DFF_P_/Q to u_core/u_desc/u_macro/A_DIN[28]
+
+The flow's extraction read +0.087 ns there. Sign-off adds 5% OCV and reads
+the fast corner's wires with 0.88 times the capacitance, and on this path,
+whose macro clock pin comes 0.24 ns after the launching flop's and whose
+hold time is 0.39 ns, that came to 0.1 ns. All 14 endpoints under +0.05 ns
+were macro inputs. Repair on the routed design with a margin of 0.11 or
+0.12 ns, or with more hold uncertainty on the whole clock, put in 494 to
+1,108 buffers, mostly on scan and flop paths, and each round was undone when
+legalization could not close a gap beside ``u_pred``. The macros' clock
+pins now carry 0.1 ns more hold uncertainty in every stage
+(``flow/scenes.tcl``), so that the repairs at the clock tree and the global
+route pad those paths before detailed routing. Hold then read +0.064 ns at
+sign-off.
+
+The derivative's first whole run failed on slew instead: seven pins of the
+scan enable's branch to the memories' clock gates came to 2.66 ns against
+2.51 ns, from a repair buffer sized on the flow's lighter wires. Its
+repairs now keep 11% of each capacitance limit in hand, as the revision's
+do, and its middle row's east edge lies on a gcell boundary too.
+
+Sign-off
+--------
+
+Whole runs with ``--record`` on the working build of ``c0ef6d4`` (the
+derivative with ``4e328e0``'s settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two-lane product
+     - Low-power revision
+     - Four-lane derivative
+   * - Verdict
+     - every check but coverage (testbench stop, mended in ``5f5ce33``;
+       coverage then passed)
+     - SIGNOFF PASS, 29 checks
+     - {S4_VERDICT}
+   * - Setup, slow corner; hold
+     - +0.836 ns; +0.064 ns
+     - +0.717 ns; +0.045 ns
+     - {S4_TIMING}
+   * - Power; core power; IR drop (worse rail)
+     - 100.44 mW; 51.05 mW; 0.55%
+     - 83.52 mW; 34.14 mW (goal 40.0); 0.40%
+     - {S4_POWER}
+   * - Cells synthesized; placed; utilization
+     - 37,775; 45,958; 58.2%
+     - 30,757; 39,138; 56.7%
+     - {S4_CELLS}
+   * - Coverage, lines and branches; mutants
+     - 99.78%, 99.22%; 29 of 30, 16 of 20
+     - 99.78%, 99.23%; 29 of 30, 16 of 20
+     - {S4_COV}
+
+Against release 2.1's layout the two-lane product's setup slack fell from
++1.093 to +0.836 ns and its power rose from 100.13 to 100.44 mW, with 1,185
+more synthesized cells. The mutants run of these whole runs used the
+testbench before ``0bc3e68``, so the new survivor (the pulse job's bin read
+request held low) stayed; the case added then kills it on a copy with that
+fault.
+
+Own checks, each product's list in the Makefile: the two-lane product 23 of
+23, the revision 23 of 23, the derivative {S4_OWN}.
+
+Not run: the kit's extra DRC rules on the three GDS files, and a
+clean-checkout ``make signoff``.
+
+Review
+------
+
+The change was read against the specification by someone who had no part
+in it, with simulations of its own. A unit bench of the window unit ran 11
+fixed and 300 random pass plans (all 15 other bins, alternating bins, the
+next bin and the partner voided) at two and four lanes with score
+latencies of 3 to 20 cycles, and checked every bin, window sum and carried
+sum: no error and no assertion. On the chip, opening frames cut after 17
+to 19 words and frames of a blanked tick cut alike put the next tick's
+opening 0 to 2 cycles after the decision, and 20 ticks of 64 cycles ran at
+both lane counts: every bin read right and no verdict came late. It found
+no fault in the RTL, and left these:
+
+- The model opens a tick whose opening frame is cut one cycle early (the
+  RTL opens it on the cycle after the cut, as after slot 15). After 32
+  ticks of one-word frames the model takes the tick that opens as the head
+  leaves for unentered, and the bench fails on it. Bench only, and open.
+- If a tick opens while the previous job drains, in the very cycle in
+  which that tick's verdict settles as not crossing and its first word
+  arrives, the tick is sent though the interface makes it crossing. It
+  needs a tick job of about 2,030 cycles, which only an alternating plan of
+  bins to zero gives, and link traffic was not found to make one. Its
+  points were all scored, so this breaks a stated rule, not safety. Open.
+- The specification said a later tick of the same bin that opened "by" the
+  decision owns the bin; the RTL gives it to a tick that opened before it,
+  and the sentence now says so. The longest tick job after a run of
+  unscored ticks (1,304 cycles at four lanes) is now in the specification.
