@@ -328,6 +328,19 @@ capacity. A dash means the stage was not reached.
      - -
      - 44,808 synthesized
      - verdict_mend
+   * - four-lane derivative, capacitance and slew margins, aligned edge
+       (``850f68f``, working build)
+     - sealed, filled GDS; whole sign-off failed on slew alone (the same
+       seven pins, up to 2.61 ns against 2.51 ns), listed in
+       ``signoff/pending``; ``--record`` wrote the ``sarmon4`` rows
+     - +0.557
+     - 0
+     - +0.088
+     - 0
+     - 0 (router and kit deck)
+     - 58.2%
+     - 52,668
+     - verdict_mend
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -354,6 +367,7 @@ run, since ``make signoff`` no longer runs release 1.1's configuration
 the working build of ``896f55d`` added the ``sarmon_lp`` rows. On the
 working build of ``c0ef6d4``, with the mended verdict queue, ``--record``
 runs wrote the ``sarmon`` rows (now the two-lane layout built from
-``rtl/``) and the ``sarmon_lp`` rows anew; the ``sarmon_eco`` and
+``rtl/``) and the ``sarmon_lp`` rows anew, and one on ``850f68f`` the
+``sarmon4`` rows; the ``sarmon_eco`` and
 ``sarmon_eco_scan`` rows stay those of releases 2.0 and 2.1, whose
 configurations run at ``99373ae``.

@@ -21,20 +21,20 @@ sarmon4,bench_latency_cycles,2050
 sarmon4,bench_tick_cycles,927
 sarmon4,bench_workload_from_ns,7.01512e+06
 sarmon4,bench_workload_to_ns,7.3428e+06
-sarmon4,cell_area_um2,839419
+sarmon4,cell_area_um2,853412
 sarmon4,core_area_um2,3.6431e+06
 sarmon4,die_area_um2,6.70292e+06
-sarmon4,excepted_endpoints,7190
+sarmon4,excepted_endpoints,7422
 sarmon4,exceptions,16
-sarmon4,hold_slack_ns,0.05541
+sarmon4,hold_slack_ns,0.088072
 sarmon4,max_delays_ns,38
 sarmon4,multicycles,3
 sarmon4,period_ns,10
-sarmon4,power_mw,115.35
-sarmon4,setup_slack_ns,0.902177
-sarmon4,synth_cells,42861
-sarmon4,timed_endpoints,62000
-sarmon4,wire_length_um,3.27963e+06
+sarmon4,power_mw,115.36
+sarmon4,setup_slack_ns,0.556503
+sarmon4,synth_cells,44772
+sarmon4,timed_endpoints,62440
+sarmon4,wire_length_um,3.30804e+06
 sarmon_eco,bench_latency_cycles,2050
 sarmon_eco,bench_tick_cycles,1068
 sarmon_eco,bench_workload_from_ns,4.25032e+06

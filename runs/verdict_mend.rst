@@ -180,7 +180,7 @@ Sign-off
 --------
 
 Whole runs with ``--record`` on the working build of ``c0ef6d4`` (the
-derivative with ``4e328e0``'s settings):
+derivative with ``850f68f``'s settings, after the slew margin below):
 
 .. list-table::
    :header-rows: 1
@@ -193,33 +193,34 @@ derivative with ``4e328e0``'s settings):
      - every check but coverage (testbench stop, mended in ``5f5ce33``;
        coverage then passed)
      - SIGNOFF PASS, 29 checks
-     - {S4_VERDICT}
+     - every check but electrical: seven pins over slew, up to 2.61 ns against 2.51 ns
    * - Setup, slow corner; hold
      - +0.836 ns; +0.064 ns
      - +0.717 ns; +0.045 ns
-     - {S4_TIMING}
+     - +0.557 ns; +0.088 ns
    * - Power; core power; IR drop (worse rail)
      - 100.44 mW; 51.05 mW; 0.55%
      - 83.52 mW; 34.14 mW (goal 40.0); 0.40%
-     - {S4_POWER}
+     - 115.36 mW; 0.67%
    * - Cells synthesized; placed; utilization
      - 37,775; 45,958; 58.2%
      - 30,757; 39,138; 56.7%
-     - {S4_CELLS}
+     - 44,772; 52,668; 58.2%
    * - Coverage, lines and branches; mutants
      - 99.78%, 99.22%; 29 of 30, 16 of 20
      - 99.78%, 99.23%; 29 of 30, 16 of 20
-     - {S4_COV}
+     - 99.89%, 99.55%; 29 of 30, 17 of 20
 
 Against release 2.1's layout the two-lane product's setup slack fell from
 +1.093 to +0.836 ns and its power rose from 100.13 to 100.44 mW, with 1,185
-more synthesized cells. The mutants run of these whole runs used the
-testbench before ``0bc3e68``, so the new survivor (the pulse job's bin read
-request held low) stayed; the case added then kills it on a copy with that
-fault.
+more synthesized cells. The mutants runs of the two-lane and revision
+whole runs used the testbench before ``0bc3e68``, so the new survivor (the
+pulse job's bin read request held low) stayed; the case added then kills it,
+in the release runs and in the derivative's whole run, which leave the four
+older survivors.
 
 Own checks, each product's list in the Makefile: the two-lane product 23 of
-23, the revision 23 of 23, the derivative {S4_OWN}.
+23, the revision 23 of 23, the derivative 22 of 22.
 
 Not run: the kit's extra DRC rules on the three GDS files, and a
 clean-checkout ``make signoff``.
@@ -252,3 +253,25 @@ no fault in the RTL, and left these:
   decision owns the bin; the RTL gives it to a tick that opened before it,
   and the sentence now says so. The longest tick job after a run of
   unscored ticks (1,304 cycles at four lanes) is now in the specification.
+
+The derivative's second whole run, with 11% of each capacitance limit and
+10% of each slew limit kept in hand, still found the same seven pins at up
+to 2.61 ns. The branch's driver, rebuffer1244, is put in by the repair at
+placement, before those margins apply, and the later repairs read its slew
+under their margin on the flow's lighter wires. It stands in
+``signoff/pending`` as ``sarmon4:electrical``.
+
+Release runs on the working build of ``5f5ce33`` (the same layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - ``--release``
+   * - two-lane product
+     - SIGNOFF PASS, 30 checks, record 20 of 20; mutants 29 of 30 and 17 of
+       20 (the four older survivors)
+   * - low-power revision
+     - SIGNOFF PASS, 30 checks, record 21 of 21, core power 34.14 mW
+   * - four-lane derivative
+     - not run (slew above)
