@@ -11,6 +11,7 @@ follow_extraction_rules $rcx_rules
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers
 source flow/scenes.tcl
+source flow/electrical.tcl
 
 # Clock trees
 # The tree of clk reaches every register, clock gate and macro clock pin.
@@ -30,7 +31,8 @@ report_clock_skew > $flow_dir/7_cts_skew.rpt
 
 # Electrical, setup and hold repair
 # A product's settings may keep a share of each capacitance and slew limit in
-# hand.
+# hand. The repair includes the trees that every mode holds constant
+# (flow/electrical.tcl).
 set repair_options {}
 if {[info exists repair_cap_margin]} {
     lappend repair_options -cap_margin $repair_cap_margin
@@ -38,7 +40,7 @@ if {[info exists repair_cap_margin]} {
 if {[info exists repair_slew_margin]} {
     lappend repair_options -slew_margin $repair_slew_margin
 }
-repair_design {*}$repair_options
+with_ports_free $modes {repair_design {*}$repair_options}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -51,7 +53,9 @@ check_gate_trees [ord::get_db_block] $cts_cluster_size
 
 # Reports
 estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/7_cts_electrical.rpt
+with_ports_free $modes {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/7_cts_electrical.rpt
+}
 report_scenes cts $flow_dir/7_cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format end >> $flow_dir/7_cts_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/7_cts_timing.rpt

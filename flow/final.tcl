@@ -10,6 +10,7 @@ source $rc_script
 follow_extraction_rules $rcx_rules
 set ::clock_tree_built 1
 source flow/scenes.tcl
+source flow/electrical.tcl
 
 # Fill cells
 # Decap went in before routing. The gaps left now take plain fill cells
@@ -30,5 +31,7 @@ extract_for_timing $rcx_rules
 report_scenes final $flow_dir/final_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format end >> $flow_dir/final_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/final_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/final_electrical.rpt
+with_ports_free $modes {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/final_electrical.rpt
+}
 report_design_area

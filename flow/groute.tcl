@@ -11,6 +11,7 @@ follow_extraction_rules $rcx_rules
 set_dont_use $place_dont_use
 set ::clock_tree_built 1
 source flow/scenes.tcl
+source flow/electrical.tcl
 
 # Routing resources
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -50,7 +51,8 @@ check_overflow $flow_dir/9_groute_congestion.rpt
 # Repair on the routed wires
 estimate_parasitics -global_routing
 # A product's settings may keep a share of each capacitance and slew limit in
-# hand.
+# hand. The repair includes the trees that every mode holds constant
+# (flow/electrical.tcl).
 set repair_options {}
 if {[info exists repair_cap_margin]} {
     lappend repair_options -cap_margin $repair_cap_margin
@@ -58,7 +60,7 @@ if {[info exists repair_cap_margin]} {
 if {[info exists repair_slew_margin]} {
     lappend repair_options -slew_margin $repair_slew_margin
 }
-repair_design {*}$repair_options
+with_ports_free $modes {repair_design {*}$repair_options}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -76,7 +78,9 @@ check_placement -verbose -report_file_name $flow_dir/9_groute_check_placement.rp
 
 # Reports
 estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/9_groute_electrical.rpt
+with_ports_free $modes {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/9_groute_electrical.rpt
+}
 report_scenes groute $flow_dir/9_groute_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format end >> $flow_dir/9_groute_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/9_groute_timing.rpt

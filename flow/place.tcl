@@ -11,6 +11,7 @@ source $rc_script
 follow_extraction_rules $rcx_rules
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers
+source flow/electrical.tcl
 
 # Regions that a derivative's settings ask for
 if {[info exists lane_module]} {
@@ -36,8 +37,10 @@ if {[info exists lane_module]} {
 source flow/stitch.tcl
 
 # Electrical and timing repair, and legal places
+# The electrical repair and report include the trees that the SDC holds
+# constant (flow/electrical.tcl).
 estimate_parasitics -placement
-repair_design
+with_ports_free {""} {repair_design}
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/6_place_check_placement.rpt
@@ -82,7 +85,9 @@ if {$missing} {
 # Reports
 # Slack is reported by flow/timing.tcl, behind a trial clock tree.
 estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/6_place_electrical.rpt
+with_ports_free {""} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/6_place_electrical.rpt
+}
 report_design_area > $flow_dir/6_place_area.rpt
 
 # Cell count
