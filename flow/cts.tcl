@@ -32,7 +32,9 @@ report_clock_skew > $flow_dir/7_cts_skew.rpt
 # Electrical, setup and hold repair
 # A product's settings may keep a share of each capacitance and slew limit in
 # hand. The repair includes the trees that every mode holds constant
-# (flow/electrical.tcl).
+# (flow/electrical.tcl). The timing repair takes out buffers on nets that it
+# does not time, those trees among them, so the electrical repair runs again
+# after it.
 set repair_options {}
 if {[info exists repair_cap_margin]} {
     lappend repair_options -cap_margin $repair_cap_margin
@@ -43,6 +45,7 @@ if {[info exists repair_slew_margin]} {
 with_ports_free $modes {repair_design {*}$repair_options}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+with_ports_free $modes {repair_design {*}$repair_options}
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/7_cts_check_placement.rpt
 global_connect

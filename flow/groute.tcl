@@ -52,7 +52,9 @@ check_overflow $flow_dir/9_groute_congestion.rpt
 estimate_parasitics -global_routing
 # A product's settings may keep a share of each capacitance and slew limit in
 # hand. The repair includes the trees that every mode holds constant
-# (flow/electrical.tcl).
+# (flow/electrical.tcl). The timing repair takes out buffers on nets that it
+# does not time, those trees among them, so the electrical repair runs again
+# after it.
 set repair_options {}
 if {[info exists repair_cap_margin]} {
     lappend repair_options -cap_margin $repair_cap_margin
@@ -63,6 +65,7 @@ if {[info exists repair_slew_margin]} {
 with_ports_free $modes {repair_design {*}$repair_options}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+with_ports_free $modes {repair_design {*}$repair_options}
 detailed_placement
 global_connect
 global_route -start_incremental

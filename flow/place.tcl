@@ -38,10 +38,13 @@ source flow/stitch.tcl
 
 # Electrical and timing repair, and legal places
 # The electrical repair and report include the trees that the SDC holds
-# constant (flow/electrical.tcl).
+# constant (flow/electrical.tcl). The timing repair takes out buffers on
+# nets that it does not time, those trees among them, so the electrical
+# repair runs again after it.
 estimate_parasitics -placement
 with_ports_free {""} {repair_design}
 repair_timing -setup
+with_ports_free {""} {repair_design}
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/6_place_check_placement.rpt
 
