@@ -55,6 +55,16 @@ set spare_set {
 set place_density 0.55
 set place_seed 2
 
+# Global routing
+# Once the electrical repair reached the scan enable's and test mode's trees
+# (flow/electrical.tcl), the first global route left one Metal4 edge over
+# capacity, 19 tracks on 18, in the gcell east of u_headroom's north-east
+# corner, where the timing-driven route takes the critical nets straight
+# through. Routed without timing priority, the same placement leaves no edge
+# over and reads 0.827 ns of setup slack at global route. A reserve of 0 on
+# Metal4 also left none, at 0.609 ns.
+set route_critical_nets 0
+
 # Electrical repair
 # Sign-off reads the slow corner's wires with 1.12 times the capacitance of
 # the flow's estimates and extraction. A repair buffer that the first pass
