@@ -228,6 +228,18 @@ set eco_hold_margin 0.03
 set hold_uncertainty 0.05
 set macro_hold_allowance 0.1
 
+# Electrical repair
+# Sign-off reads the slow corner's wires with 1.12 times the capacitance of
+# the flow's extraction, and a long net's slew grows with it: the two-lane
+# layout's nand3_1 _34843_, 540 um from the hold delay cell ahead of
+# u_desc's A_DIN[52], read 2.17 ns of slew in the flow's extraction and
+# 2.52 ns at sign-off, against 2.507 ns. The repairs at the clock tree and
+# the global route keep 11% of each capacitance limit (1 / 1.12 is 0.89)
+# and a fifth of each slew limit in hand. A product's settings may set
+# other shares.
+set repair_cap_margin 11
+set repair_slew_margin 20
+
 # Spares and decap
 # Spare clusters stand on a grid that keeps every core point within the reach
 # of a spare, less an allowance for the move from a grid point to free sites.

@@ -66,12 +66,9 @@ set lane_density 0.7
 set place_seed 1
 
 # Electrical repair
-# Sign-off reads the slow corner's wires with 1.12 times the capacitance of
-# the flow's estimates, and the derivative's first whole run after the
-# window unit's bin zeroing found the scan enable's branch to the memories'
-# clock gates at 2.66 ns of slew against 2.51 ns (rebuffer1244). The repairs
-# at the clock tree and the global route keep 11% of each capacitance limit
-# in hand, as the low-power revision's do. That left 2.55 ns, so they
-# also keep a tenth of each slew limit in hand.
+# The derivative's repairs keep 11% of each capacitance limit and a tenth of
+# each slew limit in hand, as it was routed and signed off. They were set
+# against a slew miss on the scan enable's tree, which no repair saw until
+# the flow lifted the case analysis on that tree (flow/electrical.tcl).
 set repair_cap_margin 11
 set repair_slew_margin 10

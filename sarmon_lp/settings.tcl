@@ -72,3 +72,6 @@ set route_critical_nets 0
 # over its 300 fF limit, so the repairs at the clock tree and the global
 # route keep 11% of each capacitance limit in hand (1 / 1.12 is 0.89).
 set repair_cap_margin 11
+# The revision keeps no share of the slew limit in hand, as it was routed
+# and signed off: its whole run found no pin over.
+set repair_slew_margin 0
