@@ -122,6 +122,58 @@ foreach fields $slack_rows {
         dict set signoff_slack $key $slack
     }
 }
+# Endpoints at which the table holds another startpoint's path
+# The table gives each endpoint's worst path alone. Where a port reaches an
+# endpoint whose worst path starts elsewhere (on the low-power revision,
+# spi_mosi reaches u_spi_port's held_addr[0] and held_wdata[0], whose worst
+# hold paths start at their own outputs), the port's own figure there is not
+# in the table: it lies at or above that endpoint's worst slack. A port's
+# figure then lies between the lowest such slack and the table's figure,
+# and the model is compared with that interval. A port reaches an endpoint
+# if some row of either delay runs from it to the endpoint; an endpoint that
+# the port reaches and whose rows all start elsewhere is not seen, so the
+# interval may sit too high, which fails the check and never passes it.
+set endpoint_worst [dict create]
+set reached [dict create]
+foreach fields $slack_rows {
+    lassign $fields - delay kind - slack endpoint startpoint
+    if {$kind ni {setup recovery hold removal}} {
+        continue
+    }
+    set key [list $endpoint $delay]
+    if {![dict exists $endpoint_worst $key] || $slack < [lindex [dict get $endpoint_worst $key] 0]} {
+        dict set endpoint_worst $key [list $slack $startpoint]
+    }
+    if {[string first / $startpoint] < 0} {
+        dict set reached $startpoint $endpoint 1
+    }
+}
+set signoff_floor [dict create]
+set floor_count [dict create]
+dict for {port endpoints} $reached {
+    foreach endpoint [dict keys $endpoints] {
+        set instance [file dirname $endpoint]
+        if {![dict exists $sink_clock $instance]} {
+            continue
+        }
+        set clock [dict get $sink_clock $instance]
+        foreach delay {max min} {
+            if {![dict exists $endpoint_worst [list $endpoint $delay]]} {
+                continue
+            }
+            lassign [dict get $endpoint_worst [list $endpoint $delay]] slack startpoint
+            if {$startpoint eq $port} {
+                continue
+            }
+            set key [list $port $delay $clock]
+            if {![dict exists $signoff_floor $key] || $slack < [dict get $signoff_floor $key]} {
+                dict set signoff_floor $key $slack
+            }
+            dict incr floor_count $key
+        }
+    }
+}
+
 if {$unmapped > 0 || [dict size $signoff_slack] == 0} {
     puts "check_views: FAIL, $unmapped port paths without a capturing clock, [dict size $signoff_slack] port figures read"
     exit 1
@@ -223,6 +275,7 @@ proc latency_free {port clock} {
 }
 
 set compared 0
+set bounded 0
 set failed 0
 set not_compared 0
 foreach port [lsort [lmap port [get_ports *] {get_property $port name}]] {
@@ -270,6 +323,18 @@ foreach port [lsort [lmap port [get_ports *] {get_property $port name}]] {
                 continue
             }
             set lowest [expr {[matches $port $forwarded_ports] ? -$forwarded_credit_ns : -$tolerance_ns}]
+            if {[dict exists $signoff_floor $key] && [dict get $signoff_floor $key] < $reference} {
+                set floor [dict get $signoff_floor $key]
+                set verdict [expr {$model >= $floor - $tolerance_ns && $difference <= $tolerance_ns ? "ok" : "FAIL"}]
+                puts [format "check_views: %-4s %-22s %s  model %8.4f ns  sign-off from %8.4f to %8.4f ns (%d endpoints hold other startpoints' paths)" \
+                    $verdict $label $delay $model $floor $reference [dict get $floor_count $key]]
+                incr compared
+                incr bounded
+                if {$verdict ne "ok"} {
+                    incr failed
+                }
+                continue
+            }
             set verdict [expr {$difference >= $lowest && $difference <= $tolerance_ns ? "ok" : "FAIL"}]
             puts [format "check_views: %-4s %-22s %s  model %8.4f ns  sign-off %8.4f ns  difference %7.4f ns" \
                 $verdict $label $delay $model $reference $difference]
@@ -288,4 +353,4 @@ if {$failed > 0} {
     puts "check_views: FAIL, $failed of $compared port figures differ by more than $tolerance_ns ns or are missing"
     exit 1
 }
-puts "check_views: PASS, $compared port figures agree, $not_compared printed and not compared"
+puts "check_views: PASS, $compared port figures agree ($bounded of them within an interval), $not_compared printed and not compared"
