@@ -619,6 +619,14 @@ them. Both asynchronous inputs keep more than 5 ns of slack in the layout at
 every corner. No model is written for the ``bist``, ``shift`` and
 ``capture`` modes.
 
+The sign-off table holds each endpoint's worst path alone. Where a pad
+reaches an endpoint whose worst path starts elsewhere, the pad's own figure
+there is not in the table, only a floor: the check then compares the model
+with the interval from the lowest such floor to the table's figure, and
+prints both ends. On the layouts of ``a8c77d1`` that is the hold figure of
+``spi_mosi``, which reaches ``u_spi_port``'s ``held_addr[0]`` and
+``held_wdata[0]``, whose worst hold paths start at their own outputs, on all three products.
+
 ``make check-views-sarmon4`` compares the derivative's models with its own
 last whole sign-off run (``build/signoff/sarmon4``) in the same way, and
 ``make check-views-bad-sarmon4`` must fail on its fast model at the slow

@@ -341,6 +341,102 @@ capacity. A dash means the stage was not reached.
      - 58.2%
      - 52,668
      - verdict_mend
+   * - two-lane product, electrical repair on the constant trees
+       (``2240466``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks); a first whole
+       run read the previous GDS and was stopped
+     - +0.636
+     - 0
+     - +0.050
+     - 0
+     - 0 (router and kit deck)
+     - 58.1%
+     - 45,660
+     - verdict_mend
+   * - low-power revision, the same (``2240466``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks)
+     - +0.520
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and kit deck)
+     - 56.8%
+     - 39,128
+     - verdict_mend
+   * - four-lane derivative, the same (``2240466``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks); the floorplan
+       check of the placed design failed (a scan enable net of 10 loads)
+     - +0.248
+     - 0
+     - +0.087
+     - 0
+     - 0 (router and kit deck)
+     - 58.2%
+     - 52,685
+     - verdict_mend
+   * - two-lane product, electrical repair again after each timing repair
+       (``bc18482``, working build)
+     - sealed, filled GDS; whole sign-off failed slew on one net (2.518 ns
+       against 2.507 ns) and was stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - verdict_mend
+   * - low-power revision, the same (``bc18482``, working build)
+     - first global route, one Metal4 edge over; the flow stopped
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - -
+     - verdict_mend
+   * - four-lane derivative, the same (``bc18482``, working build; the
+       layout that ``a8c77d1`` builds)
+     - sealed, filled GDS; whole sign-off passed (29 checks), ``--record``
+       wrote the ``sarmon4`` rows; own checks 22 of 22; ``--release`` SIGNOFF PASS (30 checks,
+       record 20 of 20)
+     - +0.378
+     - 0
+     - +0.099
+     - 0
+     - 0 (router and kit deck)
+     - 58.2%
+     - 52,608
+     - verdict_mend
+   * - low-power revision, global route without timing priority
+       (``29b2574``, working build; the layout that ``a8c77d1`` builds)
+     - sealed, filled GDS; whole sign-off passed (29 checks), core power
+       34.12 mW, ``--record`` wrote the ``sarmon_lp`` rows; own checks 22 of 23,
+       then 23 with the view check of ``eb68bf3``; ``--release`` SIGNOFF
+       PASS (30 checks, record 21 of 21)
+     - +0.679
+     - 0
+     - +0.071
+     - 0
+     - 0 (router and kit deck)
+     - 56.8%
+     - 39,219
+     - verdict_mend
+   * - two-lane product, 11% capacitance and 20% slew margins
+       (``a8c77d1``, working build)
+     - sealed, filled GDS; whole sign-off passed (28 checks: the lock
+       had no copy beside the build, and passed alone after),
+       ``--record`` wrote the ``sarmon`` rows; own checks 23 of 23;
+       ``--release`` SIGNOFF PASS (30 checks, record 20 of 20)
+     - +0.449
+     - 0
+     - +0.078
+     - 0
+     - 0 (router and kit deck)
+     - 58.1%
+     - 45,692
+     - verdict_mend
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -368,6 +464,9 @@ the working build of ``896f55d`` added the ``sarmon_lp`` rows. On the
 working build of ``c0ef6d4``, with the mended verdict queue, ``--record``
 runs wrote the ``sarmon`` rows (now the two-lane layout built from
 ``rtl/``) and the ``sarmon_lp`` rows anew, and one on ``850f68f`` the
-``sarmon4`` rows; the ``sarmon_eco`` and
+``sarmon4`` rows. After the flow's electrical repair reached the constant
+trees, ``--record`` runs wrote the ``sarmon4`` rows on the working build of
+``bc18482``, the ``sarmon_lp`` rows on that of ``29b2574`` and the
+``sarmon`` rows on that of ``a8c77d1``; the ``sarmon_eco`` and
 ``sarmon_eco_scan`` rows stay those of releases 2.0 and 2.1, whose
 configurations run at ``99373ae``.

@@ -172,12 +172,13 @@ sign-off.
 
 The derivative's first whole run failed on slew instead: seven pins of the
 scan enable's branch to the memories' clock gates came to 2.66 ns against
-2.51 ns, from a repair buffer sized on the flow's lighter wires. Its
-repairs now keep 11% of each capacitance limit in hand, as the revision's
-do, and its middle row's east edge lies on a gcell boundary too.
+2.51 ns. Its repairs were then given 11% of each capacitance limit and a
+tenth of each slew limit in hand, and its middle row's east edge was put on
+a gcell boundary too; the slew stayed, for the reason given in Electrical
+rules on constant trees below.
 
-Sign-off
---------
+First sign-off
+--------------
 
 Whole runs with ``--record`` on the working build of ``c0ef6d4`` (the
 derivative with ``850f68f``'s settings, after the slew margin below):
@@ -222,8 +223,25 @@ older survivors.
 Own checks, each product's list in the Makefile: the two-lane product 23 of
 23, the revision 23 of 23, the derivative 22 of 22.
 
-Not run: the kit's extra DRC rules on the three GDS files, and a
-clean-checkout ``make signoff``.
+The derivative's second whole run, on ``850f68f`` with those margins,
+still found the same seven pins, at up to 2.61 ns, and was listed in
+``signoff/pending`` as ``sarmon4:electrical``.
+
+Release runs on the working build of ``5f5ce33`` (the same layouts), which
+the layouts of the final sign-off below replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - ``--release``
+   * - two-lane product
+     - SIGNOFF PASS, 30 checks, record 20 of 20; mutants 29 of 30 and 17 of
+       20 (the four older survivors)
+   * - low-power revision
+     - SIGNOFF PASS, 30 checks, record 21 of 21, core power 34.14 mW
+   * - four-lane derivative
+     - not run (slew above)
 
 Review
 ------
@@ -254,24 +272,142 @@ no fault in the RTL, and left these:
   and the sentence now says so. The longest tick job after a run of
   unscored ticks (1,304 cycles at four lanes) is now in the specification.
 
-The derivative's second whole run, with 11% of each capacitance limit and
-10% of each slew limit kept in hand, still found the same seven pins at up
-to 2.61 ns. The branch's driver, rebuffer1244, is put in by the repair at
-placement, before those margins apply, and the later repairs read its slew
-under their margin on the flow's lighter wires. It stands in
-``signoff/pending`` as ``sarmon4:electrical``.
+Electrical rules on constant trees
+----------------------------------
 
-Release runs on the working build of ``5f5ce33`` (the same layouts):
+Every mode of the flow holds ``scan_en`` and ``test_mode`` by case
+analysis, and OpenSTA gives a constant net no slew, so ``repair_design``
+and the flow's electrical reports never judged those two trees. Sign-off
+judges every net in every mode. With the case analysis lifted, the
+derivative's routed layout showed the fault at once::
+
+    rebuffer1244/Y   (sg13g2_inv_1) 0.41 pF (limit 0.30), 2.55 ns (limit 2.51)
+    u_core/u_coef_b/u_read_gate/u_cell/SCE                 2.60 ns
+    (sign-off's slow-corner parasitics; 1.5 mm of the scan enable's branch
+    from (1177, 1703) to the clock gates of u_coef_b, u_desc, u_headroom
+    and u_link_rx)
+
+The margins of the later repairs could not reach it, since those repairs
+never saw the net. ``flow/electrical.tcl`` now lifts each mode's case
+analysis on ports around every ``repair_design`` (placement, clock tree,
+global route) and every electrical report, and sets it again from the
+mode's SDC (``2240466``). The placement repair of the two-lane product then
+found 4 slew and 14 fanout misses on those trees.
+
+A first set of whole runs on ``2240466`` was started while the GDS step was
+still writing: they read the previous GDS, failed LVS on it (435,457
+database shapes missing), and were stopped. The second set passed on all
+three layouts (SIGNOFF PASS, 29 checks each): setup +0.636, +0.520 and
++0.248 ns and hold +0.050, +0.055 and +0.087 ns for the two-lane product,
+the revision and the derivative. The derivative's own checks then failed
+its floorplan check on the placed design::
+
+    check_floorplan: scan enable tree: FAIL, reaches 6728 scan enable pins,
+    at most 10 loads a net (8 allowed)
+
+The placement's timing repair, which follows the electrical repair, had
+taken out 823 buffers, among them buffers of the scan enable's tree, which
+it does not time. The electrical repair now runs again after each timing
+repair, at placement, the clock tree and the global route (``bc18482``).
+All three layouts changed again, and two new faults came up:
+
+- The revision's first global route left one Metal4 edge over capacity (19
+  tracks on 18) in the gcell east of ``u_headroom``'s north-east corner,
+  and the flow stopped. On the same placement, a route without timing
+  priority left none, with 0.827 ns of setup slack at global route; a
+  reserve of 0 on Metal4 also left none, with 0.609 ns. The revision takes
+  the first (``29b2574``).
+- The two-lane layout's whole run failed slew on one net::
+
+      fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer6981/A
+      2.518 ns (at most 2.507), _34843_/Y 2.515 ns (at most 2.507)
+
+  The nand3_1 ``_34843_`` drives 540 um to the hold delay cell ahead of
+  ``u_desc``'s ``A_DIN[52]``. The flow's extraction read 0.160 pF and
+  2.17 ns there, sign-off 0.185 pF and 2.52 ns. The two-lane product's
+  repairs kept no margin; they now keep 11% of each capacitance limit and
+  a fifth of each slew limit in hand (``a8c77d1``). The revision keeps its
+  11% with no slew share, and the derivative its 11% and 10%, as they were
+  signed off: rebuilt at ``a8c77d1`` from synthesis, at another thread
+  count, their final DEF files are byte for byte those of ``29b2574`` and
+  ``bc18482``.
+
+The revision's own checks on the layout of ``29b2574`` failed one, the
+check of its timing models, at every corner::
+
+    check_views: FAIL spi_mosi>spi_clk       min  model   1.4108 ns  sign-off   1.8351 ns  difference -0.4243 ns
+
+Sign-off's timing table gives each endpoint's worst path alone. ``spi_mosi``
+also reaches ``u_spi_port``'s ``held_addr[0]`` and ``held_wdata[0]``, whose
+worst hold paths start at their own outputs (0.745 ns at
+``held_addr[0]``), so the table's ``spi_mosi`` figure came from
+``shift_in[0]`` alone. OpenSTA on sign-off's slow parasitics read 1.41 ns
+from ``spi_mosi`` to ``held_addr[0]``: the model was right and the check's
+reference short. The check now compares such a figure with the interval
+from the lowest worst slack of those endpoints to the table's figure
+(``eb68bf3``). All three products then pass at every corner, each with
+the one interval, and the fast model at the slow corner still
+fails (68 of 69 figures, the interval among them).
+
+Final sign-off
+--------------
+
+Whole runs with ``--record``, own checks and ``--release`` runs, each
+product on the working build named (the revision's and the derivative's
+builds give the final DEF files that ``a8c77d1`` builds):
 
 .. list-table::
    :header-rows: 1
 
-   * - Product
-     - ``--release``
-   * - two-lane product
-     - SIGNOFF PASS, 30 checks, record 20 of 20; mutants 29 of 30 and 17 of
-       20 (the four older survivors)
-   * - low-power revision
-     - SIGNOFF PASS, 30 checks, record 21 of 21, core power 34.14 mW
-   * - four-lane derivative
-     - not run (slew above)
+   * - Figure
+     - Two-lane product (``a8c77d1``)
+     - Low-power revision (``29b2574``)
+     - Four-lane derivative (``bc18482``)
+   * - Whole run
+     - SIGNOFF PASS, 28 checks (the lock read none: the build's folder had
+       no copy of it; a run of the lock check alone then passed)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``--release``
+     - SIGNOFF PASS, 30 checks, record 20 of 20
+     - SIGNOFF PASS, 30 checks, record 21 of 21
+     - SIGNOFF PASS, 30 checks, record 20 of 20
+   * - Own checks
+     - 23 of 23
+     - 23 of 23 (the check of the timing models as mended at ``eb68bf3``; 22 of 23 before)
+     - 22 of 22
+   * - Setup, slow corner; hold
+     - +0.449 ns; +0.078 ns
+     - +0.679 ns; +0.071 ns
+     - +0.378 ns; +0.099 ns
+   * - Power; IR drop (worse rail)
+     - 100.38 mW; 0.55%
+     - 83.50 mW, core 34.12 mW (goal 40.0); 0.39%
+     - 115.53 mW; 0.67%
+   * - Cells synthesized; placed; utilization
+     - 37,775; 45,692; 58.1%
+     - 30,757; 39,219; 56.8%
+     - 44,772; 52,608; 58.2%
+   * - Decap; spares
+     - 11.30%; 560
+     - 11.40%; 350
+     - 11.10%; 560
+   * - Coverage, lines and branches; mutants
+     - 99.78%, 99.22%; 29 of 30, 17 of 20
+     - 99.78%, 99.23%; 29 of 30, 17 of 20
+     - 99.89%, 99.55%; 29 of 30, 17 of 20
+
+Against the layouts of ``c0ef6d4`` the setup slack fell from +0.836 to
++0.449 ns (two-lane), from +0.717 to +0.679 ns (revision) and from +0.557
+to +0.378 ns (derivative). The worst paths, read in each run's setup
+report: the two-lane product's from the look-ahead's ``walk_step[2]`` to
+``before_element[0][28]``, with no wire over 80 fF; the revision's from the
+verdict's ``read_pointer[0]`` to a look-ahead clock gate's enable, through
+two repair buffers that drive 150 and 170 fF; the derivative's from
+``u_delay``'s ``rdata[30]`` to the look-ahead's ``range_start[3][12]``,
+whose first two stages drive 110 and 143 fF. They were not worked on
+further. The worst tick and the latency are unchanged (1,068 and 2,050 cycles at two lanes, 927 and
+2,050 at four). The mutants runs leave the four older survivors.
+
+Not run: the kit's extra DRC rules on the three GDS files, and a
+clean-checkout ``make signoff``.
