@@ -90,6 +90,15 @@ decision, because that tick then owns it. The carried sum of tick t assumes
 that tick t is sent, so it can only be too large when tick t is blanked,
 which makes the early verdict conservative.
 
+The pass does not write the zeros. It marks the bin number instead, and a
+marked bin reads as zero, to every later pass and to the pulse job, until a
+pass writes that bin for every point and clears the mark. A start clears the
+marks with the memories. After ``run`` is cleared and the last job has
+ended, the window unit writes zero to the marked bins of every point, one
+entry a cycle over all entries (1,024 cycles at four lanes, 512 at two), so
+the memory window shows the zeros. The engine is not stopped until it has
+done so.
+
 Dominance tree and early verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -217,14 +226,23 @@ about 1,080 cycles and the pulse job about 800.
 In each six-cycle point slot of a tick job, the window pass reads the point's
 oldest bin and the bin after it from ``u_bins``, writes the new bin, and
 reads and writes the window sum and carried sum in ``u_sums``. Bins to zero
-add a read and a write of their entries. Where adding up the bins that stay
+add a read of their entries and no write. Where adding up the bins that stay
 reads fewer entries than taking the old and zeroed bins off the window sum,
-the pass does that instead.
-Where a point needs more cycles of ``u_bins`` than its rows take, the
-scheduler leaves a gap after each point: after a run of 15 unscored ticks
-a point takes nine cycles at four lanes, and the first tick job after 20
-ticks of 64 cycles settled 1,304 cycles after its tick opened, within the
-goal of 1,900. In each eight-cycle
+the pass does that instead, and marked bins are neither read nor counted. A
+point therefore uses at most nine cycles of ``u_bins``: eight reads and its
+new bin. Where a point needs more cycles than its rows take, the scheduler
+leaves a gap after each point.
+
+At two lanes a point's rows take 12 cycles, so no pattern of bins to zero
+lengthens the tick job, which stays about 1,080 cycles. At four lanes a
+point takes nine cycles instead of six when the bins to zero and the bins
+that stay alternate over all eight entries. That needs several ticks to be
+decided between two passes, which only link errors that cut ticks short can
+cause. The longest tick job that any link traffic can cause at four lanes is
+then about 1,330 cycles, and its verdict settles within about 1,360 cycles
+of its tick opening, within the goal of 1,900. The bins that such a pass
+zeroes are marked, so the passes after it read fewer entries. In each
+eight-cycle
 slot of a pulse job it reads up to eight entries of ``u_bins`` and up to four
 scores of queued pulses from ``u_pred``, and writes s(p). Bins are packed two
 to a 64-bit entry and written with the bit mask.

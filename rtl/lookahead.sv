@@ -52,6 +52,7 @@ module lookahead #(
   output logic                 bins_req,
   output logic [9:0]           bins_addr,
   input  logic [63:0]          bins_rdata,
+  input  logic [15:0]          zeroed_bins,
 
   // Descriptor slots (u_desc)
   output logic                 desc_req,
@@ -180,6 +181,7 @@ module lookahead #(
   logic [2:0]  bins_step;
   logic [6:0]  bins_point;
   logic [1:0]  bins_return;
+  logic [2:0]  bins_entry [2];
   logic [27:0] bins_high;
   logic [27:0] bins_low;
 
@@ -759,13 +761,16 @@ module lookahead #(
     end
   end
 
+  // A bin of a blanked tick reads as zero until a pass writes it again
   always_ff @(posedge clk) begin
     if (gather_count == 3'd4) begin
       bins_point <= gather_point;
     end
+    bins_entry[0] <= job_entry - bins_step;
+    bins_entry[1] <= bins_entry[0];
     if (bins_return[1]) begin
-      bins_high <= bins_rdata[59:32];
-      bins_low  <= bins_rdata[27:0];
+      bins_high <= zeroed_bins[2 * bins_entry[1] + 1] ? 28'd0 : bins_rdata[59:32];
+      bins_low  <= zeroed_bins[2 * bins_entry[1]] ? 28'd0 : bins_rdata[27:0];
     end
   end
 

@@ -31,6 +31,7 @@ module regs (
   input  logic        blanking,
   input  logic        clear_busy,
   input  logic        engine_idle,
+  input  logic        zero_sweep,
   input  logic [15:0] tick_number,
   input  logic [11:0] worst_tick,
   input  logic [7:0]  queue,
@@ -206,7 +207,7 @@ module regs (
 
   // Refuse what the core cannot serve now
   assign core_in_reset = core_reset_bit | ~core_rst_n;
-  assign stopped       = ~run & ~core_in_reset & engine_idle & ~clear_busy & ~bist_busy;
+  assign stopped       = ~run & ~core_in_reset & engine_idle & ~zero_sweep & ~clear_busy & ~bist_busy;
 
   assign refused = (is_core_register & core_in_reset)
                  | (is_register & (register_index == ADDR_LIMIT) & host_we & ~stopped)
@@ -314,7 +315,7 @@ module regs (
 
   // Report the engine only while the core is out of reset
   assign clear_running = (clear_busy | clear_pending) & ~core_in_reset;
-  assign engine_busy   = ~engine_idle & ~core_in_reset;
+  assign engine_busy   = (~engine_idle | zero_sweep) & ~core_in_reset;
 
   // Grant the memories to the host while the engine is stopped
   // Keep the grant for an access already taken. A descriptor that arrives while

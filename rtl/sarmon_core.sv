@@ -156,6 +156,8 @@ module sarmon_core #(
   logic [191:0]         pulse_vector;
   logic                 pulse_bins_req;
   logic [9:0]           pulse_bins_addr;
+  logic [15:0]          zeroed_bins;
+  logic                 zero_sweep;
   logic [15:0]          head_tick_number;
   logic                 head_in_range;
   logic                 blank_tick_valid;
@@ -514,8 +516,10 @@ module sarmon_core #(
     .probe_score     (probe_score),
     .pulse_bins_req  (pulse_bins_req),
     .pulse_bins_addr (pulse_bins_addr),
+    .zeroed_bins     (zeroed_bins),
     .start           (start),
     .clear_busy      (clear_busy),
+    .zero_sweep      (zero_sweep),
     .clear_write     (clear_write),
     .clear_address   (clear_address),
     .bins_req        (engine_bins_req),
@@ -575,6 +579,7 @@ module sarmon_core #(
     .bins_req          (pulse_bins_req),
     .bins_addr         (pulse_bins_addr),
     .bins_rdata        (bins_rdata),
+    .zeroed_bins       (zeroed_bins),
     .desc_req          (engine_desc_req),
     .desc_we           (engine_desc_we),
     .desc_addr         (engine_desc_addr),
@@ -691,6 +696,7 @@ module sarmon_core #(
     .blanking            (blanking),
     .clear_busy          (clear_busy),
     .engine_idle         (engine_idle),
+    .zero_sweep          (zero_sweep),
     .tick_number         (tick_number),
     .worst_tick          (worst_tick),
     .queue               (queue),

@@ -123,7 +123,7 @@ module scheduler #(
   assign point_done = issue_now & half & column_last;
 
   // Leave a gap after each point of a tick job while the window unit needs more
-  // memory cycles per point than the rows take, to zero bins of blanked ticks
+  // memory cycles per point than the rows take, to read the bins of its plan
   assign point_end = (state == TICK) & point_done & (kind == 2'(KIND_POINT)) & ~item_last;
 
   always_ff @(posedge clk or negedge rst_n) begin

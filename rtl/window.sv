@@ -39,10 +39,12 @@ module window #(
   // Bin reads of the pulse job
   input  logic                 pulse_bins_req,
   input  logic [9:0]           pulse_bins_addr,
+  output logic [15:0]          zeroed_bins,
 
   // Clear sequence
   output logic                 start,
   output logic                 clear_busy,
+  output logic                 zero_sweep,
   output logic                 clear_write,
   output logic [9:0]           clear_address,
 
@@ -89,7 +91,7 @@ module window #(
   logic [3:0]  next_bin;
   logic [2:0]  entry_here;
 
-  // Plan of the pass: entries read and written for every point
+  // Plan of the pass: entries read for every point
   logic [15:0] pass_void;
   logic [15:0] tick_half;
   logic [15:0] next_half;
@@ -97,16 +99,13 @@ module window #(
   logic [15:0] keep_set;
   logic [7:0]  subtract_entries;
   logic [7:0]  keep_entries;
-  logic [7:0]  void_entries;
   logic [3:0]  subtract_reads;
   logic [3:0]  keep_reads;
-  logic [3:0]  void_writes;
   logic [4:0]  point_cycles;
   logic        plan_armed;
   logic        plan_ready;
   logic        recount;
   logic [7:0]  read_entries;
-  logic [7:0]  zero_entries;
   logic [15:0] minus_halves;
   logic [15:0] plus_halves;
   logic        next_void;
@@ -194,10 +193,12 @@ module window #(
   logic [27:0] stage4_bin;
   logic [31:0] stage4_sum;
   logic [31:0] stage4_carried;
-  logic [7:0]  zero_left;
-  logic [6:0]  zero_index;
-  logic [2:0]  zero_entry;
-  logic        zero_write;
+
+  // Zero sweep after a stop
+  logic        sweep_busy;
+  logic [9:0]  sweep_address;
+  logic        sweep_last;
+  logic        sweep_write;
 
   // Carried-sum maxima
   logic [31:0] node_maximum;
@@ -229,35 +230,33 @@ module window #(
   assign next_half  = 16'd1 << next_bin;
 
   // Take the bins to zero as the job starts its last node. The tick's own bin is
-  // rewritten by this pass, so a mark on it is dropped.
+  // rewritten by this pass, and a bin that already reads as zero is off the sums.
   always_ff @(posedge clk) begin
     if (last_node_start) begin
-      pass_void <= void_bins & ~tick_half;
+      pass_void <= void_bins & ~tick_half & ~zeroed_bins;
     end
   end
 
   // Plan the reads of each point. Either subtract the old bin and the bins to zero from
   // the stored window sum, or add up the bins that stay, whichever reads fewer entries.
-  assign subtract_set = pass_void | tick_half | next_half;
-  assign keep_set     = ~(pass_void | tick_half);
+  // Bins that read as zero are neither read nor counted.
+  assign subtract_set = (pass_void | tick_half | next_half) & ~zeroed_bins;
+  assign keep_set     = ~(pass_void | tick_half | zeroed_bins);
 
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
       subtract_entries[entry] = subtract_set[2 * entry] | subtract_set[2 * entry + 1];
       keep_entries[entry]     = keep_set[2 * entry] | keep_set[2 * entry + 1] | (3'(entry) == entry_here);
-      void_entries[entry]     = (pass_void[2 * entry] | pass_void[2 * entry + 1]) & (3'(entry) != entry_here);
     end
     subtract_reads = '0;
     keep_reads     = '0;
-    void_writes    = '0;
     for (int entry = 0; entry < 8; entry++) begin
       subtract_reads = subtract_reads + 4'(subtract_entries[entry]);
       keep_reads     = keep_reads + 4'(keep_entries[entry]);
-      void_writes    = void_writes + 4'(void_entries[entry]);
     end
   end
 
-  assign point_cycles = 5'((keep_reads < subtract_reads) ? keep_reads : subtract_reads) + 5'(void_writes) + 5'd1;
+  assign point_cycles = 5'((keep_reads < subtract_reads) ? keep_reads : subtract_reads) + 5'd1;
 
   // Hold the plan for the rest of the pass, and open the points once it is set
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,10 +278,9 @@ module window #(
     if (plan_armed) begin
       recount      <= keep_reads < subtract_reads;
       read_entries <= (keep_reads < subtract_reads) ? keep_entries : subtract_entries;
-      zero_entries <= void_entries;
-      minus_halves <= (keep_reads < subtract_reads) ? 16'd0 : (pass_void | tick_half);
+      minus_halves <= (keep_reads < subtract_reads) ? 16'd0 : ((pass_void | tick_half) & ~zeroed_bins);
       plus_halves  <= (keep_reads < subtract_reads) ? keep_set : 16'd0;
-      next_void    <= |(pass_void & next_half);
+      next_void    <= |((pass_void | zeroed_bins) & next_half);
     end
   end
 
@@ -619,31 +617,40 @@ module window #(
     end
   end
 
-  // Zero the point's other entries of the plan after its new bin, one a cycle
-  always_comb begin
-    zero_entry = '0;
-    for (int entry = 7; entry >= 0; entry--) begin
-      if (zero_left[entry]) begin
-        zero_entry = 3'(entry);
-      end
+  // Bins that read as zero. A pass marks the bins that it takes off the window sums and
+  // frees its own bin, which it has written for every point.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zeroed_bins <= '0;
+    end else if (start || (sweep_busy && sweep_last)) begin
+      zeroed_bins <= '0;
+    end else if (stage4_valid && stage4_last) begin
+      zeroed_bins <= (zeroed_bins | pass_void) & ~tick_half;
     end
   end
 
-  assign zero_write = (zero_left != 8'd0) & ~clear_write & ~stage4_valid;
+  // Write zero to the marked bins of every point once the engine has stopped, so that the
+  // memory window reads them as zero. The sweep counts as due from the moment run is
+  // cleared, so the host never sees the engine stopped before it. A start drops the
+  // sweep, since its clear zeroes all.
+  assign zero_sweep  = sweep_busy | (~run & ~clear_busy & (zeroed_bins != 16'd0));
+  assign sweep_last  = (sweep_address == 10'(8 * POINTS - 1));
+  assign sweep_write = sweep_busy & (zeroed_bins[2 * sweep_address[2:0]] | zeroed_bins[2 * sweep_address[2:0] + 1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      zero_left <= '0;
-    end else if (stage4_valid) begin
-      zero_left <= zero_entries;
-    end else if (zero_write) begin
-      zero_left <= zero_left & ~(8'd1 << zero_entry);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage4_valid) begin
-      zero_index <= stage4_index;
+      sweep_busy    <= 1'b0;
+      sweep_address <= '0;
+    end else if (start) begin
+      sweep_busy <= 1'b0;
+    end else if (sweep_busy) begin
+      sweep_address <= sweep_address + 10'd1;
+      if (sweep_last) begin
+        sweep_busy <= 1'b0;
+      end
+    end else if (!run && engine_idle && !clear_busy && zeroed_bins != 16'd0) begin
+      sweep_busy    <= 1'b1;
+      sweep_address <= '0;
     end
   end
 
@@ -679,7 +686,7 @@ module window #(
   end
 
   // Give the ports to the clear, then to writes, then to reads
-  assign write_bins     = clear_write | stage4_valid | zero_write;
+  assign write_bins     = clear_write | stage4_valid | sweep_write;
   assign write_sums     = (clear_write & (clear_address < 10'd256)) | stage4_valid;
   assign write_headroom = (clear_write & (clear_address < 10'd64)) | node_write | root_write;
 
@@ -693,18 +700,12 @@ module window #(
       bins_addr  = clear_address;
       bins_wdata = '0;
     end else if (stage4_valid) begin
-      bins_addr = {stage4_index, entry_here};
-      if (tick_bin[0]) begin
-        bins_wdata = {4'd0, stage4_bin, 32'd0};
-        bins_wmask = {{32{1'b1}}, {32{pass_void[tick_bin - 4'd1]}}};
-      end else begin
-        bins_wdata = {32'd0, 4'd0, stage4_bin};
-        bins_wmask = {{32{pass_void[tick_bin + 4'd1]}}, {32{1'b1}}};
-      end
-    end else if (zero_write) begin
-      bins_addr  = {zero_index, zero_entry};
+      bins_addr  = {stage4_index, entry_here};
+      bins_wmask = {{32{tick_bin[0]}}, {32{~tick_bin[0]}}};
+    end else if (sweep_write) begin
+      bins_addr  = sweep_address;
       bins_wdata = '0;
-      bins_wmask = {{32{pass_void[2 * zero_entry + 1]}}, {32{pass_void[2 * zero_entry]}}};
+      bins_wmask = {{32{zeroed_bins[2 * sweep_address[2:0] + 1]}}, {32{zeroed_bins[2 * sweep_address[2:0]]}}};
     end else if (op_fire && op_point) begin
       bins_addr = {prefetch_item, op_entry};
     end
@@ -743,15 +744,12 @@ module window #(
   end
 
   assign busy = prefetch_active | (reserved != 2'd0) | (return_valid != 2'd0) | finalize_valid
-              | stage1_valid | stage2_valid | stage3_valid | stage3_item | stage4_valid | (zero_left != 8'd0)
-              | node_write | root_write;
+              | stage1_valid | stage2_valid | stage3_valid | stage3_item | stage4_valid | node_write | root_write
+              | sweep_busy;
 
   // Every score finds its record ready, and results never meet
   assert property (@(posedge clk) disable iff (!rst_n) !score_tick || (queue_count != 2'd0));
   assert property (@(posedge clk) disable iff (!rst_n) !stage3_item || !stage4_valid);
-
-  // A point's zero writes end before the next point's new bin
-  assert property (@(posedge clk) disable iff (!rst_n) !stage4_valid || (zero_left == 8'd0));
 
   // The pulse job reads bins only while this unit leaves the port alone
   assert property (@(posedge clk) disable iff (!rst_n) !pulse_bins_req || !(write_bins || (op_fire && op_point)));
