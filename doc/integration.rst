@@ -398,21 +398,22 @@ pattern. Run the memory self-test (March C-) in normal operation
 (``test_mode`` low), which leaves every word at zero and every read
 register holding a known word, then, with ``link_clk`` low, raise
 ``test_mode`` and ``scan_en``, drop ``spi_cs_n`` and apply the patterns.
-This procedure holds for every part: release 1.1, release 2.1 and the
-four-lane derivative.
+This procedure holds for every part: release 1.1, release 2.1, the two-lane
+product built from ``rtl/``, the low-power revision and the four-lane
+derivative.
 
-On release 2.1 parts and on the derivative, the macros' functional requests
+On every part but release 1.1, the macros' functional requests
 are also held off while ``scan_en`` is high, so a macro is read or written
 only in a capture cycle, from the loaded pattern, and every captured bit
 follows from the background and the patterns. Release 1.1 parts also take
 the accesses that the shifting bits make. During the first load after the
 self-test, data flops that hold no known bit yet are written into the
-macros, and a later capture can read them back (``make
-sim-capture-first-load-eco`` shows one such case, 23 unknown bits of
+macros, and a later capture can read them back (the directed first-load
+capture run on the release 1.1 netlist captured 23 unknown bits of
 ``u_desc``). On release 1.1 parts only, mask the captured bits of the
 memory wrappers' read registers (``rdata`` of each wrapper and
 ``bist_rdata`` of ``u_delay``), which are the only flops that the macros'
-outputs reach. Release 2.1 and the derivative need no mask.
+outputs reach. Every other part needs no mask.
 
 Release 2.1 is a metal-only revision of release 1.1, and both read the same
 ``ID`` (0x5341_524D) and the same ``CTRL.points`` (0). No register tells
@@ -478,14 +479,14 @@ Low-power revision
 The low-power revision (``sarmon_lp``) is the two-lane product rebuilt with
 clock gates. It has the same pads in the same order, the same SDC files,
 the same register map and the same behaviour at every pin, so a board, a
-host program and these notes serve it as they serve release 2.1. Only its
+host program and these notes serve it as they serve the two-lane product. Only its
 power, its layout views and the order of its scan chains differ.
 
 Its core draws about a third less at the peak workload (the specification
 gives the figures), so the static drop is lower too. Size the board's core
-supply as for release 2.1, since a part of either kind can stand on it.
+supply as for the two-lane product, since a part of either kind can stand on it.
 
-The revision reads the same ``ID`` and ``CTRL.points`` as release 2.1, so
+The revision reads the same ``ID`` and ``CTRL.points`` as the two-lane product, so
 no register tells the two apart. Take the revision from the part marking or
 the lot records. For scan test, use the revision's own patterns: its chains
 have the same pads and lengths within one flop, but the layout stitched

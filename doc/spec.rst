@@ -476,10 +476,8 @@ the hold repair of the ``shift`` mode covers the capture paths too, the SPI
 registers on ``clk`` included. In test mode the macros' self-test enables are held low,
 because the enable register shifts with the chains and a change of
 ``A_BIST_EN`` next to an access leaves the access undefined. The macros then
-take the chains' values on their functional ports alone. This gate is not
-in ``rtl/``, whose RTL stays as frozen for release 1.0: it is the patch
-``eco/mbist_test_hold.patch``, made in the delivered layout by a metal-only
-ECO.
+take the chains' values on their functional ports alone. The gate is in
+``mbist``.
 
 ``mbist`` runs March C- on all eight macros at once through their BIST ports,
 with one address counter: (w0 up), (r0 w1 up), (r1 w0 up), (r0 w1 down),
@@ -653,9 +651,8 @@ scan structure. Its own outline and floorplan follow from its synthesis.
 RTL and identity
 ~~~~~~~~~~~~~~~~
 
-``rtl/`` stays as frozen for the release. The derivative's RTL is a copy that
-make builds in ``build/sarmon4/src``: ``rtl/`` with the capture ECO's patch
-and ``sarmon4/four_lanes.patch``, which sets the ``LANES`` default of
+The derivative's RTL is a copy that make builds in ``build/sarmon4/src``:
+``rtl/`` with ``sarmon4/four_lanes.patch``, which sets the ``LANES`` default of
 ``sarmon_chip`` and ``sarmon_core`` to 4 and gives the points supported in
 ``CTRL.points`` (bits 31:24, 128), where the two-lane product reads 0. The two builds
 share the pinout and can be swapped on a board, so the host reads that field
@@ -667,16 +664,15 @@ slow corner gives 42,424 standard cells of 0.664 mm2 and 6,692 registers
 reason from a sign-off report, a review case or a failing test, and is
 recorded in ``runs/``.
 
-One change has been made since the freeze. ``eco/macro_shift_hold.patch``
-(kept with the ECOs' patches, since release 2.1's scan hold ECO applies it too)
-gates each macro's functional request (``A_MEN``, and ``B_MEN`` of
-``u_delay``) with ``~scan_en`` in the five memory wrappers, so that no macro
-is accessed while the chains shift. Its reason is the scan capture run of the
+The changes since the freeze are those of ``rtl/``, each recorded in
+``runs/``. The first gates each macro's functional request (``A_MEN``, and
+``B_MEN`` of ``u_delay``) with ``~scan_en`` in the five memory wrappers, so
+that no macro is accessed while the chains shift. Its reason is the scan capture run of the
 first-pass netlist, whose reference captured unknown bits in ``u_headroom``'s
 read register: during the first load the shifting chains made enabled writes
 with data flops that had not yet received a known bit, and a later capture
 read the word (``runs/sarmon4_capture_memory.rst``). In functional operation
-``scan_en`` is low and the RTL behaves as frozen. Synthesis of the changed
+``scan_en`` is low and the gate changes nothing. Synthesis of the changed
 RTL gives 42,897 cells with the pads and macros, against 42,501 at the
 freeze. The placed netlist was proved equal to the changed RTL
 with scan and test mode held low, and the bench at four lanes gave the
@@ -832,10 +828,9 @@ Low-power revision
 The revision ``sarmon_lp`` is the two-lane chip rebuilt from synthesis with
 the registers that hold behind clock gates, on the release's die, pad
 ring, macro places and power grid. At the pins and in every register that a
-port can read it behaves as release 2.1, so a board and a host need not
-tell the two apart. Its RTL is a copy that make builds in
-``build/sarmon_lp/src``: ``rtl/`` with both ECOs' patches and
-``sarmon_lp/load_enables.patch``.
+port can read it behaves as the two-lane product, so a board and a host need
+not tell the two apart. Its RTL is a copy that make builds in
+``build/sarmon_lp/src``: ``rtl/`` with ``sarmon_lp/load_enables.patch``.
 
 Clock gating
 ~~~~~~~~~~~~

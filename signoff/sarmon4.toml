@@ -2,8 +2,7 @@ include = ["signoff/sarmon4.limits.toml", "signoff/sarmon_common.toml"]
 design = "build/sarmon4/design.json"
 patience = 3
 
-# Four-lane derivative: the release's RTL with the capture ECO's patch and
-# sarmon4/four_lanes.patch and the scan hold ECO's patch, and its own layout
+# Four-lane derivative: rtl/ with sarmon4/four_lanes.patch, and its own layout
 [files]
 synth = "build/sarmon4/synth/sarmon_chip.v"
 def = "build/sarmon4/flow/final.def"
