@@ -635,8 +635,9 @@ Every bit is read-only, and all are sampled in the same cycle. The After
      - A tick or pulse job runs or waits, or the look-ahead checks a
        descriptor that has arrived (for that time after its arrival, given
        under Descriptors, also while ``run`` is 0), or, while ``run`` is 0,
-       bins of blanked ticks are still to be written as zero (up to 1,024
-       cycles after the last job at four lanes, 512 at two)
+       bins that a pass took off the window sums are still to be written as
+       zero (up to 1,024 cycles after the last job at four lanes, 512 at
+       two)
 
 VETO_CLEAR (0x0003)
 ~~~~~~~~~~~~~~~~~~~
@@ -947,8 +948,8 @@ The memories can be read and written through windows while the engine is
 stopped. It is stopped when ``CTRL.run`` is 0 and ``STATUS`` bits 3, 4, 8 and
 9 all read 0: the core is out of reset, no clear sequence or self-test runs,
 no tick or pulse job runs or waits, no descriptor that has arrived is
-being checked, and every bin of a blanked tick has been written as zero
-(see the specification, Ticks). Any other window access is refused,
+being checked, and every bin that a pass took off the window sums has been
+written as zero (see the specification, Ticks). Any other window access is refused,
 and so is a ``LIMIT`` write at such a time. A window read returns the 32-bit
 word at its address, and a write changes that word alone. A 64-bit entry
 takes two addresses, the lower for bits [31:0].

@@ -92,12 +92,14 @@ which makes the early verdict conservative.
 
 The pass does not write the zeros. It marks the bin number instead, and a
 marked bin reads as zero, to every later pass and to the pulse job, until a
-pass writes that bin for every point and clears the mark. A start clears the
-marks with the memories. After ``run`` is cleared and the last job has
-ended, the window unit writes zero to the marked bins of every point, one
-entry a cycle over all entries (1,024 cycles at four lanes, 512 at two), so
-the memory window shows the zeros. The engine is not stopped until it has
-done so.
+pass writes that bin for every point and clears the mark. The clear sequence
+drops the marks once it has zeroed the memories. After ``run`` is cleared
+and the last job has ended, the window unit writes zero to the marked bins
+of every point, one entry a cycle over all entries (1,024 cycles at four
+lanes, 512 at two), so the memory window shows the zeros. The engine is not
+stopped until it has done so. A bin whose tick is blanked but that no pass
+has taken off the window sums, such as that of the last tick scored before
+the stop, keeps its score.
 
 Dominance tree and early verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -618,11 +618,13 @@ module window #(
   end
 
   // Bins that read as zero. A pass marks the bins that it takes off the window sums and
-  // frees its own bin, which it has written for every point.
+  // frees its own bin, which it has written for every point. A job that runs or waits
+  // through a start still reads the old bins, so the marks stay until the clear
+  // sequence has zeroed them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zeroed_bins <= '0;
-    end else if (start || (sweep_busy && sweep_last)) begin
+    end else if ((clear_write && clear_last) || (sweep_busy && sweep_last)) begin
       zeroed_bins <= '0;
     end else if (stage4_valid && stage4_last) begin
       zeroed_bins <= (zeroed_bins | pass_void) & ~tick_half;
