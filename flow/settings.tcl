@@ -277,9 +277,11 @@ set fill_masters {sg13g2_fill_*}
 
 # Global routing
 # Share of each layer's tracks held back from the global router. Metal2 and
-# Metal3 keep a fifth for pin access and the cells' own wiring. Metal4 is
-# nearly all free, because the vertical wiring between the cell bands crosses
-# the middle macro row on it. Holding back two thirds of Metal2 and half of
+# Metal3 keep a fifth for pin access and the cells' own wiring. Metal4 keeps
+# none. No standard cell pin uses it, and the vertical wiring between the cell
+# bands crosses the middle macro row on it, so with a twentieth held back the
+# gcell just east of u_headroom's north-east corner was one track over its
+# reserved capacity, with the track itself free. Holding back two thirds of Metal2 and half of
 # Metal3 left 18 tracks over at the mouths of the middle-row channel, and
 # detailed routing takes seconds either way. Metal5, which no cell pin uses,
 # keeps a twentieth, because the horizontal buses that gather above
@@ -288,7 +290,7 @@ set fill_masters {sg13g2_fill_*}
 # Metal3 and a tenth on Metal5 left 1 to 8 edges over there and at the
 # channel's corners on every placement seed tried.
 set clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0 Metal5 0.05}
 set route_congestion_iterations 50
 set antenna_ratio_margin 30
 

@@ -65,6 +65,13 @@ set place_seed 2
 # Metal4 also left none, at 0.609 ns.
 set route_critical_nets 0
 
+# Keep no reserve on Metal5, which no standard cell or macro pin uses, and a
+# twentieth on Metal4. With the two-lane product's reserves the band just
+# above u_headroom's north-east corner was one horizontal track over its
+# reserved capacity, at the first global route with none on Metal4 and after
+# the repairs with a twentieth, each time with the track itself free.
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0}
+
 # Electrical repair
 # Sign-off reads the slow corner's wires with 1.12 times the capacitance of
 # the flow's estimates and extraction. A repair buffer that the first pass
