@@ -163,6 +163,12 @@ proc drop_data_checks {sdf flops data_pin} {
                   && [regexp "^\\s*\\((SETUP|HOLD|SETUPHOLD) \\((posedge|negedge) $data_pin\\)" $line]} {
             incr dropped
             continue
+        } elseif {[dict exists $listed $current]
+                  && [regexp "^\\s*\\((SETUP|HOLD|SETUPHOLD) $data_pin " $line]} {
+            # The writer joins a rising and a falling check of equal value into one
+            # line without an edge, which stands for both
+            incr dropped 2
+            continue
         }
         lappend kept $line
     }
