@@ -326,7 +326,8 @@ Flags
      - Otherwise
    * - ``tick`` high
      - A scored tick's verdict settles; high for exactly one flag period (2
-       cycles)
+       cycles). A scored tick whose verdict entry was taken by another
+       tick's mark before it settled gives no pulse.
      - After one flag period
    * - ``bist_done`` high
      - A memory self-test ends

@@ -47,6 +47,22 @@ package sarmon_model_pkg;
   localparam int TICK_JOB_SURE = TICK_JOB - 80;
   localparam int TICK_JOB_LONGEST = TICK_JOB + 120;
 
+  // A point's window work takes at most nine cycles of u_bins, and a tick job leaves a gap after every point whose
+  // work outlasts its rows. That gives the longest tick job that link errors can cause, 1,328 cycles at four lanes,
+  // and a job starts at most about 30 cycles after its tick opens.
+  localparam int POINT_ROWS = 3 * PROJECTION;
+  localparam int POINT_BINS_MOST = 9;
+  localparam int POINT_GAP_MOST = (POINT_BINS_MOST > POINT_ROWS) ? POINT_BINS_MOST - POINT_ROWS : 0;
+  localparam int TICK_JOB_WORST = TICK_JOB + POINTS * POINT_GAP_MOST;
+  localparam int TICK_START_MOST = 30;
+
+  // Once a pulse-free tick job has settled, its drain and the writes to u_headroom end it within this many cycles
+  localparam int SETTLE_TO_END = 48;
+
+  // After run is cleared, the window unit writes zero to the marked bins of every point, one entry a cycle
+  localparam int SWEEP_LENGTH = 8 * POINTS;
+  localparam int SWEEP_SLACK = 48;
+
   // A pulse job whose descriptor arrived less than this before a tick opens may still run then, behind a whole
   // tick job
   localparam int PULSE_REACH = TICK_JOB + PULSE_JOB + PULSE_DRAIN;
@@ -271,9 +287,25 @@ package sarmon_model_pkg;
     bit entered;
     bit late;
     int took;
-    int assumed_blank;
-    int assumed_by;
+    longint pass_cycle;
+    bit pass_done;
+    bit [15:0] zeroes;
+    int point_cycles_least;
+    int point_cycles_most;
+    int job_sure;
+    int job_longest;
+    longint entry_taken;
   endclass
+
+  // Tick pulse of a scored tick: 1 due, 0 never, 2 either. Another tick's mark can take its verdict entry before
+  // the verdict settles in it.
+  function automatic int pulse_due(tick_record t);
+    if (t.entry_taken < 0 || t.entry_taken > t.open_cycle + t.job_longest)
+      return 1;
+    if (!t.early && t.entry_taken < t.open_cycle + t.job_sure - SETTLE_TO_END)
+      return 0;
+    return 2;
+  endfunction
 
   class pulse_record;
     int seq;
@@ -284,6 +316,7 @@ package sarmon_model_pkg;
     int duration;
     int slot;
     bit vetoed;
+    bit saturated;
     longint score[POINTS];
   endclass
 
@@ -293,6 +326,7 @@ package sarmon_model_pkg;
     bit [31:0] care;
     int refused;
     string what;
+    longint at;
   endclass
 
   class sarmon_model;
@@ -395,11 +429,30 @@ package sarmon_model_pkg;
     int latest_tick;
     int arrived_tick;
     pulse_record queue[$];
+    pulse_record bounds_waiting[$];
     longint queue_hi;
     longint last_job_arrival;
     int mark_lo[$];
     int mark_hi[$];
     int reached;
+
+    // Bins to zero: the latest tick to open in each bin, the decision that marked a bin for the next pass, and the
+    // bins that passes have zeroed and that read as zero until a pass writes them again
+    int latest_of_bin[16];
+    longint zero_decided[16];
+    int zero_tick[16];
+    bit zero_unsure[16];
+    bit [15:0] zeroed;
+    bit [15:0] zeroed_unsure;
+
+    // Settle delay of a pulse-free tick job as the tick pad shows it, once the bench has measured it
+    int settle_seen;
+
+    // Stop of the engine: the cycles around the write that cleared run, and a cycle at which STATUS showed the
+    // engine stopped
+    longint stop_lo;
+    longint stop_hi;
+    longint idle_seen;
     int blank_mode;
     int blank_tick;
 
@@ -446,6 +499,7 @@ package sarmon_model_pkg;
     int count_root_standins;
     int count_node_standins;
     int count_dominance;
+    int count_late;
     int count_reason[9];
 
     function new();
@@ -464,6 +518,7 @@ package sarmon_model_pkg;
       end
       foreach (bin_owner[b])
         bin_owner[b] = -1;
+      settle_seen = -1;
       coef_valid = 0;
       desc_known = 0;
       pred_known = 0;
@@ -501,11 +556,17 @@ package sarmon_model_pkg;
       latest_tick = -1;
       arrived_tick = -1;
       queue.delete();
+      bounds_waiting.delete();
       queue_hi = -1;
       last_job_arrival = -1;
       mark_lo.delete();
       mark_hi.delete();
       reached = 0;
+      foreach (latest_of_bin[b])
+        latest_of_bin[b] = -1;
+      drop_zero_marks();
+      zeroed = 0;
+      zeroed_unsure = 0;
       blank_mode = 1;
       blank_tick = -1;
       fork_pending = 0;
@@ -526,6 +587,9 @@ package sarmon_model_pkg;
       reset_datapath(c);
       run = 0;
       core_reset = 0;
+      stop_lo = -1;
+      stop_hi = -1;
+      idle_seen = -1;
       limit = 0;
       probe_point = 0;
       probe_write_cycle = -100000;
@@ -639,6 +703,21 @@ package sarmon_model_pkg;
       if (!core_in_reset && !clear_done && clear_lo >= 0 && c > clear_hi) begin
         clear_done = 1;
         clear_memories();
+      end
+
+      // Window pass of a scored tick whose job starts its last node
+      foreach (ticks[i])
+        if (ticks[i].scored && !ticks[i].pass_done && c >= ticks[i].pass_cycle)
+          pass_tick(ticks[i], c);
+
+      // Zero sweep after a stop
+      begin
+        longint sweep_lo;
+        longint sweep_hi;
+        if (sweep_bounds(sweep_lo, sweep_hi) && c > sweep_hi) begin
+          zeroed = 0;
+          zeroed_unsure = 0;
+        end
       end
 
       // Tick opening
@@ -850,14 +929,17 @@ package sarmon_model_pkg;
       t.cut_tick = -1;
       t.crc_cycle = -1;
       t.took = -1;
-      t.assumed_blank = -1;
-      t.assumed_by = -1;
+      t.job_sure = TICK_JOB_SURE;
+      t.job_longest = TICK_JOB_LONGEST;
+      t.entry_taken = -1;
       t.vector_re = vec_re;
       t.vector_im = vec_im;
       tick_count++;
       latest_tick = t.number;
       frame_tick_open = 1;
       ring_first[int'(frame_start % RING)] = t.number;
+
+      latest_of_bin[t.number % 16] = t.number;
 
       // Retire pulses whose last tick has ended
       for (int i = queue.size() - 1; i >= 0; i--)
@@ -885,7 +967,7 @@ package sarmon_model_pkg;
         if (t.entered || !running.cut_short)
           collides = job_still_runs(running, t.number, c);
         else
-          collides = c <= running.open_cycle + TICK_JOB_LONGEST || c <= running.job_known_until;
+          collides = c <= running.open_cycle + running.job_longest || c <= running.job_known_until;
       end
       if (collides) begin
         t.opened_early = 1;
@@ -905,12 +987,11 @@ package sarmon_model_pkg;
     endfunction
 
     // Whether the job of a scored tick still runs or waits when tick number opens at cycle c: surely within
-    // TICK_JOB_SURE cycles of its opening or up to a cycle that the bench knows it to reach, surely not after
-    // TICK_JOB_LONGEST
+    // job_sure cycles of its opening or up to a cycle that the bench knows it to reach, surely not after job_longest
     function bit job_still_runs(tick_record t, int number, longint c);
-      if (c <= t.open_cycle + TICK_JOB_SURE || c <= t.job_known_until)
+      if (c <= t.open_cycle + t.job_sure || c <= t.job_known_until)
         return 1;
-      if (c <= t.open_cycle + TICK_JOB_LONGEST)
+      if (c <= t.open_cycle + t.job_longest)
         timing_error($sformatf("tick %0d opens %0d cycles after tick %0d, whose job may or may not still run",
                                number, c - t.open_cycle, t.number));
       return 0;
@@ -944,111 +1025,145 @@ package sarmon_model_pkg;
       end
     endfunction
 
-    // Blanking of a tick as far as it is known now, 1 blanked, 0 passed and 2 not known. A tick that has not reached
-    // the blanking stage yet is judged on what is known so far, and its decision is checked against that later.
-    function int expected_blanking(tick_record u);
-      int ahead;
-      if (u.decided)
-        return u.blank_state;
-      if (!u.entered)
-        return 1;
-
-      // Every tick before it reaches the blanking stage first, and one without an entry takes another tick's entry
-      ahead = 0;
-      foreach (ticks[i])
-        if (ticks[i].number > blank_tick && ticks[i].number < u.number) begin
-          ahead++;
-          if (!ticks[i].entered)
-            return 2;
-        end
-      if (!u.scored || reached + ahead < 16 || u.crossing)
-        return 1;
-      foreach (mark_lo[i])
-        if (u.number >= mark_lo[i] && u.number <= mark_hi[i])
-          return 1;
-      return veto.through(u.first_word + LATENCY - 1);
-    endfunction
-
-    // Zero the bins that no longer count, before the points of tick t are scored: those of unscored ticks since the
-    // last scored one, and those of blanked ticks decided before this job reaches its point of no return
+    // Zero the bins of blanked ticks as the job of tick t starts its last node. A blanking decision marks the
+    // tick's bin unless a later tick of that bin has opened, and the first pass whose job starts its last node after
+    // the decision zeroes it. A decision that comes with the last node may fall in this pass or the next, which
+    // only a bin already at zero leaves unseen.
     function void zero_bins(tick_record t);
       longint lo;
       longint hi;
-      string zeroed;
-      int count;
+      bit [15:0] take;
+      bit [15:0] unsure;
+      int own;
+      string names;
       lo = t.open_cycle + NO_RETURN;
       hi = lo + START_LEAD + (t.pulse_before ? START_BEHIND_PULSE : 0);
-      zeroed = "";
-      count = 0;
+      own = t.number % 16;
+      take = 0;
+      unsure = 0;
+      names = "";
       for (int b = 0; b < 16; b++) begin
-        int u;
-        bit zero;
-        u = bin_owner[b];
-        if (u < 0)
+        bit near;
+        if (zero_decided[b] < 0 || zero_decided[b] > hi + 2)
           continue;
-        zero = 0;
-        if (u <= t.number - 16) begin
-          zero = b != t.number % 16;
-        end else begin
-          tick_record owner;
-          longint decision;
-          owner = find_tick(u);
-          if (owner == null) begin
-            timing_error($sformatf("tick %0d holds bin %0d but is no longer recorded", u, b));
-            continue;
-          end
-          decision = owner.first_word + LATENCY - 1;
-          if (decision >= lo - 2 && decision <= hi + 2) begin
-            timing_error($sformatf("tick %0d reaches the blanking stage as the job of tick %0d reaches its last node",
-                                   u, t.number));
-          end else if (decision < lo) begin
-            int state;
-            state = expected_blanking(owner);
-            if (!owner.decided) begin
-              owner.assumed_blank = state;
-              owner.assumed_by = t.number;
+        near = zero_decided[b] >= lo - 2;
+        if (b != own && (near || zero_unsure[b]))
+          for (int p = 0; p < POINTS; p++)
+            if (window_bins[p][b] != 0) begin
+              if (near)
+                timing_error($sformatf("tick %0d reaches the blanking stage as the job of tick %0d reaches its last node",
+                                       zero_tick[b], t.number));
+              else
+                timing_error($sformatf("tick %0d may or may not be blanked, and its bins are not zero", zero_tick[b]));
+              break;
             end
-            if (state == 2)
-              for (int p = 0; p < POINTS; p++)
-                if (window_bins[p][b] != 0) begin
-                  timing_error($sformatf("tick %0d may or may not be blanked, and its bins are not zero", u));
-                  break;
-                end
-            zero = state != 0;
-          end
+        take[b] = 1;
+        unsure[b] = near || zero_unsure[b];
+        zero_decided[b] = -1;
+        if (b == own)
+          continue;
+        for (int p = 0; p < POINTS; p++) begin
+          wsum[p] -= window_bins[p][b];
+          window_bins[p][b] = 0;
         end
-        if (zero) begin
-          for (int p = 0; p < POINTS; p++) begin
-            wsum[p] -= window_bins[p][b];
-            window_bins[p][b] = 0;
-          end
-          bin_owner[b] = -1;
-          zeroed = {zeroed, $sformatf(" %0d", u + ((t.number - 1 - u) / 16) * 16)};
-          count++;
-        end
+        bin_owner[b] = -1;
+        names = {names, $sformatf(" %0d", zero_tick[b])};
       end
-      if (verbose || count > 1 || (count == 1 && zeroed != $sformatf(" %0d", t.number - 1)))
-        $display("[%0d] model: the pass of tick %0d zeroes the bins of ticks%s", t.open_cycle, t.number, zeroed);
+
+      // The pass writes its own bin, so a mark on it is dropped
+      take[own] = 0;
+      unsure[own] = 0;
+
+      // A bin that already reads as zero is off the sums, so the pass leaves it out
+      t.zeroes = take & ~zeroed;
+      if (verbose || (take & ~(16'd1 << ((t.number + 15) % 16))) != 0)
+        $display("[%0d] model: the pass of tick %0d zeroes bins %04h, those of ticks%s", cycle, t.number, take, names);
+      plan_job(t, take, unsure);
+      zeroed_unsure = (zeroed_unsure | (take & unsure)) & ~(16'd1 << own);
+      zeroed = (zeroed | (take & ~unsure)) & ~(16'd1 << own);
     endfunction
 
+    // Bounds of the job of tick t, from the cycles of u_bins that its points need, before the marks of this pass
+    // are added. Once the bench has measured the settle delay of a pulse-free job, that job ends within its drain.
+    function void plan_job(tick_record t, bit [15:0] take, bit [15:0] unsure);
+      int least;
+      int most;
+      int gap_least;
+      int gap_most;
+      least = POINT_BINS_MOST;
+      most = 0;
+      for (int variant = 0; variant < 8; variant++) begin
+        int cycles;
+        cycles = point_cycles(variant[0] ? take : take & ~unsure, t.number % 16,
+                              variant[1] ? zeroed | zeroed_unsure : zeroed, variant[2]);
+        if (cycles < least)
+          least = cycles;
+        if (cycles > most)
+          most = cycles;
+      end
+      t.point_cycles_least = least;
+      t.point_cycles_most = most;
+      gap_least = (least > POINT_ROWS) ? least - POINT_ROWS : 0;
+      gap_most = (most > POINT_ROWS) ? most - POINT_ROWS : 0;
+      t.job_sure = TICK_JOB_SURE + POINTS * gap_least;
+      t.job_longest = TICK_JOB_LONGEST + POINTS * gap_most;
+      if (settle_seen > 0 && !t.pulse_before) begin
+        t.job_sure = settle_seen - FLAG_LAG + POINTS * gap_least;
+        t.job_longest = settle_seen + SETTLE_TO_END + POINTS * gap_most;
+      end
+      if (verbose || gap_most > 0)
+        $display("[%0d] model: the points of tick %0d take %0d to %0d cycles of u_bins, and its job %0d to %0d cycles",
+                 cycle, t.number, least, most, t.job_sure, t.job_longest);
+    endfunction
+
+    // Drop every mark, as a reset or a clear sequence does
+    function void drop_zero_marks();
+      foreach (zero_decided[b]) begin
+        zero_decided[b] = -1;
+        zero_unsure[b] = 0;
+      end
+    endfunction
+
+    // Cycles of u_bins that a point of the pass needs: its new bin, and the fewer of the entries that hold the old
+    // bin, the next one and the bins to zero, and of those that hold the bins that stay. Marked bins are neither
+    // read nor counted. The entry of the new bin may be read with the bins that stay.
+    function int point_cycles(bit [15:0] zero_set, int own, bit [15:0] marked, bit with_own_entry);
+      bit [15:0] subtract;
+      bit [15:0] keep;
+      int subtract_entries;
+      int keep_entries;
+      int reads;
+      subtract = (zero_set | (16'd1 << own) | (16'd1 << ((own + 1) % 16))) & ~marked;
+      keep = ~(zero_set | (16'd1 << own) | marked);
+      subtract_entries = 0;
+      keep_entries = 0;
+      for (int e = 0; e < 8; e++) begin
+        if (subtract[2 * e] || subtract[2 * e + 1])
+          subtract_entries++;
+        if (keep[2 * e] || keep[2 * e + 1] || (with_own_entry && e == own / 2))
+          keep_entries++;
+      end
+      reads = (keep_entries < subtract_entries) ? keep_entries : subtract_entries;
+      return reads + 1;
+    endfunction
+
+    // The engine takes the root and node scores against the carried sums of the tick before. Its window pass takes
+    // the marks once the job starts its last node, so the points are scored in pass_tick from then on.
     function void score_tick(tick_record t);
       longint nscore[NODES];
       longint rscore;
       bit all_nodes;
-      int b;
-      int next;
       if (!coef_valid || !state_valid)
         timing_error("a tick is scored before the memories are known (run the self-test first)");
-      zero_bins(t);
 
       // Stand-in of the root and of every node
-      rscore = root_score(vec_re, vec_im);
+      rscore = root_score(t.vector_re, t.vector_im);
       t.root_standin = rscore + root_carried <= limit;
       if (t.root_standin)
         count_root_standins++;
       all_nodes = 1;
       for (int n = 0; n < NODES; n++) begin
-        nscore[n] = node_score(n, vec_re, vec_im);
+        nscore[n] = node_score(n, t.vector_re, t.vector_im);
         if (nscore[n] + node_carried[n] > limit)
           all_nodes = 0;
         else
@@ -1058,7 +1173,15 @@ package sarmon_model_pkg;
       t.standin = t.root_standin || all_nodes;
       t.early_allowed = chain;
       chain = 1;
+      t.pass_cycle = t.open_cycle + NO_RETURN + START_LEAD + (t.pulse_before ? START_BEHIND_PULSE : 0) + 3;
+      headroom_upper_known = 0;
+    endfunction
 
+    function void pass_tick(tick_record t, longint c);
+      int b;
+      int next;
+      t.pass_done = 1;
+      zero_bins(t);
       b = t.number % 16;
       next = (t.number + 1) % 16;
       t.crossing_points = 0;
@@ -1066,7 +1189,7 @@ package sarmon_model_pkg;
         longint score;
         longint bin;
         longint window;
-        score = point_score(p, vec_re, vec_im);
+        score = point_score(p, t.vector_re, t.vector_im);
         bin = saturate_bin(score);
         window = wsum[p] - window_bins[p][b] + bin;
         if (window > limit || score >= SATURATED) begin
@@ -1097,7 +1220,12 @@ package sarmon_model_pkg;
         if (node_carried[n] > root_carried)
           root_carried = node_carried[n];
       t.points_cross = t.first_cross >= 0;
-      headroom_upper_known = 0;
+      if (t.crc_known)
+        settle_verdict(t, c);
+
+      // Bound the pulses that arrived before the pass, since their jobs read the bins that it writes
+      while (bounds_waiting.size() > 0)
+        judge_pulse(bounds_waiting.pop_front());
     endfunction
 
     function void finish_tick(longint c, bit good);
@@ -1111,24 +1239,36 @@ package sarmon_model_pkg;
       if (!t.scored)
         return;
       count_scored++;
-      t.crossing = t.points_cross || !good;
       t.early = t.standin && good && t.early_allowed;
-      t.dominance = t.early && t.points_cross;
       if (t.early && t.root_standin)
         count_early_root++;
       if (t.early && !t.root_standin)
         count_early_nodes++;
-      if (t.dominance)
-        count_dominance++;
-      if (t.crossing)
-        count_crossing++;
       if (t.early && early_count < 65535)
         early_count++;
+
       // A verdict never settles before the CRC is checked, which matters when the opening frame is cut early
-      if (t.crossing)
+      if (!good && !t.crossing) begin
+        t.crossing = 1;
+        count_crossing++;
         veto.post(1, c + 1, t.open_cycle + DEADLINE);
-      if (t.dominance)
+      end
+      if (t.pass_done)
+        settle_verdict(t, c);
+    endfunction
+
+    // Verdict of a scored tick once its CRC is checked and its points are scored
+    function void settle_verdict(tick_record t, longint c);
+      if (t.points_cross && !t.crossing) begin
+        t.crossing = 1;
+        count_crossing++;
+        veto.post(1, t.crc_cycle + 1, t.open_cycle + DEADLINE);
+      end
+      t.dominance = t.early && t.points_cross;
+      if (t.dominance) begin
+        count_dominance++;
         alarm_bits[ALARM_DOMINANCE].post(1, t.open_cycle, t.open_cycle + DEADLINE);
+      end
       if (verbose || t.crossing || t.dominance) begin
         string text;
         text = t.crossing ? "crossing" : "clear";
@@ -1182,11 +1322,19 @@ package sarmon_model_pkg;
     endfunction
 
     // Largest sum over a 16-tick window that holds a tick of the pulse
-    function longint pulse_bound(int p, int a, int start, int finish, longint s);
+    function longint pulse_bound(int p, pulse_record pulse);
       longint y[];
       longint best;
       longint sum;
       int first;
+      int a;
+      int start;
+      int finish;
+      longint s;
+      a = pulse.arrival_tick;
+      start = pulse.start;
+      finish = pulse.finish;
+      s = pulse.score[p];
       first = start - 15;
       y = new[finish - first + 16];
       foreach (y[i]) begin
@@ -1199,7 +1347,7 @@ package sarmon_model_pkg;
           y[i] = window_bins[p][((t % 16) + 16) % 16];
         else
           foreach (queue[q])
-            if (!queue[q].vetoed && t >= queue[q].start && t <= queue[q].finish)
+            if (queue[q] != pulse && !queue[q].vetoed && t >= queue[q].start && t <= queue[q].finish)
               y[i] += queue[q].score[p];
       end
       sum = 0;
@@ -1216,6 +1364,7 @@ package sarmon_model_pkg;
 
     function void arrival(longint c, int seq);
       pulse_record pulse;
+      tick_record running;
       int a;
       int offset;
       int duration;
@@ -1264,6 +1413,22 @@ package sarmon_model_pkg;
       end
       arrived_tick = a;
 
+      last_valid = 1;
+      last_seq = seq;
+      last_reason = reason;
+      last_lo = c;
+      last_hi = c + ((reason == 0) ? JOB_WINDOW : REJECT_WINDOW);
+      if (reason != 0) begin
+        count_reason[reason]++;
+        $display("[%0d] model: descriptor %0d arrives in tick %0d (start %0d, duration %0d): rejected, reason %0d", c, seq,
+                 a, start, duration, reason);
+        alarm_bits[ALARM_REJECT].post(1, c, c + REJECT_WINDOW);
+        veto.post(1, c, c + REJECT_WINDOW);
+        add_mark(start, (duration == 0) ? start : finish, c, c + REJECT_WINDOW);
+        return;
+      end
+
+      // The pulse takes its slot at once and is queued or vetoed by its job
       pulse = new();
       pulse.seq = seq;
       pulse.arrival = c;
@@ -1271,60 +1436,57 @@ package sarmon_model_pkg;
       pulse.start = start;
       pulse.finish = finish;
       pulse.duration = duration;
-      if (reason == 0) begin
-        pulse.slot = free_slot(c);
-        for (int p = 0; p < POINTS; p++) begin
-          longint score;
-          longint s;
-          longint bound;
-          score = point_score(p, amp_re, amp_im);
-          s = saturate_bin(score);
-          pulse.score[p] = s;
-          bound = pulse_bound(p, a, start, finish, s);
-          if (bound > limit || score >= SATURATED) begin
-            if (reason == 0 && verbose)
-              $display("[%0d] model: pulse %0d crosses at point %0d (bound %0d, limit %0d, score %0d)", c, seq, p, bound, limit, s);
-            reason = 8;
-          end
+      pulse.slot = free_slot(c);
+      pulse.saturated = 0;
+      for (int p = 0; p < POINTS; p++) begin
+        longint score;
+        score = point_score(p, amp_re, amp_im);
+        pulse.score[p] = saturate_bin(score);
+        if (score >= SATURATED)
+          pulse.saturated = 1;
+      end
+      last_job_arrival = c;
+      queue.push_back(pulse);
+      queue_hi = c + JOB_WINDOW;
+      pred_known = 0;
+
+      // Record the slot's tick range and sequence number; the amplitude layout is not checked
+      desc_slot_unknown[pulse.slot] = 1;
+      desc_raw[8 * pulse.slot + 3] = {24'h0, 8'(seq), 16'(finish), 16'(start)};
+
+      // The pulse job reads the bins that the tick job of tick a writes, so its bound waits for that window pass
+      running = latest_scored();
+      if (running != null && !running.pass_done)
+        bounds_waiting.push_back(pulse);
+      else
+        judge_pulse(pulse);
+    endfunction
+
+    // Pulse check (rule 8)
+    function void judge_pulse(pulse_record pulse);
+      int reason;
+      longint c;
+      c = pulse.arrival;
+      reason = pulse.saturated ? 8 : 0;
+      for (int p = 0; p < POINTS; p++) begin
+        longint bound;
+        bound = pulse_bound(p, pulse);
+        if (bound > limit) begin
+          if (reason == 0 && verbose)
+            $display("[%0d] model: pulse %0d crosses at point %0d (bound %0d, limit %0d, score %0d)", c, pulse.seq, p,
+                     bound, limit, pulse.score[p]);
+          reason = 8;
         end
       end
-
       count_reason[reason]++;
-      last_valid = 1;
-      last_seq = seq;
-      last_reason = reason;
-      last_lo = c;
-      last_hi = c + ((reason == 0 || reason == 8) ? JOB_WINDOW : REJECT_WINDOW);
-      begin
-        string outcome;
-        if (reason == 0)
-          outcome = "queued";
-        else if (reason == 8)
-          outcome = "vetoed";
-        else
-          outcome = $sformatf("rejected, reason %0d", reason);
-        $display("[%0d] model: descriptor %0d arrives in tick %0d (start %0d, duration %0d): %s", c, seq, a, start, duration,
-                 outcome);
-      end
-
-      if (reason == 0 || reason == 8) begin
-        last_job_arrival = c;
-        pulse.vetoed = reason == 8;
-        queue.push_back(pulse);
-        queue_hi = c + JOB_WINDOW;
-        pred_known = 0;
-
-        // Record the slot's tick range and sequence number; the amplitude layout is not checked
-        desc_slot_unknown[pulse.slot] = 1;
-        desc_raw[8 * pulse.slot + 3] = {24'h0, 8'(seq), 16'(finish), 16'(start)};
-      end
-      if (reason != 0) begin
-        longint hi;
-        hi = c + ((reason == 8) ? JOB_WINDOW : REJECT_WINDOW);
-        if (reason != 8)
-          alarm_bits[ALARM_REJECT].post(1, c, hi);
-        veto.post(1, c, hi);
-        add_mark(start, (duration == 0) ? start : finish, c, hi);
+      if (last_valid && last_seq == pulse.seq && last_lo == c)
+        last_reason = reason;
+      $display("[%0d] model: descriptor %0d arrives in tick %0d (start %0d, duration %0d): %s", c, pulse.seq,
+               pulse.arrival_tick, pulse.start, pulse.duration, (reason == 0) ? "queued" : "vetoed");
+      if (reason == 8) begin
+        pulse.vetoed = 1;
+        veto.post(1, c, c + JOB_WINDOW);
+        add_mark(pulse.start, pulse.finish, c, c + JOB_WINDOW);
       end
     endfunction
 
@@ -1410,6 +1572,14 @@ package sarmon_model_pkg;
         t.late = t.took != number;
         if (t.late && t.took % 16 == number % 16)
           timing_error($sformatf("tick %0d takes the entry of tick %0d, which has the same tag", number, t.took));
+
+        // A verdict settles in its entry, so a tick whose entry is taken first never settles
+        if (t.late) begin
+          tick_record owner;
+          owner = find_tick(t.took);
+          if (owner != null)
+            owner.entry_taken = c;
+        end
       end
       held = (!t.late && !t.scored) || reached < 16;
       reached++;
@@ -1423,8 +1593,10 @@ package sarmon_model_pkg;
       latched = veto.at(c);
       if (marked)
         veto.post(1, c, c);
-      if (t.late)
+      if (t.late) begin
         alarm_bits[ALARM_LATE].post(1, c - 1, c + 4);
+        count_late++;
+      end
       if (held || marked)
         blank_mode = 1;
       else
@@ -1433,10 +1605,13 @@ package sarmon_model_pkg;
       t.decided = 1;
       t.blanked = blank_mode == 1;
       t.blank_state = blank_mode;
-      if (t.assumed_blank >= 0 && t.assumed_blank != 2 && blank_mode != t.assumed_blank)
-        timing_error($sformatf("tick %0d is %s at the blanking stage, but the pass of tick %0d took it as %s", number,
-                               (blank_mode == 0) ? "passed" : "blanked", t.assumed_by,
-                               t.assumed_blank ? "blanked" : "passed"));
+
+      // Mark the bin of a blanked tick for the next pass, unless a later tick of that bin has opened
+      if (blank_mode != 0 && latest_of_bin[number % 16] == number) begin
+        zero_decided[number % 16] = c;
+        zero_tick[number % 16] = number;
+        zero_unsure[number % 16] = blank_mode == 2;
+      end
       if (verbose || blank_mode != 1 || marked) begin
         string text;
         if (blank_mode == 0)
@@ -1528,6 +1703,13 @@ package sarmon_model_pkg;
         return;
       t.blank_state = blanked;
       t.blanked = blanked;
+
+      // A mark that its decision left open is now known
+      if (zero_decided[number % 16] >= 0 && zero_tick[number % 16] == number) begin
+        zero_unsure[number % 16] = 0;
+        if (!blanked)
+          zero_decided[number % 16] = -1;
+      end
     endfunction
 
     // Memories
@@ -1561,6 +1743,13 @@ package sarmon_model_pkg;
       headroom_upper_known = 1;
       queue.delete();
       zero_state();
+
+      // The clear drops the marks of decisions taken while it ran, and one near its end may or may not be kept
+      foreach (zero_decided[b])
+        if (zero_decided[b] >= 0 && zero_decided[b] < clear_lo - 2)
+          zero_decided[b] = -1;
+        else if (zero_decided[b] >= 0)
+          zero_unsure[b] = 1;
     endfunction
 
     function void zero_state();
@@ -1575,6 +1764,8 @@ package sarmon_model_pkg;
       root_carried = 0;
       foreach (bin_owner[b])
         bin_owner[b] = -1;
+      zeroed = 0;
+      zeroed_unsure = 0;
       state_valid = 1;
       chain = 0;
     endfunction
@@ -1583,15 +1774,20 @@ package sarmon_model_pkg;
       return !run && !core_in_reset && clear_done && !bist_running && !entry_pending && !release_pending;
     endfunction
 
-    // Job activity: 1 surely running or waiting, 0 surely idle, 2 either
+    // Job activity: 1 surely running or waiting, 0 surely idle, 2 either. While run is 0 the zero sweep of marked
+    // bins counts too.
     function int engine_busy(longint c);
       int busy;
+      longint sweep_lo;
+      longint sweep_hi;
       busy = 0;
+      if (!run && idle_seen >= 0 && c >= idle_seen)
+        return 0;
       foreach (ticks[i])
         if (ticks[i].scored && c >= ticks[i].open_cycle - 2) begin
-          if (c <= ticks[i].open_cycle + TICK_JOB_SURE && c >= ticks[i].open_cycle + 2)
+          if (c <= ticks[i].open_cycle + ticks[i].job_sure && c >= ticks[i].open_cycle + 2)
             return 1;
-          if (c <= ticks[i].open_cycle + TICK_JOB_LONGEST)
+          if (c <= ticks[i].open_cycle + ticks[i].job_longest)
             busy = 2;
         end
       foreach (queue[i])
@@ -1601,7 +1797,51 @@ package sarmon_model_pkg;
           if (c <= queue[i].arrival + JOB_WINDOW)
             busy = 2;
         end
+      if (sweep_bounds(sweep_lo, sweep_hi)) begin
+        if (zeroed != 0 && c >= stop_hi + 2 && c <= sweep_lo)
+          return 1;
+        if (c >= stop_lo && c <= sweep_hi)
+          busy = 2;
+      end
       return busy;
+    endfunction
+
+    // After run is cleared and the last job has ended, the window unit writes zero to the marked bins of every
+    // point. Gives the cycles by which the sweep has surely not ended and surely ended, or 0 when none is due.
+    function bit sweep_bounds(output longint done_lo, output longint done_hi);
+      longint end_lo;
+      longint end_hi;
+      done_lo = -1;
+      done_hi = -1;
+      if (run || stop_lo < 0 || (zeroed | zeroed_unsure) == 0)
+        return 0;
+      end_lo = stop_lo;
+      end_hi = stop_hi;
+      foreach (ticks[i])
+        if (ticks[i].scored) begin
+          if (ticks[i].open_cycle + ticks[i].job_sure > end_lo)
+            end_lo = ticks[i].open_cycle + ticks[i].job_sure;
+          if (ticks[i].open_cycle + ticks[i].job_longest > end_hi)
+            end_hi = ticks[i].open_cycle + ticks[i].job_longest;
+        end
+      foreach (queue[i]) begin
+        if (queue[i].arrival + JOB_SURE > end_lo)
+          end_lo = queue[i].arrival + JOB_SURE;
+        if (queue[i].arrival + JOB_WINDOW > end_hi)
+          end_hi = queue[i].arrival + JOB_WINDOW;
+      end
+      done_lo = end_lo + SWEEP_LENGTH;
+      done_hi = end_hi + SWEEP_LENGTH + SWEEP_SLACK;
+      return 1;
+    endfunction
+
+    // The bench read STATUS with run 0 and saw the engine stopped at cycle c, so every job and the sweep are done
+    function void engine_seen_idle(longint c);
+      if (run)
+        return;
+      idle_seen = c;
+      zeroed = 0;
+      zeroed_unsure = 0;
     endfunction
 
     // Register and window accesses
@@ -1629,6 +1869,7 @@ package sarmon_model_pkg;
       bit core_register;
       bit window;
       result.done = 1;
+      result.at = c;
       result.value = 0;
       result.care = 32'hFFFF_FFFF;
       result.refused = 0;
@@ -1693,7 +1934,7 @@ package sarmon_model_pkg;
         return 0;
       if (!t.scored)
         return 0;
-      return c >= t.open_cycle - 2 && c <= t.open_cycle + TICK_JOB_LONGEST;
+      return c >= t.open_cycle - 2 && c <= t.open_cycle + t.job_longest;
     endfunction
 
     function void register_read(longint c, bit [14:0] addr, access_result result);
@@ -1856,6 +2097,12 @@ package sarmon_model_pkg;
           end
           run = data[0];
           core_reset = data[1];
+          if (was_run && !run) begin
+            stop_lo = c - 8;
+            stop_hi = c + 10;
+          end
+          if (run != was_run)
+            idle_seen = -1;
           if (run != was_run || core_reset != was_reset) begin
             ctrl_lo = c - 8;
             ctrl_hi = c + 10;

@@ -654,6 +654,9 @@ module sarmon_tb;
         if (owner.scored) begin
           if (owner.pad_pulses > 1)
             fail($sformatf("second tick pulse for tick %0d", owner.number));
+          if (pulse_due(owner) == 0)
+            fail($sformatf("tick pulse for tick %0d, whose verdict entry another tick took before its verdict could settle",
+                           owner.number));
           // An opening frame cut short has its CRC checked at the cut, which opens the tick
           if (!owner.crc_known || cycle <= owner.crc_cycle)
             fail($sformatf("tick %0d settled %0d cycles after opening, before its CRC was checked", owner.number, delay));
@@ -684,7 +687,7 @@ module sarmon_tb;
     foreach (model.ticks[i]) begin
       tick_record t;
       t = model.ticks[i];
-      if (t.scored && cycle == t.first_word + LATENCY + 4 && t.pad_pulses != 1)
+      if (t.scored && cycle == t.first_word + LATENCY + 4 && t.pad_pulses != 1 && pulse_due(t) == 1)
         fail($sformatf("no tick pulse for tick %0d before its first word reached the blanking stage", t.number));
     end
   endfunction
@@ -1087,6 +1090,27 @@ module sarmon_tb;
     spi_write(ADDR_CTRL, 32'h0);
     wait_tick(model.latest_tick + 1);
     wait_phase(300);
+    wait_stopped();
+  endtask
+
+  // Read STATUS until the engine shows stopped. With run cleared, the window unit first writes zero to the marked
+  // bins of every point, for up to SWEEP_LENGTH cycles after the last job.
+  task automatic wait_stopped();
+    bit [31:0] value;
+    longint from;
+    from = cycle;
+    forever begin
+      spi_read(ADDR_STATUS, value);
+      if (!value[9]) begin
+        model.engine_seen_idle(last_result.at);
+        break;
+      end
+      if (cycle > from + SWEEP_LENGTH + TICK_LENGTH) begin
+        fail($sformatf("STATUS %h %0d cycles after the stop: the engine is still busy", value, cycle - from));
+        break;
+      end
+      wait_cycles(64);
+    end
   endtask
 
   task automatic wait_tick(int number);
@@ -3249,6 +3273,219 @@ module sarmon_tb;
   endtask
 
 
+  // Burst of short ticks
+
+  // Link errors can cut ticks short, so that several blanking decisions fall between two passes and the bins to
+  // zero alternate with bins that stay. At four lanes the first burst tick has the bin of tick 53, as in the case
+  // that showed it; at two lanes the burst needs a bin of its own (see plan_burst_lengths).
+  localparam int BURST_LIMIT = 100_000_000;
+  localparam int BURST_BIN = (LANES == 4) ? 5 : 0;
+  localparam int TICK_SETTLE_MOST = TICK_JOB_WORST + TICK_START_MOST;
+
+  int burst_lengths[$];
+
+  // Cut frames 1 to 63 of a tick evenly, so that the next tick opens length cycles after it (95 to 2,048)
+  function automatic void plan_cut_frames(int tick_number, int length);
+    int extra;
+    extra = length - 95;
+    for (int f = 1; f < 64; f++)
+      cut_slot[frame_of(tick_number, f)] = 1 + (f * extra) / 63 - ((f - 1) * extra) / 63;
+  endfunction
+
+  // Lengths of the burst's ticks, each a whole opening frame and 63 cut frames. Where 16 consecutive ticks last
+  // 2,036 cycles, the next tick of the same bin opens after the first one's blanking decision, which marks its bin;
+  // where they last 2,028, it opens before and keeps the bin.
+  //
+  // At four lanes the ticks last 150 and 104 cycles in turn, and 108 for the sixteenth, and every later tick 8 cycles
+  // less or more than the tick 16 before it, so the windows alternate over all 83 ticks. Jobs of about 945 cycles
+  // leave the passes about eight ticks apart.
+  //
+  // At two lanes a point's rows take 12 cycles, so only a pass after many such decisions is long, and a job of about
+  // 1,080 cycles spans no more than ten short ticks. The first 16 ticks fill the verdict queue, so tick 16 is the
+  // first scored after tick 0. Ticks 0 to 10 last 95 and 103 cycles in turn and ticks 11 to 15 fill the first 16 to
+  // 2,036 cycles. Tick 16 repeats tick 0 and ticks 17 to 25 repeat ticks 1 to 9, 8 cycles less or more, so the
+  // windows from ticks 1 to 10 alternate. A last tick of 500 cycles lets the job of tick 16 end before the first
+  // whole tick opens, whose pass then takes the marks of ticks 3 to 14. With the first tick in an even bin these
+  // leave a zeroed and a kept bin in most entries.
+  function automatic void plan_burst_lengths();
+    burst_lengths.delete();
+    if (LANES == 4) begin
+      for (int i = 0; i < 83; i++)
+        if (i < 15)
+          burst_lengths.push_back((i % 2 == 0) ? 150 : 104);
+        else if (i == 15)
+          burst_lengths.push_back(108);
+        else
+          burst_lengths.push_back(burst_lengths[i - 16] + ((i % 2 == 0) ? -8 : 8));
+      burst_lengths[82] = 119;
+    end else begin
+      for (int i = 0; i < 26; i++)
+        if (i <= 10)
+          burst_lengths.push_back((i % 2 == 0) ? 95 : 103);
+        else if (i <= 15)
+          burst_lengths.push_back((i == 11) ? 191 : 190);
+        else if (i == 16)
+          burst_lengths.push_back(burst_lengths[0]);
+        else
+          burst_lengths.push_back(burst_lengths[i - 16] + ((i % 2 == 0) ? 8 : -8));
+      burst_lengths.push_back(500);
+    end
+  endfunction
+
+  // A scored tick after the burst settled within the longest tick job and start delay of the specification
+  function automatic void check_burst_settle(int number, bit first);
+    tick_record t;
+    t = model.find_tick(number);
+    if (t == null || !t.scored)
+      return;
+    if (!pad_delay.exists(number)) begin
+      if (pulse_due(t) == 1)
+        fail($sformatf("short ticks: no tick pulse for tick %0d, which was scored", number));
+      else
+        note($sformatf("short ticks: tick %0d, scored, has no verdict to settle, since another tick took its entry; its pass zeroed bins %04h, its points take %0d to %0d cycles of u_bins",
+                       number, t.zeroes, t.point_cycles_least, t.point_cycles_most));
+      return;
+    end
+    note($sformatf("short ticks: tick %0d%s settled %0d cycles after opening (at most %0d, goal %0d); its pass zeroed bins %04h, its points take %0d to %0d cycles of u_bins",
+                   number, first ? string'(", the first scored after the burst,") : string'(""), pad_delay[number],
+                   TICK_SETTLE_MOST, TICK_GOAL, t.zeroes, t.point_cycles_least, t.point_cycles_most));
+    if (pad_delay[number] > TICK_SETTLE_MOST || pad_delay[number] > TICK_GOAL)
+      fail($sformatf("short ticks: tick %0d settled %0d cycles after opening, beyond the longest tick job of %0d cycles and its start",
+                     number, pad_delay[number], TICK_JOB_WORST));
+  endfunction
+
+  // STATUS shows the engine idle once the longest tick job and its start delay of the specification have passed
+  // since tick number opened. A tick whose verdict entry another tick took shows its job's length here alone.
+  task automatic check_job_ended(int number);
+    bit [31:0] value;
+    tick_record t;
+    t = model.find_tick(number);
+    wait_phase(TICK_SETTLE_MOST + 16 - SPI_TO_BIT15);
+    spi_read(ADDR_STATUS, value);
+    note($sformatf("short ticks: STATUS %h %0d cycles after tick %0d opened, %s", value, last_result.at - t.open_cycle,
+                   number, value[9] ? string'("the engine still busy") : string'("the engine idle")));
+    if (value[9] !== 1'b0) begin
+      longint busy_at;
+      longint sampled;
+      fail($sformatf("short ticks: the job of tick %0d still runs %0d cycles after its tick opened, beyond the longest tick job of %0d cycles and its start",
+                     number, last_result.at - t.open_cycle, TICK_JOB_WORST));
+
+      // Follow the job to its end for the log, with frames that the model does not check
+      busy_at = last_result.at;
+      sampled = busy_at;
+      while (value[9] === 1'b1 && cycle < t.open_cycle + 2 * TICK_LENGTH) begin
+        busy_at = sampled;
+        sampled = cycle + SPI_TO_BIT15 + 4;
+        spi_raw(1, ADDR_STATUS, 32'h0, 56);
+        spi_wait();
+        value = spi_value;
+      end
+      note($sformatf("short ticks: the engine went idle between %0d and %0d cycles after tick %0d opened",
+                     busy_at - t.open_cycle, sampled - t.open_cycle, number));
+    end
+  endtask
+
+  task automatic test_short_ticks();
+    int first;
+    int burst_first;
+    int after;
+    int settle;
+    int late_before;
+    int first_after;
+    bit [31:0] value;
+    bring_up(BURST_LIMIT);
+
+    // Points 0 and 1 score on channel 0 alone, far under the limit in any window. Node 0 and the root line up with
+    // the vector on every channel and score above the limit, so no verdict settles early and every settle shows the
+    // whole job.
+    set_coefficient(point_base(0), 0, 0, 64, 0);
+    set_coefficient(point_base(1), 0, 0, 96, 0);
+    for (int ch = 0; ch < 8; ch++) begin
+      set_coefficient(node_base(0), 0, ch, 2047, -2047);
+      set_coefficient(ROOT_BASE, 0, ch, 2047, -2047);
+    end
+    set_all_channels(1800, 1800);
+    set_probe(1);
+    start_engine();
+    wait_first_scored(first);
+
+    // Score and send whole ticks past the hold
+    burst_first = first + 20;
+    while (burst_first % 16 != BURST_BIN)
+      burst_first++;
+    plan_burst_lengths();
+    after = burst_first + burst_lengths.size();
+    wait_tick(burst_first - 3);
+    wait_phase(1500);
+    for (int x = first + 17; x < burst_first - 3; x++)
+      expect_model(model.find_tick(x).scored && tick_blanked(x - 1) == 0, $sformatf("tick %0d is scored and sent", x));
+
+    // The whole ticks settle at the same age; the model takes the job's end from there
+    settle = pad_delay[burst_first - 4];
+    for (int x = burst_first - 8; x < burst_first - 3; x++)
+      if (pad_delay[x] != settle)
+        fail($sformatf("short ticks: whole ticks settled %0d and %0d cycles after opening", settle, pad_delay[x]));
+    model.settle_seen = settle;
+    note($sformatf("short ticks: whole ticks settle %0d cycles after opening; the burst is ticks %0d to %0d",
+                   settle, burst_first, after - 1));
+
+    // Cut every frame after the opening frame of each burst tick
+    foreach (burst_lengths[i])
+      plan_cut_frames(burst_first + i, burst_lengths[i]);
+    late_before = model.count_late;
+    wait_tick(after);
+    note($sformatf("short ticks: %0d ticks from %0d opened %0d cycles before tick %0d, with %0d ticks late for want of a verdict entry of their own",
+                   burst_lengths.size(), burst_first, model.find_tick(after).open_cycle -
+                   model.find_tick(after - 16).open_cycle, after, model.count_late - late_before));
+
+    // Whole ticks again. Clear the alarms and the veto once the burst and the first whole tick have reached the
+    // blanking stage.
+    first_after = -1;
+    for (int x = after; x <= after + 4; x++) begin
+      wait_tick(x);
+      if (x == after + 1) begin
+        wait_phase(60);
+        note($sformatf("short ticks: %0d ticks late for want of a verdict entry of their own, ALARM and veto cleared",
+                       model.count_late - late_before));
+        spi_check(ADDR_ALARM);
+        spi_write(ADDR_ALARM, 32'h1F);
+        spi_write(ADDR_VETO_CLEAR, 32'h1);
+      end
+      if (x >= after + 2) begin
+        wait_phase(700);
+        expect_sent("short ticks", x - 1);
+      end
+      check_job_ended(x);
+      read_probe();
+    end
+    expect_model(model.find_tick(after + 1).scored, "the second whole tick after the burst is scored");
+    for (int x = after; x <= after + 3; x++) begin
+      tick_record t;
+      t = model.find_tick(x);
+      note($sformatf("short ticks: whole tick %0d %s, %s, %s", x, t.scored ? string'("scored") : string'("not scored"),
+                     t.late ? string'("late for want of its own verdict entry") : string'("with its own verdict entry"),
+                     t.blanked ? string'("blanked") : string'("sent")));
+      if (first_after < 0 && t.scored)
+        first_after = x;
+      check_burst_settle(x, x == first_after);
+    end
+
+    // No verdict came late after the burst
+    spi_read(ADDR_ALARM, value);
+    if (value[ALARM_LATE] !== 1'b0)
+      fail($sformatf("short ticks: ALARM %h has late set after the burst", value));
+    stop_engine();
+
+    // Windows of the scoring points, after the window unit has written the marked bins
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 16; b++)
+        spi_check(WINDOW_BINS + 15'(16 * p + b));
+      spi_check(WINDOW_SUMS + 15'(2 * p));
+      spi_check(WINDOW_SUMS + 15'(2 * p + 1));
+    end
+  endtask
+
+
   // Main
 
   initial begin
@@ -3348,7 +3585,14 @@ module sarmon_tb;
       "link_errors": begin
         test_link_errors();
 
-        // Run the verdict queue's cases after a reset, in the same run
+        // Run the burst of short ticks and then the verdict queue's cases, each after a reset, in the same run.
+        // The verdict queue's cases vary the vector from then on, so they come last.
+        rst_pulse(3);
+        plan.delete();
+        crc_fault.delete();
+        cut_slot.delete();
+        no_marker.delete();
+        test_short_ticks();
         rst_pulse(3);
         plan.delete();
         crc_fault.delete();
@@ -3358,6 +3602,7 @@ module sarmon_tb;
       end
       "spi_registers": test_spi_registers();
       "verdict_queue": test_verdict_queue();
+      "short_ticks": test_short_ticks();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
