@@ -437,6 +437,91 @@ capacity. A dash means the stage was not reached.
      - 58.1%
      - 45,692
      - verdict_mend
+   * - window change, marks instead of zero writes (``eb3c93f``, working
+       build)
+     - two-lane: sealed, filled GDS; revision and derivative: global route,
+       one edge over after the repairs at ``u_headroom``'s north-east
+       corner; the flow stopped
+     - -
+     - -
+     - -
+     - 0; 1; 1
+     - -
+     - -
+     - 38,143 and 30,982 synthesized
+     - short_ticks
+   * - window change, global route trials: reserves on Metal4 and Metal5,
+       timing priority (table in the record)
+     - global route (judgement)
+     - -
+     - -
+     - -
+     - 0 or 1 edge over; 0 with no reserve on Metal4 (derivative) and on
+       Metal5 (revision)
+     - -
+     - -
+     - -
+     - short_ticks
+   * - window change with those reserves (``eb3c93f``, working build)
+     - sealed, filled GDS; sign-off's routing, timing, electrical and
+       physical checks (19, no bench) passed on all three
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router and kit deck)
+     - -
+     - -
+     - short_ticks
+   * - review's fix, marks kept until the clear (``71c9e09``, working
+       build)
+     - two-lane: first global route, one edge over east of the same corner;
+       the flow stopped. Revision and derivative routed
+     - -
+     - -
+     - -
+     - 1; 0; 0
+     - -
+     - -
+     - -
+     - short_ticks
+   * - two-lane product, window change, no reserve on Metal4
+       (``8909004`` layout, testbench of ``006c78a``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks), ``--record``
+       wrote the ``sarmon`` rows; own checks 23 of 23; ``--release`` not finished
+     - +0.739
+     - 0
+     - +0.074
+     - 0
+     - 0 (router and kit deck)
+     - 58.2%
+     - 46,081
+     - short_ticks
+   * - low-power revision, the same, none on Metal5 and a twentieth on
+       Metal4 (``8909004`` layout, testbench of ``006c78a``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks), core power
+       34.18 mW, ``--record`` wrote the ``sarmon_lp`` rows; own checks 23
+       of 23; ``--release`` not finished
+     - +0.548
+     - 0
+     - +0.062
+     - 0
+     - 0 (router and kit deck)
+     - 56.9%
+     - 39,367
+     - short_ticks
+   * - four-lane derivative, the same as the two-lane product
+       (``8909004`` layout, testbench of ``006c78a``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks), ``--record``
+       wrote the ``sarmon4`` rows; own checks 22 of 22; ``--release`` not finished
+     - +0.726
+     - 0
+     - +0.074
+     - 0
+     - 0 (router and kit deck)
+     - 58.1%
+     - 52,140
+     - short_ticks
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -467,6 +552,8 @@ runs wrote the ``sarmon`` rows (now the two-lane layout built from
 ``sarmon4`` rows. After the flow's electrical repair reached the constant
 trees, ``--record`` runs wrote the ``sarmon4`` rows on the working build of
 ``bc18482``, the ``sarmon_lp`` rows on that of ``29b2574`` and the
-``sarmon`` rows on that of ``a8c77d1``; the ``sarmon_eco`` and
+``sarmon`` rows on that of ``a8c77d1``. After the window change,
+``--record`` runs on the working build of ``006c78a`` wrote the ``sarmon``,
+``sarmon_lp`` and ``sarmon4`` rows anew. The ``sarmon_eco`` and
 ``sarmon_eco_scan`` rows stay those of releases 2.0 and 2.1, whose
 configurations run at ``99373ae``.

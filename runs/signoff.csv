@@ -3,38 +3,38 @@ sarmon,bench_latency_cycles,2050
 sarmon,bench_tick_cycles,1068
 sarmon,bench_workload_from_ns,4.25032e+06
 sarmon,bench_workload_to_ns,4.578e+06
-sarmon,cell_area_um2,766776
+sarmon,cell_area_um2,771078
 sarmon,core_area_um2,3.5009e+06
 sarmon,die_area_um2,6.5076e+06
-sarmon,excepted_endpoints,7378
+sarmon,excepted_endpoints,7542
 sarmon,exceptions,16
-sarmon,hold_slack_ns,0.077585
+sarmon,hold_slack_ns,0.073952
 sarmon,max_delays_ns,38
 sarmon,multicycles,3
 sarmon,period_ns,10
-sarmon,power_mw,100.38
-sarmon,setup_slack_ns,0.448877
-sarmon,synth_cells,37775
-sarmon,timed_endpoints,59468
-sarmon,wire_length_um,3.01627e+06
+sarmon,power_mw,99.3494
+sarmon,setup_slack_ns,0.738711
+sarmon,synth_cells,38143
+sarmon,timed_endpoints,59624
+sarmon,wire_length_um,3.05759e+06
 sarmon4,bench_latency_cycles,2050
 sarmon4,bench_tick_cycles,927
 sarmon4,bench_workload_from_ns,7.01512e+06
 sarmon4,bench_workload_to_ns,7.3428e+06
-sarmon4,cell_area_um2,853724
+sarmon4,cell_area_um2,848838
 sarmon4,core_area_um2,3.6431e+06
 sarmon4,die_area_um2,6.70292e+06
-sarmon4,excepted_endpoints,7422
+sarmon4,excepted_endpoints,7530
 sarmon4,exceptions,16
-sarmon4,hold_slack_ns,0.099213
+sarmon4,hold_slack_ns,0.073993
 sarmon4,max_delays_ns,38
 sarmon4,multicycles,3
 sarmon4,period_ns,10
-sarmon4,power_mw,115.534
-sarmon4,setup_slack_ns,0.377894
-sarmon4,synth_cells,44772
-sarmon4,timed_endpoints,62440
-sarmon4,wire_length_um,3.31448e+06
+sarmon4,power_mw,115.121
+sarmon4,setup_slack_ns,0.725811
+sarmon4,synth_cells,44074
+sarmon4,timed_endpoints,62596
+sarmon4,wire_length_um,3.29464e+06
 sarmon_eco,bench_latency_cycles,2050
 sarmon_eco,bench_tick_cycles,1068
 sarmon_eco,bench_workload_from_ns,4.25032e+06
@@ -75,18 +75,18 @@ sarmon_lp,bench_latency_cycles,2050
 sarmon_lp,bench_tick_cycles,1068
 sarmon_lp,bench_workload_from_ns,4.25032e+06
 sarmon_lp,bench_workload_to_ns,4.578e+06
-sarmon_lp,cell_area_um2,721030
+sarmon_lp,cell_area_um2,723811
 sarmon_lp,core_area_um2,3.5009e+06
-sarmon_lp,core_power_mw,34.1184
+sarmon_lp,core_power_mw,34.1814
 sarmon_lp,die_area_um2,6.5076e+06
-sarmon_lp,excepted_endpoints,7250
+sarmon_lp,excepted_endpoints,7402
 sarmon_lp,exceptions,16
-sarmon_lp,hold_slack_ns,0.070971
+sarmon_lp,hold_slack_ns,0.062002
 sarmon_lp,max_delays_ns,38
 sarmon_lp,multicycles,3
 sarmon_lp,period_ns,10
-sarmon_lp,power_mw,83.5041
-sarmon_lp,setup_slack_ns,0.678645
-sarmon_lp,synth_cells,30757
-sarmon_lp,timed_endpoints,59872
-sarmon_lp,wire_length_um,2.94377e+06
+sarmon_lp,power_mw,83.5605
+sarmon_lp,setup_slack_ns,0.548499
+sarmon_lp,synth_cells,30982
+sarmon_lp,timed_endpoints,60034
+sarmon_lp,wire_length_um,2.8305e+06
