@@ -77,7 +77,7 @@ where B_next is the bin of tick t - 15, the one that tick t + 1 replaces. A
 point of tick t + 1 crosses exactly when its score plus c exceeds L.
 
 The bins count only what was sent. A tick that is blanked sends zeros, so its
-bin is set to zero, and taken off the window sum, in the pass of the first
+bin becomes zero, and is taken off the window sum, in the pass of the first
 scored tick whose job starts its last node after the blanking decision. A
 tick job starts its last node 128 cycles after it starts at four lanes and
 256 at two. The decision for tick t comes 15 cycles before tick t + 1 opens
@@ -243,11 +243,12 @@ decided between two passes, which only link errors that cut ticks short can
 cause. The longest tick job that any link traffic can cause at four lanes is
 then about 1,330 cycles, and its verdict settles within about 1,360 cycles
 of its tick opening, within the goal of 1,900. The bins that such a pass
-zeroes are marked, so the passes after it read fewer entries. In each
-eight-cycle
-slot of a pulse job it reads up to eight entries of ``u_bins`` and up to four
-scores of queued pulses from ``u_pred``, and writes s(p). Bins are packed two
-to a 64-bit entry and written with the bit mask.
+zeroes are marked, so the passes after it read fewer entries.
+
+In each eight-cycle slot of a pulse job the look-ahead reads up to eight
+entries of ``u_bins`` and up to four scores of queued pulses from
+``u_pred``, and writes s(p). Bins are packed two to a 64-bit entry and
+written with the bit mask.
 
 Memories
 --------
