@@ -488,7 +488,8 @@ capacity. A dash means the stage was not reached.
    * - two-lane product, window change, no reserve on Metal4
        (``8909004`` layout, testbench of ``006c78a``, working build)
      - sealed, filled GDS; whole sign-off passed (29 checks), ``--record``
-       wrote the ``sarmon`` rows; own checks 23 of 23; ``--release`` not finished
+       wrote the ``sarmon`` rows; own checks 23 of 23; ``--release``
+       SIGNOFF PASS (30 checks, record 20 of 20)
      - +0.739
      - 0
      - +0.074
@@ -513,7 +514,8 @@ capacity. A dash means the stage was not reached.
    * - four-lane derivative, the same as the two-lane product
        (``8909004`` layout, testbench of ``006c78a``, working build)
      - sealed, filled GDS; whole sign-off passed (29 checks), ``--record``
-       wrote the ``sarmon4`` rows; own checks 22 of 22; ``--release`` not finished
+       wrote the ``sarmon4`` rows; own checks 22 of 22; ``--release``
+       SIGNOFF PASS (30 checks, record 20 of 20)
      - +0.726
      - 0
      - +0.074

@@ -210,6 +210,10 @@ layouts of ``8909004``, whose flow inputs it leaves unchanged):
      - 115.12 mW; 0.67%
      - 927; 99.78% lines, 99.10% branches; 28 of 30, 17 of 20
 
+The ``--release`` runs of the two-lane product and the derivative on the
+same builds ended SIGNOFF PASS (30 checks, record 20 of 20). The
+revision's had not finished when this record was written.
+
 Against the layouts of ``a8c77d1`` setup slack rose on the two-lane
 product (+0.449 ns) and the derivative (+0.378 ns), and fell on the revision
 (+0.679 ns). Every own check passed: 23 of
