@@ -615,7 +615,10 @@ from the six VDD and six VSS pads. Metal5 straps cross each macro's Metal4
 supply pins. Each core supply pad feeds its bar of the ring on TopMetal2, or
 on TopMetal1 for a VSS pad on the north or south side. A feed wider than
 20 um is drawn as straps of at most 20 um with 10 um between them, because
-top metal over 30 um wide needs slots.
+top metal over 30 um wide needs slots. The pads and bond pads join their
+own TopMetal1 and TopMetal2 through TopVia2 arrays of their own, so the grid
+adds no via inside them, but where a feed on TopMetal2 must reach a pad's
+TopMetal1 pin.
 
 The static drop limit is 1.6% per rail at the peak workload (no skipping, a
 pulse every tick, link full), which is 2% at 1.25 times that power, since

@@ -166,11 +166,13 @@ define_pdn_grid -name pad_feeds -existing
 add_pdn_connect -grid pad_feeds -layers {TopMetal1 TopMetal2}
 pdngen
 
-# Vias inside the pads
+# Vias inside the pads and bond pads
 # The second pass also joins the pads' own TopMetal1 and TopMetal2 pin
-# shapes, at the bond edge and over the supply rails. Only the vias that take
-# a feed down to a TopMetal1 rail are kept, so the pads' own layout stays as
-# the kit drew it.
+# shapes, at the bond edge and over the supply rails, and the two metals of
+# each supply pad's bond pad. Those cells carry TopVia2 arrays of their own,
+# and a generated array over them merges with their cuts into cuts of the
+# wrong size (TV2.a) and spacing (TV2.b). Only the vias that take a feed down
+# to a TopMetal1 rail are kept, so the kit's layout stays as drawn.
 set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -178,7 +180,7 @@ foreach net_name {VDD VSS} {
             if {![$sbox isVia]} continue
             set pad ""
             foreach inst [$block getInsts] {
-                if {![[$inst getMaster] isPad]} continue
+                if {![[$inst getMaster] isPad] && ![[$inst getMaster] isCover]} continue
                 set pad_box [$inst getBBox]
                 if {[$sbox xMin] >= [$pad_box xMin] && [$sbox xMax] <= [$pad_box xMax] && [$sbox yMin] >= [$pad_box yMin] && [$sbox yMax] <= [$pad_box yMax]} {
                     set pad [$inst getName]
