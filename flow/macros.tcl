@@ -51,6 +51,7 @@ foreach {name x anchor offset orient pin_edge} $macros {
 }
 
 # Legal macro places: inside the core and apart
+set gap [expr {round($macro_gap * $dbu)}]
 foreach {name x anchor offset orient pin_edge} $macros {
     set box [[$block findInst $name] getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -59,8 +60,9 @@ foreach {name x anchor offset orient pin_edge} $macros {
     foreach {other other_x other_anchor other_offset other_orient other_edge} $macros {
         if {$other eq $name} continue
         set other_box [[$block findInst $other] getBBox]
-        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            error "macros: $name overlaps $other"
+        if {[$box xMin] < [$other_box xMax] + $gap && [$other_box xMin] < [$box xMax] + $gap
+            && [$box yMin] < [$other_box yMax] + $gap && [$other_box yMin] < [$box yMax] + $gap} {
+            error "macros: $name stands less than $macro_gap um from $other"
         }
     }
 }
