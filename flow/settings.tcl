@@ -140,11 +140,12 @@ set pad_fillers {
 # gcells (x = 1,180.7 um), so that the first column of the channel, where the
 # crossing wires turn round the macros' corners, is whole. With the edge in
 # the middle of a gcell, that column's Metal2 overflowed on every trial.
-# u_desc and u_headroom stand back to back across mid-height, 1 um apart:
+# u_desc and u_headroom stand back to back across mid-height, 2 um apart:
 # the kit's SRAMs draw Metal2 25 nm from that edge and NWell up to it, so
-# two of them abutted there break the Metal2 spacing (M2.b), and any gap
-# needs the NWell space of 0.62 um.
-set macro_gap 1.0
+# two of them abutted there break the Metal2 spacing (M2.b), and the deck
+# takes the two macros' wells as different nets, which must stand 1.8 um
+# apart (NW.b1).
+set macro_gap 2.0
 set macro_band 50.0
 set macro_halo 10.0
 set macro_mouth 20.0
@@ -154,7 +155,7 @@ set macros {
     u_core/u_coef_b/u_macro     46.0    south 50.0          MX north
     u_core/u_coef_a/u_macro     532.6   south 50.0          MX north
     u_core/u_pred/u_macro       1387.1  south 50.0          MX north
-    u_core/u_desc/u_macro       56.64   below_middle 1.0    R0 south
+    u_core/u_desc/u_macro       56.64   below_middle 2.0    R0 south
     u_core/u_headroom/u_macro   56.64   above_middle 0.0    MX north
     u_core/u_delay/u_macro      1084.5  middle 0.0          MX north
     u_core/u_bins/u_macro       50.0    north 50.0          R0 south

@@ -32,7 +32,7 @@ set macros {
     u_core/u_coef_b/u_macro     46.0    south 50.0          R180 north
     u_core/u_coef_a/u_macro     532.6   south 50.0          R180 north
     u_core/u_pred/u_macro       1387.1  south 50.0          MX north
-    u_core/u_desc/u_macro       56.64   below_middle -17.9  R0 south
+    u_core/u_desc/u_macro       56.64   below_middle -16.9  R0 south
     u_core/u_headroom/u_macro   56.64   above_middle 18.9   MX north
     u_core/u_delay/u_macro      1121.9  middle 18.9         MX north
     u_core/u_bins/u_macro       50.0    north 50.0          R0 south
