@@ -255,15 +255,17 @@ STEP_MAKE = $(MAKE) --no-print-directory
 SIGNOFF_OUT := build/signoff/sarmon
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-physical check-physical-bad $(NETSIM_TARGETS) \
-    handoff check-views check-views-bad flag-phase-bad
+    handoff check-views check-views-bad flag-phase-bad drc-kit-cells drc-kit-cells-bad
 # The revision's and the derivative's whole runs and own checks follow the
 # two-lane product's
 LP_SIGNOFF_OUT := build/signoff/sarmon_lp
 LP_OWN_CHECKS = check-floorplan-lp check-floorplan-bad-lp check-physical-lp check-physical-bad-lp \
-    $(LP_NETSIM_TARGETS) sim-scan-gate-tied-lp handoff-lp check-views-lp check-views-bad-lp
+    $(LP_NETSIM_TARGETS) sim-scan-gate-tied-lp handoff-lp check-views-lp check-views-bad-lp \
+    drc-kit-cells-lp drc-kit-cells-bad-lp
 S4_SIGNOFF_OUT := build/signoff/sarmon4
 S4_OWN_CHECKS = check-floorplan-sarmon4 check-floorplan-bad-sarmon4 check-physical-sarmon4 check-physical-bad-sarmon4 \
-    $(S4_NETSIM_TARGETS) handoff-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
+    $(S4_NETSIM_TARGETS) handoff-sarmon4 check-views-sarmon4 check-views-bad-sarmon4 \
+    drc-kit-cells-sarmon4 drc-kit-cells-bad-sarmon4
 
 signoff: | $(GDS_STAMP) $(SYNTH_STAMP)
 	@total=0; \
@@ -302,6 +304,27 @@ drc-extra: | $(DELIVERED_GDS_STAMP)
 	    $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG) || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
 	signoff run $(DRC_EXTRA_CONFIG) -j 6 --only drc --out $(DRC_EXTRA_OUT)
+
+# The kit's decks around the kit's own cells
+# Sign-off's DRC counts no marker inside a kit pad, bond pad or SRAM, so the
+# kit's main and extra rules run again on windows around those cells, which
+# shows a via or wire of the flow that clashes with the cell's own layout.
+# The bad input adds a via array over one bond pad.
+.PHONY: drc-kit-cells drc-kit-cells-bad
+
+drc-kit-cells: | $(DELIVERED_GDS_STAMP)
+	python3 scripts/drc_kit_cells.py $(FLOW_DIR)/final.gds build/drc_kit_cells/sarmon $(THREADS)
+
+drc-kit-cells-bad: | $(DELIVERED_GDS_STAMP)
+	@mkdir -p build/drc_kit_cells/sarmon_bad
+	python3 tests/cases/kit_cells_bad.py $(FLOW_DIR)/final.gds build/drc_kit_cells/sarmon_bad/bad.gds
+	@if python3 scripts/drc_kit_cells.py build/drc_kit_cells/sarmon_bad/bad.gds build/drc_kit_cells/sarmon_bad \
+	    $(THREADS) > build/drc_kit_cells/sarmon_bad/check.log 2>&1; then \
+	    cat build/drc_kit_cells/sarmon_bad/check.log; \
+	    echo "drc-kit-cells-bad: the check passed a bad layout"; exit 1; \
+	fi
+	@grep -E 'TV2\.a:' build/drc_kit_cells/sarmon_bad/check.log
+	@echo "drc-kit-cells-bad: the check failed the bad layout, as it must"
 
 # Hand-off views: GDS, netlist with and without supply pins, LEF, SPEF and
 # Liberty at each corner, the SDC files that sign-off reads for each mode
@@ -688,6 +711,27 @@ drc-extra-sarmon4: | $(S4_GDS_STAMP)
 	@grep -q '^extra_rules = true$$' $(S4_DRC_EXTRA_CONFIG) || { echo "drc-extra-sarmon4: no extra_rules line to turn on"; exit 1; }
 	signoff run $(S4_DRC_EXTRA_CONFIG) -j 6 --only drc --out $(S4_DRC_EXTRA_OUT)
 
+# The kit's decks around the kit's own cells
+# Sign-off's DRC counts no marker inside a kit pad, bond pad or SRAM, so the
+# kit's main and extra rules run again on windows around those cells, which
+# shows a via or wire of the flow that clashes with the cell's own layout.
+# The bad input adds a via array over one bond pad.
+.PHONY: drc-kit-cells-sarmon4 drc-kit-cells-bad-sarmon4
+
+drc-kit-cells-sarmon4: | $(S4_GDS_STAMP)
+	python3 scripts/drc_kit_cells.py $(S4_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon4 $(THREADS)
+
+drc-kit-cells-bad-sarmon4: | $(S4_GDS_STAMP)
+	@mkdir -p build/drc_kit_cells/sarmon4_bad
+	python3 tests/cases/kit_cells_bad.py $(S4_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon4_bad/bad.gds
+	@if python3 scripts/drc_kit_cells.py build/drc_kit_cells/sarmon4_bad/bad.gds build/drc_kit_cells/sarmon4_bad \
+	    $(THREADS) > build/drc_kit_cells/sarmon4_bad/check.log 2>&1; then \
+	    cat build/drc_kit_cells/sarmon4_bad/check.log; \
+	    echo "drc-kit-cells-bad-sarmon4: the check passed a bad layout"; exit 1; \
+	fi
+	@grep -E 'TV2\.a:' build/drc_kit_cells/sarmon4_bad/check.log
+	@echo "drc-kit-cells-bad-sarmon4: the check failed the bad layout, as it must"
+
 # Derivative hand-off views, in a folder of their own
 S4_HANDOFF_DIR := $(S4_DIR)/handoff
 .PHONY: handoff-sarmon4 pads-sarmon4 check-views-sarmon4 check-views-bad-sarmon4
@@ -1021,6 +1065,27 @@ drc-extra-lp: | $(LP_GDS_STAMP)
 	    $(LP_CONFIG) > $(LP_DRC_EXTRA_CONFIG)
 	@grep -q '^extra_rules = true$$' $(LP_DRC_EXTRA_CONFIG) || { echo "drc-extra-lp: no extra_rules line to turn on"; exit 1; }
 	signoff run $(LP_DRC_EXTRA_CONFIG) -j 6 --only drc --out $(LP_DRC_EXTRA_OUT)
+
+# The kit's decks around the kit's own cells
+# Sign-off's DRC counts no marker inside a kit pad, bond pad or SRAM, so the
+# kit's main and extra rules run again on windows around those cells, which
+# shows a via or wire of the flow that clashes with the cell's own layout.
+# The bad input adds a via array over one bond pad.
+.PHONY: drc-kit-cells-lp drc-kit-cells-bad-lp
+
+drc-kit-cells-lp: | $(LP_GDS_STAMP)
+	python3 scripts/drc_kit_cells.py $(LP_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon_lp $(THREADS)
+
+drc-kit-cells-bad-lp: | $(LP_GDS_STAMP)
+	@mkdir -p build/drc_kit_cells/sarmon_lp_bad
+	python3 tests/cases/kit_cells_bad.py $(LP_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon_lp_bad/bad.gds
+	@if python3 scripts/drc_kit_cells.py build/drc_kit_cells/sarmon_lp_bad/bad.gds build/drc_kit_cells/sarmon_lp_bad \
+	    $(THREADS) > build/drc_kit_cells/sarmon_lp_bad/check.log 2>&1; then \
+	    cat build/drc_kit_cells/sarmon_lp_bad/check.log; \
+	    echo "drc-kit-cells-bad-lp: the check passed a bad layout"; exit 1; \
+	fi
+	@grep -E 'TV2\.a:' build/drc_kit_cells/sarmon_lp_bad/check.log
+	@echo "drc-kit-cells-bad-lp: the check failed the bad layout, as it must"
 
 # Revision hand-off views, in a folder of their own
 # The revision's pads are the release's, so its pad list must equal

@@ -685,6 +685,12 @@ What was not checked
   sign-off passed them with all parts finished. Markers of two
   recommended rules on the kit's bond pad cells are not counted. They have
   not been run on the layouts built from the mended verdict queue.
+- Sign-off's DRC counts no marker inside the kit's pads, bond pads, pad-ring
+  corners and fillers and SRAMs. ``make drc-kit-cells`` runs the kit's main
+  deck and extra rules on the area around those cells and counts every
+  marker that the cells placed alone do not give. It leaves out density and
+  the antenna rules, and it takes a marker of the same rule at the same
+  place as one of the lone cell's, to within 1 um, as the kit's own.
 - In test mode a memory window read returns zero, because the SPI frame
   then runs at the link clock rate, so use the windows in operation only.
   This is described in the interface document (Test mode).
