@@ -524,7 +524,8 @@ are three macro rows and two logic bands.
        ``score``, ``lookahead`` over ``u_pred``
      -
    * - middle row, at mid-height
-     - ``u_desc`` under ``u_headroom`` (back to back), then ``u_delay``
+     - ``u_desc`` under ``u_headroom`` (back to back, 2 um apart), then
+       ``u_delay``
      - ``u_desc`` south, ``u_headroom`` north, ``u_delay`` north
    * - upper band
      - ``scheduler``, ``window``, ``regs``, ``mbist``, the delay line's read
@@ -541,7 +542,11 @@ route with the plan's 140 um channel overflowed by 1,349 tracks at its mouth
 rails or strap vias take its tracks, and the east edge of ``u_desc`` and
 ``u_headroom`` lies on a boundary of the router's 7.2 um gcells, so that the
 channel's first column, where the crossing wires turn, is whole (record of
-the verdict queue mend). The west and east link pads are
+the verdict queue mend). ``u_desc`` and ``u_headroom`` are kept 2 um apart,
+because the kit's SRAM layout draws Metal2 25 nm inside its top edge and
+NWell up to it. Abutted, the two macros break the Metal2 spacing, and the
+kit's deck takes their wells as wells of different nets, which must stand
+1.8 um apart. The west and east link pads are
 centred at mid-height, so the pass-through
 crosses the die in the upper band without passing over a macro. The SPI pads
 enter through the gap between ``u_bins`` and ``u_sums``, and the flags through
