@@ -524,6 +524,54 @@ capacity. A dash means the stage was not reached.
      - 58.1%
      - 52,140
      - short_ticks
+   * - all three products, grid vias out of the bond pads and 1 um between
+       ``u_desc`` and ``u_headroom`` (``3b8ca9e``, working build)
+     - sealed, filled GDS; the revision's whole sign-off failed ``drc``
+       (NW.b1, the gap between the macros), the runs were stopped
+     - -
+     - -
+     - -
+     - 0
+     - 260 (sign-off, revision)
+     - -
+     - -
+     - kit_cells_drc
+   * - two-lane product, 2 um between ``u_desc`` and ``u_headroom``
+       (``f5f3922``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks), ``--record``
+       wrote the ``sarmon`` rows; own checks 24 of 25, ``drc-kit-cells`` fails (227 markers counted, listed)
+     - +0.779
+     - 0
+     - +0.062
+     - 0
+     - 0 (router, kit deck, kit decks around the kit cells)
+     - 58.3%
+     - 46,861
+     - kit_cells_drc
+   * - low-power revision, the same (``f5f3922``, working build)
+     - sealed, filled GDS; whole sign-off not finished when recorded (a
+       first run was ended by the machine running out of memory); own
+       checks 22 passed, ``drc-kit-cells-lp`` fails (226 markers counted,
+       listed), the two view checks not run
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 56.8%
+     - 39,284
+     - kit_cells_drc
+   * - four-lane derivative, the same (``f5f3922``, working build)
+     - sealed, filled GDS; whole sign-off passed (29 checks), ``--record``
+       wrote the ``sarmon4`` rows; own checks 23 of 24, ``drc-kit-cells-sarmon4`` fails (146 markers counted, listed)
+     - +0.193
+     - 0
+     - +0.070
+     - 0
+     - 0 (router, kit deck, kit decks around the kit cells)
+     - 58.1%
+     - 52,067
+     - kit_cells_drc
 
 Synthesis of ``48fa415`` gave 36,289 cells, 6,320 of them registers. The
 placed netlist of that run was proved equal to the RTL with scan and test
@@ -556,6 +604,7 @@ trees, ``--record`` runs wrote the ``sarmon4`` rows on the working build of
 ``bc18482``, the ``sarmon_lp`` rows on that of ``29b2574`` and the
 ``sarmon`` rows on that of ``a8c77d1``. After the window change,
 ``--record`` runs on the working build of ``006c78a`` wrote the ``sarmon``,
-``sarmon_lp`` and ``sarmon4`` rows anew. The ``sarmon_eco`` and
+``sarmon_lp`` and ``sarmon4`` rows anew. With the layouts of ``f5f3922``, ``--record``
+runs on its working build wrote the ``sarmon`` and ``sarmon4`` rows; the ``sarmon_lp`` rows stay those of ``006c78a``. The ``sarmon_eco`` and
 ``sarmon_eco_scan`` rows stay those of releases 2.0 and 2.1, whose
 configurations run at ``99373ae``.

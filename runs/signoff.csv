@@ -3,38 +3,38 @@ sarmon,bench_latency_cycles,2050
 sarmon,bench_tick_cycles,1068
 sarmon,bench_workload_from_ns,4.25032e+06
 sarmon,bench_workload_to_ns,4.578e+06
-sarmon,cell_area_um2,771078
+sarmon,cell_area_um2,775333
 sarmon,core_area_um2,3.5009e+06
 sarmon,die_area_um2,6.5076e+06
-sarmon,excepted_endpoints,7542
+sarmon,excepted_endpoints,7518
 sarmon,exceptions,16
-sarmon,hold_slack_ns,0.073952
+sarmon,hold_slack_ns,0.061932
 sarmon,max_delays_ns,38
 sarmon,multicycles,3
 sarmon,period_ns,10
-sarmon,power_mw,99.3494
-sarmon,setup_slack_ns,0.738711
+sarmon,power_mw,99.9177
+sarmon,setup_slack_ns,0.779186
 sarmon,synth_cells,38143
 sarmon,timed_endpoints,59624
-sarmon,wire_length_um,3.05759e+06
+sarmon,wire_length_um,3.07037e+06
 sarmon4,bench_latency_cycles,2050
 sarmon4,bench_tick_cycles,927
 sarmon4,bench_workload_from_ns,7.01512e+06
 sarmon4,bench_workload_to_ns,7.3428e+06
-sarmon4,cell_area_um2,848838
+sarmon4,cell_area_um2,848932
 sarmon4,core_area_um2,3.6431e+06
 sarmon4,die_area_um2,6.70292e+06
-sarmon4,excepted_endpoints,7530
+sarmon4,excepted_endpoints,7586
 sarmon4,exceptions,16
-sarmon4,hold_slack_ns,0.073993
+sarmon4,hold_slack_ns,0.070074
 sarmon4,max_delays_ns,38
 sarmon4,multicycles,3
 sarmon4,period_ns,10
-sarmon4,power_mw,115.121
-sarmon4,setup_slack_ns,0.725811
+sarmon4,power_mw,115.251
+sarmon4,setup_slack_ns,0.193121
 sarmon4,synth_cells,44074
 sarmon4,timed_endpoints,62596
-sarmon4,wire_length_um,3.29464e+06
+sarmon4,wire_length_um,3.31349e+06
 sarmon_eco,bench_latency_cycles,2050
 sarmon_eco,bench_tick_cycles,1068
 sarmon_eco,bench_workload_from_ns,4.25032e+06
