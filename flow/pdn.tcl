@@ -30,7 +30,8 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # TopMetal1 straps above. The macros' VDD! pins cover only the periphery by
 # the pin edge and VDDARRAY! the array, so the pitch puts a VDD strap over
 # both in either orientation. The grids take a token halo, because a halo of
-# 0 means the instance's own and u_desc and u_headroom abut.
+# 0 means the instance's own of 10 um, and u_desc and u_headroom stand only
+# 2 um apart.
 define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 0.01 \
     -grid_over_boundary
 add_pdn_stripe -grid macros -layer Metal5 -nets VDD -width $macro_strap_width -pitch $macro_strap_pitch \
