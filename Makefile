@@ -251,7 +251,8 @@ STEP_MAKE = $(MAKE) --no-print-directory
 # The two-lane product comes first, then the low-power revision and the
 # four-lane derivative. Every step runs even after one has failed, and the
 # target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# after a change that moves the figures.
+# after a change that moves the figures. SIGNOFF_PRODUCTS names fewer, so
+# that the products can run side by side once their layouts are built.
 SIGNOFF_OUT := build/signoff/sarmon
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-physical check-physical-bad $(NETSIM_TARGETS) \
@@ -267,14 +268,17 @@ S4_OWN_CHECKS = check-floorplan-sarmon4 check-floorplan-bad-sarmon4 check-physic
     $(S4_NETSIM_TARGETS) handoff-sarmon4 check-views-sarmon4 check-views-bad-sarmon4 \
     drc-kit-cells-sarmon4 drc-kit-cells-bad-sarmon4
 
+SIGNOFF_PRODUCTS ?= sarmon sarmon_lp sarmon4
+
 signoff: | $(GDS_STAMP) $(SYNTH_STAMP)
 	@total=0; \
-	for product in sarmon sarmon_lp sarmon4; do \
+	for product in $(SIGNOFF_PRODUCTS); do \
 	    passed=0; failed=0; \
 	    case $$product in \
 	        sarmon) config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); checks="$(OWN_CHECKS)";; \
 	        sarmon_lp) config=$(LP_CONFIG); out=$(LP_SIGNOFF_OUT); checks="$(LP_OWN_CHECKS)";; \
 	        sarmon4) config=$(S4_CONFIG); out=$(S4_SIGNOFF_OUT); checks="$(S4_OWN_CHECKS)";; \
+	        *) echo "signoff: no product named $$product"; exit 1;; \
 	    esac; \
 	    echo "signoff: $$product, whole run of $$config, $$out"; \
 	    if signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out; then \
@@ -309,22 +313,33 @@ drc-extra: | $(DELIVERED_GDS_STAMP)
 # Sign-off's DRC counts no marker inside a kit pad, bond pad or SRAM, so the
 # kit's main and extra rules run again on windows around those cells, which
 # shows a via or wire of the flow that clashes with the cell's own layout.
-# The bad input adds a via array over one bond pad.
+# Its bad inputs are those of KIT_CELLS_FAULTS.
 .PHONY: drc-kit-cells drc-kit-cells-bad
+
+# Bad inputs of the check, each with the rule that it must count
+# The first draws a via array over a bond pad, the second a Metal4 island
+# within a bond pad's window, which no completion of the cut can excuse.
+KIT_CELLS_FAULTS := via-array:TV2.a metal-island:M4.d
+
+define kit_cells_bad
+	@for case in $(KIT_CELLS_FAULTS); do \
+	    fault=$${case%%:*}; rule=$${case#*:}; folder=$(2)/$$fault; \
+	    mkdir -p $$folder; \
+	    python3 tests/cases/kit_cells_bad.py $(1) $$folder/bad.gds $$fault || exit 1; \
+	    if python3 scripts/drc_kit_cells.py $$folder/bad.gds $$folder $(THREADS) > $$folder/check.log 2>&1; then \
+	        cat $$folder/check.log; echo "$@: the check passed the $$fault layout"; exit 1; \
+	    fi; \
+	    grep -F "drc-kit-cells: $$rule:" $$folder/check.log \
+	        || { cat $$folder/check.log; echo "$@: no $$rule marker counted on the $$fault layout"; exit 1; }; \
+	    echo "$@: the check failed the $$fault layout, as it must"; \
+	done
+endef
 
 drc-kit-cells: | $(DELIVERED_GDS_STAMP)
 	python3 scripts/drc_kit_cells.py $(FLOW_DIR)/final.gds build/drc_kit_cells/sarmon $(THREADS)
 
 drc-kit-cells-bad: | $(DELIVERED_GDS_STAMP)
-	@mkdir -p build/drc_kit_cells/sarmon_bad
-	python3 tests/cases/kit_cells_bad.py $(FLOW_DIR)/final.gds build/drc_kit_cells/sarmon_bad/bad.gds
-	@if python3 scripts/drc_kit_cells.py build/drc_kit_cells/sarmon_bad/bad.gds build/drc_kit_cells/sarmon_bad \
-	    $(THREADS) > build/drc_kit_cells/sarmon_bad/check.log 2>&1; then \
-	    cat build/drc_kit_cells/sarmon_bad/check.log; \
-	    echo "drc-kit-cells-bad: the check passed a bad layout"; exit 1; \
-	fi
-	@grep -E 'TV2\.a:' build/drc_kit_cells/sarmon_bad/check.log
-	@echo "drc-kit-cells-bad: the check failed the bad layout, as it must"
+	$(call kit_cells_bad,$(FLOW_DIR)/final.gds,build/drc_kit_cells/sarmon_bad)
 
 # Hand-off views: GDS, netlist with and without supply pins, LEF, SPEF and
 # Liberty at each corner, the SDC files that sign-off reads for each mode
@@ -715,22 +730,14 @@ drc-extra-sarmon4: | $(S4_GDS_STAMP)
 # Sign-off's DRC counts no marker inside a kit pad, bond pad or SRAM, so the
 # kit's main and extra rules run again on windows around those cells, which
 # shows a via or wire of the flow that clashes with the cell's own layout.
-# The bad input adds a via array over one bond pad.
+# Its bad inputs are those of KIT_CELLS_FAULTS.
 .PHONY: drc-kit-cells-sarmon4 drc-kit-cells-bad-sarmon4
 
 drc-kit-cells-sarmon4: | $(S4_GDS_STAMP)
 	python3 scripts/drc_kit_cells.py $(S4_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon4 $(THREADS)
 
 drc-kit-cells-bad-sarmon4: | $(S4_GDS_STAMP)
-	@mkdir -p build/drc_kit_cells/sarmon4_bad
-	python3 tests/cases/kit_cells_bad.py $(S4_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon4_bad/bad.gds
-	@if python3 scripts/drc_kit_cells.py build/drc_kit_cells/sarmon4_bad/bad.gds build/drc_kit_cells/sarmon4_bad \
-	    $(THREADS) > build/drc_kit_cells/sarmon4_bad/check.log 2>&1; then \
-	    cat build/drc_kit_cells/sarmon4_bad/check.log; \
-	    echo "drc-kit-cells-bad-sarmon4: the check passed a bad layout"; exit 1; \
-	fi
-	@grep -E 'TV2\.a:' build/drc_kit_cells/sarmon4_bad/check.log
-	@echo "drc-kit-cells-bad-sarmon4: the check failed the bad layout, as it must"
+	$(call kit_cells_bad,$(S4_FLOW_DIR)/final.gds,build/drc_kit_cells/sarmon4_bad)
 
 # Derivative hand-off views, in a folder of their own
 S4_HANDOFF_DIR := $(S4_DIR)/handoff
@@ -1070,22 +1077,14 @@ drc-extra-lp: | $(LP_GDS_STAMP)
 # Sign-off's DRC counts no marker inside a kit pad, bond pad or SRAM, so the
 # kit's main and extra rules run again on windows around those cells, which
 # shows a via or wire of the flow that clashes with the cell's own layout.
-# The bad input adds a via array over one bond pad.
+# Its bad inputs are those of KIT_CELLS_FAULTS.
 .PHONY: drc-kit-cells-lp drc-kit-cells-bad-lp
 
 drc-kit-cells-lp: | $(LP_GDS_STAMP)
 	python3 scripts/drc_kit_cells.py $(LP_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon_lp $(THREADS)
 
 drc-kit-cells-bad-lp: | $(LP_GDS_STAMP)
-	@mkdir -p build/drc_kit_cells/sarmon_lp_bad
-	python3 tests/cases/kit_cells_bad.py $(LP_FLOW_DIR)/final.gds build/drc_kit_cells/sarmon_lp_bad/bad.gds
-	@if python3 scripts/drc_kit_cells.py build/drc_kit_cells/sarmon_lp_bad/bad.gds build/drc_kit_cells/sarmon_lp_bad \
-	    $(THREADS) > build/drc_kit_cells/sarmon_lp_bad/check.log 2>&1; then \
-	    cat build/drc_kit_cells/sarmon_lp_bad/check.log; \
-	    echo "drc-kit-cells-bad-lp: the check passed a bad layout"; exit 1; \
-	fi
-	@grep -E 'TV2\.a:' build/drc_kit_cells/sarmon_lp_bad/check.log
-	@echo "drc-kit-cells-bad-lp: the check failed the bad layout, as it must"
+	$(call kit_cells_bad,$(LP_FLOW_DIR)/final.gds,build/drc_kit_cells/sarmon_lp_bad)
 
 # Revision hand-off views, in a folder of their own
 # The revision's pads are the release's, so its pad list must equal

@@ -687,10 +687,12 @@ What was not checked
   not been run on the layouts built from the mended verdict queue.
 - Sign-off's DRC counts no marker inside the kit's pads, bond pads, pad-ring
   corners and fillers and SRAMs. ``make drc-kit-cells`` runs the kit's main
-  deck and extra rules on the area around those cells and counts every
-  marker that the cells placed alone do not give. It leaves out density and
-  the antenna rules, and it takes a marker of the same rule at the same
-  place as one of the lone cell's, to within 1 um, as the kit's own.
+  deck and extra rules on the area within 10 um of those cells, with every
+  polygon that runs out of that area completed from the rest of the die,
+  and counts every marker that the cells placed alone, in each orientation
+  that the layout uses, do not give. It leaves out density and the antenna
+  rules. A marker of a rule that the lone cell gives, lying inside the lone
+  cell's marker or at its place to within 1 um, is taken as the kit's own.
 - In test mode a memory window read returns zero, because the SPI frame
   then runs at the link clock rate, so use the windows in operation only.
   This is described in the interface document (Test mode).

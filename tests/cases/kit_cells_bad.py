@@ -1,10 +1,12 @@
-# Bond pad with a via array drawn over it
+# Faults of the flow around a bond pad
 
 import sys
 
 import klayout.db as db
 
-gds_file, bad_file = sys.argv[1], sys.argv[2]
+gds_file, bad_file, fault = sys.argv[1], sys.argv[2], sys.argv[3]
+if fault not in ("via-array", "metal-island"):
+    sys.exit(f"kit_cells_bad: no fault named {fault}")
 layout = db.Layout()
 layout.read(gds_file)
 top = layout.top_cell()
@@ -26,16 +28,36 @@ for layer in layout.layer_indexes():
         bad.shapes(layer).insert(shape)
 
 # Draw a TopVia2 array of 0.9 um cuts at a 1.96 um pitch over the bond pad
-topvia2 = layout.layer(133, 0)
-pitch = round(1.96 / layout.dbu)
-cut = round(0.9 / layout.dbu)
-left = pad_box.left + round(3.19 / layout.dbu)
-bottom = pad_box.bottom + round(3.19 / layout.dbu)
-for column in range(32):
-    for row in range(32):
-        x = left + column * pitch
-        y = bottom + row * pitch
-        bad.shapes(topvia2).insert(db.Box(x, y, x + cut, y + cut))
+if fault == "via-array":
+    topvia2 = layout.layer(133, 0)
+    pitch = round(1.96 / layout.dbu)
+    cut = round(0.9 / layout.dbu)
+    left = pad_box.left + round(3.19 / layout.dbu)
+    bottom = pad_box.bottom + round(3.19 / layout.dbu)
+    for column in range(32):
+        for row in range(32):
+            x = left + column * pitch
+            y = bottom + row * pitch
+            bad.shapes(topvia2).insert(db.Box(x, y, x + cut, y + cut))
+
+# Draw a Metal4 island of 0.09 um2 9.5 um outside the bond pad
+# The island stands within the bond pad's 10 um window, where a cut edge
+# would also leave small pieces, and is a true fault of the kit's minimum
+# area there.
+if fault == "metal-island":
+    metal4 = layout.layer(50, 0)
+    side = round(0.3 / layout.dbu)
+    y = pad_box.top + round(9.5 / layout.dbu)
+    if pad_box.center().y < top.bbox().center().y:
+        y = pad_box.bottom - round(9.5 / layout.dbu) - side
+    x = pad_box.center().x
+    keep_out = round(2.0 / layout.dbu)
+    island = db.Box(x, y, x + side, y + side)
+    while not db.Region(bad.begin_shapes_rec(metal4)).interacting(db.Region(island.enlarged(keep_out))).is_empty():
+        x += keep_out
+        island = db.Box(x, y, x + side, y + side)
+    bad.shapes(metal4).insert(island)
+    print(f"kit_cells_bad: Metal4 island at {island.to_dtype(layout.dbu)}")
 
 # Write the spoiled copy
 save = db.SaveLayoutOptions()
