@@ -75,18 +75,18 @@ sarmon_lp,bench_latency_cycles,2050
 sarmon_lp,bench_tick_cycles,1068
 sarmon_lp,bench_workload_from_ns,4.25032e+06
 sarmon_lp,bench_workload_to_ns,4.578e+06
-sarmon_lp,cell_area_um2,723811
+sarmon_lp,cell_area_um2,722772
 sarmon_lp,core_area_um2,3.5009e+06
-sarmon_lp,core_power_mw,34.1814
+sarmon_lp,core_power_mw,34.1501
 sarmon_lp,die_area_um2,6.5076e+06
-sarmon_lp,excepted_endpoints,7402
+sarmon_lp,excepted_endpoints,7366
 sarmon_lp,exceptions,16
-sarmon_lp,hold_slack_ns,0.062002
+sarmon_lp,hold_slack_ns,0.080375
 sarmon_lp,max_delays_ns,38
 sarmon_lp,multicycles,3
 sarmon_lp,period_ns,10
-sarmon_lp,power_mw,83.5605
-sarmon_lp,setup_slack_ns,0.548499
+sarmon_lp,power_mw,83.5277
+sarmon_lp,setup_slack_ns,0.126792
 sarmon_lp,synth_cells,30982
-sarmon_lp,timed_endpoints,60034
-sarmon_lp,wire_length_um,2.8305e+06
+sarmon_lp,timed_endpoints,60032
+sarmon_lp,wire_length_um,2.8415e+06
