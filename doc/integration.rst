@@ -681,10 +681,10 @@ What was not checked
   test mode held low, but for a few hundred multiplier products of about
   21,000 compare points, which rest on 20,000 random cycles.
 - The kit's extra DRC rules are not part of the sign-off run. They are run
-  apart on the final GDS (``make drc-extra``), and on release 2.1's GDS
-  sign-off passed them with all parts finished. Markers of two
-  recommended rules on the kit's bond pad cells are not counted. They have
-  not been run on the layouts built from the mended verdict queue.
+  apart on the final GDS (``make drc-extra``, ``-lp``, ``-sarmon4``), and
+  sign-off passed them on every product's GDS with all parts finished.
+  Markers of two recommended rules on the kit's bond pad cells are not
+  counted there.
 - Sign-off's DRC counts no marker inside the kit's pads, bond pads, pad-ring
   corners and fillers and SRAMs. ``make drc-kit-cells`` runs the kit's main
   deck and extra rules on the area within 10 um of those cells, with every

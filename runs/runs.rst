@@ -549,15 +549,16 @@ capacity. A dash means the stage was not reached.
      - 46,861
      - kit_cells_drc
    * - low-power revision, the same (``f5f3922``, working build)
-     - sealed, filled GDS; whole sign-off not finished when recorded (a
-       first run was ended by the machine running out of memory); own
-       checks 22 passed, ``drc-kit-cells-lp`` fails (226 markers counted,
-       listed), the two view checks not run
-     - -
-     - -
-     - -
+     - sealed, filled GDS; whole sign-off passed (29 checks) on the same GDS
+       at ``50e4194``, ``--record`` wrote the ``sarmon_lp`` rows (a first
+       run was ended by the machine running out of memory); own checks 22
+       passed, ``drc-kit-cells-lp`` fails (226 markers counted, listed), the
+       two view checks not run
+     - +0.127
      - 0
-     - 0 (router)
+     - +0.080
+     - 0
+     - 0 (router, kit deck)
      - 56.8%
      - 39,284
      - kit_cells_drc
@@ -569,6 +570,39 @@ capacity. A dash means the stage was not reached.
      - +0.070
      - 0
      - 0 (router, kit deck, kit decks around the kit cells)
+     - 58.1%
+     - 52,067
+     - kit_cells_drc
+   * - two-lane product, clean checkout of ``943cf70`` (layout of
+       ``f5f3922``, the same GDS), kit cells check in every orientation
+     - sealed, filled GDS; ``make signoff`` passed (29 checks, own checks
+       all passed, ``drc-kit-cells`` counts no marker); ``--release``
+       SIGNOFF PASS (30 checks); kit's extra rules over the whole die clean
+     - +0.779
+     - 0
+     - +0.062
+     - 0
+     - 0 (router, kit deck with extra rules, kit decks around the kit cells)
+     - 58.3%
+     - 46,861
+     - kit_cells_drc
+   * - low-power revision, the same
+     - the same
+     - +0.127
+     - 0
+     - +0.080
+     - 0
+     - 0 (router, kit deck with extra rules, kit decks around the kit cells)
+     - 56.8%
+     - 39,284
+     - kit_cells_drc
+   * - four-lane derivative, the same
+     - the same
+     - +0.193
+     - 0
+     - +0.070
+     - 0
+     - 0 (router, kit deck with extra rules, kit decks around the kit cells)
      - 58.1%
      - 52,067
      - kit_cells_drc
